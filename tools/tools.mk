@@ -1,0 +1,17 @@
+# Tool executables and commands, included by the top-level Makefile
+
+# Place and route: the flow's Makefile runs every stage with this executable
+OPENROAD_EXE := $(shell command -v laypnr)
+export OPENROAD_EXE
+
+# Synthesis: SYNTHESIZE FILE_LIST OUT_DIR SDC
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Pictures and DEF conversions use the open OpenROAD, which reads DEF but not the router's databases.
+OPENROAD_VIEWER := $(shell command -v openroad)
+
+# Tool versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
+
+# Equivalence of the last netlist with the RTL: EQUIVALENCE NETLIST OUT_DIR
+EQUIVALENCE = bash tools/equivalence.sh
