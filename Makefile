@@ -1,0 +1,106 @@
+# mce_top: synthesis, floorplan and placement on ASAP7, early sign-off and the floorplan check.
+# A stage runs again only when the content of its inputs changes: each one leaves a stamp named by the
+# hash of its inputs and of the stage before it.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+NUM_CORES ?= 6
+export NUM_CORES
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+DESIGN_JSON ?= design.json
+BUILD := build/flow
+ROOT := $(CURDIR)
+
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+
+# Synthesis
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/mce_func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
+NETLIST := $(ROOT)/$(SYNTH_DIR)/mce_top.v
+
+# Layout
+ORFS_DIR := $(ROOT)/$(BUILD)/orfs
+RESULTS := $(ORFS_DIR)/results/asap7/mce/base
+DIE_MK := $(ROOT)/$(BUILD)/die.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(ORFS_DIR) MCE_ROOT=$(ROOT) MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+
+FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+	flow/scan_common.tcl flow/scan_swap.tcl constraints/mce_func.sdc
+FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
+FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
+
+PLACE_INPUTS := flow/scan_stitch.tcl
+PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+PLACE_STAMP := $(BUILD)/place/stamp.$(PLACE_HASH)
+PLACED_DEF := $(BUILD)/place/mce_top.def
+
+.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad equivalence lock ci clean
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+
+$(SYNTH_STAMP):
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(["+incdir+"+i for i in d.get("inc") or []] + d["files"]))' $(DESIGN_JSON) > $(SYNTH_DIR)/files.f
+	$(SYNTHESIZE) $(SYNTH_DIR)/files.f $(SYNTH_DIR) constraints/mce_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/units.txt
+	touch $@
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -rf $(BUILD)/floorplan $(ORFS_DIR) && mkdir -p $(BUILD)/floorplan
+	MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) $(OPENROAD_EXE) -exit flow/die.tcl > $(BUILD)/floorplan/die.log 2>&1
+	tail -2 $(BUILD)/floorplan/die.log
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan/flow.log 2>&1 || { tail -30 $(BUILD)/floorplan/flow.log; exit 1; }
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan/mce_top.odb
+	touch $@
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
+	$(ORFS) do-place > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/place/scan_chains.txt
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl MCE_OUT=$(ROOT)/$(BUILD)/place > $(BUILD)/place/report.log 2>&1 || { tail -20 $(BUILD)/place/report.log; exit 1; }
+	cat $(BUILD)/place/figures.txt
+	touch $@
+
+# Early sign-off on the placed layout
+early: $(PLACE_STAMP)
+	signoff run signoff/mce.toml --early $(PLACED_DEF) --out build/signoff/early -j $(NUM_CORES)
+
+# Layout picture for the documents
+picture: $(PLACE_STAMP)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=doc/images/mce_place.png $(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(PLACE_STAMP)
+	DEF=$(PLACED_DEF) CHAINS=$(BUILD)/place/scan_chains.txt $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+
+# The same check on a layout with a turned macro and a pin on the wrong edge; it must fail.
+check-floorplan-bad: $(PLACE_STAMP)
+	mkdir -p $(BUILD)/bad
+	tclsh tests/cases/bad_floorplan.tcl $(PLACED_DEF) $(BUILD)/bad/mce_top.def
+	! DEF=$(BUILD)/bad/mce_top.def CHAINS=$(BUILD)/place/scan_chains.txt $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(PLACE_STAMP)
+	$(EQUIVALENCE) $(BUILD)/place/mce_top.odb $(BUILD)/equivalence
+
+lock:
+	signoff lock
+
+ci: lock place early check-floorplan check-floorplan-bad equivalence
+
+clean:
+	rm -rf $(BUILD)

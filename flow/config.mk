@@ -1,0 +1,44 @@
+# mce_top on ASAP7, read by the flow's Makefile as DESIGN_CONFIG.
+# MCE_ROOT, MCE_NETLIST and MCE_DIE come from the top-level Makefile.
+
+export DESIGN_NAME = mce_top
+export DESIGN_NICKNAME = mce
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(MCE_NETLIST)
+export SDC_FILE = $(MCE_ROOT)/constraints/mce_func.sdc
+export MCE_SCAN_EN_FREE = 1
+
+# Cells: RVT is the main flavour (taps, ties, fill), LVT and SLVT are there for repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# SRAMs
+MCE_MACROS = fakeram_256x64 fakeram7_128x64 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(MCE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MCE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Corners: setup at SS, hold at FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: outline from the synthesized area
+include $(MCE_DIE)
+export FOOTPRINT_TCL = $(MCE_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(MCE_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCE_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_TAPCELL_TCL = $(MCE_ROOT)/flow/regions.tcl
+export PDN_TCL = $(MCE_ROOT)/flow/pdn.tcl
+
+# Routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,110 @@
+# SRAM placement by master and instance name
+#
+# South band, west to east: pass-through stage 1, source store, above-row store (two columns facing a
+# channel), list store, incoming and collocated motion (two columns facing a channel), source store,
+# pass-through stage 2. The 256x64 columns hold two macros each, one above the other.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc require {insts count what} {
+  if {[llength $insts] != $count} {
+    error "macros.tcl: expected $count $what, found [llength $insts]"
+  }
+}
+
+# Puts the lower-left corner of the macro at x y (um) in the given orientation, on the site and row grid.
+# SRAMs are FinFET macros and are never turned by 90 degrees.
+proc put {inst x y orient} {
+  if {$orient ni {R0 R180 MX MY}} {
+    error "macros.tcl: orientation $orient is not allowed for [$inst getName]"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {round($y / 0.27) * 0.27}]
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
+
+set sources [macros_of $block fakeram_256x128]
+set lists [macros_of $block fakeram7_128x64]
+set motion_macros [macros_of $block fakeram_256x64]
+require $sources 2 "fakeram_256x128 (source store)"
+require $lists 2 "fakeram7_128x64 (list store)"
+require $motion_macros 8 "fakeram_256x64 (motion stores)"
+
+# The above-row store goes by its parent's name, the other four are the incoming and collocated stores.
+set above {}
+set others {}
+foreach inst $motion_macros {
+  if {[string match -nocase *above* [$inst getName]]} {
+    lappend above $inst
+  } else {
+    lappend others $inst
+  }
+}
+if {[llength $above] != 4} {
+  set above [lrange $motion_macros 0 3]
+  set others [lrange $motion_macros 4 7]
+}
+
+set width 16.72
+set tall 42.0
+set tier [expr {ceil($tall / 0.27) * 0.27}]
+set list_tall 21.6
+set strip 12.0
+set channel 10.0
+
+# Source store at both ends, pins facing inwards
+set west_edge [expr {$core_left + $strip + 2.0}]
+set east_edge [expr {$core_right - $strip - 2.0 - $width}]
+put [lindex $sources 0] $west_edge $core_bottom MY
+put [lindex $sources 1] $east_edge $core_bottom R0
+
+# Five macro columns and two channels between the source macros, with equal gaps of logic
+set inner [expr {$east_edge - ($west_edge + $width)}]
+set gap [expr {($inner - 5.0 * $width - 2.0 * $channel) / 4.0}]
+set x [expr {$west_edge + $width + $gap}]
+
+# Above-row store: pins face the channel between its two columns
+put [lindex $above 0] $x $core_bottom MY
+put [lindex $above 1] $x [expr {$core_bottom + $tier}] MY
+set x [expr {$x + $width + $channel}]
+put [lindex $above 2] $x $core_bottom R0
+put [lindex $above 3] $x [expr {$core_bottom + $tier}] R0
+set x [expr {$x + $width + $gap}]
+
+# List store, stacked in the lower tier with its pins to the west
+put [lindex $lists 0] $x $core_bottom R0
+put [lindex $lists 1] $x [expr {$core_bottom + ceil($list_tall / 0.27) * 0.27}] R0
+set x [expr {$x + $width + $gap}]
+
+# Incoming and collocated motion: pins face the channel between the two columns
+put [lindex $others 0] $x $core_bottom MY
+put [lindex $others 1] $x [expr {$core_bottom + $tier}] MY
+set x [expr {$x + $width + $channel}]
+put [lindex $others 2] $x $core_bottom R0
+put [lindex $others 3] $x [expr {$core_bottom + $tier}] R0
+
+foreach inst [concat $sources $lists $motion_macros] {
+  set box [$inst getBBox]
+  puts [format "macros.tcl: %-24s %-16s %4s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}

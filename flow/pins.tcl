@@ -1,0 +1,100 @@
+# Pin placement by port name and edge
+
+# The flow sources this file inside a procedure.
+global die_width die_height all_ports placed
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+set all_ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  lappend all_ports [$bterm getName]
+}
+set all_ports [lsort -dictionary $all_ports]
+set placed {}
+
+proc ports_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach name $::all_ports {
+      if {[string match $pattern $name] && $name ni $found} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+# Spreads the ports evenly from first to last along one edge, in the order given.
+proc spread {edge names first last} {
+  set count [llength $names]
+  if {$count == 0} return
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]
+  set position $first
+  foreach name $names {
+    switch $edge {
+      north { place_pin -pin_name $name -layer M5 -location [list $position $::die_height] -force_to_die_boundary }
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -force_to_die_boundary }
+      west { place_pin -pin_name $name -layer M4 -location [list 0 $position] -force_to_die_boundary }
+      east { place_pin -pin_name $name -layer M4 -location [list $::die_width $position] -force_to_die_boundary }
+    }
+    lappend ::placed $name
+    set position [expr {$position + $step}]
+  }
+}
+
+# North: reference cache. Response bytes west to east in column order, both channels side by side for
+# each byte, with the request and handshake pins in the middle.
+set requests [ports_matching {ref0_req_* ref0_rsp_valid ref0_rsp_ready ref1_req_* ref1_rsp_valid ref1_rsp_ready}]
+set west_bytes {}
+set east_bytes {}
+for {set byte 0} {$byte < 32} {incr byte} {
+  set group {}
+  foreach channel {ref0 ref1} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend group [format {%s_rsp_data[%d]} $channel [expr {8 * $byte + $bit}]]
+    }
+  }
+  if {$byte < 16} {
+    lappend west_bytes {*}$group
+  } else {
+    lappend east_bytes {*}$group
+  }
+}
+set middle [expr {$die_width / 2.0}]
+set request_half [expr {0.12 * [llength $requests] / 2.0}]
+spread north $west_bytes [expr {$core_left + 2.0}] [expr {$middle - $request_half - 1.0}]
+spread north $requests [expr {$middle - $request_half}] [expr {$middle + $request_half}]
+spread north $east_bytes [expr {$middle + $request_half + 1.0}] [expr {$core_right - 2.0}]
+
+# South: AHB-Lite, clocks, resets and test at the west, source luma in the middle, decoder motion at the east
+set test [concat [ports_matching {ahb_*}] {core_clk hclk core_rst_n scan_mode scan_en} [ports_matching {scan_in* scan_out*}]]
+set source [ports_matching {src_*}]
+set motion [ports_matching {mot_*}]
+set third [expr {($core_right - $core_left) / 3.0}]
+spread south $test [expr {$core_left + 2.0}] [expr {$core_left + $third - 2.0}]
+spread south $source [expr {$core_left + $third + 2.0}] [expr {$core_left + 2.0 * $third - 2.0}]
+spread south $motion [expr {$core_left + 2.0 * $third + 2.0}] [expr {$core_right - 2.0}]
+
+# West and east: the pass-through at the height of the macro band, decision records above it on the east
+set band_top [expr {$core_bottom + 84.0}]
+spread west [ports_matching {recon_in_valid recon_in_data*}] [expr {$core_bottom + 2.0}] [expr {$band_top - 2.0}]
+spread east [ports_matching {recon_out_valid recon_out_data*}] [expr {$core_bottom + 2.0}] [expr {$band_top - 2.0}]
+spread east [ports_matching {dec_*}] [expr {$band_top + 4.0}] [expr {$core_top - 4.0}]
+
+# Every signal port needs a place.
+foreach name $all_ports {
+  if {$name ni $placed} {
+    error "pins.tcl: port $name has no edge"
+  }
+}
+puts "pins.tcl: [llength $placed] pins placed"

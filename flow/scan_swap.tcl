@@ -1,0 +1,70 @@
+# Scan flops in place of plain ones, with scan_en on every SE pin. SI stays open until the chains are
+# stitched after global placement.
+
+source $::env(MCE_ROOT)/flow/scan_common.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Plain flops and their clocks
+set flops {}
+set clock_of [dict create]
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+    if {![string match ICG* [$master getName]]} {
+      incr plain
+      puts "scan_swap.tcl: [$inst getName] ([$master getName]) has no scan twin and stays out of the chains"
+    }
+    continue
+  }
+  lappend flops $inst
+  dict set clock_of $inst [mce_clock_port $inst]
+}
+
+# Synchronizers: a flop whose D comes straight from another clock or an asynchronous port starts one.
+# Each stage that only feeds the next one stays a plain flop, so no chain runs through a first stage.
+set excluded [dict create]
+foreach inst $flops {
+  set clock [dict get $clock_of $inst]
+  lassign [mce_source_of [$inst findITerm D]] kind source
+  if {$kind eq "inst"} {
+    set source_clock [mce_clock_port $source]
+    if {$source_clock eq ""} continue
+  } elseif {$kind eq "port"} {
+    set source_clock [mce_port_clock $source]
+  } else {
+    continue
+  }
+  if {$source_clock eq $clock} continue
+  set stage $inst
+  while {1} {
+    set loads {}
+    foreach iterm [[[$stage findITerm QN] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} break
+    set next [[lindex $loads 0] getInst]
+    if {![dict exists $clock_of $next] || [dict get $clock_of $next] ne $clock} break
+    dict set excluded $stage 1
+    set stage $next
+  }
+}
+
+# Swap the rest
+set swapped 0
+foreach inst $flops {
+  if {[dict exists $excluded $inst]} continue
+  regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour
+  set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
+    error "scan_swap.tcl: [$inst getName] could not take SDFHx${drive}_ASAP7_75t_$flavour"
+  }
+  [$inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan_swap.tcl: $swapped scan flops, [dict size $excluded] synchronizer stages and $plain other registers left plain"
