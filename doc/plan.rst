@@ -183,3 +183,611 @@ least 3 ``hclk`` cycles, which covers three ``core_clk`` periods plus the
 synchronizer.
 
 Both resets may come in any order and overlap in any way.
+
+Data flow
+=========
+
+The engine works on one CTU at a time while the next CTU's input arrives
+beside it. Motion ingest takes the CTU's 164 motion words into the free half of
+the incoming-motion store. On the way it applies the 8x8 rule, writes intra
+macroblocks as zero words, keeps the 16 residual costs in registers and writes
+the 19 collocated blocks into the collocated store. The source buffer takes the
+CTU's 256 source words into the free half of the source store. A third CTU
+waits with ready low.
+
+A CTU starts when both stores hold it completely and the previous CTU's right
+column is in the left-column registers. At that point the scheduler takes the
+configuration snapshot that is waiting, if any, so the whole CTU runs with one
+configuration. The incoming-motion store keeps the H.264 reference indices, and
+ingest maps them and applies the P-slice rule as the words are read, with the
+configuration of the CTU that reads them.
+
+The list builder makes each CU's five candidates from the neighbor context and
+the collocated store, and hands them to the scheduler in registers. The
+scheduler cuts each candidate into strip jobs. For every strip, interpolation
+requests the reference rows (list 0 on channel 0, list 1 on channel 1), the
+columns filter them, and the cost lanes compare the predicted rows with the
+source rows and return one result per candidate. The decision writer takes the
+results, decides skip, finalizes each quadrant and then the CTU, and writes the
+final motion back into the neighbor context. Once the final partition is known
+it sends the CTU's records, reading the candidates from the candidate-list
+store, and frees both store halves.
+
+.. code-block:: text
+
+   mot_ --> ingest --> incoming motion, collocated --> list builder --> list store --+
+                                                        |    ^                        |
+                                                        |    +-- neighbor context <--+-- decision writer --> dec_
+                                                        v                             |
+                                                    scheduler --> ref0_, ref1_ requests
+   ref0_, ref1_ responses --> columns --> cost lanes --> results --------------------+
+   src_ --> source buffer --> source store --> cost lanes
+
+Units
+=====
+
+The instance names are part of the design, because the floorplan finds units
+and macros by them. Planned cells are the plan's estimate before synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 48 16
+
+   * - unit
+     - module (instance)
+     - contents
+     - planned cells
+   * - Interpolation
+     - ``mce_interp`` (``u_interp``), ``mce_column`` (``g_column[c].u_column``)
+     - request generation, COLUMNS columns with two horizontal 8-tap filters,
+       two banks of eight intermediate rows per list, one vertical 8-tap filter
+       and weighted prediction
+     - 53,000 at 16 columns
+   * - Scheduler and response registers
+     - ``mce_sched`` (``u_sched``), response registers in ``u_interp``
+     - CTU start and configuration take, quadrant schedule, strip jobs,
+       response registers and window selection
+     - 3,500
+   * - List builder
+     - ``mce_list`` (``u_list``)
+     - left-column registers, above-row store and read-ahead, in-CTU context,
+       availability, spatial, temporal, combined and zero candidates, pruning,
+       scaling, range flags, list store
+     - 8,000
+   * - Cost lanes and source buffer
+     - ``mce_cost`` (``u_cost``), ``mce_source`` (``u_source``)
+     - absolute differences, row sum, rate term, cost loop, early termination,
+       source stream and store
+     - 4,500
+   * - Motion ingest
+     - ``mce_ingest`` (``u_ingest``)
+     - motion stream, 8x8 rule, incoming-motion and collocated stores, residual
+       costs, conversion on read
+     - 3,000
+   * - Decision writer
+     - ``mce_decide`` (``u_decide``)
+     - skip decision, final partition, write-back, records, STATUS source
+     - 2,500
+   * - Register slave
+     - ``mce_ahb`` (``u_ahb``)
+     - AHB-Lite registers on hclk, snapshot and status crossings
+     - 1,500
+   * - Pass-through and wrappers
+     - ``mce_passthru`` (``u_passthru``), ``mce_sram_*``, ``mce_clock_gate``,
+       ``mce_sync``, ``mce_reset_sync`` (``u_core_reset``)
+     - two 513-bit flop stages, macros, clock gates, synchronizers
+     - 2,000
+   * - Total
+     -
+     -
+     - 78,000
+
+Pipeline
+========
+
+Strip pipeline
+--------------
+
+A job is one strip of one candidate: COLUMNS pixels wide (the last strip of a
+CU can be narrower) and H rows high, where H is the CU size. A strip flows
+through these steps. The number of register stages in each filter step is what
+LVT cells need at 694 ps, which the single-column synthesis sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - step
+     - unit
+     - what happens
+   * - Job
+     - scheduler
+     - CU, strip, candidate motion and merge index go to interpolation
+   * - Requests
+     - interpolation
+     - H + 7 rows for each list the candidate uses, one 32-pixel request per
+       row, starting three pixels left of and three rows above the strip's
+       position plus the integer part of the vector, at most 64 outstanding on
+       each channel
+   * - Reference cache
+     - outside
+     - responses in request order (32 cycles in the bench model)
+   * - Response registers
+     - interpolation
+     - the 256-bit response is registered at the north edge and each column
+       selects its eight samples
+   * - Horizontal filter
+     - columns
+     - 8 taps per channel, one row a cycle, 16-bit results into one of the two
+       banks of eight rows
+   * - Vertical filter
+     - columns
+     - 8 taps over the bank, list 0 in one cycle and list 1 in the next, 17-bit
+       results (the half-pel maximum is 33,150)
+   * - Weighted prediction
+     - columns
+     - bi-prediction average or uni-prediction rounding to 8 bits
+   * - Differences
+     - cost lanes
+     - absolute differences against the source row and their row sum
+   * - Cost loop
+     - cost lanes
+     - one cycle, below
+
+Cost loop
+---------
+
+In one cycle the cost loop adds the row SAD to the candidate's partial cost
+(the rate term on its first row), compares the sum with the best complete cost
+of the CU, and then commits the candidate as the new best on its last row,
+abandons it (ET_ENABLE set and the sum equal to or above the best), or goes on.
+The next row, which can be the next candidate's first, is taken in the
+following cycle against the updated best cost. We keep this loop in one stage,
+so that every row is compared with the exact best cost and the control gets
+the results in candidate order without forwarding. The loop sets the clock. It
+is estimated at about 450 ps in LVT before synthesis, against the 530 ps left
+for logic (section Timing budget), and it is the one path that may need SLVT.
+
+Turnaround
+----------
+
+The four 16x16 CUs of a quadrant form a chain, because each one's spatial
+candidates depend on the decision of the one before. In z-order the CU just
+decided supplies exactly one spatial neighbor of the next:
+
+=================== ================== ============================
+next 16x16 CU       new neighbor       comes from
+=================== ================== ============================
+top right           A1                 top left
+bottom left         B0                 top right
+bottom right        A1                 bottom left
+=================== ================== ============================
+
+Everything else in the next list is known before the decision: the other
+neighbors, the temporal candidate and the comparisons between them. The list
+builder gathers these ahead of time. In the turnaround it takes the decided
+word, redoes the pruning comparisons that involve it, refills the combined and
+zero candidates behind it, and loads the list into the scheduler's registers.
+The bound is 7 cycles from the result that decides a 16x16 CU to the next CU's
+list in registers, and an assertion in the RTL checks it in every bench run.
+The list goes over in registers because a write and a read through the
+single-port list macro took 8 cycles (design review, finding B3). Even
+unhidden, 16 turnarounds cost at most 112 cycles of a CTU, and the scheduler
+normally fills them with 64x64 strips (section CTU schedule).
+
+Memories
+========
+
+Every macro is single-port with one cycle of read latency and sits behind its
+wrapper. We simulate all three with our own models, because the kit's model of
+the 256x64 ORs its writes and the 128x64 has none. Their Liberty views are
+typical only, so SRAM timing and power are estimates, and timing derates the
+macros by 10%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 20 13 24 10 20
+
+   * - store
+     - instances
+     - macros
+     - contents
+     - halves
+     - written, read by
+   * - Above-row motion
+     - ``u_list.u_above0`` to ``u_above3``
+     - 4 x 256x64
+     - bottom-row motion of the CTU row above, 960 of 1,024 words for 3,840
+       pixels, macro = 4x4 column mod 4
+     - none
+     - written by the write-back, read by the list builder's read-ahead
+   * - Incoming motion
+     - ``u_ingest.u_motion0``, ``u_motion1``
+     - 2 x 256x64
+     - one CTU's 256 4x4 words as received after the 8x8 rule (31 bits per
+       list)
+     - by CTU
+     - written by ingest, read through ingest by the list builder and the
+       write-back
+   * - Collocated motion
+     - ``u_ingest.u_col_l0``, ``u_col_l1``
+     - 2 x 256x64
+     - one macro per list, address bit 7 selects the half, 19 blocks of 35 bits
+       per half
+     - by CTU
+     - written by ingest, read by the list builder
+   * - Candidate lists
+     - ``u_list.u_lists0``, ``u_lists1``
+     - 2 x 128x64
+     - 21 lists of five candidates, 105 words
+     - by CTU
+     - written by the list builder, read by the decision writer
+   * - Source luma
+     - ``u_source.u_luma0``, ``u_luma1``
+     - 2 x 256x128
+     - 64 rows of four 16-pixel words
+     - by CTU
+     - written by the source buffer, read by the cost lanes
+
+The incoming-motion and source halves are separate macros, so ingest and the
+source buffer fill one while the CTU in progress reads the other. The list
+store is written in the background while the list builder hands the current
+lists over in registers. The decision writer reads one CTU's list store for its
+records while the next CTU fills the other. The cost loop latches the best
+candidate's motion when it commits, so the write-back never waits for the list
+store.
+
+Above-row read-ahead
+--------------------
+
+CTU (x, y) reads 18 above-row words, at 4x4 columns 16x - 1 to 16x + 16 (B2 of
+its top-left CU to B0 of its top-right CU). When it finishes, it writes its own
+bottom row over columns 16x to 16x + 15. The next CTU (x + 1, y) needs the old
+word at column 16x + 15 as its above-left neighbor B2, and the write-back is
+about to overwrite it. The list builder therefore reads the next CTU's 18 words
+into registers before the current CTU writes back.
+
+This leaves one hazard. When the current CTU is the last in its row, the next
+CTU starts the next row and needs the row that is being written now. Only then
+is the write-back data forwarded into the read-ahead registers on an address
+match. In every other case a match is the next CTU's B2, which must keep the
+row above, so nothing is forwarded.
+
+======= =============== ========================== ==========================
+width   current CTU     next CTU, words it reads   words forwarded
+======= =============== ========================== ==========================
+1 CTU   (0, y), last    (0, y + 1), columns -1     0 to 15 (-1 and 16 are
+                        to 16                      outside the picture)
+2 CTUs  (0, y)          (1, y), columns 15 to 32   none (column 15 is B2)
+2 CTUs  (1, y), last    (0, y + 1), columns -1     16
+                        to 16
+3 CTUs  (2, y), last    (0, y + 1), columns -1     none (no address match)
+                        to 16
+======= =============== ========================== ==========================
+
+Collocated macro
+----------------
+
+Both halves of a collocated list share one macro, so an ingest write of the
+next CTU and a list builder read of the current one can meet on its port. The
+read goes first and the write waits a cycle (``mot_ready`` may drop for that
+cycle). The two touch different CTUs, so the order never changes a result.
+
+CTU schedule
+============
+
+The records follow the order of the Function section, but the work does not.
+The scheduler goes through the quadrants in z-order and, whenever the columns
+can take a strip, picks in this order:
+
+#. the next candidate of the current 16x16 CU, the chain of the quadrant;
+#. a candidate of the current quadrant's 32x32 CU;
+#. a candidate of the 64x64 CU.
+
+The 64x64 list depends only on earlier CTUs, so it is ready when the CTU
+starts, and its 20 strips of 128 cycles fill the waits of the chain
+(turnaround and reference latency). A 32x32 CU needs only earlier quadrants,
+so it can run any time during its own quadrant. The cost lanes keep state per
+size, so a 16x16, a 32x32 and a 64x64 candidate can be in flight together with
+their strips interleaved.
+
+A quadrant is final when its 16x16 CUs and its 32x32 CU, where they exist,
+are decided. Its final motion then enters the in-CTU context and the next
+quadrant's chain starts. After the fourth quadrant and the last 64x64 candidate, the 64x64 CU is
+compared with the four quadrant costs, the final right column goes to the
+left-column registers and the bottom row to the above-row store, and the
+records are sent.
+
+Throughput
+==========
+
+A column makes one pixel of a strip per row. The vertical filter takes list 0
+in one cycle and list 1 in the next, so a bi-predicted strip of H rows takes
+2H cycles. Each horizontal filter needs H + 7 rows in that time, which it
+delivers because H + 7 is at most 2H for every H of 7 or more. The second bank
+lets the horizontal filters load the next strip's first rows while the vertical
+filter finishes the current one, so the seven extra rows of the 8-tap window
+never show up as column time.
+
+Column time for five bi-predicted candidates in every CU, at 16 columns
+(planned):
+
+======== ===== ================ ======================= ==============
+CU size  CUs   strips per CU    cycles per candidate    cycles per CTU
+======== ===== ================ ======================= ==============
+64x64    1     4                4 x 128 = 512           2,560
+32x32    4     2                2 x 64 = 128            2,560
+16x16    16    1                1 x 32 = 32             2,560
+total                                                   7,680
+======== ===== ================ ======================= ==============
+
+The target of 9,000 cycles per CTU leaves 1,320 cycles for CTU boundaries,
+list building that is not hidden, and the reference latency at the start of a
+CTU. At the 16x16 rate a channel needs 23 rows in 32 cycles, so 64 outstanding
+requests cover a reference latency up to 64 x 32 / 23, about 89 cycles, before
+the columns wait.
+
+A narrow last strip takes the full 2H cycles, so fewer columns cost more than
+in proportion:
+
+======== ================ ================================ ==============
+columns  strips 64/32/16  cycles per CTU                   4K60
+======== ================ ================================ ==============
+16       4 / 2 / 1        2,560 + 2,560 + 2,560 = 7,680    yes
+12       6 / 3 / 2        3,840 + 3,840 + 5,120 = 12,800   no
+8        8 / 4 / 2        5,120 + 5,120 + 5,120 = 15,360   no (4K30)
+======== ================ ================================ ==============
+
+The 4K60 budget follows from the CTU grid of a 3840x2160 picture. It is 60
+CTUs wide and 34 high (2160 / 64 = 33.75, and the partial bottom row counts as
+a row), so 2,040 CTUs per picture and 122,400 per second at 60 pictures. At
+1.44 GHz that gives 1.44e9 / 122,400 = 11,764.7 cycles per CTU, which the
+requirements round down to 11,760. At 8 columns the 23,529 cycles of 4K30 are
+met. The measured figure is the workload run's ``cycles_per_ctu``, which will
+be entered here from its run.
+
+Clocks and resets
+=================
+
+========== ============ ============================= ======= ====================
+clock      port         func                          shift   uncertainty
+========== ============ ============================= ======= ====================
+core_clk   ``core_clk`` 694 ps (1.44 GHz)             10 ns   21 ps setup, 8 hold
+hclk       ``hclk``     2 ns (500 MHz), asynchronous  10 ns   21 ps setup, 8 hold
+========== ============ ============================= ======= ====================
+
+Two things cross between the clocks, each as a word held stable in a register
+while a request travels through an ``mce_sync``:
+
+* the configuration snapshot, from the hclk holding register into the core's
+  pending register, which ``cfg_take`` makes active at a CTU start;
+* the status, from the core back to hclk, where STATUS reads it.
+
+Each side's reset state also reaches the other through an ``mce_sync``, so a
+side that leaves reset can realign its handshake before the next transfer, and
+the hclk side sends a full snapshot whenever the core leaves reset. Every
+crossing path is bounded to one core period (694 ps) in the constraints.
+
+``core_rst_n`` goes through ``u_core_reset``, which asserts asynchronously and
+releases after two ``core_clk`` flops. Core flops reset synchronously on its
+output, because the kit's scan flop has no reset pin, and ready outputs are
+that reset ANDed with their register, so they drop as the pin falls.
+``ahb_hresetn`` is used as it arrives, since the fabric already releases it on
+hclk. What each reset does alone is given in the Function section (section
+Resets). Its minimum lengths work out as follows at the nominal clocks:
+
+============ ============================================ ===================
+reset        minimum                                      at nominal clocks
+============ ============================================ ===================
+core_rst_n   16 core_clk cycles and 5 hclk cycles         11.1 ns
+ahb_hresetn  3 hclk cycles                                6 ns
+============ ============================================ ===================
+
+Both clocks must run while either reset is low.
+
+============ =========== ========= ============================================
+mode         scan_mode   scan_en   effect
+============ =========== ========= ============================================
+func         0           0         normal operation
+shift        1           1         both clocks at 100 MHz, every clock gate open
+                                   through its test enable, the reset
+                                   synchronizer passes the pin straight through,
+                                   every port budget 3 ns
+============ =========== ========= ============================================
+
+The flops are stitched after the first global placement into 40 chains of at
+most 600 flops, each on one clock: 39 on core_clk and 1 on hclk. The planned
+21,000 flops give about 540 per core_clk chain. The hclk side is close to its
+limit: its registers (294 bits), the holding register of the same width and the
+AHB address phase, read data and synchronizers come to about 650 flops by our
+count, which the first synthesis must check against the 600 of one chain.
+
+Timing budget
+=============
+
+Each port goes to or from one flop, so a port budget leaves the rest of the
+period for one flop and a wire. The figures below are planned. They use the
+scan flop (SDFHx1, LVT) at SS as read from the library with STA at 20 ps input
+slew and 3 fF load: 71 ps clock-to-output and 37 ps setup. Setup uncertainty is
+21 ps, and 5% of the period is held back for OCV (35 ps on core_clk, 100 ps on
+hclk).
+
+===================== ========== ========= ================= =================
+interface             clock      budget    left, inputs      left, outputs
+===================== ========== ========= ================= =================
+reference cache       core_clk   280 ps    321 ps            287 ps
+source luma           core_clk   310 ps    291 ps            257 ps
+decoder motion        core_clk   380 ps    221 ps            187 ps
+decision record       core_clk   280 ps    321 ps            287 ps
+pass-through          core_clk   350 ps    251 ps            217 ps
+AHB-Lite              hclk       1,000 ps  842 ps            808 ps
+===================== ========== ========= ================= =================
+
+An input keeps the period less the budget, the uncertainty, the setup and the
+OCV share for its wire (694 - 280 - 21 - 37 - 35 = 321 ps for a reference
+response), and an output keeps the period less the budget, the uncertainty,
+the clock-to-output and the OCV share. The tightest is ``mot_ready`` with
+187 ps, less the AND with the reset, so its flop sits next to the ``mot_``
+pins.
+
+The SRAMs have a clock-to-output of 218 ps and a setup of 50 ps in their
+typical view, 240 ps and 55 ps with the 10% derate.
+
+======================= ====================================== ===========
+path                    arithmetic                             left
+======================= ====================================== ===========
+flop to flop            694 - 71 - 37 - 21 - 35                530 ps
+SRAM read to flop       694 - 240 - 37 - 21 - 35               361 ps
+flop to SRAM input      694 - 71 - 55 - 21 - 35                512 ps
+======================= ====================================== ===========
+
+530 ps is some 15 LVT gates. The filters are pipelined until LVT meets it, and
+SLVT stays under 32% of the cells.
+
+Cells, area and power
+=====================
+
+All figures here are planned. Measured ones are added from the synthesis and
+layout runs.
+
+About 21,000 of the 78,000 planned cells are flops, which become scan flops
+after the floorplan.
+
+=============== ======== ================================ ===============
+cells           count    area each                        area
+=============== ======== ================================ ===============
+scan flops      21,000   0.365 um2 (SDFHx1)               7,650 um2
+other cells     57,000   about 0.095 um2 on average       5,400 um2
+total           78,000                                    about 13,000 um2
+=============== ======== ================================ ===============
+
+This is before the clock tree and repair. Delay-oriented mapping at this
+period can add a quarter to a half to the arithmetic, which is why one column
+and the cost lanes are synthesized alone first.
+
+================= ===== ================ ===========
+macro             count size (um)        area (um2)
+================= ===== ================ ===========
+fakeram_256x64    8     16.72 x 42       5,617.9
+fakeram7_128x64   2     16.72 x 21.6     722.3
+fakeram_256x128   2     16.72 x 84       2,809.0
+total             12                     9,149.2
+================= ===== ================ ===========
+
+Power at the typical corner (0.7 V) uses the given macro estimates:
+
+=========================== ========
+part                        mW
+=========================== ========
+8 x 256x64 at 3 mW          24
+2 x 128x64 at 2 mW          4
+2 x 256x128 at 5 mW         10
+standard cells and clock    about 62
+total                       about 100
+=========================== ========
+
+That is about 143 mA and about 2.7 W/mm2 over the outline below. The power
+grid must keep the static drop within 2.5% of 0.7 V, which is 17.5 mV on each
+rail.
+
+Floorplan
+=========
+
+Outline
+-------
+
+At 62% starting utilization the core needs (13,000 + 9,149) / 0.62, about
+35,700 um2, which at 1.6:1 is about 240 by 149 um. With the core margin the die
+is about 245 by 153 um. These are planned figures, and the exact outline
+follows the first synthesis, from the synthesized cell area with flops counted
+as scan flops.
+
+Bands
+-----
+
+The floorplan follows the data flow in three bands. The reference data comes in
+at the north edge, the columns turn it into predictions right below, the cost
+lanes and scheduler sit under the columns, and the stores sit in the south
+beside the logic that uses them.
+
+.. code-block:: text
+
+                    north: ref0_, ref1_ response bytes in column order, requests at the center
+              +---------------------------------------------------------------------------+
+              |  interpolation columns 0 to 15, west to east, response registers          |
+              |                                                                           |
+              |---------------------------------------------------------------------------|
+              |      scheduler          cost lanes             decision writer            | dec_
+              +---+-----+----+-----+--+-----+----+-----+----+-----+--+-----+----+-----+---+
+              |   |     |    | abv |  | abv |    |     |    | mot |  | mot |    |     |   |
+    recon_in_ |st1| src |    |-----|ch|-----|    |     |    |-----|ch|-----|    | src |st2| recon_out_
+              |   |     |    | abv |  | abv |    | lst |    | mot |  | mot |    |     |   |
+              |   |     |    |     |  |     |    | lst |    |     |  |     |    |     |   |
+              +---------------------------------------------------------------------------+
+                   south: ahb_, clocks, resets, scan     src_              mot_
+
+In the sketch, abv is the above-row store, mot the incoming and collocated
+motion stores, lst the list store, src the source store, ch a pin channel, and
+st1 and st2 the pass-through stages. Each 256x64 column has one macro in each
+tier.
+
+==================== ======================================== ================================
+band                 contents                                 height (planned)
+==================== ======================================== ================================
+north                16 columns west to east in the order of  column cells at 65% density,
+                     the response bytes, response registers   about 57 um
+middle               scheduler and cost lanes under the       the rest, about 8 um, and the
+                     columns, decision writer at the east     gaps of the macro band
+south                12 macros in two tiers, list builder,    84 um
+                     ingest, AHB slave, source buffer,
+                     pass-through stages
+==================== ======================================== ================================
+
+The eight 256x64 macros stand in four columns of two, one per tier, and the two
+list macros are stacked in a fifth column. The two source macros (256x128)
+stand upright at the west and east ends of the combined south and middle band,
+where their 84 um match the two tiers. No macro is turned by 90 degrees,
+because the FinFET rows of the kit allow only R0, R180, MX and MY, and the
+floorplan check rejects any other orientation. Every macro has its pins on one
+edge (M4), which faces the logic or channel that uses it: the above-row pair and
+the incoming and collocated pair each face a shared channel, the west source
+macro is mirrored (MY) to face east, and a halo is left for hold buffers.
+
+The middle band is thin at the planned areas, so its logic spreads into the
+gaps between the macro columns. The first placement shows whether the cost
+lanes need a taller middle band. The source macros at the two ends put up to
+about half the die width between a source read and the cost lanes, which the
+361 ps after an SRAM read must cover.
+
+Pass-through
+------------
+
+The 512-bit pass-through enters at the west edge and leaves at the east edge,
+both at the height of the macro band. Stage 1 sits in a strip between the west
+edge and the west source macro, and stage 2 in a strip between the east source
+macro and the east edge. The hop from stage 1 to stage 2 crosses the die on
+M6 over the macro band, which the macros leave free (they block M1 to M4).
+Over 84 um that band has about 1,300 M6 tracks at the 64 nm pitch, enough for
+the 513 bits and the straps. The columns and the middle band keep their own
+M6 tracks.
+
+Pins and layers
+---------------
+
+============ ================================================ ======
+edge         ports, west to east or south to north            pins
+============ ================================================ ======
+north        response bytes 0 to 15 of both channels side by  582
+             side, requests and handshakes at the center,
+             bytes 16 to 31
+south        ``ahb_``, clocks, resets and scan in the west    432
+             third, ``src_`` in the middle third, ``mot_``
+             in the east third
+west         ``recon_in_`` at the height of the macro band    513
+east         ``recon_out_`` at the height of the macro band,  643
+             ``dec_`` above it beside the decision writer
+============ ================================================ ======
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, fed from the block's
+power pins on M9, with rails on M1 and M2 and straps on M5 to M7 only as dense
+as the drop needs.
