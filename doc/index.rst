@@ -1,0 +1,11 @@
+======================
+Merge-candidate engine
+======================
+
+.. toctree::
+   :maxdepth: 1
+
+   plan
+   interface
+   integration
+   design_review

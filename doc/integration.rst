@@ -1,0 +1,187 @@
+=========================================
+Merge-candidate engine: integration notes
+=========================================
+
+Each encoder core has one ``mce_top``, a flat block with its own timing views.
+These notes say what the encoder core and the SoC must provide around it, what
+the neighbors of the block must do with its outputs, and what the block owner
+hands over. Ports, layouts and registers are in the interface document, and
+the rules that the records follow are in the specification (section Function).
+
+Clocks and resets
+=================
+
+=============== =============================================================
+signal          what the SoC provides
+=============== =============================================================
+``core_clk``    1.44 GHz, the encoder core's clock
+``hclk``        500 MHz, the AHB-Lite fabric's clock, with no phase relation
+                to ``core_clk``
+``core_rst_n``  the encoder core's reset, shared with the decoder, the
+                reference cache, the source path, reconstruction and mode
+                decision, asserted asynchronously
+``ahb_hresetn`` the fabric's AHB-Lite reset, released synchronously to
+                ``hclk`` by the fabric
+``scan_mode``,  0 in functional operation
+``scan_en``
+=============== =============================================================
+
+The block synchronizes the release of ``core_rst_n`` itself. It does not
+synchronize ``ahb_hresetn``, which it uses as it arrives.
+
+Both clocks must run while either reset is low. The minimum lengths are those
+of the specification (section Resets):
+
+=============== ============================================ =================
+reset           minimum                                      at nominal clocks
+=============== ============================================ =================
+``core_rst_n``  16 ``core_clk`` and 5 ``hclk`` cycles,       11.1 ns
+                whichever is longer
+``ahb_hresetn`` 3 ``hclk`` cycles                            6 ns
+=============== ============================================ =================
+
+The two resets may come in any order and overlap in any way. After a core
+reset every ``core_clk`` stream restarts at a picture start, and the block
+waits for the configuration that the hclk side sends by itself, so software
+does not need to write the registers again. After an AHB reset the registers
+hold their reset values, which the core takes before its next CTU, so software
+must program them again.
+
+Mode decision
+=============
+
+The records are valid for a mode decision that codes the CUs of the final
+partition (records with ``final`` set) like this:
+
+* a skip CU as skip, with the record's merge index;
+* every other CU with its incoming motion after the 8x8 rule of the
+  specification (section Motion conversion), with an intra macroblock coded
+  intra.
+
+No-skip CUs are 16x16 only, because a CU larger than 16x16 joins the final
+partition only when it is skip. A no-skip 16x16 CU can hold up to four
+different 8x8 motions, which mode decision may code in any HEVC way (four 8x8
+CUs, or 2NxN and Nx2N partitions where the motion allows) as long as every 4x4
+block ends up with exactly that motion. Any other coding changes the motion
+field that the engine assumed for later CUs, and their merge indices then
+point at other motion. Records without ``final`` are for information.
+
+The encoder's slice header must match the configuration that the engine ran
+with:
+
+=================================== =========================================
+syntax element                      value
+=================================== =========================================
+five_minus_max_num_merge_cand       0
+log2_parallel_merge_level_minus2    0
+slice_temporal_mvp_enabled_flag     TMVP_ENABLE
+collocated_from_l0_flag             COL_FROM_L0, in B slices
+collocated_ref_idx                  the picture whose motion comes on
+                                    ``mot_`` as collocated blocks
+num_ref_idx_l0/l1_active_minus1     NUM_REF
+reference picture lists             the POC distances in POC_L0 and POC_L1,
+                                    and the H.264 index map in MAP_L0 and
+                                    MAP_L1
+weighted prediction                 none
+slices and tiles                    one of each per picture
+=================================== =========================================
+
+Collocated motion
+=================
+
+The collocated blocks on ``mot_`` must carry the final HEVC-coded motion of the
+collocated picture, because that is what the HEVC decoder holds and derives its
+temporal candidates from. H.264 motion of that picture is wrong wherever the
+two differ.
+
+The encoder core's motion writer returns the coded motion of every picture to
+the decoder-side motion buffer that feeds ``mot_`` for later pictures. For the
+engine's own output that motion is:
+
+* in a skip CU of the final partition, the record's motion word in all its
+  4x4 blocks;
+* everywhere else, the converted incoming motion (after the 8x8 rule, the
+  reference map and, in a P slice, with list 1 cleared).
+
+The motion writer keeps the top-left 4x4 block of every 16x16 block, and turns
+each reference index into the POC distance POC(picture) - POC(reference),
+clipped to -128 to 127. For example, a 32x32 skip CU at (0, 0) of CTU (3, 2)
+with motion word M gives collocated blocks 0, 1, 4 and 5 of CTU (3, 2) with the
+vectors of M and the POC distances of M's references, whatever H.264 sent for
+that area.
+
+Reference cache
+===============
+
+The reference cache answers each request with 32 luma samples of one row. It
+clamps coordinates outside the picture into it, which gives the standard's
+padded reference, and it must clamp to the same picture size that PIC_SIZE
+holds. Responses come back in request order, one for each request, and the
+engine keeps at most 64 requests outstanding on each channel. At full rate the
+engine asks for 23 rows in 32 cycles on each channel, so the 64 outstanding
+requests cover a latency of up to about 89 cycles before the throughput
+drops.
+
+Pass-through
+============
+
+The 512-bit reconstructed-pixel bus enters at the west edge and leaves at the
+east edge exactly two ``core_clk`` cycles later, in every state of the block,
+core reset included. Its flops are never reset. Reconstruction must hold
+``recon_in_valid`` low in its own reset (the same core reset), so that
+``recon_out_valid`` is low two cycles after the reset is asserted. The block
+adds no ready, so the reference cache must take every beat.
+
+Pins and timing
+===============
+
+Every port goes straight to or from a flop, except the ready outputs, which
+also pass the reset's AND. Budgets count from the mean clock arrival at the
+block's registers, with a BUFx2 driver and a 5 fF load.
+
+================== ======== ============================================ ========
+interface          edge     ports                                        budget
+================== ======== ============================================ ========
+reference cache    north    ``ref0_``, ``ref1_``                         280 ps
+source luma        south    ``src_``                                     310 ps
+decoder motion     south    ``mot_``                                     380 ps
+decision records   east     ``dec_``                                     280 ps
+AHB-Lite           south    ``ahb_``                                     1 ns
+pass-through       west in, ``recon_in_``, ``recon_out_``                350 ps
+                   east out
+clocks, resets,    south    ``core_clk``, ``hclk``, ``core_rst_n``,      3 ns in
+test                        ``scan_``                                    shift
+================== ======== ============================================ ========
+
+The response bytes of both channels lie on the north edge in byte order, west
+to east, with the request pins at the center. The pin order file gives the
+exact position of every pin.
+
+Scan
+====
+
+There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``: 39 on
+``core_clk`` and 1 on ``hclk``, each of at most 600 flops. The chains are
+stitched by location in the layout, so ``scan_out`` is tied to 0 in the RTL
+and driven only in the netlist. Shift runs at 100 MHz on both clocks with
+``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds every clock gate open
+and passes ``core_rst_n`` straight through the reset synchronizer.
+
+Deliverables
+============
+
+The block is handed over as these views. All are planned, none is built yet,
+and the top-level Makefile builds them from a clean checkout and the installed
+tools.
+
+============== ================================================================
+view           contents
+============== ================================================================
+GDS            the routed layout, merged with the cells and macros
+LEF            abstract with pins, obstructions and power pins on M9
+Liberty        timing models at the SS and FF corners
+netlist        routed Verilog netlist with the scan chains
+SPEF           extracted parasitics of the routed layout
+SDC            constraints of the func and shift modes
+pin order      every pin with its edge, layer and position
+============== ================================================================
