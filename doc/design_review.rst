@@ -155,8 +155,8 @@ entered in the run records as the runs are made.
        has no HEVC coding, so mode decision could not code the motion that
        later lists assume.
      - serious
-     - The 8x8 rule in ingest: every 4x4 block takes the motion of its 8x8's
-       top-left block, and mode decision codes exactly that motion.
+     - Ingest applies the 8x8 rule, so every 4x4 block takes the motion of
+       its 8x8's top-left block, and mode decision codes exactly that motion.
      - subpart run
    * - R2-4
      - Forwarding on every address match wrote the current CTU's bottom row

@@ -597,10 +597,11 @@ shift        1           1         both clocks at 100 MHz, every clock gate open
 
 The flops are stitched after the first global placement into 40 chains of at
 most 600 flops, each on one clock: 39 on core_clk and 1 on hclk. The planned
-21,000 flops give about 540 per core_clk chain. The hclk side is close to its
-limit: its registers (294 bits), the holding register of the same width and the
-AHB address phase, read data and synchronizers come to about 650 flops by our
-count, which the first synthesis must check against the 600 of one chain.
+21,000 flops give about 540 per core_clk chain. The hclk side is tighter. Its
+registers (294 bits), the holding register of the same width, the AHB address
+phase, the read data and the synchronizers come to about 650 flops by our
+count, more than the 600 of one chain, so the first synthesis must settle the
+hclk chain count.
 
 Timing budget
 =============
@@ -749,9 +750,10 @@ stand upright at the west and east ends of the combined south and middle band,
 where their 84 um match the two tiers. No macro is turned by 90 degrees,
 because the FinFET rows of the kit allow only R0, R180, MX and MY, and the
 floorplan check rejects any other orientation. Every macro has its pins on one
-edge (M4), which faces the logic or channel that uses it: the above-row pair and
-the incoming and collocated pair each face a shared channel, the west source
-macro is mirrored (MY) to face east, and a halo is left for hold buffers.
+edge (M4), which faces the logic or channel that uses it. The above-row pair
+and the incoming and collocated pair each face a shared channel, the west
+source macro is mirrored (MY) to face east, and a halo is left for hold
+buffers.
 
 The middle band is thin at the planned areas, so its logic spreads into the
 gaps between the macro columns. The first placement shows whether the cost
