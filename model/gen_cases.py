@@ -139,6 +139,15 @@ class Picture:
         self.col[by][bx] = (half0 if half0[0] else (0, 0, 0, 0),
                             half1 if half1[0] else (0, 0, 0, 0))
 
+    def col_candidate(self, x, y, size):
+        """Temporal candidate that the model derives for a CU at picture position (x, y)."""
+        cx = x // 64
+        cy = y // 64
+        blocks = {(bx, by): self.col[cy * 4 + by][cx * 4 + bx] for by in range(4) for bx in range(4)}
+        for by in range(1, 4):
+            blocks[(4, by)] = self.col[cy * 4 + by][cx * 4 + 4]
+        return model.temporal_candidate(self.cfg, blocks, cx, cy, x, y, size)
+
     def incoming_motion(self, mbx, mby):
         """Converted motion of a macroblock's top-left 8x8, HEVC terms."""
         if self.intra[mby][mbx]:
@@ -242,8 +251,8 @@ def random_col_block(rng, cfg, spread=40, poc=None):
 class Scene:
     """A random but coherent picture: motion regions, some intra, residuals that decide skip."""
 
-    def __init__(self, picture, rng, vocabulary=6, spread=40, intra_rate=0.06, change_rate=0.3,
-                 noskip_rate=0.25, high_cost=(4000, 9000), low_cost=(20, 400)):
+    def __init__(self, picture, rng, vocabulary=6, spread=40, intra_rate=0.06, change_rate=0.15,
+                 noskip_rate=0.2, high_cost=(2500, 4000), low_cost=(20, 400)):
         self.picture = picture
         self.rng = rng
         cfg = picture.cfg
@@ -252,9 +261,12 @@ class Scene:
         mbs_x = picture.ctus_x * 4
         mbs_y = picture.ctus_y * 4
         self.truth = [[None] * mbs_x for _ in range(mbs_y)]
+        ctu_bases = [[rng.choice(self.vocabulary) for _ in range(mbs_x // 4)] for _ in range(mbs_y // 4)]
         for qy in range(0, mbs_y, 2):
             for qx in range(0, mbs_x, 2):
-                base = rng.choice(self.vocabulary)
+                base = ctu_bases[qy // 4][qx // 4]
+                if rng.random() < 0.3:
+                    base = rng.choice(self.vocabulary)
                 for dy in range(2):
                     for dx in range(2):
                         if rng.random() < change_rate:
@@ -293,6 +305,22 @@ class Scene:
                     picture.set_col(bx, by, (0, 0, 0, 0), (0, 0, 0, 0))
                 else:
                     picture.set_col(bx, by, *random_col_block(rng, cfg, self.spread))
+
+    def whole_ctu(self, cx, cy):
+        """Paints a CTU with its 64x64 CU's temporal candidate, so that the CU can be kept."""
+        picture = self.picture
+        rng = self.rng
+        while True:
+            picture.set_col(cx * 4 + 2, cy * 4 + 2, *random_col_block(picture.rng, picture.cfg, self.spread))
+            col = picture.col_candidate(cx * 64, cy * 64, 64)
+            if col is not None and col.evaluable:
+                break
+        for mby in range(cy * 4, cy * 4 + 4):
+            for mbx in range(cx * 4, cx * 4 + 4):
+                picture.set_mb(mbx, mby, random_motion(rng, picture.cfg, self.spread),
+                               rng.randint(*self.high_cost))
+        picture.paint(cx * 64, cy * 64, 64, col.motion)
+        return col.word()
 
 
 # case output
@@ -435,8 +463,461 @@ def case_workload():
     return case
 
 
+def case_partition():
+    rng = random.Random(202)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    # LAMBDA 4 gives a rate of 0 for index 0 and 1 (half rounded up) for the rest
+    regs = make_regs(128, 64, ctrl, lam=4, skip_bias=0x20, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-1, -2])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    high = lambda: rng.randint(6000, 9000)  # noqa: E731
+    low = lambda: rng.randint(20, 60)  # noqa: E731
+
+    # CTU 0, collocated blocks first since Mb and Mc come from them
+    for by in range(4):
+        for bx in range(9):
+            picture.set_col(bx, by, *random_col_block(rng, cfg, 40))
+    picture.set_col(0, 0, (0, 0, 0, 0), (0, 0, 0, 0))
+    picture.set_col(1, 1, (0, 0, 0, 0), (0, 0, 0, 0))
+    picture.set_col(2, 2, (1, 37, -22, 1), (0, 0, 0, 0))
+    picture.set_col(2, 3, (1, -27, 14, 2), (1, 9, 30, -1))
+    ma = ((1, 0, 0, 0), (1, 0, 0, 0))
+    mb = picture.col_candidate(16, 16, 16).motion
+    mc = picture.col_candidate(16, 32, 16).motion
+    md = random_motion(rng, cfg, 40, bi=True, fraction=True)
+    me = random_motion(rng, cfg, 40, bi=True, fraction=True)
+
+    # Q0: three CUs on Ma, CU 3 on Mb from its temporal candidate
+    for mb_xy, motion in (((0, 0), ma), ((1, 0), ma), ((0, 1), ma), ((1, 1), mb)):
+        picture.set_mb(mb_xy[0], mb_xy[1], random_motion(rng, cfg, 40), high())
+        picture.paint(mb_xy[0] * 16, mb_xy[1] * 16, 16, motion)
+    # Q1: all on Mb, which its 32x32 CU finds at A1 only through Q0's final motion
+    for mbx, mby in ((2, 0), (3, 0), (2, 1), (3, 1)):
+        picture.set_mb(mbx, mby, random_motion(rng, cfg, 40), high())
+        picture.paint(mbx * 16, mby * 16, 16, mb)
+    # Q2: no-skip CUs on Md and Me, skip CUs on Mc
+    picture.set_mb(0, 2, md, low())
+    picture.paint(0, 32, 16, md)
+    picture.set_mb(1, 2, random_motion(rng, cfg, 40), high())
+    picture.paint(16, 32, 16, mc)
+    picture.set_mb(0, 3, me, low())
+    picture.paint(0, 48, 16, me)
+    picture.set_mb(1, 3, random_motion(rng, cfg, 40), high())
+    picture.paint(16, 48, 16, mc)
+    # Q3: all on Mc at index 0, so its 32x32 CU ties with the four 16x16 CUs
+    for mbx, mby in ((2, 2), (3, 2), (2, 3), (3, 3)):
+        picture.set_mb(mbx, mby, random_motion(rng, cfg, 40), high())
+        picture.paint(mbx * 16, mby * 16, 16, mc)
+
+    # CTU 1: every macroblock no-skip with its own vectors, two of them intra
+    for mby in range(4):
+        for mbx in range(4, 8):
+            if (mbx, mby) in ((5, 1), (6, 3)):
+                picture.set_intra(mbx, mby, low())
+                picture.paint(mbx * 16, mby * 16, 16, random_motion(rng, cfg, 40))
+                continue
+            motions = [random_motion(rng, cfg, 40) for _ in range(4)]
+            picture.set_mb_blocks(mbx, mby, [motions[(b // 8) * 2 + (b % 4) // 2] for b in range(16)],
+                                  low())
+            picture.paint(mbx * 16, mby * 16, 16, motions[0])
+
+    case = Case("partition", regs)
+    case.add(picture)
+    engine = case.simulate()
+
+    word_a = model.pack_motion(ma)
+    word_b = model.pack_motion(mb)
+    word_c = model.pack_motion(mc)
+
+    def best_word(cu):
+        return cu["candidates"][cu["best_index"]].word()
+
+    cu3 = find_cu(engine, 0, 16, 16, 16)
+    q0 = find_cu(engine, 0, 0, 0, 32)
+    q1 = find_cu(engine, 0, 32, 0, 32)
+    q2 = find_cu(engine, 0, 0, 32, 32)
+    q3 = find_cu(engine, 0, 32, 32, 32)
+    require(cu3["skip"] and cu3["final"] and best_word(cu3) == word_b, "Q0 CU 3 not skip on Mb")
+    require(not q0["final"] and best_word(q0) == word_a, "Q0 not split or its 32x32 best not Ma")
+    require(q1["final"] and q1["skip"] and best_word(q1) == word_b and q1["best_index"] == 0,
+            "Q1 not kept on Mb at index 0")
+    require(q1["candidates"][0].kind == "A1", "Q1 index 0 not A1")
+    require(not q2["final"], "Q2 not split")
+    small = [find_cu(engine, 0, 32 + 16 * (s & 1), 32 + 16 * (s >> 1), 16) for s in range(4)]
+    require(all(best_word(cu) == word_c and cu["best_index"] == 0 for cu in small),
+            "Q3 16x16 CUs not on Mc at index 0")
+    require(q3["final"] and q3["cost"] == sum(cu["cost"] for cu in small), "Q3 not kept on a tie")
+    require(not find_cu(engine, 0, 0, 0, 64)["final"], "CTU 0 kept its 64x64 CU")
+    second = engine.trace[1]["cus"]
+    require(all(not cu["skip"] for cu in second), "CTU 1 has a skip CU")
+    require(all(cu["final"] == (cu["size"] == 16) for cu in second), "CTU 1 not fully split")
+    require(len(set(best_word(cu) for cu in second if cu["best_index"] is not None)) > 8,
+            "CTU 1 best vectors do not differ")
+    return case
+
+
+def case_temporal():
+    rng = random.Random(303)
+    # every reference in the past, so NO_BACKWARD is 1, and L1 reference 0 is L0 reference 1
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B | CTRL_NO_BACKWARD | CTRL_COL_FROM_L0
+    regs = make_regs(192, 64, ctrl, lam=0x0128, skip_bias=0x10, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[2, 4])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    scene = Scene(picture, rng, noskip_rate=0.2)
+    scene.build()
+    for by in range(4):
+        for bx in range(13):
+            td = (rng.choice((1, 3, -2, 5)), rng.choice((2, 3, 6, -1)))
+            picture.set_col(bx, by, *random_col_block(rng, cfg, 40, poc=td))
+
+    # right-hand 16x16 CUs painted with their temporal candidate
+    targets = []
+    for cx in range(3):
+        for row in range(4):
+            x = cx * 64 + 48
+            y = row * 16
+            col = picture.col_candidate(x, y, 16)
+            if col is None or not col.evaluable:
+                continue
+            picture.set_mb(x // 16, y // 16, random_motion(rng, cfg, 40), rng.randint(5000, 8000))
+            picture.paint(x, y, 16, col.motion)
+            targets.append((cx, x & 63, y, col.word()))
+
+    # a left neighbor whose L0 half repeats the temporal L1 half on the same picture
+    col = picture.col_candidate(80, 0, 16)
+    same = ((1, col.motion[1][1], col.motion[1][2], 1), model.ZERO_HALF)
+    picture.set_mb(4, 0, same, 30)
+    picture.paint(64, 0, 16, same)
+
+    case = Case("temporal", regs)
+    case.add(picture)
+    engine = case.simulate()
+    wins = 0
+    next_ctu_wins = 0
+    for cx, x, y, word in targets:
+        cu = find_cu(engine, cx, x, y, 16)
+        best = cu["candidates"][cu["best_index"]]
+        if best.kind == "col" and best.word() == word and cu["skip"]:
+            wins += 1
+            if cx < 2 and y < 48:
+                next_ctu_wins += 1
+    require(next_ctu_wins >= 5, "too few right-hand CUs won by a temporal candidate from the next CTU")
+    require(engine.combined_dropped > 0, "no combined candidate dropped for the same picture")
+    case.notes = ("%d right-hand CUs won by the temporal candidate, %d of them from the next CTU, "
+                  "%d combined dropped" % (wins, next_ctu_wins, engine.combined_dropped))
+    return case
+
+
+def wrapped(half):
+    return (half[0], model.signed(half[1], 14), model.signed(half[2], 12), half[3])
+
+
+def case_overflow():
+    rng = random.Random(404)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(128, 64, ctrl, lam=0x0090, skip_bias=0, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-2, -1])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    scene = Scene(picture, rng, noskip_rate=0.3)
+    scene.build()
+    scene.whole_ctu(0, 0)
+
+    # CTU 1: collocated L0 halves with td -1 scale by -1 into L0 and by 2 into L1
+    overflow = ((0, -1200), (0, -1100), (4500, 0), (-4300, 20), (0, 1500))
+    for by in range(4):
+        for bx in range(4, 9):
+            mvx, mvy = overflow[(bx + 2 * by) % len(overflow)]
+            picture.set_col(bx, by, (1, mvx, mvy, -1), (0, 0, 0, 0))
+    picture.set_col(6, 2, (1, 0, -1200, -1), (0, 0, 0, 0))
+    # (17, -1024) scales to (34, -2048) in L1, which just fits
+    picture.set_col(5, 2, (1, 17, -1024, -1), (0, 0, 0, 0))
+
+    # a faulty engine would pack and choose the wrapped combined candidate in these CUs
+    painted = []
+    probe = Case("overflow", regs)
+    probe.add(picture)
+    _, engine = model.run(dict(regs), probe.motion, probe.source)
+    for cu in engine.trace[1]["cus"]:
+        if cu["size"] != 16:
+            continue
+        for cand in cu["candidates"]:
+            if cand.kind.startswith("comb") and cand.flagged[1] and not cand.flagged[0]:
+                motion = (cand.motion[0], wrapped(cand.motion[1]))
+                picture.paint(cu["x"], cu["y"], 16, motion)
+                picture.set_mb(cu["x"] // 16, cu["y"] // 16, random_motion(rng, cfg, 40),
+                               rng.randint(5000, 9000))
+                painted.append((cu["x"], cu["y"], motion))
+                break
+
+    case = Case("overflow", regs)
+    case.add(picture)
+    engine = case.simulate()
+    cus = engine.trace[1]["cus"]
+    flagged_col = sum(any(c.kind == "col" and c.flagged[1] for c in cu["candidates"]) for cu in cus)
+    flagged_comb = sum(any(c.kind.startswith("comb") and not c.evaluable for c in cu["candidates"])
+                       for cu in cus)
+    clean_comb = sum(any(c.kind.startswith("comb") and c.evaluable
+                         and cu["candidates"][int(c.kind[4])].kind == "col"
+                         for c in cu["candidates"]) for cu in cus)
+    vertical = any(c.kind == "col" and c.motion[1][2] == -2400 for cu in cus for c in cu["candidates"])
+    require(vertical, "no temporal L1 half of (0, -2400)")
+    require(flagged_comb >= 4, "too few flagged combined candidates")
+    sharp = 0
+    for x, y, motion in painted:
+        cu = find_cu(engine, 1, x & 63, y, 16)
+        prediction = engine.refs.predict(motion, x, y, 16)
+        sad = sum(abs(prediction[k][j] - picture.source[y + k][x + j])
+                  for k in range(16) for j in range(16))
+        sharp += sad < cu["best_cost"]
+    require(sharp >= 4, "too few CUs where a wrapped candidate would beat the record")
+    case.notes = ("CTU 1: %d lists with a flagged temporal half, %d with a flagged combined candidate, "
+                  "%d with a clean combined one on the temporal L0 half, %d CUs where the wrapped "
+                  "candidate would beat the record" % (flagged_col, flagged_comb, clean_comb, sharp))
+    return case
+
+
+def case_pictures2():
+    rng = random.Random(505)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B | CTRL_COL_FROM_L0
+    regs = make_regs(128, 64, ctrl, lam=0x00C0, skip_bias=0x08, num_ref=(2, 2),
+                     poc0=[1, 3], poc1=[-1, -3])
+    first = Picture(regs, rng)
+    scene = Scene(first, rng, noskip_rate=0.15, change_rate=0.1)
+    scene.build()
+    whole = scene.whole_ctu(1, 0)
+    probe = Case("pictures2", regs)
+    probe.add(first)
+    _, engine = model.run(dict(regs), probe.motion, probe.source)
+    cfg = first.cfg
+
+    # picture 2's collocated motion is picture 1's final motion at each 16x16 top-left 4x4
+    second = Picture(regs, rng)
+    scene = Scene(second, rng, noskip_rate=0.3)
+    scene.build()
+    for by in range(4):
+        for bx in range(8):
+            motion = model.unpack_motion(engine.final[(bx * 4, by * 4)])
+            halves = [(h[0], h[1], h[2], cfg.poc[lst][h[3]]) if h[0] else (0, 0, 0, 0)
+                      for lst, h in enumerate(motion)]
+            second.set_col(bx, by, *halves)
+    painted = 0
+    for mby in range(4):
+        for mbx in range(8):
+            if rng.random() < 0.4:
+                col = second.col_candidate(mbx * 16, mby * 16, 16)
+                if col is not None and col.evaluable:
+                    second.paint(mbx * 16, mby * 16, 16, col.motion)
+                    second.set_mb(mbx, mby, random_motion(rng, cfg, 40), rng.randint(5000, 9000))
+                    painted += 1
+
+    case = Case("pictures2", regs)
+    case.add(first)
+    case.add(second)
+    engine = case.simulate()
+    require(engine.trace[2]["ctu"].ctu_x == 0 and engine.trace[2]["ctu"].ctu_y == 0,
+            "picture 2 does not start at CTU (0, 0)")
+    wins = sum(cu["candidates"][cu["best_index"]].kind == "col"
+               for t in engine.trace[2:] for cu in t["cus"] if cu["best_index"] is not None)
+    require(wins >= 4, "too few temporal wins in picture 2")
+    cu = find_cu(engine, 1, 0, 0, 64)
+    require(cu["final"] and cu["candidates"][cu["best_index"]].word() == whole,
+            "picture 1 CTU 1 64x64 CU not kept")
+    case.notes = "picture 2: %d CUs painted from temporal candidates, %d won by one" % (painted, wins)
+    return case
+
+
+def case_edges():
+    rng = random.Random(606)
+    ctrl = CTRL_RUN | CTRL_TMVP
+    mapping = [2, 0, 1, 2, 1, 0, 2, 1, 0, 1, 2, 0, 1, 2, 0, 1]
+    regs = make_regs(64, 176, ctrl, lam=0x00A8, skip_bias=0x40, num_ref=(3, 1),
+                     poc0=[1, 2, 4], poc1=[5], map0=mapping)
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    scene = Scene(picture, rng, noskip_rate=0.15, change_rate=0.1)
+    # vectors reaching far outside the picture
+    scene.vocabulary[0] = ((1, -420, -300, 0), model.ZERO_HALF)
+    scene.vocabulary[1] = ((1, 610, 905, 1), model.ZERO_HALF)
+    scene.vocabulary[2] = ((1, -8190, 2047, 2), model.ZERO_HALF)
+    for row in scene.truth:
+        for index in range(len(row)):
+            if rng.random() < 0.3:
+                row[index] = scene.vocabulary[rng.randrange(3)]
+    scene.build()
+    for mby in range(11):
+        for mbx in range(4):
+            if not picture.intra[mby][mbx]:
+                picture.blocks[mby][mbx] = [picture.h264_block(
+                    picture.incoming_motion(mbx, mby), garbage_l1=True)] * 16
+    for by in range(11):
+        for bx in range(4):
+            half0, half1 = random_col_block(rng, cfg, 60, poc=(rng.choice((1, 2, 3, -1)), 3))
+            if rng.random() < 0.2:
+                half0 = (0, 0, 0, 0)
+                half1 = (1,) + half1[1:]
+            picture.set_col(bx, by, half0, half1)
+    whole = scene.whole_ctu(0, 1)
+
+    case = Case("edges", regs)
+    case.add(picture)
+    engine = case.simulate()
+    require(len(case.records) == 21 + 21 + 14, "edges record count")
+    cu = find_cu(engine, 1, 0, 0, 64)
+    require(cu["final"] and cu["candidates"][cu["best_index"]].word() == whole, "CTU 1 64x64 CU not kept")
+    for _, cu in all_cus(engine):
+        require(all(not c.motion[1][0] for c in cu["candidates"]), "P slice candidate with an L1 half")
+    zero_refs = set(c.motion[0][3] for _, cu in all_cus(engine) for c in cu["candidates"]
+                    if c.kind == "zero")
+    require(zero_refs == {0, 1, 2}, "zero candidates do not walk the three references")
+    return case
+
+
+def narrow_case(name, width, height, seed):
+    rng = random.Random(seed)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(width, height, ctrl, lam=0x0100, skip_bias=0x04, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-1, 3], map1=[1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    Scene(picture, rng, noskip_rate=0.25).build()
+
+    # each CTU's bottom-right 8x8 carries a motion of its own, no-skip
+    corners = {}
+    for cy in range(picture.ctus_y):
+        for cx in range(picture.ctus_x):
+            if (cx + 1) * 64 > width or (cy + 1) * 64 > height:
+                continue
+            corner = random_motion(rng, cfg, 40, bi=True, fraction=True)
+            region = random_motion(rng, cfg, 40)
+            for mbx, mby in ((2, 2), (3, 2), (2, 3), (3, 3)):
+                picture.set_mb(cx * 4 + mbx, cy * 4 + mby, region, rng.randint(20, 60))
+            picture.set_mb_blocks(cx * 4 + 3, cy * 4 + 3,
+                                  [corner if b in (10, 11, 14, 15) else region for b in range(16)],
+                                  rng.randint(20, 60))
+            corners[(cx, cy)] = corner
+
+    # the first CU of the CTU below-right is painted with that corner motion, and its A1 and
+    # A0 neighbors share one motion so that B2 enters the list
+    targets = []
+    for (cx, cy), corner in corners.items():
+        tx, ty = cx + 1, cy + 1
+        if tx * 64 >= width or ty * 64 >= height:
+            continue
+        left = random_motion(rng, cfg, 40)
+        picture.set_mb(tx * 4 - 1, ty * 4, left, rng.randint(20, 60))
+        picture.set_mb(tx * 4 - 1, ty * 4 + 1, left, rng.randint(20, 60))
+        picture.set_mb(tx * 4, ty * 4, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
+        picture.paint(tx * 64, ty * 64, 16, corner)
+        targets.append((ty * picture.ctus_x + tx, model.pack_motion(corner)))
+
+    case = Case(name, regs)
+    case.add(picture)
+    engine = case.simulate()
+    b2_wins = 0
+    for ctu_index, word in targets:
+        cu = find_cu(engine, ctu_index, 0, 0, 16)
+        best = cu["candidates"][cu["best_index"]]
+        require(best.kind == "B2" and best.word() == word and cu["skip"],
+                "CU at a CTU corner not won by B2 from the CTU above-left")
+        b2_wins += 1
+    for (cx, cy), corner in corners.items():
+        require(engine.final[(cx * 16 + 15, cy * 16 + 15)] == model.pack_motion(corner),
+                "CTU corner motion lost")
+    b2 = sum(any(c.kind == "B2" for c in cu["candidates"]) for _, cu in all_cus(engine))
+    case.notes = "%d corner CUs won by B2 across CTUs, %d lists hold B2" % (b2_wins, b2)
+    return case
+
+
+def case_subpart():
+    rng = random.Random(707)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(128, 64, ctrl, lam=0x0040, skip_bias=0, num_ref=(2, 2),
+                     poc0=[2, 4], poc1=[-2, -4])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    for by in range(4):
+        for bx in range(9):
+            picture.set_col(bx, by, *random_col_block(rng, cfg, 40))
+
+    # even macroblocks carry 8x4, 4x8 and 4x4 sub-partitions and stay no-skip
+    for mby in range(4):
+        for mbx in range(8):
+            if (mbx + mby) % 2:
+                continue
+            motions = []
+            for quarter in range(4):
+                base = random_motion(rng, cfg, 40)
+                shape = rng.choice(("8x4", "4x8", "4x4", "8x8"))
+                parts = []
+                for part in range(4):
+                    if shape == "8x8" or part == 0:
+                        parts.append(base)
+                    elif shape == "8x4" and part == 1:
+                        parts.append(base)
+                    elif shape == "4x8" and part == 2:
+                        parts.append(base)
+                    else:
+                        parts.append(tuple(
+                            (h[0], h[1] + rng.choice((-9, -5, 3, 7)), h[2] + rng.choice((-6, 2, 5)), h[3])
+                            if h[0] else h for h in base))
+                motions.append(parts)
+            blocks = []
+            for b in range(16):
+                row, column = divmod(b, 4)
+                quarter = (row // 2) * 2 + column // 2
+                part = (row % 2) * 2 + column % 2
+                blocks.append(motions[quarter][part])
+            picture.set_mb_blocks(mbx, mby, blocks, rng.randint(20, 80))
+            picture.paint(mbx * 16, mby * 16, 16, motions[0][0])
+
+    # odd macroblocks are painted with their left neighbor's bottom-right 8x8 motion (A1)
+    targets = []
+    for mby in range(4):
+        for mbx in range(8):
+            if (mbx + mby) % 2 == 0:
+                continue
+            picture.set_mb(mbx, mby, random_motion(rng, cfg, 40), rng.randint(5000, 9000))
+            if mbx == 0:
+                picture.paint(0, mby * 16, 16, random_motion(rng, cfg, 40))
+                continue
+            left = picture.blocks[mby][mbx - 1]
+            corner = tuple((h[0], h[1], h[2], cfg.map[lst][h[3]]) if h[0] else model.ZERO_HALF
+                           for lst, h in enumerate(left[10]))
+            own = tuple((h[0], h[1], h[2], cfg.map[lst][h[3]]) if h[0] else model.ZERO_HALF
+                        for lst, h in enumerate(left[15]))
+            picture.paint(mbx * 16, mby * 16, 16, corner)
+            targets.append((mbx // 4, (mbx % 4) * 16, mby * 16, model.pack_motion(corner), corner != own))
+
+    case = Case("subpart", regs)
+    case.add(picture)
+    engine = case.simulate()
+    wins = 0
+    sharp = 0
+    for ctu_index, x, y, word, differs in targets:
+        cu = find_cu(engine, ctu_index, x, y, 16)
+        best = cu["candidates"][cu["best_index"]]
+        if best.kind == "A1" and best.word() == word:
+            wins += 1
+            sharp += differs
+    require(sharp >= 6, "too few CUs won by an 8x8 word that differs from its own 4x4 motion")
+    case.notes = "%d CUs won by the A1 8x8 word, %d where the 4x4's own motion differs" % (wins, sharp)
+    return case
+
+
 CASES = {
     "workload": case_workload,
+    "partition": case_partition,
+    "temporal": case_temporal,
+    "overflow": case_overflow,
+    "pictures2": case_pictures2,
+    "edges": case_edges,
+    "narrow1": lambda: narrow_case("narrow1", 64, 80, 801),
+    "narrow2": lambda: narrow_case("narrow2", 128, 80, 802),
+    "narrow3": lambda: narrow_case("narrow3", 176, 80, 803),
+    "subpart": case_subpart,
 }
 
 

@@ -392,6 +392,7 @@ class Engine:
         self.trace = []
         self.rows_total = 0
         self.rows_evaluated = 0
+        self.combined_dropped = 0
 
     # neighbor motion
 
@@ -456,6 +457,7 @@ class Engine:
                     continue
                 same_picture = cfg.poc[0][half0[3]] == cfg.poc[1][half1[3]]
                 if same_picture and half0[1:3] == half1[1:3]:
+                    self.combined_dropped += 1
                     continue
                 candidates.append(Candidate((half0, half1), (first.flagged[0], second.flagged[1]),
                                             "comb%d%d" % (i, j)))
