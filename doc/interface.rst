@@ -14,12 +14,14 @@ Stream conventions
 
 A word moves on a rising edge of ``core_clk`` at which both valid and ready are
 high. A sender holds valid and the word until the transfer, and ready may
-change at any time. The engine's own valid outputs follow the same rule. No
-engine output depends combinationally on an input, so each port is one flop
-and a wire away from the pins.
+change at any time. The engine's own valid outputs follow the same rule. Apart from
+the fall of the ready outputs in reset, no engine output depends
+combinationally on an input, so each port is one flop and a wire away from the
+pins.
 
 While ``core_rst_n`` is low, and until the core logic has left reset, every
-ready and valid output on ``core_clk`` is low. Ready outputs go low as the
+ready and valid output on ``core_clk`` is low, except ``recon_out_valid`` (section
+Pass-through). Ready outputs go low as the
 reset is asserted, without waiting for a clock edge. A word is taken from the
 first edge after reset at which the unit behind the port can take it.
 

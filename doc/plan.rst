@@ -42,7 +42,10 @@ sub-partitions into one 8x8 prediction unit, which HEVC can code (it has no
 4x4 inter prediction unit). Mode decision must code no-skip CUs with exactly
 this motion (integration notes).
 
-A collocated half is used as received, with list 1 ignored in a P slice.
+A collocated half is used as received, in P slices too, because the
+standard's collocated motion (clause 8.5.3.2.9) has no slice-type condition.
+In a P slice the standard infers collocated_from_l0_flag as 1, so software
+sets COL_FROM_L0 there.
 
 CTU schedule
 ------------
@@ -52,6 +55,12 @@ records, is: for each 32x32 quadrant q from 0 to 3 in z-order, its four 16x16
 CUs in z-order and then its 32x32 CU, and last the 64x64 CU. The order in
 which candidates are worked in time is the scheduler's choice and never
 changes a result.
+
+A CTU starts when its motion and source words are complete. Just before it
+starts, the core takes the newest configuration snapshot that has arrived. It
+starts the CTU only if RUN is 1 in that configuration, and otherwise waits,
+taking each newer snapshot as it arrives. Pictures are 16 to 4,096 pixels wide
+and high, in multiples of 16.
 
 A CU is evaluated only if it lies wholly inside the picture. A 16x16 CU outside
 the picture does not exist, and a larger CU that crosses the right or bottom
@@ -87,8 +96,8 @@ Spatial candidates A1, B1, B0, A0 and B2 follow clause 8.5.3.2.3, with its
 pruning. The temporal candidate follows clause 8.5.3.2.8 with reference index
 0, slice_temporal_mvp_enabled_flag equal to TMVP_ENABLE,
 collocated_from_l0_flag equal to COL_FROM_L0 and NoBackwardPredFlag equal to
-NO_BACKWARD. The bottom-right block is used only if it lies in the same CTU row
-and inside the picture, else the center block. The collocated picture's POC
+NO_BACKWARD. The bottom-right block is used when it lies in the same CTU row,
+inside the picture, and is not intra. Otherwise the center block is used. The collocated picture's POC
 distance ``td`` comes from the collocated half and the current one ``tb`` is
 POC_LX of reference 0. When ``td`` equals ``tb``, or ``td`` is 0, the vector is
 taken unscaled, otherwise it is scaled as in clause 8.5.3.2.8:
@@ -125,10 +134,13 @@ where ``bins`` is the length of the truncated unary merge index, and the SAD
 covers every pixel of the CU. The best candidate has the lowest cost, and the
 lower merge index wins a tie.
 
-With ET_ENABLE set, a candidate's evaluation stops as soon as its partial cost
-(the rate term plus the SAD of the rows so far) is equal to or above the best
-complete cost of its CU so far. Such a candidate could not have become best,
-so early termination changes only the time that a CTU takes, never a record.
+The candidates of one CU are evaluated in merge-index order, although the
+scheduler may interleave candidates of different CUs. With ET_ENABLE set, a
+candidate's evaluation stops as soon as its partial cost (the rate term plus
+the SAD of the rows so far) is equal to or above the best complete cost of its
+CU so far. Such a candidate comes after the best one and costs at least as
+much, so it could not have become best, and early termination changes only the
+time that a CTU takes, never a record.
 
 Skip decision
 -------------
