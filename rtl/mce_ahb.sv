@@ -1,0 +1,434 @@
+// AHB-Lite register slave with the configuration and status crossings
+//
+// The registers live on hclk. Any write, an AHB reset, or a core reset marks the configuration for
+// sending, and the hclk side copies all RW registers into a holding register when no transfer is in
+// flight and toggles a request. The core side catches the request through a synchronizer, loads the
+// holding register into its pending register and toggles the acknowledge one cycle later, and the
+// scheduler moves pending into cfg at a CTU start. Status crosses the other way with the same toggle
+// handshake, resent whenever the previous transfer has been acknowledged.
+module mce_ahb (
+  // AHB-Lite slave
+  input  logic                 hclk,
+  input  logic                 ahb_hresetn,
+  input  logic                 ahb_hsel,
+  input  logic [11:0]          ahb_haddr,
+  input  logic [1:0]           ahb_htrans,
+  input  logic                 ahb_hwrite,
+  input  logic [2:0]           ahb_hsize,
+  input  logic [31:0]          ahb_hwdata,
+  input  logic                 ahb_hready,
+  output logic                 ahb_hreadyout,
+  output logic [31:0]          ahb_hrdata,
+  output logic                 ahb_hresp,
+
+  // core side
+  input  logic                 core_clk,
+  input  logic                 core_reset_n,
+  output mce_pkg::config_t     cfg,
+  output logic                 cfg_valid,
+  output logic                 cfg_pending,
+  input  logic                 cfg_take,
+  input  mce_pkg::status_t     status
+);
+
+  import mce_pkg::*;
+
+  // register indices
+  localparam logic [3:0] REG_CTRL      = 4'd0;
+  localparam logic [3:0] REG_LAMBDA    = 4'd1;
+  localparam logic [3:0] REG_SKIP_BIAS = 4'd2;
+  localparam logic [3:0] REG_PIC_SIZE  = 4'd3;
+  localparam logic [3:0] REG_NUM_REF   = 4'd4;
+  localparam logic [3:0] REG_POC_L0_LO = 4'd5;
+  localparam logic [3:0] REG_POC_L0_HI = 4'd6;
+  localparam logic [3:0] REG_POC_L1_LO = 4'd7;
+  localparam logic [3:0] REG_POC_L1_HI = 4'd8;
+  localparam logic [3:0] REG_MAP_L0_LO = 4'd9;
+  localparam logic [3:0] REG_MAP_L0_HI = 4'd10;
+  localparam logic [3:0] REG_MAP_L1_LO = 4'd11;
+  localparam logic [3:0] REG_MAP_L1_HI = 4'd12;
+  localparam logic [3:0] REG_STATUS    = 4'd15;
+
+  localparam logic [23:0] MAP_IDENTITY = 24'o76543210;
+
+  // flops that the other side reads
+  logic    request_q;
+  logic    ack_q;
+  logic    pending_q;
+  logic    status_request_q;
+  config_t config_hold_q;
+  status_t status_hold_q;
+
+  // ---------------------------------------------------------------------------------------------
+  // hclk side
+  // ---------------------------------------------------------------------------------------------
+
+  // address decode
+  logic [3:0] address_index;
+  logic       address_hit;
+
+  always_comb begin
+    address_hit   = 1'b1;
+    address_index = REG_STATUS;
+    case (ahb_haddr[11:2])
+      10'h000: address_index = REG_CTRL;
+      10'h001: address_index = REG_LAMBDA;
+      10'h002: address_index = REG_SKIP_BIAS;
+      10'h003: address_index = REG_PIC_SIZE;
+      10'h004: address_index = REG_NUM_REF;
+      10'h008: address_index = REG_POC_L0_LO;
+      10'h009: address_index = REG_POC_L0_HI;
+      10'h00A: address_index = REG_POC_L1_LO;
+      10'h00B: address_index = REG_POC_L1_HI;
+      10'h00C: address_index = REG_MAP_L0_LO;
+      10'h00D: address_index = REG_MAP_L0_HI;
+      10'h00E: address_index = REG_MAP_L1_LO;
+      10'h00F: address_index = REG_MAP_L1_HI;
+      10'h040: address_index = REG_STATUS;
+      default: address_hit = 1'b0;
+    endcase
+  end
+
+  logic access;
+  logic access_error;
+  logic access_read;
+  logic access_write;
+
+  assign access       = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign access_error = access & (~address_hit
+                                  | (ahb_haddr[1:0] != 2'b00)
+                                  | (ahb_hsize != 3'b010)
+                                  | (ahb_hwrite & (address_index == REG_STATUS)));
+  assign access_read  = access & ~access_error & ~ahb_hwrite;
+  assign access_write = access & ~access_error & ahb_hwrite;
+
+  // data phase
+  logic       write_phase_q;
+  logic [3:0] write_index_q;
+  logic       hreadyout_q;
+  logic       hresp_q;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      write_phase_q <= 1'b0;
+      hreadyout_q   <= 1'b1;
+      hresp_q       <= 1'b0;
+    end else begin
+      write_phase_q <= access_write;
+      hreadyout_q   <= ~access_error;
+      hresp_q       <= access_error | ~hreadyout_q;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    write_index_q <= address_index;
+  end
+
+  logic [12:0] write_enable;
+
+  always_comb begin
+    for (int i = 0; i < 13; i++)
+      write_enable[i] = write_phase_q & (write_index_q == 4'(i));
+  end
+
+  // registers, with the value they take at this edge
+  logic [5:0]  ctrl_q;
+  logic [15:0] lambda_q;
+  logic [15:0] skip_bias_q;
+  logic [12:0] pic_width_q;
+  logic [12:0] pic_height_q;
+  logic [2:0]  num_ref_l0_q;
+  logic [2:0]  num_ref_l1_q;
+  logic [31:0] poc_q [4];
+  logic [23:0] map_q [4];
+
+  logic [5:0]  ctrl_d;
+  logic [15:0] lambda_d;
+  logic [15:0] skip_bias_d;
+  logic [12:0] pic_width_d;
+  logic [12:0] pic_height_d;
+  logic [2:0]  num_ref_l0_d;
+  logic [2:0]  num_ref_l1_d;
+  logic [31:0] poc_d [4];
+  logic [23:0] map_d [4];
+
+  // MAP registers keep three bits of each nibble
+  function automatic logic [23:0] map_pack(input logic [31:0] word);
+    logic [23:0] packed_map;
+    for (int i = 0; i < 8; i++)
+      packed_map[3*i +: 3] = word[4*i +: 3];
+    return packed_map;
+  endfunction
+
+  function automatic logic [31:0] map_unpack(input logic [23:0] packed_map);
+    logic [31:0] word;
+    word = '0;
+    for (int i = 0; i < 8; i++)
+      word[4*i +: 3] = packed_map[3*i +: 3];
+    return word;
+  endfunction
+
+  always_comb begin
+    ctrl_d       = write_enable[REG_CTRL]      ? ahb_hwdata[5:0]   : ctrl_q;
+    lambda_d     = write_enable[REG_LAMBDA]    ? ahb_hwdata[15:0]  : lambda_q;
+    skip_bias_d  = write_enable[REG_SKIP_BIAS] ? ahb_hwdata[15:0]  : skip_bias_q;
+    pic_width_d  = write_enable[REG_PIC_SIZE]  ? ahb_hwdata[12:0]  : pic_width_q;
+    pic_height_d = write_enable[REG_PIC_SIZE]  ? ahb_hwdata[28:16] : pic_height_q;
+    num_ref_l0_d = write_enable[REG_NUM_REF]   ? ahb_hwdata[2:0]   : num_ref_l0_q;
+    num_ref_l1_d = write_enable[REG_NUM_REF]   ? ahb_hwdata[6:4]   : num_ref_l1_q;
+    for (int i = 0; i < 4; i++) begin
+      poc_d[i] = write_enable[REG_POC_L0_LO + 4'(i)] ? ahb_hwdata : poc_q[i];
+      map_d[i] = write_enable[REG_MAP_L0_LO + 4'(i)] ? map_pack(ahb_hwdata) : map_q[i];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      ctrl_q       <= '0;
+      lambda_q     <= '0;
+      skip_bias_q  <= '0;
+      pic_width_q  <= 13'd3840;
+      pic_height_q <= 13'd2160;
+      num_ref_l0_q <= '0;
+      num_ref_l1_q <= '0;
+      for (int i = 0; i < 4; i++) begin
+        poc_q[i] <= '0;
+        map_q[i] <= MAP_IDENTITY;
+      end
+    end else begin
+      ctrl_q       <= ctrl_d;
+      lambda_q     <= lambda_d;
+      skip_bias_q  <= skip_bias_d;
+      pic_width_q  <= pic_width_d;
+      pic_height_q <= pic_height_d;
+      num_ref_l0_q <= num_ref_l0_d;
+      num_ref_l1_q <= num_ref_l1_d;
+      for (int i = 0; i < 4; i++) begin
+        poc_q[i] <= poc_d[i];
+        map_q[i] <= map_d[i];
+      end
+    end
+  end
+
+  // core state seen on hclk
+  logic core_reset_n_hclk;
+  logic core_in_reset;
+  logic core_pending_hclk;
+
+  mce_sync u_core_reset_to_hclk (
+    .clk (hclk),
+    .d   (core_reset_n),
+    .q   (core_reset_n_hclk)
+  );
+
+  assign core_in_reset = ~core_reset_n_hclk;
+
+  // status receiver
+  logic    status_request_hclk;
+  logic    status_seen_q;
+  logic    status_ack_q;
+  status_t status_q;
+
+  mce_sync u_status_request_to_hclk (
+    .clk (hclk),
+    .d   (status_request_q),
+    .q   (status_request_hclk)
+  );
+
+  always_ff @(posedge hclk) begin
+    status_seen_q <= status_request_hclk;
+    status_ack_q  <= status_seen_q;
+  end
+
+  // Cleared for as long as the core is seen in reset, so that a transfer started before the reset
+  // cannot leave a stale count behind.
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn || core_in_reset)
+      status_q <= '0;
+    else if (status_request_hclk != status_seen_q)
+      status_q <= status_hold_q;
+  end
+
+  // configuration sender
+  logic    ack_hclk;
+  logic    marked_q;
+  logic    settled_q;
+  logic    in_flight;
+  logic    send;
+  config_t config_now;
+
+  mce_sync u_ack_to_hclk (
+    .clk (hclk),
+    .d   (ack_q),
+    .q   (ack_hclk)
+  );
+
+  assign config_now.run               = ctrl_q[0];
+  assign config_now.et_enable         = ctrl_q[1];
+  assign config_now.tmvp_enable       = ctrl_q[2];
+  assign config_now.slice_b           = ctrl_q[3];
+  assign config_now.col_from_l0       = ctrl_q[4];
+  assign config_now.no_backward       = ctrl_q[5];
+  assign config_now.lambda            = lambda_q;
+  assign config_now.skip_bias         = skip_bias_q;
+  assign config_now.pic_width         = pic_width_q;
+  assign config_now.pic_height        = pic_height_q;
+  assign config_now.num_ref_l0_minus1 = num_ref_l0_q;
+  assign config_now.num_ref_l1_minus1 = num_ref_l1_q;
+  assign config_now.poc_l0            = {poc_q[1], poc_q[0]};
+  assign config_now.poc_l1            = {poc_q[3], poc_q[2]};
+  assign config_now.map_l0            = {map_q[1], map_q[0]};
+  assign config_now.map_l1            = {map_q[3], map_q[2]};
+
+  // The request toggle is never reset, so a transfer in flight at an AHB reset completes with the
+  // unchanged holding register. The first send after an AHB reset waits one more cycle, so that the
+  // core has seen the reset end before the request reaches it.
+  assign in_flight = request_q != ack_hclk;
+  assign send      = marked_q & settled_q & ~in_flight & ~core_in_reset;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      marked_q  <= 1'b1;
+      settled_q <= 1'b0;
+    end else begin
+      marked_q  <= write_phase_q | core_in_reset | (marked_q & ~send);
+      settled_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (send) begin
+      request_q     <= ~request_q;
+      config_hold_q <= config_now;
+    end
+  end
+
+  // read data, with a write of this edge forwarded
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (address_index)
+      REG_CTRL:      read_value[5:0]   = ctrl_d;
+      REG_LAMBDA:    read_value[15:0]  = lambda_d;
+      REG_SKIP_BIAS: read_value[15:0]  = skip_bias_d;
+      REG_PIC_SIZE:  read_value        = {3'b000, pic_height_d, 3'b000, pic_width_d};
+      REG_NUM_REF:   read_value[6:0]   = {num_ref_l1_d, 1'b0, num_ref_l0_d};
+      REG_POC_L0_LO: read_value        = poc_d[0];
+      REG_POC_L0_HI: read_value        = poc_d[1];
+      REG_POC_L1_LO: read_value        = poc_d[2];
+      REG_POC_L1_HI: read_value        = poc_d[3];
+      REG_MAP_L0_LO: read_value        = map_unpack(map_d[0]);
+      REG_MAP_L0_HI: read_value        = map_unpack(map_d[1]);
+      REG_MAP_L1_LO: read_value        = map_unpack(map_d[2]);
+      REG_MAP_L1_HI: read_value        = map_unpack(map_d[3]);
+      default: begin
+        read_value[15:0] = status_q.ctu_count;
+        read_value[16]   = status_q.busy;
+        read_value[17]   = ~core_in_reset & (marked_q | in_flight | core_pending_hclk);
+        read_value[18]   = core_in_reset;
+      end
+    endcase
+  end
+
+  logic [31:0] hrdata_q;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn)
+      hrdata_q <= '0;
+    else
+      hrdata_q <= access_read ? read_value : 32'h0;
+  end
+
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp     = hresp_q;
+  assign ahb_hrdata    = hrdata_q;
+
+  // ---------------------------------------------------------------------------------------------
+  // core_clk side
+  // ---------------------------------------------------------------------------------------------
+
+  logic ahb_reset_n_core;
+  logic ahb_in_reset;
+
+  mce_sync u_ahb_reset_to_core (
+    .clk (core_clk),
+    .d   (ahb_hresetn),
+    .q   (ahb_reset_n_core)
+  );
+
+  assign ahb_in_reset = ~ahb_reset_n_core;
+
+  // configuration receiver
+  logic    request_core;
+  logic    request_seen_q;
+  logic    capture;
+  logic    take;
+  logic    valid_q;
+  config_t pending_config_q;
+  config_t active_config_q;
+
+  mce_sync u_request_to_core (
+    .clk (core_clk),
+    .d   (request_q),
+    .q   (request_core)
+  );
+
+  // The receiver follows the request in every state, which realigns the handshake during a core
+  // reset.
+  assign capture = (request_core != request_seen_q) & core_reset_n;
+
+  assign take = cfg_take & pending_q;
+
+  always_ff @(posedge core_clk) begin
+    request_seen_q <= request_core;
+    ack_q          <= request_seen_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture)
+      pending_config_q <= config_hold_q;
+    if (take)
+      active_config_q <= pending_config_q;
+  end
+
+  // An AHB reset drops the pending and the active snapshot, because the core must wait for the one
+  // that carries the reset values.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || ahb_in_reset) begin
+      pending_q <= 1'b0;
+      valid_q   <= 1'b0;
+    end else begin
+      pending_q <= capture | (pending_q & ~take);
+      valid_q   <= valid_q | take;
+    end
+  end
+
+  assign cfg         = active_config_q;
+  assign cfg_valid   = valid_q;
+  assign cfg_pending = pending_q;
+
+  // status sender
+  logic status_ack_core;
+
+  mce_sync u_status_ack_to_core (
+    .clk (core_clk),
+    .d   (status_ack_q),
+    .q   (status_ack_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && (status_request_q == status_ack_core)) begin
+      status_request_q <= ~status_request_q;
+      status_hold_q    <= status;
+    end
+  end
+
+  // pending snapshot seen on hclk; it rises a cycle ahead of the acknowledge
+  mce_sync u_pending_to_hclk (
+    .clk (hclk),
+    .d   (pending_q),
+    .q   (core_pending_hclk)
+  );
+
+endmodule

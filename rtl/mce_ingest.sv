@@ -1,0 +1,344 @@
+// Motion ingest: decoder motion words into two CTU halves of motion, collocated and residual stores
+//
+// Words pass through a two-entry queue so that mot_ready can come from a flop. Each 8x8 keeps only the
+// H.264 word of its top-left 4x4 block, so the motion store holds 64 raw words per CTU, and intra
+// macroblocks store zero words. Collocated blocks go to u_col_l0 and u_col_l1 with the half in address
+// bit 7; a control read there takes the macro first and the queued write waits. Reads return converted
+// words two cycles after the request, using the reference map and slice type of the active cfg.
+module mce_ingest (
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  mce_pkg::config_t          cfg,
+
+  // decoder motion
+  input  logic                      mot_valid,
+  output logic                      mot_ready,
+  input  logic [127:0]              mot_data,
+
+  // oldest complete CTU
+  output logic                      ctu_valid,
+  output logic [6:0]                ctu_x,
+  output logic [6:0]                ctu_y,
+  output logic [15:0][19:0]         residual,
+  input  logic                      ctu_release,
+
+  // motion read port
+  input  logic                      mot_rd_en,
+  input  logic [7:0]                mot_rd_addr,
+  output mce_pkg::motion_t          mot_rd_data,
+
+  // collocated read port
+  input  logic                      col_rd_en,
+  input  logic [4:0]                col_rd_addr,
+  output mce_pkg::colocated_half_t  col_rd_l0,
+  output mce_pkg::colocated_half_t  col_rd_l1
+);
+
+  import mce_pkg::*;
+
+  localparam logic [1:0] KIND_HEADER    = 2'd0;
+  localparam logic [1:0] KIND_MACRO     = 2'd1;
+  localparam logic [1:0] KIND_PAIR      = 2'd2;
+  localparam logic [1:0] KIND_COLOCATED = 2'd3;
+
+  localparam logic [7:0] LAST_WORD      = 8'(MOTION_WORDS_PER_CTU - 1);
+  localparam logic [7:0] FIRST_COLOCATED = 8'd145;
+
+  // Bits 69:0 carry every field that is used: the header, the macroblock header, the first block of
+  // a pair (the 8x8 top-left rule drops the second) and a collocated block.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        half;
+    logic [3:0]  macroblock;
+    logic [2:0]  pair;
+    logic [4:0]  colocated;
+    logic [69:0] data;
+  } entry_t;
+
+  // ---------------------------------------------------------------------------------------------
+  // input side
+  // ---------------------------------------------------------------------------------------------
+
+  logic       ready_q;
+  logic       accept;
+  logic [7:0] word_q;
+  logic [3:0] macroblock_q;
+  logic [3:0] slot_q;
+  logic       in_half_q;
+  logic [1:0] used_q;
+  logic [1:0] full_q;
+  logic       oldest_q;
+  logic       release_now;
+
+  assign accept      = mot_valid & ready_q;
+  assign mot_ready   = ready_q & reset_n;
+  assign release_now = ctu_release & full_q[oldest_q];
+
+  // position of the accepted word
+  entry_t incoming;
+
+  always_comb begin
+    incoming.half       = in_half_q;
+    incoming.macroblock = macroblock_q;
+    incoming.pair       = 3'(slot_q - 4'd1);
+    incoming.colocated  = 5'(word_q - FIRST_COLOCATED);
+    incoming.data       = mot_data[69:0];
+    if (word_q == 8'd0)
+      incoming.kind = KIND_HEADER;
+    else if (word_q >= FIRST_COLOCATED)
+      incoming.kind = KIND_COLOCATED;
+    else if (slot_q == 4'd0)
+      incoming.kind = KIND_MACRO;
+    else
+      incoming.kind = KIND_PAIR;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_q       <= '0;
+      macroblock_q <= '0;
+      slot_q       <= '0;
+      in_half_q    <= 1'b0;
+    end else if (accept) begin
+      word_q <= (word_q == LAST_WORD) ? 8'd0 : word_q + 8'd1;
+      if (word_q == LAST_WORD)
+        in_half_q <= ~in_half_q;
+      if (word_q != 8'd0 && word_q < FIRST_COLOCATED) begin
+        slot_q <= (slot_q == 4'd8) ? 4'd0 : slot_q + 4'd1;
+        if (slot_q == 4'd8)
+          macroblock_q <= macroblock_q + 4'd1;
+      end
+    end
+  end
+
+  // queue
+  entry_t     queue_q [2];
+  logic       write_pointer_q;
+  logic       read_pointer_q;
+  logic [1:0] count_q;
+  entry_t     head;
+  logic       head_valid;
+  logic       pop;
+
+  assign head       = queue_q[read_pointer_q];
+  assign head_valid = count_q != 2'd0;
+  assign pop        = head_valid & ~((head.kind == KIND_COLOCATED) & col_rd_en);
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      queue_q[write_pointer_q] <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer_q <= 1'b0;
+      read_pointer_q  <= 1'b0;
+      count_q         <= '0;
+    end else begin
+      write_pointer_q <= write_pointer_q ^ accept;
+      read_pointer_q  <= read_pointer_q ^ pop;
+      count_q         <= count_q + {1'b0, accept} - {1'b0, pop};
+    end
+  end
+
+  // A half is taken by its first word and given back by its release. Ready is worked out for both
+  // values of accept, so that mot_valid only picks one at the end.
+  logic [1:0] used_released;
+  logic       room_if_accept;
+  logic       room_if_idle;
+  logic       half_if_accept;
+  logic       half_if_idle;
+
+  always_comb begin
+    used_released = used_q;
+    if (release_now)
+      used_released[oldest_q] = 1'b0;
+
+    room_if_accept = (count_q == 2'd0) | ((count_q == 2'd1) & pop);
+    room_if_idle   = (count_q != 2'd2) | pop;
+
+    if (word_q == LAST_WORD)
+      half_if_accept = ~used_released[~in_half_q];
+    else
+      half_if_accept = 1'b1;
+    half_if_idle = (word_q != 8'd0) | ~used_released[in_half_q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+      used_q  <= '0;
+    end else begin
+      ready_q <= accept ? (room_if_accept & half_if_accept) : (room_if_idle & half_if_idle);
+      used_q  <= used_released;
+      if (accept && word_q == 8'd0)
+        used_q[in_half_q] <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // processing side
+  // ---------------------------------------------------------------------------------------------
+
+  logic              intra_q;
+  logic [6:0]        ctu_x_q [2];
+  logic [6:0]        ctu_y_q [2];
+  logic [15:0][19:0] residual_q [2];
+
+  always_ff @(posedge clk) begin
+    if (pop && head.kind == KIND_HEADER) begin
+      ctu_x_q[head.half] <= head.data[6:0];
+      ctu_y_q[head.half] <= head.data[14:8];
+    end
+    if (pop && head.kind == KIND_MACRO) begin
+      intra_q                                  <= head.data[0];
+      residual_q[head.half][head.macroblock] <= head.data[20:1];
+    end
+  end
+
+  // motion store writes, one for each 8x8: pairs 0, 1, 4 and 5 start one
+  logic       motion_write;
+  logic [5:0] motion_write_address;
+  logic [5:0] motion_read_address;
+  logic [1:0] motion_ce;
+  logic [1:0] motion_we;
+  logic [7:0] motion_address [2];
+  logic [63:0] motion_wdata;
+  logic [63:0] motion_rdata [2];
+
+  assign motion_write         = pop & (head.kind == KIND_PAIR) & ~head.pair[1];
+  assign motion_write_address = {head.macroblock[3:2], head.pair[2], head.macroblock[1:0], head.pair[0]};
+  assign motion_read_address  = {mot_rd_addr[7:5], mot_rd_addr[3:1]};
+  assign motion_wdata         = intra_q ? 64'h0 : {2'b00, head.data[61:0]};
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      motion_we[h]      = motion_write & (head.half == 1'(h));
+      motion_ce[h]      = motion_we[h] | (mot_rd_en & (oldest_q == 1'(h)));
+      motion_address[h] = {2'b00, motion_we[h] ? motion_write_address : motion_read_address};
+    end
+  end
+
+  mce_sram_256x64 u_motion0 (
+    .clk   (clk),
+    .ce    (motion_ce[0]),
+    .we    (motion_we[0]),
+    .addr  (motion_address[0]),
+    .wdata (motion_wdata),
+    .rdata (motion_rdata[0])
+  );
+
+  mce_sram_256x64 u_motion1 (
+    .clk   (clk),
+    .ce    (motion_ce[1]),
+    .we    (motion_we[1]),
+    .addr  (motion_address[1]),
+    .wdata (motion_wdata),
+    .rdata (motion_rdata[1])
+  );
+
+  // collocated store: the read goes first
+  logic        colocated_write;
+  logic [7:0]  colocated_address;
+  logic [63:0] colocated_rdata_l0;
+  logic [63:0] colocated_rdata_l1;
+
+  assign colocated_write   = pop & (head.kind == KIND_COLOCATED);
+  assign colocated_address = col_rd_en ? {oldest_q, 2'b00, col_rd_addr}
+                                       : {head.half, 2'b00, head.colocated};
+
+  mce_sram_256x64 u_col_l0 (
+    .clk   (clk),
+    .ce    (colocated_write | col_rd_en),
+    .we    (colocated_write),
+    .addr  (colocated_address),
+    .wdata ({29'h0, head.data[34:0]}),
+    .rdata (colocated_rdata_l0)
+  );
+
+  mce_sram_256x64 u_col_l1 (
+    .clk   (clk),
+    .ce    (colocated_write | col_rd_en),
+    .we    (colocated_write),
+    .addr  (colocated_address),
+    .wdata ({29'h0, head.data[69:35]}),
+    .rdata (colocated_rdata_l1)
+  );
+
+  // A half is complete when its last collocated block is written, which is its last store write.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_q   <= '0;
+      oldest_q <= 1'b0;
+    end else begin
+      if (colocated_write && head.colocated == 5'd18)
+        full_q[head.half] <= 1'b1;
+      if (release_now) begin
+        full_q[oldest_q] <= 1'b0;
+        oldest_q         <= ~oldest_q;
+      end
+    end
+  end
+
+  assign ctu_valid = full_q[oldest_q];
+  assign ctu_x     = ctu_x_q[oldest_q];
+  assign ctu_y     = ctu_y_q[oldest_q];
+  assign residual  = residual_q[oldest_q];
+
+  // ---------------------------------------------------------------------------------------------
+  // read ports
+  // ---------------------------------------------------------------------------------------------
+
+  function automatic motion_t convert(input logic [61:0] raw, input config_t c);
+    motion_t word;
+    word = '0;
+    if (raw[30]) begin
+      word.mvx_l0  = raw[13:0];
+      word.mvy_l0  = raw[25:14];
+      word.ref_l0  = c.map_l0[3*raw[29:26] +: 3];
+      word.pred_l0 = 1'b1;
+    end
+    if (raw[61] && c.slice_b) begin
+      word.mvx_l1  = raw[44:31];
+      word.mvy_l1  = raw[56:45];
+      word.ref_l1  = c.map_l1[3*raw[60:57] +: 3];
+      word.pred_l1 = 1'b1;
+    end
+    return word;
+  endfunction
+
+  logic             motion_read_q;
+  logic             motion_read_half_q;
+  logic             colocated_read_q;
+  motion_t          mot_rd_data_q;
+  colocated_half_t  col_rd_l0_q;
+  colocated_half_t  col_rd_l1_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      motion_read_q    <= 1'b0;
+      colocated_read_q <= 1'b0;
+    end else begin
+      motion_read_q    <= mot_rd_en;
+      colocated_read_q <= col_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    motion_read_half_q <= oldest_q;
+    if (motion_read_q)
+      mot_rd_data_q <= convert(motion_rdata[motion_read_half_q][61:0], cfg);
+    if (colocated_read_q) begin
+      col_rd_l0_q <= colocated_rdata_l0[34:0];
+      col_rd_l1_q <= cfg.slice_b ? colocated_rdata_l1[34:0] : 35'h0;
+    end
+  end
+
+  assign mot_rd_data = mot_rd_data_q;
+  assign col_rd_l0   = col_rd_l0_q;
+  assign col_rd_l1   = col_rd_l1_q;
+
+  // a motion read of a half that ingest still writes would collide on the macro
+  assert property (@(posedge clk) disable iff (!reset_n) mot_rd_en |-> ctu_valid);
+
+endmodule

@@ -1,0 +1,31 @@
+#!/bin/sh
+# Builds and runs the periphery unit tests with Verilator from the repository root: run.sh [ahb|ingest]
+set -e
+cd "$(dirname "$0")/../../.."
+out=build/periphery
+mkdir -p $out/cells
+
+# kit clock-gate cell, for simulation only
+cat > $out/cells/icg.v <<'CELL'
+module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
+  reg open_q;
+  always @(CLK or ENA or SE) if (!CLK) open_q = ENA | SE;
+  assign GCLK = CLK & open_q;
+endmodule
+CELL
+
+run() {
+  name=$1
+  shift
+  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ${name}_tb \
+    --Mdir $out/$name -o sim rtl/mce_pkg.sv "$@" tests/unit/periphery/${name}_tb.sv > $out/$name.build.log 2>&1
+  $out/$name/sim | tee $out/$name.log
+  tail -1 $out/$name.log | grep -q "^PASS"
+}
+
+case "${1:-all}" in
+  ahb|all) run ahb rtl/mce_sync.sv rtl/mce_reset_sync.sv rtl/mce_ahb.sv ;;
+esac
+case "${1:-all}" in
+  ingest|all) run ingest tb/macros/fakeram_256x64.v rtl/mce_sram_256x64.sv rtl/mce_ingest.sv ;;
+esac
