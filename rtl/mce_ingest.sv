@@ -3,8 +3,9 @@
 // Words pass through a two-entry queue so that mot_ready can come from a flop. Each 8x8 keeps only the
 // H.264 word of its top-left 4x4 block, so the motion store holds 64 raw words per CTU, and intra
 // macroblocks store zero words. Collocated blocks go to u_col_l0 and u_col_l1 with the half in address
-// bit 7; a control read there takes the macro first and the queued write waits. Reads return converted
-// words two cycles after the request, using the reference map and slice type of the active cfg.
+// bit 7; a control read there takes the macro first and the queued write waits. Motion reads return
+// converted words two cycles after the request, using the reference map and slice type of the active
+// cfg. Collocated halves are returned as received, in P slices too.
 module mce_ingest (
   input  logic                      clk,
   input  logic                      reset_n,
@@ -330,7 +331,7 @@ module mce_ingest (
       mot_rd_data_q <= convert(motion_rdata[motion_read_half_q][61:0], cfg);
     if (colocated_read_q) begin
       col_rd_l0_q <= colocated_rdata_l0[34:0];
-      col_rd_l1_q <= cfg.slice_b ? colocated_rdata_l1[34:0] : 35'h0;
+      col_rd_l1_q <= colocated_rdata_l1[34:0];
     end
   end
 

@@ -223,7 +223,7 @@ module ingest_tb;
       logic [69:0] word;
       reads_checked++;
       word = ctus[oldest].colocated[colocated_now];
-      if (col_rd_l0 !== word[34:0] || col_rd_l1 !== (cfg.slice_b ? word[69:35] : 35'h0))
+      if (col_rd_l0 !== word[34:0] || col_rd_l1 !== word[69:35])
         fail($sformatf("CTU %0d collocated %0d differs", oldest, colocated_now));
     end
   end
@@ -302,7 +302,7 @@ module ingest_tb;
         release_oldest();
         check_oldest(1);
         read_all();
-        // P slice: list 1 cleared on read
+        // P slice: motion list 1 cleared on read, collocated list 1 kept
         cfg.slice_b = 1'b0;
         read_all();
         issue_reads(300, 40, 40);
