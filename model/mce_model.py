@@ -338,8 +338,6 @@ def temporal_candidate(cfg, col_blocks, ctu_x, ctu_y, x, y, size):
 
     def col_at(px, py):
         halves = col_blocks[((px - base_x) >> 4, (py - base_y) >> 4)]
-        if not cfg.slice_b:
-            halves = (halves[0], (0, 0, 0, 0))
         if not halves[0][0] and not halves[1][0]:
             return None
         return halves
@@ -379,6 +377,11 @@ def temporal_candidate(cfg, col_blocks, ctu_x, ctu_y, x, y, size):
         halves.append(ZERO_HALF)
         flagged.append(False)
     return Candidate(tuple(halves), tuple(flagged), "col")
+
+
+def keeps(large, parts):
+    """Partition rule: a larger CU is kept only if evaluated, skip and no dearer than its parts."""
+    return large is not None and large["skip"] and large["cost"] <= sum(parts)
 
 
 class Engine:
@@ -577,8 +580,7 @@ class Engine:
             if inside(qx, qy, 32):
                 large = decide(qx, qy, 32, {})
                 cus.append(large)
-            small_cost = sum(cu["cost"] for cu in small)
-            if large is not None and large["skip"] and large["cost"] <= small_cost:
+            if keeps(large, [cu["cost"] for cu in small]):
                 large["final"] = True
                 self.final.update(large["motion"])
                 quadrant_costs.append(large["cost"])
@@ -586,12 +588,12 @@ class Engine:
                 for cu in small:
                     cu["final"] = True
                     self.final.update(cu["motion"])
-                quadrant_costs.append(small_cost)
+                quadrant_costs.append(sum(cu["cost"] for cu in small))
 
         if inside(base_x, base_y, 64):
             whole = decide(base_x, base_y, 64, {})
             cus.append(whole)
-            if whole["skip"] and whole["cost"] <= sum(quadrant_costs):
+            if keeps(whole, quadrant_costs):
                 for cu in cus:
                     cu["final"] = False
                 whole["final"] = True
