@@ -62,11 +62,12 @@ set_keep_hierarchy -in_place mce_*
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates on wide enables, same cell as the wrapper
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 synthesize -effort medium -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/mce_top.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 -format end > $out_dir/paths.txt
