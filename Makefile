@@ -85,17 +85,21 @@ picture: $(PLACE_STAMP)
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_STAMP)
-	DEF=$(PLACED_DEF) CHAINS=$(BUILD)/place/scan_chains.txt $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) CHAINS=1 $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
 
-# The same check on a layout with a turned macro and a pin on the wrong edge; it must fail.
+# The same check on a layout with a turned SRAM and a pin on the wrong edge, under settings that allow
+# M9 for signals and one corner. It must fail on exactly those four.
 check-floorplan-bad: $(PLACE_STAMP)
 	mkdir -p $(BUILD)/bad
 	tclsh tests/cases/bad_floorplan.tcl $(PLACED_DEF) $(BUILD)/bad/mce_top.def
-	! DEF=$(BUILD)/bad/mce_top.def CHAINS=$(BUILD)/place/scan_chains.txt $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD)/bad/mce_top.def CONFIG=tests/cases/bad_config.mk $(OPENROAD_VIEWER) -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/bad/check.log 2>&1 && { echo "check-floorplan-bad: the check passed a bad layout"; exit 1; } || true
+	grep "^FAIL" $(BUILD)/bad/check.log
+	test "$$(grep -c '^FAIL *\(routing_layers\|corners\|macro_orientation\|pin_edges\) ' $(BUILD)/bad/check.log)" = 4
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_STAMP)
-	$(EQUIVALENCE) $(BUILD)/place/mce_top.odb $(BUILD)/equivalence
+	$(EQUIVALENCE) $(BUILD)/place/mce_top.v $(BUILD)/equivalence
 
 lock:
 	signoff lock

@@ -29,7 +29,7 @@ export FOOTPRINT_TCL = $(MCE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(MCE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MCE_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(MCE_ROOT)/flow/regions.tcl
 export PDN_TCL = $(MCE_ROOT)/flow/pdn.tcl
 

@@ -70,7 +70,7 @@ proc through_buffers {iterm direction} {
   if {[$master isSequential]} {
     return $inst
   }
-  if {![regexp {^BUF} [$master getName]]} {
+  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
     return {}
   }
   foreach other [$inst getITerms] {

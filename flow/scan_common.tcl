@@ -70,3 +70,28 @@ proc mce_source_of {iterm} {
   }
   return {}
 }
+
+# The one pin that a net feeds, through buffers and inverters with no other load; empty where it fans out
+proc mce_single_load {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $load
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}

@@ -41,30 +41,32 @@ foreach inst $flops {
   if {$source_clock eq $clock} continue
   set stage $inst
   while {1} {
-    set loads {}
-    foreach iterm [[[$stage findITerm QN] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} break
-    set next [[lindex $loads 0] getInst]
+    set load [mce_single_load [[$stage findITerm QN] getNet]]
+    if {$load eq "" || [[$load getMTerm] getName] ne "D"} break
+    set next [$load getInst]
     if {![dict exists $clock_of $next] || [dict get $clock_of $next] ne $clock} break
     dict set excluded $stage 1
     set stage $next
   }
 }
 
-# Swap the rest
+# Swap the rest. The twin has two more pins, so it is a new instance that takes over the name and nets.
 set swapped 0
 foreach inst $flops {
   if {[dict exists $excluded $inst]} continue
   regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour
+  set name [$inst getName]
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-  if {$twin eq "NULL" || ![$inst swapMaster $twin]} {
-    error "scan_swap.tcl: [$inst getName] could not take SDFHx${drive}_ASAP7_75t_$flavour"
+  set scan [odb::dbInst_create $block $twin "${name}_scan"]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
   }
-  [$inst findITerm SE] connect $scan_enable
+  [$scan findITerm SE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $scan rename $name
   incr swapped
 }
 puts "scan_swap.tcl: $swapped scan flops, [dict size $excluded] synchronizer stages and $plain other registers left plain"
