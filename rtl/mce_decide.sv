@@ -1,0 +1,631 @@
+// Decision writer: skip decision and cost of each CU, quadrant and CTU finalization, and
+// the decision records. A CU is decided by the result of its last evaluated candidate; the
+// quadrant compare is done in that same cycle on both outcomes of the skip compare, so the
+// list builder sees the final motion one cycle after the result. Records are read back
+// from the CTU's list store after the final partition, while the next CTU runs.
+module mce_decide
+  import mce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  config_t             cfg,
+  input  logic                ctu_start,
+  input  logic [6:0]          ctu_x,
+  input  logic [6:0]          ctu_y,
+  input  logic                ctu_valid,
+  input  logic [15:0][19:0]   residual,
+  input  logic [15:0]         exists16,
+  input  logic [3:0]          exists32,
+  input  logic                exists64,
+  input  logic                ctu_bank,
+
+  // current lists
+  input  logic [2:0]          list_new,
+  input  logic [2:0][1:0]     list_cu_x,
+  input  logic [2:0][1:0]     list_cu_y,
+  input  logic [2:0][4:0]     list_flagged,
+
+  // results
+  input  logic                res_valid,
+  input  logic [1:0]          res_size,
+  input  logic [2:0]          res_merge_idx,
+  input  logic [23:0]         res_cost,
+  input  logic                res_commit,
+
+  // decisions to the list builder
+  output logic [2:0]          decided,
+  output logic                decided16,
+  output logic [3:0]          decided16_block,
+  output logic                decided16_skip,
+  output logic                decided16_release,
+  output logic                final32,
+  output logic [1:0]          final32_quad,
+  output logic                final32_kept,
+  output logic                final32_release,
+  output logic                final64,
+  output logic                final64_kept,
+  input  logic                context_done,
+
+  // list store
+  output logic                info_valid,
+  output logic                info_bank,
+  output logic [6:0]          info_addr,
+  output logic [63:0]         info_data,
+  input  logic                info_ready,
+  output logic                record_rd_en,
+  output logic                record_rd_bank,
+  output logic [6:0]          record_rd_addr,
+  input  logic [63:0]         record_rd_data,
+
+  // records
+  output logic                dec_valid,
+  input  logic                dec_ready,
+  output logic [127:0]        dec_data,
+
+  output status_t             status,
+  output logic                ctu_release,
+  output logic                src_release,
+  output logic                ctu_done
+);
+
+  // Residual sums of the CTU
+  logic [3:0][21:0] quad_residual;
+  logic [23:0]      ctu_residual;
+  logic [7:0][20:0] pair_residual;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      pair_residual[p] <= {1'b0, residual[2 * p]} + {1'b0, residual[2 * p + 1]};
+    end
+    for (int q = 0; q < 4; q++) begin
+      // raster macroblocks of quadrant q: rows 2*(q/2) and 2*(q/2)+1, columns 2*(q%2) and +1
+      quad_residual[q] <= {1'b0, pair_residual[4 * (q >> 1) + (q & 1)]}
+        + {1'b0, pair_residual[4 * (q >> 1) + (q & 1) + 2]};
+    end
+    ctu_residual <= {2'b0, quad_residual[0]} + {2'b0, quad_residual[1]}
+      + {2'b0, quad_residual[2]} + {2'b0, quad_residual[3]};
+  end
+
+  // Per-size CU state
+  logic [2:0][2:0]         expected;
+  logic [2:0][2:0]         received;
+  logic [2:0][23:0]        best;
+  logic [2:0][2:0]         best_index;
+  logic [2:0][23:0]        cu_residual;
+  logic signed [2:0][26:0] threshold;
+  logic [2:0][4:0]         cu_index;
+  logic [2:0]              threshold_due;
+  logic [3:0]              cu_block;
+
+  assign cu_block = {list_cu_y[0], list_cu_x[0]};
+
+  function automatic logic [2:0] count_open(input logic [4:0] flagged);
+    count_open = '0;
+    for (int i = 0; i < 5; i++) begin
+      count_open = count_open + {2'b0, !flagged[i]};
+    end
+  endfunction
+
+  // result of the last evaluated candidate
+  logic [2:0] last;
+  logic [2:0] zero_candidates;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      last[s] = res_valid && res_size == 2'(s) && (received[s] + 3'd1 == expected[s]);
+    end
+  end
+
+  // Quadrant state
+  logic [2:0]  quad;
+  logic [2:0]  small_count;
+  logic [2:0]  small_total;
+  logic [25:0] small_sum;
+  logic [23:0] fold_cost;
+  logic        fold_pending;
+  logic        large_done;
+  logic        large_skip;
+  logic [27:0] quad_total;
+  logic [3:0]  kept;
+  logic        large_done64;
+  logic        skip64;
+  logic        ctu_final_done;
+  logic [15:0] later_small;
+
+  always_comb begin
+    small_total = '0;
+    for (int k = 0; k < 4; k++) begin
+      small_total = small_total + {2'b0, exists16[{quad[1:0], 2'(k)}]};
+    end
+    for (int z = 0; z < 16; z++) begin
+      later_small[z] = 1'b0;
+      for (int y = z + 1; y < 16; y++) begin
+        if (exists16[y]) begin
+          later_small[z] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // 16x16 decision and the quadrant compare on both skip outcomes
+  logic        skip16_new;
+  logic [23:0] best16_new;
+  logic [23:0] cost16_new;
+  logic        quad_last16;
+  logic        quad_close16;
+  logic        kept_commit;
+  logic        kept_hold;
+  logic        kept_residual;
+  logic        kept16;
+
+  always_comb begin
+    best16_new = res_commit ? res_cost : best[0];
+    skip16_new = res_commit ? ($signed({3'b0, res_cost}) < threshold[0])
+                            : ($signed({3'b0, best[0]}) < threshold[0]);
+    cost16_new = skip16_new ? best16_new : cu_residual[0];
+    quad_last16 = (small_count + 3'd1 == small_total);
+    quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
+    kept_commit = ({2'b0, best[1]} <= small_sum + {2'b0, res_cost});
+    kept_hold = ({2'b0, best[1]} <= small_sum + {2'b0, best[0]});
+    kept_residual = ({2'b0, best[1]} <= small_sum + {2'b0, cu_residual[0]});
+    kept16 = exists32[quad[1:0]] && large_done && large_skip
+      && (skip16_new ? (res_commit ? kept_commit : kept_hold) : kept_residual);
+  end
+
+  // 32x32 decision and the quadrant compare
+  logic        skip32_new;
+  logic [25:0] small_final;
+  logic        kept32;
+  logic        quad_close32;
+
+  always_comb begin
+    skip32_new = res_commit ? ($signed({3'b0, res_cost}) < threshold[1])
+                            : ($signed({3'b0, best[1]}) < threshold[1]);
+    small_final = small_sum + (fold_pending ? {2'b0, fold_cost} : 26'd0);
+    kept32 = skip32_new && (res_commit ? ({2'b0, res_cost} <= small_final) : ({2'b0, best[1]} <= small_final));
+    quad_close32 = (small_count == small_total);
+  end
+
+  // empty quadrants close without a result
+  logic quad_close_empty;
+
+  logic running;
+
+  assign quad_close_empty = running && (quad < 3'd4) && (small_total == 3'd0) && !exists32[quad[1:0]]
+    && !final32;
+
+  logic [2:0] decide_now;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      decide_now[s] = last[s] || zero_candidates[s];
+    end
+  end
+
+  // decision info words, one queue entry per size
+  logic [1:0]       info_sel;
+  logic [2:0]       info_pending;
+  logic [2:0][6:0]  info_address;
+  logic [2:0][28:0] info_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      received <= '0;
+      expected <= '0;
+      threshold_due <= '0;
+      zero_candidates <= '0;
+      decided <= '0;
+      decided16 <= 1'b0;
+      final32 <= 1'b0;
+      final64 <= 1'b0;
+      quad <= '0;
+      small_count <= '0;
+      small_sum <= '0;
+      fold_pending <= 1'b0;
+      large_done <= 1'b0;
+      large_done64 <= 1'b0;
+      quad_total <= '0;
+      kept <= '0;
+      ctu_final_done <= 1'b0;
+    end else begin
+      decided <= '0;
+      decided16 <= 1'b0;
+      final32 <= 1'b0;
+      final64 <= 1'b0;
+      threshold_due <= list_new;
+      zero_candidates <= '0;
+
+      for (int s = 0; s < 3; s++) begin
+        if (list_new[s]) begin
+          expected[s] <= count_open(list_flagged[s]);
+          received[s] <= '0;
+          best[s] <= '1;
+          best_index[s] <= '0;
+          cu_index[s] <= (s == 2) ? 5'd20
+            : (s == 1) ? 5'({list_cu_y[1][1], list_cu_x[1][1]} * 5) + 5'd4
+            : 5'({list_cu_y[0][1], list_cu_x[0][1]} * 5) + {3'd0, list_cu_y[0][0], list_cu_x[0][0]};
+          case (s)
+            0: cu_residual[s] <= {4'd0, residual[{list_cu_y[0], list_cu_x[0]}]};
+            1: cu_residual[s] <= {2'd0, quad_residual[{list_cu_y[1][1], list_cu_x[1][1]}]};
+            default: cu_residual[s] <= ctu_residual;
+          endcase
+        end
+        if (threshold_due[s]) begin
+          threshold[s] <= $signed({3'b0, cu_residual[s]}) - $signed({11'b0, cfg.skip_bias});
+          zero_candidates[s] <= (expected[s] == 3'd0);
+        end
+        if (res_valid && res_size == 2'(s)) begin
+          received[s] <= received[s] + 3'd1;
+          if (res_commit) begin
+            best[s] <= res_cost;
+            best_index[s] <= res_merge_idx;
+          end
+        end
+      end
+
+      // fold of the last 16x16 cost into the quadrant sum
+      if (fold_pending) begin
+        small_sum <= small_sum + {2'b0, fold_cost};
+        fold_pending <= 1'b0;
+      end
+
+      // 16x16 decided
+      if (decide_now[0]) begin
+        decided[0] <= 1'b1;
+        decided16 <= 1'b1;
+        decided16_block <= cu_block;
+        decided16_skip <= last[0] && skip16_new;
+        decided16_release <= !quad_last16;
+        fold_cost <= last[0] ? cost16_new : cu_residual[0][23:0];
+        fold_pending <= 1'b1;
+        small_count <= small_count + 3'd1;
+        if (quad_close16) begin
+          final32 <= 1'b1;
+          final32_quad <= quad[1:0];
+          final32_kept <= kept16;
+          final32_release <= later_small[{quad[1:0], 2'b11}];
+        end
+      end
+
+      // 32x32 decided
+      if (decide_now[1]) begin
+        decided[1] <= 1'b1;
+        large_done <= 1'b1;
+        large_skip <= last[1] && skip32_new;
+        if (quad_close32) begin
+          final32 <= 1'b1;
+          final32_quad <= quad[1:0];
+          final32_kept <= last[1] && kept32;
+          final32_release <= later_small[{quad[1:0], 2'b11}];
+        end
+      end
+
+      if (quad_close_empty) begin
+        final32 <= 1'b1;
+        final32_quad <= quad[1:0];
+        final32_kept <= 1'b0;
+        final32_release <= 1'b0;
+      end
+
+      // quadrant closed: its cost joins the CTU total
+      if (final32) begin
+        quad <= quad + 3'd1;
+        kept[final32_quad] <= final32_kept;
+        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]}
+          : {2'b0, small_sum} + (fold_pending ? {4'd0, fold_cost} : 28'd0));
+        small_sum <= '0;
+        fold_pending <= 1'b0;
+        small_count <= '0;
+        large_done <= 1'b0;
+      end
+
+      // 64x64 decided
+      if (decide_now[2]) begin
+        decided[2] <= 1'b1;
+        large_done64 <= 1'b1;
+        skip64 <= last[2] && ($signed({3'b0, res_commit ? res_cost : best[2]}) < threshold[2]);
+      end
+
+      // CTU final partition
+      if (running && quad == 3'd4 && !final32 && (large_done64 || !exists64) && !ctu_final_done) begin
+        ctu_final_done <= 1'b1;
+        final64 <= 1'b1;
+        final64_kept <= exists64 && skip64 && ({4'd0, best[2]} <= quad_total);
+      end
+    end
+  end
+
+  // info words to the list store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_pending <= '0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (info_valid && info_ready && info_sel == 2'(s)) begin
+          info_pending[s] <= 1'b0;
+        end
+        if (decide_now[s]) begin
+          info_pending[s] <= 1'b1;
+          info_address[s] <= 7'd105 + {2'b0, cu_index[s]};
+          if (last[s]) begin
+            info_word[s] <= {1'b1,
+              (s == 0) ? skip16_new : (s == 1) ? skip32_new
+                : ($signed({3'b0, res_commit ? res_cost : best[2]}) < threshold[2]),
+              res_commit ? res_merge_idx : best_index[s],
+              res_commit ? res_cost : best[s]};
+          end else begin
+            info_word[s] <= {2'b00, 3'd0, 24'hffffff};
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    info_sel = '0;
+    for (int s = 2; s >= 0; s--) begin
+      if (info_pending[s]) begin
+        info_sel = 2'(s);
+      end
+    end
+    info_valid = |info_pending;
+    info_bank = ctu_bank;
+    info_addr = info_address[info_sel];
+    info_data = {35'd0, info_word[info_sel]};
+  end
+
+  // Record sender
+  typedef enum logic [2:0] {
+    SEND_IDLE,
+    SEND_NEXT,
+    SEND_INFO,
+    SEND_MOTION,
+    SEND_WAIT,
+    SEND_LOAD
+  } send_state_t;
+
+  send_state_t send_state;
+  logic        send_bank;
+  logic [6:0]  send_ctu_x;
+  logic [6:0]  send_ctu_y;
+  logic [3:0]  send_kept32;
+  logic        send_kept64;
+  logic [20:0] send_exists;
+  logic [4:0]  send_index;
+  logic [28:0] send_info;
+  logic        send_last;
+  logic [20:0] record_exists;
+  logic        take_ctu;
+  logic        ctu_finalized;
+  logic        context_written;
+  logic        released;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        record_exists[5 * q + k] = exists16[4 * q + k];
+      end
+      record_exists[5 * q + 4] = exists32[q];
+    end
+    record_exists[20] = exists64;
+  end
+
+  assign take_ctu = ctu_finalized && (send_state == SEND_IDLE) && (info_pending == '0);
+
+  // next CU with a record, and whether it is the last
+  logic [4:0] send_found;
+  logic       send_any;
+  logic       send_more;
+
+  always_comb begin
+    send_any = 1'b0;
+    send_found = '0;
+    for (int i = 20; i >= 0; i--) begin
+      if (send_exists[i] && 5'(i) >= send_index) begin
+        send_any = 1'b1;
+        send_found = 5'(i);
+      end
+    end
+    send_more = 1'b0;
+    for (int i = 0; i < 21; i++) begin
+      if (send_exists[i] && 5'(i) > send_found) begin
+        send_more = 1'b1;
+      end
+    end
+  end
+
+  // record fields of the CU being sent
+  logic [1:0] record_size;
+  logic [1:0] record_x;
+  logic [1:0] record_y;
+  logic       record_final;
+  logic [2:0] record_k;
+  logic [1:0] record_q;
+
+  always_comb begin
+    record_q = 2'(send_index / 5);
+    record_k = 3'(send_index % 5);
+    if (send_index == 5'd20) begin
+      record_size = 2'd2;
+      record_x = 2'd0;
+      record_y = 2'd0;
+      record_final = send_kept64;
+    end else if (record_k == 3'd4) begin
+      record_size = 2'd1;
+      record_x = {record_q[0], 1'b0};
+      record_y = {record_q[1], 1'b0};
+      record_final = !send_kept64 && send_kept32[record_q];
+    end else begin
+      record_size = 2'd0;
+      record_x = {record_q[0], record_k[0]};
+      record_y = {record_q[1], record_k[1]};
+      record_final = !send_kept64 && !send_kept32[record_q];
+    end
+  end
+
+  logic [127:0] record;
+
+  always_comb begin
+    record = '0;
+    record[63:0] = send_info[28] ? record_rd_data : 64'd0;
+    record[87:64] = send_info[23:0];
+    record[90:88] = send_info[26:24];
+    record[91] = send_info[27];
+    record[92] = record_final;
+    record[94:93] = record_size;
+    record[96:95] = record_x;
+    record[98:97] = record_y;
+    record[99] = send_last;
+    record[106:100] = send_ctu_x;
+    record[113:107] = send_ctu_y;
+  end
+
+  logic dec_valid_q;
+  logic record_load;
+  logic [15:0] ctu_count;
+  logic sending;
+
+  assign record_load = (send_state == SEND_LOAD) && !dec_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_state <= SEND_IDLE;
+      record_rd_en <= 1'b0;
+    end else begin
+      record_rd_en <= 1'b0;
+      case (send_state)
+        SEND_IDLE: begin
+          if (take_ctu) begin
+            send_bank <= ctu_bank;
+            send_ctu_x <= ctu_x;
+            send_ctu_y <= ctu_y;
+            send_kept32 <= kept;
+            send_kept64 <= final64_kept;
+            send_exists <= record_exists;
+            send_index <= '0;
+            send_state <= SEND_NEXT;
+          end
+        end
+
+        SEND_NEXT: begin
+          if (!send_any) begin
+            send_state <= SEND_IDLE;
+          end else begin
+            send_index <= send_found;
+            send_last <= !send_more;
+            record_rd_en <= 1'b1;
+            record_rd_bank <= send_bank;
+            record_rd_addr <= 7'd105 + {2'b0, send_found};
+            send_state <= SEND_INFO;
+          end
+        end
+
+        // info word arrives one cycle after the read
+        SEND_INFO: begin
+          send_state <= SEND_MOTION;
+        end
+
+        SEND_MOTION: begin
+          send_info <= record_rd_data[28:0];
+          record_rd_en <= 1'b1;
+          record_rd_addr <= 7'(send_index * 5) + {4'd0, record_rd_data[26:24]};
+          send_state <= SEND_WAIT;
+        end
+
+        SEND_WAIT: begin
+          send_state <= SEND_LOAD;
+        end
+
+        // motion word is on the store output from here on
+        SEND_LOAD: begin
+          if (record_load) begin
+            send_index <= send_index + 5'd1;
+            send_state <= SEND_NEXT;
+          end
+        end
+
+        default: send_state <= SEND_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid_q <= 1'b0;
+      ctu_count <= '0;
+    end else begin
+      if (record_load) begin
+        dec_valid_q <= 1'b1;
+      end else if (dec_ready) begin
+        dec_valid_q <= 1'b0;
+      end
+      if (dec_valid_q && dec_ready && dec_data[99]) begin
+        ctu_count <= ctu_count + 16'd1;
+      end
+    end
+    if (record_load) begin
+      dec_data <= record;
+    end
+  end
+
+  assign dec_valid = dec_valid_q;
+
+  // CTU end: write-back, records taken, release of both stream halves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctu_finalized <= 1'b0;
+      context_written <= 1'b0;
+      released <= 1'b0;
+      ctu_release <= 1'b0;
+      src_release <= 1'b0;
+      ctu_done <= 1'b0;
+      sending <= 1'b0;
+    end else begin
+      ctu_release <= 1'b0;
+      src_release <= 1'b0;
+      ctu_done <= 1'b0;
+      if (final64) begin
+        ctu_finalized <= 1'b1;
+      end
+      if (context_done) begin
+        context_written <= 1'b1;
+      end
+      if (take_ctu) begin
+        ctu_finalized <= 1'b0;
+        released <= 1'b1;
+      end
+      if (released && context_written) begin
+        released <= 1'b0;
+        context_written <= 1'b0;
+        ctu_release <= 1'b1;
+        src_release <= 1'b1;
+        ctu_done <= 1'b1;
+      end
+      sending <= (send_state != SEND_IDLE) || dec_valid_q;
+    end
+  end
+
+  logic working;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      working <= 1'b0;
+      running <= 1'b0;
+    end else begin
+      if (ctu_start) begin
+        working <= 1'b1;
+      end else if (ctu_done) begin
+        working <= 1'b0;
+      end
+      if (ctu_start) begin
+        running <= 1'b1;
+      end else if (final64) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  assign status.ctu_count = ctu_count;
+  assign status.busy = working || sending || ctu_valid;
+
+endmodule

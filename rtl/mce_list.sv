@@ -1,0 +1,1001 @@
+// Merge list builder and neighbor context.
+// Two gather sets collect the five spatial neighbors of the next 16x16 CU and of the next
+// larger CU ahead of time, from the left-column registers, the above-row registers and the
+// in-CTU context (skip motion in registers, incoming motion through the ingest read port).
+// A neighbor that is still being decided is resolved in place when its decision arrives,
+// and the six-stage build then puts the list into registers for the scheduler, while the
+// list store receives a copy in the background for the decision records.
+module mce_list
+  import mce_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  config_t             cfg,
+  input  logic                ctu_start,
+  input  logic [6:0]          ctu_x,
+  input  logic [6:0]          ctu_y,
+
+  // ingest read ports
+  output logic                mot_rd_en,
+  output logic [7:0]          mot_rd_addr,
+  input  motion_t             mot_rd_data,
+  output logic                col_rd_en,
+  output logic [4:0]          col_rd_addr,
+  input  colocated_half_t     col_rd_l0,
+  input  colocated_half_t     col_rd_l1,
+
+  // CUs of the CTU that lie inside the picture
+  output logic [15:0]         exists16,
+  output logic [3:0]          exists32,
+  output logic                exists64,
+
+  // current list of each size
+  output logic [2:0]          list_valid,
+  output logic [2:0]          list_new,
+  output logic [2:0][1:0]     list_cu_x,
+  output logic [2:0][1:0]     list_cu_y,
+  output motion_t [2:0][4:0]  list_motion,
+  output logic [2:0][4:0]     list_flagged,
+
+  // results, for the best motion of each size
+  input  logic                res_valid,
+  input  logic [1:0]          res_size,
+  input  logic [2:0]          res_merge_idx,
+  input  logic                res_commit,
+
+  // decisions
+  input  logic [2:0]          decided,
+  input  logic                decided16,
+  input  logic [3:0]          decided16_block,
+  input  logic                decided16_skip,
+  input  logic                decided16_release,
+  input  logic                final32,
+  input  logic [1:0]          final32_quad,
+  input  logic                final32_kept,
+  input  logic                final32_release,
+  input  logic                final64,
+  input  logic                final64_kept,
+  output logic                context_done,
+  output logic                ctu_bank,
+
+  // list store access for the decision writer
+  input  logic                info_valid,
+  input  logic                info_bank,
+  input  logic [6:0]          info_addr,
+  input  logic [63:0]         info_data,
+  output logic                info_ready,
+  input  logic                record_rd_en,
+  input  logic                record_rd_bank,
+  input  logic [6:0]          record_rd_addr,
+  output logic [63:0]         record_rd_data
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] GATHER = 2'd1;
+  localparam logic [1:0] HOLD = 2'd2;
+  localparam logic [1:0] BUILD = 2'd3;
+
+  localparam logic [4:0] NO_SMALL = 5'd16;
+  localparam logic [2:0] NO_LARGE = 3'd5;
+
+  // Picture geometry in 4x4 units
+  logic [10:0] width4;
+  logic [10:0] height4;
+  logic [11:0] origin_x4;
+  logic [11:0] origin_y4;
+  logic        last_in_row;
+
+  assign width4 = cfg.pic_width[12:2];
+  assign height4 = cfg.pic_height[12:2];
+  assign origin_x4 = {1'b0, ctu_x, 4'd0};
+  assign origin_y4 = {1'b0, ctu_y, 4'd0};
+  assign last_in_row = (origin_x4 + 12'd16) >= {1'b0, width4};
+
+  // CU existence, registered after the CTU start
+  logic [15:0] exists16_next;
+  logic [3:0]  exists32_next;
+  logic        exists64_next;
+
+  always_comb begin
+    for (int z = 0; z < 16; z++) begin
+      logic [11:0] right;
+      logic [11:0] bottom;
+      right = origin_x4 + 12'(4 * (2 * ((z >> 2) & 1) + (z & 1))) + 12'd4;
+      bottom = origin_y4 + 12'(4 * (2 * ((z >> 3) & 1) + ((z >> 1) & 1))) + 12'd4;
+      exists16_next[z] = (right <= {1'b0, width4}) && (bottom <= {1'b0, height4});
+    end
+    for (int q = 0; q < 4; q++) begin
+      exists32_next[q] = (origin_x4 + 12'(8 * (q & 1)) + 12'd8 <= {1'b0, width4})
+        && (origin_y4 + 12'(8 * (q >> 1)) + 12'd8 <= {1'b0, height4});
+    end
+    exists64_next = (origin_x4 + 12'd16 <= {1'b0, width4}) && (origin_y4 + 12'd16 <= {1'b0, height4});
+  end
+
+  logic begin_ctu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begin_ctu <= 1'b0;
+      ctu_bank <= 1'b0;
+    end else begin
+      begin_ctu <= ctu_start;
+      if (ctu_start) begin
+        ctu_bank <= !ctu_bank;
+      end
+    end
+    if (ctu_start) begin
+      exists16 <= exists16_next;
+      exists32 <= exists32_next;
+      exists64 <= exists64_next;
+    end
+  end
+
+  // Targets: 16x16 CUs in z-order, and the larger CUs as 32x32 q0, 64x64, 32x32 q1 to q3
+  logic [4:0] small_target;
+  logic [2:0] large_target;
+  logic [4:0] large_exists;
+  logic [4:0] small_after;
+  logic [2:0] large_after;
+  logic [4:0] small_first;
+  logic [2:0] large_first;
+
+  assign large_exists = {exists32[3], exists32[2], exists32[1], exists64, exists32[0]};
+
+  always_comb begin
+    small_after = NO_SMALL;
+    for (int z = 15; z >= 0; z--) begin
+      if (exists16[z] && 5'(z) > small_target) begin
+        small_after = 5'(z);
+      end
+    end
+    small_first = NO_SMALL;
+    for (int z = 15; z >= 0; z--) begin
+      if (exists16[z]) begin
+        small_first = 5'(z);
+      end
+    end
+    large_after = NO_LARGE;
+    for (int i = 4; i >= 0; i--) begin
+      if (large_exists[i] && 3'(i) > large_target) begin
+        large_after = 3'(i);
+      end
+    end
+    large_first = NO_LARGE;
+    for (int i = 4; i >= 0; i--) begin
+      if (large_exists[i]) begin
+        large_first = 3'(i);
+      end
+    end
+  end
+
+  // target of each set: size, position in 16-pixel units, quadrant, record index
+  logic [1:0]      target_valid;
+  logic [1:0][1:0] target_size;
+  logic [1:0][1:0] target_x;
+  logic [1:0][1:0] target_y;
+  logic [1:0][1:0] target_quad;
+  logic [1:0][4:0] target_index;
+  logic [1:0][3:0] target_z;
+
+  always_comb begin
+    target_valid[0] = (small_target != NO_SMALL);
+    target_size[0] = 2'd0;
+    target_x[0] = {small_target[2], small_target[0]};
+    target_y[0] = {small_target[3], small_target[1]};
+    target_quad[0] = small_target[3:2];
+    target_index[0] = 5'(small_target[3:2] * 5) + {3'd0, small_target[1:0]};
+    target_z[0] = small_target[3:0];
+
+    target_valid[1] = (large_target != NO_LARGE);
+    if (large_target == 3'd1) begin
+      target_size[1] = 2'd2;
+      target_quad[1] = 2'd0;
+      target_index[1] = 5'd20;
+    end else begin
+      target_size[1] = 2'd1;
+      target_quad[1] = (large_target == 3'd0) ? 2'd0 : 2'(large_target - 3'd1);
+      target_index[1] = 5'(target_quad[1] * 5) + 5'd4;
+    end
+    target_x[1] = (target_size[1] == 2'd2) ? 2'd0 : {target_quad[1][0], 1'b0};
+    target_y[1] = (target_size[1] == 2'd2) ? 2'd0 : {target_quad[1][1], 1'b0};
+    target_z[1] = {target_quad[1], 2'b00};
+  end
+
+  // Neighbor context
+  motion_t [6:0]  left_word;
+  motion_t [8:0]  above_word;
+  motion_t [15:0] context_word;
+  logic [15:0]    context_skip;
+  logic [15:0]    context_decided;
+  logic [3:0]     context_final;
+
+  motion_t        best16;
+  motion_t        best32;
+  motion_t        best64;
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_commit) begin
+      case (res_size)
+        2'd0: best16 <= list_motion[0][res_merge_idx];
+        2'd1: best32 <= list_motion[1][res_merge_idx];
+        default: best64 <= list_motion[2][res_merge_idx];
+      endcase
+    end
+  end
+
+  // context after this cycle's decision events
+  logic [15:0] kept_hit;
+  logic [15:0] skip_hit;
+  logic [15:0] context_skip_next;
+  logic [15:0] context_decided_next;
+  logic [3:0]  context_final_next;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic [1:0] quad;
+      quad = 2'(2 * ((b >> 3) & 1) + ((b >> 1) & 1));
+      kept_hit[b] = final32 && final32_kept && (final32_quad == quad);
+      skip_hit[b] = decided16 && decided16_skip && (decided16_block == 4'(b));
+      context_skip_next[b] = context_skip[b] || kept_hit[b] || skip_hit[b];
+      context_decided_next[b] = context_decided[b] || (decided16 && decided16_block == 4'(b));
+    end
+    for (int q = 0; q < 4; q++) begin
+      context_final_next[q] = context_final[q] || (final32 && final32_quad == 2'(q));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      context_skip <= '0;
+      context_decided <= '0;
+      context_final <= '0;
+    end else begin
+      context_skip <= context_skip_next;
+      context_decided <= context_decided_next;
+      context_final <= context_final_next;
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (kept_hit[b]) begin
+        context_word[b] <= best32;
+      end else if (skip_hit[b]) begin
+        context_word[b] <= best16;
+      end
+    end
+  end
+
+  // Set state
+  logic [1:0][1:0] phase;
+  logic [1:0]      temporal_asked;
+
+  motion_t [1:0][4:0] slot_word;
+  logic [1:0][4:0]    slot_static;
+  logic [1:0][4:0]    slot_inside;
+  logic [1:0][4:0]    slot_needs_final;
+  logic [1:0][4:0][3:0] slot_block;
+
+  // Gather sequencer, one neighbor per cycle
+  logic       gather_active;
+  logic       gather_set;
+  logic [2:0] gather_step;
+  logic [1:0] gather_pick;
+
+  assign gather_pick[0] = (phase[0] == EMPTY) && target_valid[0] && !begin_ctu;
+  assign gather_pick[1] = (phase[1] == EMPTY) && target_valid[1] && !begin_ctu;
+
+  // neighbor position of the issuing step, relative to the CTU in 4x4 units
+  logic [1:0]       issue_size;
+  logic [1:0]       issue_x;
+  logic [1:0]       issue_y;
+  logic [3:0]       issue_z;
+  logic [1:0]       issue_quad;
+  logic signed [5:0] neighbor_x;
+  logic signed [5:0] neighbor_y;
+  logic [4:0]       span4;
+  logic signed [12:0] global_x;
+  logic signed [12:0] global_y;
+  logic             in_picture;
+  logic             issue_available;
+  logic             issue_inside;
+  logic             issue_above;
+  logic             issue_left;
+  logic [3:0]       issue_block;
+  logic [3:0]       issue_block_z;
+  logic [3:0]       above_index;
+  logic [2:0]       left_index;
+
+  assign issue_size = target_size[gather_set];
+  assign issue_x = target_x[gather_set];
+  assign issue_y = target_y[gather_set];
+  assign issue_z = target_z[gather_set];
+  assign issue_quad = target_quad[gather_set];
+  assign span4 = 5'd4 << issue_size;
+
+  always_comb begin
+    logic signed [5:0] x4;
+    logic signed [5:0] y4;
+    logic signed [5:0] s4;
+    x4 = $signed({2'b00, issue_x, 2'b00});
+    y4 = $signed({2'b00, issue_y, 2'b00});
+    s4 = $signed({1'b0, span4});
+    case (gather_step)
+      3'd0: begin
+        neighbor_x = x4 - 6'sd1;
+        neighbor_y = y4 + s4 - 6'sd1;
+      end
+      3'd1: begin
+        neighbor_x = x4 + s4 - 6'sd1;
+        neighbor_y = y4 - 6'sd1;
+      end
+      3'd2: begin
+        neighbor_x = x4 + s4;
+        neighbor_y = y4 - 6'sd1;
+      end
+      3'd3: begin
+        neighbor_x = x4 - 6'sd1;
+        neighbor_y = y4 + s4;
+      end
+      default: begin
+        neighbor_x = x4 - 6'sd1;
+        neighbor_y = y4 - 6'sd1;
+      end
+    endcase
+
+    global_x = $signed({1'b0, origin_x4}) + 13'(neighbor_x);
+    global_y = $signed({1'b0, origin_y4}) + 13'(neighbor_y);
+    in_picture = (global_x >= 0) && (global_y >= 0)
+      && (global_x < $signed({2'b00, width4})) && (global_y < $signed({2'b00, height4}));
+
+    issue_block = {neighbor_y[3:2], neighbor_x[3:2]};
+    issue_block_z = {neighbor_y[3], neighbor_x[3], neighbor_y[2], neighbor_x[2]};
+    issue_above = (neighbor_y < 0);
+    issue_left = (neighbor_y >= 0) && (neighbor_x < 0) && (neighbor_y < 6'sd16);
+    issue_inside = (neighbor_x >= 0) && (neighbor_y >= 0) && (neighbor_x < 6'sd16) && (neighbor_y < 6'sd16);
+    issue_available = in_picture && (issue_above || issue_left || (issue_inside && issue_block_z < issue_z));
+
+    case (neighbor_x)
+      -6'sd1: above_index = 4'd0;
+      6'sd3: above_index = 4'd1;
+      6'sd4: above_index = 4'd2;
+      6'sd7: above_index = 4'd3;
+      6'sd8: above_index = 4'd4;
+      6'sd11: above_index = 4'd5;
+      6'sd12: above_index = 4'd6;
+      6'sd15: above_index = 4'd7;
+      default: above_index = 4'd8;
+    endcase
+    case (neighbor_y)
+      6'sd3: left_index = 3'd0;
+      6'sd4: left_index = 3'd1;
+      6'sd7: left_index = 3'd2;
+      6'sd8: left_index = 3'd3;
+      6'sd11: left_index = 3'd4;
+      6'sd12: left_index = 3'd5;
+      default: left_index = 3'd6;
+    endcase
+  end
+
+  // Write-back sequencer state, declared here for the shared read port
+  logic       final_kept;
+  logic       writeback_active;
+  logic [4:0] writeback_step;
+  logic [3:0] writeback_x;
+  logic [3:0] writeback_y;
+
+  always_comb begin
+    if (writeback_step < 5'd16) begin
+      writeback_x = writeback_step[3:0];
+      writeback_y = 4'd15;
+    end else begin
+      writeback_x = 4'd15;
+      case (writeback_step)
+        5'd16: writeback_y = 4'd3;
+        5'd17: writeback_y = 4'd4;
+        5'd18: writeback_y = 4'd7;
+        5'd19: writeback_y = 4'd8;
+        5'd20: writeback_y = 4'd11;
+        default: writeback_y = 4'd12;
+      endcase
+    end
+  end
+
+  logic gather_issue;
+  logic gather_read;
+  logic writeback_issue;
+
+  assign gather_issue = gather_active && (gather_step <= 3'd4);
+  assign gather_read = gather_issue && issue_available && issue_inside;
+  assign writeback_issue = writeback_active && (writeback_step <= 5'd21);
+
+  always_comb begin
+    mot_rd_en = gather_read || writeback_issue;
+    if (writeback_active) begin
+      mot_rd_addr = {writeback_y, writeback_x};
+    end else begin
+      mot_rd_addr = {neighbor_y[3:0], neighbor_x[3:0]};
+    end
+  end
+
+  // returning reads, two cycles
+  logic [1:0]      return_valid;
+  logic [1:0]      return_set;
+  logic [1:0][2:0] return_slot;
+  logic [1:0][3:0] return_block;
+  logic [1:0]      return_writeback;
+  logic [1:0][4:0] return_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= {return_valid[0], gather_read || writeback_issue};
+    end
+    return_set <= {return_set[0], gather_set};
+    return_slot <= {return_slot[0], gather_step};
+    return_block <= {return_block[0], writeback_active ? {writeback_y[3:2], writeback_x[3:2]} : issue_block};
+    return_writeback <= {return_writeback[0], writeback_active};
+    return_step <= {return_step[0], writeback_step};
+  end
+
+  // word at a returning read: skip motion from the context, else incoming motion
+  motion_t return_word;
+  logic [3:0] return_at;
+
+  assign return_at = return_block[1];
+
+  always_comb begin
+    if (return_writeback[1] && final_kept) begin
+      return_word = best64;
+    end else if (kept_hit[return_at]) begin
+      return_word = best32;
+    end else if (skip_hit[return_at]) begin
+      return_word = best16;
+    end else if (context_skip[return_at]) begin
+      return_word = context_word[return_at];
+    end else begin
+      return_word = mot_rd_data;
+    end
+  end
+
+  // Gather sequencer and slots
+  logic [1:0] gather_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      gather_active <= 1'b0;
+      gather_step <= '0;
+    end else if (gather_active) begin
+      gather_step <= gather_step + 3'd1;
+      if (gather_step == 3'd6) begin
+        gather_active <= 1'b0;
+      end
+    end else if (!writeback_active && (gather_pick[0] || gather_pick[1])) begin
+      gather_active <= 1'b1;
+      gather_set <= !gather_pick[0];
+      gather_step <= '0;
+    end
+  end
+
+  assign gather_done[0] = gather_active && (gather_step == 3'd6) && !gather_set;
+  assign gather_done[1] = gather_active && (gather_step == 3'd6) && gather_set;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 5; n++) begin
+        if (gather_issue && gather_set == 1'(s) && gather_step == 3'(n)) begin
+          slot_static[s][n] <= issue_available;
+          slot_inside[s][n] <= issue_inside;
+          slot_block[s][n] <= issue_block;
+          slot_needs_final[s][n] <= ({issue_block[3], issue_block[1]} != issue_quad);
+          if (!issue_available) begin
+            slot_word[s][n] <= '0;
+          end else if (issue_above) begin
+            slot_word[s][n] <= above_word[above_index];
+          end else if (issue_left) begin
+            slot_word[s][n] <= left_word[left_index];
+          end
+        end else if (return_valid[1] && !return_writeback[1] && return_set[1] == 1'(s) && return_slot[1] == 3'(n)) begin
+          slot_word[s][n] <= return_word;
+        end else if (slot_inside[s][n] && slot_static[s][n]) begin
+          if (kept_hit[slot_block[s][n]]) begin
+            slot_word[s][n] <= best32;
+          end else if (skip_hit[slot_block[s][n]]) begin
+            slot_word[s][n] <= best16;
+          end
+        end
+      end
+    end
+  end
+
+  // resolved words for the build's first stage
+  motion_t [1:0][4:0] resolved_word;
+  logic [1:0][4:0]    settled;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 5; n++) begin
+        resolved_word[s][n] = slot_word[s][n];
+        if (slot_inside[s][n] && slot_static[s][n]) begin
+          if (kept_hit[slot_block[s][n]]) begin
+            resolved_word[s][n] = best32;
+          end else if (skip_hit[slot_block[s][n]]) begin
+            resolved_word[s][n] = best16;
+          end
+        end
+        settled[s][n] = !slot_inside[s][n] || !slot_static[s][n]
+          || (slot_needs_final[s][n] ? context_final_next[{slot_block[s][n][3], slot_block[s][n][1]}]
+                                     : context_decided_next[slot_block[s][n]]);
+      end
+    end
+  end
+
+  // Temporal candidates
+  logic          temporal_idle;
+  logic          temporal_request;
+  logic          temporal_set;
+  motion_t [1:0] temporal_word;
+  logic [1:0]    temporal_flag0;
+  logic [1:0]    temporal_flag1;
+  logic [1:0]    temporal_available;
+  logic [1:0]    temporal_ready;
+
+  assign temporal_request = temporal_idle
+    && ((phase[0] != EMPTY && !temporal_asked[0]) || (phase[1] != EMPTY && !temporal_asked[1]));
+  assign temporal_set = !(phase[0] != EMPTY && !temporal_asked[0]);
+
+  mce_list_temporal u_temporal (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg                (cfg),
+    .ctu_x              (ctu_x),
+    .ctu_y              (ctu_y),
+    .request            (temporal_request),
+    .request_set        (temporal_set),
+    .request_size       (target_size[temporal_set]),
+    .request_cu_x       (target_x[temporal_set]),
+    .request_cu_y       (target_y[temporal_set]),
+    .idle               (temporal_idle),
+    .col_rd_en          (col_rd_en),
+    .col_rd_addr        (col_rd_addr),
+    .col_rd_l0          (col_rd_l0),
+    .col_rd_l1          (col_rd_l1),
+    .result_word        (temporal_word),
+    .result_flag0       (temporal_flag0),
+    .result_flag1       (temporal_flag1),
+    .result_available   (temporal_available),
+    .result_ready       (temporal_ready)
+  );
+
+  // Build start
+  logic [2:0][4:0] write_pending;
+  logic [1:0]      start_ready;
+  logic            build_start;
+  logic            build_set;
+  logic [4:0]      build_available;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      start_ready[s] = (phase[s] == HOLD)
+        && temporal_asked[s] && temporal_ready[s]
+        && (&settled[s])
+        && (!list_valid[target_size[s]] || decided[target_size[s]])
+        && (write_pending[target_size[s]] == '0);
+    end
+    build_start = start_ready[0] || start_ready[1];
+    build_set = !start_ready[0];
+    for (int n = 0; n < 5; n++) begin
+      build_available[n] = slot_static[build_set][n]
+        && (resolved_word[build_set][n].pred_l0 || resolved_word[build_set][n].pred_l1);
+    end
+  end
+
+  logic          build_valid;
+  logic          build_out_set;
+  logic [1:0]    build_size;
+  motion_t [4:0] build_word;
+  logic [4:0]    build_flagged;
+
+  mce_list_build u_build (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg                (cfg),
+    .in_valid           (build_start),
+    .in_set             (build_set),
+    .in_size            (target_size[build_set]),
+    .in_available       (build_available),
+    .set_word           (slot_word),
+    .temporal_word      (temporal_word),
+    .temporal_flag0     (temporal_flag0),
+    .temporal_flag1     (temporal_flag1),
+    .temporal_available (temporal_available),
+    .out_valid          (build_valid),
+    .out_set            (build_out_set),
+    .out_size           (build_size),
+    .out_word           (build_word),
+    .out_flagged        (build_flagged)
+  );
+
+  // Set phases and targets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+      temporal_asked <= '0;
+      small_target <= NO_SMALL;
+      large_target <= NO_LARGE;
+    end else if (ctu_start) begin
+      phase <= '0;
+      temporal_asked <= '0;
+      small_target <= NO_SMALL;
+      large_target <= NO_LARGE;
+    end else if (begin_ctu) begin
+      small_target <= small_first;
+      large_target <= large_first;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (phase[s] == EMPTY && gather_pick[s] && !gather_active && !writeback_active
+            && (s == 0 || !gather_pick[0])) begin
+          phase[s] <= GATHER;
+        end
+        if (gather_done[s]) begin
+          phase[s] <= HOLD;
+        end
+        if (build_start && build_set == 1'(s)) begin
+          phase[s] <= BUILD;
+        end
+        if (build_valid && build_out_set == 1'(s)) begin
+          phase[s] <= EMPTY;
+          temporal_asked[s] <= 1'b0;
+          if (s == 0) begin
+            small_target <= small_after;
+          end else begin
+            large_target <= large_after;
+          end
+        end
+        if (temporal_request && temporal_set == 1'(s)) begin
+          temporal_asked[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // List registers
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      list_valid <= '0;
+      list_new <= '0;
+    end else begin
+      list_new <= '0;
+      for (int z = 0; z < 3; z++) begin
+        if (decided[z]) begin
+          list_valid[z] <= 1'b0;
+        end
+        if (build_valid && build_size == 2'(z)) begin
+          list_valid[z] <= 1'b1;
+          list_new[z] <= 1'b1;
+        end
+      end
+    end
+    if (build_valid) begin
+      list_motion[build_size] <= build_word;
+      list_flagged[build_size] <= build_flagged;
+      list_cu_x[build_size] <= target_x[build_out_set];
+      list_cu_y[build_size] <= target_y[build_out_set];
+    end
+  end
+
+  // Read-ahead of the next CTU's above words, after the last gather of the top CU row
+  logic       readahead_pending;
+  logic       readahead_active;
+  logic       readahead_done;
+  logic [2:0] readahead_step;
+  logic [2:0] readahead_capture;
+  logic       readahead_return;
+  logic [7:0] next_origin4;
+
+  assign next_origin4 = last_in_row ? 8'd0 : 8'({ctu_x + 7'd1, 2'b00});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      readahead_pending <= 1'b1;
+      readahead_active <= 1'b0;
+      readahead_done <= 1'b0;
+      readahead_return <= 1'b0;
+    end else begin
+      readahead_return <= readahead_active;
+      readahead_capture <= readahead_step;
+      if (readahead_pending && !begin_ctu && small_target >= 5'd6 && large_target >= 3'd3) begin
+        readahead_pending <= 1'b0;
+        readahead_active <= 1'b1;
+        readahead_step <= '0;
+      end
+      if (readahead_active) begin
+        readahead_step <= readahead_step + 3'd1;
+        if (readahead_step == 3'd4) begin
+          readahead_active <= 1'b0;
+        end
+      end
+      if (readahead_return && readahead_capture == 3'd4) begin
+        readahead_done <= 1'b1;
+      end
+    end
+  end
+
+  // Write-back of the final motion
+  logic       writeback_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      writeback_pending <= 1'b0;
+      writeback_active <= 1'b0;
+      writeback_step <= '0;
+      context_done <= 1'b0;
+    end else begin
+      context_done <= 1'b0;
+      if (final64) begin
+        writeback_pending <= 1'b1;
+        final_kept <= final64_kept;
+      end
+      if (writeback_pending && readahead_done && !gather_active) begin
+        writeback_pending <= 1'b0;
+        writeback_active <= 1'b1;
+        writeback_step <= '0;
+      end
+      if (writeback_active) begin
+        writeback_step <= writeback_step + 5'd1;
+        if (writeback_step == 5'd23) begin
+          writeback_active <= 1'b0;
+          context_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // written word and its destinations
+  logic [4:0]  return_position;
+  logic [3:0]  return_x;
+  logic [9:0]  return_global;
+  logic [2:0]  return_left;
+  logic        return_to_left;
+  logic        return_to_above;
+
+  always_comb begin
+    return_position = return_step[1];
+    return_to_above = return_valid[1] && return_writeback[1] && (return_position < 5'd16);
+    return_x = return_position[3:0];
+    return_global = {ctu_x[5:0], 4'd0} + {6'd0, return_x};
+    return_to_left = return_valid[1] && return_writeback[1]
+      && ((return_position == 5'd15) || (return_position >= 5'd16));
+    case (return_position)
+      5'd16: return_left = 3'd0;
+      5'd17: return_left = 3'd1;
+      5'd18: return_left = 3'd2;
+      5'd19: return_left = 3'd3;
+      5'd20: return_left = 3'd4;
+      5'd21: return_left = 3'd5;
+      default: return_left = 3'd6;
+    endcase
+  end
+
+  // Above-row store
+  logic [3:0]       above_ce;
+  logic [3:0]       above_we;
+  logic [3:0][7:0]  above_addr;
+  logic [63:0]      above_wdata;
+  logic [3:0][63:0] above_rdata;
+
+  logic [9:0] column3;
+  logic [9:0] column0;
+
+  always_comb begin
+    column3 = {next_origin4, 2'b00} + 10'(4 * readahead_step) - 10'd1;
+    column0 = {next_origin4, 2'b00} + 10'(4 * readahead_step) + 10'd4;
+    above_ce = '0;
+    above_we = '0;
+    above_addr = '0;
+    above_wdata = return_word;
+    if (return_to_above) begin
+      above_ce[return_global[1:0]] = 1'b1;
+      above_we[return_global[1:0]] = 1'b1;
+      above_addr[return_global[1:0]] = return_global[9:2];
+    end
+    if (readahead_active) begin
+      above_ce[3] = 1'b1;
+      above_addr[3] = column3[9:2];
+      if (readahead_step != 3'd4) begin
+        above_ce[0] = 1'b1;
+        above_addr[0] = column0[9:2];
+      end
+    end
+  end
+
+  mce_sram_256x64 u_above0 (
+    .clk   (clk),
+    .ce    (above_ce[0]),
+    .we    (above_we[0]),
+    .addr  (above_addr[0]),
+    .wdata (above_wdata),
+    .rdata (above_rdata[0])
+  );
+
+  mce_sram_256x64 u_above1 (
+    .clk   (clk),
+    .ce    (above_ce[1]),
+    .we    (above_we[1]),
+    .addr  (above_addr[1]),
+    .wdata (above_wdata),
+    .rdata (above_rdata[1])
+  );
+
+  mce_sram_256x64 u_above2 (
+    .clk   (clk),
+    .ce    (above_ce[2]),
+    .we    (above_we[2]),
+    .addr  (above_addr[2]),
+    .wdata (above_wdata),
+    .rdata (above_rdata[2])
+  );
+
+  mce_sram_256x64 u_above3 (
+    .clk   (clk),
+    .ce    (above_ce[3]),
+    .we    (above_we[3]),
+    .addr  (above_addr[3]),
+    .wdata (above_wdata),
+    .rdata (above_rdata[3])
+  );
+
+  // Left-column and above registers
+  logic [3:0] forward_index;
+  logic       forward_hit;
+
+  always_comb begin
+    forward_hit = 1'b0;
+    forward_index = '0;
+    if (return_to_above && last_in_row) begin
+      case (return_global)
+        10'd3: begin forward_hit = 1'b1; forward_index = 4'd1; end
+        10'd4: begin forward_hit = 1'b1; forward_index = 4'd2; end
+        10'd7: begin forward_hit = 1'b1; forward_index = 4'd3; end
+        10'd8: begin forward_hit = 1'b1; forward_index = 4'd4; end
+        10'd11: begin forward_hit = 1'b1; forward_index = 4'd5; end
+        10'd12: begin forward_hit = 1'b1; forward_index = 4'd6; end
+        10'd15: begin forward_hit = 1'b1; forward_index = 4'd7; end
+        10'd16: begin forward_hit = 1'b1; forward_index = 4'd8; end
+        default: forward_hit = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (readahead_return) begin
+      above_word[readahead_capture == 3'd0 ? 4'd0 : 4'(2 * readahead_capture - 1)] <= above_rdata[3];
+      if (readahead_capture != 3'd4) begin
+        above_word[4'(2 * readahead_capture + 2)] <= above_rdata[0];
+      end
+    end
+    if (forward_hit) begin
+      above_word[forward_index] <= return_word;
+    end
+    if (return_to_left) begin
+      left_word[return_left] <= return_word;
+    end
+  end
+
+  // List store, ping-pong by CTU
+  logic [2:0][6:0] write_base;
+  logic [2:0]      write_bank;
+  logic            writer_valid;
+  logic [1:0]      writer_size;
+  logic [2:0]      writer_slot;
+  logic            writer_bank;
+  logic [1:0]      store_ce;
+  logic [1:0]      store_we;
+  logic [1:0][6:0] store_addr;
+  logic [1:0][63:0] store_wdata;
+  logic [1:0][63:0] store_rdata;
+  logic            record_bank_q;
+
+  always_comb begin
+    writer_valid = 1'b0;
+    writer_size = '0;
+    writer_slot = '0;
+    for (int z = 2; z >= 0; z--) begin
+      for (int i = 4; i >= 0; i--) begin
+        if (write_pending[z][i]) begin
+          writer_valid = 1'b1;
+          writer_size = 2'(z);
+          writer_slot = 3'(i);
+        end
+      end
+    end
+    writer_bank = write_bank[writer_size];
+
+    store_ce = '0;
+    store_we = '0;
+    store_addr = '0;
+    store_wdata = '0;
+    info_ready = 1'b0;
+    for (int b = 0; b < 2; b++) begin
+      if (record_rd_en && record_rd_bank == 1'(b)) begin
+        store_ce[b] = 1'b1;
+        store_addr[b] = record_rd_addr;
+      end else if (info_valid && info_bank == 1'(b)) begin
+        store_ce[b] = 1'b1;
+        store_we[b] = 1'b1;
+        store_addr[b] = info_addr;
+        store_wdata[b] = info_data;
+        info_ready = 1'b1;
+      end else if (writer_valid && writer_bank == 1'(b)) begin
+        store_ce[b] = 1'b1;
+        store_we[b] = 1'b1;
+        store_addr[b] = write_base[writer_size] + 7'(writer_slot);
+        store_wdata[b] = list_motion[writer_size][writer_slot];
+      end
+    end
+  end
+
+  logic writer_granted;
+
+  assign writer_granted = writer_valid && store_we[writer_bank] && !(info_valid && info_bank == writer_bank);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      write_pending <= '0;
+    end else begin
+      if (writer_granted) begin
+        write_pending[writer_size][writer_slot] <= 1'b0;
+      end
+      if (build_valid) begin
+        write_pending[build_size] <= 5'b11111;
+        write_base[build_size] <= 7'(target_index[build_out_set] * 5);
+        write_bank[build_size] <= ctu_bank;
+      end
+    end
+    if (record_rd_en) begin
+      record_bank_q <= record_rd_bank;
+    end
+  end
+
+  mce_sram_128x64 u_lists0 (
+    .clk   (clk),
+    .ce    (store_ce[0]),
+    .we    (store_we[0]),
+    .addr  (store_addr[0]),
+    .wdata (store_wdata[0]),
+    .rdata (store_rdata[0])
+  );
+
+  mce_sram_128x64 u_lists1 (
+    .clk   (clk),
+    .ce    (store_ce[1]),
+    .we    (store_we[1]),
+    .addr  (store_addr[1]),
+    .wdata (store_wdata[1]),
+    .rdata (store_rdata[1])
+  );
+
+  assign record_rd_data = store_rdata[record_bank_q];
+
+  // Turnaround from a deciding result to the next 16x16 list: the decision reaches this
+  // unit one cycle after the result, so the list must be in registers six cycles later.
+  logic [2:0] turnaround_age;
+  logic       turnaround_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      turnaround_open <= 1'b0;
+      turnaround_age <= '0;
+    end else if ((decided16 && decided16_release) || (final32 && final32_release)) begin
+      turnaround_open <= 1'b1;
+      turnaround_age <= '0;
+    end else if (list_new[0]) begin
+      turnaround_open <= 1'b0;
+    end else if (turnaround_open) begin
+      turnaround_age <= turnaround_age + 3'd1;
+    end
+  end
+
+  turnaround_within_7 : assert property (@(posedge clk) disable iff (!rst_n)
+    !(turnaround_open && turnaround_age == 3'd5 && !list_new[0]));
+
+endmodule
