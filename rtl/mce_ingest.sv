@@ -1,8 +1,8 @@
 // Motion ingest: decoder motion words into two CTU halves of motion, collocated and residual stores
 //
-// Words pass through a two-entry queue so that mot_ready can come from a flop. Each 8x8 keeps only the
-// H.264 word of its top-left 4x4 block, so the motion store holds 64 raw words per CTU, and intra
-// macroblocks store zero words. Collocated blocks go to u_col_l0 and u_col_l1 with the half in address
+// Words pass through a two-entry queue so that mot_ready can come from a flop, and each store write
+// through one more register. Each 8x8 keeps only the H.264 word of its top-left 4x4 block, so the
+// motion store holds 64 raw words per CTU, and intra macroblocks store zero words. Collocated blocks go to u_col_l0 and u_col_l1 with the half in address
 // bit 7; a control read there takes the macro first and the queued write waits. Motion reads return
 // converted words two cycles after the request, using the reference map and slice type of the active
 // cfg. Collocated halves are returned as received, in P slices too.
@@ -73,7 +73,7 @@ module mce_ingest (
 
   assign accept      = mot_valid & ready_q;
   assign mot_ready   = ready_q & reset_n;
-  assign release_now = ctu_release & full_q[oldest_q];
+  assign release_now = ctu_release & ctu_valid_q;
 
   // position of the accepted word
   entry_t incoming;
@@ -123,7 +123,6 @@ module mce_ingest (
 
   assign head       = queue_q[read_pointer_q];
   assign head_valid = count_q != 2'd0;
-  assign pop        = head_valid & ~((head.kind == KIND_COLOCATED) & col_rd_en);
 
   always_ff @(posedge clk) begin
     if (accept)
@@ -192,31 +191,61 @@ module mce_ingest (
       ctu_y_q[head.half] <= head.data[14:8];
     end
     if (pop && head.kind == KIND_MACRO) begin
-      intra_q                                  <= head.data[0];
+      intra_q                                <= head.data[0];
       residual_q[head.half][head.macroblock] <= head.data[20:1];
     end
   end
 
-  // motion store writes, one for each 8x8: pairs 0, 1, 4 and 5 start one
-  logic       motion_write;
-  logic [5:0] motion_write_address;
-  logic [5:0] motion_read_address;
-  logic [1:0] motion_ce;
-  logic [1:0] motion_we;
-  logic [7:0] motion_address [2];
-  logic [63:0] motion_wdata;
+  // Each store write waits in a register, so that the macro pins come from flops. Pairs 0, 1, 4
+  // and 5 start the four 8x8 writes of a macroblock, and a collocated write holds while the control
+  // reads that macro.
+  logic        store_valid_q;
+  logic        store_colocated_q;
+  logic        store_half_q;
+  logic [5:0]  store_address_q;
+  logic [69:0] store_data_q;
+  logic        store_drain;
+  logic        store_load;
+
+  assign store_drain = store_valid_q & ~(store_colocated_q & col_rd_en);
+  assign pop         = head_valid & (~store_valid_q | store_drain);
+  assign store_load  = pop & ((head.kind == KIND_COLOCATED) | ((head.kind == KIND_PAIR) & ~head.pair[1]));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      store_valid_q <= 1'b0;
+    else
+      store_valid_q <= store_load | (store_valid_q & ~store_drain);
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_load) begin
+      store_colocated_q <= head.kind == KIND_COLOCATED;
+      store_half_q      <= head.half;
+      if (head.kind == KIND_COLOCATED) begin
+        store_address_q <= {1'b0, head.colocated};
+        store_data_q    <= head.data;
+      end else begin
+        store_address_q <= {head.macroblock[3:2], head.pair[2], head.macroblock[1:0], head.pair[0]};
+        store_data_q    <= intra_q ? 70'h0 : {8'h00, head.data[61:0]};
+      end
+    end
+  end
+
+  // motion store
+  logic [5:0]  motion_read_address;
+  logic [1:0]  motion_ce;
+  logic [1:0]  motion_we;
+  logic [7:0]  motion_address [2];
   logic [63:0] motion_rdata [2];
 
-  assign motion_write         = pop & (head.kind == KIND_PAIR) & ~head.pair[1];
-  assign motion_write_address = {head.macroblock[3:2], head.pair[2], head.macroblock[1:0], head.pair[0]};
-  assign motion_read_address  = {mot_rd_addr[7:5], mot_rd_addr[3:1]};
-  assign motion_wdata         = intra_q ? 64'h0 : {2'b00, head.data[61:0]};
+  assign motion_read_address = {mot_rd_addr[7:5], mot_rd_addr[3:1]};
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      motion_we[h]      = motion_write & (head.half == 1'(h));
+      motion_we[h]      = store_valid_q & ~store_colocated_q & (store_half_q == 1'(h));
       motion_ce[h]      = motion_we[h] | (mot_rd_en & (oldest_q == 1'(h)));
-      motion_address[h] = {2'b00, motion_we[h] ? motion_write_address : motion_read_address};
+      motion_address[h] = {2'b00, motion_we[h] ? store_address_q : motion_read_address};
     end
   end
 
@@ -225,7 +254,7 @@ module mce_ingest (
     .ce    (motion_ce[0]),
     .we    (motion_we[0]),
     .addr  (motion_address[0]),
-    .wdata (motion_wdata),
+    .wdata ({2'b00, store_data_q[61:0]}),
     .rdata (motion_rdata[0])
   );
 
@@ -234,7 +263,7 @@ module mce_ingest (
     .ce    (motion_ce[1]),
     .we    (motion_we[1]),
     .addr  (motion_address[1]),
-    .wdata (motion_wdata),
+    .wdata ({2'b00, store_data_q[61:0]}),
     .rdata (motion_rdata[1])
   );
 
@@ -244,16 +273,16 @@ module mce_ingest (
   logic [63:0] colocated_rdata_l0;
   logic [63:0] colocated_rdata_l1;
 
-  assign colocated_write   = pop & (head.kind == KIND_COLOCATED);
+  assign colocated_write   = store_drain & store_colocated_q;
   assign colocated_address = col_rd_en ? {oldest_q, 2'b00, col_rd_addr}
-                                       : {head.half, 2'b00, head.colocated};
+                                       : {store_half_q, 2'b00, store_address_q[4:0]};
 
   mce_sram_256x64 u_col_l0 (
     .clk   (clk),
     .ce    (colocated_write | col_rd_en),
     .we    (colocated_write),
     .addr  (colocated_address),
-    .wdata ({29'h0, head.data[34:0]}),
+    .wdata ({29'h0, store_data_q[34:0]}),
     .rdata (colocated_rdata_l0)
   );
 
@@ -262,26 +291,39 @@ module mce_ingest (
     .ce    (colocated_write | col_rd_en),
     .we    (colocated_write),
     .addr  (colocated_address),
-    .wdata ({29'h0, head.data[69:35]}),
+    .wdata ({29'h0, store_data_q[69:35]}),
     .rdata (colocated_rdata_l1)
   );
 
   // A half is complete when its last collocated block is written, which is its last store write.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      full_q   <= '0;
-      oldest_q <= 1'b0;
-    end else begin
-      if (colocated_write && head.colocated == 5'd18)
-        full_q[head.half] <= 1'b1;
-      if (release_now) begin
-        full_q[oldest_q] <= 1'b0;
-        oldest_q         <= ~oldest_q;
-      end
+  logic [1:0] full_d;
+  logic       oldest_d;
+  logic       ctu_valid_q;
+
+  always_comb begin
+    full_d   = full_q;
+    oldest_d = oldest_q;
+    if (colocated_write && store_address_q[4:0] == 5'd18)
+      full_d[store_half_q] = 1'b1;
+    if (release_now) begin
+      full_d[oldest_q] = 1'b0;
+      oldest_d         = ~oldest_q;
     end
   end
 
-  assign ctu_valid = full_q[oldest_q];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_q      <= '0;
+      oldest_q    <= 1'b0;
+      ctu_valid_q <= 1'b0;
+    end else begin
+      full_q      <= full_d;
+      oldest_q    <= oldest_d;
+      ctu_valid_q <= full_d[oldest_d];
+    end
+  end
+
+  assign ctu_valid = ctu_valid_q;
   assign ctu_x     = ctu_x_q[oldest_q];
   assign ctu_y     = ctu_y_q[oldest_q];
   assign residual  = residual_q[oldest_q];
@@ -311,7 +353,7 @@ module mce_ingest (
   logic             motion_read_q;
   logic             motion_read_half_q;
   logic             colocated_read_q;
-  motion_t          mot_rd_data_q;
+  logic [59:0]      mot_rd_data_q;
   colocated_half_t  col_rd_l0_q;
   colocated_half_t  col_rd_l1_q;
 
@@ -328,14 +370,14 @@ module mce_ingest (
   always_ff @(posedge clk) begin
     motion_read_half_q <= oldest_q;
     if (motion_read_q)
-      mot_rd_data_q <= convert(motion_rdata[motion_read_half_q][61:0], cfg);
+      mot_rd_data_q <= 60'(convert(motion_rdata[motion_read_half_q][61:0], cfg));
     if (colocated_read_q) begin
       col_rd_l0_q <= colocated_rdata_l0[34:0];
       col_rd_l1_q <= colocated_rdata_l1[34:0];
     end
   end
 
-  assign mot_rd_data = mot_rd_data_q;
+  assign mot_rd_data = {4'h0, mot_rd_data_q};
   assign col_rd_l0   = col_rd_l0_q;
   assign col_rd_l1   = col_rd_l1_q;
 
