@@ -776,11 +776,11 @@ def case_edges():
     return case
 
 
-def narrow_case(name, width, height, seed):
+def narrow_case(name, width, height, seed, poc0=(1, 2)):
     rng = random.Random(seed)
     ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
     regs = make_regs(width, height, ctrl, lam=0x0100, skip_bias=0x04, num_ref=(2, 2),
-                     poc0=[1, 2], poc1=[-1, 3], map1=[1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
+                     poc0=list(poc0), poc1=[-1, 3], map1=[1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
     picture = Picture(regs, rng)
     cfg = picture.cfg
     Scene(picture, rng, noskip_rate=0.25).build()
@@ -814,6 +814,14 @@ def narrow_case(name, width, height, seed):
         picture.paint(tx * 64, ty * 64, 16, corner)
         targets.append((ty * picture.ctus_x + tx, model.pack_motion(corner)))
 
+    if poc0[0] == -76:
+        # long collocated vectors at td equal to tb, painted as the temporal candidate
+        for x, bx in ((16, 2), (80, 6)):
+            picture.set_col(bx, 1, (1, 300, -200, -76), (0, 0, 0, 0))
+            col = picture.col_candidate(x, 0, 16)
+            picture.set_mb(x // 16, 0, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
+            picture.paint(x, 0, 16, col.motion)
+
     case = Case(name, regs)
     case.add(picture)
     engine = case.simulate()
@@ -829,6 +837,16 @@ def narrow_case(name, width, height, seed):
                 "CTU corner motion lost")
     b2 = sum(any(c.kind == "B2" for c in cu["candidates"]) for _, cu in all_cus(engine))
     case.notes = "%d corner CUs won by B2 across CTUs, %d lists hold B2" % (b2_wins, b2)
+    if poc0[0] == -76:
+        exact = model.col_vector
+        model.col_vector = lambda mv, td, tb: mv if td == 0 else model.scale_vector(mv, td, tb)
+        try:
+            records, _ = model.run(dict(regs), case.motion, case.source)
+        finally:
+            model.col_vector = exact
+        changed = sum(a != b for a, b in zip(records, case.records))
+        require(changed > 0, "records do not depend on the equal-distance rule")
+        case.notes += ", %d records change without the equal-distance rule" % changed
     return case
 
 
@@ -917,7 +935,8 @@ CASES = {
     "edges": case_edges,
     "narrow1": lambda: narrow_case("narrow1", 64, 80, 801),
     "narrow2": lambda: narrow_case("narrow2", 128, 80, 802),
-    "narrow3": lambda: narrow_case("narrow3", 176, 80, 803),
+    # td equal to tb at -76 must skip the scaling, which would give 255/256 of the vector
+    "narrow3": lambda: narrow_case("narrow3", 176, 80, 803, poc0=(-76, 2)),
     "subpart": case_subpart,
 }
 

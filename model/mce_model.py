@@ -329,6 +329,13 @@ def scale_vector(mv, td, tb):
     return clip3(-32768, 32767, sign * ((abs(product) + 127) >> 8))
 
 
+def col_vector(mv, td, tb):
+    # equal distances skip the scaling, which would not always return the vector itself
+    if td == tb or td == 0:
+        return mv
+    return scale_vector(mv, td, tb)
+
+
 def temporal_candidate(cfg, col_blocks, ctu_x, ctu_y, x, y, size):
     """Temporal candidate of a CU at picture position (x, y), or None."""
     if not cfg.tmvp_enable:
@@ -367,10 +374,7 @@ def temporal_candidate(cfg, col_blocks, ctu_x, ctu_y, x, y, size):
             source = colpb[cfg.col_from_l0]
         _, mvx, mvy, td = source
         tb = cfg.poc[lst][0]
-        if td != tb and td != 0:
-            mvx = scale_vector(mvx, td, tb)
-            mvy = scale_vector(mvy, td, tb)
-        half = (1, mvx, mvy, 0)
+        half = (1, col_vector(mvx, td, tb), col_vector(mvy, td, tb), 0)
         halves.append(half)
         flagged.append(not half_fits(half))
     if not cfg.slice_b:

@@ -96,6 +96,17 @@ class TemporalScaling(unittest.TestCase):
         self.assertEqual(model.scale_vector(-100, -2, 3), 150)
         self.assertEqual(model.scale_vector(5, -2, 3), -7)
 
+    def test_equal_distances_skip_the_scaling(self):
+        # at td = tb = 72 the formula gives tx = 228 and scale 257, so 1000 would become 1004
+        self.assertEqual(model.scale_vector(1000, 72, 72), 1004)
+        cfg = b_config({model.POC_L0_LO: 0x48, model.CTRL: 0x05})
+        ctu = FakeCtu(0, 0, {(1, 1): ((1, 1000, -1000, 72), model.ZERO_HALF),
+                             (2, 2): ((1, 40, 40, 0), model.ZERO_HALF)})
+        cand = model.temporal_candidate(cfg, ctu.col, 0, 0, 0, 0, 16)
+        self.assertEqual(cand.motion[0], (1, 1000, -1000, 0))
+        cand = model.temporal_candidate(cfg, ctu.col, 0, 0, 16, 16, 16)
+        self.assertEqual(cand.motion[0], (1, 40, 40, 0))
+
     def test_temporal_candidate_overflows_the_word(self):
         # td -1: list 0 (tb 1) scales by -256, list 1 (tb -2) by 512, so (0, -1200) gives
         # (0, 1200) and (0, -2400); only the list 1 half is flagged
