@@ -280,9 +280,11 @@ module mce_ahb (
   assign config_now.map_l0            = {map_q[1], map_q[0]};
   assign config_now.map_l1            = {map_q[3], map_q[2]};
 
-  // The request toggle is never reset, so a transfer in flight at an AHB reset completes with the
-  // unchanged holding register. The first send after an AHB reset waits one more cycle, so that the
-  // core has seen the reset end before the request reaches it.
+  // An AHB reset leaves the request toggle alone, so a transfer in flight completes with the
+  // unchanged holding register. The toggle clears while the core is seen in reset, where the core
+  // side follows it without taking a snapshot, which gives it a known value from power-up on. The
+  // first send after an AHB reset waits one more cycle, as margin for the core to see the reset end
+  // before the request arrives.
   assign in_flight = request_q != ack_hclk;
   assign send      = marked_q & settled_q & ~in_flight & ~core_in_reset;
 
@@ -297,10 +299,15 @@ module mce_ahb (
   end
 
   always_ff @(posedge hclk) begin
-    if (send) begin
-      request_q     <= ~request_q;
+    if (core_in_reset)
+      request_q <= 1'b0;
+    else if (send)
+      request_q <= ~request_q;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (send)
       config_hold_q <= config_now;
-    end
   end
 
   // read data, with a write of this edge forwarded
@@ -417,11 +424,22 @@ module mce_ahb (
     .q   (status_ack_core)
   );
 
+  // The status toggle clears while the AHB side is seen in reset, which only drops status that
+  // STATUS clears anyway.
+  logic status_send;
+
+  assign status_send = core_reset_n & ~ahb_in_reset & (status_request_q == status_ack_core);
+
   always_ff @(posedge core_clk) begin
-    if (core_reset_n && (status_request_q == status_ack_core)) begin
+    if (ahb_in_reset)
+      status_request_q <= 1'b0;
+    else if (status_send)
       status_request_q <= ~status_request_q;
-      status_hold_q    <= status;
-    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (status_send)
+      status_hold_q <= status;
   end
 
   // pending snapshot seen on hclk; it rises a cycle ahead of the acknowledge

@@ -69,6 +69,7 @@ module mce_ingest (
   logic [1:0] used_q;
   logic [1:0] full_q;
   logic       oldest_q;
+  logic       ctu_valid_q;
   logic       release_now;
 
   assign accept      = mot_valid & ready_q;
@@ -298,7 +299,6 @@ module mce_ingest (
   // A half is complete when its last collocated block is written, which is its last store write.
   logic [1:0] full_d;
   logic       oldest_d;
-  logic       ctu_valid_q;
 
   always_comb begin
     full_d   = full_q;
