@@ -1,0 +1,257 @@
+============
+Verification
+============
+
+The engine is checked at its ports against a reference model written from the
+specification (section Function) and the interface document, without reference
+to the RTL. The model is plain Python (``model/mce_model.py``). It reads the
+same motion and source words as the engine and the same register values, and
+gives the decision records bit for bit. A case generator (``model/gen_cases.py``)
+builds the input streams for each directed case, runs the model on them and
+writes the streams, the register writes and the expected records into
+``tests/cases/NAME/``. The self-checking testbench replays a case into
+``mce_top`` and compares every record that the engine sends with the expected
+one, in order.
+
+Because early termination never changes a record (specification, section
+Candidate cost), one case serves a run with ET_ENABLE set and one without. The
+generator checks this on every case by running the model both ways. The model
+evaluates a CU's candidates in merge-index order and can count the rows that
+early termination skips, which the table of cases below gives as an
+indication of how much a run with ET_ENABLE set should save.
+
+Test plan
+=========
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A run that replays a case
+passes only if the engine sends exactly the number of records in the case's
+``info.hex``, each equal to the expected record in ``dec.hex``, before the
+watchdog expires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 39 22 28
+
+   * - run
+     - what it covers
+     - review finding, specification section
+     - pass criterion
+   * - workload
+     - ``workload`` case: four full CTUs of a B picture with every input ready,
+       ET_ENABLE 0, reference cache at full rate
+     - section Throughput
+     - records equal, and one line ``FIGURE cycles_per_ctu N``, where N is
+       the cycles from the first motion word's transfer to the last record's
+       transfer, divided by 4
+   * - stalls
+     - ``partition`` case twice, with random back-pressure on every stream
+       (motion, source, both reference channels, records), once with
+       ET_ENABLE 1 and once with 0
+     - sections Candidate cost, Stream conventions
+     - records equal in both, and fewer cycles with ET_ENABLE 1
+   * - edges
+     - ``edges`` case: P slice, uni-prediction, vectors far outside the
+       picture, a picture 64 wide and 176 high whose bottom CTU has 48 rows
+     - sections CTU schedule, Merge list, Candidate cost
+     - records equal
+   * - narrow
+     - ``narrow1``, ``narrow2`` and ``narrow3``: pictures one, two and three
+       CTUs wide, B2 at CTU corners with differing motion
+     - L6, R2-4, section Neighbor motion
+     - records equal in all three
+   * - partition
+     - ``partition`` case: quadrant 0 split with quadrant 1 kept, a 32x32 CU
+       kept on an exact cost tie, a CTU with no skip CU and differing vectors
+     - O1, R2-2, section Final partition
+     - records equal
+   * - temporal
+     - ``temporal`` case with the motion stream paced at one word every 50
+       cycles, then ``overflow`` and ``pictures2``
+     - O2, L4, R2-1, section Merge list
+     - records equal in all three
+   * - subpart
+     - ``subpart`` case: 8x4, 4x8 and 4x4 sub-partitions
+     - R2-3, section Motion conversion
+     - records equal
+   * - ahb
+     - register map, reset values, reserved bits, every error response, a
+       write in the first cycle after ``ahb_hresetn`` rises, resets during a
+       snapshot transfer, both resets together, minimum lengths
+     - L3, L5, interface section AHB-Lite slave
+     - read data and responses as the interface document gives them
+   * - reset
+     - core reset alone at random cycles in mid-traffic, a transfer in the
+       first cycle after release, pass-through beats through the reset; the
+       ``temporal`` case is replayed from its start after each reset
+     - L1, L2, L5, section Resets
+     - records equal after each reset, every pass-through beat out exactly
+       two cycles after it entered
+
+Cases
+=====
+
+The generator fills every case with a coherent motion field (regions of one
+motion, some intra macroblocks, some macroblocks with motion of their own) and
+paints the source from the prediction of the intended motion plus noise of at
+most 2 or 3 levels. Residual costs decide the mix: a macroblock meant to be
+skip gets a cost of several thousand, one meant to stay no-skip a few tens.
+Everything outside the picture (macroblocks, collocated blocks, source rows
+and columns) is random, because the engine must ignore it. The generator checks
+each case's intent on the model's output and stops with an error if a check
+fails, so a case never silently loses what it was written for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 16 43 30
+
+   * - case
+     - picture
+     - intent, checked by the generator
+     - model figures
+   * - workload
+     - 256x64, B, 2+2 refs, TMVP
+     - every macroblock bi-predicted with its own fractional vectors and
+       no-skip, so neighbors never repeat; every candidate bi-predicted and
+       in range; every spatial, temporal and combined candidate fractional in
+       both axes
+     - 84 records, 66 CUs with five distinct fractional candidates, 27 zero
+       candidates in the other 18, ET would skip 801 of 8,960 rows
+   * - partition
+     - 128x64, B, LAMBDA 0.25
+     - CTU 0: quadrant 0 split with CU 3 skip on its temporal motion Mb,
+       quadrant 1 kept on Mb at index 0 (A1), quadrant 0's own 32x32 best
+       being other motion, quadrant 3 kept on a tie (32x32 cost equal to the
+       sum of its 16x16 CUs); CTU 1: no CU skip, all split
+     - 42 records, 17 skip, ET would skip 1,154 of 4,480 rows
+   * - temporal
+     - 192x64, B, NO_BACKWARD, COL_FROM_L0
+     - right-hand 16x16 CUs won by their temporal candidate, six of them
+       from the next CTU's blocks; a combined candidate dropped because both
+       halves name one picture with one vector
+     - 63 records, 12 temporal wins
+   * - overflow
+     - 128x64, B
+     - CTU 1: collocated vectors scaled by 2 into list 1 give (0, -2400),
+       (0, 3000) and horizontal parts beyond 8191; flagged temporal and
+       combined candidates; sources painted so that the wrapped vector would
+       win if it were evaluated; CTU 0 kept as one 64x64 CU
+     - 42 records, 35 flagged candidates, 11 CUs where the wrapped candidate
+       would beat the record
+   * - pictures2
+     - 2 x 128x64, B
+     - picture 2's collocated blocks are picture 1's final motion from the
+       model (top-left 4x4 of each 16x16, POC distance of its reference);
+       picture 1's CTU 1 kept as one 64x64 CU
+     - 84 records, 10 temporal wins in picture 2
+   * - edges
+     - 64x176, P, 3 refs, index map
+     - list 1 halves sent in every macroblock and ignored, collocated list 1
+       used, zero candidates over references 0 to 2, vectors up to (-8190,
+       2047), CTU 1 kept as one 64x64 CU, 14 CUs in the bottom CTU
+     - 56 records
+   * - narrow1, narrow2, narrow3
+     - 64x80, 128x80, 176x80, B
+     - each full CTU's bottom-right 8x8 has a motion of its own, and the first
+       CU of the CTU below and to the right wins on it as B2; narrow3 also
+       has equal POC distances of -76, where scaling would change long vectors
+     - 25, 50 and 67 records, 3 B2 wins across CTUs, 2 records that depend
+       on the equal-distance rule
+   * - subpart
+     - 128x64, B
+     - every other macroblock with 8x4, 4x8 and 4x4 sub-partitions and
+       no-skip, the others painted with the left neighbor's bottom-right 8x8
+       motion (A1)
+     - 42 records, 11 CUs won by an 8x8 word that differs from the 4x4
+       block's own motion
+
+The ``workload`` case cannot give five distinct fractional candidates to every
+CU. A single CTU row has no neighbors above, so a CU on the top edge has at
+most A1, A0 and the temporal candidate, and the standard fills the rest of its
+list with zero candidates. In a B slice these are still bi-predicted, but they
+have integer vectors and repeat after the second one.
+
+Case files
+==========
+
+Every file is read with ``$readmemh`` and starts with one comment line. Words
+are hexadecimal without a prefix, one per line.
+
+============ ========= ================================================================
+file         width     contents
+============ ========= ================================================================
+regs.hex     44 bits   AHB writes to make before traffic, in order: 3 digits of byte
+                       address, then 8 digits of data, ending with ``FFFFFFFFFFF``
+mot.hex      128 bits  the motion stream, 164 words for every CTU in stream order
+src.hex      128 bits  the source stream, 256 words for every CTU
+dec.hex      128 bits  the expected records in the order the engine sends them
+info.hex     32 bits   picture width, picture height, CTUs, motion words, source
+                       words, records
+============ ========= ================================================================
+
+Every case runs under one configuration. ``pictures2`` holds two pictures in
+one stream, the second starting at the CTU header (0, 0).
+
+Reference pictures
+==================
+
+The bench's reference cache and the model compute every reference sample from
+one formula, so no picture files are needed. For list ``L`` (the channel, 0 or
+1), reference index ``r`` (``req_ref``), picture width ``W`` and height ``H``
+from PIC_SIZE:
+
+.. code-block:: text
+
+   xc = min(max(x, 0), W - 1)
+   yc = min(max(y, 0), H - 1)
+   t  = xc * 7 + yc * 13 + ((xc * yc) >> 3) + r * 41 + L * 97
+   sample = (t ^ (t >> 5)) & 255
+
+For example, list 1, reference 1, (3, 2) gives t = 185 and sample 188. The
+clamp is the padding of the standard, so the cache model answers any
+coordinate. It takes requests at full rate, with ``req_ready`` high unless a
+run applies back-pressure, and returns each response exactly 32 ``core_clk``
+cycles after its request was taken, in request order, holding responses while
+``rsp_ready`` is low.
+
+Model
+=====
+
+The model follows the Function section step by step: the 8x8 rule on ingest,
+the merge list on full-width vectors with per-half range flags, the luma
+interpolation at 14-bit precision and the default weighted prediction, the
+cost, the skip decision and the finalization of each quadrant before the next
+one's lists. It keeps the final motion of the picture so far as the neighbor
+context, clears it at the CTU header (0, 0), and derives availability from the
+z-scan order as the standard does.
+
+``model/test_model.py`` holds unit tests with values worked by hand:
+interpolation samples at half and quarter positions near the picture corner,
+a bi-prediction average, temporal scaling for positive and negative
+distances, the equal-distance rule, the (0, -2400) overflow, a merge list for
+a small neighborhood, pruning of B0 against a pruned B1, B2 left out when four
+candidates are in, z-scan availability inside a CTU, the combined candidate
+dropped for one picture and one vector, flag inheritance, the round-half-up
+rate, the tie rule, the partition rule with the no-skip tie, the 8x8 rule with
+the index map, and the motion word layout. The last test runs the model on
+every case in both early-termination settings and compares with ``dec.hex``.
+Each of seven deliberate faults in the model (B0 pruned against B1's flag
+instead of its availability, the rate without rounding, the 8x8 rule left
+out, a tie going to the higher index, no-skip CUs allowed into the partition,
+B2 kept with four candidates in, and the equal-distance rule dropped) made at
+least one of these tests fail.
+
+Regenerating the cases
+======================
+
+The generator is deterministic (fixed seeds per case) and needs only Python 3
+and its standard library:
+
+.. code-block:: text
+
+   python3 model/gen_cases.py tests/cases              # every case
+   python3 model/gen_cases.py tests/cases partition    # one case
+   python3 model/test_model.py                         # unit tests, cases against the model
+   python3 model/mce_model.py tests/cases/partition    # one case against its dec.hex
+
+The case files are generated and committed with the generator. They must be
+regenerated, and the change committed with them, whenever the model changes.
