@@ -19,8 +19,9 @@ run() {
   shift
   verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ${name}_tb \
     --Mdir $out/$name -o sim rtl/mce_pkg.sv "$@" tests/unit/periphery/${name}_tb.sv > $out/$name.build.log 2>&1
-  $out/$name/sim | tee $out/$name.log
-  tail -1 $out/$name.log | grep -q "^PASS"
+  $out/$name/sim > $out/$name.log
+  grep -E "^(PASS|FAIL)" $out/$name.log
+  grep -q "^PASS" $out/$name.log && ! grep -q -E "^FAIL|Assertion failed" $out/$name.log
 }
 
 case "${1:-all}" in
