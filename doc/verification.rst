@@ -188,8 +188,10 @@ info.hex     32 bits   picture width, picture height, CTUs, motion words, source
                        words, records
 ============ ========= ================================================================
 
-Every case runs under one configuration. ``pictures2`` holds two pictures in
-one stream, the second starting at the CTU header (0, 0).
+Every case runs under one configuration and writes every RW register, CTRL
+last with RUN set, so cases can follow one another without an AHB reset.
+``pictures2`` holds two pictures in one stream, the second starting at the CTU
+header (0, 0).
 
 Reference pictures
 ==================

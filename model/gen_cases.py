@@ -40,12 +40,12 @@ def make_regs(width, height, ctrl, lam, skip_bias, num_ref, poc0, poc1, map0=Non
     regs += [(model.POC_L0_LO, low), (model.POC_L0_HI, high)]
     low, high = poc_words(poc1)
     regs += [(model.POC_L1_LO, low), (model.POC_L1_HI, high)]
-    if map0 is not None:
-        low, high = map_words(map0)
-        regs += [(model.MAP_L0_LO, low), (model.MAP_L0_HI, high)]
-    if map1 is not None:
-        low, high = map_words(map1)
-        regs += [(model.MAP_L1_LO, low), (model.MAP_L1_HI, high)]
+    # every register is written, so that cases can follow each other without an AHB reset
+    identity = list(range(8)) * 2
+    low, high = map_words(map0 or identity)
+    regs += [(model.MAP_L0_LO, low), (model.MAP_L0_HI, high)]
+    low, high = map_words(map1 or identity)
+    regs += [(model.MAP_L1_LO, low), (model.MAP_L1_HI, high)]
     regs.append((model.CTRL, ctrl))
     return regs
 

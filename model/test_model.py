@@ -3,6 +3,7 @@
 
 import glob
 import os
+import random
 import sys
 import unittest
 
@@ -77,6 +78,38 @@ class ReferenceAndInterpolation(unittest.TestCase):
         refs = model.References(64, 64)
         self.assertEqual(refs.interpolate(0, 0, 2, 2, 0, 0, 16)[0][0], 533)
         self.assertEqual(refs.predict(((1, 2, 2, 0), model.ZERO_HALF), 0, 0, 16)[0][0], 8)
+
+    def test_against_sample_equations(self):
+        # one sample at a time, as the standard writes it, over every fractional position
+        rng = random.Random(5)
+        refs = model.References(48, 32)
+        taps = model.LUMA_FILTER
+
+        def ref(x, y):
+            return model.reference_sample(0, 1, x, y, 48, 32)
+
+        for _ in range(40):
+            mvx = rng.randint(-300, 300)
+            mvy = rng.randint(-300, 300)
+            x0 = rng.choice((0, 16, 32))
+            y0 = rng.choice((0, 16))
+            got = refs.interpolate(0, 1, mvx, mvy, x0, y0, 16)
+            for yl, xl in ((0, 0), (5, 11), (15, 15)):
+                xi = x0 + (mvx >> 2) + xl
+                yi = y0 + (mvy >> 2) + yl
+                fx = mvx & 3
+                fy = mvy & 3
+                if fx == 0 and fy == 0:
+                    want = ref(xi, yi) << 6
+                elif fy == 0:
+                    want = sum(taps[fx][i] * ref(xi + i - 3, yi) for i in range(8))
+                elif fx == 0:
+                    want = sum(taps[fy][i] * ref(xi, yi + i - 3) for i in range(8))
+                else:
+                    temp = [sum(taps[fx][i] * ref(xi + i - 3, yi + n - 3) for i in range(8))
+                            for n in range(8)]
+                    want = sum(taps[fy][i] * temp[i] for i in range(8)) >> 6
+                self.assertEqual(got[yl][xl], want, (mvx, mvy, x0, y0, xl, yl))
 
     def test_bi_prediction_average(self):
         # samples 46 (list 0) and 148 (list 1): (46*64 + 148*64 + 64) >> 7 = 97
