@@ -209,7 +209,7 @@ class Picture:
         return words
 
 
-# motion helpers
+# random motion
 
 def fractional(rng, low, high):
     while True:
