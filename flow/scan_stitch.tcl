@@ -140,4 +140,7 @@ foreach order $chains {
   incr chain
 }
 close $report
+
+# New buffers join the supplies
+global_connect
 puts "scan_stitch.tcl: [llength $core_flops] core_clk flops in $core_chains chains of up to $per_chain, [llength $fabric_flops] hclk flops in one"

@@ -114,6 +114,20 @@ foreach inst $macros {
 }
 result macro_pin_room [expr {![llength $blocked]}] [expr {[llength $blocked] ? [join $blocked ", "] : "every pin edge faces 8 um or more"}]
 
+# Supplies: every power and ground pin of every cell and SRAM on VDD or VSS
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $unconnected]}] [expr {[llength $unconnected] ? "[llength $unconnected]: [join [lrange $unconnected 0 4] {; }]" : "every supply pin on VDD or VSS"}]
+
 # Pins by edge
 set edges {
   north {ref0_* ref1_*}

@@ -16,6 +16,20 @@ sdc = ["constraints/mce_func.sdc"]
 name = "shift"
 sdc = ["constraints/mce_shift.sdc"]
 
+# Scan ports in functional mode carry no traffic, so their budgets are our own: half a period on each
+# clock, with chain 39 on hclk.
+[[timing.port]]
+name = ["scan_in[39]", "scan_out[39]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.347]
+output_ns = [0.0, 0.347]
+
 # SRAMs: the kit's views with our own behavioural models
 [[macro]]
 name = "fakeram_256x64"
