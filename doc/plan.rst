@@ -34,6 +34,11 @@ list X (list 1 only when SLICE_B is 1) whose prediction flag is set, the vector
 is copied and the H.264 reference index is mapped through MAP_LX. A list whose
 flag is clear, and list 1 in a P slice, gets a zero half. An intra macroblock
 gives zero words in all 16 blocks, which means unavailable.
+In a P slice, a block that predicts from list 1 alone therefore also becomes a
+zero word and looks intra to its neighbors. A mapped index is used as it comes,
+for the reference request and for the POC distance, so software keeps the map
+below the active reference count. Macroblocks and collocated blocks outside the
+picture are read and ignored.
 
 Every 4x4 block of an 8x8 then takes the word of that 8x8's top-left 4x4 block
 (blocks 0, 2, 8 and 10 of the macroblock). This changes nothing for 16x16,
@@ -100,7 +105,10 @@ NO_BACKWARD. The bottom-right block is used when it lies in the same CTU row,
 inside the picture, and is not intra. Otherwise the center block is used. The collocated picture's POC
 distance ``td`` comes from the collocated half and the current one ``tb`` is
 POC_LX of reference 0. When ``td`` equals ``tb``, or ``td`` is 0, the vector is
-taken unscaled, otherwise it is scaled as in clause 8.5.3.2.8:
+taken unscaled, otherwise it is scaled as in clause 8.5.3.2.8 (the equal case matters,
+since scaling by a factor of one is not exact for a distance of 72 or more).
+Both distances are the clipped 8-bit values, where the standard compares the
+unclipped ones, so software keeps real distances within -128 to 127:
 
 .. code-block:: text
 
@@ -173,7 +181,8 @@ Records
 
 The records of a CTU follow its final partition (interface, section Decision
 records). A record carries the best candidate's word and cost even when the CU
-is not skip.
+is not skip. When no candidate was evaluated, the record has a zero motion
+word, a merge index of 0, a cost of all ones, and skip 0.
 
 Resets
 ------
