@@ -11,6 +11,16 @@
     "rtl/mce_passthru.sv",
     "rtl/mce_ahb.sv",
     "rtl/mce_ingest.sv",
+    "rtl/mce_source.sv",
+    "rtl/mce_list_scale.sv",
+    "rtl/mce_list_temporal.sv",
+    "rtl/mce_list_build.sv",
+    "rtl/mce_list.sv",
+    "rtl/mce_sched.sv",
+    "rtl/mce_decide.sv",
+    "rtl/mce_column.sv",
+    "rtl/mce_interp.sv",
+    "rtl/mce_cost.sv",
     "rtl/mce_top.sv"
   ],
   "inc": [],

@@ -4,7 +4,8 @@
 // sending, and the hclk side copies all RW registers into a holding register when no transfer is in
 // flight and toggles a request. The core side catches the request through a synchronizer, loads the
 // holding register into its pending register and toggles the acknowledge one cycle later, and the
-// scheduler moves pending into cfg at a CTU start. Status crosses the other way with the same toggle
+// scheduler moves pending into cfg at a CTU start. cfg_valid says that a snapshot has arrived since
+// the last reset of either side. Status crosses the other way with the same toggle
 // handshake, resent whenever the previous transfer has been acknowledged.
 module mce_ahb (
   // AHB-Lite slave
@@ -407,7 +408,7 @@ module mce_ahb (
       valid_q   <= 1'b0;
     end else begin
       pending_q <= capture | (pending_q & ~take);
-      valid_q   <= valid_q | take;
+      valid_q   <= valid_q | capture;
     end
   end
 

@@ -130,6 +130,8 @@ module ahb_tb;
       if (hresp)
         error = 1'b1;
       if (hreadyout) begin
+        if (error && !hresp)
+          fail($sformatf("second cycle of the error at 0x%03h answered OKAY", address));
         read_data = hrdata;
         break;
       end
@@ -197,7 +199,7 @@ module ahb_tb;
     #0.05;
     cfg_take = 1'b0;
     if (!cfg_valid)
-      fail($sformatf("%s: cfg_valid low after the take", when));
+      fail($sformatf("%s: cfg_valid low after a snapshot arrived", when));
     if (cfg_pending)
       fail($sformatf("%s: cfg_pending still high after the take", when));
     if (cfg !== expected_config())
@@ -351,10 +353,13 @@ module ahb_tb;
     read_status(value);
     if (value !== 32'h0001BEEF)
       fail($sformatf("STATUS reads %08h, expected 0001BEEF", value));
+    // CONFIG_PENDING holds from the write through the transfer until the take
     write_register(0, 32'h00000001);
-    read_status(value);
-    if (!value[17])
-      fail("CONFIG_PENDING clear right after a write");
+    for (int i = 0; i < 12; i++) begin
+      read_status(value);
+      if (!value[17])
+        fail($sformatf("CONFIG_PENDING clear %0d reads after a write", i));
+    end
     take_and_check("run bit");
     repeat (10) @(posedge hclk);
     read_status(value);
