@@ -39,13 +39,13 @@ proc make_region {name insts x1 y1 x2 y2} {
 # Interpolation columns by instance name, column index from the generate loop
 set columns [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {g_col\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+  if {[regexp {g_col[a-z]*\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
     dict lappend columns $index $inst
   }
 }
 set column_count [dict size $columns]
 if {$column_count == 0} {
-  error "regions.tcl: no interpolation column found by the name g_col\[N\]"
+  error "regions.tcl: no interpolation column found by the name g_column\[N\]"
 }
 
 # North band deep enough for the columns at 65% density
