@@ -7,7 +7,7 @@ out=$2
 platform=$FLOW_HOME/platforms/asap7/lib/NLDM
 rm -rf "$out"
 mkdir -p "$out/in"
-files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"]))')
+files=$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' "${DESIGN_JSON:-design.json}")
 
 libs=()
 for vt in R L SL; do
@@ -25,25 +25,25 @@ for lib in "${libs[@]}"; do
 done
 
 # Reference from the RTL, without the scan outputs
-remove=()
-for chain in $(seq 0 39); do
-  remove+=(--remove-port "scan_out[$chain]")
-done
-gatesyn ref --top mce_top "${lib_args[@]}" "${remove[@]}" -o "$out/in/ref.v" --findings "$out/findings.txt" $files
+gatesyn ref --top mce_top "${lib_args[@]}" --remove-port scan_out -o "$out/in/ref.v" --findings "$out/findings.txt" $files
 
 # Netlist without the scan outputs and without filler, tap and decap cells
 python3 - "$netlist" "$out/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
-text = re.sub(r'^\s*(TAPCELL|FILLER|DECAP)\S*\s+\S+\s*\([^;]*?\);\s*$', '', text, flags=re.M | re.S)
-text = re.sub(r',\s*scan_out\b', '', text, count=1)
-text = re.sub(r'^\s*output\s+\[39:0\]\s+scan_out;\s*$', '  wire [39:0] scan_out;', text, flags=re.M)
+text = re.sub(r'^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);\s*\n', '', text, flags=re.M)
+head = re.search(r'module mce_top\s*\(([^;]*)\);', text)
+ports = [p.strip() for p in head.group(1).split(',') if p.strip() != 'scan_out']
+text = text[:head.start(1)] + ',\n    '.join(ports) + text[head.end(1):]
+text = re.sub(r'^\s*output\s+\[39:0\]\s+scan_out;', ' wire [39:0] scan_out;', text, count=1, flags=re.M)
 open(sys.argv[2], 'w').write(text)
 PY
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'mce_top'
 verilog_design2_top: 'mce_top'
 liberty_files: [${lib_list%, }]

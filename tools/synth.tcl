@@ -81,7 +81,7 @@ foreach line [split [read $channel] \n] {
   if {![regexp {^  ([A-Za-z][A-Za-z0-9_]*) (\\?\S+)\s+\($} $line -> cell name]} continue
   set name [string trimleft $name \\]
   set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
-  if {$unit eq "u_interp" && [regexp {^u_interp\.g_col\[} $name]} {
+  if {$unit eq "u_interp" && [regexp {^u_interp\.g_col[a-z]*\[} $name]} {
     set unit u_interp.columns
   }
   dict incr units $unit
