@@ -1,4 +1,4 @@
-// Temporal motion vector scaling for one reference list, serial divide and multiply
+// Temporal motion vector scaling for one reference list, table divide and serial multiply
 module mce_list_scale (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +15,7 @@ module mce_list_scale (
 
   typedef enum logic [2:0] {
     IDLE,
-    DIVIDE,
+    LOOKUP,
     MULTIPLY_TB,
     ROUND,
     CLIP,
@@ -37,11 +37,18 @@ module mce_list_scale (
   logic [13:0] mvx_magnitude;
   logic [13:0] mvy_magnitude;
 
-  // divider
-  logic [14:0] dividend;
-  logic [7:0]  remainder;
+  // tx = (16384 + |td| / 2) / |td| from a table, the sign applied later
   logic [14:0] quotient;
-  logic [8:0]  trial;
+  logic [14:0] quotient_table;
+
+  always_comb begin
+    quotient_table = '0;
+    for (int d = 1; d <= 128; d++) begin
+      if (td_magnitude == 8'(d)) begin
+        quotient_table = 15'((16384 + d / 2) / d);
+      end
+    end
+  end
 
   // products
   logic [22:0] product_tb;
@@ -56,7 +63,6 @@ module mce_list_scale (
 
   assign td_abs = td[7] ? 9'(-$signed({td[7], td})) : {1'b0, td};
   assign tb_abs = tb[7] ? 9'(-$signed({tb[7], tb})) : {1'b0, tb};
-  assign trial = {remainder, dividend[14]};
 
   // radix-4 digits of the multipliers, most significant first
   logic [1:0]  digit_tb;
@@ -109,8 +115,14 @@ module mce_list_scale (
   logic        range_x;
   logic        range_y;
 
-  assign magnitude_x = 19'((product_x + 27'd127) >> 8);
-  assign magnitude_y = 19'((product_y + 27'd127) >> 8);
+  logic [18:0] rounded_x;
+  logic [18:0] rounded_y;
+
+  // the standard clips to 16 bits before the word's range check
+  assign rounded_x = 19'((product_x + 27'd127) >> 8);
+  assign rounded_y = 19'((product_y + 27'd127) >> 8);
+  assign magnitude_x = (rounded_x > 19'd32767) ? ((scale_negative ^ mvx_negative) ? 19'd32768 : 19'd32767) : rounded_x;
+  assign magnitude_y = (rounded_y > 19'd32767) ? ((scale_negative ^ mvy_negative) ? 19'd32768 : 19'd32767) : rounded_y;
   assign range_x = (scale_negative ^ mvx_negative) ? (magnitude_x > 19'd8192) : (magnitude_x > 19'd8191);
   assign range_y = (scale_negative ^ mvy_negative) ? (magnitude_y > 19'd2048) : (magnitude_y > 19'd2047);
 
@@ -138,31 +150,16 @@ module mce_list_scale (
               out_mvy <= mvy;
               state <= FINISH;
             end else begin
-              dividend <= 15'd16384 + 15'(td_abs[7:1]);
-              remainder <= '0;
-              quotient <= '0;
-              count <= 4'd14;
-              state <= DIVIDE;
+              state <= LOOKUP;
             end
           end
         end
 
-        DIVIDE: begin
-          dividend <= {dividend[13:0], 1'b0};
-          if (trial >= {1'b0, td_magnitude}) begin
-            remainder <= 8'(trial - {1'b0, td_magnitude});
-            quotient <= {quotient[13:0], 1'b1};
-          end else begin
-            remainder <= trial[7:0];
-            quotient <= {quotient[13:0], 1'b0};
-          end
-          if (count == 4'd0) begin
-            product_tb <= '0;
-            count <= 4'd3;
-            state <= MULTIPLY_TB;
-          end else begin
-            count <= count - 4'd1;
-          end
+        LOOKUP: begin
+          quotient <= quotient_table;
+          product_tb <= '0;
+          count <= 4'd3;
+          state <= MULTIPLY_TB;
         end
 
         MULTIPLY_TB: begin
