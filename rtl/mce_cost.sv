@@ -1,0 +1,192 @@
+// Cost lanes: row SAD against the source, rate term, per-size accumulation and early termination.
+//
+// A row tag from the interpolation starts a source read; three cycles later the predicted row arrives
+// from the columns and meets the source row. The absolute differences are summed over two stages, and
+// the cost loop then adds the row to the candidate of its CU size, compares the sum with the best
+// complete cost of that CU, and either ends the candidate with a result or keeps accumulating, all in
+// one cycle, so the next row of any size can follow.
+module mce_cost
+  import mce_pkg::*;
+#(
+  parameter int COLUMNS = 16
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  config_t                 cfg,
+
+  // rows from the interpolation
+  input  logic                    row_valid,
+  input  logic [1:0]              row_size,
+  input  logic [2:0]              row_merge_idx,
+  input  logic                    row_first,
+  input  logic                    row_last,
+  input  logic                    row_first_candidate,
+  input  logic [7:0]              row_src_addr,
+  input  logic [3:0]              row_src_offset,
+  input  logic [4:0]              row_width,
+  input  logic [8*COLUMNS-1:0]    pred,
+
+  // source read port, data one cycle after the read
+  output logic                    src_rd_en,
+  output logic [7:0]              src_rd_addr,
+  input  logic [127:0]            src_rd_data,
+
+  // one result per candidate
+  output logic                    res_valid,
+  output logic [1:0]              res_size,
+  output logic [2:0]              res_merge_idx,
+  output logic [COST_BITS-1:0]    res_cost,
+  output logic                    res_commit,
+  output logic                    res_abandoned
+);
+
+  localparam int PAIRS = (COLUMNS + 1) / 2;
+
+  typedef struct packed {
+    logic [1:0] size;
+    logic [2:0] merge_idx;
+    logic       first;
+    logic       last;
+    logic       first_candidate;
+    logic [3:0] offset;
+    logic [4:0] width;
+  } tag_t;
+
+  // Tag pipeline, one stage per cycle from the row tag to the cost loop
+  logic [5:1] valid;
+  tag_t       tag [5:1];
+  logic [7:0] second_addr;
+  logic       second_needed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      valid <= '0;
+    else
+      valid <= {valid[4:1], row_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    tag[1] <= '{size: row_size, merge_idx: row_merge_idx, first: row_first, last: row_last,
+                first_candidate: row_first_candidate, offset: row_src_offset, width: row_width};
+    for (int s = 2; s <= 5; s++)
+      tag[s] <= tag[s-1];
+    second_addr <= row_src_addr + 8'd1;
+    second_needed <= 5'(row_src_offset) + 5'(COLUMNS) > 5'd16;
+  end
+
+  // Source row: the word holding the strip's left pixel, and the next word when the strip crosses it
+  logic [127:0]           first_word;
+  logic [255:0]           source_pair;
+  logic [8*COLUMNS-1:0]   source_row;
+
+  assign src_rd_en = row_valid || (valid[1] && second_needed);
+  assign src_rd_addr = row_valid ? row_src_addr : second_addr;
+
+  always_ff @(posedge clk) begin
+    if (valid[1])
+      first_word <= src_rd_data;
+  end
+
+  assign source_pair = {src_rd_data, first_word} >> {tag[2].offset, 3'd0};
+
+  always_ff @(posedge clk) begin
+    source_row <= source_pair[8*COLUMNS-1:0];
+  end
+
+  // Absolute differences, in pairs, beyond the strip's width masked
+  logic [8:0] pair_sum [PAIRS];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [8:0] sum;
+      sum = '0;
+      for (int c = 2 * p; c < 2 * p + 2 && c < COLUMNS; c++) begin
+        logic [7:0] a;
+        logic [7:0] b;
+        a = pred[8*c +: 8];
+        b = source_row[8*c +: 8];
+        if (5'(c) < tag[3].width)
+          sum = sum + 9'(a > b ? a - b : b - a);
+      end
+      pair_sum[p] <= sum;
+    end
+  end
+
+  // Row SAD, with the rate term added on the candidate's first row
+  logic [17:0]          rate_product;
+  logic [13:0]          rate;
+  logic [14:0]          row_cost;
+
+  always_comb begin
+    case (tag[3].merge_idx)
+      3'd0: rate_product = 18'(cfg.lambda);
+      3'd1: rate_product = {1'b0, cfg.lambda, 1'b0};
+      3'd2: rate_product = 18'(cfg.lambda) + {1'b0, cfg.lambda, 1'b0};
+      default: rate_product = {cfg.lambda, 2'b0};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    rate <= 14'((rate_product + 18'd8) >> 4);
+  end
+
+  always_ff @(posedge clk) begin
+    logic [14:0] sum;
+    sum = tag[4].first ? 15'(rate) : '0;
+    for (int p = 0; p < PAIRS; p++)
+      sum = sum + 15'(pair_sum[p]);
+    row_cost <= sum;
+  end
+
+  // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped
+  logic [2:0][COST_BITS-1:0] partial;
+  logic [2:0][COST_BITS-1:0] best;
+  logic [2:0]                stopped;
+  logic [COST_BITS-1:0]      base;
+  logic [COST_BITS-1:0]      bound;
+  logic [COST_BITS-1:0]      total;
+  logic [COST_BITS+1:0]      margin;
+  logic                      reached;
+  logic                      live;
+  tag_t                      current;
+
+  assign current = tag[5];
+  assign base = current.first ? '0 : partial[current.size];
+  assign bound = (current.first && current.first_candidate) ? '1 : best[current.size];
+  assign total = base + COST_BITS'(row_cost);
+  assign margin = (COST_BITS+2)'(base) + (COST_BITS+2)'(row_cost) - (COST_BITS+2)'(bound);
+  assign reached = !margin[COST_BITS+1];
+  assign live = valid[5] && (current.first || !stopped[current.size]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stopped <= '1;
+      best <= '1;
+    end else if (live) begin
+      partial[current.size] <= total;
+      if (current.last) begin
+        stopped[current.size] <= 1'b1;
+        best[current.size] <= reached ? bound : total;
+      end else begin
+        stopped[current.size] <= cfg.et_enable && reached;
+        best[current.size] <= bound;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      res_valid <= 1'b0;
+    else
+      res_valid <= live && (current.last || (cfg.et_enable && reached));
+  end
+
+  always_ff @(posedge clk) begin
+    res_size <= current.size;
+    res_merge_idx <= current.merge_idx;
+    res_cost <= total;
+    res_commit <= current.last && !reached;
+    res_abandoned <= !current.last;
+  end
+
+endmodule

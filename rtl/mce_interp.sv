@@ -1,0 +1,459 @@
+// Interpolation: reference requests, response registers and the column array.
+//
+// Each job is one strip of one candidate. It is held in a small queue from which two request
+// generators, one per reference channel, ask for rows y-3 to y+H+3 of the strip, and the vertical
+// stepper later reads the same entry. The column banks are ping-pong by strip parity: once a strip has
+// its first eight rows, the generator interleaves its remaining rows with the first eight rows of the
+// next strip, so the next strip's bank is full when the vertical filter finishes the current one.
+// The bank counters here mirror the banks inside the columns, so a row is passed to the columns only
+// when its bank can take it, and a vertical step is taken only when its eight rows are in place.
+module mce_interp
+  import mce_pkg::*;
+#(
+  parameter int COLUMNS = 16,
+  parameter int RUN_AHEAD = 40,
+  localparam int STRIP_BITS = ((64 + COLUMNS - 1) / COLUMNS > 4) ? 3 : 2
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_mode,
+
+  // strip jobs
+  input  logic                    job_valid,
+  output logic                    job_ready,
+  input  logic [1:0]              job_size,
+  input  logic [1:0]              job_cu_x,
+  input  logic [1:0]              job_cu_y,
+  input  logic [STRIP_BITS-1:0]   job_strip,
+  input  logic                    job_first_strip,
+  input  logic                    job_last_strip,
+  input  logic                    job_first_candidate,
+  input  logic [2:0]              job_merge_idx,
+  input  motion_t                 job_motion,
+  input  logic [6:0]              job_ctu_x,
+  input  logic [6:0]              job_ctu_y,
+
+  // reference channel 0
+  output logic                    ref0_req_valid,
+  input  logic                    ref0_req_ready,
+  output logic [13:0]             ref0_req_x,
+  output logic [13:0]             ref0_req_y,
+  output logic [2:0]              ref0_req_ref,
+  input  logic                    ref0_rsp_valid,
+  output logic                    ref0_rsp_ready,
+  input  logic [255:0]            ref0_rsp_data,
+
+  // reference channel 1
+  output logic                    ref1_req_valid,
+  input  logic                    ref1_req_ready,
+  output logic [13:0]             ref1_req_x,
+  output logic [13:0]             ref1_req_y,
+  output logic [2:0]              ref1_req_ref,
+  input  logic                    ref1_rsp_valid,
+  output logic                    ref1_rsp_ready,
+  input  logic [255:0]            ref1_rsp_data,
+
+  // rows to the cost lanes; pred follows row_valid by three cycles
+  output logic                    row_valid,
+  output logic [1:0]              row_size,
+  output logic [2:0]              row_merge_idx,
+  output logic                    row_first,
+  output logic                    row_last,
+  output logic                    row_first_candidate,
+  output logic [7:0]              row_src_addr,
+  output logic [3:0]              row_src_offset,
+  output logic [4:0]              row_width,
+  output logic [8*COLUMNS-1:0]    pred
+);
+
+  localparam int DEPTH = 4;
+  localparam int OUTSTANDING = 64;
+
+  typedef struct packed {
+    logic [1:0]       size;
+    logic [2:0]       merge_idx;
+    logic             first_strip;
+    logic             last_strip;
+    logic             first_candidate;
+    logic [4:0]       width;
+    logic [7:0]       src_base;
+    logic [3:0]       src_offset;
+    logic [1:0]       uses;
+    logic [1:0][13:0] x;
+    logic [1:0][13:0] y;
+    logic [1:0][2:0]  ref_idx;
+    logic [1:0][1:0]  frac_x;
+    logic [1:0][1:0]  frac_y;
+  } strip_t;
+
+  function automatic logic [6:0] rows_of(input logic [1:0] size);
+    return 7'd16 << size;
+  endfunction
+
+  // Strip queue
+  strip_t     strips [DEPTH];
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [2:0] count;
+  logic       release_strip;
+  strip_t     incoming;
+
+  assign count = tail - head;
+  assign job_ready = count < 3'(DEPTH);
+
+  always_comb begin
+    logic [6:0] x_in_ctu;
+    logic [6:0] remaining;
+    logic [13:0] ctu_left;
+    logic [13:0] cu_top;
+
+    x_in_ctu = 7'({job_cu_x, 4'd0}) + 7'(job_strip) * 7'(COLUMNS);
+    remaining = (7'd16 << job_size) - 7'(job_strip) * 7'(COLUMNS);
+    ctu_left = 14'({job_ctu_x, 6'd0}) + 14'(x_in_ctu);
+    cu_top = 14'({job_ctu_y, 6'd0}) + 14'({job_cu_y, 4'd0});
+
+    incoming.size = job_size;
+    incoming.merge_idx = job_merge_idx;
+    incoming.first_strip = job_first_strip;
+    incoming.last_strip = job_last_strip;
+    incoming.first_candidate = job_first_candidate;
+    incoming.width = (remaining < 7'(COLUMNS)) ? 5'(remaining) : 5'(COLUMNS);
+    incoming.src_base = {job_cu_y, 6'd0} + 8'(x_in_ctu >> 4);
+    incoming.src_offset = x_in_ctu[3:0];
+    incoming.uses = {job_motion.pred_l1, job_motion.pred_l0};
+    incoming.x[0] = ctu_left + 14'($signed(job_motion.mvx_l0) >>> 2) - 14'd3;
+    incoming.x[1] = ctu_left + 14'($signed(job_motion.mvx_l1) >>> 2) - 14'd3;
+    incoming.y[0] = cu_top + 14'($signed(job_motion.mvy_l0) >>> 2) - 14'd3;
+    incoming.y[1] = cu_top + 14'($signed(job_motion.mvy_l1) >>> 2) - 14'd3;
+    incoming.ref_idx[0] = job_motion.ref_l0;
+    incoming.ref_idx[1] = job_motion.ref_l1;
+    incoming.frac_x[0] = job_motion.mvx_l0[1:0];
+    incoming.frac_x[1] = job_motion.mvx_l1[1:0];
+    incoming.frac_y[0] = job_motion.mvy_l0[1:0];
+    incoming.frac_y[1] = job_motion.mvy_l1[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready)
+      strips[tail[1:0]] <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (job_valid && job_ready)
+        tail <= tail + 3'd1;
+      if (release_strip)
+        head <= head + 3'd1;
+    end
+  end
+
+  // Bank counters, [list][bank]: rows written and vertical steps read for the strip that owns the bank
+  logic [1:0][1:0][6:0] written;
+  logic [1:0][1:0][6:0] steps_read;
+  logic [1:0][1:0][6:0] bank_rows;
+  logic [1:0][1:0][2:0] owner;
+  logic [1:0]           pop;
+  logic [1:0]           head_bank;
+  logic                 step_take;
+  logic                 step_list;
+  logic                 step_uses;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      for (int b = 0; b < 2; b++) begin
+        strip_t entry;
+        entry = strips[owner[l][b][1:0]];
+        bank_rows[l][b] = entry.uses[l] ? rows_of(entry.size) + 7'd7 : 7'd0;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      written <= '0;
+      steps_read <= '0;
+      owner[0] <= {3'd1, 3'd0};
+      owner[1] <= {3'd1, 3'd0};
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (pop[l])
+          written[l][head_bank[l]] <= written[l][head_bank[l]] + 7'd1;
+        if (step_take && step_list == 1'(l) && step_uses)
+          steps_read[l][head[0]] <= steps_read[l][head[0]] + 7'd1;
+        if (release_strip) begin
+          written[l][head[0]] <= '0;
+          steps_read[l][head[0]] <= '0;
+          owner[l][head[0]] <= head + 3'd2;
+        end
+      end
+    end
+  end
+
+  // Reference channels
+  logic [1:0]         req_valid;
+  logic [1:0]         req_ready;
+  logic [1:0][13:0]   req_x;
+  logic [1:0][13:0]   req_y;
+  logic [1:0][2:0]    req_ref;
+  logic [1:0]         rsp_valid;
+  logic [1:0]         rsp_ready;
+  logic [1:0][255:0]  rsp_data;
+  logic [1:0][255:0]  head_data;
+  logic [3:0]         head_phase [2][COLUMNS];
+  logic [1:0]         channel_busy;
+
+  assign ref0_req_valid = req_valid[0];
+  assign ref0_req_x = req_x[0];
+  assign ref0_req_y = req_y[0];
+  assign ref0_req_ref = req_ref[0];
+  assign ref0_rsp_ready = rsp_ready[0];
+  assign ref1_req_valid = req_valid[1];
+  assign ref1_req_x = req_x[1];
+  assign ref1_req_y = req_y[1];
+  assign ref1_req_ref = req_ref[1];
+  assign ref1_rsp_ready = rsp_ready[1];
+  assign req_ready = {ref1_req_ready, ref0_req_ready};
+  assign rsp_valid = {ref1_rsp_valid, ref0_rsp_valid};
+  assign rsp_data = {ref1_rsp_data, ref0_rsp_data};
+
+  for (genvar l = 0; l < 2; l++) begin : g_channel
+
+    // Request generator. Strip A is the oldest with rows left to ask for; strip B, the next one, may
+    // take its first eight rows once A is past its own first eight.
+    logic [2:0] a_seq;
+    logic [2:0] b_seq;
+    logic [6:0] a_row;
+    logic [3:0] b_row;
+    logic       turn_b;
+    strip_t     a_strip;
+    strip_t     b_strip;
+    logic       a_present;
+    logic       b_present;
+    logic       a_can;
+    logic       b_can;
+    logic       pick_b;
+    logic       issue;
+    logic [6:0] a_rows;
+    logic [6:0] outstanding;
+
+    assign b_seq = a_seq + 3'd1;
+    assign a_strip = strips[a_seq[1:0]];
+    assign b_strip = strips[b_seq[1:0]];
+    assign a_present = (tail - a_seq) != 3'd0;
+    assign b_present = (tail - a_seq) > 3'd1;
+    assign a_rows = rows_of(a_strip.size) + 7'd7;
+    assign a_can = a_present && a_strip.uses[l];
+    assign b_can = a_can && b_present && b_strip.uses[l] && a_row >= 7'd8 && b_row < 4'd8;
+    assign pick_b = b_can && turn_b;
+    assign issue = a_can && (!req_valid[l] || req_ready[l]) && outstanding < 7'(RUN_AHEAD);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        a_seq <= '0;
+        a_row <= '0;
+        b_row <= '0;
+        turn_b <= 1'b0;
+      end else if (a_present && !a_strip.uses[l]) begin
+        a_seq <= a_seq + 3'd1;
+      end else if (issue) begin
+        turn_b <= b_can && !turn_b;
+        if (pick_b) begin
+          b_row <= b_row + 4'd1;
+        end else if (a_row == a_rows - 7'd1) begin
+          a_seq <= a_seq + 3'd1;
+          a_row <= 7'(b_row);
+          b_row <= '0;
+        end else begin
+          a_row <= a_row + 7'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        req_valid[l] <= 1'b0;
+      else if (issue)
+        req_valid[l] <= 1'b1;
+      else if (req_ready[l])
+        req_valid[l] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        req_x[l] <= pick_b ? b_strip.x[l] : a_strip.x[l];
+        req_y[l] <= pick_b ? b_strip.y[l] + 14'(b_row) : a_strip.y[l] + 14'(a_row);
+        req_ref[l] <= pick_b ? b_strip.ref_idx[l] : a_strip.ref_idx[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        outstanding <= '0;
+      else
+        outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
+    end
+
+    // Tags of the requests in flight: strip parity and horizontal fraction
+    logic [2:0] tags [OUTSTANDING];
+    logic [5:0] tag_write;
+    logic [5:0] tag_read;
+    logic [2:0] arriving_tag;
+    logic [3:0] arriving_phase;
+
+    always_ff @(posedge clk) begin
+      if (issue)
+        tags[tag_write] <= pick_b ? {b_seq[0], b_strip.frac_x[l]} : {a_seq[0], a_strip.frac_x[l]};
+    end
+
+    // Response registers: the head feeds the columns, the spare takes a word while the head waits.
+    // Ready is registered, so it promises room for one more word.
+    logic         arrive;
+    logic         head_valid;
+    logic         spare_valid;
+    logic         head_parity;
+    logic         spare_parity;
+    logic [3:0]   spare_phase;
+    logic [255:0] spare_data;
+    logic [1:0]   held;
+    logic [1:0]   held_next;
+    logic         ready_q;
+
+    assign arrive = rsp_valid[l] && ready_q;
+    assign arriving_tag = tags[tag_read];
+    assign arriving_phase = {arriving_tag[1:0] == 2'd3, arriving_tag[1:0] == 2'd2,
+                             arriving_tag[0], arriving_tag[1:0] == 2'd0};
+    assign held = 2'(head_valid) + 2'(spare_valid);
+    assign held_next = held + 2'(arrive) - 2'(pop[l]);
+    assign rsp_ready[l] = ready_q && reset_n;
+    assign head_bank[l] = head_parity;
+    assign channel_busy[l] = head_valid;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tag_write <= '0;
+        tag_read <= '0;
+        head_valid <= 1'b0;
+        spare_valid <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        if (issue)
+          tag_write <= tag_write + 6'd1;
+        if (arrive)
+          tag_read <= tag_read + 6'd1;
+        head_valid <= held_next != 2'd0;
+        spare_valid <= held_next == 2'd2;
+        ready_q <= held_next != 2'd2;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[l] && spare_valid) begin
+        head_data[l] <= spare_data;
+        head_parity <= spare_parity;
+        for (int c = 0; c < COLUMNS; c++)
+          head_phase[l][c] <= spare_phase;
+      end else if (arrive && (pop[l] || !head_valid)) begin
+        head_data[l] <= rsp_data[l];
+        head_parity <= arriving_tag[2];
+        for (int c = 0; c < COLUMNS; c++)
+          head_phase[l][c] <= arriving_phase;
+      end
+      if (arrive && (spare_valid || (head_valid && !pop[l]))) begin
+        spare_data <= rsp_data[l];
+        spare_parity <= arriving_tag[2];
+        spare_phase <= arriving_phase;
+      end
+    end
+
+    // A row enters the columns when its bank holds fewer than eight rows not yet passed by the
+    // vertical filter and the strip that owns the bank still needs rows.
+    assign pop[l] = head_valid && written[l][head_parity] < bank_rows[l][head_parity]
+                    && written[l][head_parity] <= steps_read[l][head_parity] + 7'd7;
+  end
+
+  // Vertical stepper: list 0 and list 1 of each row in turn, the list an uni-predicted strip lacks
+  // passing in one cycle.
+  logic [6:0] step;
+  logic [5:0] step_row;
+  strip_t     current;
+  logic [6:0] current_rows;
+
+  assign current = strips[head[1:0]];
+  assign current_rows = rows_of(current.size);
+  assign step_list = step[0];
+  assign step_row = step[6:1];
+  assign step_uses = current.uses[step_list];
+  assign step_take = count != 3'd0
+                     && (!step_uses || written[step_list][head[0]] == 7'(step_row) + 7'd8);
+  assign release_strip = step_take && step == 7'({current_rows, 1'b0} - 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      step <= '0;
+    else if (release_strip)
+      step <= '0;
+    else if (step_take)
+      step <= step + 7'd1;
+  end
+
+  // Row tags, one per list 1 step
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      row_valid <= 1'b0;
+    else
+      row_valid <= step_take && step_list;
+  end
+
+  always_ff @(posedge clk) begin
+    row_size <= current.size;
+    row_merge_idx <= current.merge_idx;
+    row_first <= current.first_strip && step_row == 6'd0;
+    row_last <= current.last_strip && 7'(step_row) == current_rows - 7'd1;
+    row_first_candidate <= current.first_candidate;
+    row_src_addr <= current.src_base + {step_row, 2'd0};
+    row_src_offset <= current.src_offset;
+    row_width <= current.width;
+  end
+
+  // Column clock, on while strips are queued or rows are in the columns
+  logic [2:0] drain;
+  logic       column_clock_enable;
+  logic       column_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      drain <= '0;
+    else if (step_take || pop != 2'b00)
+      drain <= 3'd7;
+    else if (drain != 3'd0)
+      drain <= drain - 3'd1;
+  end
+
+  assign column_clock_enable = !reset_n || count != 3'd0 || channel_busy != 2'b00 || drain != 3'd0;
+
+  mce_clock_gate u_column_clock_gate (
+    .clk         (clk),
+    .enable      (column_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (column_clk)
+  );
+
+  // Columns; column c takes response bytes c to c+7
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    mce_column u_column (
+      .clk      (column_clk),
+      .h_valid  (pop),
+      .h_bank   (head_bank),
+      .h_phase  ({head_phase[1][c], head_phase[0][c]}),
+      .h_pixels ({head_data[1][8*c +: 64], head_data[0][8*c +: 64]}),
+      .v_list   (step_take ? step_list : 1'b1),
+      .v_bank   (head[0]),
+      .v_frac   (current.frac_y[step_list]),
+      .v_pred   (current.uses),
+      .pred     (pred[8*c +: 8])
+    );
+  end
+
+endmodule

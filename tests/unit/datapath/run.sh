@@ -1,0 +1,48 @@
+#!/bin/sh
+# Datapath unit tests in Verilator, from any folder: run.sh [column|datapath] [seed]
+set -e
+cd "$(dirname "$0")/../../.."
+root=$(pwd)
+out=$root/build/datapath/unit
+mkdir -p $out/cells
+seed=${2:-1}
+
+# kit clock-gate cell, for simulation only
+cat > $out/cells/icg.v <<'CELL'
+module ICGx1_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
+  reg open_q;
+  always @(CLK or ENA or SE) if (!CLK) open_q = ENA | SE;
+  assign GCLK = CLK & open_q;
+endmodule
+CELL
+
+build() {
+  name=$1
+  shift
+  verilator --binary --timing --timescale 1ns/1ps -j 3 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_$name \
+    --Mdir $out/$name -o sim "$@" $root/tests/unit/datapath/tb_$name.sv > $out/$name.build.log 2>&1 \
+    || { tail -20 $out/$name.build.log; exit 1; }
+}
+
+check() {
+  log=$1
+  shift
+  $out/"$@" | tee $log
+  grep -q "^PASS" $log
+}
+
+case "${1:-all}" in
+  column|all)
+    build column $root/rtl/mce_column.sv
+    check $out/column.log column/sim +verilator+seed+$seed
+    ;;
+esac
+case "${1:-all}" in
+  datapath|all)
+    build datapath $root/rtl/mce_pkg.sv $root/rtl/mce_column.sv $root/rtl/mce_interp.sv $root/rtl/mce_cost.sv \
+      $root/rtl/mce_source.sv $root/rtl/mce_sram_256x128.sv $root/rtl/mce_clock_gate.sv \
+      $root/tb/macros/fakeram_256x128.v $out/cells/icg.v
+    check $out/datapath_bi.log datapath/sim +bi +seed=$seed
+    check $out/datapath_mixed.log datapath/sim +et +stall +seed=$seed
+    ;;
+esac
