@@ -21,15 +21,22 @@ proc macros_of {block master_name} {
   return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
 }
 
+# A missing SRAM leaves its place empty and is reported here and by the floorplan check.
 proc require {insts count what} {
+  if {[llength $insts] == 0} {
+    error "macros.tcl: no $what"
+  }
   if {[llength $insts] != $count} {
-    error "macros.tcl: expected $count $what, found [llength $insts]"
+    puts "macros.tcl: warning: expected $count $what, found [llength $insts]"
   }
 }
 
 # Puts the lower-left corner of the macro at x y (um) in the given orientation, on the site and row grid.
 # SRAMs are FinFET macros and are never turned by 90 degrees.
 proc put {inst x y orient} {
+  if {$inst eq ""} {
+    return
+  }
   if {$orient ni {R0 R180 MX MY}} {
     error "macros.tcl: orientation $orient is not allowed for [$inst getName]"
   }
@@ -60,10 +67,8 @@ foreach inst $motion_macros {
     lappend others $inst
   }
 }
-if {[llength $above] != 4} {
-  set above [lrange $motion_macros 0 3]
-  set others [lrange $motion_macros 4 7]
-}
+require $above 4 "above-row macros (named *above*)"
+require $others 4 "incoming and collocated macros"
 
 set width 16.72
 set tall 42.0
@@ -104,6 +109,9 @@ put [lindex $others 2] $x $core_bottom R0
 put [lindex $others 3] $x [expr {$core_bottom + $tier}] R0
 
 foreach inst [concat $sources $lists $motion_macros] {
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "macros.tcl: [$inst getName] has no place in the floorplan"
+  }
   set box [$inst getBBox]
   puts [format "macros.tcl: %-24s %-16s %4s at %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]

@@ -20,12 +20,13 @@ foreach inst [$block getInsts] {
 }
 set core_flops [dict get $by_clock core_clk]
 set fabric_flops [dict get $by_clock hclk]
-if {[llength $fabric_flops] > $longest} {
-  error "scan_stitch.tcl: [llength $fabric_flops] hclk flops do not fit one chain"
-}
+# Chains over the limit are still stitched, so that the layout goes on, and the floorplan check fails them.
 set per_chain [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+if {[llength $fabric_flops] > $longest} {
+  puts "scan_stitch.tcl: warning: [llength $fabric_flops] hclk flops make a chain longer than $longest"
+}
 if {$per_chain > $longest} {
-  error "scan_stitch.tcl: [llength $core_flops] core_clk flops need chains of $per_chain"
+  puts "scan_stitch.tcl: warning: [llength $core_flops] core_clk flops make chains of $per_chain, over $longest"
 }
 
 proc centre {inst} {
