@@ -92,7 +92,7 @@ module mce_decide
   logic [2:0][23:0]        best;
   logic [2:0][2:0]         best_index;
   logic [2:0][23:0]        cu_residual;
-  logic signed [2:0][26:0] threshold;
+  logic [2:0][26:0]        threshold;
   logic [2:0][4:0]         cu_index;
   logic [2:0]              threshold_due;
   logic [3:0]              cu_block;
@@ -160,8 +160,8 @@ module mce_decide
 
   always_comb begin
     best16_new = res_commit ? res_cost : best[0];
-    skip16_new = res_commit ? ($signed({3'b0, res_cost}) < threshold[0])
-                            : ($signed({3'b0, best[0]}) < threshold[0]);
+    skip16_new = res_commit ? ($signed({3'b0, res_cost}) < $signed(threshold[0]))
+                            : ($signed({3'b0, best[0]}) < $signed(threshold[0]));
     cost16_new = skip16_new ? best16_new : cu_residual[0];
     quad_last16 = (small_count + 3'd1 == small_total);
     quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
@@ -179,8 +179,8 @@ module mce_decide
   logic        quad_close32;
 
   always_comb begin
-    skip32_new = res_commit ? ($signed({3'b0, res_cost}) < threshold[1])
-                            : ($signed({3'b0, best[1]}) < threshold[1]);
+    skip32_new = res_commit ? ($signed({3'b0, res_cost}) < $signed(threshold[1]))
+                            : ($signed({3'b0, best[1]}) < $signed(threshold[1]));
     small_final = small_sum + (fold_pending ? {2'b0, fold_cost} : 26'd0);
     kept32 = skip32_new && (res_commit ? ({2'b0, res_cost} <= small_final) : ({2'b0, best[1]} <= small_final));
     quad_close32 = (small_count == small_total);
@@ -323,7 +323,7 @@ module mce_decide
       if (decide_now[2]) begin
         decided[2] <= 1'b1;
         large_done64 <= 1'b1;
-        skip64 <= last[2] && ($signed({3'b0, res_commit ? res_cost : best[2]}) < threshold[2]);
+        skip64 <= last[2] && ($signed({3'b0, res_commit ? res_cost : best[2]}) < $signed(threshold[2]));
       end
 
       // CTU final partition
@@ -350,7 +350,7 @@ module mce_decide
           if (last[s]) begin
             info_word[s] <= {1'b1,
               (s == 0) ? skip16_new : (s == 1) ? skip32_new
-                : ($signed({3'b0, res_commit ? res_cost : best[2]}) < threshold[2]),
+                : ($signed({3'b0, res_commit ? res_cost : best[2]}) < $signed(threshold[2])),
               res_commit ? res_merge_idx : best_index[s],
               res_commit ? res_cost : best[s]};
           end else begin
