@@ -1,12 +1,9 @@
 // AHB-Lite register slave with the configuration and status crossings
 //
-// The registers live on hclk. Any write, an AHB reset, or a core reset marks the configuration for
-// sending, and the hclk side copies all RW registers into a holding register when no transfer is in
-// flight and toggles a request. The core side catches the request through a synchronizer, loads the
-// holding register into its pending register and toggles the acknowledge one cycle later, and the
-// scheduler moves pending into cfg at a CTU start. cfg_valid says that a snapshot has arrived since
-// the last reset of either side. Status crosses the other way with the same toggle
-// handshake, resent whenever the previous transfer has been acknowledged.
+// A write, an AHB reset or a core reset marks the configuration, and the hclk side copies the
+// registers into a holding register when no transfer is in flight and toggles a request. The core
+// side loads the holding register into its pending register on the synchronized toggle, and the
+// scheduler makes it active at a CTU start. Status comes back with the same toggle handshake.
 module mce_ahb (
   // AHB-Lite slave
   input  logic                 hclk,
@@ -282,10 +279,9 @@ module mce_ahb (
   assign config_now.map_l1            = {map_q[3], map_q[2]};
 
   // An AHB reset leaves the request toggle alone, so a transfer in flight completes with the
-  // unchanged holding register. The toggle clears while the core is seen in reset, where the core
-  // side follows it without taking a snapshot, which gives it a known value from power-up on. The
-  // first send after an AHB reset waits one more cycle, as margin for the core to see the reset end
-  // before the request arrives.
+  // unchanged holding register. The toggle clears while the core is in reset and only follows it,
+  // which gives it a known value from power-up on. After an AHB reset the first send waits a cycle,
+  // as margin for the core to see the reset end before the request arrives.
   assign in_flight = request_q != ack_hclk;
   assign send      = marked_q & settled_q & ~in_flight & ~core_in_reset;
 
@@ -400,8 +396,8 @@ module mce_ahb (
       active_config_q <= pending_config_q;
   end
 
-  // An AHB reset drops the pending and the active snapshot, because the core must wait for the one
-  // that carries the reset values.
+  // An AHB reset drops the pending snapshot and cfg_valid, because the core must wait for the one
+  // that carries the reset values. cfg_valid says that a snapshot has arrived since either reset.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || ahb_in_reset) begin
       pending_q <= 1'b0;
