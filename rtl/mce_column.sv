@@ -12,7 +12,7 @@ module mce_column (
   // horizontal filters, index 0 for list 0
   input  logic [1:0]   h_valid,
   input  logic [1:0]   h_bank,
-  input  logic [7:0]   h_phase,
+  input  logic [31:0]  h_phase,
   input  logic [127:0] h_pixels,
 
   // vertical filter step; list 1 when no step is taken
@@ -24,8 +24,9 @@ module mce_column (
   output logic [7:0]   pred
 );
 
-  // The horizontal phase arrives decoded from a register, which keeps the decoder and its fan-out out
-  // of the first stage. Bits from 0: full sample, quarter (fraction 1 or 3), half, mirrored (3).
+  // A filter phase is decoded to four bits, from bit 0: full sample, quarter (fraction 1 or 3), half,
+  // mirrored (3). The horizontal phase arrives decoded from registers, four copies per list as the
+  // filter takes them, which keeps the decoder and most of its fan-out out of the first stage.
   function automatic logic [3:0] decode_phase(input logic [1:0] frac);
     return {frac == 2'd3, frac == 2'd2, frac[0], frac == 2'd0};
   endfunction
@@ -46,45 +47,48 @@ module mce_column (
 
   // Partial products of the luma filter as shifts of the taps. A negative product -k*x is written as
   // k*~x, and the sum of these k (24 for both the quarter and the half set) is added as a constant.
-  function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0] phase,
+  // The phase comes in four copies, copy p serving taps p and 7-p, to spread its fan-out.
+  function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0][3:0] phase,
                                                            input logic [7:0][WIDTH-1:0] x);
     logic [7:0][WIDTH-1:0] s;
     logic [15:0][WIDTH-1:0] t;
-    logic full;
-    logic quarter;
-    logic half;
+    logic [2:0] full;
+    logic [3:1] quarter;
+    logic [3:0] half;
 
     for (int i = 0; i < 8; i++)
-      s[i] = phase[3] ? x[7-i] : x[i];
-    full = phase[0];
-    quarter = phase[1];
-    half = phase[2];
+      s[i] = phase[i < 4 ? i : 7 - i][3] ? x[7-i] : x[i];
+    for (int p = 0; p < 3; p++)
+      full[p] = phase[p][0];
+    for (int p = 1; p < 4; p++)
+      quarter[p] = phase[p][1];
+    for (int p = 0; p < 4; p++)
+      half[p] = phase[p][2];
 
-    t[0] = full ? '0 : ~s[0];
-    t[1] = full ? '0 : s[1] << 2;
-    t[2] = half ? ~s[7] : '0;
-    t[3] = half ? s[6] << 2 : (quarter ? s[6] : '0);
-    t[4] = full ? '0 : ~s[2] << 3;
-    t[5] = full ? '0 : ~s[2] << 1;
-    t[6] = half ? ~s[2] : '0;
-    t[7] = half ? ~s[5] << 3 : (quarter ? ~s[5] << 2 : '0);
-    t[8] = half ? ~s[5] << 1 : '0;
-    t[9] = full ? '0 : ~s[5];
-    t[10] = half ? s[3] << 5 : s[3] << 6;
-    t[11] = half ? s[3] << 3 : (quarter ? ~s[3] << 3 : '0);
-    t[12] = quarter ? s[3] << 1 : '0;
-    t[13] = half ? s[4] << 5 : (quarter ? s[4] << 4 : '0);
-    t[14] = half ? s[4] << 3 : (quarter ? s[4] : '0);
-    t[15] = full ? '0 : word_t'(24);
+    t[0] = full[0] ? '0 : ~s[0];
+    t[1] = full[1] ? '0 : s[1] << 2;
+    t[2] = half[0] ? ~s[7] : '0;
+    t[3] = half[1] ? s[6] << 2 : (quarter[1] ? s[6] : '0);
+    t[4] = full[2] ? '0 : ~s[2] << 3;
+    t[5] = full[2] ? '0 : ~s[2] << 1;
+    t[6] = half[2] ? ~s[2] : '0;
+    t[7] = half[2] ? ~s[5] << 3 : (quarter[2] ? ~s[5] << 2 : '0);
+    t[8] = half[2] ? ~s[5] << 1 : '0;
+    t[9] = full[2] ? '0 : ~s[5];
+    t[10] = half[3] ? s[3] << 5 : s[3] << 6;
+    t[11] = half[3] ? s[3] << 3 : (quarter[3] ? ~s[3] << 3 : '0);
+    t[12] = quarter[3] ? s[3] << 1 : '0;
+    t[13] = half[3] ? s[4] << 5 : (quarter[3] ? s[4] << 4 : '0);
+    t[14] = half[3] ? s[4] << 3 : (quarter[3] ? s[4] : '0);
+    t[15] = full[0] ? '0 : word_t'(24);
     return t;
   endfunction
 
-  // 16 terms to 4 through carry-save levels of 11, 8 and 6
-  function automatic logic [3:0][WIDTH-1:0] reduce_to_four(input logic [15:0][WIDTH-1:0] t);
+  // 16 terms to 6 through carry-save levels of 11 and 8
+  function automatic logic [5:0][WIDTH-1:0] reduce_to_six(input logic [15:0][WIDTH-1:0] t);
     logic [10:0][WIDTH-1:0] l1;
     logic [7:0][WIDTH-1:0] l2;
     logic [5:0][WIDTH-1:0] l3;
-    logic [3:0][WIDTH-1:0] l4;
 
     for (int g = 0; g < 5; g++)
       {l1[2*g+1], l1[2*g]} = add3(t[3*g], t[3*g+1], t[3*g+2]);
@@ -99,42 +103,29 @@ module mce_column (
       {l3[2*g+1], l3[2*g]} = add3(l2[3*g], l2[3*g+1], l2[3*g+2]);
     l3[4] = l2[6];
     l3[5] = l2[7];
-
-    for (int g = 0; g < 2; g++)
-      {l4[2*g+1], l4[2*g]} = add3(l3[3*g], l3[3*g+1], l3[3*g+2]);
-    return l4;
+    return l3;
   endfunction
 
-  function automatic logic [2:0][WIDTH-1:0] reduce_to_three(input logic [15:0][WIDTH-1:0] t);
-    logic [3:0][WIDTH-1:0] four;
-    logic [2:0][WIDTH-1:0] three;
-
-    four = reduce_to_four(t);
-    {three[1], three[0]} = add3(four[0], four[1], four[2]);
-    three[2] = four[3];
-    return three;
-  endfunction
-
-  // Horizontal filters, stage 1: terms to carry-save form
+  // Horizontal filters, stage 1: terms to six in carry-save form
   logic [1:0]                 h1_valid;
   logic [1:0]                 h1_bank;
-  logic [1:0][2:0][H_WIDTH-1:0] h1_terms;
+  logic [1:0][5:0][H_WIDTH-1:0] h1_terms;
 
   for (genvar l = 0; l < 2; l++) begin : g_horizontal
     logic [7:0][WIDTH-1:0] taps;
-    logic [2:0][WIDTH-1:0] three;
+    logic [5:0][WIDTH-1:0] six;
 
     always_comb begin
       for (int i = 0; i < 8; i++)
         taps[i] = word_t'(h_pixels[64*l + 8*i +: 8]);
-      three = reduce_to_three(filter_terms(h_phase[4*l +: 4], taps));
+      six = reduce_to_six(filter_terms(h_phase[16*l +: 16], taps));
     end
 
     always_ff @(posedge clk) begin
       h1_valid[l] <= h_valid[l];
       h1_bank[l] <= h_bank[l];
-      for (int i = 0; i < 3; i++)
-        h1_terms[l][i] <= three[i][H_WIDTH-1:0];
+      for (int i = 0; i < 6; i++)
+        h1_terms[l][i] <= six[i][H_WIDTH-1:0];
     end
   end
 
@@ -144,7 +135,8 @@ module mce_column (
   for (genvar l = 0; l < 2; l++) begin : g_banks
     logic [H_WIDTH-1:0] intermediate;
 
-    assign intermediate = h1_terms[l][0] + h1_terms[l][1] + h1_terms[l][2];
+    assign intermediate = h1_terms[l][0] + h1_terms[l][1] + h1_terms[l][2] + h1_terms[l][3]
+                          + h1_terms[l][4] + h1_terms[l][5];
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       always_ff @(posedge clk) begin
@@ -157,32 +149,40 @@ module mce_column (
     end
   end
 
-  // Vertical step command
-  logic       step_list;
-  logic       step_bank;
-  logic [3:0] step_phase;
-  logic [1:0] step_pred;
+  // Vertical step command, with the window choice and the phase held in four copies, copy p for
+  // taps p and 7-p, to spread their fan-out over the window multiplexers
+  logic [3:0][3:0] step_window;
+  logic [3:0][3:0] step_phase;
+  logic            step_list;
+  logic [1:0]      step_pred;
 
   always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      step_window[p] <= 4'b0001 << {v_list, v_bank};
+      step_phase[p] <= decode_phase(v_frac);
+    end
     step_list <= v_list;
-    step_bank <= v_bank;
-    step_phase <= decode_phase(v_frac);
     step_pred <= v_pred;
   end
 
-  // Vertical filter, stage 1: window and terms to four
+  // Vertical filter, stage 1: window and terms to six
   logic [7:0][WIDTH-1:0]  window;
-  logic [3:0][WIDTH-1:0]  v1_terms;
+  logic [5:0][WIDTH-1:0]  v1_terms;
   logic                   v1_list;
   logic [1:0]             v1_pred;
 
   always_comb begin
-    for (int i = 0; i < 8; i++)
-      window[i] = WIDTH'($signed(rows[step_list][step_bank][i]));
+    for (int i = 0; i < 8; i++) begin
+      logic [H_WIDTH-1:0] row;
+      row = '0;
+      for (int w = 0; w < 4; w++)
+        row = row | (rows[w / 2][w % 2][i] & {H_WIDTH{step_window[i < 4 ? i : 7 - i][w]}});
+      window[i] = WIDTH'($signed(row));
+    end
   end
 
   always_ff @(posedge clk) begin
-    v1_terms <= reduce_to_four(filter_terms(step_phase, window));
+    v1_terms <= reduce_to_six(filter_terms(step_phase, window));
     v1_list <= step_list;
     v1_pred <= step_pred;
   end
@@ -193,7 +193,8 @@ module mce_column (
   logic             v2_list;
   logic [1:0]       v2_pred;
 
-  assign v_value = 17'((v1_terms[0] + v1_terms[1] + v1_terms[2] + v1_terms[3]) >> 6);
+  assign v_value = 17'((v1_terms[0] + v1_terms[1] + v1_terms[2] + v1_terms[3] + v1_terms[4]
+                        + v1_terms[5]) >> 6);
 
   always_ff @(posedge clk) begin
     v2_value <= v_value;

@@ -74,20 +74,28 @@ module mce_cost
     second_needed <= 5'(row_src_offset) + 5'(COLUMNS) > 5'd16;
   end
 
-  // Source row: the word holding the strip's left pixel, and the next word when the strip crosses it
-  logic [127:0]           first_word;
+  // Source row: the word holding the strip's left pixel, and the next word when the strip crosses it.
+  // The read data holds until the next read, which comes two cycles after the first at the earliest.
+  localparam bit CROSSING = (16 % COLUMNS) != 0;
+
   logic [255:0]           source_pair;
   logic [8*COLUMNS-1:0]   source_row;
 
   assign src_rd_en = row_valid || (valid[1] && second_needed);
   assign src_rd_addr = row_valid ? row_src_addr : second_addr;
 
-  always_ff @(posedge clk) begin
-    if (valid[1])
-      first_word <= src_rd_data;
-  end
+  if (CROSSING) begin : g_crossing
+    logic [127:0] first_word;
 
-  assign source_pair = {src_rd_data, first_word} >> {tag[2].offset, 3'd0};
+    always_ff @(posedge clk) begin
+      if (valid[1])
+        first_word <= src_rd_data;
+    end
+
+    assign source_pair = {src_rd_data, first_word} >> {tag[2].offset, 3'd0};
+  end else begin : g_aligned
+    assign source_pair = {128'd0, src_rd_data} >> {(COLUMNS == 16) ? 4'd0 : tag[2].offset, 3'd0};
+  end
 
   always_ff @(posedge clk) begin
     source_row <= source_pair[8*COLUMNS-1:0];

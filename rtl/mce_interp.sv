@@ -90,7 +90,8 @@ module mce_interp
     return 7'd16 << size;
   endfunction
 
-  // Strip queue
+  // Strip queue. A job is registered as received and enters the queue a cycle later with its
+  // positions worked out, which keeps the arithmetic off the job port.
   strip_t     strips [DEPTH];
   logic [2:0] head;
   logic [2:0] tail;
@@ -98,8 +99,44 @@ module mce_interp
   logic       release_strip;
   strip_t     incoming;
 
+  logic                  staged;
+  logic [1:0]            staged_size;
+  logic [1:0]            staged_cu_x;
+  logic [1:0]            staged_cu_y;
+  logic [STRIP_BITS-1:0] staged_strip;
+  logic                  staged_first_strip;
+  logic                  staged_last_strip;
+  logic                  staged_first_candidate;
+  logic [2:0]            staged_merge_idx;
+  motion_t               staged_motion;
+  logic [6:0]            staged_ctu_x;
+  logic [6:0]            staged_ctu_y;
+
   assign count = tail - head;
-  assign job_ready = count < 3'(DEPTH);
+  assign job_ready = 4'(count) + 4'(staged) < 4'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      staged <= 1'b0;
+    else
+      staged <= job_valid && job_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      staged_size <= job_size;
+      staged_cu_x <= job_cu_x;
+      staged_cu_y <= job_cu_y;
+      staged_strip <= job_strip;
+      staged_first_strip <= job_first_strip;
+      staged_last_strip <= job_last_strip;
+      staged_first_candidate <= job_first_candidate;
+      staged_merge_idx <= job_merge_idx;
+      staged_motion <= job_motion;
+      staged_ctu_x <= job_ctu_x;
+      staged_ctu_y <= job_ctu_y;
+    end
+  end
 
   always_comb begin
     logic [6:0] x_in_ctu;
@@ -107,34 +144,34 @@ module mce_interp
     logic [13:0] ctu_left;
     logic [13:0] cu_top;
 
-    x_in_ctu = 7'({job_cu_x, 4'd0}) + 7'(job_strip) * 7'(COLUMNS);
-    remaining = (7'd16 << job_size) - 7'(job_strip) * 7'(COLUMNS);
-    ctu_left = 14'({job_ctu_x, 6'd0}) + 14'(x_in_ctu);
-    cu_top = 14'({job_ctu_y, 6'd0}) + 14'({job_cu_y, 4'd0});
+    x_in_ctu = 7'({staged_cu_x, 4'd0}) + 7'(staged_strip) * 7'(COLUMNS);
+    remaining = (7'd16 << staged_size) - 7'(staged_strip) * 7'(COLUMNS);
+    ctu_left = 14'({staged_ctu_x, 6'd0}) + 14'(x_in_ctu);
+    cu_top = 14'({staged_ctu_y, 6'd0}) + 14'({staged_cu_y, 4'd0});
 
-    incoming.size = job_size;
-    incoming.merge_idx = job_merge_idx;
-    incoming.first_strip = job_first_strip;
-    incoming.last_strip = job_last_strip;
-    incoming.first_candidate = job_first_candidate;
+    incoming.size = staged_size;
+    incoming.merge_idx = staged_merge_idx;
+    incoming.first_strip = staged_first_strip;
+    incoming.last_strip = staged_last_strip;
+    incoming.first_candidate = staged_first_candidate;
     incoming.width = (remaining < 7'(COLUMNS)) ? 5'(remaining) : 5'(COLUMNS);
-    incoming.src_base = {job_cu_y, 6'd0} + 8'(x_in_ctu >> 4);
+    incoming.src_base = {staged_cu_y, 6'd0} + 8'(x_in_ctu >> 4);
     incoming.src_offset = x_in_ctu[3:0];
-    incoming.uses = {job_motion.pred_l1, job_motion.pred_l0};
-    incoming.x[0] = ctu_left + 14'($signed(job_motion.mvx_l0) >>> 2) - 14'd3;
-    incoming.x[1] = ctu_left + 14'($signed(job_motion.mvx_l1) >>> 2) - 14'd3;
-    incoming.y[0] = cu_top + 14'($signed(job_motion.mvy_l0) >>> 2) - 14'd3;
-    incoming.y[1] = cu_top + 14'($signed(job_motion.mvy_l1) >>> 2) - 14'd3;
-    incoming.ref_idx[0] = job_motion.ref_l0;
-    incoming.ref_idx[1] = job_motion.ref_l1;
-    incoming.frac_x[0] = job_motion.mvx_l0[1:0];
-    incoming.frac_x[1] = job_motion.mvx_l1[1:0];
-    incoming.frac_y[0] = job_motion.mvy_l0[1:0];
-    incoming.frac_y[1] = job_motion.mvy_l1[1:0];
+    incoming.uses = {staged_motion.pred_l1, staged_motion.pred_l0};
+    incoming.x[0] = ctu_left + 14'($signed(staged_motion.mvx_l0) >>> 2) - 14'd3;
+    incoming.x[1] = ctu_left + 14'($signed(staged_motion.mvx_l1) >>> 2) - 14'd3;
+    incoming.y[0] = cu_top + 14'($signed(staged_motion.mvy_l0) >>> 2) - 14'd3;
+    incoming.y[1] = cu_top + 14'($signed(staged_motion.mvy_l1) >>> 2) - 14'd3;
+    incoming.ref_idx[0] = staged_motion.ref_l0;
+    incoming.ref_idx[1] = staged_motion.ref_l1;
+    incoming.frac_x[0] = staged_motion.mvx_l0[1:0];
+    incoming.frac_x[1] = staged_motion.mvx_l1[1:0];
+    incoming.frac_y[0] = staged_motion.mvy_l0[1:0];
+    incoming.frac_y[1] = staged_motion.mvy_l1[1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready)
+    if (staged)
       strips[tail[1:0]] <= incoming;
   end
 
@@ -143,7 +180,7 @@ module mce_interp
       head <= '0;
       tail <= '0;
     end else begin
-      if (job_valid && job_ready)
+      if (staged)
         tail <= tail + 3'd1;
       if (release_strip)
         head <= head + 3'd1;
@@ -161,12 +198,40 @@ module mce_interp
   logic                 step_list;
   logic                 step_uses;
 
+  logic [1:0][1:0][6:0] written_next;
+  logic [1:0][1:0][6:0] steps_read_next;
+  logic [1:0][1:0][2:0] owner_next;
+  logic [1:0][1:0]      writable_next;
+  logic [1:0][1:0]      writable;
+
+  always_comb begin
+    written_next = written;
+    steps_read_next = steps_read;
+    owner_next = owner;
+    for (int l = 0; l < 2; l++) begin
+      if (pop[l])
+        written_next[l][head_bank[l]] = written[l][head_bank[l]] + 7'd1;
+      if (step_take && step_list == 1'(l) && step_uses)
+        steps_read_next[l][head[0]] = steps_read[l][head[0]] + 7'd1;
+      if (release_strip) begin
+        written_next[l][head[0]] = '0;
+        steps_read_next[l][head[0]] = '0;
+        owner_next[l][head[0]] = head + 3'd2;
+      end
+    end
+  end
+
+  // A bank takes a row while the strip that owns it still needs rows and fewer than eight of its rows
+  // wait for the vertical filter. This is worked out a cycle ahead, so a row leaves the response
+  // register on a registered decision.
   always_comb begin
     for (int l = 0; l < 2; l++)
       for (int b = 0; b < 2; b++) begin
         strip_t entry;
-        entry = strips[owner[l][b][1:0]];
+        entry = strips[owner_next[l][b][1:0]];
         bank_rows[l][b] = entry.uses[l] ? rows_of(entry.size) + 7'd7 : 7'd0;
+        writable_next[l][b] = written_next[l][b] < bank_rows[l][b]
+                              && written_next[l][b] <= steps_read_next[l][b] + 7'd7;
       end
   end
 
@@ -176,18 +241,12 @@ module mce_interp
       steps_read <= '0;
       owner[0] <= {3'd1, 3'd0};
       owner[1] <= {3'd1, 3'd0};
+      writable <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
-        if (pop[l])
-          written[l][head_bank[l]] <= written[l][head_bank[l]] + 7'd1;
-        if (step_take && step_list == 1'(l) && step_uses)
-          steps_read[l][head[0]] <= steps_read[l][head[0]] + 7'd1;
-        if (release_strip) begin
-          written[l][head[0]] <= '0;
-          steps_read[l][head[0]] <= '0;
-          owner[l][head[0]] <= head + 3'd2;
-        end
-      end
+      written <= written_next;
+      steps_read <= steps_read_next;
+      owner <= owner_next;
+      writable <= writable_next;
     end
   end
 
@@ -201,7 +260,7 @@ module mce_interp
   logic [1:0]         rsp_ready;
   logic [1:0][255:0]  rsp_data;
   logic [1:0][255:0]  head_data;
-  logic [3:0]         head_phase [2][COLUMNS];
+  logic [3:0][3:0]    head_phase [2][COLUMNS];
   logic [1:0]         channel_busy;
 
   assign ref0_req_valid = req_valid[0];
@@ -238,6 +297,22 @@ module mce_interp
     logic [6:0] a_rows;
     logic [6:0] outstanding;
 
+    // Requests wait in two slots before the port register, which keeps the port's ready out of the
+    // generator. The row is added to the strip's top on the way to the port.
+    typedef struct packed {
+      logic [13:0] x;
+      logic [13:0] y;
+      logic [6:0]  row;
+      logic [2:0]  ref_idx;
+      logic        parity;
+      logic [1:0]  frac;
+    } request_t;
+
+    request_t   slots [2];
+    request_t   issued;
+    logic [1:0] queued;
+    logic       send;
+
     assign b_seq = a_seq + 3'd1;
     assign a_strip = strips[a_seq[1:0]];
     assign b_strip = strips[b_seq[1:0]];
@@ -247,7 +322,7 @@ module mce_interp
     assign a_can = a_present && a_strip.uses[l];
     assign b_can = a_can && b_present && b_strip.uses[l] && a_row >= 7'd8 && b_row < 4'd8;
     assign pick_b = b_can && turn_b;
-    assign issue = a_can && (!req_valid[l] || req_ready[l]) && outstanding < 7'(RUN_AHEAD);
+    assign issue = a_can && queued < 2'd2 && outstanding < 7'(RUN_AHEAD);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -273,26 +348,47 @@ module mce_interp
 
     always_ff @(posedge clk) begin
       if (!reset_n)
+        outstanding <= '0;
+      else
+        outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
+    end
+
+    // Request slots and port register
+    assign issued = pick_b ? '{x: b_strip.x[l], y: b_strip.y[l], row: 7'(b_row), ref_idx: b_strip.ref_idx[l],
+                               parity: b_seq[0], frac: b_strip.frac_x[l]}
+                           : '{x: a_strip.x[l], y: a_strip.y[l], row: a_row, ref_idx: a_strip.ref_idx[l],
+                               parity: a_seq[0], frac: a_strip.frac_x[l]};
+    assign send = queued != 2'd0 && (!req_valid[l] || req_ready[l]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        queued <= '0;
+      else
+        queued <= queued + 2'(issue) - 2'(send);
+    end
+
+    always_ff @(posedge clk) begin
+      if (send)
+        slots[0] <= slots[1];
+      if (issue)
+        slots[1'(queued - 2'(send))] <= issued;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n)
         req_valid[l] <= 1'b0;
-      else if (issue)
+      else if (send)
         req_valid[l] <= 1'b1;
       else if (req_ready[l])
         req_valid[l] <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
-      if (issue) begin
-        req_x[l] <= pick_b ? b_strip.x[l] : a_strip.x[l];
-        req_y[l] <= pick_b ? b_strip.y[l] + 14'(b_row) : a_strip.y[l] + 14'(a_row);
-        req_ref[l] <= pick_b ? b_strip.ref_idx[l] : a_strip.ref_idx[l];
+      if (send) begin
+        req_x[l] <= slots[0].x;
+        req_y[l] <= slots[0].y + 14'(slots[0].row);
+        req_ref[l] <= slots[0].ref_idx;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        outstanding <= '0;
-      else
-        outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
     end
 
     // Tags of the requests in flight: strip parity and horizontal fraction
@@ -303,8 +399,8 @@ module mce_interp
     logic [3:0] arriving_phase;
 
     always_ff @(posedge clk) begin
-      if (issue)
-        tags[tag_write] <= pick_b ? {b_seq[0], b_strip.frac_x[l]} : {a_seq[0], a_strip.frac_x[l]};
+      if (send)
+        tags[tag_write] <= {slots[0].parity, slots[0].frac};
     end
 
     // Response registers: the head feeds the columns, the spare takes a word while the head waits.
@@ -338,7 +434,7 @@ module mce_interp
         spare_valid <= 1'b0;
         ready_q <= 1'b0;
       end else begin
-        if (issue)
+        if (send)
           tag_write <= tag_write + 6'd1;
         if (arrive)
           tag_read <= tag_read + 6'd1;
@@ -353,12 +449,12 @@ module mce_interp
         head_data[l] <= spare_data;
         head_parity <= spare_parity;
         for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= spare_phase;
+          head_phase[l][c] <= {4{spare_phase}};
       end else if (arrive && (pop[l] || !head_valid)) begin
         head_data[l] <= rsp_data[l];
         head_parity <= arriving_tag[2];
         for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= arriving_phase;
+          head_phase[l][c] <= {4{arriving_phase}};
       end
       if (arrive && (spare_valid || (head_valid && !pop[l]))) begin
         spare_data <= rsp_data[l];
@@ -367,10 +463,7 @@ module mce_interp
       end
     end
 
-    // A row enters the columns when its bank holds fewer than eight rows not yet passed by the
-    // vertical filter and the strip that owns the bank still needs rows.
-    assign pop[l] = head_valid && written[l][head_parity] < bank_rows[l][head_parity]
-                    && written[l][head_parity] <= steps_read[l][head_parity] + 7'd7;
+    assign pop[l] = head_valid && writable[l][head_parity];
   end
 
   // Vertical stepper: list 0 and list 1 of each row in turn, the list an uni-predicted strip lacks
