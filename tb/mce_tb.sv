@@ -262,14 +262,25 @@ module mce_tb;
   );
 
   // verdict
+  bit verdict = 1'b0;
+
+  // The calling process waits here, so nothing is printed after the verdict
   task automatic bench_fail(input string why);
-    $display("BENCH FAIL %s", why);
-    $finish;
+    if (!verdict) begin
+      verdict = 1'b1;
+      $display("BENCH FAIL %s", why);
+      $finish;
+    end
+    forever @(posedge core_clk);
   endtask
 
   task automatic bench_pass();
-    $display("BENCH PASS");
-    $finish;
+    if (!verdict) begin
+      verdict = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+    forever @(posedge core_clk);
   endtask
 
   always @(posedge core_clk) begin
@@ -551,13 +562,6 @@ module mce_tb;
     finish_traffic(name);
   endtask
 
-  // Cases of a run: NAME, then NAME_2, NAME_3 and so on while they exist
-  task automatic play_cases(input string name);
-    play_case(name, -1);
-    for (int i = 2; file_exists($sformatf("tests/cases/%s_%0d/info.hex", name, i)); i++)
-      play_case($sformatf("%s_%0d", name, i), -1);
-  endtask
-
   task automatic expect_status(input logic [31:0] want, input logic [31:0] mask, input string when);
     logic [31:0] value;
     ahb_read(STATUS, value);
@@ -663,7 +667,7 @@ module mce_tb;
     longint cycles_off;
     longint cycles_on;
     start_bench(1'b0);
-    load_case("stalls");
+    load_case("workload");
     apply_case_registers(0);
     settle();
     start_traffic();
@@ -684,9 +688,10 @@ module mce_tb;
     set_stalls(1'b0);
   endtask
 
-  task automatic run_cases(input string name);
+  task automatic run_cases(input string names [$]);
     start_bench(1'b0);
-    play_cases(name);
+    foreach (names[i])
+      play_case(names[i], -1);
   endtask
 
   // The decoder model is paced at one motion word every 50 cycles
@@ -694,7 +699,10 @@ module mce_tb;
     start_bench(1'b0);
     u_mot.mode = PACED;
     u_mot.interval = 50;
-    play_cases("temporal");
+    play_case("temporal", -1);
+    u_mot.mode = FULL_RATE;
+    play_case("overflow", -1);
+    play_case("pictures2", -1);
   endtask
 
   // AHB reset released on an edge, with a write in the first address phase
@@ -942,11 +950,11 @@ module mce_tb;
     case (test_name)
       "workload":  run_workload();
       "stalls":    run_stalls();
-      "edges":     run_cases("edges");
-      "narrow":    run_cases("narrow");
-      "partition": run_cases("partition");
+      "edges":     run_cases('{"edges"});
+      "narrow":    run_cases('{"narrow1", "narrow2", "narrow3"});
+      "partition": run_cases('{"partition"});
       "temporal":  run_temporal();
-      "subpart":   run_cases("subpart");
+      "subpart":   run_cases('{"subpart"});
       "ahb":       run_ahb();
       "reset":     run_reset();
       default:     bench_fail({"unknown test ", test_name});

@@ -121,8 +121,12 @@ module mce_tb_ref_cache (
       if (req_valid && req_ready) begin
         longint due;
         due = longint'(cycle) + LATENCY;
+        // Now and then a response is held long, so the engine runs into its
+        // limit of outstanding requests
         if (stalls && random32() % 4 == 0)
           due += random32() % 24;
+        if (stalls && random32() % 128 == 0)
+          due += 100 + random32() % 100;
         if (outstanding > 0 && due < slot_due[(tail + SLOTS - 1) % SLOTS])
           due = slot_due[(tail + SLOTS - 1) % SLOTS];
         slot_x[tail] = req_x;
