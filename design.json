@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=stalls",

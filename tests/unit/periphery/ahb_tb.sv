@@ -191,6 +191,8 @@ module ahb_tb;
       fail($sformatf("%s: no snapshot arrived", when));
       return;
     end
+    if (!cfg_valid)
+      fail($sformatf("%s: cfg_valid low with a snapshot pending", when));
     // let any transfer still marked or in flight land first
     repeat (40) @(posedge core_clk);
     #0.05;
