@@ -410,7 +410,8 @@ module mce_decide
     record_exists[20] = exists64;
   end
 
-  assign take_ctu = ctu_finalized && (send_state == SEND_IDLE) && (info_pending == '0);
+  // records start after the write-back, which reads this CTU's list store
+  assign take_ctu = ctu_finalized && context_written && (send_state == SEND_IDLE) && (info_pending == '0);
 
   // next CU with a record, and whether it is the last
   logic [4:0] send_found;

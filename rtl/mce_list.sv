@@ -201,27 +201,32 @@ module mce_list
     target_z[1] = {target_quad[1], 2'b00};
   end
 
-  // Neighbor context
-  motion_t [6:0]  left_word;
-  motion_t [8:0]  above_word;
-  motion_t [15:0] context_word;
-  logic [15:0]    context_skip;
-  logic [15:0]    context_decided;
-  logic [3:0]     context_final;
+  // Neighbor context. Skip motion inside the CTU is read back from the list store by the
+  // chosen merge index, so only the indices are kept here.
+  motion_t [6:0]   left_word;
+  motion_t [8:0]   above_word;
+  logic [15:0]     context_skip;
+  logic [15:0]     context_decided;
+  logic [3:0]      context_final;
+  logic [15:0][2:0] context_index;
+  logic [3:0]      quad_kept;
+  logic [3:0][2:0] quad_index;
+  logic [2:0][2:0] best_index;
 
-  motion_t        best16;
-  motion_t        best32;
-  motion_t        best64;
+  motion_t         best16;
+  motion_t         best32;
+  motion_t         best64;
 
   always_ff @(posedge clk) begin
     if (res_valid && res_commit) begin
-      case (res_size)
-        2'd0: best16 <= list_motion[0][res_merge_idx];
-        2'd1: best32 <= list_motion[1][res_merge_idx];
-        default: best64 <= list_motion[2][res_merge_idx];
-      endcase
+      best_index[res_size] <= res_merge_idx;
     end
   end
+
+  // the decided CU's list stays in its registers until the next list of that size
+  assign best16 = list_motion[0][best_index[0]];
+  assign best32 = list_motion[1][best_index[1]];
+  assign best64 = list_motion[2][best_index[2]];
 
   // context after this cycle's decision events
   logic [15:0] kept_hit;
@@ -249,17 +254,18 @@ module mce_list
       context_skip <= '0;
       context_decided <= '0;
       context_final <= '0;
+      quad_kept <= '0;
     end else begin
       context_skip <= context_skip_next;
       context_decided <= context_decided_next;
       context_final <= context_final_next;
-    end
-    for (int b = 0; b < 16; b++) begin
-      if (kept_hit[b]) begin
-        context_word[b] <= best32;
-      end else if (skip_hit[b]) begin
-        context_word[b] <= best16;
+      if (final32 && final32_kept) begin
+        quad_kept[final32_quad] <= 1'b1;
+        quad_index[final32_quad] <= best_index[1];
       end
+    end
+    if (decided16) begin
+      context_index[decided16_block] <= best_index[0];
     end
   end
 
@@ -415,13 +421,35 @@ module mce_list
     end
   end
 
+  // skip motion of the block being read, from the list store of this CTU
+  logic [3:0] read_block;
+  logic [1:0] read_quad;
+  logic       read_skip;
+  logic       context_read_en;
+  logic [6:0] context_read_addr;
+
+  always_comb begin
+    read_block = writeback_active ? {writeback_y[3:2], writeback_x[3:2]} : issue_block;
+    read_quad = {read_block[3], read_block[1]};
+    read_skip = context_skip[read_block];
+    context_read_en = (gather_read || writeback_issue) && read_skip;
+    if (quad_kept[read_quad]) begin
+      context_read_addr = 7'((5 * read_quad + 4) * 5) + {4'd0, quad_index[read_quad]};
+    end else begin
+      context_read_addr = 7'((5 * read_quad + 32'({read_block[2], read_block[0]})) * 5)
+        + {4'd0, context_index[read_block]};
+    end
+  end
+
   // returning reads, two cycles
   logic [1:0]      return_valid;
   logic [1:0]      return_set;
   logic [1:0][2:0] return_slot;
-  logic [1:0][3:0] return_block;
   logic [1:0]      return_writeback;
+  logic [1:0]      return_skip;
   logic [1:0][4:0] return_step;
+  motion_t         context_read;
+  logic [1:0][63:0] store_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,26 +459,22 @@ module mce_list
     end
     return_set <= {return_set[0], gather_set};
     return_slot <= {return_slot[0], gather_step};
-    return_block <= {return_block[0], writeback_active ? {writeback_y[3:2], writeback_x[3:2]} : issue_block};
     return_writeback <= {return_writeback[0], writeback_active};
+    return_skip <= {return_skip[0], read_skip};
     return_step <= {return_step[0], writeback_step};
+    if (return_valid[0] && return_skip[0]) begin
+      context_read <= store_rdata[ctu_bank];
+    end
   end
 
-  // word at a returning read: skip motion from the context, else incoming motion
+  // word at a returning read: skip motion from the store, else incoming motion
   motion_t return_word;
-  logic [3:0] return_at;
-
-  assign return_at = return_block[1];
 
   always_comb begin
     if (return_writeback[1] && final_kept) begin
       return_word = best64;
-    end else if (kept_hit[return_at]) begin
-      return_word = best32;
-    end else if (skip_hit[return_at]) begin
-      return_word = best16;
-    end else if (context_skip[return_at]) begin
-      return_word = context_word[return_at];
+    end else if (return_skip[1]) begin
+      return_word = context_read;
     end else begin
       return_word = mot_rd_data;
     end
@@ -478,6 +502,34 @@ module mce_list
   assign gather_done[0] = gather_active && (gather_step == 3'd6) && !gather_set;
   assign gather_done[1] = gather_active && (gather_step == 3'd6) && gather_set;
 
+  // A decision that arrives while a read is on its way resolves the slot at once, and the
+  // read then leaves the slot alone.
+  logic [1:0][4:0] slot_resolved;
+  motion_t [1:0][4:0] resolved_word;
+  logic [1:0][4:0] slot_hit;
+  logic [1:0][4:0] settled;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 0; n < 5; n++) begin
+        resolved_word[s][n] = slot_word[s][n];
+        slot_hit[s][n] = 1'b0;
+        if (slot_inside[s][n] && slot_static[s][n]) begin
+          if (kept_hit[slot_block[s][n]]) begin
+            resolved_word[s][n] = best32;
+            slot_hit[s][n] = 1'b1;
+          end else if (skip_hit[slot_block[s][n]]) begin
+            resolved_word[s][n] = best16;
+            slot_hit[s][n] = 1'b1;
+          end
+        end
+        settled[s][n] = !slot_inside[s][n] || !slot_static[s][n]
+          || (slot_needs_final[s][n] ? context_final_next[{slot_block[s][n][3], slot_block[s][n][1]}]
+                                     : context_decided_next[slot_block[s][n]]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int n = 0; n < 5; n++) begin
@@ -486,44 +538,27 @@ module mce_list
           slot_inside[s][n] <= issue_inside;
           slot_block[s][n] <= issue_block;
           slot_needs_final[s][n] <= ({issue_block[3], issue_block[1]} != issue_quad);
+          slot_resolved[s][n] <= 1'b0;
           if (!issue_available) begin
             slot_word[s][n] <= '0;
           end else if (issue_above) begin
             slot_word[s][n] <= above_word[above_index];
           end else if (issue_left) begin
             slot_word[s][n] <= left_word[left_index];
-          end
-        end else if (return_valid[1] && !return_writeback[1] && return_set[1] == 1'(s) && return_slot[1] == 3'(n)) begin
-          slot_word[s][n] <= return_word;
-        end else if (slot_inside[s][n] && slot_static[s][n]) begin
-          if (kept_hit[slot_block[s][n]]) begin
+          end else if (kept_hit[issue_block]) begin
             slot_word[s][n] <= best32;
-          end else if (skip_hit[slot_block[s][n]]) begin
+            slot_resolved[s][n] <= 1'b1;
+          end else if (skip_hit[issue_block]) begin
             slot_word[s][n] <= best16;
+            slot_resolved[s][n] <= 1'b1;
           end
+        end else if (slot_hit[s][n]) begin
+          slot_word[s][n] <= resolved_word[s][n];
+          slot_resolved[s][n] <= 1'b1;
+        end else if (return_valid[1] && !return_writeback[1] && return_set[1] == 1'(s)
+                     && return_slot[1] == 3'(n) && !slot_resolved[s][n]) begin
+          slot_word[s][n] <= return_word;
         end
-      end
-    end
-  end
-
-  // resolved words for the build's first stage
-  motion_t [1:0][4:0] resolved_word;
-  logic [1:0][4:0]    settled;
-
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 5; n++) begin
-        resolved_word[s][n] = slot_word[s][n];
-        if (slot_inside[s][n] && slot_static[s][n]) begin
-          if (kept_hit[slot_block[s][n]]) begin
-            resolved_word[s][n] = best32;
-          end else if (skip_hit[slot_block[s][n]]) begin
-            resolved_word[s][n] = best16;
-          end
-        end
-        settled[s][n] = !slot_inside[s][n] || !slot_static[s][n]
-          || (slot_needs_final[s][n] ? context_final_next[{slot_block[s][n][3], slot_block[s][n][1]}]
-                                     : context_decided_next[slot_block[s][n]]);
       end
     end
   end
@@ -892,7 +927,6 @@ module mce_list
   logic [1:0]      store_we;
   logic [1:0][6:0] store_addr;
   logic [1:0][63:0] store_wdata;
-  logic [1:0][63:0] store_rdata;
   logic            record_bank_q;
 
   always_comb begin
@@ -915,10 +949,14 @@ module mce_list
     store_addr = '0;
     store_wdata = '0;
     info_ready = 1'b0;
+    // the decision writer reads the previous CTU's bank, the context reads this CTU's
     for (int b = 0; b < 2; b++) begin
       if (record_rd_en && record_rd_bank == 1'(b)) begin
         store_ce[b] = 1'b1;
         store_addr[b] = record_rd_addr;
+      end else if (context_read_en && ctu_bank == 1'(b)) begin
+        store_ce[b] = 1'b1;
+        store_addr[b] = context_read_addr;
       end else if (info_valid && info_bank == 1'(b)) begin
         store_ce[b] = 1'b1;
         store_we[b] = 1'b1;
@@ -937,6 +975,10 @@ module mce_list
   logic writer_granted;
 
   assign writer_granted = writer_valid && store_we[writer_bank] && !(info_valid && info_bank == writer_bank);
+
+  // a context read never meets a record read on one bank: records start after the write-back
+  context_read_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !(context_read_en && record_rd_en && record_rd_bank == ctu_bank));
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin

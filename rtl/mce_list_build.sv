@@ -1,8 +1,9 @@
 // Merge list assembly from gathered neighbors, six pipeline stages.
-// Stage 1 takes the resolved availability, stage 2 prunes the spatial candidates,
-// stage 3 packs them with the temporal candidate, stages 4 and 5 pick the combined
-// bi-predictive pairs, and stage 6 muxes the five words. The gathered words of the
-// set are read in place and must stay unchanged until the list leaves stage 6.
+// Stage 1 takes the resolved availability, stage 2 prunes the spatial candidates and
+// checks every pair of sources for a combined candidate, stage 3 packs the spatial and
+// temporal candidates, stage 4 looks up the twelve combinations of the standard, stage 5
+// picks the first three that hold, and stage 6 muxes the five words. The gathered words
+// of the set are read in place and must stay unchanged until the list leaves stage 6.
 module mce_list_build
   import mce_pkg::*;
 (
@@ -35,10 +36,6 @@ module mce_list_build
   localparam int B2 = 4;
   localparam logic [2:0] TEMPORAL = 3'd5;
 
-  localparam logic [1:0] KIND_ORIGINAL = 2'd0;
-  localparam logic [1:0] KIND_COMBINED = 2'd1;
-  localparam logic [1:0] KIND_ZERO = 2'd2;
-
   // combination order of the standard
   localparam logic [47:0] PAIR_L0 = {4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd3, 4'd2, 4'd1, 4'd2, 4'd0, 4'd1, 4'd0};
   localparam logic [47:0] PAIR_L1 = {4'd3, 4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd1, 4'd2, 4'd0, 4'd2, 4'd0, 4'd1};
@@ -53,14 +50,14 @@ module mce_list_build
   logic       set2;
   logic [1:0] size2;
   logic [4:0] spatial2;
+  logic [5:0][5:0] pair2;
 
   logic       valid3;
   logic       set3;
   logic [1:0] size3;
   logic [4:0][2:0] source3;
   logic [2:0] original3;
-  logic [5:0][7:0] poc0_3;
-  logic [5:0][7:0] poc1_3;
+  logic [5:0][5:0] pair3;
 
   logic       valid4;
   logic       set4;
@@ -72,24 +69,29 @@ module mce_list_build
   logic       valid5;
   logic       set5;
   logic [1:0] size5;
-  logic [4:0][1:0] kind5;
-  logic [4:0][2:0] first5;
-  logic [4:0][2:0] second5;
-  logic [4:0][2:0] zero5;
+  logic [4:0][2:0] source5;
+  logic [2:0] original5;
+  logic [2:0][2:0] first5;
+  logic [2:0][2:0] second5;
+  logic [1:0] combined5;
 
-  // words of the set in each stage
-  motion_t [5:0] source_word2;
+  // words of the set in the first and last stages
+  motion_t [5:0] source_word1;
   motion_t [5:0] source_word6;
+  logic    [5:0] flag0_1;
+  logic    [5:0] flag1_1;
   logic    [5:0] flag0_6;
   logic    [5:0] flag1_6;
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      source_word2[n] = set_word[set2][n];
+      source_word1[n] = set_word[set1][n];
       source_word6[n] = set_word[set5][n];
     end
-    source_word2[5] = temporal_word[set2];
+    source_word1[5] = temporal_word[set1];
     source_word6[5] = temporal_word[set5];
+    flag0_1 = {temporal_flag0[set1], 5'b0};
+    flag1_1 = {temporal_flag1[set1], 5'b0};
     flag0_6 = {temporal_flag0[set5], 5'b0};
     flag1_6 = {temporal_flag1[set5], 5'b0};
   end
@@ -107,7 +109,6 @@ module mce_list_build
   end
 
   // stage 2: spatial pruning
-  motion_t [4:0] neighbor;
   logic same_a1_b1;
   logic same_b1_b0;
   logic same_a1_a0;
@@ -116,14 +117,11 @@ module mce_list_build
   logic [4:0] spatial;
 
   always_comb begin
-    for (int n = 0; n < 5; n++) begin
-      neighbor[n] = set_word[set1][n];
-    end
-    same_a1_b1 = (neighbor[A1] == neighbor[B1]);
-    same_b1_b0 = (neighbor[B1] == neighbor[B0]);
-    same_a1_a0 = (neighbor[A1] == neighbor[A0]);
-    same_a1_b2 = (neighbor[A1] == neighbor[B2]);
-    same_b1_b2 = (neighbor[B1] == neighbor[B2]);
+    same_a1_b1 = (source_word1[A1] == source_word1[B1]);
+    same_b1_b0 = (source_word1[B1] == source_word1[B0]);
+    same_a1_a0 = (source_word1[A1] == source_word1[A0]);
+    same_a1_b2 = (source_word1[A1] == source_word1[B2]);
+    same_b1_b2 = (source_word1[B1] == source_word1[B2]);
     spatial[A1] = available1[A1];
     spatial[B1] = available1[B1] && !(available1[A1] && same_a1_b1);
     spatial[B0] = available1[B0] && !(available1[B1] && same_b1_b0);
@@ -132,6 +130,30 @@ module mce_list_build
       && !(available1[A1] && same_a1_b2)
       && !(available1[B1] && same_b1_b2)
       && !(spatial[A1] && spatial[B1] && spatial[B0] && spatial[A0]);
+  end
+
+  // every source pair as a combined candidate: list 0 half of one, list 1 half of the other.
+  // A flagged half lies outside the word while the other half fits, so they never match.
+  logic [5:0][7:0] poc0;
+  logic [5:0][7:0] poc1;
+  logic [5:0][5:0] pair;
+
+  always_comb begin
+    for (int n = 0; n < 6; n++) begin
+      poc0[n] = cfg.poc_l0[8 * source_word1[n].ref_l0 +: 8];
+      poc1[n] = cfg.poc_l1[8 * source_word1[n].ref_l1 +: 8];
+    end
+    for (int a = 0; a < 6; a++) begin
+      for (int b = 0; b < 6; b++) begin
+        pair[a][b] = (a != b)
+          && source_word1[a].pred_l0
+          && source_word1[b].pred_l1
+          && (flag0_1[a] || flag1_1[b]
+            || (poc0[a] != poc1[b])
+            || (source_word1[a].mvx_l0 != source_word1[b].mvx_l1)
+            || (source_word1[a].mvy_l0 != source_word1[b].mvy_l1));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -143,17 +165,7 @@ module mce_list_build
     set2 <= set1;
     size2 <= size1;
     spatial2 <= spatial;
-  end
-
-  // POC distance of each half, used by the combined pairs
-  logic [5:0][7:0] poc0;
-  logic [5:0][7:0] poc1;
-
-  always_comb begin
-    for (int n = 0; n < 6; n++) begin
-      poc0[n] = cfg.poc_l0[8 * source_word2[n].ref_l0 +: 8];
-      poc1[n] = cfg.poc_l1[8 * source_word2[n].ref_l1 +: 8];
-    end
+    pair2 <= pair;
   end
 
   // stage 3: packing of spatial and temporal candidates
@@ -185,11 +197,10 @@ module mce_list_build
     size3 <= size2;
     source3 <= source;
     original3 <= count;
-    poc0_3 <= poc0;
-    poc1_3 <= poc1;
+    pair3 <= pair2;
   end
 
-  // stage 4: combined pair checks
+  // stage 4: the twelve combinations, within the original candidates
   logic [11:0] combined;
   logic [3:0]  pairs;
 
@@ -201,31 +212,8 @@ module mce_list_build
       default: pairs = 4'd0;
     endcase
     for (int k = 0; k < 12; k++) begin
-      logic [2:0] first;
-      logic [2:0] second;
-      motion_t    word0;
-      motion_t    word1;
-      first = source3[PAIR_L0[4 * k +: 2]];
-      second = source3[PAIR_L1[4 * k +: 2]];
-      word0 = '0;
-      word1 = '0;
-      for (int n = 0; n < 6; n++) begin
-        if (first == 3'(n)) begin
-          word0 = (n == 5) ? temporal_word[set3] : set_word[set3][n];
-        end
-        if (second == 3'(n)) begin
-          word1 = (n == 5) ? temporal_word[set3] : set_word[set3][n];
-        end
-      end
-      combined[k] = cfg.slice_b
-        && (4'(k) < pairs)
-        && word0.pred_l0
-        && word1.pred_l1
-        && ((first == TEMPORAL && temporal_flag0[set3])
-          || (second == TEMPORAL && temporal_flag1[set3])
-          || (poc0_3[first] != poc1_3[second])
-          || (word0.mvx_l0 != word1.mvx_l1)
-          || (word0.mvy_l0 != word1.mvy_l1));
+      combined[k] = cfg.slice_b && (4'(k) < pairs)
+        && pair3[source3[PAIR_L0[4 * k +: 2]]][source3[PAIR_L1[4 * k +: 2]]];
     end
   end
 
@@ -242,49 +230,29 @@ module mce_list_build
     combined4 <= combined;
   end
 
-  // stage 5: slot assignment
-  logic [4:0][1:0] kind;
-  logic [4:0][2:0] first_source;
-  logic [4:0][2:0] second_source;
-  logic [4:0][2:0] zero_index;
+  // stage 5: the first three combinations that hold, as source pairs
+  logic [11:0][1:0] rank;
+  logic [2:0][2:0]  first_source;
+  logic [2:0][2:0]  second_source;
+  logic [1:0]       combined_count;
 
   always_comb begin
-    logic [3:0] taken;
-    logic [2:0] zeros;
-    logic       found;
-    logic [3:0] rank;
-    kind = '0;
+    logic [1:0] taken;
+    taken = '0;
+    for (int k = 0; k < 12; k++) begin
+      rank[k] = taken;
+      if (combined4[k] && taken != 2'd3) begin
+        taken = taken + 2'd1;
+      end
+    end
+    combined_count = taken;
     first_source = '0;
     second_source = '0;
-    zero_index = '0;
-    taken = '0;
-    zeros = '0;
-    found = 1'b0;
-    rank = '0;
-    for (int j = 0; j < 5; j++) begin
-      if (3'(j) < original4) begin
-        kind[j] = KIND_ORIGINAL;
-        first_source[j] = source4[j];
-      end else begin
-        found = 1'b0;
-        rank = '0;
-        for (int k = 0; k < 12; k++) begin
-          if (combined4[k]) begin
-            if (!found && rank == taken) begin
-              found = 1'b1;
-              first_source[j] = source4[PAIR_L0[4 * k +: 2]];
-              second_source[j] = source4[PAIR_L1[4 * k +: 2]];
-            end
-            rank = rank + 4'd1;
-          end
-        end
-        if (found) begin
-          kind[j] = KIND_COMBINED;
-          taken = taken + 4'd1;
-        end else begin
-          kind[j] = KIND_ZERO;
-          zero_index[j] = zeros;
-          zeros = zeros + 3'd1;
+    for (int r = 0; r < 3; r++) begin
+      for (int k = 0; k < 12; k++) begin
+        if (combined4[k] && rank[k] == 2'(r)) begin
+          first_source[r] = first_source[r] | source4[PAIR_L0[4 * k +: 2]];
+          second_source[r] = second_source[r] | source4[PAIR_L1[4 * k +: 2]];
         end
       end
     end
@@ -298,10 +266,11 @@ module mce_list_build
     end
     set5 <= set4;
     size5 <= size4;
-    kind5 <= kind;
+    source5 <= source4;
+    original5 <= original4;
     first5 <= first_source;
     second5 <= second_source;
-    zero5 <= zero_index;
+    combined5 <= combined_count;
   end
 
   // stage 6: words of the list
@@ -321,43 +290,42 @@ module mce_list_build
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
-      motion_t first_word;
-      motion_t second_word;
-      logic    first_flag0;
-      logic    first_flag1;
-      logic    second_flag1;
+      logic [2:0] slot_rank;
+      logic [2:0] zero_index;
       logic [2:0] zero_reference;
-      first_word = source_word6[first5[j]];
-      second_word = source_word6[second5[j]];
-      first_flag0 = flag0_6[first5[j]];
-      first_flag1 = flag1_6[first5[j]];
-      second_flag1 = flag1_6[second5[j]];
-      zero_reference = ({1'b0, zero5[j]} < reference_count) ? zero5[j] : 3'd0;
+      logic [2:0] first;
+      logic [2:0] second;
+      motion_t    first_word;
+      motion_t    second_word;
+      slot_rank = 3'(j) - original5;
+      zero_index = slot_rank - {1'b0, combined5};
+      zero_reference = ({1'b0, zero_index} < reference_count) ? zero_index : 3'd0;
+      first = source5[j];
+      second = source5[j];
+      if (3'(j) >= original5 && slot_rank < {1'b0, combined5}) begin
+        first = first5[slot_rank[1:0]];
+        second = second5[slot_rank[1:0]];
+      end
+      first_word = source_word6[first];
+      second_word = source_word6[second];
       out_word[j] = '0;
       out_flagged[j] = 1'b0;
-      case (kind5[j])
-        KIND_ORIGINAL: begin
-          out_word[j] = first_word;
-          out_flagged[j] = first_flag0 || first_flag1;
-        end
-        KIND_COMBINED: begin
-          out_word[j].mvx_l0 = first_word.mvx_l0;
-          out_word[j].mvy_l0 = first_word.mvy_l0;
-          out_word[j].ref_l0 = first_word.ref_l0;
-          out_word[j].pred_l0 = 1'b1;
-          out_word[j].mvx_l1 = second_word.mvx_l1;
-          out_word[j].mvy_l1 = second_word.mvy_l1;
-          out_word[j].ref_l1 = second_word.ref_l1;
-          out_word[j].pred_l1 = 1'b1;
-          out_flagged[j] = first_flag0 || second_flag1;
-        end
-        default: begin
-          out_word[j].ref_l0 = zero_reference;
-          out_word[j].pred_l0 = 1'b1;
-          out_word[j].ref_l1 = cfg.slice_b ? zero_reference : 3'd0;
-          out_word[j].pred_l1 = cfg.slice_b;
-        end
-      endcase
+      if (3'(j) < original5 || slot_rank < {1'b0, combined5}) begin
+        out_word[j].mvx_l0 = first_word.mvx_l0;
+        out_word[j].mvy_l0 = first_word.mvy_l0;
+        out_word[j].ref_l0 = first_word.ref_l0;
+        out_word[j].pred_l0 = first_word.pred_l0;
+        out_word[j].mvx_l1 = second_word.mvx_l1;
+        out_word[j].mvy_l1 = second_word.mvy_l1;
+        out_word[j].ref_l1 = second_word.ref_l1;
+        out_word[j].pred_l1 = second_word.pred_l1;
+        out_flagged[j] = flag0_6[first] || flag1_6[second];
+      end else begin
+        out_word[j].ref_l0 = zero_reference;
+        out_word[j].pred_l0 = 1'b1;
+        out_word[j].ref_l1 = cfg.slice_b ? zero_reference : 3'd0;
+        out_word[j].pred_l1 = cfg.slice_b;
+      end
     end
   end
 
