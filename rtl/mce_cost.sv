@@ -84,6 +84,9 @@ module mce_cost
   assign src_rd_en = row_valid || (valid[1] && second_needed);
   assign src_rd_addr = row_valid ? row_src_addr : second_addr;
 
+  // rows come at least two cycles apart, so the second read of a row never meets the next row's first
+  reads_apart : assert property (@(posedge clk) disable iff (!reset_n) !(row_valid && valid[1]));
+
   if (CROSSING) begin : g_crossing
     logic [127:0] first_word;
 

@@ -353,6 +353,8 @@ module mce_interp
         outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
     end
 
+    within_run_ahead : assert property (@(posedge clk) disable iff (!reset_n) outstanding <= 7'(RUN_AHEAD));
+
     // Request slots and port register
     assign issued = pick_b ? '{x: b_strip.x[l], y: b_strip.y[l], row: 7'(b_row), ref_idx: b_strip.ref_idx[l],
                                parity: b_seq[0], frac: b_strip.frac_x[l]}
@@ -508,6 +510,12 @@ module mce_interp
     row_src_addr <= current.src_base + {step_row, 2'd0};
     row_src_offset <= current.src_offset;
     row_width <= current.width;
+  end
+
+  // a bank is released only once all its rows have been written
+  for (genvar l = 0; l < 2; l++) begin : g_checks
+    released_when_written : assert property (@(posedge clk) disable iff (!reset_n)
+      !(release_strip && current.uses[l] && written[l][head[0]] != current_rows + 7'd7));
   end
 
   // Column clock, on while strips are queued or rows are in the columns

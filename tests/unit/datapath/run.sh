@@ -19,7 +19,7 @@ CELL
 build() {
   name=$1
   shift
-  verilator --binary --timing --timescale 1ns/1ps -j 3 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_$name \
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 3 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --top-module tb_$name \
     --Mdir $out/$name -o sim "$@" $root/tests/unit/datapath/tb_$name.sv > $out/$name.build.log 2>&1 \
     || { tail -20 $out/$name.build.log; exit 1; }
 }
