@@ -570,14 +570,18 @@ module mce_tb;
   endtask
 
   // start of every run
+  task automatic seed_models(input int value);
+    u_mot.seed(value);
+    u_src.seed(value + 1);
+    u_ref0.seed(value);
+    u_ref1.seed(value);
+    u_sink.seed(value);
+    u_recon.seed(value);
+    u_ahb.seed(value);
+  endtask
+
   task automatic start_bench(input bit random_start);
-    u_mot.seed(seed);
-    u_src.seed(seed + 1);
-    u_ref0.seed(seed);
-    u_ref1.seed(seed);
-    u_sink.seed(seed);
-    u_recon.seed(seed);
-    u_ahb.seed(seed);
+    seed_models(seed);
     void'($urandom(seed));
     if (random_start) begin
 
@@ -663,29 +667,27 @@ module mce_tb;
     expect_status(case_ctus, 32'h0007FFFF, "after the workload");
   endtask
 
+  // Both passes start their random back-pressure from one seed
   task automatic run_stalls();
     longint cycles_off;
     longint cycles_on;
     start_bench(1'b0);
-    load_case("workload");
-    apply_case_registers(0);
-    settle();
-    start_traffic();
-    finish_traffic("stalls, ET off");
-    cycles_off = case_cycles;
-
-    apply_case_registers(1);
-    settle();
-    start_traffic();
-    finish_traffic("stalls, ET on");
-    cycles_on = case_cycles;
+    load_case("partition");
+    set_stalls(1'b1);
+    for (int et = 0; et < 2; et++) begin
+      seed_models(seed + 100);
+      apply_case_registers(et);
+      settle();
+      start_traffic();
+      finish_traffic($sformatf("partition, ET %0s, random back-pressure on every stream", et ? "on" : "off"));
+      if (et == 0)
+        cycles_off = case_cycles;
+      else
+        cycles_on = case_cycles;
+    end
+    set_stalls(1'b0);
     if (cycles_on >= cycles_off)
       bench_fail($sformatf("early termination saves nothing: %0d cycles with ET on, %0d with ET off", cycles_on, cycles_off));
-
-    set_stalls(1'b1);
-    start_traffic();
-    finish_traffic("stalls, ET on, random back-pressure on every stream");
-    set_stalls(1'b0);
   endtask
 
   task automatic run_cases(input string names [$]);
@@ -888,7 +890,7 @@ module mce_tb;
   task automatic run_reset();
     int resets;
     start_bench(1'b0);
-    load_case("workload");
+    load_case("temporal");
     apply_case_registers(-1);
     settle();
     start_traffic();
@@ -928,9 +930,9 @@ module mce_tb;
       end
       resets++;
     end
-    finish_traffic($sformatf("workload after %0d core resets", resets));
+    finish_traffic($sformatf("temporal after %0d core resets", resets));
     settle();
-    expect_status(case_ctus, 32'h0005FFFF, "after the workload");
+    expect_status(case_ctus, 32'h0005FFFF, "after the last core reset");
     $display("pass-through: %0d beats checked, %0d offered in the first cycle after a core reset", u_recon.beats,
              u_recon.beats_after_release);
   endtask
