@@ -112,18 +112,30 @@ module mce_interp
   logic [6:0]            staged_ctu_x;
   logic [6:0]            staged_ctu_y;
 
-  assign count = tail - head;
-  assign job_ready = 4'(count) + 4'(staged) < 4'(DEPTH);
+  logic       accept;
+  logic [2:0] head_next;
+  logic [2:0] tail_next;
+  logic [2:0] count_next;
 
+  assign count = tail - head;
+  assign accept = job_valid && job_ready;
+  assign head_next = head + 3'(release_strip);
+  assign tail_next = tail + 3'(staged);
+  assign count_next = tail_next - head_next;
+
+  // Ready is registered: room for one more job after this cycle's
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       staged <= 1'b0;
-    else
-      staged <= job_valid && job_ready;
+      job_ready <= 1'b0;
+    end else begin
+      staged <= accept;
+      job_ready <= 4'(count_next) + 4'(accept) < 4'(DEPTH);
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
+    if (accept) begin
       staged_size <= job_size;
       staged_cu_x <= job_cu_x;
       staged_cu_y <= job_cu_y;
@@ -180,11 +192,19 @@ module mce_interp
       head <= '0;
       tail <= '0;
     end else begin
-      if (staged)
-        tail <= tail + 3'd1;
-      if (release_strip)
-        head <= head + 3'd1;
+      head <= head_next;
+      tail <= tail_next;
     end
+  end
+
+  // A copy of the oldest entry, for the vertical stepper and the column commands
+  strip_t current;
+
+  always_ff @(posedge clk) begin
+    if (staged && tail == head_next)
+      current <= incoming;
+    else
+      current <= strips[head_next[1:0]];
   end
 
   // Bank counters, [list][bank]: rows written and vertical steps read for the strip that owns the bank
@@ -472,10 +492,8 @@ module mce_interp
   // passing in one cycle.
   logic [6:0] step;
   logic [5:0] step_row;
-  strip_t     current;
   logic [6:0] current_rows;
 
-  assign current = strips[head[1:0]];
   assign current_rows = rows_of(current.size);
   assign step_list = step[0];
   assign step_row = step[6:1];
