@@ -267,14 +267,14 @@ if {[info exists ::env(CHAINS)] && $::env(CHAINS) eq "1"} {
         lappend problems "chain $chain holds the synchronizer stage [$item getName]"
       }
       incr length
-      if {$length > 600} break
+      if {$length > 5000} break
       lassign [source_of [[$item findITerm SI] getNet]] kind item
     }
     if {$kind ne "port" || $item ne "scan_in\[$chain\]"} {
       lappend problems "chain $chain does not reach scan_in\[$chain\]"
     }
     if {$length > 600} {
-      lappend problems "chain $chain is longer than 600"
+      lappend problems "chain $chain holds $length flops, over 600"
     }
     set longest [expr {max($longest, $length)}]
     incr stitched $length
