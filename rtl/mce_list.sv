@@ -1,10 +1,11 @@
 // Merge list builder and neighbor context.
-// Two gather sets collect the five spatial neighbors of the next 16x16 CU and of the next
-// larger CU ahead of time, from the left-column registers, the above-row registers and the
-// in-CTU context (skip motion in registers, incoming motion through the ingest read port).
-// A neighbor that is still being decided is resolved in place when its decision arrives,
-// and the six-stage build then puts the list into registers for the scheduler, while the
-// list store receives a copy in the background for the decision records.
+// One gather set collects the five spatial neighbors of the next CU ahead of time, from the
+// left-column registers, the above-row registers and the in-CTU context (skip motion read
+// back from the list store, incoming motion through the ingest read port). The next 16x16
+// CU is gathered while its predecessor is still being evaluated, and a neighbor that is
+// still being decided is resolved in place when its decision arrives; a 32x32 or 64x64 CU
+// is gathered once its neighbors are final. The six-stage build then puts the list into
+// registers for the scheduler, and the list store receives a copy in the background.
 module mce_list
   import mce_pkg::*;
 (
@@ -89,7 +90,6 @@ module mce_list
   assign height4 = cfg.pic_height[12:2];
   assign origin_x4 = {1'b0, ctu_x, 4'd0};
   assign origin_y4 = {1'b0, ctu_y, 4'd0};
-  assign last_in_row = (origin_x4 + 12'd16) >= {1'b0, width4};
 
   // CU existence, registered after the CTU start
   logic [15:0] exists16_next;
@@ -127,6 +127,9 @@ module mce_list
       exists16 <= exists16_next;
       exists32 <= exists32_next;
       exists64 <= exists64_next;
+    end
+    if (begin_ctu) begin
+      last_in_row <= (origin_x4 + 12'd16) >= {1'b0, width4};
     end
   end
 
@@ -269,24 +272,67 @@ module mce_list
     end
   end
 
-  // Set state
-  logic [1:0][1:0] phase;
-  logic [1:0]      temporal_asked;
+  // Gather set
+  logic [1:0]         phase;
+  logic               set_large;
+  motion_t [4:0]      slot_word;
+  logic [4:0]         slot_static;
+  logic [4:0]         slot_inside;
+  logic [4:0]         slot_needs_final;
+  logic [4:0][3:0]    slot_block;
+  logic [4:0]         slot_resolved;
+  logic [4:0]         slot_settled;
+  logic [1:0]         temporal_asked;
 
-  motion_t [1:0][4:0] slot_word;
-  logic [1:0][4:0]    slot_static;
-  logic [1:0][4:0]    slot_inside;
-  logic [1:0][4:0]    slot_needs_final;
-  logic [1:0][4:0][3:0] slot_block;
+  // Temporal candidates, one result for the next 16x16 CU and one for the next larger CU
+  logic          temporal_idle;
+  logic          temporal_request;
+  logic          temporal_kind;
+  motion_t [1:0] temporal_word;
+  logic [1:0]    temporal_flag0;
+  logic [1:0]    temporal_flag1;
+  logic [1:0]    temporal_available;
+  logic [1:0]    temporal_ready;
+
+  // dependencies of the targets: a 16x16 CU waits for its predecessors in the quadrant and
+  // for the quadrants before it, a 32x32 CU for the quadrants before it
+  logic small_free;
+  logic large_free;
+  logic small_first_pick;
+
+  always_comb begin
+    small_free = 1'b1;
+    for (int z = 0; z < 16; z++) begin
+      logic [3:0] zi;
+      logic [3:0] block;
+      zi = 4'(z);
+      block = {zi[3], zi[1], zi[2], zi[0]};
+      if (exists16[z] && 5'(z) < small_target && zi[3:2] == small_target[3:2] && !context_decided[block]) begin
+        small_free = 1'b0;
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (2'(q) < small_target[3:2] && !context_final[q]) begin
+        small_free = 1'b0;
+      end
+    end
+    // a larger CU is gathered only when it can go straight on to its build
+    large_free = temporal_asked[1] && temporal_ready[1];
+    for (int q = 0; q < 4; q++) begin
+      if (2'(q) < target_quad[1] && target_size[1] == 2'd1 && !context_final[q]) begin
+        large_free = 1'b0;
+      end
+    end
+    small_first_pick = target_valid[0] && (small_free || !(target_valid[1] && large_free));
+  end
 
   // Gather sequencer, one neighbor per cycle
   logic       gather_active;
-  logic       gather_set;
   logic [2:0] gather_step;
-  logic [1:0] gather_pick;
+  logic       gather_start;
 
-  assign gather_pick[0] = (phase[0] == EMPTY) && target_valid[0] && !begin_ctu;
-  assign gather_pick[1] = (phase[1] == EMPTY) && target_valid[1] && !begin_ctu;
+  assign gather_start = (phase == EMPTY) && !gather_active && !writeback_active && !begin_ctu
+    && (target_valid[0] || (target_valid[1] && large_free));
 
   // neighbor position of the issuing step, relative to the CTU in 4x4 units
   logic [1:0]       issue_size;
@@ -309,11 +355,11 @@ module mce_list
   logic [3:0]       above_index;
   logic [2:0]       left_index;
 
-  assign issue_size = target_size[gather_set];
-  assign issue_x = target_x[gather_set];
-  assign issue_y = target_y[gather_set];
-  assign issue_z = target_z[gather_set];
-  assign issue_quad = target_quad[gather_set];
+  assign issue_size = target_size[set_large];
+  assign issue_x = target_x[set_large];
+  assign issue_y = target_y[set_large];
+  assign issue_z = target_z[set_large];
+  assign issue_quad = target_quad[set_large];
   assign span4 = 5'd4 << issue_size;
 
   always_comb begin
@@ -442,13 +488,12 @@ module mce_list
   end
 
   // returning reads, two cycles
-  logic [1:0]      return_valid;
-  logic [1:0]      return_set;
-  logic [1:0][2:0] return_slot;
-  logic [1:0]      return_writeback;
-  logic [1:0]      return_skip;
-  logic [1:0][4:0] return_step;
-  motion_t         context_read;
+  logic [1:0]       return_valid;
+  logic [1:0][2:0]  return_slot;
+  logic [1:0]       return_writeback;
+  logic [1:0]       return_skip;
+  logic [1:0][4:0]  return_step;
+  motion_t          context_read;
   logic [1:0][63:0] store_rdata;
 
   always_ff @(posedge clk) begin
@@ -457,7 +502,6 @@ module mce_list
     end else begin
       return_valid <= {return_valid[0], gather_read || writeback_issue};
     end
-    return_set <= {return_set[0], gather_set};
     return_slot <= {return_slot[0], gather_step};
     return_writeback <= {return_writeback[0], writeback_active};
     return_skip <= {return_skip[0], read_skip};
@@ -480,9 +524,6 @@ module mce_list
     end
   end
 
-  // Gather sequencer and slots
-  logic [1:0] gather_done;
-
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
       gather_active <= 1'b0;
@@ -492,90 +533,90 @@ module mce_list
       if (gather_step == 3'd6) begin
         gather_active <= 1'b0;
       end
-    end else if (!writeback_active && (gather_pick[0] || gather_pick[1])) begin
+    end else if (gather_start) begin
       gather_active <= 1'b1;
-      gather_set <= !gather_pick[0];
       gather_step <= '0;
     end
   end
 
-  assign gather_done[0] = gather_active && (gather_step == 3'd6) && !gather_set;
-  assign gather_done[1] = gather_active && (gather_step == 3'd6) && gather_set;
-
-  // A decision that arrives while a read is on its way resolves the slot at once, and the
-  // read then leaves the slot alone.
-  logic [1:0][4:0] slot_resolved;
-  motion_t [1:0][4:0] resolved_word;
-  logic [1:0][4:0] slot_hit;
-  logic [1:0][4:0] settled;
+  // Slots. A decision that arrives while a read is on its way resolves the slot at once,
+  // and the read then leaves the slot alone.
+  logic [4:0]    kept_match;
+  logic [4:0]    skip_match;
+  logic [4:0]    event_match;
+  logic [4:0]    settled;
+  motion_t [4:0] resolved_word;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 5; n++) begin
-        resolved_word[s][n] = slot_word[s][n];
-        slot_hit[s][n] = 1'b0;
-        if (slot_inside[s][n] && slot_static[s][n]) begin
-          if (kept_hit[slot_block[s][n]]) begin
-            resolved_word[s][n] = best32;
-            slot_hit[s][n] = 1'b1;
-          end else if (skip_hit[slot_block[s][n]]) begin
-            resolved_word[s][n] = best16;
-            slot_hit[s][n] = 1'b1;
-          end
-        end
-        settled[s][n] = !slot_inside[s][n] || !slot_static[s][n]
-          || (slot_needs_final[s][n] ? context_final_next[{slot_block[s][n][3], slot_block[s][n][1]}]
-                                     : context_decided_next[slot_block[s][n]]);
+    for (int n = 0; n < 5; n++) begin
+      logic [1:0] quad;
+      quad = {slot_block[n][3], slot_block[n][1]};
+      kept_match[n] = slot_inside[n] && slot_static[n] && final32 && final32_kept && (final32_quad == quad);
+      skip_match[n] = slot_inside[n] && slot_static[n] && decided16 && decided16_skip
+        && (decided16_block == slot_block[n]);
+      event_match[n] = slot_needs_final[n] ? (final32 && final32_quad == quad)
+                                           : (decided16 && decided16_block == slot_block[n]);
+      settled[n] = slot_settled[n] || event_match[n];
+      if (kept_match[n]) begin
+        resolved_word[n] = best32;
+      end else if (skip_match[n]) begin
+        resolved_word[n] = best16;
+      end else begin
+        resolved_word[n] = slot_word[n];
       end
+    end
+  end
+
+  logic issue_settled;
+
+  always_comb begin
+    if (!issue_available || !issue_inside) begin
+      issue_settled = 1'b1;
+    end else if ({issue_block[3], issue_block[1]} != issue_quad) begin
+      issue_settled = context_final_next[{issue_block[3], issue_block[1]}];
+    end else begin
+      issue_settled = context_decided_next[issue_block];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int n = 0; n < 5; n++) begin
-        if (gather_issue && gather_set == 1'(s) && gather_step == 3'(n)) begin
-          slot_static[s][n] <= issue_available;
-          slot_inside[s][n] <= issue_inside;
-          slot_block[s][n] <= issue_block;
-          slot_needs_final[s][n] <= ({issue_block[3], issue_block[1]} != issue_quad);
-          slot_resolved[s][n] <= 1'b0;
-          if (!issue_available) begin
-            slot_word[s][n] <= '0;
-          end else if (issue_above) begin
-            slot_word[s][n] <= above_word[above_index];
-          end else if (issue_left) begin
-            slot_word[s][n] <= left_word[left_index];
-          end else if (kept_hit[issue_block]) begin
-            slot_word[s][n] <= best32;
-            slot_resolved[s][n] <= 1'b1;
-          end else if (skip_hit[issue_block]) begin
-            slot_word[s][n] <= best16;
-            slot_resolved[s][n] <= 1'b1;
-          end
-        end else if (slot_hit[s][n]) begin
-          slot_word[s][n] <= resolved_word[s][n];
-          slot_resolved[s][n] <= 1'b1;
-        end else if (return_valid[1] && !return_writeback[1] && return_set[1] == 1'(s)
-                     && return_slot[1] == 3'(n) && !slot_resolved[s][n]) begin
-          slot_word[s][n] <= return_word;
+    for (int n = 0; n < 5; n++) begin
+      if (gather_issue && gather_step == 3'(n)) begin
+        slot_static[n] <= issue_available;
+        slot_inside[n] <= issue_inside;
+        slot_block[n] <= issue_block;
+        slot_needs_final[n] <= ({issue_block[3], issue_block[1]} != issue_quad);
+        slot_settled[n] <= issue_settled;
+        slot_resolved[n] <= 1'b0;
+        if (!issue_available) begin
+          slot_word[n] <= '0;
+        end else if (issue_above) begin
+          slot_word[n] <= above_word[above_index];
+        end else if (issue_left) begin
+          slot_word[n] <= left_word[left_index];
+        end else if (kept_hit[issue_block]) begin
+          slot_word[n] <= best32;
+          slot_resolved[n] <= 1'b1;
+        end else if (skip_hit[issue_block]) begin
+          slot_word[n] <= best16;
+          slot_resolved[n] <= 1'b1;
+        end
+      end else begin
+        slot_settled[n] <= settled[n];
+        if (kept_match[n] || skip_match[n]) begin
+          slot_word[n] <= resolved_word[n];
+          slot_resolved[n] <= 1'b1;
+        end else if (return_valid[1] && !return_writeback[1] && return_slot[1] == 3'(n)
+                     && !slot_resolved[n]) begin
+          slot_word[n] <= return_word;
         end
       end
     end
   end
 
-  // Temporal candidates
-  logic          temporal_idle;
-  logic          temporal_request;
-  logic          temporal_set;
-  motion_t [1:0] temporal_word;
-  logic [1:0]    temporal_flag0;
-  logic [1:0]    temporal_flag1;
-  logic [1:0]    temporal_available;
-  logic [1:0]    temporal_ready;
-
-  assign temporal_request = temporal_idle
-    && ((phase[0] != EMPTY && !temporal_asked[0]) || (phase[1] != EMPTY && !temporal_asked[1]));
-  assign temporal_set = !(phase[0] != EMPTY && !temporal_asked[0]);
+  assign temporal_request = temporal_idle && !begin_ctu
+    && ((target_valid[0] && !temporal_asked[0]) || (target_valid[1] && !temporal_asked[1]));
+  assign temporal_kind = !(target_valid[0] && !temporal_asked[0]);
 
   mce_list_temporal u_temporal (
     .clk                (clk),
@@ -584,10 +625,10 @@ module mce_list
     .ctu_x              (ctu_x),
     .ctu_y              (ctu_y),
     .request            (temporal_request),
-    .request_set        (temporal_set),
-    .request_size       (target_size[temporal_set]),
-    .request_cu_x       (target_x[temporal_set]),
-    .request_cu_y       (target_y[temporal_set]),
+    .request_set        (temporal_kind),
+    .request_size       (target_size[temporal_kind]),
+    .request_cu_x       (target_x[temporal_kind]),
+    .request_cu_y       (target_y[temporal_kind]),
     .idle               (temporal_idle),
     .col_rd_en          (col_rd_en),
     .col_rd_addr        (col_rd_addr),
@@ -602,29 +643,25 @@ module mce_list
 
   // Build start
   logic [2:0][4:0] write_pending;
-  logic [1:0]      start_ready;
+  logic [1:0]      build_target_size;
   logic            build_start;
-  logic            build_set;
   logic [4:0]      build_available;
 
+  assign build_target_size = target_size[set_large];
+
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      start_ready[s] = (phase[s] == HOLD)
-        && temporal_asked[s] && temporal_ready[s]
-        && (&settled[s])
-        && (!list_valid[target_size[s]] || decided[target_size[s]])
-        && (write_pending[target_size[s]] == '0);
-    end
-    build_start = start_ready[0] || start_ready[1];
-    build_set = !start_ready[0];
+    build_start = (phase == HOLD)
+      && temporal_asked[set_large] && temporal_ready[set_large]
+      && (&settled)
+      && (!list_valid[build_target_size] || decided[build_target_size])
+      && (write_pending[build_target_size] == '0);
     for (int n = 0; n < 5; n++) begin
-      build_available[n] = slot_static[build_set][n]
-        && (resolved_word[build_set][n].pred_l0 || resolved_word[build_set][n].pred_l1);
+      build_available[n] = slot_static[n] && (resolved_word[n].pred_l0 || resolved_word[n].pred_l1);
     end
   end
 
   logic          build_valid;
-  logic          build_out_set;
+  logic          build_large;
   logic [1:0]    build_size;
   motion_t [4:0] build_word;
   logic [4:0]    build_flagged;
@@ -634,8 +671,8 @@ module mce_list
     .rst_n              (rst_n),
     .cfg                (cfg),
     .in_valid           (build_start),
-    .in_set             (build_set),
-    .in_size            (target_size[build_set]),
+    .in_kind            (set_large),
+    .in_size            (build_target_size),
     .in_available       (build_available),
     .set_word           (slot_word),
     .temporal_word      (temporal_word),
@@ -643,21 +680,16 @@ module mce_list
     .temporal_flag1     (temporal_flag1),
     .temporal_available (temporal_available),
     .out_valid          (build_valid),
-    .out_set            (build_out_set),
+    .out_kind           (build_large),
     .out_size           (build_size),
     .out_word           (build_word),
     .out_flagged        (build_flagged)
   );
 
-  // Set phases and targets
+  // Set phase and targets
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= '0;
-      temporal_asked <= '0;
-      small_target <= NO_SMALL;
-      large_target <= NO_LARGE;
-    end else if (ctu_start) begin
-      phase <= '0;
+    if (!rst_n || ctu_start) begin
+      phase <= EMPTY;
       temporal_asked <= '0;
       small_target <= NO_SMALL;
       large_target <= NO_LARGE;
@@ -665,29 +697,27 @@ module mce_list
       small_target <= small_first;
       large_target <= large_first;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (phase[s] == EMPTY && gather_pick[s] && !gather_active && !writeback_active
-            && (s == 0 || !gather_pick[0])) begin
-          phase[s] <= GATHER;
+      if (gather_start) begin
+        phase <= GATHER;
+        set_large <= !small_first_pick;
+      end
+      if (gather_active && gather_step == 3'd6) begin
+        phase <= HOLD;
+      end
+      if (build_start) begin
+        phase <= BUILD;
+      end
+      if (build_valid) begin
+        phase <= EMPTY;
+        temporal_asked[build_large] <= 1'b0;
+        if (build_large) begin
+          large_target <= large_after;
+        end else begin
+          small_target <= small_after;
         end
-        if (gather_done[s]) begin
-          phase[s] <= HOLD;
-        end
-        if (build_start && build_set == 1'(s)) begin
-          phase[s] <= BUILD;
-        end
-        if (build_valid && build_out_set == 1'(s)) begin
-          phase[s] <= EMPTY;
-          temporal_asked[s] <= 1'b0;
-          if (s == 0) begin
-            small_target <= small_after;
-          end else begin
-            large_target <= large_after;
-          end
-        end
-        if (temporal_request && temporal_set == 1'(s)) begin
-          temporal_asked[s] <= 1'b1;
-        end
+      end
+      if (temporal_request) begin
+        temporal_asked[temporal_kind] <= 1'b1;
       end
     end
   end
@@ -713,8 +743,8 @@ module mce_list
     if (build_valid) begin
       list_motion[build_size] <= build_word;
       list_flagged[build_size] <= build_flagged;
-      list_cu_x[build_size] <= target_x[build_out_set];
-      list_cu_y[build_size] <= target_y[build_out_set];
+      list_cu_x[build_size] <= target_x[build_large];
+      list_cu_y[build_size] <= target_y[build_large];
     end
   end
 
@@ -989,7 +1019,7 @@ module mce_list
       end
       if (build_valid) begin
         write_pending[build_size] <= 5'b11111;
-        write_base[build_size] <= 7'(target_index[build_out_set] * 5);
+        write_base[build_size] <= 7'(target_index[build_large] * 5);
         write_bank[build_size] <= ctu_bank;
       end
     end

@@ -3,7 +3,8 @@
 // checks every pair of sources for a combined candidate, stage 3 packs the spatial and
 // temporal candidates, stage 4 looks up the twelve combinations of the standard, stage 5
 // picks the first three that hold, and stage 6 muxes the five words. The gathered words
-// of the set are read in place and must stay unchanged until the list leaves stage 6.
+// are read in place and must stay unchanged until the list leaves stage 6. The kind selects
+// the temporal candidate, of the next 16x16 CU or of the next larger CU.
 module mce_list_build
   import mce_pkg::*;
 (
@@ -12,18 +13,18 @@ module mce_list_build
   input  config_t             cfg,
 
   input  logic                in_valid,
-  input  logic                in_set,
+  input  logic                in_kind,
   input  logic [1:0]          in_size,
   input  logic [4:0]          in_available,
 
-  input  motion_t [1:0][4:0]  set_word,
+  input  motion_t [4:0]       set_word,
   input  motion_t [1:0]       temporal_word,
   input  logic [1:0]          temporal_flag0,
   input  logic [1:0]          temporal_flag1,
   input  logic [1:0]          temporal_available,
 
   output logic                out_valid,
-  output logic                out_set,
+  output logic                out_kind,
   output logic [1:0]          out_size,
   output motion_t [4:0]       out_word,
   output logic [4:0]          out_flagged
@@ -85,8 +86,8 @@ module mce_list_build
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      source_word1[n] = set_word[set1][n];
-      source_word6[n] = set_word[set5][n];
+      source_word1[n] = set_word[n];
+      source_word6[n] = set_word[n];
     end
     source_word1[5] = temporal_word[set1];
     source_word6[5] = temporal_word[set5];
@@ -103,7 +104,7 @@ module mce_list_build
     end else begin
       valid1 <= in_valid;
     end
-    set1 <= in_set;
+    set1 <= in_kind;
     size1 <= in_size;
     available1 <= in_available;
   end
@@ -330,7 +331,7 @@ module mce_list_build
   end
 
   assign out_valid = valid5;
-  assign out_set = set5;
+  assign out_kind = set5;
   assign out_size = size5;
 
 endmodule

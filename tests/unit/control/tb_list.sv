@@ -501,7 +501,7 @@ module tb_list;
     if (decided16 || final32 || list_new != 0 || res_valid)
       $display("%0t dec16 %b rel %b blk %0d fin32 %b q %0d rel %b list_new %b phase %b settled0 %b tready %b gather %b", $time,
         decided16, decided16_release, decided16_block, final32, final32_quad, final32_release, list_new,
-        dut.phase, dut.settled[0], dut.temporal_ready, dut.gather_active);
+        dut.phase, dut.settled, dut.temporal_ready, dut.gather_active);
   end
 
   // lists are checked in the cycle they appear
