@@ -76,6 +76,13 @@ flops: 650 hclk flops make one chain, and the core's 25,713 make 39 chains of 66
 fails ``scan_chains`` on both. All other floorplan checks pass (outline 1.600 to 1, utilization 64.4%,
 orientations, keep-outs, pin edges and layers, supplies).
 
+Early sign-off
+--------------
+
+``signoff run --early`` on the placed DEF of p2 passed lock, placement (taps, 122,917 cells), exceptions,
+constrained and sdc in both modes at every corner, with 14 exceptions covering 5,468 endpoints and the
+longest bound 0.694 ns (verdict SIGNOFF PARTIAL, 6.5 minutes).
+
 Not run
 -------
 
