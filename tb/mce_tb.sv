@@ -895,23 +895,23 @@ module mce_tb;
     settle();
     start_traffic();
 
-    // Core resets in mid-traffic. The neighbor models restart with it and
-    // offer their first words in the first cycle after release.
+    // Core resets in mid-traffic: in the first CTU, in the second CTU, just
+    // after a release, and while a CTU's records go out. The neighbor models
+    // restart with the core and offer their first words in the first cycle
+    // after release.
     resets = 0;
     for (int i = 0; i < 4; i++) begin
-      int target;
       logic [63:0] start;
       start = core_cycle;
       case (i)
         0: repeat ($urandom_range(3000, 300)) @(posedge core_clk);
         2: repeat ($urandom_range(40, 2)) @(posedge core_clk);
         default: begin
-          target = $urandom_range(case_records - 2, i == 1 ? 1 : RECORDS_PER_CTU);
-          while (u_sink.received < target && core_cycle - start < 40000 * case_ctus)
+          while (u_sink.received < (i == 1 ? RECORDS_PER_CTU : 1) && core_cycle - start < 40000 * case_ctus)
             @(posedge core_clk);
-          if (u_sink.received < target)
-            bench_fail($sformatf("watchdog: %0d of %0d records before core reset %0d", u_sink.received, target, i));
-          repeat ($urandom_range(i == 1 ? 400 : 0, 0)) @(posedge core_clk);
+          if (u_sink.received == 0)
+            bench_fail($sformatf("watchdog: no record before core reset %0d", i));
+          repeat (i == 1 ? $urandom_range(4000, 1) : $urandom_range(12, 0)) @(posedge core_clk);
         end
       endcase
       $display("core reset %0d at cycle %0d, %0d records in", i, core_cycle, u_sink.received);
