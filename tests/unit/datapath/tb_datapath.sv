@@ -1,10 +1,12 @@
 // Datapath testbench: interpolation, cost lanes and source store against a direct model of one CTU
 `timescale 1ns/1ps
 
-module tb_datapath;
+module tb_datapath #(
+  parameter int COLUMNS = 16
+);
   import mce_pkg::*;
 
-  localparam int COLUMNS = 16;
+  localparam int STRIP_BITS = ((64 + COLUMNS - 1) / COLUMNS > 4) ? 3 : 2;
   localparam int LATENCY = 32;
   localparam int LIMIT = 64;
   localparam int PICTURE_WIDTH = 256;
@@ -29,7 +31,7 @@ module tb_datapath;
   logic [1:0]              job_size;
   logic [1:0]              job_cu_x;
   logic [1:0]              job_cu_y;
-  logic [1:0]              job_strip;
+  logic [STRIP_BITS-1:0]   job_strip;
   logic                    job_first_strip;
   logic                    job_last_strip;
   logic                    job_first_candidate;
@@ -209,7 +211,7 @@ module tb_datapath;
     logic [1:0] size;
     logic [1:0] cu_x;
     logic [1:0] cu_y;
-    logic [1:0] strip;
+    logic [STRIP_BITS-1:0] strip;
     logic       first_strip;
     logic       last_strip;
     logic       first_candidate;
@@ -268,10 +270,12 @@ module tb_datapath;
   // One CU: candidates in merge-index order, results by the rules of early termination
   task automatic add_cu(input int size, input int cu_x, input int cu_y, input int count);
     int width;
+    int strips;
     int best;
     int lambda;
     motion_t m;
     width = 16 << size;
+    strips = (width + COLUMNS - 1) / COLUMNS;
     best = -1;
     lambda = int'(cfg.lambda);
     for (int index = 0; index < count; index++) begin
@@ -283,14 +287,14 @@ module tb_datapath;
       bin_count = index + 1 < 4 ? index + 1 : 4;
       cost = (lambda * bin_count + 8) >> 4;
       stopped = 1'b0;
-      for (int strip = 0; strip < width / COLUMNS; strip++) begin
+      for (int strip = 0; strip < strips; strip++) begin
         job_t job;
         job.size = 2'(size);
         job.cu_x = 2'(cu_x);
         job.cu_y = 2'(cu_y);
-        job.strip = 2'(strip);
+        job.strip = STRIP_BITS'(strip);
         job.first_strip = strip == 0;
-        job.last_strip = strip == width / COLUMNS - 1;
+        job.last_strip = strip == strips - 1;
         job.first_candidate = index == 0;
         job.merge_idx = 3'(index);
         job.motion = m;
@@ -301,7 +305,7 @@ module tb_datapath;
         endcase
         strips_total++;
         for (int row = 0; row < width && !stopped; row++) begin
-          for (int c = 0; c < COLUMNS; c++) begin
+          for (int c = 0; c < COLUMNS && strip * COLUMNS + c < width; c++) begin
             int x;
             int y;
             x = cu_x * 16 + strip * COLUMNS + c;
@@ -309,7 +313,7 @@ module tb_datapath;
             cost += clamp(predicted(m, CTU_X * 64 + x, CTU_Y * 64 + y) - int'(source[y][x]), 0, 255)
                   + clamp(int'(source[y][x]) - predicted(m, CTU_X * 64 + x, CTU_Y * 64 + y), 0, 255);
           end
-          if (et && best >= 0 && cost >= best && !(strip == width / COLUMNS - 1 && row == width - 1))
+          if (et && best >= 0 && cost >= best && !(strip == strips - 1 && row == width - 1))
             stopped = 1'b1;
         end
       end
