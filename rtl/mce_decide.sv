@@ -68,34 +68,43 @@ module mce_decide
   output logic                ctu_done
 );
 
-  // Residual sums of the CTU
+  // Residual sums of the quadrants and the CTU, accumulated after the CTU start
   logic [3:0][21:0] quad_residual;
   logic [23:0]      ctu_residual;
-  logic [7:0][20:0] pair_residual;
+  logic [4:0]       residual_step;
+  logic             residuals_ready;
+  logic [19:0]      residual_term;
+
+  // macroblocks in z-order, so each group of four is one quadrant
+  assign residual_term = residual[{residual_step[3], residual_step[1], residual_step[2], residual_step[0]}];
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      pair_residual[p] <= {1'b0, residual[2 * p]} + {1'b0, residual[2 * p + 1]};
+    if (!rst_n || ctu_start) begin
+      residual_step <= '0;
+      residuals_ready <= 1'b0;
+      quad_residual <= '0;
+      ctu_residual <= '0;
+    end else if (!residuals_ready) begin
+      quad_residual[residual_step[3:2]] <= quad_residual[residual_step[3:2]] + {2'b0, residual_term};
+      ctu_residual <= ctu_residual + {4'b0, residual_term};
+      residual_step <= residual_step + 5'd1;
+      if (residual_step == 5'd15) begin
+        residuals_ready <= 1'b1;
+      end
     end
-    for (int q = 0; q < 4; q++) begin
-      // raster macroblocks of quadrant q: rows 2*(q/2) and 2*(q/2)+1, columns 2*(q%2) and +1
-      quad_residual[q] <= {1'b0, pair_residual[4 * (q >> 1) + (q & 1)]}
-        + {1'b0, pair_residual[4 * (q >> 1) + (q & 1) + 2]};
-    end
-    ctu_residual <= {2'b0, quad_residual[0]} + {2'b0, quad_residual[1]}
-      + {2'b0, quad_residual[2]} + {2'b0, quad_residual[3]};
   end
 
   // Per-size CU state
-  logic [2:0][2:0]         expected;
-  logic [2:0][2:0]         received;
-  logic [2:0][23:0]        best;
-  logic [2:0][2:0]         best_index;
-  logic [2:0][23:0]        cu_residual;
-  logic [2:0][26:0]        threshold;
-  logic [2:0][4:0]         cu_index;
-  logic [2:0]              threshold_due;
-  logic [3:0]              cu_block;
+  logic [2:0][2:0]  expected;
+  logic [2:0][2:0]  received;
+  logic [2:0][23:0] best;
+  logic [2:0][2:0]  best_index;
+  logic [2:0][23:0] cu_residual;
+  logic [2:0][26:0] threshold;
+  logic [2:0][4:0]  cu_index;
+  logic [2:0]       threshold_due;
+  logic [2:0]       zero_candidates;
+  logic [3:0]       cu_block;
 
   assign cu_block = {list_cu_y[0], list_cu_x[0]};
 
@@ -106,9 +115,12 @@ module mce_decide
     end
   endfunction
 
+  function automatic logic below(input logic [23:0] cost, input logic [26:0] limit);
+    below = $signed({3'b0, cost}) < $signed(limit);
+  endfunction
+
   // result of the last evaluated candidate
   logic [2:0] last;
-  logic [2:0] zero_candidates;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -121,8 +133,6 @@ module mce_decide
   logic [2:0]  small_count;
   logic [2:0]  small_total;
   logic [25:0] small_sum;
-  logic [23:0] fold_cost;
-  logic        fold_pending;
   logic        large_done;
   logic        large_skip;
   logic [27:0] quad_total;
@@ -131,6 +141,7 @@ module mce_decide
   logic        skip64;
   logic        ctu_final_done;
   logic [15:0] later_small;
+  logic        running;
 
   always_comb begin
     small_total = '0;
@@ -147,49 +158,64 @@ module mce_decide
     end
   end
 
-  // 16x16 decision and the quadrant compare on both skip outcomes
+  // The deciding result's cost arrives late in the cycle, so each outcome that depends on it
+  // is compared on its own, and the commit bit picks among them last.
+  logic [26:0] large_margin;
+  logic        skip16_commit;
+  logic        skip16_hold;
   logic        skip16_new;
-  logic [23:0] best16_new;
-  logic [23:0] cost16_new;
+  logic        kept16_commit;
+  logic        kept16_hold;
+  logic        kept16_residual;
+  logic        kept16;
+  logic [25:0] sum16_commit;
+  logic [25:0] sum16_hold;
+  logic [25:0] sum16_residual;
+  logic [25:0] sum16_new;
   logic        quad_last16;
   logic        quad_close16;
-  logic        kept_commit;
-  logic        kept_hold;
-  logic        kept_residual;
-  logic        kept16;
 
   always_comb begin
-    best16_new = res_commit ? res_cost : best[0];
-    skip16_new = res_commit ? ($signed({3'b0, res_cost}) < $signed(threshold[0]))
-                            : ($signed({3'b0, best[0]}) < $signed(threshold[0]));
-    cost16_new = skip16_new ? best16_new : cu_residual[0];
+    large_margin = {3'b0, best[1]} - {1'b0, small_sum};
+    skip16_commit = below(res_cost, threshold[0]);
+    skip16_hold = below(best[0], threshold[0]);
+    skip16_new = res_commit ? skip16_commit : skip16_hold;
+    kept16_commit = $signed({3'b0, res_cost}) >= $signed(large_margin);
+    kept16_hold = $signed({3'b0, best[0]}) >= $signed(large_margin);
+    kept16_residual = $signed({3'b0, cu_residual[0]}) >= $signed(large_margin);
+    kept16 = exists32[quad[1:0]] && large_done && large_skip
+      && (res_commit ? (skip16_commit ? kept16_commit : kept16_residual)
+                     : (skip16_hold ? kept16_hold : kept16_residual));
+    sum16_commit = small_sum + {2'b0, res_cost};
+    sum16_hold = small_sum + {2'b0, best[0]};
+    sum16_residual = small_sum + {2'b0, cu_residual[0]};
+    sum16_new = res_commit ? (skip16_commit ? sum16_commit : sum16_residual)
+                           : (skip16_hold ? sum16_hold : sum16_residual);
     quad_last16 = (small_count + 3'd1 == small_total);
     quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
-    kept_commit = ({2'b0, best[1]} <= small_sum + {2'b0, res_cost});
-    kept_hold = ({2'b0, best[1]} <= small_sum + {2'b0, best[0]});
-    kept_residual = ({2'b0, best[1]} <= small_sum + {2'b0, cu_residual[0]});
-    kept16 = exists32[quad[1:0]] && large_done && large_skip
-      && (skip16_new ? (res_commit ? kept_commit : kept_hold) : kept_residual);
   end
 
-  // 32x32 decision and the quadrant compare
-  logic        skip32_new;
-  logic [25:0] small_final;
-  logic        kept32;
-  logic        quad_close32;
+  logic skip32_commit;
+  logic skip32_hold;
+  logic skip32_new;
+  logic kept32;
+  logic quad_close32;
 
   always_comb begin
-    skip32_new = res_commit ? ($signed({3'b0, res_cost}) < $signed(threshold[1]))
-                            : ($signed({3'b0, best[1]}) < $signed(threshold[1]));
-    small_final = small_sum + (fold_pending ? {2'b0, fold_cost} : 26'd0);
-    kept32 = skip32_new && (res_commit ? ({2'b0, res_cost} <= small_final) : ({2'b0, best[1]} <= small_final));
+    skip32_commit = below(res_cost, threshold[1]);
+    skip32_hold = below(best[1], threshold[1]);
+    skip32_new = res_commit ? skip32_commit : skip32_hold;
+    kept32 = res_commit ? (skip32_commit && {2'b0, res_cost} <= small_sum)
+                        : (skip32_hold && {2'b0, best[1]} <= small_sum);
     quad_close32 = (small_count == small_total);
   end
 
+  logic skip64_new;
+
+  assign skip64_new = res_commit ? below(res_cost, threshold[2]) : below(best[2], threshold[2]);
+
   // empty quadrants close without a result
   logic quad_close_empty;
-
-  logic running;
 
   assign quad_close_empty = running && (quad < 3'd4) && (small_total == 3'd0) && !exists32[quad[1:0]]
     && !final32;
@@ -202,17 +228,15 @@ module mce_decide
     end
   end
 
-  // decision info words, one queue entry per size
-  logic [1:0]       info_sel;
-  logic [2:0]       info_pending;
-  logic [2:0][6:0]  info_address;
-  logic [2:0][28:0] info_word;
+  // residual cost of each new CU; a larger CU waits for the sums
+  logic [2:0] residual_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
       received <= '0;
       expected <= '0;
       threshold_due <= '0;
+      residual_due <= '0;
       zero_candidates <= '0;
       decided <= '0;
       decided16 <= 1'b0;
@@ -221,7 +245,6 @@ module mce_decide
       quad <= '0;
       small_count <= '0;
       small_sum <= '0;
-      fold_pending <= 1'b0;
       large_done <= 1'b0;
       large_done64 <= 1'b0;
       quad_total <= '0;
@@ -232,8 +255,8 @@ module mce_decide
       decided16 <= 1'b0;
       final32 <= 1'b0;
       final64 <= 1'b0;
-      threshold_due <= list_new;
       zero_candidates <= '0;
+      threshold_due <= '0;
 
       for (int s = 0; s < 3; s++) begin
         if (list_new[s]) begin
@@ -241,17 +264,24 @@ module mce_decide
           received[s] <= '0;
           best[s] <= '1;
           best_index[s] <= '0;
-          cu_index[s] <= (s == 2) ? 5'd20
-            : (s == 1) ? 5'({list_cu_y[1][1], list_cu_x[1][1]} * 5) + 5'd4
-            : 5'({list_cu_y[0][1], list_cu_x[0][1]} * 5) + {3'd0, list_cu_y[0][0], list_cu_x[0][0]};
+          residual_due[s] <= 1'b1;
           case (s)
-            0: cu_residual[s] <= {4'd0, residual[{list_cu_y[0], list_cu_x[0]}]};
+            0: cu_index[s] <= 5'({list_cu_y[0][1], list_cu_x[0][1]} * 5) + {3'd0, list_cu_y[0][0], list_cu_x[0][0]};
+            1: cu_index[s] <= 5'({list_cu_y[1][1], list_cu_x[1][1]} * 5) + 5'd4;
+            default: cu_index[s] <= 5'd20;
+          endcase
+        end
+        if (residual_due[s] && (s == 0 || residuals_ready)) begin
+          residual_due[s] <= 1'b0;
+          threshold_due[s] <= 1'b1;
+          case (s)
+            0: cu_residual[s] <= {4'd0, residual[cu_block]};
             1: cu_residual[s] <= {2'd0, quad_residual[{list_cu_y[1][1], list_cu_x[1][1]}]};
             default: cu_residual[s] <= ctu_residual;
           endcase
         end
         if (threshold_due[s]) begin
-          threshold[s] <= $signed({3'b0, cu_residual[s]}) - $signed({11'b0, cfg.skip_bias});
+          threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, cfg.skip_bias};
           zero_candidates[s] <= (expected[s] == 3'd0);
         end
         if (res_valid && res_size == 2'(s)) begin
@@ -263,12 +293,6 @@ module mce_decide
         end
       end
 
-      // fold of the last 16x16 cost into the quadrant sum
-      if (fold_pending) begin
-        small_sum <= small_sum + {2'b0, fold_cost};
-        fold_pending <= 1'b0;
-      end
-
       // 16x16 decided
       if (decide_now[0]) begin
         decided[0] <= 1'b1;
@@ -276,13 +300,12 @@ module mce_decide
         decided16_block <= cu_block;
         decided16_skip <= last[0] && skip16_new;
         decided16_release <= !quad_last16;
-        fold_cost <= last[0] ? cost16_new : cu_residual[0][23:0];
-        fold_pending <= 1'b1;
+        small_sum <= last[0] ? sum16_new : sum16_residual;
         small_count <= small_count + 3'd1;
         if (quad_close16) begin
           final32 <= 1'b1;
           final32_quad <= quad[1:0];
-          final32_kept <= kept16;
+          final32_kept <= last[0] && kept16;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
       end
@@ -311,10 +334,8 @@ module mce_decide
       if (final32) begin
         quad <= quad + 3'd1;
         kept[final32_quad] <= final32_kept;
-        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]}
-          : {2'b0, small_sum} + (fold_pending ? {4'd0, fold_cost} : 28'd0));
+        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]} : {2'b0, small_sum});
         small_sum <= '0;
-        fold_pending <= 1'b0;
         small_count <= '0;
         large_done <= 1'b0;
       end
@@ -323,7 +344,7 @@ module mce_decide
       if (decide_now[2]) begin
         decided[2] <= 1'b1;
         large_done64 <= 1'b1;
-        skip64 <= last[2] && ($signed({3'b0, res_commit ? res_cost : best[2]}) < $signed(threshold[2]));
+        skip64 <= last[2] && skip64_new;
       end
 
       // CTU final partition
@@ -335,7 +356,15 @@ module mce_decide
     end
   end
 
-  // info words to the list store
+  // decision info words, one queue entry per size
+  logic [1:0]       info_sel;
+  logic [2:0]       info_pending;
+  logic [2:0][6:0]  info_address;
+  logic [2:0][28:0] info_word;
+  logic [2:0]       skip_new;
+
+  assign skip_new = {skip64_new, skip32_new, skip16_new};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_pending <= '0;
@@ -346,16 +375,18 @@ module mce_decide
         end
         if (decide_now[s]) begin
           info_pending[s] <= 1'b1;
-          info_address[s] <= 7'd105 + {2'b0, cu_index[s]};
-          if (last[s]) begin
-            info_word[s] <= {1'b1,
-              (s == 0) ? skip16_new : (s == 1) ? skip32_new
-                : ($signed({3'b0, res_commit ? res_cost : best[2]}) < $signed(threshold[2])),
-              res_commit ? res_merge_idx : best_index[s],
-              res_commit ? res_cost : best[s]};
-          end else begin
-            info_word[s] <= {2'b00, 3'd0, 24'hffffff};
-          end
+        end
+      end
+    end
+    for (int s = 0; s < 3; s++) begin
+      if (decide_now[s]) begin
+        info_address[s] <= 7'd105 + {2'b0, cu_index[s]};
+        if (last[s]) begin
+          info_word[s] <= {1'b1, skip_new[s],
+            res_commit ? res_merge_idx : best_index[s],
+            res_commit ? res_cost : best[s]};
+        end else begin
+          info_word[s] <= {2'b00, 3'd0, 24'hffffff};
         end
       end
     end
