@@ -12,6 +12,7 @@ module mce_interp
 #(
   parameter int COLUMNS = 16,
   parameter int RUN_AHEAD = 40,
+  parameter int LEAD = 2,
   localparam int STRIP_BITS = ((64 + COLUMNS - 1) / COLUMNS > 4) ? 3 : 2
 ) (
   input  logic                    clk,
@@ -342,7 +343,17 @@ module mce_interp
     assign a_can = a_present && a_strip.uses[l];
     assign b_can = a_can && b_present && b_strip.uses[l] && a_row >= 7'd8 && b_row < 4'd8;
     assign pick_b = b_can && turn_b;
-    assign issue = a_can && queued < 2'd2 && outstanding < 7'(RUN_AHEAD);
+
+    // Past its first eight rows, a strip more than one strip ahead of the vertical filter waits for
+    // the next job before asking for more, so that the next strip's first rows can still be
+    // interleaved. Otherwise they would queue behind rows that leave the response register only
+    // every second cycle, and arrive too late.
+    logic [2:0] a_lead;
+    logic       a_hold;
+
+    assign a_lead = a_seq - head;
+    assign a_hold = a_row >= 7'd8 && !b_present && a_lead > 3'(LEAD);
+    assign issue = a_can && !a_hold && queued < 2'd2 && outstanding < 7'(RUN_AHEAD);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin

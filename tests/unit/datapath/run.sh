@@ -46,6 +46,7 @@ case "${1:-all}" in
   datapath|all)
     build datapath datapath $datapath_sources
     check $out/datapath_bi.log datapath/sim +bi +seed=$seed
+    check $out/datapath_uni.log datapath/sim +seed=$seed
     check $out/datapath_mixed.log datapath/sim +et +stall +seed=$seed
     ;;
 esac

@@ -504,9 +504,9 @@ module tb_datapath #(
       errors++;
       $display("ERROR %0d results missing", results_left(0) + results_left(1) + results_left(2));
     end
-    if (all_bi && !stall && last_row_cycle - first_row_cycle + 1 != 2 * rows_seen - 1) begin
+    if (!et && !stall && last_row_cycle - first_row_cycle + 1 != 2 * rows_seen - 1) begin
       errors++;
-      $display("ERROR bi-predicted strips did not run at two cycles a row");
+      $display("ERROR strips did not run at two cycles a row");
     end
     if (errors == 0 && results_seen > 0)
       $display("PASS datapath: %0d results, %0d new best, %0d stopped early", results_seen, committed_seen,
