@@ -334,7 +334,7 @@ module mce_list
   assign gather_start = (phase == EMPTY) && !gather_active && !writeback_active && !begin_ctu
     && (target_valid[0] || (target_valid[1] && large_free));
 
-  // neighbor position of the issuing step, relative to the CTU in 4x4 units
+  // neighbor position of the step, relative to the CTU in 4x4 units, registered before the reads
   logic [1:0]       issue_size;
   logic [1:0]       issue_x;
   logic [1:0]       issue_y;
@@ -346,14 +346,14 @@ module mce_list
   logic signed [12:0] global_x;
   logic signed [12:0] global_y;
   logic             in_picture;
-  logic             issue_available;
-  logic             issue_inside;
-  logic             issue_above;
-  logic             issue_left;
-  logic [3:0]       issue_block;
-  logic [3:0]       issue_block_z;
-  logic [3:0]       above_index;
-  logic [2:0]       left_index;
+  logic             next_available;
+  logic             next_inside;
+  logic             next_above;
+  logic             next_left;
+  logic [3:0]       next_block;
+  logic [3:0]       next_block_z;
+  logic [3:0]       next_above_index;
+  logic [2:0]       next_left_index;
 
   assign issue_size = target_size[set_large];
   assign issue_x = target_x[set_large];
@@ -397,33 +397,64 @@ module mce_list
     in_picture = (global_x >= 0) && (global_y >= 0)
       && (global_x < $signed({2'b00, width4})) && (global_y < $signed({2'b00, height4}));
 
-    issue_block = {neighbor_y[3:2], neighbor_x[3:2]};
-    issue_block_z = {neighbor_y[3], neighbor_x[3], neighbor_y[2], neighbor_x[2]};
-    issue_above = (neighbor_y < 0);
-    issue_left = (neighbor_y >= 0) && (neighbor_x < 0) && (neighbor_y < 6'sd16);
-    issue_inside = (neighbor_x >= 0) && (neighbor_y >= 0) && (neighbor_x < 6'sd16) && (neighbor_y < 6'sd16);
-    issue_available = in_picture && (issue_above || issue_left || (issue_inside && issue_block_z < issue_z));
+    next_block = {neighbor_y[3:2], neighbor_x[3:2]};
+    next_block_z = {neighbor_y[3], neighbor_x[3], neighbor_y[2], neighbor_x[2]};
+    next_above = (neighbor_y < 0);
+    next_left = (neighbor_y >= 0) && (neighbor_x < 0) && (neighbor_y < 6'sd16);
+    next_inside = (neighbor_x >= 0) && (neighbor_y >= 0) && (neighbor_x < 6'sd16) && (neighbor_y < 6'sd16);
+    next_available = in_picture && (next_above || next_left || (next_inside && next_block_z < issue_z));
 
     case (neighbor_x)
-      -6'sd1: above_index = 4'd0;
-      6'sd3: above_index = 4'd1;
-      6'sd4: above_index = 4'd2;
-      6'sd7: above_index = 4'd3;
-      6'sd8: above_index = 4'd4;
-      6'sd11: above_index = 4'd5;
-      6'sd12: above_index = 4'd6;
-      6'sd15: above_index = 4'd7;
-      default: above_index = 4'd8;
+      -6'sd1: next_above_index = 4'd0;
+      6'sd3: next_above_index = 4'd1;
+      6'sd4: next_above_index = 4'd2;
+      6'sd7: next_above_index = 4'd3;
+      6'sd8: next_above_index = 4'd4;
+      6'sd11: next_above_index = 4'd5;
+      6'sd12: next_above_index = 4'd6;
+      6'sd15: next_above_index = 4'd7;
+      default: next_above_index = 4'd8;
     endcase
     case (neighbor_y)
-      6'sd3: left_index = 3'd0;
-      6'sd4: left_index = 3'd1;
-      6'sd7: left_index = 3'd2;
-      6'sd8: left_index = 3'd3;
-      6'sd11: left_index = 3'd4;
-      6'sd12: left_index = 3'd5;
-      default: left_index = 3'd6;
+      6'sd3: next_left_index = 3'd0;
+      6'sd4: next_left_index = 3'd1;
+      6'sd7: next_left_index = 3'd2;
+      6'sd8: next_left_index = 3'd3;
+      6'sd11: next_left_index = 3'd4;
+      6'sd12: next_left_index = 3'd5;
+      default: next_left_index = 3'd6;
     endcase
+  end
+
+  // issue stage
+  logic             issue_valid;
+  logic [2:0]       issue_slot;
+  logic             issue_available;
+  logic             issue_inside;
+  logic             issue_above;
+  logic             issue_left;
+  logic [3:0]       issue_block;
+  logic [3:0]       above_index;
+  logic [2:0]       left_index;
+  logic [7:0]       issue_addr;
+  logic [1:0]       issue_target_quad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ctu_start) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= gather_active && (gather_step <= 3'd4);
+    end
+    issue_slot <= gather_step;
+    issue_available <= next_available;
+    issue_inside <= next_inside;
+    issue_above <= next_above;
+    issue_left <= next_left;
+    issue_block <= next_block;
+    above_index <= next_above_index;
+    left_index <= next_left_index;
+    issue_addr <= {neighbor_y[3:0], neighbor_x[3:0]};
+    issue_target_quad <= issue_quad;
   end
 
   // Write-back sequencer state, declared here for the shared read port
@@ -454,7 +485,7 @@ module mce_list
   logic gather_read;
   logic writeback_issue;
 
-  assign gather_issue = gather_active && (gather_step <= 3'd4);
+  assign gather_issue = issue_valid;
   assign gather_read = gather_issue && issue_available && issue_inside;
   assign writeback_issue = writeback_active && (writeback_step <= 5'd21);
 
@@ -463,7 +494,7 @@ module mce_list
     if (writeback_active) begin
       mot_rd_addr = {writeback_y, writeback_x};
     end else begin
-      mot_rd_addr = {neighbor_y[3:0], neighbor_x[3:0]};
+      mot_rd_addr = issue_addr;
     end
   end
 
@@ -502,7 +533,7 @@ module mce_list
     end else begin
       return_valid <= {return_valid[0], gather_read || writeback_issue};
     end
-    return_slot <= {return_slot[0], gather_step};
+    return_slot <= {return_slot[0], issue_slot};
     return_writeback <= {return_writeback[0], writeback_active};
     return_skip <= {return_skip[0], read_skip};
     return_step <= {return_step[0], writeback_step};
@@ -530,7 +561,7 @@ module mce_list
       gather_step <= '0;
     end else if (gather_active) begin
       gather_step <= gather_step + 3'd1;
-      if (gather_step == 3'd6) begin
+      if (gather_step == 3'd7) begin
         gather_active <= 1'b0;
       end
     end else if (gather_start) begin
@@ -572,7 +603,7 @@ module mce_list
   always_comb begin
     if (!issue_available || !issue_inside) begin
       issue_settled = 1'b1;
-    end else if ({issue_block[3], issue_block[1]} != issue_quad) begin
+    end else if ({issue_block[3], issue_block[1]} != issue_target_quad) begin
       issue_settled = context_final_next[{issue_block[3], issue_block[1]}];
     end else begin
       issue_settled = context_decided_next[issue_block];
@@ -581,11 +612,11 @@ module mce_list
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 5; n++) begin
-      if (gather_issue && gather_step == 3'(n)) begin
+      if (gather_issue && issue_slot == 3'(n)) begin
         slot_static[n] <= issue_available;
         slot_inside[n] <= issue_inside;
         slot_block[n] <= issue_block;
-        slot_needs_final[n] <= ({issue_block[3], issue_block[1]} != issue_quad);
+        slot_needs_final[n] <= ({issue_block[3], issue_block[1]} != issue_target_quad);
         slot_settled[n] <= issue_settled;
         slot_resolved[n] <= 1'b0;
         if (!issue_available) begin
@@ -701,7 +732,7 @@ module mce_list
         phase <= GATHER;
         set_large <= !small_first_pick;
       end
-      if (gather_active && gather_step == 3'd6) begin
+      if (gather_active && gather_step == 3'd7) begin
         phase <= HOLD;
       end
       if (build_start) begin
