@@ -550,8 +550,10 @@ module mce_tb;
                            u_mot.next, u_mot.count, u_src.next, u_src.count));
     stop_traffic();
     case_cycles = u_sink.last_transfer - u_mot.first_transfer;
-    $display("%s: %0d records match, %0d cycles from the first motion word to the last record", label, case_records,
-             case_cycles);
+    $display("%s: %0d records match, %0d cycles from the first motion word to the last record, at most %0d and %0d requests outstanding",
+             label, case_records, case_cycles, u_ref0.peak, u_ref1.peak);
+    u_ref0.peak = 0;
+    u_ref1.peak = 0;
   endtask
 
   task automatic play_case(input string name, input int et_enable);
@@ -658,7 +660,12 @@ module mce_tb;
       bench_fail($sformatf("the workload case has %0d CTUs, not 4", case_ctus));
     apply_case_registers(0);
     settle();
+    expect_status(STATUS_CONFIG_PENDING, STATUS_CONFIG_PENDING | STATUS_BUSY, "before the first CTU");
     start_traffic();
+
+    // halfway through the first CTU
+    repeat (4000) @(posedge core_clk);
+    expect_status(STATUS_BUSY, 32'h0007FFFF, "in the first CTU");
     finish_traffic("workload");
     $display("FIGURE cycles_per_ctu %0d", case_cycles / case_ctus);
 
@@ -819,7 +826,7 @@ module mce_tb;
       end
     end
     expect_all_registers(values);
-    expect_status(32'h0, 32'h0005FFFF, "after the ERROR responses");
+    expect_status(STATUS_CONFIG_PENDING, 32'h0007FFFF, "after register writes with the core idle");
 
     // IDLE and BUSY answered OKAY at once and never write
     u_ahb.clear();

@@ -73,8 +73,8 @@ module mce_tb_passthrough (
     if (edges >= 2) begin
       if (out_valid !== sent_valid[1])
         fail($sformatf("recon_out_valid %b, expected %b from two cycles before", out_valid, sent_valid[1]));
-      else if (out_valid && out_data !== sent_data[1])
-        fail("recon_out_data differs from the beat that entered two cycles before");
+      else if (out_data !== sent_data[1])
+        fail($sformatf("recon_out_data differs from the data that entered two cycles before (valid %b)", out_valid));
       else if (out_valid)
         beats++;
     end
