@@ -257,3 +257,181 @@ and its standard library:
 
 The case files are generated and committed with the generator. They must be
 regenerated, and the change committed with them, whenever the model changes.
+
+Testbench
+=========
+
+``mce_tb`` holds one ``mce_top`` (instance ``dut``) and a model of every
+neighbor, and checks the engine only at its ports. A run is picked with
+``+test=NAME``. ``+seed=N`` (default 1) seeds all random choices, and
+``+period_ns=P`` sets the ``core_clk`` period (default 0.694 ns). Every run
+prints ``BENCH PASS`` or ``BENCH FAIL`` and a reason as its last line.
+
+============================ ====================== ==========================================
+file                         instances              role
+============================ ====================== ==========================================
+``tb/mce_tb.sv``             ``mce_tb``             clocks, resets, the runs, port checks in
+                                                    reset, watchdog and verdict
+``tb/mce_tb_ahb.sv``         ``u_ahb``              AHB-Lite master, bus ready multiplexer and
+                                                    a second slave with wait states
+``tb/mce_tb_source.sv``      ``u_mot``, ``u_src``   motion and source streams from the case
+``tb/mce_tb_ref_cache.sv``   ``u_ref0``, ``u_ref1`` reference cache, one per channel
+``tb/mce_tb_record_sink.sv`` ``u_sink``             takes the records and compares them
+``tb/mce_tb_passthrough.sv`` ``u_recon``            drives and checks the pass-through
+============================ ====================== ==========================================
+
+Clocks and resets
+-----------------
+
+``hclk`` runs at 2 ns from a phase that the seed sets, so runs with other seeds
+see other alignments of the two clocks. Both clocks run all the time. A reset
+is asserted at a random point of a cycle and held for its minimum length from
+the specification (section Resets): ``core_rst_n`` until 16 ``core_clk``
+periods and 10 ns have both passed, ``ahb_hresetn`` for 3 ``hclk`` periods.
+Each is released 50 ps after an edge of its own clock, and the AHB master
+drives its signals 100 ps after an ``hclk`` edge, so nothing changes on an
+edge.
+
+The models on ``core_clk`` share the core reset, as the real neighbors do. As
+it is asserted they drop their valid and ready outputs, forget everything in
+flight and go back to the first word of the case. They offer their first word
+and beat in the first cycle after release.
+
+While ``core_rst_n`` is low, the bench checks that every ready output is low
+1 ps after the fall and at every edge, and that ``ref0_req_valid``,
+``ref1_req_valid`` and ``dec_valid`` are low from the second edge on, when a
+synchronous reset has acted. While ``ahb_hresetn`` is low, ``ahb_hreadyout``
+must be high and ``ahb_hresp`` low from the second ``hclk`` edge on.
+
+Neighbor models
+---------------
+
+The sources send a case's ``mot.hex`` and ``src.hex`` at full rate, with random
+gaps (no new word in 30% of cycles), or paced (word ``k`` not before ``k``
+times the interval after the start). A word once offered stays until it is
+taken.
+
+The reference cache answers with the formula of section Reference pictures.
+Without back-pressure a request taken at edge ``n`` is answered at edge
+``n + 32`` if ``rsp_ready`` is high then. With back-pressure, ``req_ready`` is
+low in a third of the cycles, a quarter of the responses come up to 23 cycles
+late, and one in 128 is held 100 to 199 cycles, so the engine runs into its
+limit of outstanding requests. Responses always keep request order. The cache
+fails the run when a request changes or is withdrawn before it is taken, when
+a response is taken with no request outstanding, and when more than 64
+requests are outstanding.
+
+The record sink compares every record with ``dec.hex`` in order. At the first
+difference it prints the record's number, the fields that differ, and both
+records decoded (CTU, size, position, final, skip, merge index, cost, last and
+both motion halves) and fails the run. It also fails on a record beyond the
+expected count and on a record that changes or is withdrawn before it is
+taken. With back-pressure, ``dec_ready`` is low in a third of the cycles.
+
+The pass-through model offers a random 512-bit beat in half of the cycles,
+none in core reset and always one in the first cycle after release. At every
+edge ``recon_out_valid`` and ``recon_out_data`` must equal
+``recon_in_valid`` and ``recon_in_data`` of two edges before. The data is
+compared in every cycle, valid or not, because the port carries it two cycles
+later whatever the valid bit says.
+
+The AHB master issues a list of transfers with pipelined address and data
+phases and checks the response of each one. OKAY must come with no wait
+state. ERROR must take exactly two cycles, ``ahb_hreadyout`` low and then high
+with ``ahb_hresp`` high in both. A transfer to the second slave (``ahb_hsel``
+low) drives ``ahb_hready`` from that slave during its data phase, so its wait
+states hold the engine's next address phase.
+
+Playing a case
+--------------
+
+Before each case the bench writes every RW register to its reset value, then
+the lines of ``regs.hex`` in order (with CTRL bit 1 forced where a run sets
+ET_ENABLE), and waits 40 ``hclk`` cycles for the snapshot to arrive. It then
+starts both streams. The case passes when every record has matched and, 200
+cycles later, no further record has come and every motion and source word has
+been taken. A case fails on its watchdog after 40,000 cycles per CTU plus
+20,000 (plus the pacing time of a paced stream), and a run fails after 4 ms
+of simulated time.
+
+Runs
+----
+
+========= ======================= ==============================================
+run       cases                   what the bench adds
+========= ======================= ==============================================
+workload  ``workload``            ET_ENABLE 0, every input ready, the line
+                                  ``FIGURE cycles_per_ctu N``; STATUS shows
+                                  CONFIG_PENDING before the first CTU, BUSY
+                                  4,000 cycles into it, and at the end
+                                  CTU_COUNT 4 with the three flags 0
+stalls    ``partition``           back-pressure on all five streams, ET_ENABLE 0
+                                  then 1, both passes from the same seed; ET on
+                                  must take fewer cycles
+edges     ``edges``               full rate
+narrow    ``narrow1`` to ``3``    full rate, one case after the other
+partition ``partition``           full rate
+temporal  ``temporal``,           motion paced at one word every 50 cycles for
+          ``overflow``,           ``temporal``, full rate for the others
+          ``pictures2``
+subpart   ``subpart``             full rate
+ahb       first CTU of            see below
+          ``workload``
+reset     ``temporal``            see below
+========= ======================= ==============================================
+
+The ahb run starts from a random state. With neither reset asserted it sends
+24 random AHB transfers and random stream words for 50 to 300 cycles, and only
+then asserts both resets at their minimum lengths in random order and overlap.
+Next it holds the core in reset, resets the AHB side and writes LAMBDA in the
+first address phase after ``ahb_hresetn`` rises. It reads that value back,
+every other register at its reset value, and STATUS as 0x00040000. After the
+core leaves reset, STATUS must read a CTU count of 0, BUSY 0 and CORE_RESET 0.
+Every RW register is then written with a random value, all ones and zeros and
+read back under its mask (PIC_SIZE always with multiples of 16), and written
+and read back to back with NONSEQ and SEQ transfers. Thirty-seven transfers
+must get ERROR: reads and writes of unmapped and unaligned addresses, every
+size but 32 bits, and a write of STATUS, each followed at once by a read of
+LAMBDA, after which every register must still hold its value and STATUS must
+show CONFIG_PENDING, since the idle core has taken none of these writes. IDLE and BUSY
+transfers, with write set and with an unmapped address, must get OKAY at once
+and write nothing, and transfers to the second slave with 0 to 3 wait states
+must leave the registers alone.
+
+The run then plays the first CTU of ``workload`` and sweeps resets through a
+snapshot transfer. For each delay from 0 to 7 ``hclk`` cycles after a write of
+LAMBDA completes, and for the core reset, the AHB reset and both, it sets
+LAMBDA to a decoy (the case's value with bit 4 inverted), waits, writes the
+case's value back, applies the reset after the delay, and plays the CTU again.
+After a core reset alone no register is written, the streams start at once,
+and LAMBDA must read back unchanged, so the CTU can match only if the hclk
+side resent the full configuration. After an AHB reset every register must
+read its reset value, and the case's registers are written again. A lost or
+stale snapshot shows as wrong costs in the records.
+
+The reset run plays ``temporal`` and resets the core four times in
+mid-traffic: 300 to 3,000 cycles into the first CTU, up to 4,000 cycles after
+the first CTU's records, 2 to 40 cycles after the previous release, and within
+12 cycles of the first record of a CTU. The second reset is held 150 ns longer,
+and STATUS must show CORE_RESET during it and a CTU count of 0 shortly after
+it. After the fourth reset the case must play to its end with every record
+equal, and STATUS must count its three CTUs. The registers are written only
+once, before the first reset.
+
+Running a test
+--------------
+
+From the project root, with the files of ``design.json`` in its order:
+
+.. code-block:: text
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module mce_tb -o bench --Mdir build/bench/obj -j 3 \
+       CELLS tb/macros/*.v FILES BENCH_FILES
+   build/bench/obj/bench +test=partition +seed=1
+
+``CELLS`` is a simulation model of the kit's clock gate cell
+(``ICGx1_ASAP7_75t_R``), which the sign-off adds by itself. A latch that opens
+while the clock is low, ANDed with the clock, is enough. The build takes about
+1.5 minutes on 3 threads. The four-state simulator takes the same files as a
+list; its command line is in ``tools/README.rst``.
