@@ -122,6 +122,27 @@ module mce_decide
   // result of the last evaluated candidate
   logic [2:0] last;
 
+  // registered copy for the work that can wait a cycle
+  logic        result_valid;
+  logic [1:0]  result_size;
+  logic [2:0]  result_index;
+  logic [23:0] result_cost;
+  logic        result_commit;
+  logic [2:0]  result_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= res_valid;
+    end
+    result_size <= res_size;
+    result_index <= res_merge_idx;
+    result_cost <= res_cost;
+    result_commit <= res_commit;
+    result_last <= last;
+  end
+
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       last[s] = res_valid && res_size == 2'(s) && (received[s] + 3'd1 == expected[s]);
@@ -171,7 +192,6 @@ module mce_decide
   logic [25:0] sum16_commit;
   logic [25:0] sum16_hold;
   logic [25:0] sum16_residual;
-  logic [25:0] sum16_new;
   logic        quad_last16;
   logic        quad_close16;
 
@@ -189,10 +209,27 @@ module mce_decide
     sum16_commit = small_sum + {2'b0, res_cost};
     sum16_hold = small_sum + {2'b0, best[0]};
     sum16_residual = small_sum + {2'b0, cu_residual[0]};
-    sum16_new = res_commit ? (skip16_commit ? sum16_commit : sum16_residual)
-                           : (skip16_hold ? sum16_hold : sum16_residual);
     quad_last16 = (small_count + 3'd1 == small_total);
     quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
+  end
+
+  // the quadrant sum after a 16x16 decision is one of three sums registered in that cycle
+  logic        fold_pending;
+  logic [1:0]  fold_choice;
+  logic [25:0] fold_commit;
+  logic [25:0] fold_hold;
+  logic [25:0] fold_residual;
+  logic [25:0] small_sum_now;
+
+  always_comb begin
+    case (fold_choice)
+      2'd1: small_sum_now = fold_commit;
+      2'd2: small_sum_now = fold_hold;
+      default: small_sum_now = fold_residual;
+    endcase
+    if (!fold_pending) begin
+      small_sum_now = small_sum;
+    end
   end
 
   logic skip32_commit;
@@ -205,14 +242,15 @@ module mce_decide
     skip32_commit = below(res_cost, threshold[1]);
     skip32_hold = below(best[1], threshold[1]);
     skip32_new = res_commit ? skip32_commit : skip32_hold;
-    kept32 = res_commit ? (skip32_commit && {2'b0, res_cost} <= small_sum)
-                        : (skip32_hold && {2'b0, best[1]} <= small_sum);
+    kept32 = res_commit ? (skip32_commit && {2'b0, res_cost} <= small_sum_now)
+                        : (skip32_hold && {2'b0, best[1]} <= small_sum_now);
     quad_close32 = (small_count == small_total);
   end
 
+  // the 64x64 decision waits a cycle
   logic skip64_new;
 
-  assign skip64_new = res_commit ? below(res_cost, threshold[2]) : below(best[2], threshold[2]);
+  assign skip64_new = result_commit ? below(result_cost, threshold[2]) : below(best[2], threshold[2]);
 
   // empty quadrants close without a result
   logic quad_close_empty;
@@ -220,10 +258,10 @@ module mce_decide
   assign quad_close_empty = running && (quad < 3'd4) && (small_total == 3'd0) && !exists32[quad[1:0]]
     && !final32;
 
-  logic [2:0] decide_now;
+  logic [1:0] decide_now;
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       decide_now[s] = last[s] || zero_candidates[s];
     end
   end
@@ -245,6 +283,7 @@ module mce_decide
       quad <= '0;
       small_count <= '0;
       small_sum <= '0;
+      fold_pending <= 1'b0;
       large_done <= 1'b0;
       large_done64 <= 1'b0;
       quad_total <= '0;
@@ -257,6 +296,10 @@ module mce_decide
       final64 <= 1'b0;
       zero_candidates <= '0;
       threshold_due <= '0;
+      if (fold_pending) begin
+        small_sum <= small_sum_now;
+        fold_pending <= 1'b0;
+      end
 
       for (int s = 0; s < 3; s++) begin
         if (list_new[s]) begin
@@ -284,11 +327,13 @@ module mce_decide
           threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, cfg.skip_bias};
           zero_candidates[s] <= (expected[s] == 3'd0);
         end
+        if (result_valid && result_commit && result_size == 2'(s)) begin
+          best_index[s] <= result_index;
+        end
         if (res_valid && res_size == 2'(s)) begin
           received[s] <= received[s] + 3'd1;
           if (res_commit) begin
             best[s] <= res_cost;
-            best_index[s] <= res_merge_idx;
           end
         end
       end
@@ -300,7 +345,12 @@ module mce_decide
         decided16_block <= cu_block;
         decided16_skip <= last[0] && skip16_new;
         decided16_release <= !quad_last16;
-        small_sum <= last[0] ? sum16_new : sum16_residual;
+        fold_pending <= 1'b1;
+        fold_choice <= !last[0] ? 2'd0 : res_commit ? (skip16_commit ? 2'd1 : 2'd0)
+                                               : (skip16_hold ? 2'd2 : 2'd0);
+        fold_commit <= sum16_commit;
+        fold_hold <= sum16_hold;
+        fold_residual <= sum16_residual;
         small_count <= small_count + 3'd1;
         if (quad_close16) begin
           final32 <= 1'b1;
@@ -334,17 +384,18 @@ module mce_decide
       if (final32) begin
         quad <= quad + 3'd1;
         kept[final32_quad] <= final32_kept;
-        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]} : {2'b0, small_sum});
+        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]} : {2'b0, small_sum_now});
         small_sum <= '0;
+        fold_pending <= 1'b0;
         small_count <= '0;
         large_done <= 1'b0;
       end
 
-      // 64x64 decided
-      if (decide_now[2]) begin
+      // 64x64 decided, a cycle after its result
+      if (result_last[2] || zero_candidates[2]) begin
         decided[2] <= 1'b1;
         large_done64 <= 1'b1;
-        skip64 <= last[2] && skip64_new;
+        skip64 <= result_last[2] && skip64_new;
       end
 
       // CTU final partition
@@ -356,14 +407,22 @@ module mce_decide
     end
   end
 
-  // decision info words, one queue entry per size
+  // decision info words, one queue entry per size, written a cycle after the decision
   logic [1:0]       info_sel;
   logic [2:0]       info_pending;
   logic [2:0][6:0]  info_address;
   logic [2:0][28:0] info_word;
-  logic [2:0]       skip_new;
+  logic [2:0]       info_due;
+  logic [2:0]       info_skip;
 
-  assign skip_new = {skip64_new, skip32_new, skip16_new};
+  always_comb begin
+    info_due[0] = decided[0];
+    info_due[1] = decided[1];
+    info_due[2] = result_last[2] || zero_candidates[2];
+    info_skip[0] = decided16_skip;
+    info_skip[1] = large_skip;
+    info_skip[2] = result_last[2] && skip64_new;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,18 +432,18 @@ module mce_decide
         if (info_valid && info_ready && info_sel == 2'(s)) begin
           info_pending[s] <= 1'b0;
         end
-        if (decide_now[s]) begin
+        if (info_due[s]) begin
           info_pending[s] <= 1'b1;
         end
       end
     end
     for (int s = 0; s < 3; s++) begin
-      if (decide_now[s]) begin
+      if (info_due[s]) begin
         info_address[s] <= 7'd105 + {2'b0, cu_index[s]};
-        if (last[s]) begin
-          info_word[s] <= {1'b1, skip_new[s],
-            res_commit ? res_merge_idx : best_index[s],
-            res_commit ? res_cost : best[s]};
+        if (result_last[s]) begin
+          info_word[s] <= {1'b1, info_skip[s],
+            result_commit ? result_index : best_index[s],
+            best[s]};
         end else begin
           info_word[s] <= {2'b00, 3'd0, 24'hffffff};
         end
