@@ -38,6 +38,14 @@ module mce_column (
 
   typedef logic [WIDTH-1:0] word_t;
 
+  // Tap ranges and constants: horizontal taps are samples (0 to 255), vertical taps are intermediate
+  // values offset by 2^15 (0 to 65535)
+  localparam word_t H_MASK = word_t'(255);
+  localparam word_t H_MIXED = word_t'(-24 * 255);
+  localparam word_t V_MASK = word_t'(65535);
+  localparam word_t V_MIXED = word_t'(-(88 * 32768 + 24 * 32767));
+  localparam word_t V_FULL = word_t'(-64 * 32768);
+
   function automatic logic [1:0][WIDTH-1:0] add3(input word_t a, input word_t b, input word_t c);
     logic [1:0][WIDTH-1:0] result;
     result[0] = a ^ b ^ c;
@@ -45,19 +53,38 @@ module mce_column (
     return result;
   endfunction
 
-  // Partial products of the luma filter as shifts of the taps. A negative product -k*x is written as
-  // k*~x, and the sum of these k (24 for both the quarter and the half set) is added as a constant.
+  // Partial products of the luma filter as shifts of the taps. The taps come as unsigned numbers below
+  // mask + 1, so every term is a positive number no wider than its tap and the carry-save tree stays
+  // narrow. A negative product -k*x is written as k*(mask - x), and what these and the offset of the
+  // vertical taps remove is given back by one constant for each set (mixed for the quarter and half
+  // sets, which both have coefficients of +88 and -24 in total, full for the full-sample set).
   // The phase comes in four copies, copy p serving taps p and 7-p, to spread its fan-out.
   function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0][3:0] phase,
-                                                           input logic [7:0][WIDTH-1:0] x);
+                                                           input logic [7:0][WIDTH-1:0] x,
+                                                           input word_t mask,
+                                                           input word_t mixed,
+                                                           input word_t full_sample);
     logic [7:0][WIDTH-1:0] s;
     logic [15:0][WIDTH-1:0] t;
+    word_t n0;
+    word_t n2;
+    word_t n3;
+    word_t n5;
+    word_t n7;
     logic [2:0] full;
     logic [3:1] quarter;
     logic [3:0] half;
 
     for (int i = 0; i < 8; i++)
       s[i] = phase[i < 4 ? i : 7 - i][3] ? x[7-i] : x[i];
+
+    // taps with a negative coefficient
+    n0 = s[0] ^ mask;
+    n2 = s[2] ^ mask;
+    n3 = s[3] ^ mask;
+    n5 = s[5] ^ mask;
+    n7 = s[7] ^ mask;
+
     for (int p = 0; p < 3; p++)
       full[p] = phase[p][0];
     for (int p = 1; p < 4; p++)
@@ -65,22 +92,22 @@ module mce_column (
     for (int p = 0; p < 4; p++)
       half[p] = phase[p][2];
 
-    t[0] = full[0] ? '0 : ~s[0];
+    t[0] = full[0] ? '0 : n0;
     t[1] = full[1] ? '0 : s[1] << 2;
-    t[2] = half[0] ? ~s[7] : '0;
+    t[2] = half[0] ? n7 : '0;
     t[3] = half[1] ? s[6] << 2 : (quarter[1] ? s[6] : '0);
-    t[4] = full[2] ? '0 : ~s[2] << 3;
-    t[5] = full[2] ? '0 : ~s[2] << 1;
-    t[6] = half[2] ? ~s[2] : '0;
-    t[7] = half[2] ? ~s[5] << 3 : (quarter[2] ? ~s[5] << 2 : '0);
-    t[8] = half[2] ? ~s[5] << 1 : '0;
-    t[9] = full[2] ? '0 : ~s[5];
+    t[4] = full[2] ? '0 : n2 << 3;
+    t[5] = full[2] ? '0 : n2 << 1;
+    t[6] = half[2] ? n2 : '0;
+    t[7] = half[2] ? n5 << 3 : (quarter[2] ? n5 << 2 : '0);
+    t[8] = half[2] ? n5 << 1 : '0;
+    t[9] = full[2] ? '0 : n5;
     t[10] = half[3] ? s[3] << 5 : s[3] << 6;
-    t[11] = half[3] ? s[3] << 3 : (quarter[3] ? ~s[3] << 3 : '0);
+    t[11] = half[3] ? s[3] << 3 : (quarter[3] ? n3 << 3 : '0);
     t[12] = quarter[3] ? s[3] << 1 : '0;
     t[13] = half[3] ? s[4] << 5 : (quarter[3] ? s[4] << 4 : '0);
     t[14] = half[3] ? s[4] << 3 : (quarter[3] ? s[4] : '0);
-    t[15] = full[0] ? '0 : word_t'(24);
+    t[15] = full[0] ? full_sample : mixed;
     return t;
   endfunction
 
@@ -106,26 +133,29 @@ module mce_column (
     return l3;
   endfunction
 
-  // Horizontal filters, stage 1: terms to six in carry-save form
+  // Horizontal filters, stage 1: terms to four in carry-save form
   logic [1:0]                 h1_valid;
   logic [1:0]                 h1_bank;
-  logic [1:0][5:0][H_WIDTH-1:0] h1_terms;
+  logic [1:0][3:0][H_WIDTH-1:0] h1_terms;
 
   for (genvar l = 0; l < 2; l++) begin : g_horizontal
     logic [7:0][WIDTH-1:0] taps;
     logic [5:0][WIDTH-1:0] six;
+    logic [3:0][WIDTH-1:0] four;
 
     always_comb begin
       for (int i = 0; i < 8; i++)
         taps[i] = word_t'(h_pixels[64*l + 8*i +: 8]);
-      six = reduce_to_six(filter_terms(h_phase[16*l +: 16], taps));
+      six = reduce_to_six(filter_terms(h_phase[16*l +: 16], taps, H_MASK, H_MIXED, '0));
+      {four[1], four[0]} = add3(six[0], six[1], six[2]);
+      {four[3], four[2]} = add3(six[3], six[4], six[5]);
     end
 
     always_ff @(posedge clk) begin
       h1_valid[l] <= h_valid[l];
       h1_bank[l] <= h_bank[l];
-      for (int i = 0; i < 6; i++)
-        h1_terms[l][i] <= six[i][H_WIDTH-1:0];
+      for (int i = 0; i < 4; i++)
+        h1_terms[l][i] <= four[i][H_WIDTH-1:0];
     end
   end
 
@@ -135,8 +165,7 @@ module mce_column (
   for (genvar l = 0; l < 2; l++) begin : g_banks
     logic [H_WIDTH-1:0] intermediate;
 
-    assign intermediate = h1_terms[l][0] + h1_terms[l][1] + h1_terms[l][2] + h1_terms[l][3]
-                          + h1_terms[l][4] + h1_terms[l][5];
+    assign intermediate = h1_terms[l][0] + h1_terms[l][1] + h1_terms[l][2] + h1_terms[l][3];
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       always_ff @(posedge clk) begin
@@ -177,12 +206,12 @@ module mce_column (
       row = '0;
       for (int w = 0; w < 4; w++)
         row = row | (rows[w / 2][w % 2][i] & {H_WIDTH{step_window[i < 4 ? i : 7 - i][w]}});
-      window[i] = WIDTH'($signed(row));
+      window[i] = word_t'({~row[H_WIDTH-1], row[H_WIDTH-2:0]});
     end
   end
 
   always_ff @(posedge clk) begin
-    v1_terms <= reduce_to_six(filter_terms(step_phase, window));
+    v1_terms <= reduce_to_six(filter_terms(step_phase, window, V_MASK, V_MIXED, V_FULL));
     v1_list <= step_list;
     v1_pred <= step_pred;
   end
