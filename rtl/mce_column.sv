@@ -12,7 +12,7 @@ module mce_column (
   // horizontal filters, index 0 for list 0
   input  logic [1:0]   h_valid,
   input  logic [1:0]   h_bank,
-  input  logic [31:0]  h_phase,
+  input  logic [7:0]   h_phase,
   input  logic [127:0] h_pixels,
 
   // vertical filter step; list 1 when no step is taken
@@ -25,8 +25,8 @@ module mce_column (
 );
 
   // A filter phase is decoded to four bits, from bit 0: full sample, quarter (fraction 1 or 3), half,
-  // mirrored (3). The horizontal phase arrives decoded from registers, four copies per list as the
-  // filter takes them, which keeps the decoder and most of its fan-out out of the first stage.
+  // mirrored (3). The horizontal phase arrives decoded from a register of each column, which keeps the
+  // decoder out of the first stage.
   function automatic logic [3:0] decode_phase(input logic [1:0] frac);
     return {frac == 2'd3, frac == 2'd2, frac[0], frac == 2'd0};
   endfunction
@@ -58,8 +58,7 @@ module mce_column (
   // narrow. A negative product -k*x is written as k*(mask - x), and what these and the offset of the
   // vertical taps remove is given back by one constant for each set (mixed for the quarter and half
   // sets, which both have coefficients of +88 and -24 in total, full for the full-sample set).
-  // The phase comes in four copies, copy p serving taps p and 7-p, to spread its fan-out.
-  function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0][3:0] phase,
+  function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0] phase,
                                                            input logic [7:0][WIDTH-1:0] x,
                                                            input word_t mask,
                                                            input word_t mixed,
@@ -71,12 +70,12 @@ module mce_column (
     word_t n3;
     word_t n5;
     word_t n7;
-    logic [2:0] full;
-    logic [3:1] quarter;
-    logic [3:0] half;
+    logic full;
+    logic quarter;
+    logic half;
 
     for (int i = 0; i < 8; i++)
-      s[i] = phase[i < 4 ? i : 7 - i][3] ? x[7-i] : x[i];
+      s[i] = phase[3] ? x[7-i] : x[i];
 
     // taps with a negative coefficient
     n0 = s[0] ^ mask;
@@ -85,29 +84,26 @@ module mce_column (
     n5 = s[5] ^ mask;
     n7 = s[7] ^ mask;
 
-    for (int p = 0; p < 3; p++)
-      full[p] = phase[p][0];
-    for (int p = 1; p < 4; p++)
-      quarter[p] = phase[p][1];
-    for (int p = 0; p < 4; p++)
-      half[p] = phase[p][2];
+    full = phase[0];
+    quarter = phase[1];
+    half = phase[2];
 
-    t[0] = full[0] ? '0 : n0;
-    t[1] = full[1] ? '0 : s[1] << 2;
-    t[2] = half[0] ? n7 : '0;
-    t[3] = half[1] ? s[6] << 2 : (quarter[1] ? s[6] : '0);
-    t[4] = full[2] ? '0 : n2 << 3;
-    t[5] = full[2] ? '0 : n2 << 1;
-    t[6] = half[2] ? n2 : '0;
-    t[7] = half[2] ? n5 << 3 : (quarter[2] ? n5 << 2 : '0);
-    t[8] = half[2] ? n5 << 1 : '0;
-    t[9] = full[2] ? '0 : n5;
-    t[10] = half[3] ? s[3] << 5 : s[3] << 6;
-    t[11] = half[3] ? s[3] << 3 : (quarter[3] ? n3 << 3 : '0);
-    t[12] = quarter[3] ? s[3] << 1 : '0;
-    t[13] = half[3] ? s[4] << 5 : (quarter[3] ? s[4] << 4 : '0);
-    t[14] = half[3] ? s[4] << 3 : (quarter[3] ? s[4] : '0);
-    t[15] = full[0] ? full_sample : mixed;
+    t[0] = full ? '0 : n0;
+    t[1] = full ? '0 : s[1] << 2;
+    t[2] = half ? n7 : '0;
+    t[3] = half ? s[6] << 2 : (quarter ? s[6] : '0);
+    t[4] = full ? '0 : n2 << 3;
+    t[5] = full ? '0 : n2 << 1;
+    t[6] = half ? n2 : '0;
+    t[7] = half ? n5 << 3 : (quarter ? n5 << 2 : '0);
+    t[8] = half ? n5 << 1 : '0;
+    t[9] = full ? '0 : n5;
+    t[10] = half ? s[3] << 5 : s[3] << 6;
+    t[11] = half ? s[3] << 3 : (quarter ? n3 << 3 : '0);
+    t[12] = quarter ? s[3] << 1 : '0;
+    t[13] = half ? s[4] << 5 : (quarter ? s[4] << 4 : '0);
+    t[14] = half ? s[4] << 3 : (quarter ? s[4] : '0);
+    t[15] = full ? full_sample : mixed;
     return t;
   endfunction
 
@@ -146,7 +142,7 @@ module mce_column (
     always_comb begin
       for (int i = 0; i < 8; i++)
         taps[i] = word_t'(h_pixels[64*l + 8*i +: 8]);
-      six = reduce_to_six(filter_terms(h_phase[16*l +: 16], taps, H_MASK, H_MIXED, '0));
+      six = reduce_to_six(filter_terms(h_phase[4*l +: 4], taps, H_MASK, H_MIXED, '0));
       {four[1], four[0]} = add3(six[0], six[1], six[2]);
       {four[3], four[2]} = add3(six[3], six[4], six[5]);
     end
@@ -178,18 +174,15 @@ module mce_column (
     end
   end
 
-  // Vertical step command, with the window choice and the phase held in four copies, copy p for
-  // taps p and 7-p, to spread their fan-out over the window multiplexers
-  logic [3:0][3:0] step_window;
-  logic [3:0][3:0] step_phase;
+  // Vertical step command, with the window choice one-hot
+  logic [3:0]      step_window;
+  logic [3:0]      step_phase;
   logic            step_list;
   logic [1:0]      step_pred;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      step_window[p] <= 4'b0001 << {v_list, v_bank};
-      step_phase[p] <= decode_phase(v_frac);
-    end
+    step_window <= 4'b0001 << {v_list, v_bank};
+    step_phase <= decode_phase(v_frac);
     step_list <= v_list;
     step_pred <= v_pred;
   end
@@ -205,7 +198,7 @@ module mce_column (
       logic [H_WIDTH-1:0] row;
       row = '0;
       for (int w = 0; w < 4; w++)
-        row = row | (rows[w / 2][w % 2][i] & {H_WIDTH{step_window[i < 4 ? i : 7 - i][w]}});
+        row = row | (rows[w / 2][w % 2][i] & {H_WIDTH{step_window[w]}});
       window[i] = word_t'({~row[H_WIDTH-1], row[H_WIDTH-2:0]});
     end
   end

@@ -281,7 +281,7 @@ module mce_interp
   logic [1:0]         rsp_ready;
   logic [1:0][255:0]  rsp_data;
   logic [1:0][255:0]  head_data;
-  logic [3:0][3:0]    head_phase [2][COLUMNS];
+  logic [3:0]         head_phase [2][COLUMNS];
   logic [1:0]         channel_busy;
 
   assign ref0_req_valid = req_valid[0];
@@ -482,12 +482,12 @@ module mce_interp
         head_data[l] <= spare_data;
         head_parity <= spare_parity;
         for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= {4{spare_phase}};
+          head_phase[l][c] <= spare_phase;
       end else if (arrive && (pop[l] || !head_valid)) begin
         head_data[l] <= rsp_data[l];
         head_parity <= arriving_tag[2];
         for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= {4{arriving_phase}};
+          head_phase[l][c] <= arriving_phase;
       end
       if (arrive && (spare_valid || (head_valid && !pop[l]))) begin
         spare_data <= rsp_data[l];

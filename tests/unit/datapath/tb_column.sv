@@ -10,7 +10,7 @@ module tb_column;
   logic         clk = 1'b0;
   logic [1:0]   h_valid;
   logic [1:0]   h_bank;
-  logic [31:0]  h_phase;
+  logic [7:0]   h_phase;
   logic [127:0] h_pixels;
   logic         v_list;
   logic         v_bank;
@@ -167,7 +167,7 @@ module tb_column;
     // horizontal writes
     h_valid = 2'b00;
     h_pixels = {$urandom, $urandom, $urandom, $urandom};
-    h_phase = $urandom;
+    h_phase = 8'($urandom);
     h_bank = 2'($urandom);
     for (int l = 0; l < 2; l++) begin
       int s;
@@ -177,7 +177,7 @@ module tb_column;
         if (owner[l][bank] == s && written[l][bank] <= read[l][bank] + 7) begin
           h_valid[l] = 1'b1;
           h_bank[l] = 1'(bank);
-          h_phase[16*l +: 16] = {4{phase(frac_x[s][l])}};
+          h_phase[4*l +: 4] = phase(frac_x[s][l]);
           for (int i = 0; i < 8; i++)
             h_pixels[64*l + 8*i +: 8] = sample[s][l][write_row[l]][i];
         end
