@@ -267,7 +267,14 @@ module mce_decide
   end
 
   // residual cost of each new CU; a larger CU waits for the sums
-  logic [2:0] residual_due;
+  logic [2:0]  residual_due;
+  logic [15:0] skip_bias;
+
+  // the configuration only changes before a CTU starts
+  always_ff @(posedge clk) begin
+    skip_bias <= cfg.skip_bias;
+    final32_quad <= quad[1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
@@ -324,7 +331,7 @@ module mce_decide
           endcase
         end
         if (threshold_due[s]) begin
-          threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, cfg.skip_bias};
+          threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, skip_bias};
           zero_candidates[s] <= (expected[s] == 3'd0);
         end
         if (result_valid && result_commit && result_size == 2'(s)) begin
@@ -354,7 +361,6 @@ module mce_decide
         small_count <= small_count + 3'd1;
         if (quad_close16) begin
           final32 <= 1'b1;
-          final32_quad <= quad[1:0];
           final32_kept <= last[0] && kept16;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
@@ -367,7 +373,6 @@ module mce_decide
         large_skip <= last[1] && skip32_new;
         if (quad_close32) begin
           final32 <= 1'b1;
-          final32_quad <= quad[1:0];
           final32_kept <= last[1] && kept32;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
@@ -375,7 +380,6 @@ module mce_decide
 
       if (quad_close_empty) begin
         final32 <= 1'b1;
-        final32_quad <= quad[1:0];
         final32_kept <= 1'b0;
         final32_release <= 1'b0;
       end

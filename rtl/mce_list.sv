@@ -598,15 +598,22 @@ module mce_list
     end
   end
 
-  logic issue_settled;
+  // state of the issuing block, with this cycle's events compared in directly
+  logic       issue_settled;
+  logic       issue_kept;
+  logic       issue_skip;
+  logic [1:0] issue_block_quad;
 
   always_comb begin
+    issue_block_quad = {issue_block[3], issue_block[1]};
+    issue_kept = final32 && final32_kept && (final32_quad == issue_block_quad);
+    issue_skip = decided16 && decided16_skip && (decided16_block == issue_block);
     if (!issue_available || !issue_inside) begin
       issue_settled = 1'b1;
-    end else if ({issue_block[3], issue_block[1]} != issue_target_quad) begin
-      issue_settled = context_final_next[{issue_block[3], issue_block[1]}];
+    end else if (issue_block_quad != issue_target_quad) begin
+      issue_settled = context_final[issue_block_quad] || (final32 && final32_quad == issue_block_quad);
     end else begin
-      issue_settled = context_decided_next[issue_block];
+      issue_settled = context_decided[issue_block] || (decided16 && decided16_block == issue_block);
     end
   end
 
@@ -625,10 +632,10 @@ module mce_list
           slot_word[n] <= above_word[above_index];
         end else if (issue_left) begin
           slot_word[n] <= left_word[left_index];
-        end else if (kept_hit[issue_block]) begin
+        end else if (issue_kept) begin
           slot_word[n] <= best32;
           slot_resolved[n] <= 1'b1;
-        end else if (skip_hit[issue_block]) begin
+        end else if (issue_skip) begin
           slot_word[n] <= best16;
           slot_resolved[n] <= 1'b1;
         end

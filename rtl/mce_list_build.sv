@@ -275,17 +275,15 @@ module mce_list_build
   end
 
   // stage 6: words of the list
+  // The zero candidates' reference count follows the configuration a cycle late, which
+  // only changes before a CTU starts.
   logic [3:0] reference_count;
 
-  always_comb begin
-    logic [3:0] count_l0;
-    logic [3:0] count_l1;
-    count_l0 = {1'b0, cfg.num_ref_l0_minus1} + 4'd1;
-    count_l1 = {1'b0, cfg.num_ref_l1_minus1} + 4'd1;
-    if (cfg.slice_b && count_l1 < count_l0) begin
-      reference_count = count_l1;
+  always_ff @(posedge clk) begin
+    if (cfg.slice_b && cfg.num_ref_l1_minus1 < cfg.num_ref_l0_minus1) begin
+      reference_count <= {1'b0, cfg.num_ref_l1_minus1} + 4'd1;
     end else begin
-      reference_count = count_l0;
+      reference_count <= {1'b0, cfg.num_ref_l0_minus1} + 4'd1;
     end
   end
 
