@@ -159,28 +159,43 @@ module mce_cost
   logic [COST_BITS+1:0]      margin;
   logic                      reached;
   logic                      live;
+  logic [1:0]                lane;
+  logic [COST_BITS-1:0]      lane_partial;
+  logic [COST_BITS-1:0]      lane_best;
+  logic                      lane_stopped;
   tag_t                      current;
 
+  // Size 3 does not occur and is given the lane of size 2, so no access passes the end of the state
   assign current = tag[5];
-  assign base = current.first ? '0 : partial[current.size];
-  assign bound = (current.first && current.first_candidate) ? '1 : best[current.size];
+  assign lane = current.size[1] ? 2'd2 : {1'b0, current.size[0]};
+
+  always_comb begin
+    case (lane)
+      2'd0: {lane_partial, lane_best, lane_stopped} = {partial[0], best[0], stopped[0]};
+      2'd1: {lane_partial, lane_best, lane_stopped} = {partial[1], best[1], stopped[1]};
+      default: {lane_partial, lane_best, lane_stopped} = {partial[2], best[2], stopped[2]};
+    endcase
+  end
+
+  assign base = current.first ? '0 : lane_partial;
+  assign bound = (current.first && current.first_candidate) ? '1 : lane_best;
   assign total = base + COST_BITS'(row_cost);
   assign margin = (COST_BITS+2)'(base) + (COST_BITS+2)'(row_cost) - (COST_BITS+2)'(bound);
   assign reached = !margin[COST_BITS+1];
-  assign live = valid[5] && (current.first || !stopped[current.size]);
+  assign live = valid[5] && (current.first || !lane_stopped);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stopped <= '1;
       best <= '1;
     end else if (live) begin
-      partial[current.size] <= total;
+      partial[lane] <= total;
       if (current.last) begin
-        stopped[current.size] <= 1'b1;
-        best[current.size] <= reached ? bound : total;
+        stopped[lane] <= 1'b1;
+        best[lane] <= reached ? bound : total;
       end else begin
-        stopped[current.size] <= cfg.et_enable && reached;
-        best[current.size] <= bound;
+        stopped[lane] <= cfg.et_enable && reached;
+        best[lane] <= bound;
       end
     end
   end
