@@ -250,7 +250,7 @@ module mce_ahb (
   // configuration sender
   logic    ack_hclk;
   logic    marked_q;
-  logic    settled_q;
+  logic    ahb_reset_n_q;
   logic    in_flight;
   logic    send;
   config_t config_now;
@@ -278,21 +278,25 @@ module mce_ahb (
   assign config_now.map_l0            = {map_q[1], map_q[0]};
   assign config_now.map_l1            = {map_q[3], map_q[2]};
 
+  // AHB reset as the core sees it. The core synchronizer takes it from this flop, so the port
+  // stays out of the crossing.
+  always_ff @(posedge hclk) begin
+    ahb_reset_n_q <= ahb_hresetn;
+  end
+
   // An AHB reset leaves the request toggle alone, so a transfer in flight completes with the
   // unchanged holding register. The toggle clears while the core is in reset and only follows it,
-  // which gives it a known value from power-up on. After an AHB reset the first send waits a cycle,
-  // as margin for the core to see the reset end before the request arrives.
+  // which gives it a known value from power-up on. After an AHB reset the first send waits until
+  // the reset has left ahb_reset_n_q, a cycle ahead of the request, so that the core sees the reset
+  // end first.
   assign in_flight = request_q != ack_hclk;
-  assign send      = marked_q & settled_q & ~in_flight & ~core_in_reset;
+  assign send      = marked_q & ahb_reset_n_q & ~in_flight & ~core_in_reset;
 
   always_ff @(posedge hclk) begin
-    if (!ahb_hresetn) begin
-      marked_q  <= 1'b1;
-      settled_q <= 1'b0;
-    end else begin
-      marked_q  <= write_phase_q | core_in_reset | (marked_q & ~send);
-      settled_q <= 1'b1;
-    end
+    if (!ahb_hresetn)
+      marked_q <= 1'b1;
+    else
+      marked_q <= write_phase_q | core_in_reset | (marked_q & ~send);
   end
 
   always_ff @(posedge hclk) begin
@@ -357,7 +361,7 @@ module mce_ahb (
 
   mce_sync u_ahb_reset_to_core (
     .clk (core_clk),
-    .d   (ahb_hresetn),
+    .d   (ahb_reset_n_q),
     .q   (ahb_reset_n_core)
   );
 

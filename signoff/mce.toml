@@ -66,7 +66,7 @@ reason = "in shift scan_mode takes the reset synchronizers out of the path and t
 # Configuration and status handshake between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["ahb_hresetn", "*request_q", "*ack_q", "*pending_q", "*release_q*"]
+from = ["*ahb_reset_n_q", "*request_q", "*ack_q", "*pending_q", "*release_q*"]
 reason = "request and acknowledge toggles, the pending flag and each side's reset state cross through mce_sync"
 
 [[crossing]]
