@@ -2,7 +2,7 @@
 # Builds and runs the periphery unit tests with Verilator from the repository root: run.sh [ahb|ingest]
 set -e
 cd "$(dirname "$0")/../../.."
-out=build/periphery
+out=${PERIPHERY_BUILD:-build/periphery}
 mkdir -p $out/cells
 
 # kit clock-gate cell, for simulation only
