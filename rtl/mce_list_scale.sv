@@ -1,8 +1,12 @@
-// Temporal motion vector scaling for one reference list, table divide and serial multiply
+// Temporal motion vector scaling for one reference list, table divide and serial multiply.
+// The tx table lies outside, shared by the lanes, which look it up in different cycles.
 module mce_list_scale (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  output logic        lookup,
+  output logic [7:0]  lookup_magnitude,
+  input  logic [14:0] lookup_quotient,
   input  logic [7:0]  td,
   input  logic [7:0]  tb,
   input  logic [13:0] mvx,
@@ -13,9 +17,10 @@ module mce_list_scale (
   output logic        out_of_range
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     LOOKUP,
+    TRIPLE,
     MULTIPLY_TB,
     ROUND,
     CLIP,
@@ -44,22 +49,12 @@ module mce_list_scale (
   assign td_abs = td[7] ? 9'(-$signed({td[7], td})) : {1'b0, td};
   assign tb_abs = tb[7] ? 9'(-$signed({tb[7], tb})) : {1'b0, tb};
 
-  // tx = (16384 + |td| / 2) / |td| and its triple, from tables
+  // tx = (16384 + |td| / 2) / |td| and its triple
   logic [14:0] quotient;
   logic [16:0] quotient_triple;
-  logic [14:0] quotient_table;
-  logic [16:0] triple_table;
 
-  always_comb begin
-    quotient_table = '0;
-    triple_table = '0;
-    for (int d = 1; d <= 128; d++) begin
-      if (td_magnitude == 8'(d)) begin
-        quotient_table = 15'((16384 + d / 2) / d);
-        triple_table = 17'(3 * ((16384 + d / 2) / d));
-      end
-    end
-  end
+  assign lookup = (state == LOOKUP);
+  assign lookup_magnitude = td_magnitude;
 
   // radix-4 steps, most significant digit first
   logic [22:0] product_tb;
@@ -158,10 +153,14 @@ module mce_list_scale (
         end
 
         LOOKUP: begin
-          quotient <= quotient_table;
-          quotient_triple <= triple_table;
+          quotient <= lookup_quotient;
           mvx_triple <= {2'b0, mvx_magnitude} + {1'b0, mvx_magnitude, 1'b0};
           mvy_triple <= {2'b0, mvy_magnitude} + {1'b0, mvy_magnitude, 1'b0};
+          state <= TRIPLE;
+        end
+
+        TRIPLE: begin
+          quotient_triple <= {2'b0, quotient} + {1'b0, quotient, 1'b0};
           product_tb <= '0;
           count <= 3'd3;
           state <= MULTIPLY_TB;

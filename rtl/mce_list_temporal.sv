@@ -37,6 +37,7 @@ module mce_list_temporal
     TAKE_BOTTOM_RIGHT,
     TAKE_CENTER,
     START_SCALE,
+    START_LIST1,
     SCALE,
     STORE
   } state_t;
@@ -48,8 +49,6 @@ module mce_list_temporal
   logic [4:0] center_addr;
   logic       bottom_right_usable;
 
-  colocated_half_t bottom_right_l0;
-  colocated_half_t bottom_right_l1;
   colocated_half_t chosen_l0;
   colocated_half_t chosen_l1;
   logic            chosen_inter;
@@ -122,10 +121,43 @@ module mce_list_temporal
   logic [11:0] scaled_mvy_l1;
   logic        range_l1;
 
+  // shared tx table; list 1 starts a cycle after list 0, so their lookups never meet
+  logic        lookup_l0;
+  logic        lookup_l1;
+  logic [7:0]  magnitude_l0;
+  logic [7:0]  magnitude_l1;
+  logic [7:0]  lookup_magnitude;
+  logic [14:0] lookup_quotient;
+  logic        lane_start_l1;
+
+  assign lookup_magnitude = lookup_l1 ? magnitude_l1 : magnitude_l0;
+
+  always_comb begin
+    lookup_quotient = '0;
+    for (int d = 1; d <= 128; d++) begin
+      if (lookup_magnitude == 8'(d)) begin
+        lookup_quotient = 15'((16384 + d / 2) / d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_start_l1 <= 1'b0;
+    end else begin
+      lane_start_l1 <= lane_start;
+    end
+  end
+
+  lookups_apart : assert property (@(posedge clk) disable iff (!rst_n) !(lookup_l0 && lookup_l1));
+
   mce_list_scale u_scale_l0 (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (lane_start),
+    .lookup           (lookup_l0),
+    .lookup_magnitude (magnitude_l0),
+    .lookup_quotient  (lookup_quotient),
     .td           (half_l0.poc_distance),
     .tb           (cfg.poc_l0[7:0]),
     .mvx          (half_l0.mvx),
@@ -139,7 +171,10 @@ module mce_list_temporal
   mce_list_scale u_scale_l1 (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (lane_start),
+    .start        (lane_start_l1),
+    .lookup           (lookup_l1),
+    .lookup_magnitude (magnitude_l1),
+    .lookup_quotient  (lookup_quotient),
     .td           (half_l1.poc_distance),
     .tb           (cfg.poc_l1[7:0]),
     .mvx          (half_l1.mvx),
@@ -199,21 +234,30 @@ module mce_list_temporal
         end
 
         TAKE_BOTTOM_RIGHT: begin
-          bottom_right_l0 <= col_rd_l0;
-          bottom_right_l1 <= col_rd_l1;
+          chosen_l0 <= col_rd_l0;
+          chosen_l1 <= col_rd_l1;
           state <= TAKE_CENTER;
         end
 
+        // the center block replaces the bottom right when that is unusable or intra
         TAKE_CENTER: begin
+          if (!(held_usable && (chosen_l0.pred || chosen_l1.pred))) begin
+            chosen_l0 <= col_rd_l0;
+            chosen_l1 <= col_rd_l1;
+          end
           state <= START_SCALE;
         end
 
         START_SCALE: begin
           if (chosen_inter) begin
-            state <= SCALE;
+            state <= START_LIST1;
           end else begin
             state <= STORE;
           end
+        end
+
+        START_LIST1: begin
+          state <= SCALE;
         end
 
         SCALE: begin
@@ -243,27 +287,6 @@ module mce_list_temporal
 
         default: state <= WAIT_REQUEST;
       endcase
-    end
-  end
-
-  // choice between bottom right and center, valid from TAKE_CENTER on
-  colocated_half_t center_l0;
-  colocated_half_t center_l1;
-
-  always_ff @(posedge clk) begin
-    if (state == TAKE_CENTER) begin
-      center_l0 <= col_rd_l0;
-      center_l1 <= col_rd_l1;
-    end
-  end
-
-  always_comb begin
-    if (held_usable && (bottom_right_l0.pred || bottom_right_l1.pred)) begin
-      chosen_l0 = bottom_right_l0;
-      chosen_l1 = bottom_right_l1;
-    end else begin
-      chosen_l0 = center_l0;
-      chosen_l1 = center_l1;
     end
   end
 
