@@ -157,9 +157,24 @@ module mce_sched
     end
   end
 
+  // abandoned candidates, acted on a cycle after the result
+  logic       abandon;
+  logic [1:0] abandon_size;
+  logic [2:0] abandon_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abandon <= 1'b0;
+    end else begin
+      abandon <= res_valid && res_abandoned;
+    end
+    abandon_size <= res_size;
+    abandon_index <= res_merge_idx;
+  end
+
   // a job waiting for an abandoned candidate is withdrawn
-  assign drop = job_valid && !job_ready && res_valid && res_abandoned
-    && (res_size == job_size) && (res_merge_idx == job_merge_idx);
+  assign drop = job_valid && !job_ready && abandon
+    && (abandon_size == job_size) && (abandon_index == job_merge_idx);
   assign load = pick_valid && (!job_valid || job_ready || drop);
 
   always_ff @(posedge clk) begin
@@ -183,9 +198,9 @@ module mce_sched
               strip[s] <= strip[s] + STRIP_BITS'(1);
             end
           end
-          if (res_valid && res_abandoned && res_size == 2'(s) && pending[s][res_merge_idx]) begin
-            pending[s][res_merge_idx] <= 1'b0;
-            if (res_merge_idx == candidate[s]) begin
+          if (abandon && abandon_size == 2'(s) && pending[s][abandon_index]) begin
+            pending[s][abandon_index] <= 1'b0;
+            if (abandon_index == candidate[s]) begin
               strip[s] <= '0;
               first[s] <= 1'b0;
             end
@@ -200,7 +215,7 @@ module mce_sched
     if (!rst_n) begin
       job_valid <= 1'b0;
     end else if (load) begin
-      job_valid <= !(res_valid && res_abandoned && res_size == pick && res_merge_idx == candidate[pick]);
+      job_valid <= !(abandon && abandon_size == pick && abandon_index == candidate[pick]);
     end else if (job_ready || drop) begin
       job_valid <= 1'b0;
     end
