@@ -9,6 +9,7 @@
 module mce_ingest (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      ready_reset_n,
   input  mce_pkg::config_t          cfg,
 
   // decoder motion
@@ -73,7 +74,7 @@ module mce_ingest (
   logic       release_now;
 
   assign accept      = mot_valid & ready_q;
-  assign mot_ready   = ready_q & reset_n;
+  assign mot_ready   = ready_q & ready_reset_n;
   assign release_now = ctu_release & ctu_valid_q;
 
   // position of the accepted word
@@ -380,6 +381,9 @@ module mce_ingest (
   assign mot_rd_data = {4'h0, mot_rd_data_q};
   assign col_rd_l0   = col_rd_l0_q;
   assign col_rd_l1   = col_rd_l1_q;
+
+  // Words are taken on ready_q alone, so the port's own reset must have left by the time it rises.
+  assert property (@(posedge clk) disable iff (!reset_n) ready_q |-> ready_reset_n);
 
   // a motion read of a half that ingest still writes would collide on the macro
   assert property (@(posedge clk) disable iff (!reset_n) mot_rd_en |-> ctu_valid);

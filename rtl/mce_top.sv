@@ -78,6 +78,17 @@ module mce_top #(
     .reset_n_out (core_reset_n)
   );
 
+  // The ready gate of the motion port has its own synchronizer, to be placed beside the mot_ pins,
+  // so that the asynchronous drop of ready does not go through the core reset tree.
+  logic ready_reset_n;
+
+  mce_reset_sync u_ready_reset (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (ready_reset_n)
+  );
+
   // Chains are stitched in the layout.
   assign scan_out = '0;
 
@@ -219,24 +230,25 @@ module mce_top #(
   );
 
   mce_ingest u_ingest (
-    .clk         (core_clk),
-    .reset_n     (core_reset_n),
-    .cfg         (cfg),
-    .mot_valid   (mot_valid),
-    .mot_ready   (mot_ready),
-    .mot_data    (mot_data),
-    .ctu_valid   (ctu_valid),
-    .ctu_x       (ingest_ctu_x),
-    .ctu_y       (ingest_ctu_y),
-    .residual    (residual),
-    .ctu_release (ctu_release),
-    .mot_rd_en   (mot_rd_en),
-    .mot_rd_addr (mot_rd_addr),
-    .mot_rd_data (mot_rd_data),
-    .col_rd_en   (col_rd_en),
-    .col_rd_addr (col_rd_addr),
-    .col_rd_l0   (col_rd_l0),
-    .col_rd_l1   (col_rd_l1)
+    .clk           (core_clk),
+    .reset_n       (core_reset_n),
+    .ready_reset_n (ready_reset_n),
+    .cfg           (cfg),
+    .mot_valid     (mot_valid),
+    .mot_ready     (mot_ready),
+    .mot_data      (mot_data),
+    .ctu_valid     (ctu_valid),
+    .ctu_x         (ingest_ctu_x),
+    .ctu_y         (ingest_ctu_y),
+    .residual      (residual),
+    .ctu_release   (ctu_release),
+    .mot_rd_en     (mot_rd_en),
+    .mot_rd_addr   (mot_rd_addr),
+    .mot_rd_data   (mot_rd_data),
+    .col_rd_en     (col_rd_en),
+    .col_rd_addr   (col_rd_addr),
+    .col_rd_l0     (col_rd_l0),
+    .col_rd_l1     (col_rd_l1)
   );
 
   mce_source u_source (

@@ -26,24 +26,25 @@ module ingest_tb;
   colocated_half_t  col_rd_l1;
 
   mce_ingest dut (
-    .clk         (clk),
-    .reset_n     (reset_n),
-    .cfg         (cfg),
-    .mot_valid   (mot_valid),
-    .mot_ready   (mot_ready),
-    .mot_data    (mot_data),
-    .ctu_valid   (ctu_valid),
-    .ctu_x       (ctu_x),
-    .ctu_y       (ctu_y),
-    .residual    (residual),
-    .ctu_release (ctu_release),
-    .mot_rd_en   (mot_rd_en),
-    .mot_rd_addr (mot_rd_addr),
-    .mot_rd_data (mot_rd_data),
-    .col_rd_en   (col_rd_en),
-    .col_rd_addr (col_rd_addr),
-    .col_rd_l0   (col_rd_l0),
-    .col_rd_l1   (col_rd_l1)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .ready_reset_n (reset_n),
+    .cfg           (cfg),
+    .mot_valid     (mot_valid),
+    .mot_ready     (mot_ready),
+    .mot_data      (mot_data),
+    .ctu_valid     (ctu_valid),
+    .ctu_x         (ctu_x),
+    .ctu_y         (ctu_y),
+    .residual      (residual),
+    .ctu_release   (ctu_release),
+    .mot_rd_en     (mot_rd_en),
+    .mot_rd_addr   (mot_rd_addr),
+    .mot_rd_data   (mot_rd_data),
+    .col_rd_en     (col_rd_en),
+    .col_rd_addr   (col_rd_addr),
+    .col_rd_l0     (col_rd_l0),
+    .col_rd_l1     (col_rd_l1)
   );
 
   int errors = 0;
