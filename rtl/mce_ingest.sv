@@ -243,11 +243,16 @@ module mce_ingest (
 
   assign motion_read_address = {mot_rd_addr[7:5], mot_rd_addr[3:1]};
 
+  // A half is only read once it is complete and the oldest, and then ingest no longer writes it, so
+  // each macro's pins follow either the read port or the store register, on a select from flops.
+  logic [1:0] motion_read_side;
+
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      motion_we[h]      = store_valid_q & ~store_colocated_q & (store_half_q == 1'(h));
-      motion_ce[h]      = motion_we[h] | (mot_rd_en & (oldest_q == 1'(h)));
-      motion_address[h] = {2'b00, motion_we[h] ? store_address_q : motion_read_address};
+      motion_read_side[h] = ctu_valid_q & (oldest_q == 1'(h));
+      motion_we[h]        = store_valid_q & ~store_colocated_q & (store_half_q == 1'(h));
+      motion_ce[h]        = motion_we[h] | (mot_rd_en & motion_read_side[h]);
+      motion_address[h]   = {2'b00, motion_read_side[h] ? motion_read_address : store_address_q};
     end
   end
 
@@ -351,34 +356,31 @@ module mce_ingest (
     return word;
   endfunction
 
-  logic             motion_read_q;
   logic             motion_read_half_q;
   logic             colocated_read_q;
-  logic [59:0]      mot_rd_data_q;
+  logic [61:0]      motion_raw_q;
   colocated_half_t  col_rd_l0_q;
   colocated_half_t  col_rd_l1_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      motion_read_q    <= 1'b0;
+    if (!reset_n)
       colocated_read_q <= 1'b0;
-    end else begin
-      motion_read_q    <= mot_rd_en;
+    else
       colocated_read_q <= col_rd_en;
-    end
   end
 
+  // The raw word is taken in every cycle, because the macro holds its last read. The conversion
+  // follows this register, which keeps the macro output free of logic.
   always_ff @(posedge clk) begin
     motion_read_half_q <= oldest_q;
-    if (motion_read_q)
-      mot_rd_data_q <= 60'(convert(motion_rdata[motion_read_half_q][61:0], cfg));
+    motion_raw_q       <= motion_rdata[motion_read_half_q][61:0];
     if (colocated_read_q) begin
       col_rd_l0_q <= colocated_rdata_l0[34:0];
       col_rd_l1_q <= colocated_rdata_l1[34:0];
     end
   end
 
-  assign mot_rd_data = {4'h0, mot_rd_data_q};
+  assign mot_rd_data = convert(motion_raw_q, cfg);
   assign col_rd_l0   = col_rd_l0_q;
   assign col_rd_l1   = col_rd_l1_q;
 
