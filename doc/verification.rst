@@ -357,6 +357,13 @@ of simulated time.
 Runs
 ----
 
+Early termination never changes a record, so the runs are split between
+ET_ENABLE 0 and 1 to take both paths through the cost lanes. Under random
+back-pressure, the cycle count of the ``partition`` case moves by several
+hundred cycles either way from one seed to the next, which is more than early
+termination saves (about 400 cycles at full rate), so the stalls run compares
+cycles at full rate only.
+
 ========= ======================= ==============================================
 run       cases                   what the bench adds
 ========= ======================= ==============================================
@@ -365,16 +372,17 @@ workload  ``workload``            ET_ENABLE 0, every input ready, the line
                                   CONFIG_PENDING before the first CTU, BUSY
                                   4,000 cycles into it, and at the end
                                   CTU_COUNT 4 with the three flags 0
-stalls    ``partition``           back-pressure on all five streams, ET_ENABLE 0
-                                  then 1, both passes from the same seed; ET on
-                                  must take fewer cycles
-edges     ``edges``               full rate
-narrow    ``narrow1`` to ``3``    full rate, one case after the other
-partition ``partition``           full rate
+stalls    ``partition``           ET_ENABLE 0 then 1 at full rate, where ET on
+                                  must take fewer cycles, then both again with
+                                  back-pressure on all five streams from one
+                                  seed, where only the records are checked
+edges     ``edges``               ET_ENABLE 1, full rate
+narrow    ``narrow1`` to ``3``    ET_ENABLE 1, full rate, one after the other
+partition ``partition``           the case's registers (ET_ENABLE 0), full rate
 temporal  ``temporal``,           motion paced at one word every 50 cycles for
-          ``overflow``,           ``temporal``, full rate for the others
-          ``pictures2``
-subpart   ``subpart``             full rate
+          ``overflow``,           ``temporal`` with its own registers, then
+          ``pictures2``           ET_ENABLE 1 at full rate for the others
+subpart   ``subpart``             ET_ENABLE 1, back-pressure on all streams
 ahb       first CTU of            see below
           ``workload``
 reset     ``temporal``            see below
@@ -398,21 +406,33 @@ transfers, with write set and with an unmapped address, must get OKAY at once
 and write nothing, and transfers to the second slave with 0 to 3 wait states
 must leave the registers alone.
 
-The run then plays the first CTU of ``workload`` and sweeps resets through a
-snapshot transfer. For each delay from 0 to 7 ``hclk`` cycles after a write of
+The run then plays the first CTU of ``workload`` three more times, each after
+setting LAMBDA to a decoy (the case's value with bit 4 inverted) and back to
+the case's value 0, 1 or 2 ``hclk`` cycles later, while the first snapshot is
+still in flight. The CTU must run with the newer value.
+
+Next it sweeps resets through a snapshot transfer. For each delay from 0 to 5
+``hclk`` cycles after a write of
 LAMBDA completes, and for the core reset, the AHB reset and both, it sets
-LAMBDA to a decoy (the case's value with bit 4 inverted), waits, writes the
-case's value back, applies the reset after the delay, and plays the CTU again.
+LAMBDA to the decoy, waits, writes the case's value back, applies the reset
+after the delay, and plays the CTU again.
 After a core reset alone no register is written, the streams start at once,
 and LAMBDA must read back unchanged, so the CTU can match only if the hclk
 side resent the full configuration. After an AHB reset every register must
 read its reset value, and the case's registers are written again. A lost or
 stale snapshot shows as wrong costs in the records.
 
+Last, the run plays the first two CTUs of ``workload`` and resets the AHB side
+3,000 cycles into the first. The first CTU must finish with the configuration
+it started with, and the second must not start, since RUN now reads 0. After
+3,000 more cycles with 21 records and no more, the case's registers are
+written again and the second CTU must match as well.
+
 The reset run plays ``temporal`` and resets the core four times in
 mid-traffic: 300 to 3,000 cycles into the first CTU, up to 4,000 cycles after
 the first CTU's records, 2 to 40 cycles after the previous release, and within
-12 cycles of the first record of a CTU. The second reset is held 150 ns longer,
+12 cycles of the first record of a CTU, with ET_ENABLE 1. The second reset is
+held 150 ns longer,
 and STATUS must show CORE_RESET during it and a CTU count of 0 shortly after
 it. After the fourth reset the case must play to its end with every record
 equal, and STATUS must count its three CTUs. The registers are written only

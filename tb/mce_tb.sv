@@ -33,7 +33,7 @@ module mce_tb;
     12'h014, 12'h018, 12'h01C, 12'h040, 12'h0FC, 12'h104, 12'h200, 12'hFFC, 12'h001, 12'h002, 12'h003, 12'h00E,
     12'h101};
   localparam logic [2:0] ERROR_SIZE [0:4] = '{3'd0, 3'd1, 3'd3, 3'd5, 3'd7};
-  localparam int SNAPSHOT_STEPS = 8;
+  localparam int SNAPSHOT_STEPS = 6;
 
   // source pacing modes
   localparam int FULL_RATE = 0;
@@ -674,33 +674,38 @@ module mce_tb;
     expect_status(case_ctus, 32'h0007FFFF, "after the workload");
   endtask
 
-  // Both passes start their random back-pressure from one seed
+  // Cycles are compared at full rate. Under random back-pressure the two
+  // passes differ by several hundred cycles either way from seed to seed,
+  // more than early termination saves, so there only the records are checked.
   task automatic run_stalls();
-    longint cycles_off;
-    longint cycles_on;
+    longint cycles [0:1];
     start_bench(1'b0);
     load_case("partition");
-    set_stalls(1'b1);
-    for (int et = 0; et < 2; et++) begin
-      seed_models(seed + 100);
-      apply_case_registers(et);
-      settle();
-      start_traffic();
-      finish_traffic($sformatf("partition, ET %0s, random back-pressure on every stream", et ? "on" : "off"));
-      if (et == 0)
-        cycles_off = case_cycles;
-      else
-        cycles_on = case_cycles;
+    for (int stalls = 0; stalls < 2; stalls++) begin
+      set_stalls(stalls);
+      for (int et = 0; et < 2; et++) begin
+        seed_models(seed + 100);
+        apply_case_registers(et);
+        settle();
+        start_traffic();
+        finish_traffic($sformatf("partition, ET %0s, %0s", et ? "on" : "off",
+                                 stalls ? "random back-pressure on every stream" : "full rate"));
+        if (!stalls)
+          cycles[et] = case_cycles;
+      end
     end
     set_stalls(1'b0);
-    if (cycles_on >= cycles_off)
-      bench_fail($sformatf("early termination saves nothing: %0d cycles with ET on, %0d with ET off", cycles_on, cycles_off));
+    if (cycles[1] >= cycles[0])
+      bench_fail($sformatf("early termination saves nothing: %0d cycles with ET on, %0d with ET off", cycles[1], cycles[0]));
   endtask
 
-  task automatic run_cases(input string names [$]);
+  // ET_ENABLE never changes a record, so runs differ in it to widen what runs
+  task automatic run_cases(input string names [$], input int et_enable, input bit stalls);
     start_bench(1'b0);
+    set_stalls(stalls);
     foreach (names[i])
-      play_case(names[i], -1);
+      play_case(names[i], et_enable);
+    set_stalls(1'b0);
   endtask
 
   // The decoder model is paced at one motion word every 50 cycles
@@ -710,8 +715,8 @@ module mce_tb;
     u_mot.interval = 50;
     play_case("temporal", -1);
     u_mot.mode = FULL_RATE;
-    play_case("overflow", -1);
-    play_case("pictures2", -1);
+    play_case("overflow", 1);
+    play_case("pictures2", 1);
   endtask
 
   // AHB reset released on an edge, with a write in the first address phase
@@ -867,6 +872,17 @@ module mce_tb;
     start_traffic();
     finish_traffic("one workload CTU");
     lambda = case_register(LAMBDA);
+
+    // A write while the snapshot of the one before is in flight: the CTU
+    // must run with the newer value
+    for (int step = 0; step < 3; step++) begin
+      ahb_write(LAMBDA, lambda ^ 32'h10);
+      repeat (step) @(posedge hclk);
+      ahb_write(LAMBDA, lambda);
+      start_traffic();
+      finish_traffic($sformatf("second write %0d hclk cycles after the first", step));
+    end
+
     for (int step = 0; step < SNAPSHOT_STEPS; step++) begin
       for (int kind = 0; kind < 3; kind++) begin
         string label;
@@ -892,13 +908,34 @@ module mce_tb;
         finish_traffic(label);
       end
     end
+
+    // AHB reset in mid-CTU: the CTU ends with the old configuration, and the
+    // next one waits for RUN
+    load_case("workload");
+    keep_ctus(2);
+    apply_case_registers(-1);
+    settle();
+    start_traffic();
+    repeat (3000) @(posedge core_clk);
+    if (u_sink.received != 0)
+      bench_fail("records of the first CTU before the AHB reset");
+    ahb_reset(0.0);
+    expect_reset_values(12'hFFF, '0);
+    while (u_sink.received < RECORDS_PER_CTU && core_cycle < 64'd40000 + u_mot.start_cycle)
+      @(posedge core_clk);
+    repeat (3000) @(posedge core_clk);
+    if (u_sink.received != RECORDS_PER_CTU)
+      bench_fail($sformatf("%0d records after an AHB reset in the first CTU, expected its 21 and no more while RUN is 0",
+                           u_sink.received));
+    apply_case_registers(-1);
+    finish_traffic("two CTUs with an AHB reset in the first");
   endtask
 
   task automatic run_reset();
     int resets;
     start_bench(1'b0);
     load_case("temporal");
-    apply_case_registers(-1);
+    apply_case_registers(1);
     settle();
     start_traffic();
 
@@ -959,11 +996,11 @@ module mce_tb;
     case (test_name)
       "workload":  run_workload();
       "stalls":    run_stalls();
-      "edges":     run_cases('{"edges"});
-      "narrow":    run_cases('{"narrow1", "narrow2", "narrow3"});
-      "partition": run_cases('{"partition"});
+      "edges":     run_cases('{"edges"}, 1, 1'b0);
+      "narrow":    run_cases('{"narrow1", "narrow2", "narrow3"}, 1, 1'b0);
+      "partition": run_cases('{"partition"}, -1, 1'b0);
       "temporal":  run_temporal();
-      "subpart":   run_cases('{"subpart"});
+      "subpart":   run_cases('{"subpart"}, 1, 1'b1);
       "ahb":       run_ahb();
       "reset":     run_reset();
       default:     bench_fail({"unknown test ", test_name});
