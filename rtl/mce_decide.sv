@@ -149,6 +149,10 @@ module mce_decide
     end
   end
 
+  // a CU's results are at least two cycles apart, which the registered best relies on
+  results_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(res_valid && result_valid && res_size == result_size));
+
   // Quadrant state
   logic [2:0]  quad;
   logic [2:0]  small_count;
@@ -334,12 +338,16 @@ module mce_decide
           threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, skip_bias};
           zero_candidates[s] <= (expected[s] == 3'd0);
         end
+        // the 32x32 best is needed by a 16x16 decision in the next cycle, the others a cycle later
         if (result_valid && result_commit && result_size == 2'(s)) begin
           best_index[s] <= result_index;
+          if (s != 1) begin
+            best[s] <= result_cost;
+          end
         end
         if (res_valid && res_size == 2'(s)) begin
           received[s] <= received[s] + 3'd1;
-          if (res_commit) begin
+          if (s == 1 && res_commit) begin
             best[s] <= res_cost;
           end
         end
@@ -447,7 +455,7 @@ module mce_decide
         if (result_last[s]) begin
           info_word[s] <= {1'b1, info_skip[s],
             result_commit ? result_index : best_index[s],
-            best[s]};
+            result_commit ? result_cost : best[s]};
         end else begin
           info_word[s] <= {2'b00, 3'd0, 24'hffffff};
         end

@@ -112,6 +112,7 @@ module mce_list
   end
 
   logic begin_ctu;
+  logic [7:0] next_origin4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,6 +131,7 @@ module mce_list
     end
     if (begin_ctu) begin
       last_in_row <= (origin_x4 + 12'd16) >= {1'b0, width4};
+      next_origin4 <= ((origin_x4 + 12'd16) >= {1'b0, width4}) ? 8'd0 : 8'({ctu_x + 7'd1, 2'b00});
     end
   end
 
@@ -793,9 +795,6 @@ module mce_list
   logic [2:0] readahead_step;
   logic [2:0] readahead_capture;
   logic       readahead_return;
-  logic [7:0] next_origin4;
-
-  assign next_origin4 = last_in_row ? 8'd0 : 8'({ctu_x + 7'd1, 2'b00});
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
