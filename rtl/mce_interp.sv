@@ -34,6 +34,11 @@ module mce_interp
   input  logic [6:0]              job_ctu_x,
   input  logic [6:0]              job_ctu_y,
 
+  // results of the cost lanes; the strips left of a candidate stopped early are dropped
+  input  logic                    res_valid = 1'b0,
+  input  logic [1:0]              res_size = 2'd0,
+  input  logic                    res_abandoned = 1'b0,
+
   // reference channel 0
   output logic                    ref0_req_valid,
   input  logic                    ref0_req_ready,
@@ -71,6 +76,7 @@ module mce_interp
   localparam int OUTSTANDING = 64;
 
   typedef struct packed {
+    logic [3:0]       candidate;
     logic [1:0]       size;
     logic [2:0]       merge_idx;
     logic             first_strip;
@@ -91,6 +97,26 @@ module mce_interp
     return 7'd16 << size;
   endfunction
 
+  // Count of one size; size 3 does not occur and is counted with size 2
+  function automatic logic [3:0] count_of(input logic [2:0][3:0] counts, input logic [1:0] size);
+    case (size)
+      2'd0: return counts[0];
+      2'd1: return counts[1];
+      default: return counts[2];
+    endcase
+  endfunction
+
+  // A strip of the last candidate of its size that was stopped early is dropped. Strips of earlier
+  // stopped candidates have all left by then, because strips run in order.
+  function automatic logic dropped(input strip_t entry, input logic [2:0] stopped,
+                                   input logic [2:0][3:0] stopped_candidate);
+    case (entry.size)
+      2'd0: return stopped[0] && entry.candidate == stopped_candidate[0];
+      2'd1: return stopped[1] && entry.candidate == stopped_candidate[1];
+      default: return stopped[2] && entry.candidate == stopped_candidate[2];
+    endcase
+  endfunction
+
   // Strip queue. A job is registered as received and enters the queue a cycle later with its
   // positions worked out, which keeps the arithmetic off the job port.
   strip_t     strips [DEPTH];
@@ -101,6 +127,7 @@ module mce_interp
   strip_t     incoming;
 
   logic                  staged;
+  logic [3:0]            staged_candidate;
   logic [1:0]            staged_size;
   logic [1:0]            staged_cu_x;
   logic [1:0]            staged_cu_y;
@@ -135,8 +162,48 @@ module mce_interp
     end
   end
 
+  // Candidates are numbered per size as their first strips arrive, and results, one per candidate
+  // and in order within a size, are counted the same way, so a result names its candidate
+  logic [2:0][3:0] next_candidate;
+  logic [2:0][3:0] resolved;
+  logic [2:0]      stopped;
+  logic [2:0][3:0] stopped_candidate;
+  logic [2:0]      stopped_next;
+  logic [2:0][3:0] stopped_candidate_next;
+
+  always_comb begin
+    stopped_next = stopped;
+    stopped_candidate_next = stopped_candidate;
+    for (int z = 0; z < 3; z++)
+      if (res_valid && res_abandoned && (res_size == 2'(z) || (z == 2 && res_size == 2'd3))) begin
+        stopped_next[z] = 1'b1;
+        stopped_candidate_next[z] = resolved[z];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_candidate <= '0;
+      resolved <= '0;
+      stopped <= '0;
+    end else begin
+      for (int z = 0; z < 3; z++) begin
+        if (accept && job_first_strip && (job_size == 2'(z) || (z == 2 && job_size == 2'd3)))
+          next_candidate[z] <= next_candidate[z] + 4'd1;
+        if (res_valid && (res_size == 2'(z) || (z == 2 && res_size == 2'd3)))
+          resolved[z] <= resolved[z] + 4'd1;
+      end
+      stopped <= stopped_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stopped_candidate <= stopped_candidate_next;
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
+      staged_candidate <= count_of(next_candidate, job_size) - 4'(!job_first_strip);
       staged_size <= job_size;
       staged_cu_x <= job_cu_x;
       staged_cu_y <= job_cu_y;
@@ -162,6 +229,7 @@ module mce_interp
     ctu_left = 14'({staged_ctu_x, 6'd0}) + 14'(x_in_ctu);
     cu_top = 14'({staged_ctu_y, 6'd0}) + 14'({staged_cu_y, 4'd0});
 
+    incoming.candidate = staged_candidate;
     incoming.size = staged_size;
     incoming.merge_idx = staged_merge_idx;
     incoming.first_strip = staged_first_strip;
@@ -186,6 +254,28 @@ module mce_interp
   always_ff @(posedge clk) begin
     if (staged)
       strips[tail[1:0]] <= incoming;
+  end
+
+  // Which queue entries are dropped, kept in registers so the bank and step decisions read one bit
+  logic [DEPTH-1:0] slot_dropped;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++)
+      slot_dropped[e] <= dropped((staged && tail[1:0] == 2'(e)) ? incoming : strips[e], stopped_next,
+                                 stopped_candidate_next);
+  end
+
+  // Lists of a dropped strip that a generator passed over before asking for any row: no row comes
+  logic [DEPTH-1:0][1:0] passed;
+  logic [1:0]            pass_over;
+  logic [1:0][1:0]       pass_slot;
+
+  always_ff @(posedge clk) begin
+    if (staged)
+      passed[tail[1:0]] <= '0;
+    for (int l = 0; l < 2; l++)
+      if (pass_over[l])
+        passed[pass_slot[l]][l] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -243,16 +333,18 @@ module mce_interp
   end
 
   // A bank takes a row while the strip that owns it still needs rows and fewer than eight of its rows
-  // wait for the vertical filter. This is worked out a cycle ahead, so a row leaves the response
-  // register on a registered decision.
+  // wait for the vertical filter; a dropped strip takes its rows as they come. This is worked out a
+  // cycle ahead, so a row leaves the response register on a registered decision.
   always_comb begin
     for (int l = 0; l < 2; l++)
       for (int b = 0; b < 2; b++) begin
         strip_t entry;
         entry = strips[owner_next[l][b][1:0]];
-        bank_rows[l][b] = entry.uses[l] ? rows_of(entry.size) + 7'd7 : 7'd0;
+        bank_rows[l][b] = (entry.uses[l] && !passed[owner_next[l][b][1:0]][l]) ? rows_of(entry.size) + 7'd7
+                                                                                : 7'd0;
         writable_next[l][b] = written_next[l][b] < bank_rows[l][b]
-                              && written_next[l][b] <= steps_read_next[l][b] + 7'd7;
+                              && (slot_dropped[owner_next[l][b][1:0]]
+                                  || written_next[l][b] <= steps_read_next[l][b] + 7'd7);
       end
   end
 
@@ -310,6 +402,7 @@ module mce_interp
     strip_t     a_strip;
     strip_t     b_strip;
     logic       a_present;
+    logic       a_skip;
     logic       b_present;
     logic       a_can;
     logic       b_can;
@@ -340,8 +433,12 @@ module mce_interp
     assign a_present = (tail - a_seq) != 3'd0;
     assign b_present = (tail - a_seq) > 3'd1;
     assign a_rows = rows_of(a_strip.size) + 7'd7;
-    assign a_can = a_present && a_strip.uses[l];
-    assign b_can = a_can && b_present && b_strip.uses[l] && a_row >= 7'd8 && b_row < 4'd8;
+    assign a_skip = a_present && (!a_strip.uses[l] || (a_row == 7'd0 && slot_dropped[a_seq[1:0]]));
+    assign a_can = a_present && !a_skip;
+    assign b_can = a_can && b_present && b_strip.uses[l] && !slot_dropped[b_seq[1:0]] && a_row >= 7'd8
+                   && b_row < 4'd8;
+    assign pass_over[l] = a_skip && a_strip.uses[l];
+    assign pass_slot[l] = a_seq[1:0];
     assign pick_b = b_can && turn_b;
 
     // Past its first eight rows, a strip more than one strip ahead of the vertical filter waits for
@@ -361,7 +458,7 @@ module mce_interp
         a_row <= '0;
         b_row <= '0;
         turn_b <= 1'b0;
-      end else if (a_present && !a_strip.uses[l]) begin
+      end else if (a_skip) begin
         a_seq <= a_seq + 3'd1;
       end else if (issue) begin
         turn_b <= b_can && !turn_b;
@@ -500,18 +597,30 @@ module mce_interp
   end
 
   // Vertical stepper: list 0 and list 1 of each row in turn, the list an uni-predicted strip lacks
-  // passing in one cycle.
+  // passing in one cycle. A dropped strip takes no more steps and is released once the rows asked for
+  // have been written.
   logic [6:0] step;
   logic [5:0] step_row;
   logic [6:0] current_rows;
+  logic       current_dropped;
+  logic [1:0] current_written;
 
   assign current_rows = rows_of(current.size);
+  assign current_dropped = slot_dropped[head[1:0]];
   assign step_list = step[0];
   assign step_row = step[6:1];
   assign step_uses = current.uses[step_list];
-  assign step_take = count != 3'd0
+  assign step_take = count != 3'd0 && !current_dropped
                      && (!step_uses || written[step_list][head[0]] == 7'(step_row) + 7'd8);
-  assign release_strip = step_take && step == 7'({current_rows, 1'b0} - 8'd1);
+
+  always_comb begin
+    for (int l = 0; l < 2; l++)
+      current_written[l] = !current.uses[l] || passed[head[1:0]][l]
+                           || written[l][head[0]] == current_rows + 7'd7;
+  end
+
+  assign release_strip = (step_take && step == 7'({current_rows, 1'b0} - 8'd1))
+                         || (count != 3'd0 && current_dropped && current_written == 2'b11);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -544,7 +653,7 @@ module mce_interp
   // a bank is released only once all its rows have been written
   for (genvar l = 0; l < 2; l++) begin : g_checks
     released_when_written : assert property (@(posedge clk) disable iff (!reset_n)
-      !(release_strip && current.uses[l] && written[l][head[0]] != current_rows + 7'd7));
+      !(release_strip && !current_written[l]));
   end
 
   // Column clock, on while strips are queued or rows are in the columns

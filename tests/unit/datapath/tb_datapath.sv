@@ -80,6 +80,7 @@ module tb_datapath #(
     .job_last_strip (job_last_strip), .job_first_candidate (job_first_candidate),
     .job_merge_idx (job_merge_idx), .job_motion (job_motion),
     .job_ctu_x (7'(CTU_X)), .job_ctu_y (7'(CTU_Y)),
+    .res_valid (res_valid), .res_size (res_size), .res_abandoned (res_abandoned),
     .ref0_req_valid (req_valid[0]), .ref0_req_ready (req_ready[0]), .ref0_req_x (req_x[0]),
     .ref0_req_y (req_y[0]), .ref0_req_ref (req_ref[0]), .ref0_rsp_valid (rsp_valid[0]),
     .ref0_rsp_ready (rsp_ready[0]), .ref0_rsp_data (rsp_data[0]),
@@ -220,6 +221,10 @@ module tb_datapath #(
   } job_t;
 
   // One queue each per size; arrays of queues are avoided for the simulators' sake
+  // with early termination, the source is the prediction of the 64x64 CU's first candidate, so that
+  // the CU's other candidates stop after a row or two
+  motion_t matching;
+
   job_t    jobs_16 [$];
   job_t    jobs_32 [$];
   job_t    jobs_64 [$];
@@ -228,6 +233,7 @@ module tb_datapath #(
   result_t expected_32 [$];
   result_t expected_64 [$];
   int      strips_total = 0;
+  int      rows_total = 0;
 
   function automatic int jobs_left(input int size);
     case (size)
@@ -283,7 +289,7 @@ module tb_datapath #(
       int bin_count;
       bit stopped;
       result_t r;
-      m = random_motion(all_bi);
+      m = (size == 2 && index == 0 && et) ? matching : random_motion(all_bi);
       bin_count = index + 1 < 4 ? index + 1 : 4;
       cost = (lambda * bin_count + 8) >> 4;
       stopped = 1'b0;
@@ -304,6 +310,7 @@ module tb_datapath #(
           default: jobs_64.push_back(job);
         endcase
         strips_total++;
+        rows_total += width;
         for (int row = 0; row < width && !stopped; row++) begin
           for (int c = 0; c < COLUMNS && strip * COLUMNS + c < width; c++) begin
             int x;
@@ -400,11 +407,17 @@ module tb_datapath #(
   int abandoned_seen = 0;
   int committed_seen = 0;
 
+  // candidates stopped early, whose later strips are not sent, as the control does
+  bit stopped_candidate [3][8];
+  int strips_not_sent = 0;
+
   always @(posedge clk) begin
     if (reset_n && res_valid) begin
       result_t r;
       results_seen++;
       abandoned_seen += int'(res_abandoned);
+      if (res_abandoned)
+        stopped_candidate[res_size][res_merge_idx] = 1'b1;
       committed_seen += int'(res_commit);
       if (results_left(int'(res_size)) == 0) begin
         errors++;
@@ -440,9 +453,10 @@ module tb_datapath #(
     cfg.lambda = et ? 16'($urandom_range(0, 4000)) : 16'd360;
     cfg.et_enable = et;
 
+    matching = random_motion(all_bi);
     for (int y = 0; y < 64; y++)
       for (int x = 0; x < 64; x++)
-        source[y][x] = 8'($urandom_range(0, 255));
+        source[y][x] = et ? 8'(predicted(matching, CTU_X * 64 + x, CTU_Y * 64 + y)) : 8'($urandom_range(0, 255));
 
     // the first quadrant's 16x16 and 32x32 CUs and the 64x64 CU
     candidates = 5;
@@ -482,6 +496,13 @@ module tb_datapath #(
     // jobs back to back
     foreach (jobs[j]) begin
       @(negedge clk);
+      if (jobs[j].first_strip) begin
+        stopped_candidate[jobs[j].size][jobs[j].merge_idx] = 1'b0;
+      end else if (stopped_candidate[jobs[j].size][jobs[j].merge_idx]) begin
+        strips_not_sent++;
+        job_valid = 1'b0;
+        continue;
+      end
       job_valid = 1'b1;
       {job_size, job_cu_x, job_cu_y, job_strip, job_first_strip, job_last_strip, job_first_candidate,
        job_merge_idx, job_motion} = jobs[j];
@@ -498,11 +519,16 @@ module tb_datapath #(
     end
     repeat (10) @(posedge clk);
 
-    $display("FIGURE strips %0d rows %0d cycles_first_to_last_row %0d (two a row: %0d)",
-             strips_total, rows_seen, last_row_cycle - first_row_cycle + 1, 2 * rows_seen);
+    $display("FIGURE strips %0d rows %0d of %0d, %0d strips not sent, cycles_first_to_last_row %0d (two a row: %0d)",
+             strips_total, rows_seen, rows_total, strips_not_sent, last_row_cycle - first_row_cycle + 1,
+             2 * rows_seen);
     if (results_left(0) + results_left(1) + results_left(2) != 0) begin
       errors++;
       $display("ERROR %0d results missing", results_left(0) + results_left(1) + results_left(2));
+    end
+    if (abandoned_seen > 0 && rows_seen >= rows_total) begin
+      errors++;
+      $display("ERROR every row ran although %0d candidates stopped early", abandoned_seen);
     end
     if (!et && !stall && last_row_cycle - first_row_cycle + 1 != 2 * rows_seen - 1) begin
       errors++;
