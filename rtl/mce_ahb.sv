@@ -3,7 +3,8 @@
 // A write, an AHB reset or a core reset marks the configuration, and the hclk side copies the
 // registers into a holding register when no transfer is in flight and toggles a request. The core
 // side loads the holding register into its pending register on the synchronized toggle, and the
-// scheduler makes it active at a CTU start. Status comes back with the same toggle handshake.
+// scheduler makes it active at a CTU start. Status comes back in two buffers, which the core fills
+// in turn and STATUS reads behind a synchronized pointer.
 module mce_ahb (
   // AHB-Lite slave
   input  logic                 hclk,
@@ -45,17 +46,34 @@ module mce_ahb (
   localparam logic [3:0] REG_MAP_L0_HI = 4'd10;
   localparam logic [3:0] REG_MAP_L1_LO = 4'd11;
   localparam logic [3:0] REG_MAP_L1_HI = 4'd12;
+  localparam logic [3:0] PHASE_ERROR   = 4'd13;
+  localparam logic [3:0] PHASE_IDLE    = 4'd14;
   localparam logic [3:0] REG_STATUS    = 4'd15;
 
   localparam logic [23:0] MAP_IDENTITY = 24'o76543210;
+
+  // The snapshot carries the picture size in 16-pixel units, since pictures are multiples of 16.
+  typedef struct packed {
+    logic [5:0]  ctrl;
+    logic [15:0] lambda;
+    logic [15:0] skip_bias;
+    logic [8:0]  pic_width16;
+    logic [8:0]  pic_height16;
+    logic [2:0]  num_ref_l0_minus1;
+    logic [2:0]  num_ref_l1_minus1;
+    logic [63:0] poc_l0;
+    logic [63:0] poc_l1;
+    logic [47:0] map_l0;
+    logic [47:0] map_l1;
+  } snapshot_t;
 
   // flops that the other side reads
   logic    request_q;
   logic    ack_q;
   logic    pending_q;
   logic    status_request_q;
-  config_t config_hold_q;
-  status_t status_hold_q;
+  snapshot_t config_hold_q;
+  status_t status_hold_q [2];
 
   // ---------------------------------------------------------------------------------------------
   // hclk side
@@ -89,7 +107,6 @@ module mce_ahb (
 
   logic access;
   logic access_error;
-  logic access_read;
   logic access_write;
 
   assign access       = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -97,36 +114,36 @@ module mce_ahb (
                                   | (ahb_haddr[1:0] != 2'b00)
                                   | (ahb_hsize != 3'b010)
                                   | (ahb_hwrite & (address_index == REG_STATUS)));
-  assign access_read  = access & ~access_error & ~ahb_hwrite;
   assign access_write = access & ~access_error & ahb_hwrite;
 
-  // data phase
+  // Data phase: the register index of the transfer, or an idle or error code. An error holds its
+  // code through both of its cycles, and hresp is that code.
   logic       write_phase_q;
-  logic [3:0] write_index_q;
+  logic [3:0] phase_index_q;
   logic       hreadyout_q;
-  logic       hresp_q;
 
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       write_phase_q <= 1'b0;
+      phase_index_q <= PHASE_IDLE;
       hreadyout_q   <= 1'b1;
-      hresp_q       <= 1'b0;
     end else begin
       write_phase_q <= access_write;
       hreadyout_q   <= ~access_error;
-      hresp_q       <= access_error | ~hreadyout_q;
+      if (!hreadyout_q || access_error)
+        phase_index_q <= PHASE_ERROR;
+      else if (access)
+        phase_index_q <= address_index;
+      else
+        phase_index_q <= PHASE_IDLE;
     end
-  end
-
-  always_ff @(posedge hclk) begin
-    write_index_q <= address_index;
   end
 
   logic [12:0] write_enable;
 
   always_comb begin
     for (int i = 0; i < 13; i++)
-      write_enable[i] = write_phase_q & (write_index_q == 4'(i));
+      write_enable[i] = write_phase_q & (phase_index_q == 4'(i));
   end
 
   // registers, with the value they take at this edge
@@ -221,11 +238,13 @@ module mce_ahb (
 
   assign core_in_reset = ~core_reset_n_hclk;
 
-  // status receiver
+  // Status receiver. The core keeps two status buffers and points at the newer one; STATUS reads
+  // the buffer named by status_ack_q, which the core leaves alone until the acknowledge has moved
+  // away from it.
   logic    status_request_hclk;
-  logic    status_seen_q;
   logic    status_ack_q;
-  status_t status_q;
+  logic    status_fresh_q;
+  status_t status_now;
 
   mce_sync u_status_request_to_hclk (
     .clk (hclk),
@@ -234,18 +253,19 @@ module mce_ahb (
   );
 
   always_ff @(posedge hclk) begin
-    status_seen_q <= status_request_hclk;
-    status_ack_q  <= status_seen_q;
+    status_ack_q <= status_request_hclk;
   end
 
-  // Cleared for as long as the core is seen in reset, so that a transfer started before the reset
-  // cannot leave a stale count behind.
+  // STATUS reads 0 until a buffer arrives after either reset, so that a buffer sent before a core
+  // reset cannot leave a stale count behind.
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn || core_in_reset)
-      status_q <= '0;
-    else if (status_request_hclk != status_seen_q)
-      status_q <= status_hold_q;
+      status_fresh_q <= 1'b0;
+    else if (status_request_hclk != status_ack_q)
+      status_fresh_q <= 1'b1;
   end
+
+  assign status_now = status_fresh_q ? status_hold_q[status_ack_q] : '0;
 
   // configuration sender
   logic    ack_hclk;
@@ -253,7 +273,7 @@ module mce_ahb (
   logic    ahb_reset_n_q;
   logic    in_flight;
   logic    send;
-  config_t config_now;
+  snapshot_t config_now;
 
   mce_sync u_ack_to_hclk (
     .clk (hclk),
@@ -261,16 +281,11 @@ module mce_ahb (
     .q   (ack_hclk)
   );
 
-  assign config_now.run               = ctrl_q[0];
-  assign config_now.et_enable         = ctrl_q[1];
-  assign config_now.tmvp_enable       = ctrl_q[2];
-  assign config_now.slice_b           = ctrl_q[3];
-  assign config_now.col_from_l0       = ctrl_q[4];
-  assign config_now.no_backward       = ctrl_q[5];
+  assign config_now.ctrl              = ctrl_q;
   assign config_now.lambda            = lambda_q;
   assign config_now.skip_bias         = skip_bias_q;
-  assign config_now.pic_width         = pic_width_q;
-  assign config_now.pic_height        = pic_height_q;
+  assign config_now.pic_width16       = pic_width_q[12:4];
+  assign config_now.pic_height16      = pic_height_q[12:4];
   assign config_now.num_ref_l0_minus1 = num_ref_l0_q;
   assign config_now.num_ref_l1_minus1 = num_ref_l1_q;
   assign config_now.poc_l0            = {poc_q[1], poc_q[0]};
@@ -311,46 +326,41 @@ module mce_ahb (
       config_hold_q <= config_now;
   end
 
-  // read data, with a write of this edge forwarded
+  // Read data comes from the registers in the data phase, so a write of the previous data phase is
+  // already in them.
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
-    case (address_index)
-      REG_CTRL:      read_value[5:0]   = ctrl_d;
-      REG_LAMBDA:    read_value[15:0]  = lambda_d;
-      REG_SKIP_BIAS: read_value[15:0]  = skip_bias_d;
-      REG_PIC_SIZE:  read_value        = {3'b000, pic_height_d, 3'b000, pic_width_d};
-      REG_NUM_REF:   read_value[6:0]   = {num_ref_l1_d, 1'b0, num_ref_l0_d};
-      REG_POC_L0_LO: read_value        = poc_d[0];
-      REG_POC_L0_HI: read_value        = poc_d[1];
-      REG_POC_L1_LO: read_value        = poc_d[2];
-      REG_POC_L1_HI: read_value        = poc_d[3];
-      REG_MAP_L0_LO: read_value        = map_unpack(map_d[0]);
-      REG_MAP_L0_HI: read_value        = map_unpack(map_d[1]);
-      REG_MAP_L1_LO: read_value        = map_unpack(map_d[2]);
-      REG_MAP_L1_HI: read_value        = map_unpack(map_d[3]);
-      default: begin
-        read_value[15:0] = status_q.ctu_count;
-        read_value[16]   = status_q.busy;
-        read_value[17]   = ~core_in_reset & (marked_q | in_flight | core_pending_hclk);
-        read_value[18]   = core_in_reset;
-      end
-    endcase
-  end
-
-  logic [31:0] hrdata_q;
-
-  always_ff @(posedge hclk) begin
-    if (!ahb_hresetn)
-      hrdata_q <= '0;
-    else
-      hrdata_q <= access_read ? read_value : 32'h0;
+    if (!write_phase_q) begin
+      case (phase_index_q)
+        REG_CTRL:      read_value[5:0]  = ctrl_q;
+        REG_LAMBDA:    read_value[15:0] = lambda_q;
+        REG_SKIP_BIAS: read_value[15:0] = skip_bias_q;
+        REG_PIC_SIZE:  read_value       = {3'b000, pic_height_q, 3'b000, pic_width_q};
+        REG_NUM_REF:   read_value[6:0]  = {num_ref_l1_q, 1'b0, num_ref_l0_q};
+        REG_POC_L0_LO: read_value       = poc_q[0];
+        REG_POC_L0_HI: read_value       = poc_q[1];
+        REG_POC_L1_LO: read_value       = poc_q[2];
+        REG_POC_L1_HI: read_value       = poc_q[3];
+        REG_MAP_L0_LO: read_value       = map_unpack(map_q[0]);
+        REG_MAP_L0_HI: read_value       = map_unpack(map_q[1]);
+        REG_MAP_L1_LO: read_value       = map_unpack(map_q[2]);
+        REG_MAP_L1_HI: read_value       = map_unpack(map_q[3]);
+        REG_STATUS: begin
+          read_value[15:0] = status_now.ctu_count;
+          read_value[16]   = status_now.busy;
+          read_value[17]   = ~core_in_reset & (marked_q | in_flight | core_pending_hclk);
+          read_value[18]   = core_in_reset;
+        end
+        default: ;
+      endcase
+    end
   end
 
   assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp     = hresp_q;
-  assign ahb_hrdata    = hrdata_q;
+  assign ahb_hresp     = phase_index_q == PHASE_ERROR;
+  assign ahb_hrdata    = read_value;
 
   // ---------------------------------------------------------------------------------------------
   // core_clk side
@@ -373,8 +383,8 @@ module mce_ahb (
   logic    capture;
   logic    take;
   logic    valid_q;
-  config_t pending_config_q;
-  config_t active_config_q;
+  snapshot_t pending_config_q;
+  snapshot_t active_config_q;
 
   mce_sync u_request_to_core (
     .clk (core_clk),
@@ -412,7 +422,23 @@ module mce_ahb (
     end
   end
 
-  assign cfg         = active_config_q;
+  assign cfg.run               = active_config_q.ctrl[0];
+  assign cfg.et_enable         = active_config_q.ctrl[1];
+  assign cfg.tmvp_enable       = active_config_q.ctrl[2];
+  assign cfg.slice_b           = active_config_q.ctrl[3];
+  assign cfg.col_from_l0       = active_config_q.ctrl[4];
+  assign cfg.no_backward       = active_config_q.ctrl[5];
+  assign cfg.lambda            = active_config_q.lambda;
+  assign cfg.skip_bias         = active_config_q.skip_bias;
+  assign cfg.pic_width         = {active_config_q.pic_width16, 4'h0};
+  assign cfg.pic_height        = {active_config_q.pic_height16, 4'h0};
+  assign cfg.num_ref_l0_minus1 = active_config_q.num_ref_l0_minus1;
+  assign cfg.num_ref_l1_minus1 = active_config_q.num_ref_l1_minus1;
+  assign cfg.poc_l0            = active_config_q.poc_l0;
+  assign cfg.poc_l1            = active_config_q.poc_l1;
+  assign cfg.map_l0            = active_config_q.map_l0;
+  assign cfg.map_l1            = active_config_q.map_l1;
+
   assign cfg_valid   = valid_q;
   assign cfg_pending = pending_q;
 
@@ -425,8 +451,9 @@ module mce_ahb (
     .q   (status_ack_core)
   );
 
-  // The status toggle clears while the AHB side is seen in reset, which only drops status that
-  // STATUS clears anyway.
+  // Once hclk reads the buffer that status_request_q names, the other one is free, and the core
+  // writes it and points at it. The pointer clears while the AHB side is seen in reset, which gives
+  // it a known value from power-up on.
   logic status_send;
 
   assign status_send = core_reset_n & ~ahb_in_reset & (status_request_q == status_ack_core);
@@ -440,7 +467,7 @@ module mce_ahb (
 
   always_ff @(posedge core_clk) begin
     if (status_send)
-      status_hold_q <= status;
+      status_hold_q[~status_request_q] <= status;
   end
 
   // pending snapshot seen on hclk; it rises a cycle ahead of the acknowledge

@@ -93,8 +93,9 @@ module ahb_tb;
     c.no_backward       = model[0][5];
     c.lambda            = model[1][15:0];
     c.skip_bias         = model[2][15:0];
-    c.pic_width         = model[3][12:0];
-    c.pic_height        = model[3][28:16];
+    // the snapshot carries the picture size in 16-pixel units
+    c.pic_width         = {model[3][12:4], 4'h0};
+    c.pic_height        = {model[3][28:20], 4'h0};
     c.num_ref_l0_minus1 = model[4][2:0];
     c.num_ref_l1_minus1 = model[4][6:4];
     c.poc_l0            = {model[6], model[5]};
