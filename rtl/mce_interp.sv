@@ -1,12 +1,11 @@
 // Interpolation: reference requests, response registers and the column array.
 //
-// Each job is one strip of one candidate. It is held in a small queue from which two request
-// generators, one per reference channel, ask for rows y-3 to y+H+3 of the strip, and the vertical
-// stepper later reads the same entry. The column banks are ping-pong by strip parity: once a strip has
-// its first eight rows, the generator interleaves its remaining rows with the first eight rows of the
-// next strip, so the next strip's bank is full when the vertical filter finishes the current one.
-// The bank counters here mirror the banks inside the columns, so a row is passed to the columns only
-// when its bank can take it, and a vertical step is taken only when its eight rows are in place.
+// Each job is one strip of one candidate and waits in a small queue, from which one request generator
+// per reference channel asks for rows y-3 to y+H+3 and the vertical stepper later steps through the
+// strip. The column banks alternate by strip parity, and the generators interleave a strip's later rows
+// with the next strip's first eight, so the next bank is full when the vertical filter finishes the
+// current strip. Counters here mirror the banks inside the columns, so a row enters the columns only
+// when its bank can take it and a step is taken only when its eight rows are in place.
 module mce_interp
   import mce_pkg::*;
 #(
@@ -163,7 +162,9 @@ module mce_interp
   end
 
   // Candidates are numbered per size as their first strips arrive, and results, one per candidate
-  // and in order within a size, are counted the same way, so a result names its candidate
+  // and in order within a size, are counted the same way, so a result names its candidate. The
+  // numbers wrap at 16, so a stopped candidate is forgotten eight candidates later, long after its
+  // last strip has left and long before its number comes back.
   logic [2:0][3:0] next_candidate;
   logic [2:0][3:0] resolved;
   logic [2:0]      stopped;
@@ -174,11 +175,15 @@ module mce_interp
   always_comb begin
     stopped_next = stopped;
     stopped_candidate_next = stopped_candidate;
-    for (int z = 0; z < 3; z++)
+    for (int z = 0; z < 3; z++) begin
+      if (accept && job_first_strip && (job_size == 2'(z) || (z == 2 && job_size == 2'd3))
+          && next_candidate[z] == stopped_candidate[z] + 4'd8)
+        stopped_next[z] = 1'b0;
       if (res_valid && res_abandoned && (res_size == 2'(z) || (z == 2 && res_size == 2'd3))) begin
         stopped_next[z] = 1'b1;
         stopped_candidate_next[z] = resolved[z];
       end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -48,6 +48,7 @@ case "${1:-all}" in
     check $out/datapath_bi.log datapath/sim +bi +seed=$seed
     check $out/datapath_uni.log datapath/sim +seed=$seed
     check $out/datapath_mixed.log datapath/sim +et +stall +seed=$seed
+    check $out/datapath_wrap.log datapath/sim +wrap +seed=$seed
     ;;
 esac
 # 12 columns: strips that cross a source word and a narrower last strip

@@ -18,10 +18,13 @@ module tb_datapath #(
   logic reset_n = 1'b0;
   always #1 clk = ~clk;
 
-  // settings from plusargs: +bi (every candidate bi-predicted), +et, +stall (cache stalls)
+  // settings from plusargs: +bi (every candidate bi-predicted), +et, +stall (cache stalls), +wrap (one
+  // 16x16 CU whose candidates stop early, then 35 candidates that do not, past the wrap of the
+  // candidate numbers)
   bit all_bi;
   bit et;
   bit stall;
+  bit wrap;
   int seed;
 
   config_t cfg;
@@ -224,6 +227,8 @@ module tb_datapath #(
   // with early termination, the source is the prediction of the 64x64 CU's first candidate, so that
   // the CU's other candidates stop after a row or two
   motion_t matching;
+  motion_t cu_motion;
+  bit      cu_same;
 
   job_t    jobs_16 [$];
   job_t    jobs_32 [$];
@@ -289,7 +294,12 @@ module tb_datapath #(
       int bin_count;
       bit stopped;
       result_t r;
-      m = (size == 2 && index == 0 && et) ? matching : random_motion(all_bi);
+      if (cu_same)
+        m = cu_motion;
+      else if (size == 2 && index == 0 && et)
+        m = matching;
+      else
+        m = random_motion(all_bi);
       bin_count = index + 1 < 4 ? index + 1 : 4;
       cost = (lambda * bin_count + 8) >> 4;
       stopped = 1'b0;
@@ -443,27 +453,42 @@ module tb_datapath #(
   initial begin
     int candidates;
     all_bi = $test$plusargs("bi");
-    et = $test$plusargs("et");
+    wrap = $test$plusargs("wrap");
+    et = $test$plusargs("et") || wrap;
     stall = $test$plusargs("stall");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
 
     cfg = '0;
-    cfg.lambda = et ? 16'($urandom_range(0, 4000)) : 16'd360;
+    cfg.lambda = wrap ? 16'd0 : (et ? 16'($urandom_range(0, 4000)) : 16'd360);
     cfg.et_enable = et;
 
     matching = random_motion(all_bi);
     for (int y = 0; y < 64; y++)
       for (int x = 0; x < 64; x++)
-        source[y][x] = et ? 8'(predicted(matching, CTU_X * 64 + x, CTU_Y * 64 + y)) : 8'($urandom_range(0, 255));
+        if ((et && !wrap) || (wrap && x < 16 && y < 16))
+          source[y][x] = 8'(predicted(matching, CTU_X * 64 + x, CTU_Y * 64 + y));
+        else
+          source[y][x] = 8'($urandom_range(0, 255));
 
-    // the first quadrant's 16x16 and 32x32 CUs and the 64x64 CU
     candidates = 5;
-    for (int cu = 0; cu < 4; cu++)
-      add_cu(0, cu % 2, cu / 2, candidates);
-    add_cu(1, 0, 0, candidates);
-    add_cu(2, 0, 0, candidates);
+    cu_same = 1'b0;
+    if (wrap) begin
+      // eight 16x16 CUs, each with one motion for all its candidates
+      for (int cu = 0; cu < 8; cu++) begin
+        cu_same = 1'b1;
+        cu_motion = cu == 0 ? matching : random_motion(all_bi);
+        add_cu(0, (cu % 2) + 2 * (cu / 4), (cu / 2) % 2, candidates);
+      end
+      cu_same = 1'b0;
+    end else begin
+      // the first quadrant's 16x16 and 32x32 CUs and the 64x64 CU
+      for (int cu = 0; cu < 4; cu++)
+        add_cu(0, cu % 2, cu / 2, candidates);
+      add_cu(1, 0, 0, candidates);
+      add_cu(2, 0, 0, candidates);
+    end
 
     // strips of the three sizes interleaved, each size in order
     while (jobs_left(0) + jobs_left(1) + jobs_left(2) > 0) begin
