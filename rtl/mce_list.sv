@@ -84,7 +84,6 @@ module mce_list
   logic [10:0] height4;
   logic [11:0] origin_x4;
   logic [11:0] origin_y4;
-  logic        last_in_row;
 
   assign width4 = cfg.pic_width[12:2];
   assign height4 = cfg.pic_height[12:2];
@@ -130,7 +129,6 @@ module mce_list
       exists64 <= exists64_next;
     end
     if (begin_ctu) begin
-      last_in_row <= (origin_x4 + 12'd16) >= {1'b0, width4};
       next_origin4 <= ((origin_x4 + 12'd16) >= {1'b0, width4}) ? 8'd0 : 8'({ctu_x + 7'd1, 2'b00});
     end
   end
@@ -946,23 +944,36 @@ module mce_list
     .rdata (above_rdata[3])
   );
 
-  // Left-column and above registers
+  // Left-column and above registers. Forwarding only happens for the last CTU of a row in a
+  // picture one or two CTUs wide, where the next CTU's above words come from this CTU.
   logic [3:0] forward_index;
   logic       forward_hit;
+  logic       forward_first;
+  logic       forward_second;
+
+  always_ff @(posedge clk) begin
+    if (begin_ctu) begin
+      forward_first <= ((origin_x4 + 12'd16) >= {1'b0, width4}) && (ctu_x == 7'd0);
+      forward_second <= ((origin_x4 + 12'd16) >= {1'b0, width4}) && (ctu_x == 7'd1);
+    end
+  end
 
   always_comb begin
     forward_hit = 1'b0;
     forward_index = '0;
-    if (return_to_above && last_in_row) begin
-      case (return_global)
-        10'd3: begin forward_hit = 1'b1; forward_index = 4'd1; end
-        10'd4: begin forward_hit = 1'b1; forward_index = 4'd2; end
-        10'd7: begin forward_hit = 1'b1; forward_index = 4'd3; end
-        10'd8: begin forward_hit = 1'b1; forward_index = 4'd4; end
-        10'd11: begin forward_hit = 1'b1; forward_index = 4'd5; end
-        10'd12: begin forward_hit = 1'b1; forward_index = 4'd6; end
-        10'd15: begin forward_hit = 1'b1; forward_index = 4'd7; end
-        10'd16: begin forward_hit = 1'b1; forward_index = 4'd8; end
+    if (return_to_above && forward_second && return_x == 4'd0) begin
+      forward_hit = 1'b1;
+      forward_index = 4'd8;
+    end
+    if (return_to_above && forward_first) begin
+      case (return_x)
+        4'd3: begin forward_hit = 1'b1; forward_index = 4'd1; end
+        4'd4: begin forward_hit = 1'b1; forward_index = 4'd2; end
+        4'd7: begin forward_hit = 1'b1; forward_index = 4'd3; end
+        4'd8: begin forward_hit = 1'b1; forward_index = 4'd4; end
+        4'd11: begin forward_hit = 1'b1; forward_index = 4'd5; end
+        4'd12: begin forward_hit = 1'b1; forward_index = 4'd6; end
+        4'd15: begin forward_hit = 1'b1; forward_index = 4'd7; end
         default: forward_hit = 1'b0;
       endcase
     end

@@ -72,8 +72,8 @@ module mce_list_build
   logic [1:0] size5;
   logic [4:0][2:0] source5;
   logic [2:0] original5;
-  logic [2:0][2:0] first5;
-  logic [2:0][2:0] second5;
+  logic [1:0][2:0] first5;
+  logic [1:0][2:0] second5;
   logic [1:0] combined5;
 
   // words of the set in the first and last stages
@@ -231,30 +231,47 @@ module mce_list_build
     combined4 <= combined;
   end
 
-  // stage 5: the first three combinations that hold, as source pairs
-  logic [11:0][1:0] rank;
-  logic [2:0][2:0]  first_source;
-  logic [2:0][2:0]  second_source;
+  // stage 5: the first two combinations that hold, as source pairs. Two is the most a list
+  // can take: two original candidates give only two combinations, three leave two slots, and
+  // four leave one.
+  logic [11:0]      before_one;
+  logic [11:0]      before_two;
+  logic [1:0][2:0]  first_source;
+  logic [1:0][2:0]  second_source;
   logic [1:0]       combined_count;
 
   always_comb begin
-    logic [1:0] taken;
-    taken = '0;
     for (int k = 0; k < 12; k++) begin
-      rank[k] = taken;
-      if (combined4[k] && taken != 2'd3) begin
-        taken = taken + 2'd1;
+      before_one[k] = 1'b0;
+      before_two[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        before_one[k] = before_one[k] || combined4[j];
+        for (int i = 0; i < j; i++) begin
+          before_two[k] = before_two[k] || (combined4[i] && combined4[j]);
+        end
       end
     end
-    combined_count = taken;
     first_source = '0;
     second_source = '0;
-    for (int r = 0; r < 3; r++) begin
-      for (int k = 0; k < 12; k++) begin
-        if (combined4[k] && rank[k] == 2'(r)) begin
-          first_source[r] = first_source[r] | source4[PAIR_L0[4 * k +: 2]];
-          second_source[r] = second_source[r] | source4[PAIR_L1[4 * k +: 2]];
-        end
+    for (int k = 0; k < 12; k++) begin
+      if (combined4[k] && !before_one[k]) begin
+        first_source[0] = first_source[0] | source4[PAIR_L0[4 * k +: 2]];
+        second_source[0] = second_source[0] | source4[PAIR_L1[4 * k +: 2]];
+      end
+      if (combined4[k] && before_one[k] && !before_two[k]) begin
+        first_source[1] = first_source[1] | source4[PAIR_L0[4 * k +: 2]];
+        second_source[1] = second_source[1] | source4[PAIR_L1[4 * k +: 2]];
+      end
+    end
+    combined_count = 2'd0;
+    for (int k = 0; k < 12; k++) begin
+      if (combined4[k] && !before_one[k]) begin
+        combined_count = 2'd1;
+      end
+    end
+    for (int k = 0; k < 12; k++) begin
+      if (combined4[k] && before_one[k]) begin
+        combined_count = 2'd2;
       end
     end
   end
@@ -302,8 +319,8 @@ module mce_list_build
       first = source5[j];
       second = source5[j];
       if (3'(j) >= original5 && slot_rank < {1'b0, combined5}) begin
-        first = first5[slot_rank[1:0]];
-        second = second5[slot_rank[1:0]];
+        first = first5[slot_rank[0]];
+        second = second5[slot_rank[0]];
       end
       first_word = source_word6[first];
       second_word = source_word6[second];
