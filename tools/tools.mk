@@ -13,5 +13,5 @@ OPENROAD_VIEWER := $(shell command -v openroad)
 # Tool versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
 
-# Equivalence of the last netlist with the RTL: EQUIVALENCE NETLIST OUT_DIR
+# Equivalence of a netlist with the RTL that synthesis read: EQUIVALENCE NETLIST SYNTH_DIR OUT_DIR
 EQUIVALENCE = bash tools/equivalence.sh
