@@ -34,9 +34,9 @@ module mce_interp
   input  logic [6:0]              job_ctu_y,
 
   // results of the cost lanes; the strips left of a candidate stopped early are dropped
-  input  logic                    res_valid = 1'b0,
-  input  logic [1:0]              res_size = 2'd0,
-  input  logic                    res_abandoned = 1'b0,
+  input  logic                    res_valid,
+  input  logic [1:0]              res_size,
+  input  logic                    res_abandoned,
 
   // reference channel 0
   output logic                    ref0_req_valid,
