@@ -272,6 +272,13 @@ module mce_list
     end
   end
 
+  // Write-back sequencer state, declared here for the shared read port
+  logic       final_kept;
+  logic       writeback_active;
+  logic [4:0] writeback_step;
+  logic [3:0] writeback_x;
+  logic [3:0] writeback_y;
+
   // Gather set
   logic [1:0]         phase;
   logic               set_large;
@@ -457,12 +464,7 @@ module mce_list
     issue_target_quad <= issue_quad;
   end
 
-  // Write-back sequencer state, declared here for the shared read port
-  logic       final_kept;
-  logic       writeback_active;
-  logic [4:0] writeback_step;
-  logic [3:0] writeback_x;
-  logic [3:0] writeback_y;
+  // Write-back position
 
   always_comb begin
     if (writeback_step < 5'd16) begin
@@ -571,22 +573,39 @@ module mce_list
   end
 
   // Slots. A decision that arrives while a read is on its way resolves the slot at once,
-  // and the read then leaves the slot alone.
+  // and the read then leaves the slot alone. A decision always concerns the 16x16 CU whose
+  // list is in the registers, and a quadrant close that CU's quadrant, so each slot compares
+  // its block with that CU ahead of time.
+  logic [4:0]    slot_current;
+  logic [4:0]    slot_current_quad;
   logic [4:0]    kept_match;
   logic [4:0]    skip_match;
   logic [4:0]    event_match;
   logic [4:0]    settled;
   motion_t [4:0] resolved_word;
 
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 5; n++) begin
+      if (gather_issue && issue_slot == 3'(n)) begin
+        slot_current[n] <= issue_available && issue_inside && (issue_block == {list_cu_y[0], list_cu_x[0]});
+        slot_current_quad[n] <= issue_available && issue_inside
+          && ({issue_block[3], issue_block[1]} == {list_cu_y[0][1], list_cu_x[0][1]});
+      end else begin
+        slot_current[n] <= slot_inside[n] && slot_static[n] && (slot_block[n] == {list_cu_y[0], list_cu_x[0]});
+        slot_current_quad[n] <= slot_inside[n] && slot_static[n]
+          && ({slot_block[n][3], slot_block[n][1]} == {list_cu_y[0][1], list_cu_x[0][1]});
+      end
+    end
+  end
+
+  decision_of_current_cu : assert property (@(posedge clk) disable iff (!rst_n)
+    !(decided16 && decided16_block != {list_cu_y[0], list_cu_x[0]}));
+
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      logic [1:0] quad;
-      quad = {slot_block[n][3], slot_block[n][1]};
-      kept_match[n] = slot_inside[n] && slot_static[n] && final32 && final32_kept && (final32_quad == quad);
-      skip_match[n] = slot_inside[n] && slot_static[n] && decided16 && decided16_skip
-        && (decided16_block == slot_block[n]);
-      event_match[n] = slot_needs_final[n] ? (final32 && final32_quad == quad)
-                                           : (decided16 && decided16_block == slot_block[n]);
+      kept_match[n] = final32 && final32_kept && slot_current_quad[n];
+      skip_match[n] = decided16 && decided16_skip && slot_current[n];
+      event_match[n] = slot_needs_final[n] ? (final32 && slot_current_quad[n]) : (decided16 && slot_current[n]);
       settled[n] = slot_settled[n] || event_match[n];
       if (kept_match[n]) begin
         resolved_word[n] = best32;

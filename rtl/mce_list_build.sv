@@ -169,21 +169,31 @@ module mce_list_build
     pair2 <= pair;
   end
 
-  // stage 3: packing of spatial and temporal candidates
+  // stage 3: packing of spatial and temporal candidates, by each candidate's rank
   logic [4:0][2:0] source;
   logic [2:0] count;
+  logic [4:0][2:0] rank;
 
   always_comb begin
-    source = '0;
-    count = '0;
     for (int n = 0; n < 5; n++) begin
-      if (spatial2[n]) begin
-        source[count] = 3'(n);
-        count = count + 3'd1;
+      rank[n] = '0;
+      for (int i = 0; i < n; i++) begin
+        rank[n] = rank[n] + {2'b0, spatial2[i]};
       end
     end
-    if (temporal_available[set2] && count < 3'd5) begin
-      source[count] = TEMPORAL;
+    count = rank[4] + {2'b0, spatial2[4]};
+    source = '0;
+    for (int j = 0; j < 5; j++) begin
+      for (int n = 0; n < 5; n++) begin
+        if (spatial2[n] && rank[n] == 3'(j)) begin
+          source[j] = source[j] | 3'(n);
+        end
+      end
+      if (temporal_available[set2] && count == 3'(j)) begin
+        source[j] = TEMPORAL;
+      end
+    end
+    if (temporal_available[set2]) begin
       count = count + 3'd1;
     end
   end
