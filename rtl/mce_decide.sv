@@ -1,7 +1,7 @@
 // Decision writer: skip decision and cost of each CU, quadrant and CTU finalization, and
-// the decision records. A CU is decided by the result of its last evaluated candidate; the
-// quadrant compare is done in that same cycle on both outcomes of the skip compare, so the
-// list builder sees the final motion one cycle after the result. Records are read back
+// the decision records. A CU is decided by the result of its last evaluated candidate. The
+// quadrant compare is made in that same cycle for both outcomes of the skip compare, so
+// the list builder sees the final motion one cycle after the result. Records are read back
 // from the CTU's list store after the final partition, while the next CTU runs.
 module mce_decide
   import mce_pkg::*;

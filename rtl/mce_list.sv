@@ -3,8 +3,8 @@
 // left-column registers, the above-row registers and the in-CTU context (skip motion read
 // back from the list store, incoming motion through the ingest read port). The next 16x16
 // CU is gathered while its predecessor is still being evaluated, and a neighbor that is
-// still being decided is resolved in place when its decision arrives; a 32x32 or 64x64 CU
-// is gathered once its neighbors are final. The six-stage build then puts the list into
+// still being decided is resolved in place when its decision arrives. A 32x32 or 64x64 CU
+// is gathered once its neighbors are final. The six-stage build puts each list into
 // registers for the scheduler, and the list store receives a copy in the background.
 module mce_list
   import mce_pkg::*;
@@ -171,7 +171,7 @@ module mce_list
     end
   end
 
-  // target of each set: size, position in 16-pixel units, quadrant, record index
+  // next 16x16 target and next larger target: size, position in 16-pixel units, quadrant, record index
   logic [1:0]      target_valid;
   logic [1:0][1:0] target_size;
   logic [1:0][1:0] target_x;
@@ -967,24 +967,26 @@ module mce_list
   // picture one or two CTUs wide, where the next CTU's above words come from this CTU.
   logic [3:0] forward_index;
   logic       forward_hit;
+  logic       forward_row;
   logic       forward_first;
   logic       forward_second;
 
   always_ff @(posedge clk) begin
     if (begin_ctu) begin
-      forward_first <= ((origin_x4 + 12'd16) >= {1'b0, width4}) && (ctu_x == 7'd0);
-      forward_second <= ((origin_x4 + 12'd16) >= {1'b0, width4}) && (ctu_x == 7'd1);
+      forward_row <= (origin_x4 + 12'd16) >= {1'b0, width4};
+      forward_first <= (ctu_x == 7'd0);
+      forward_second <= (ctu_x == 7'd1);
     end
   end
 
   always_comb begin
     forward_hit = 1'b0;
     forward_index = '0;
-    if (return_to_above && forward_second && return_x == 4'd0) begin
+    if (return_to_above && forward_row && forward_second && return_x == 4'd0) begin
       forward_hit = 1'b1;
       forward_index = 4'd8;
     end
-    if (return_to_above && forward_first) begin
+    if (return_to_above && forward_row && forward_first) begin
       case (return_x)
         4'd3: begin forward_hit = 1'b1; forward_index = 4'd1; end
         4'd4: begin forward_hit = 1'b1; forward_index = 4'd2; end

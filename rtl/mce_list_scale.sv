@@ -80,6 +80,8 @@ module mce_list_scale (
   logic [1:0]  digit_scale;
   logic [15:0] step_x;
   logic [15:0] step_y;
+  logic [15:0] step_x_q;
+  logic [15:0] step_y_q;
 
   assign digit_scale = scale_magnitude[13:12];
 
@@ -138,8 +140,8 @@ module mce_list_scale (
             tb_magnitude <= tb_abs[7:0];
             mvx_negative <= mvx[13];
             mvy_negative <= mvy[11];
-            mvx_magnitude <= mvx[13] ? 14'(-$signed(mvx)) : mvx;
-            mvy_magnitude <= mvy[11] ? 14'(-$signed({{2{mvy[11]}}, mvy})) : {2'b0, mvy};
+            mvx_magnitude <= mvx;
+            mvy_magnitude <= {{2{mvy[11]}}, mvy};
             out_of_range <= 1'b0;
             scaled <= !(td == tb || td == 8'd0);
             if (td == tb || td == 8'd0) begin
@@ -152,15 +154,18 @@ module mce_list_scale (
           end
         end
 
+        // the vectors arrive raw and become magnitudes here
         LOOKUP: begin
           quotient <= lookup_quotient;
-          mvx_triple <= {2'b0, mvx_magnitude} + {1'b0, mvx_magnitude, 1'b0};
-          mvy_triple <= {2'b0, mvy_magnitude} + {1'b0, mvy_magnitude, 1'b0};
+          mvx_magnitude <= mvx_negative ? 14'(-$signed(mvx_magnitude)) : mvx_magnitude;
+          mvy_magnitude <= mvy_negative ? 14'(-$signed(mvy_magnitude)) : mvy_magnitude;
           state <= TRIPLE;
         end
 
         TRIPLE: begin
           quotient_triple <= {2'b0, quotient} + {1'b0, quotient, 1'b0};
+          mvx_triple <= {2'b0, mvx_magnitude} + {1'b0, mvx_magnitude, 1'b0};
+          mvy_triple <= {2'b0, mvy_magnitude} + {1'b0, mvy_magnitude, 1'b0};
           product_tb <= '0;
           count <= 3'd3;
           state <= MULTIPLY_TB;
@@ -192,14 +197,19 @@ module mce_list_scale (
           end
           product_x <= '0;
           product_y <= '0;
-          count <= 3'd6;
+          count <= 3'd7;
           state <= MULTIPLY_MV;
         end
 
+        // the partial products of a digit are registered a cycle before they are added
         MULTIPLY_MV: begin
-          product_x <= {product_x[24:0], 2'b00} + 27'(step_x);
-          product_y <= {product_y[24:0], 2'b00} + 27'(step_y);
+          step_x_q <= step_x;
+          step_y_q <= step_y;
           scale_magnitude <= {scale_magnitude[11:0], 2'b00};
+          if (count != 3'd7) begin
+            product_x <= {product_x[24:0], 2'b00} + 27'(step_x_q);
+            product_y <= {product_y[24:0], 2'b00} + 27'(step_y_q);
+          end
           count <= count - 3'd1;
           if (count == 3'd0) begin
             state <= FINISH;
