@@ -307,7 +307,8 @@ Neighbor models
 ---------------
 
 The sources send a case's ``mot.hex`` and ``src.hex`` at full rate, with random
-gaps (no new word in 30% of cycles), or paced (word ``k`` not before ``k``
+gaps (no new word in 30% of cycles, and about every 500th word a pause of 100
+to 2,000 cycles), or paced (word ``k`` not before ``k``
 times the interval after the start). A word once offered stays until it is
 taken.
 
@@ -326,7 +327,9 @@ difference it prints the record's number, the fields that differ, and both
 records decoded (CTU, size, position, final, skip, merge index, cost, last and
 both motion halves) and fails the run. It also fails on a record beyond the
 expected count and on a record that changes or is withdrawn before it is
-taken. With back-pressure, ``dec_ready`` is low in a third of the cycles.
+taken. With back-pressure, ``dec_ready`` is low in a third of the cycles, and
+after one record in eight it stays low for 200 to 4,000 cycles, so the next
+CTU is worked while its predecessor's records wait.
 
 The pass-through model offers a random 512-bit beat in half of the cycles,
 none in core reset and always one in the first cycle after release. At every

@@ -25,6 +25,7 @@ module mce_tb_record_sink (
 
   bit waiting = 1'b0;
   logic [127:0] waiting_record = '0;
+  int hold = 0;
   logic [31:0] rng = 32'h3c6ef372;
 
   function automatic logic [31:0] random32();
@@ -111,6 +112,7 @@ module mce_tb_record_sink (
     if (!rst_n && !release_next) begin
       dec_ready <= 1'b0;
       waiting = 1'b0;
+      hold = 0;
       received = 0;
       first_transfer = -1;
       last_transfer = -1;
@@ -137,7 +139,13 @@ module mce_tb_record_sink (
       waiting = dec_valid && !dec_ready;
       waiting_record = dec_data;
 
-      dec_ready <= stalls ? (random32() % 3 != 0) : 1'b1;
+      // Now and then the records stop for up to 4,000 cycles, so the next
+      // CTU runs ahead of its predecessor's records
+      if (stalls && dec_valid && dec_ready && random32() % 8 == 0)
+        hold = 200 + random32() % 3800;
+      if (hold > 0)
+        hold--;
+      dec_ready <= stalls ? (hold == 0 && random32() % 3 != 0) : 1'b1;
     end
   end
 

@@ -30,8 +30,7 @@ module mce_tb_source (
   longint first_transfer = -1;
   longint last_transfer = -1;
   int transfers = 0;
-  bit failed = 1'b0;
-  string reason = "";
+  int pause = 0;
   logic [31:0] rng = 32'h1d872b41;
 
   function automatic logic [31:0] random32();
@@ -72,6 +71,7 @@ module mce_tb_source (
     if (!rst_n && !release_next) begin
       valid <= 1'b0;
       next = 0;
+      pause = 0;
       transfers = 0;
       first_transfer = -1;
       last_transfer = -1;
@@ -94,8 +94,14 @@ module mce_tb_source (
         data <= {random32(), random32(), random32(), random32()};
       end else if (!(valid && !ready)) begin
         offer = enabled && next < count;
+
+        // random gaps, and now and then a pause of up to 2,000 cycles
+        if (pause > 0)
+          pause--;
+        if (offer && mode == RANDOM_GAPS && random32() % 512 == 0)
+          pause = 100 + random32() % 1900;
         if (offer && mode == RANDOM_GAPS)
-          offer = (random32() % 100) >= gap_percent;
+          offer = pause == 0 && (random32() % 100) >= gap_percent;
         if (offer && mode == PACED)
           offer = cycle + 1 >= start_cycle + longint'(next) * interval;
         valid <= offer;
