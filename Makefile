@@ -20,7 +20,8 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 # Synthesis
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) constraints/mce_func.sdc tools/synth.tcl tools/tools.mk
+RTL_INCLUDES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(foreach dir,$(RTL_INCLUDES),$(wildcard $(dir)/*)) constraints/mce_func.sdc tools/synth.tcl tools/tools.mk
 SYNTH_HASH := $(call hash,$(SYNTH_INPUTS))
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_HASH)
@@ -39,21 +40,41 @@ FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl fl
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
 
-PLACE_INPUTS := flow/scan_stitch.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/report_stage.tcl
 PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_STAMP := $(BUILD)/place/stamp.$(PLACE_HASH)
 PLACED_DEF := $(BUILD)/place/mce_top.def
 
-.PHONY: synth floorplan place early picture check-floorplan check-floorplan-bad equivalence lock ci clean
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_HASH := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
+CTS_STAMP := $(BUILD)/cts/stamp.$(CTS_HASH)
+
+GRT_INPUTS := flow/congestion.tcl flow/overflow.py
+GRT_HASH := $(shell (echo $(CTS_HASH); cat $(GRT_INPUTS)) | sha256sum | cut -c1-16)
+GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
+
+ROUTE_STAMP := $(BUILD)/route/stamp.$(GRT_HASH)
+
+# Figures, DEF and netlist of a stage: $(call report_stage,DATABASE,PARASITICS,FOLDER)
+report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
+	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
+
+.PHONY: synth floorplan place cts grt route early picture check-floorplan check-floorplan-bad equivalence lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
 
 $(SYNTH_STAMP):
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(["+incdir+"+i for i in d.get("inc") or []] + d["files"]))' $(DESIGN_JSON) > $(SYNTH_DIR)/files.f
+	@# Synthesis and the equivalence check read one copy of the sources, so that edits landing during a run
+	@# can't part them.
+	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(["+incdir+$(SYNTH_DIR)/"+i for i in d.get("inc") or []] + ["$(SYNTH_DIR)/"+f for f in d["files"]]))' $(DESIGN_JSON) > $(SYNTH_DIR)/files.f
+	cp -r --parents $(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_DIR)/
 	$(SYNTHESIZE) $(SYNTH_DIR)/files.f $(SYNTH_DIR) constraints/mce_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/units.txt
 	touch $@
@@ -69,9 +90,42 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
 	$(ORFS) do-place > $(BUILD)/place/flow.log 2>&1 || { tail -30 $(BUILD)/place/flow.log; exit 1; }
-	cp $(RESULTS)/scan_chains.txt $(BUILD)/place/scan_chains.txt
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl MCE_OUT=$(ROOT)/$(BUILD)/place > $(BUILD)/place/report.log 2>&1 || { tail -20 $(BUILD)/place/report.log; exit 1; }
+	cp $(RESULTS)/scan_chains.txt $(RESULTS)/3_place.odb $(BUILD)/place/
+	$(call report_stage,3_place,placement,$(BUILD)/place)
 	cat $(BUILD)/place/figures.txt
+	touch $@
+
+# Clock tree and timing repair
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -rf $(BUILD)/cts $(BUILD)/grt $(BUILD)/route && mkdir -p $(BUILD)/cts
+	$(ORFS) do-cts > $(BUILD)/cts/flow.log 2>&1 || { tail -30 $(BUILD)/cts/flow.log; exit 1; }
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/
+	$(call report_stage,4_cts,placement,$(BUILD)/cts)
+	grep "^cts_p\|CTS-0911" $(BUILD)/cts/flow.log | grep -v "^cts_post.tcl: u_" || true
+	cat $(BUILD)/cts/figures.txt
+	touch $@
+
+# Global route with its congestion figures. Overflow is reported here and stops the detailed route.
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -rf $(BUILD)/grt $(BUILD)/route && mkdir -p $(BUILD)/grt
+	$(ORFS) do-grt > $(BUILD)/grt/flow.log 2>&1 || { tail -30 $(BUILD)/grt/flow.log; exit 1; }
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/congestion.txt $(BUILD)/grt/
+	cp $(ORFS_DIR)/reports/asap7/mce/base/congestion.rpt $(BUILD)/grt/ 2>/dev/null || true
+	python3 flow/overflow.py $(BUILD)/grt/flow.log >> $(BUILD)/grt/congestion.txt
+	$(call report_stage,5_1_grt,global_routing,$(BUILD)/grt)
+	cat $(BUILD)/grt/congestion.txt $(BUILD)/grt/figures.txt
+	touch $@
+
+# Detailed route, only after a global route without overflow
+$(ROUTE_STAMP): $(GRT_STAMP)
+	grep -q "^overflow 0$$" $(BUILD)/grt/congestion.txt || { echo "route: global routing overflows ($(BUILD)/grt/congestion.txt)"; exit 1; }
+	rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route/flow.log 2>&1 || { tail -30 $(BUILD)/route/flow.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(BUILD)/route/
+	cp $(ORFS_DIR)/reports/asap7/mce/base/5_route_drc.rpt $(BUILD)/route/drc.rpt
+	echo "drc_markers $$(grep -c '^violation type' $(BUILD)/route/drc.rpt || true)" > $(BUILD)/route/drc.txt
+	$(call report_stage,5_route,extraction,$(BUILD)/route)
+	cat $(BUILD)/route/drc.txt $(BUILD)/route/figures.txt
 	touch $@
 
 # Early sign-off on the placed layout
@@ -99,7 +153,7 @@ check-floorplan-bad: $(PLACE_STAMP)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_STAMP)
-	$(EQUIVALENCE) $(BUILD)/place/mce_top.v $(BUILD)/equivalence
+	$(EQUIVALENCE) $(BUILD)/place/mce_top.v $(SYNTH_DIR) $(BUILD)/equivalence
 
 lock:
 	signoff lock

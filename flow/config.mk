@@ -42,3 +42,18 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree: skew and pin slew bounded. The hooks hang the SRAMs on the register tree, read the SDC
+# again against the built tree and repair timing at both corners.
+export CTS_ARGS = -max_skew 30 -max_slew 45
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(MCE_ROOT)/flow/cts_post.tcl
+export MCE_SDC = $(MCE_ROOT)/constraints/mce_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# Global route: a route with overflow is kept and reported, and detailed routing waits for one without.
+# Repair after global routing is left out while setup misses by far, since it only costs time there.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/congestion.tcl

@@ -31,7 +31,9 @@ proc require {insts count what} {
   }
 }
 
-# Puts the lower-left corner of the macro at x y (um) in the given orientation, on the site and row grid.
+# Puts the lower-left corner of the macro at x y (um) in the given orientation, on the site grid and on
+# a step of 2.16 um in y. That step is a whole number of rows (0.27) and of M4 tracks (0.144), and keeps
+# the SRAMs' M4 pins on the tracks: an upper tier at 44.28 um left the router no access to them.
 # SRAMs are FinFET macros and are never turned by 90 degrees.
 proc put {inst x y orient} {
   if {$inst eq ""} {
@@ -42,7 +44,7 @@ proc put {inst x y orient} {
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {round($x / 0.054) * 0.054}]
-  set y [expr {round($y / 0.27) * 0.27}]
+  set y [expr {round($y / 2.16) * 2.16}]
   $inst setOrient $orient
   $inst setLocation 0 0
   set box [$inst getBBox]
@@ -72,7 +74,7 @@ require $others 4 "incoming and collocated macros"
 
 set width 16.72
 set tall 42.0
-set tier [expr {ceil($tall / 0.27) * 0.27}]
+set tier [expr {ceil($tall / 2.16) * 2.16}]
 set list_tall 21.6
 set strip 12.0
 set channel 10.0
@@ -98,7 +100,7 @@ set x [expr {$x + $width + $gap}]
 
 # List store, stacked in the lower tier with its pins to the west
 put [lindex $lists 0] $x $core_bottom R0
-put [lindex $lists 1] $x [expr {$core_bottom + ceil($list_tall / 0.27) * 0.27}] R0
+put [lindex $lists 1] $x [expr {$core_bottom + ceil($list_tall / 2.16) * 2.16}] R0
 set x [expr {$x + $width + $gap}]
 
 # Incoming and collocated motion: pins face the channel between the two columns

@@ -10,9 +10,13 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
 }
 read_def $::env(DEF)
 
-# Cells and macros, without the power grid
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/*" visible true
-save_image -width 1200 $::env(PNG)
+# Cells and macros with the grid and wires hidden. save_image takes the settings itself, since a session
+# without a window ignores set_display_controls.
+set options {}
+foreach control {Layers/* Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/* Misc/Instances/Names} {
+  lappend options -display_option [list $control false]
+}
+foreach control {Instances/* Instances/StdCells/* Instances/Macros} {
+  lappend options -display_option [list $control true]
+}
+save_image -width 1600 {*}$options $::env(PNG)
