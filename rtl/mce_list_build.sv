@@ -169,32 +169,31 @@ module mce_list_build
     pair2 <= pair;
   end
 
-  // stage 3: packing of spatial and temporal candidates, by each candidate's rank
+  // stage 3: packing of spatial and temporal candidates, a table of the six flags
+  function automatic logic [17:0] packed_sources(input logic [5:0] flags);
+    logic [4:0][2:0] order;
+    logic [2:0]      taken;
+    order = '0;
+    taken = '0;
+    for (int n = 0; n < 6; n++) begin
+      if (flags[n] && taken < 3'd5) begin
+        order[taken] = 3'(n);
+        taken = taken + 3'd1;
+      end
+    end
+    packed_sources = {taken, order};
+  endfunction
+
   logic [4:0][2:0] source;
   logic [2:0] count;
-  logic [4:0][2:0] rank;
 
   always_comb begin
-    for (int n = 0; n < 5; n++) begin
-      rank[n] = '0;
-      for (int i = 0; i < n; i++) begin
-        rank[n] = rank[n] + {2'b0, spatial2[i]};
-      end
-    end
-    count = rank[4] + {2'b0, spatial2[4]};
     source = '0;
-    for (int j = 0; j < 5; j++) begin
-      for (int n = 0; n < 5; n++) begin
-        if (spatial2[n] && rank[n] == 3'(j)) begin
-          source[j] = source[j] | 3'(n);
-        end
+    count = '0;
+    for (int p = 0; p < 64; p++) begin
+      if ({temporal_available[set2], spatial2} == 6'(p)) begin
+        {count, source} = packed_sources(6'(p));
       end
-      if (temporal_available[set2] && count == 3'(j)) begin
-        source[j] = TEMPORAL;
-      end
-    end
-    if (temporal_available[set2]) begin
-      count = count + 3'd1;
     end
   end
 
