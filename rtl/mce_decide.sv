@@ -566,7 +566,7 @@ module mce_decide
     end
   end
 
-  logic [113:0] record;
+  logic [127:0] record;
 
   always_comb begin
     record = '0;
@@ -667,12 +667,11 @@ module mce_decide
       end
     end
     if (record_load) begin
-      dec_data[113:0] <= record;
+      dec_data <= record;
     end
   end
 
   assign dec_valid = dec_valid_q;
-  assign dec_data[127:114] = '0;
 
   // CTU end: write-back, records taken, release of both stream halves
   always_ff @(posedge clk) begin
