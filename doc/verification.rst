@@ -61,7 +61,9 @@ watchdog expires.
      - records equal in all three
    * - partition
      - ``partition`` case: quadrant 0 split with quadrant 1 kept, a 32x32 CU
-       kept on an exact cost tie, a CTU with no skip CU and differing vectors
+       kept on an exact cost tie, a CTU with no skip CU and differing vectors,
+       quadrants and 64x64 CUs set to a tie or one below it by the residual of
+       a no-skip 16x16 CU
      - O1, R2-2, section Final partition
      - records equal
    * - temporal
@@ -98,7 +100,20 @@ skip gets a cost of several thousand, one meant to stay no-skip a few tens.
 Everything outside the picture (macroblocks, collocated blocks, source rows
 and columns) is random, because the engine must ignore it. The generator checks
 each case's intent on the model's output and stops with an error if a check
-fails, so a case never silently loses what it was written for.
+fails, so a case never silently loses what it was written for. Most vectors
+are fractional in both axes.
+
+Some CTUs are painted CU by CU in evaluation order from the lists that the
+model builds for them. Each 16x16 CU takes one of its own candidates (combined
+ones are preferred, most of all a second combined candidate or one whose list 1
+half comes from B2 or the temporal candidate, and half of the CUs take a motion
+that an earlier CU of the quadrant decided) and is made skip or no-skip at
+random, so that every decision shapes the lists after it. In a balanced
+quadrant the 32x32 CU's candidate paints all four 16x16 CUs, and the residual
+of one no-skip 16x16 CU is set so that the 16x16 costs add up to the 32x32
+cost (a tie, which keeps the quadrant) or to one less (a split). A balanced CTU
+does the same one level up, with the four quadrant costs against the 64x64
+cost.
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +128,20 @@ fails, so a case never silently loses what it was written for.
      - every macroblock bi-predicted with its own fractional vectors and
        no-skip, so neighbors never repeat; every candidate bi-predicted and
        in range; every spatial, temporal and combined candidate fractional in
-       both axes
+       both axes; each 16x16 CU painted with one of its own candidates
      - 84 records, 66 CUs with five distinct fractional candidates, 27 zero
-       candidates in the other 18, ET would skip 801 of 8,960 rows
+       candidates in the other 18, 23 CUs won by a combined candidate, ET
+       would skip 2,150 of 8,960 rows
    * - partition
-     - 128x64, B, LAMBDA 0.25
+     - 128x192, B, LAMBDA 0.25
      - CTU 0: quadrant 0 split with CU 3 skip on its temporal motion Mb,
        quadrant 1 kept on Mb at index 0 (A1), quadrant 0's own 32x32 best
        being other motion, quadrant 3 kept on a tie (32x32 cost equal to the
-       sum of its 16x16 CUs); CTU 1: no CU skip, all split
-     - 42 records, 17 skip, ET would skip 1,154 of 4,480 rows
+       sum of its 16x16 CUs); CTU 1: no CU skip, all split; CTUs 2 to 5
+       painted from the lists, with two quadrants balanced to a tie and two
+       to one below it, and one CTU balanced each way
+     - 126 records, 84 skip, 7 32x32 and 1 64x64 CU kept, ET would skip
+       6,036 of 13,440 rows
    * - temporal
      - 192x64, B, NO_BACKWARD, COL_FROM_L0
      - right-hand 16x16 CUs won by their temporal candidate, six of them
@@ -130,13 +149,17 @@ fails, so a case never silently loses what it was written for.
        halves name one picture with one vector
      - 63 records, 12 temporal wins
    * - overflow
-     - 128x64, B
+     - 192x64, B
      - CTU 1: collocated vectors scaled by 2 into list 1 give (0, -2400),
        (0, 3000) and horizontal parts beyond 8191; flagged temporal and
        combined candidates; sources painted so that the wrapped vector would
-       win if it were evaluated; CTU 0 kept as one 64x64 CU
-     - 42 records, 35 flagged candidates, 11 CUs where the wrapped candidate
-       would beat the record
+       win if it were evaluated; CTU 0 kept as one 64x64 CU; CTU 2:
+       collocated vectors scaled by 2 into list 0 flag the first 16x16 CUs,
+       quadrant 0's 32x32 CU and the 64x64 CU, after which quadrants 1 and 2
+       are won by temporal candidates that fit
+     - 63 records, 48 flagged candidates, 10 CUs where the wrapped candidate
+       would beat the record, 2 16x16 and 2 32x32 temporal wins after a
+       flagged list 0 half
    * - pictures2
      - 2 x 128x64, B
      - picture 2's collocated blocks are picture 1's final motion from the
@@ -152,9 +175,10 @@ fails, so a case never silently loses what it was written for.
    * - narrow1, narrow2, narrow3
      - 64x80, 128x80, 176x80, B
      - each full CTU's bottom-right 8x8 has a motion of its own, and the first
-       CU of the CTU below and to the right wins on it as B2; narrow3 also
-       has equal POC distances of -76, where scaling would change long vectors
-     - 25, 50 and 67 records, 3 B2 wins across CTUs, 2 records that depend
+       CU of the CTU below and to the right wins on it as B2; quadrants 0 to
+       2 of every full CTU painted from the lists; narrow3 also has equal POC
+       distances of -76, where scaling would change long vectors
+     - 25, 50 and 67 records, 3 B2 wins across CTUs, 7 records that depend
        on the equal-distance rule
    * - subpart
      - 128x64, B
@@ -229,9 +253,11 @@ z-scan order as the standard does.
 ``model/test_model.py`` holds unit tests with values worked by hand:
 interpolation samples at half and quarter positions near the picture corner,
 a bi-prediction average, temporal scaling for positive and negative
-distances, the equal-distance rule, the (0, -2400) overflow, a merge list for
+distances, the equal-distance rule, the (0, -2400) overflow, a list 0 half
+doubled out of the word, a merge list for
 a small neighborhood, pruning of B0 against a pruned B1, B2 left out when four
-candidates are in, z-scan availability inside a CTU, the combined candidate
+candidates are in, a second combined candidate that takes its list 1 half from
+the temporal candidate, z-scan availability inside a CTU, the combined candidate
 dropped for one picture and one vector, flag inheritance, the round-half-up
 rate, the tie rule, the partition rule with the no-skip tie, the 8x8 rule with
 the index map, and the motion word layout. The last test runs the model on
@@ -240,7 +266,9 @@ Each of seven deliberate faults in the model (B0 pruned against B1's flag
 instead of its availability, the rate without rounding, the 8x8 rule left
 out, a tie going to the higher index, no-skip CUs allowed into the partition,
 B2 kept with four candidates in, and the equal-distance rule dropped) made at
-least one of these tests fail.
+least one of these tests fail. Two more, the range check left out and the pair
+(0, 2) left out of the combined order, each made one of the two newest unit
+tests fail.
 
 Regenerating the cases
 ======================
@@ -458,3 +486,36 @@ From the project root, with the files of ``design.json`` in its order:
 while the clock is low, ANDed with the clock, is enough. The build takes about
 1.5 minutes on 3 threads. The four-state simulator takes the same files as a
 list; its command line is in ``tools/README.rst``.
+
+Results
+-------
+
+Every run passed on the RTL of commit ``f49ff7d``, built as above and run
+with ``+verilator+seed+1 +period_ns=0.694``. The times are the simulator's CPU
+seconds on a loaded machine, 16.3 s for the nine runs.
+
+========= ====== ======= ==================================================
+run       result seconds notes
+========= ====== ======= ==================================================
+workload  pass   0.74    ``FIGURE cycles_per_ctu 8073`` (32,294 cycles)
+stalls    pass   2.30    partition 16,312 cycles with ET off, 15,094 with
+                         ET on; 41,952 and 39,162 under back-pressure
+edges     pass   0.40
+narrow    pass   1.08
+partition pass   0.36
+temporal  pass   1.61
+subpart   pass   0.96
+ahb       pass   7.30    23 CTUs played around the resets
+reset     pass   1.59
+========= ====== ======= ==================================================
+
+The ahb and reset runs also passed from random flop values
+(``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``.
+
+Several checks never came close to their limit. The engine kept at most 40
+requests outstanding on a channel, even with responses held for 200 cycles,
+so the 64-request check has not been seen to fire on the engine (it has on a
+stand-in that ignores the limit). STATUS was read during traffic only for
+BUSY in the workload run and for CORE_RESET in the reset run. The bench never
+drives ``scan_mode`` or ``scan_en`` high, and it does not check how many
+cycles the engine takes to leave reset, which the specification leaves open.
