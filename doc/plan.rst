@@ -418,8 +418,8 @@ macros by 10%.
    * - Above-row motion
      - ``u_list.u_above0`` to ``u_above3``
      - 4 x 256x64
-     - bottom-row motion of the CTU row above, 960 of 1,024 words for 3,840
-       pixels, macro = 4x4 column mod 4
+     - bottom-row motion of the CTU row above at 4x4 columns 0 and 3 mod 4,
+       128 words per macro for pictures up to 4,096 pixels wide
      - none
      - written by the write-back, read by the list builder's read-ahead
    * - Incoming motion
@@ -461,11 +461,29 @@ store.
 Above-row read-ahead
 --------------------
 
-CTU (x, y) reads 18 above-row words, at 4x4 columns 16x - 1 to 16x + 16 (B2 of
-its top-left CU to B0 of its top-right CU). When it finishes, it writes its own
-bottom row over columns 16x to 16x + 15. The next CTU (x + 1, y) needs the old
+Every CU is 16-aligned and at least 16 pixels wide, so its above neighbors lie
+at 4x4 columns 3 mod 4 (B1 and B2) and 0 mod 4 (B0). The above-row store keeps
+only those columns, 512 words for a 4,096-pixel row. Column ``c`` goes to
+macro ``2 * ((c / 4) mod 2) + (c mod 4 == 0 ? 0 : 1)`` at address ``c / 8``,
+so that consecutive neighbor columns fall on different macros:
+
+====== ======================= ===================================
+macro  columns                 example, CTU 1 (columns 16 to 31)
+====== ======================= ===================================
+0      0 mod 8                 16, 24
+1      3 mod 8                 19, 27
+2      4 mod 8                 20, 28
+3      7 mod 8                 23, 31
+====== ======================= ===================================
+
+CTU (x, y) needs nine above-row words, at 4x4 columns 16x - 1, 16x + 3,
+16x + 4, 16x + 7, 16x + 8, 16x + 11, 16x + 12, 16x + 15 and 16x + 16 (B2 of its
+top-left CU to B0 of its top-right CU). Macro 3 holds three of them and the
+other macros two each, so the read-ahead takes three cycles with all four
+macros read in parallel. When a CTU finishes, it writes the eight kept columns
+of its own bottom row, 16x to 16x + 15. The next CTU (x + 1, y) needs the old
 word at column 16x + 15 as its above-left neighbor B2, and the write-back is
-about to overwrite it. The list builder therefore reads the next CTU's 18 words
+about to overwrite it. The list builder therefore reads the next CTU's nine words
 into registers before the current CTU writes back.
 
 This leaves one hazard. When the current CTU is the last in its row, the next
@@ -477,7 +495,7 @@ row above, so nothing is forwarded.
 ======= =============== ========================== ==========================
 width   current CTU     next CTU, words it reads   words forwarded
 ======= =============== ========================== ==========================
-1 CTU   (0, y), last    (0, y + 1), columns -1     0 to 15 (-1 and 16 are
+1 CTU   (0, y), last    (0, y + 1), columns -1     3 to 15 (-1 and 16 are
                         to 16                      outside the picture)
 2 CTUs  (0, y)          (1, y), columns 15 to 32   none (column 15 is B2)
 2 CTUs  (1, y), last    (0, y + 1), columns -1     16

@@ -809,8 +809,8 @@ module mce_list
   logic       readahead_pending;
   logic       readahead_active;
   logic       readahead_done;
-  logic [2:0] readahead_step;
-  logic [2:0] readahead_capture;
+  logic [1:0] readahead_step;
+  logic [1:0] readahead_capture;
   logic       readahead_return;
 
   always_ff @(posedge clk) begin
@@ -828,12 +828,12 @@ module mce_list
         readahead_step <= '0;
       end
       if (readahead_active) begin
-        readahead_step <= readahead_step + 3'd1;
-        if (readahead_step == 3'd4) begin
+        readahead_step <= readahead_step + 2'd1;
+        if (readahead_step == 2'd2) begin
           readahead_active <= 1'b0;
         end
       end
-      if (readahead_return && readahead_capture == 3'd4) begin
+      if (readahead_return && readahead_capture == 2'd2) begin
         readahead_done <= 1'b1;
       end
     end
@@ -895,34 +895,41 @@ module mce_list
     endcase
   end
 
-  // Above-row store
+  // Above-row store. Only 4x4 columns 0 and 3 mod 4 are kept, where the neighbors of
+  // 16-aligned CUs lie: bank {column[2], column[1:0] != 0}, address column / 8.
   logic [3:0]       above_ce;
   logic [3:0]       above_we;
   logic [3:0][7:0]  above_addr;
   logic [63:0]      above_wdata;
   logic [3:0][63:0] above_rdata;
-
-  logic [9:0] column3;
-  logic [9:0] column0;
+  logic             return_kept_column;
+  logic [1:0]       return_bank;
+  logic [3:0][9:0]  readahead_column;
 
   always_comb begin
-    column3 = {next_origin4, 2'b00} + 10'(4 * readahead_step) - 10'd1;
-    column0 = {next_origin4, 2'b00} + 10'(4 * readahead_step) + 10'd4;
+    return_kept_column = (return_global[1:0] == 2'd0) || (return_global[1:0] == 2'd3);
+    return_bank = {return_global[2], return_global[1:0] != 2'd0};
+    // step 0: columns -1, 3, 4 and 8 of the next CTU; step 1: 7, 11, 12 and 16; step 2: 15
+    for (int b = 0; b < 4; b++) begin
+      readahead_column[b] = {next_origin4, 2'b00} + 10'(8 * readahead_step);
+    end
+    readahead_column[0] = readahead_column[0] + 10'd8;
+    readahead_column[1] = readahead_column[1] + 10'd3;
+    readahead_column[2] = readahead_column[2] + 10'd4;
+    readahead_column[3] = readahead_column[3] - 10'd1;
     above_ce = '0;
     above_we = '0;
     above_addr = '0;
     above_wdata = return_word;
-    if (return_to_above) begin
-      above_ce[return_global[1:0]] = 1'b1;
-      above_we[return_global[1:0]] = 1'b1;
-      above_addr[return_global[1:0]] = return_global[9:2];
+    if (return_to_above && return_kept_column) begin
+      above_ce[return_bank] = 1'b1;
+      above_we[return_bank] = 1'b1;
+      above_addr[return_bank] = {1'b0, return_global[9:3]};
     end
     if (readahead_active) begin
-      above_ce[3] = 1'b1;
-      above_addr[3] = column3[9:2];
-      if (readahead_step != 3'd4) begin
-        above_ce[0] = 1'b1;
-        above_addr[0] = column0[9:2];
+      for (int b = 0; b < 4; b++) begin
+        above_ce[b] = (readahead_step != 2'd2) || (b == 3);
+        above_addr[b] = {1'b0, readahead_column[b][9:3]};
       end
     end
   end
@@ -1002,10 +1009,23 @@ module mce_list
 
   always_ff @(posedge clk) begin
     if (readahead_return) begin
-      above_word[readahead_capture == 3'd0 ? 4'd0 : 4'(2 * readahead_capture - 1)] <= above_rdata[3];
-      if (readahead_capture != 3'd4) begin
-        above_word[4'(2 * readahead_capture + 2)] <= above_rdata[0];
-      end
+      case (readahead_capture)
+        2'd0: begin
+          above_word[0] <= above_rdata[3];
+          above_word[1] <= above_rdata[1];
+          above_word[2] <= above_rdata[2];
+          above_word[4] <= above_rdata[0];
+        end
+        2'd1: begin
+          above_word[3] <= above_rdata[3];
+          above_word[5] <= above_rdata[1];
+          above_word[6] <= above_rdata[2];
+          above_word[8] <= above_rdata[0];
+        end
+        default: begin
+          above_word[7] <= above_rdata[3];
+        end
+      endcase
     end
     if (forward_hit) begin
       above_word[forward_index] <= return_word;

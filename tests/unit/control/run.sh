@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 root=$(pwd)
-out=$root/build/control/unit
+out=$root/build/ctl/unit
 mkdir -p $out
 
 case "${1:-all}" in
