@@ -133,15 +133,17 @@ cost.
        candidates in the other 18, 23 CUs won by a combined candidate, ET
        would skip 2,150 of 8,960 rows
    * - partition
-     - 128x192, B, LAMBDA 0.25
+     - 128x256, B, LAMBDA 0.25
      - CTU 0: quadrant 0 split with CU 3 skip on its temporal motion Mb,
        quadrant 1 kept on Mb at index 0 (A1), quadrant 0's own 32x32 best
        being other motion, quadrant 3 kept on a tie (32x32 cost equal to the
-       sum of its 16x16 CUs); CTU 1: no CU skip, all split; CTUs 2 to 5
+       sum of its 16x16 CUs); CTU 1: no CU skip, all split; CTUs 2 to 7
        painted from the lists, with two quadrants balanced to a tie and two
-       to one below it, and one CTU balanced each way
-     - 126 records, 84 skip, 7 32x32 and 1 64x64 CU kept, ET would skip
-       6,036 of 13,440 rows
+       to one below it, one CTU balanced each way, and 18 16x16 residuals
+       one above the skip threshold or at it; CTU 6: every 64x64 cost from
+       131,072 up, the last candidate best
+     - 168 records, 94 skip, 7 32x32 and 1 64x64 CU kept, ET would skip
+       6,934 of 17,920 rows
    * - temporal
      - 192x64, B, NO_BACKWARD, COL_FROM_L0
      - right-hand 16x16 CUs won by their temporal candidate, six of them
@@ -176,9 +178,10 @@ cost.
      - 64x80, 128x80, 176x80, B
      - each full CTU's bottom-right 8x8 has a motion of its own, and the first
        CU of the CTU below and to the right wins on it as B2; quadrants 0 to
-       2 of every full CTU painted from the lists; narrow3 also has equal POC
-       distances of -76, where scaling would change long vectors
-     - 25, 50 and 67 records, 3 B2 wins across CTUs, 7 records that depend
+       2 of every full CTU painted from the lists (1 and 2 in narrow3);
+       narrow3 also has equal POC distances of -76, where scaling would
+       change long vectors
+     - 25, 50 and 67 records, 3 B2 wins across CTUs, 5 records that depend
        on the equal-distance rule
    * - subpart
      - 128x64, B
@@ -510,7 +513,11 @@ reset     pass   1.59
 ========= ====== ======= ==================================================
 
 The ahb and reset runs also passed from random flop values
-(``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``.
+(``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. In the
+four-state simulator the partition, reset and ahb runs print ``BENCH PASS``,
+but in the ahb run ten of the RTL's own assertions fail in every cycle of the
+first 187 ns. That is the random start, where the engine runs on unknown
+state with neither reset asserted. They hold from the first reset on.
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,
