@@ -516,8 +516,9 @@ The ahb and reset runs also passed from random flop values
 (``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. In the
 four-state simulator the partition, reset and ahb runs print ``BENCH PASS``,
 but in the ahb run ten of the RTL's own assertions fail in the first 187 ns,
-seven of them in every cycle. That is the random start, where the engine runs on unknown
-state with neither reset asserted. They hold from the first reset on.
+seven of them in every cycle. That is the random start, where the engine runs
+on unknown state with neither reset asserted. They hold from the first reset
+on.
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,
