@@ -174,39 +174,39 @@ class Picture:
 
     # streams
 
-    def motion_words(self):
-        words = []
-        for cy in range(self.ctus_y):
-            for cx in range(self.ctus_x):
-                words.append(model.KIND_CTU << 126 | cy << 8 | cx)
-                for mb in range(16):
-                    mbx = cx * 4 + mb % 4
-                    mby = cy * 4 + mb // 4
-                    words.append(model.KIND_MB << 126 | self.cost[mby][mbx] << 1
-                                 | self.intra[mby][mbx])
-                    blocks = self.blocks[mby][mbx]
-                    for pair in range(8):
-                        words.append(model.KIND_PAIR << 126 | block_bits(blocks[2 * pair])
-                                     | block_bits(blocks[2 * pair + 1]) << 62)
-                for index in range(16):
-                    half0, half1 = self.col[cy * 4 + index // 4][cx * 4 + index % 4]
-                    words.append(model.KIND_COL << 126 | col_half_bits(half0)
-                                 | col_half_bits(half1) << 35)
-                for index in range(1, 4):
-                    half0, half1 = self.col[cy * 4 + index][cx * 4 + 4]
-                    words.append(model.KIND_COL << 126 | col_half_bits(half0)
-                                 | col_half_bits(half1) << 35)
+    def ctu_motion_words(self, cx, cy):
+        words = [model.KIND_CTU << 126 | cy << 8 | cx]
+        for mb in range(16):
+            mbx = cx * 4 + mb % 4
+            mby = cy * 4 + mb // 4
+            words.append(model.KIND_MB << 126 | self.cost[mby][mbx] << 1 | self.intra[mby][mbx])
+            blocks = self.blocks[mby][mbx]
+            for pair in range(8):
+                words.append(model.KIND_PAIR << 126 | block_bits(blocks[2 * pair])
+                             | block_bits(blocks[2 * pair + 1]) << 62)
+        for index in range(16):
+            half0, half1 = self.col[cy * 4 + index // 4][cx * 4 + index % 4]
+            words.append(model.KIND_COL << 126 | col_half_bits(half0) | col_half_bits(half1) << 35)
+        for index in range(1, 4):
+            half0, half1 = self.col[cy * 4 + index][cx * 4 + 4]
+            words.append(model.KIND_COL << 126 | col_half_bits(half0) | col_half_bits(half1) << 35)
         return words
 
-    def source_words(self):
+    def ctu_source_words(self, cx, cy):
         words = []
-        for cy in range(self.ctus_y):
-            for cx in range(self.ctus_x):
-                for k in range(256):
-                    row = self.source[cy * 64 + k // 4]
-                    x = cx * 64 + 16 * (k % 4)
-                    words.append(sum(row[x + i] << (8 * i) for i in range(16)))
+        for k in range(256):
+            row = self.source[cy * 64 + k // 4]
+            x = cx * 64 + 16 * (k % 4)
+            words.append(sum(row[x + i] << (8 * i) for i in range(16)))
         return words
+
+    def motion_words(self):
+        return [word for cy in range(self.ctus_y) for cx in range(self.ctus_x)
+                for word in self.ctu_motion_words(cx, cy)]
+
+    def source_words(self):
+        return [word for cy in range(self.ctus_y) for cx in range(self.ctus_x)
+                for word in self.ctu_source_words(cx, cy)]
 
 
 # random motion
@@ -218,12 +218,15 @@ def fractional(rng, low, high):
             return value
 
 
-def random_motion(rng, cfg, spread=40, bi=None, fraction=False, refs=None):
-    """HEVC motion with vectors within +-spread quarter pixels."""
+def random_motion(rng, cfg, spread=40, bi=None, fraction=None, refs=None):
+    """HEVC motion with vectors within +-spread quarter pixels, mostly fractional in both axes."""
+    def part():
+        if fraction or (fraction is None and rng.random() < 0.6):
+            return fractional(rng, -spread, spread)
+        return rng.randint(-spread, spread)
+
     def vector():
-        if fraction:
-            return fractional(rng, -spread, spread), fractional(rng, -spread, spread)
-        return rng.randint(-spread, spread), rng.randint(-spread, spread)
+        return part(), part()
 
     def ref(lst):
         count = refs[lst] if refs else cfg.num_ref[lst]
@@ -323,6 +326,183 @@ class Scene:
         return col.word()
 
 
+SOURCE_WEIGHTS = {"A1": 1.0, "B1": 1.0, "B0": 1.5, "A0": 1.5, "B2": 3.0, "col": 2.0, "zero": 0.3}
+
+
+def combined_weight(cu, cand):
+    """Painting weight of a candidate: combined ones first, most of all a second combined candidate
+    and one whose list 1 half comes from B2 or the temporal candidate."""
+    if not cand.kind.startswith("comb"):
+        return SOURCE_WEIGHTS[cand.kind]
+    weight = 4.0
+    if cu["candidates"][int(cand.kind[5])].kind in ("B2", "col"):
+        weight *= 3
+    combined = [c for c in cu["candidates"] if c.kind.startswith("comb")]
+    if combined.index(cand) == 1:
+        weight *= 2
+    return weight
+
+
+class ListPainter:
+    """Paints CUs in evaluation order from the lists that the model builds for them, so that every
+    choice and every skip decision shapes the lists that follow."""
+
+    def __init__(self, picture, rng, high_cost=(2500, 4000), low_cost=(20, 60)):
+        self.picture = picture
+        self.rng = rng
+        self.cfg = picture.cfg
+        self.high_cost = high_cost
+        self.low_cost = low_cost
+        self.final = {}
+        self.tuned = []
+        self.tight = 0
+
+    def probe(self, cx, cy):
+        engine = model.Engine(self.cfg, early_termination=False)
+        engine.refs = self.picture.refs
+        engine.final = dict(self.final)
+        engine.run_ctu(self.picture.ctu_motion_words(cx, cy), self.picture.ctu_source_words(cx, cy))
+        return engine
+
+    def advance(self, cx, cy):
+        self.final = self.probe(cx, cy).final
+
+    @staticmethod
+    def find(engine, x, y, size):
+        return find_cu(engine, 0, x & 63, y & 63, size)
+
+    def choose(self, cu, among=None):
+        options = [cand for cand in cu["candidates"] if cand.evaluable]
+        if among is not None:
+            # motion that the first 16x16 CU also finds, so that its siblings can take it over
+            words = set(cand.word() for cand in among["candidates"] if cand.evaluable)
+            options = [cand for cand in options if cand.word() in words] or options
+        return self.rng.choices(options, [combined_weight(cu, cand) for cand in options])[0]
+
+    def set_mb(self, x, y, skip):
+        cost = self.rng.randint(*(self.high_cost if skip else self.low_cost))
+        self.picture.set_mb(x // 16, y // 16, random_motion(self.rng, self.cfg, 40), cost)
+
+    def inside(self, x, y, size):
+        return x + size <= self.cfg.width and y + size <= self.cfg.height
+
+    def chain(self, cx, cy, q, skip_rate=0.55):
+        """Each 16x16 CU painted with one of its own candidates, skip or not at random."""
+        qx = cx * 64 + 32 * (q & 1)
+        qy = cy * 64 + 32 * (q >> 1)
+        for s in range(4):
+            x = qx + 16 * (s & 1)
+            y = qy + 16 * (s >> 1)
+            if not self.inside(x, y, 16):
+                continue
+            engine = self.probe(cx, cy)
+            cu = self.find(engine, x, y, 16)
+            chosen = self.choose(cu)
+            # half of the CUs take a sibling's decided motion, skip or incoming, where their list has it
+            siblings = set()
+            for other in range(s):
+                sibling = self.find(engine, qx + 16 * (other & 1), qy + 16 * (other >> 1), 16)
+                if sibling is not None:
+                    siblings.update(sibling["motion"].values())
+            taken = [cand for cand in cu["candidates"] if cand.evaluable and cand.word() in siblings]
+            if taken and self.rng.random() < 0.5:
+                chosen = self.rng.choice(taken)
+            self.picture.paint(x, y, 16, chosen.motion)
+            skip = self.rng.random() < skip_rate
+            self.set_mb(x, y, skip)
+            if self.rng.random() < 0.5:
+                # residual one above the skip threshold, or right at it
+                cu = self.find(self.probe(cx, cy), x, y, 16)
+                if cu["best_cost"] is not None:
+                    self.picture.cost[y // 16][x // 16] = cu["best_cost"] + self.cfg.skip_bias + int(skip)
+                    self.tight += 1
+
+    def whole(self, cx, cy, q, margin):
+        """A quadrant painted with one candidate of its 32x32 CU, and one no-skip 16x16 CU whose
+        residual puts the sum of the 16x16 costs at the 32x32 cost plus the margin."""
+        qx = cx * 64 + 32 * (q & 1)
+        qy = cy * 64 + 32 * (q >> 1)
+        if not self.inside(qx, qy, 32):
+            return self.chain(cx, cy, q)
+        engine = self.probe(cx, cy)
+        large = self.find(engine, qx, qy, 32)
+        first = self.find(engine, qx, qy, 16)
+        for _ in range(6):
+            self.picture.paint(qx, qy, 32, self.choose(large, first).motion)
+            slot = self.rng.choice((3, 3, 3, 0, 1, 2))
+            for s in range(4):
+                self.set_mb(qx + 16 * (s & 1), qy + 16 * (s >> 1), s != slot)
+            if self.balance(cx, cy, qx, qy, 32, [(qx + 16 * (s & 1), qy + 16 * (s >> 1)) for s in range(4)],
+                            slot, margin):
+                return
+
+    def balance(self, cx, cy, qx, qy, size, parts, slot, margin):
+        """Sets the residual of the no-skip CU at parts[slot] so that the parts cost the large CU's
+        cost plus the margin, where it can stay no-skip."""
+        engine = self.probe(cx, cy)
+        large = self.find(engine, qx, qy, size)
+        if not large["skip"]:
+            return False
+        x, y = parts[slot]
+        small = self.find(engine, x, y, 16)
+        others = sum(self.find(engine, px, py, 16)["cost"] for n, (px, py) in enumerate(parts) if n != slot)
+        residual = large["cost"] + margin - others
+        if small["best_cost"] is None or not 0 <= residual <= small["best_cost"] + self.cfg.skip_bias:
+            return False
+        self.picture.cost[y // 16][x // 16] = residual
+        engine = self.probe(cx, cy)
+        large = self.find(engine, qx, qy, size)
+        small = [self.find(engine, px, py, 16) for px, py in parts]
+        if large["skip"] and sum(cu["cost"] for cu in small) == large["cost"] + margin:
+            self.tuned.append((cx, cy, qx & 63, qy & 63, size, slot, margin))
+            return True
+        return False
+
+    def quadrant_cost(self, engine, qx, qy):
+        small = [self.find(engine, qx + 16 * (s & 1), qy + 16 * (s >> 1), 16) for s in range(4)]
+        small_cost = sum(cu["cost"] for cu in small if cu is not None)
+        large = self.find(engine, qx, qy, 32)
+        return large["cost"] if model.keeps(large, [small_cost]) else small_cost
+
+    def whole_ctu(self, cx, cy, margin):
+        """A CTU painted with one candidate of its 64x64 CU, split into 16x16 CUs in quadrant 3 by
+        one no-skip CU there, whose residual puts the quadrant costs at the 64x64 cost plus the margin."""
+        x0 = cx * 64
+        y0 = cy * 64
+        engine = self.probe(cx, cy)
+        whole = self.find(engine, x0, y0, 64)
+        first = self.find(engine, x0, y0, 16)
+        for _ in range(6):
+            if self.whole_ctu_once(cx, cy, self.choose(whole, first), margin):
+                return
+
+    def whole_ctu_once(self, cx, cy, chosen, margin):
+        x0 = cx * 64
+        y0 = cy * 64
+        self.picture.paint(x0, y0, 64, chosen.motion)
+        slot = self.rng.randrange(4)
+        for mb in range(16):
+            self.set_mb(x0 + 16 * (mb % 4), y0 + 16 * (mb // 4), mb != 10 + (slot & 1) + 4 * (slot >> 1))
+        engine = self.probe(cx, cy)
+        whole = self.find(engine, x0, y0, 64)
+        x, y = x0 + 32 + 16 * (slot & 1), y0 + 32 + 16 * (slot >> 1)
+        small = self.find(engine, x, y, 16)
+        if not whole["skip"] or small["best_cost"] is None:
+            return False
+        quadrants = sum(self.quadrant_cost(engine, x0 + 32 * (q & 1), y0 + 32 * (q >> 1)) for q in range(4))
+        residual = self.picture.cost[y // 16][x // 16] + whole["cost"] + margin - quadrants
+        if not 0 <= residual <= small["best_cost"] + self.cfg.skip_bias:
+            return False
+        self.picture.cost[y // 16][x // 16] = residual
+        engine = self.probe(cx, cy)
+        whole = self.find(engine, x0, y0, 64)
+        quadrants = sum(self.quadrant_cost(engine, x0 + 32 * (q & 1), y0 + 32 * (q >> 1)) for q in range(4))
+        if whole["skip"] and quadrants == whole["cost"] + margin:
+            self.tuned.append((cx, cy, 0, 0, 64, slot, margin))
+            return True
+        return False
+
+
 # case output
 
 class Case:
@@ -391,6 +571,37 @@ def summary(engine):
                " ".join("%s:%d" % item for item in sorted(kinds.items()))))
 
 
+def chain_summary(engine, ctus):
+    """Combined winners by pair and source, and 16x16 CUs whose best comes from a sibling."""
+    pairs = set()
+    skip_neighbors = 0
+    plain_neighbors = 0
+    for n in ctus:
+        cus = engine.trace[n]["cus"]
+        for cu in cus:
+            if cu["best_index"] is None:
+                continue
+            best = cu["candidates"][cu["best_index"]]
+            if best.kind.startswith("comb"):
+                i, j = int(best.kind[4]), int(best.kind[5])
+                position = [c for c in cu["candidates"] if c.kind.startswith("comb")].index(best)
+                pairs.add(("%s+%s" % (cu["candidates"][i].kind, cu["candidates"][j].kind), position))
+            if cu["size"] == 16 and best.kind in ("A1", "B1", "B0", "A0", "B2"):
+                for other in cus:
+                    if other is cu or other["size"] != 16 or other["x"] >> 5 != cu["x"] >> 5 \
+                            or other["y"] >> 5 != cu["y"] >> 5:
+                        continue
+                    if best.word() in other["motion"].values() and other is not cu:
+                        if other["skip"]:
+                            skip_neighbors += 1
+                        else:
+                            plain_neighbors += 1
+                        break
+    return ("combined winners from %d kinds of source pair (%s), 16x16 CUs won by a sibling's motion: "
+            "%d skip, %d no-skip" % (len(pairs), " ".join("%s:%d" % p for p in sorted(pairs)),
+                                     skip_neighbors, plain_neighbors))
+
+
 def require(condition, message):
     if not condition:
         raise SystemExit("case check failed: " + message)
@@ -437,6 +648,17 @@ def case_workload():
             half0 = (1, fractional(rng, -60, 60), fractional(rng, -60, 60), 1)
             picture.set_col(bx, by, half0, half1)
 
+    # Every CU stays no-skip, so the lists do not depend on the source. Each 16x16 CU is painted
+    # again with one of its own candidates, combined ones first.
+    probe = Case("workload", regs)
+    probe.add(picture)
+    _, engine = model.run(dict(regs), probe.motion, probe.source)
+    for _, cu in all_cus(engine):
+        if cu["size"] == 16:
+            options = cu["candidates"]
+            chosen = rng.choices(options, [combined_weight(cu, cand) for cand in options])[0]
+            picture.paint(cu["x"], cu["y"], 16, chosen.motion, noise=3)
+
     case = Case("workload", regs)
     case.add(picture)
     engine = case.simulate()
@@ -458,8 +680,9 @@ def case_workload():
         if zeros == 0:
             require(len(set(words)) == 5, "workload list with a repeated candidate")
             full += 1
-    case.notes = ("%d of %d CUs hold five distinct fractional candidates, %d zero candidates in all"
-                  % (full, len(list(all_cus(engine))), zero_candidates))
+    case.notes = ("%d of %d CUs hold five distinct fractional candidates, %d zero candidates in all; %s"
+                  % (full, len(list(all_cus(engine))), zero_candidates,
+                     chain_summary(engine, range(4)).split(", 16x16")[0]))
     return case
 
 
@@ -467,7 +690,7 @@ def case_partition():
     rng = random.Random(202)
     ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
     # LAMBDA 4 gives a rate of 0 for index 0 and 1 (half rounded up) for the rest
-    regs = make_regs(128, 64, ctrl, lam=4, skip_bias=0x20, num_ref=(2, 2),
+    regs = make_regs(128, 256, ctrl, lam=4, skip_bias=0x20, num_ref=(2, 2),
                      poc0=[1, 2], poc1=[-1, -2])
     picture = Picture(regs, rng)
     cfg = picture.cfg
@@ -522,6 +745,41 @@ def case_partition():
                                   low())
             picture.paint(mbx * 16, mby * 16, 16, motions[0])
 
+    # CTUs 2 to 5 painted CU by CU: 16x16 chains with mixed skip decisions, and quadrants and whole
+    # CTUs whose no-skip residual sets the larger CU's cost against its parts to a tie or one less
+    for by in range(4, 16):
+        for bx in range(9):
+            if rng.random() < 0.15:
+                picture.set_col(bx, by, (0, 0, 0, 0), (0, 0, 0, 0))
+            else:
+                picture.set_col(bx, by, *random_col_block(rng, cfg, 40))
+    painter = ListPainter(picture, rng)
+    painter.advance(0, 0)
+    painter.advance(1, 0)
+    plans = {(0, 1): ("chain", 0, "chain", -1), (1, 1): 0,
+             (0, 2): (0, "chain", -1, "chain"), (1, 2): -1,
+             (0, 3): "noise", (1, 3): ("chain",) * 4}
+    for cy in (1, 2, 3):
+        for cx in (0, 1):
+            plan = plans[(cx, cy)]
+            if plan == "noise":
+                # every 64x64 cost at bit 17, the last candidate best: a best cost that lost bit 17
+                # would stop it early
+                whole = painter.find(painter.probe(cx, cy), cx * 64, cy * 64, 64)
+                last = [c for c in whole["candidates"] if c.evaluable][-1]
+                picture.paint(cx * 64, cy * 64, 64, last.motion, noise=80)
+                for index in range(16):
+                    painter.set_mb(cx * 64 + 16 * (index % 4), cy * 64 + 16 * (index // 4), False)
+            elif isinstance(plan, int):
+                painter.whole_ctu(cx, cy, plan)
+            else:
+                for q, mode in enumerate(plan):
+                    if mode == "chain":
+                        painter.chain(cx, cy, q)
+                    else:
+                        painter.whole(cx, cy, q, mode)
+            painter.advance(cx, cy)
+
     case = Case("partition", regs)
     case.add(picture)
     engine = case.simulate()
@@ -554,6 +812,20 @@ def case_partition():
     require(all(cu["final"] == (cu["size"] == 16) for cu in second), "CTU 1 not fully split")
     require(len(set(best_word(cu) for cu in second if cu["best_index"] is not None)) > 8,
             "CTU 1 best vectors do not differ")
+    late = find_cu(engine, 6, 0, 0, 64)
+    late_costs = [cost for cost in late["costs"] if cost is not None]
+    require(late["best_index"] == max(n for n, c in enumerate(late["candidates"]) if c.evaluable)
+            and late_costs[0] >> 17 & 1 and late_costs[-1] >> 17 & 1,
+            "CTU 6 64x64 CU not won by its last candidate, or its first or best cost without bit 17")
+    ties32 = sum(t[4] == 32 and t[6] == 0 for t in painter.tuned)
+    splits32 = sum(t[4] == 32 and t[6] < 0 for t in painter.tuned)
+    tuned64 = sum(t[4] == 64 for t in painter.tuned)
+    require(ties32 >= 1 and splits32 >= 1, "no quadrant at a tie or one below it")
+    case.notes = ("CTUs 2 to 7: %d quadrants kept on a tie and %d split by one, with a no-skip 16x16 CU, "
+                  "%d 64x64 decisions at the margin, %d 16x16 residuals at the skip threshold; "
+                  "CTU 6 64x64 costs %s; %s"
+                  % (ties32, splits32, tuned64, painter.tight, " ".join(map(str, late_costs)),
+                     chain_summary(engine, range(2, 8))))
     return case
 
 
@@ -615,25 +887,42 @@ def wrapped(half):
 
 
 def case_overflow():
-    rng = random.Random(404)
+    rng = random.Random(410)
     ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
-    regs = make_regs(128, 64, ctrl, lam=0x0090, skip_bias=0, num_ref=(2, 2),
-                     poc0=[1, 2], poc1=[-2, -1])
+    regs = make_regs(192, 64, ctrl, lam=0x0090, skip_bias=0, num_ref=(2, 2),
+                     poc0=[2, 1], poc1=[-4, -2])
     picture = Picture(regs, rng)
     cfg = picture.cfg
     scene = Scene(picture, rng, noskip_rate=0.3)
     scene.build()
     scene.whole_ctu(0, 0)
 
-    # CTU 1: collocated L0 halves with td -1 scale by -1 into L0 and by 2 into L1
+    # CTU 1: collocated L0 halves with td -2 scale by -1 into L0 and by 2 into L1
     overflow = ((0, -1200), (0, -1100), (4500, 0), (-4300, 20), (0, 1500))
     for by in range(4):
         for bx in range(4, 9):
             mvx, mvy = overflow[(bx + 2 * by) % len(overflow)]
-            picture.set_col(bx, by, (1, mvx, mvy, -1), (0, 0, 0, 0))
-    picture.set_col(6, 2, (1, 0, -1200, -1), (0, 0, 0, 0))
+            picture.set_col(bx, by, (1, mvx, mvy, -2), (0, 0, 0, 0))
+    picture.set_col(6, 2, (1, 0, -1200, -2), (0, 0, 0, 0))
     # (17, -1024) scales to (34, -2048) in L1, which just fits
-    picture.set_col(5, 2, (1, 17, -1024, -1), (0, 0, 0, 0))
+    picture.set_col(5, 2, (1, 17, -1024, -2), (0, 0, 0, 0))
+
+    # CTU 2: td 1 scales by 2 into L0, so the first 16x16 CUs, quadrant 0's 32x32 CU and the 64x64
+    # CU have a flagged L0 half; quadrants 1 and 2 are then painted with temporal candidates that fit
+    for bx, by in ((9, 1), (10, 2), (10, 1), (9, 2)):
+        picture.set_col(bx, by, (1, rng.choice((4500, -4300)), fractional(rng, -40, 40), 1), (0, 0, 0, 0))
+    for blocks in (((11, 0), (11, 1), (11, 2)), ((9, 3), (10, 3), (8, 3))):
+        half = (1, fractional(rng, -300, 300), fractional(rng, -300, 300), -2)
+        for bx, by in blocks:
+            picture.set_col(bx, by, half, (0, 0, 0, 0))
+    later = []
+    for qx, qy in ((160, 0), (128, 32)):
+        col = picture.col_candidate(qx, qy, 32)
+        picture.paint(qx, qy, 32, col.motion)
+        for mby in range(qy // 16, qy // 16 + 2):
+            for mbx in range(qx // 16, qx // 16 + 2):
+                picture.set_mb(mbx, mby, random_motion(rng, cfg, 40), rng.randint(5000, 9000))
+        later.append(col.word())
 
     # a faulty engine would pack and choose the wrapped combined candidate in these CUs
     painted = []
@@ -673,9 +962,20 @@ def case_overflow():
                   for k in range(16) for j in range(16))
         sharp += sad < cu["best_cost"]
     require(sharp >= 4, "too few CUs where a wrapped candidate would beat the record")
+    third = engine.trace[2]["cus"]
+    late_wins = []
+    for size in (16, 32):
+        first = min(n for n, cu in enumerate(third) if cu["size"] == size
+                    and any(c.kind == "col" and c.flagged[0] for c in cu["candidates"]))
+        wins = sum(cu["size"] == size and cu["best_index"] is not None
+                   and cu["candidates"][cu["best_index"]].kind == "col"
+                   and cu["candidates"][cu["best_index"]].word() in later for cu in third[first + 1:])
+        require(wins >= 2, "CTU 2: too few %dx%d temporal wins after a flagged L0 half" % (size, size))
+        late_wins.append(wins)
     case.notes = ("CTU 1: %d lists with a flagged temporal half, %d with a flagged combined candidate, "
                   "%d with a clean combined one on the temporal L0 half, %d CUs where the wrapped "
-                  "candidate would beat the record" % (flagged_col, flagged_comb, clean_comb, sharp))
+                  "candidate would beat the record; CTU 2: %d 16x16 and %d 32x32 temporal wins after "
+                  "a flagged L0 half" % (flagged_col, flagged_comb, clean_comb, sharp, late_wins[0], late_wins[1]))
     return case
 
 
@@ -822,6 +1122,16 @@ def narrow_case(name, width, height, seed, poc0=(1, 2)):
             picture.set_mb(x // 16, 0, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
             picture.paint(x, 0, 16, col.motion)
 
+    # quadrants 0 to 2 of every full CTU painted CU by CU from the model's lists, where quadrant 0
+    # does not hold the equal-distance CUs
+    painter = ListPainter(picture, rng)
+    for cy in range(picture.ctus_y):
+        for cx in range(picture.ctus_x):
+            if (cx, cy) in corners:
+                for q in range(1 if poc0[0] == -76 else 0, 3):
+                    painter.chain(cx, cy, q)
+            painter.advance(cx, cy)
+
     case = Case(name, regs)
     case.add(picture)
     engine = case.simulate()
@@ -836,7 +1146,8 @@ def narrow_case(name, width, height, seed, poc0=(1, 2)):
         require(engine.final[(cx * 16 + 15, cy * 16 + 15)] == model.pack_motion(corner),
                 "CTU corner motion lost")
     b2 = sum(any(c.kind == "B2" for c in cu["candidates"]) for _, cu in all_cus(engine))
-    case.notes = "%d corner CUs won by B2 across CTUs, %d lists hold B2" % (b2_wins, b2)
+    case.notes = "%d corner CUs won by B2 across CTUs, %d lists hold B2; %s" % (
+        b2_wins, b2, chain_summary(engine, range(len(engine.trace))))
     if poc0[0] == -76:
         exact = model.col_vector
         model.col_vector = lambda mv, td, tb: mv if td == 0 else model.scale_vector(mv, td, tb)

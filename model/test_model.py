@@ -149,6 +149,15 @@ class TemporalScaling(unittest.TestCase):
         self.assertEqual(cand.motion, ((1, 0, 1200, 0), (1, 0, -2400, 0)))
         self.assertEqual(cand.flagged, (False, True))
 
+    def test_list0_half_overflows_the_word(self):
+        # list 0 at distance 2 with td 1 scales by 512: 4500 gives 9000, flagged; list 1 (tb -1)
+        # scales by -256 and fits
+        cfg = b_config({model.POC_L0_LO: 0x0102})
+        ctu = FakeCtu(0, 0, {(2, 2): ((1, 4500, 8, 1), model.ZERO_HALF)})
+        cand = model.temporal_candidate(cfg, ctu.col, 0, 0, 16, 16, 16)
+        self.assertEqual(cand.motion, ((1, 9000, 16, 0), (1, -4500, -8, 0)))
+        self.assertEqual(cand.flagged, (True, False))
+
     def test_bottom_right_then_center(self):
         cfg = b_config()
         center = ((1, 8, 8, 1), model.ZERO_HALF)
@@ -233,6 +242,20 @@ class MergeList(unittest.TestCase):
         cands = engine.merge_list(FakeCtu(1, 1), 64, 64, 16, {})
         self.assertEqual([c.kind for c in cands], ["A1", "B1", "zero", "zero", "zero"])
         self.assertEqual(engine.combined_dropped, 1)
+
+    def test_second_combined_takes_list1_from_temporal(self):
+        # A1 has list 0 only, so (1, 0) is skipped and the second combined candidate is (0, 2):
+        # A1's list 0 with the temporal candidate's list 1 (6, 6 at td 1 scaled by -256 to tb -1)
+        engine = model.Engine(b_config())
+        a1 = ((1, 5, -3, 0), model.ZERO_HALF)
+        b1 = ((1, 9, 1, 1), (1, -7, 2, 1))
+        fill(engine, 48, 64, 16, a1)
+        fill(engine, 64, 48, 16, b1)
+        ctu = FakeCtu(1, 1, {(1, 1): ((1, 6, 6, 1), (1, -6, -6, -1))})
+        cands = engine.merge_list(ctu, 64, 64, 16, {})
+        self.assertEqual([c.kind for c in cands], ["A1", "B1", "col", "comb01", "comb02"])
+        self.assertEqual(cands[3].motion, (a1[0], b1[1]))
+        self.assertEqual(cands[4].motion, (a1[0], (1, -6, -6, 0)))
 
     def test_flag_inherited_by_combined(self):
         engine = model.Engine(b_config({model.POC_L1_LO: 0xFFFE}))
