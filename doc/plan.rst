@@ -418,10 +418,11 @@ macros by 10%.
    * - Above-row motion
      - ``u_list.u_above0`` to ``u_above3``
      - 4 x 256x64
-     - bottom-row motion of the CTU row above at 4x4 columns 0 and 3 mod 4,
-       128 words per macro for pictures up to 4,096 pixels wide
+     - bottom-row motion of the CTU row above at 4x4 columns 0 and 3 mod 4
+       (addresses 0 to 127), and in ``u_above0`` the right column of the
+       CTU to the left (addresses 128 to 134)
      - none
-     - written by the write-back, read by the list builder's read-ahead
+     - written by the write-back, read by the list builder's gather
    * - Incoming motion
      - ``u_ingest.u_motion0``, ``u_motion1``
      - 2 x 256x64
@@ -458,14 +459,14 @@ records while the next CTU fills the other. The cost loop latches the best
 candidate's motion when it commits, so the write-back never waits for the list
 store.
 
-Above-row read-ahead
---------------------
+Neighbor words
+--------------
 
 Every CU is 16-aligned and at least 16 pixels wide, so its above neighbors lie
 at 4x4 columns 3 mod 4 (B1 and B2) and 0 mod 4 (B0). The above-row store keeps
 only those columns, 512 words for a 4,096-pixel row. Column ``c`` goes to
 macro ``2 * ((c / 4) mod 2) + (c mod 4 == 0 ? 0 : 1)`` at address ``c / 8``,
-so that consecutive neighbor columns fall on different macros:
+so that the neighbor columns of one CTU spread over all four macros:
 
 ====== ======================= ===================================
 macro  columns                 example, CTU 1 (columns 16 to 31)
@@ -476,33 +477,27 @@ macro  columns                 example, CTU 1 (columns 16 to 31)
 3      7 mod 8                 23, 31
 ====== ======================= ===================================
 
-CTU (x, y) needs nine above-row words, at 4x4 columns 16x - 1, 16x + 3,
-16x + 4, 16x + 7, 16x + 8, 16x + 11, 16x + 12, 16x + 15 and 16x + 16 (B2 of its
-top-left CU to B0 of its top-right CU). Macro 3 holds three of them and the
-other macros two each, so the read-ahead takes three cycles with all four
-macros read in parallel. When a CTU finishes, it writes the eight kept columns
-of its own bottom row, 16x to 16x + 15. The next CTU (x + 1, y) needs the old
-word at column 16x + 15 as its above-left neighbor B2, and the write-back is
-about to overwrite it. The list builder therefore reads the next CTU's nine words
-into registers before the current CTU writes back.
+In the same way only seven rows of the left CTU's right column can be
+neighbors: rows 3, 7, 11 and 15 (A1, and B2 below the top row) and rows 4, 8
+and 12 (A0). They are kept in ``u_above0`` at addresses 128 to 134, in that
+row order (3, 4, 7, 8, 11, 12, 15).
 
-This leaves one hazard. When the current CTU is the last in its row, the next
-CTU starts the next row and needs the row that is being written now. Only then
-is the write-back data forwarded into the read-ahead registers on an address
-match. In every other case a match is the next CTU's B2, which must keep the
-row above, so nothing is forwarded.
+The gather reads each above or left neighbor straight from its macro, with
+the two cycles of a read through ingest, so these words need no registers. A
+CTU writes back only after its last gather, and the next CTU starts only after
+the write-back, so every read finds the word that it needs, with one
+exception. The next CTU (x + 1, y) needs the old word at column 16x + 15 as the
+above-left neighbor B2 of its top-left CUs, and the write-back overwrites it.
+The write-back therefore reads that word first (macro 3) into the corner
+register, which the next CTU's gathers take in place of the macro. When the
+current CTU is the last in its row, the next CTU starts a new row and reads
+the row just written, which is the row it needs, so nothing is forwarded.
 
-======= =============== ========================== ==========================
-width   current CTU     next CTU, words it reads   words forwarded
-======= =============== ========================== ==========================
-1 CTU   (0, y), last    (0, y + 1), columns -1     3 to 15 (-1 and 16 are
-                        to 16                      outside the picture)
-2 CTUs  (0, y)          (1, y), columns 15 to 32   none (column 15 is B2)
-2 CTUs  (1, y), last    (0, y + 1), columns -1     16
-                        to 16
-3 CTUs  (2, y), last    (0, y + 1), columns -1     none (no address match)
-                        to 16
-======= =============== ========================== ==========================
+The write-back reads 14 words from the incoming-motion store or the list
+store: the eight kept columns of the bottom row (x = 0, 3, 4, 7, 8, 11, 12
+and 15) and then rows 3, 4, 7, 8, 11 and 12 of column 15. The bottom-right word
+goes both to the above row (macro 3) and to the left column (row 15, macro
+0) in one cycle.
 
 Collocated macro
 ----------------

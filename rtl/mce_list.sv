@@ -1,7 +1,8 @@
 // Merge list builder and neighbor context.
 // One gather set collects the five spatial neighbors of the next CU ahead of time, from the
-// left-column registers, the above-row registers and the in-CTU context (skip motion read
-// back from the list store, incoming motion through the ingest read port). The next 16x16
+// above-row macros (which also hold the left column), the in-CTU context (skip motion read
+// back from the list store, incoming motion through the ingest read port) and one corner
+// register. The next 16x16
 // CU is gathered while its predecessor is still being evaluated, and a neighbor that is
 // still being decided is resolved in place when its decision arrives. A 32x32 or 64x64 CU
 // is gathered once its neighbors are final. The six-stage build puts each list into
@@ -79,6 +80,19 @@ module mce_list
   localparam logic [4:0] NO_SMALL = 5'd16;
   localparam logic [2:0] NO_LARGE = 3'd5;
 
+  // left-column rows that can be neighbors, numbered as stored
+  function automatic logic [2:0] left_row(input logic [3:0] row);
+    case (row)
+      4'd3: left_row = 3'd0;
+      4'd4: left_row = 3'd1;
+      4'd7: left_row = 3'd2;
+      4'd8: left_row = 3'd3;
+      4'd11: left_row = 3'd4;
+      4'd12: left_row = 3'd5;
+      default: left_row = 3'd6;
+    endcase
+  endfunction
+
   // Picture geometry in 4x4 units
   logic [10:0] width4;
   logic [10:0] height4;
@@ -110,8 +124,17 @@ module mce_list
     exists64_next = (origin_x4 + 12'd16 <= {1'b0, width4}) && (origin_y4 + 12'd16 <= {1'b0, height4});
   end
 
-  logic begin_ctu;
-  logic [7:0] next_origin4;
+  // Picture limits seen from the CTU origin, for the neighbor positions -1 to 16
+  logic       begin_ctu;
+  logic       has_left;
+  logic       has_above;
+  logic [4:0] columns_in;
+  logic [4:0] rows_in;
+  logic [6:0] ctus_right;
+  logic [6:0] ctus_below;
+
+  assign ctus_right = width4[10:4] - ctu_x;
+  assign ctus_below = height4[10:4] - ctu_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,7 +152,16 @@ module mce_list
       exists64 <= exists64_next;
     end
     if (begin_ctu) begin
-      next_origin4 <= ((origin_x4 + 12'd16) >= {1'b0, width4}) ? 8'd0 : 8'({ctu_x + 7'd1, 2'b00});
+      has_left <= (ctu_x != 7'd0);
+      has_above <= (ctu_y != 7'd0);
+      if (ctus_right == 7'd0) begin
+        columns_in <= {1'b0, width4[3:0]};
+      end else if (ctus_right == 7'd1 && width4[3:0] == 4'd0) begin
+        columns_in <= 5'd16;
+      end else begin
+        columns_in <= 5'd17;
+      end
+      rows_in <= (ctus_below == 7'd0) ? {1'b0, height4[3:0]} : 5'd16;
     end
   end
 
@@ -206,8 +238,7 @@ module mce_list
 
   // Neighbor context. Skip motion inside the CTU is read back from the list store by the
   // chosen merge index, so only the indices are kept here.
-  motion_t [6:0]   left_word;
-  motion_t [8:0]   above_word;
+  motion_t         corner_word;
   logic [15:0]     context_skip;
   logic [15:0]     context_decided;
   logic [3:0]      context_final;
@@ -275,7 +306,7 @@ module mce_list
   // Write-back sequencer state, declared here for the shared read port
   logic       final_kept;
   logic       writeback_active;
-  logic [4:0] writeback_step;
+  logic [3:0] writeback_step;
   logic [3:0] writeback_x;
   logic [3:0] writeback_y;
 
@@ -350,8 +381,7 @@ module mce_list
   logic signed [5:0] neighbor_x;
   logic signed [5:0] neighbor_y;
   logic [4:0]       span4;
-  logic signed [12:0] global_x;
-  logic signed [12:0] global_y;
+  logic [9:0]       column;
   logic             in_picture;
   logic             next_available;
   logic             next_inside;
@@ -359,8 +389,9 @@ module mce_list
   logic             next_left;
   logic [3:0]       next_block;
   logic [3:0]       next_block_z;
-  logic [3:0]       next_above_index;
-  logic [2:0]       next_left_index;
+  logic             next_corner;
+  logic [1:0]       next_store_bank;
+  logic [7:0]       next_store_addr;
 
   assign issue_size = target_size[set_large];
   assign issue_x = target_x[set_large];
@@ -399,10 +430,8 @@ module mce_list
       end
     endcase
 
-    global_x = $signed({1'b0, origin_x4}) + 13'(neighbor_x);
-    global_y = $signed({1'b0, origin_y4}) + 13'(neighbor_y);
-    in_picture = (global_x >= 0) && (global_y >= 0)
-      && (global_x < $signed({2'b00, width4})) && (global_y < $signed({2'b00, height4}));
+    in_picture = ((neighbor_x < 0) ? has_left : (neighbor_x < $signed({1'b0, columns_in})))
+      && ((neighbor_y < 0) ? has_above : (neighbor_y < $signed({1'b0, rows_in})));
 
     next_block = {neighbor_y[3:2], neighbor_x[3:2]};
     next_block_z = {neighbor_y[3], neighbor_x[3], neighbor_y[2], neighbor_x[2]};
@@ -410,27 +439,17 @@ module mce_list
     next_left = (neighbor_y >= 0) && (neighbor_x < 0) && (neighbor_y < 6'sd16);
     next_inside = (neighbor_x >= 0) && (neighbor_y >= 0) && (neighbor_x < 6'sd16) && (neighbor_y < 6'sd16);
     next_available = in_picture && (next_above || next_left || (next_inside && next_block_z < issue_z));
+    next_corner = (neighbor_x < 0) && (neighbor_y < 0);
 
-    case (neighbor_x)
-      -6'sd1: next_above_index = 4'd0;
-      6'sd3: next_above_index = 4'd1;
-      6'sd4: next_above_index = 4'd2;
-      6'sd7: next_above_index = 4'd3;
-      6'sd8: next_above_index = 4'd4;
-      6'sd11: next_above_index = 4'd5;
-      6'sd12: next_above_index = 4'd6;
-      6'sd15: next_above_index = 4'd7;
-      default: next_above_index = 4'd8;
-    endcase
-    case (neighbor_y)
-      6'sd3: next_left_index = 3'd0;
-      6'sd4: next_left_index = 3'd1;
-      6'sd7: next_left_index = 3'd2;
-      6'sd8: next_left_index = 3'd3;
-      6'sd11: next_left_index = 3'd4;
-      6'sd12: next_left_index = 3'd5;
-      default: next_left_index = 3'd6;
-    endcase
+    // above words by column, left words by row in bank 0 from address 128
+    column = {ctu_x[5:0], 4'd0} + 10'(neighbor_x);
+    if (next_above) begin
+      next_store_bank = {column[2], column[1:0] != 2'd0};
+      next_store_addr = {1'b0, column[9:3]};
+    end else begin
+      next_store_bank = 2'd0;
+      next_store_addr = {5'b10000, left_row(neighbor_y[3:0])};
+    end
   end
 
   // issue stage
@@ -438,11 +457,10 @@ module mce_list
   logic [2:0]       issue_slot;
   logic             issue_available;
   logic             issue_inside;
-  logic             issue_above;
-  logic             issue_left;
   logic [3:0]       issue_block;
-  logic [3:0]       above_index;
-  logic [2:0]       left_index;
+  logic             issue_corner;
+  logic [1:0]       issue_store_bank;
+  logic [7:0]       issue_store_addr;
   logic [7:0]       issue_addr;
   logic [1:0]       issue_target_quad;
 
@@ -455,29 +473,27 @@ module mce_list
     issue_slot <= gather_step;
     issue_available <= next_available;
     issue_inside <= next_inside;
-    issue_above <= next_above;
-    issue_left <= next_left;
     issue_block <= next_block;
-    above_index <= next_above_index;
-    left_index <= next_left_index;
+    issue_corner <= next_corner;
+    issue_store_bank <= next_store_bank;
+    issue_store_addr <= next_store_addr;
     issue_addr <= {neighbor_y[3:0], neighbor_x[3:0]};
     issue_target_quad <= issue_quad;
   end
 
-  // Write-back position
-
+  // Write-back position: the kept columns of the bottom row, then the left-column rows
   always_comb begin
-    if (writeback_step < 5'd16) begin
-      writeback_x = writeback_step[3:0];
+    if (!writeback_step[3]) begin
+      writeback_x = {writeback_step[2:1], writeback_step[0], writeback_step[0]};
       writeback_y = 4'd15;
     end else begin
       writeback_x = 4'd15;
-      case (writeback_step)
-        5'd16: writeback_y = 4'd3;
-        5'd17: writeback_y = 4'd4;
-        5'd18: writeback_y = 4'd7;
-        5'd19: writeback_y = 4'd8;
-        5'd20: writeback_y = 4'd11;
+      case (writeback_step[2:0])
+        3'd0: writeback_y = 4'd3;
+        3'd1: writeback_y = 4'd4;
+        3'd2: writeback_y = 4'd7;
+        3'd3: writeback_y = 4'd8;
+        3'd4: writeback_y = 4'd11;
         default: writeback_y = 4'd12;
       endcase
     end
@@ -489,7 +505,7 @@ module mce_list
 
   assign gather_issue = issue_valid;
   assign gather_read = gather_issue && issue_available && issue_inside;
-  assign writeback_issue = writeback_active && (writeback_step <= 5'd21);
+  assign writeback_issue = writeback_active && (writeback_step <= 4'd13);
 
   always_comb begin
     mot_rd_en = gather_read || writeback_issue;
@@ -525,21 +541,32 @@ module mce_list
   logic [1:0][2:0]  return_slot;
   logic [1:0]       return_writeback;
   logic [1:0]       return_skip;
-  logic [1:0][4:0]  return_step;
+  logic [1:0]       return_stored;
+  logic [1:0]       return_bank;
+  logic [1:0][3:0]  return_step;
   motion_t          context_read;
   logic [1:0][63:0] store_rdata;
+  logic [3:0][63:0] above_rdata;
+  logic             stored_read;
+
+  // above and left neighbors from the above-row macros, except the corner
+  assign stored_read = gather_issue && issue_available && !issue_inside && !issue_corner;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= '0;
     end else begin
-      return_valid <= {return_valid[0], gather_read || writeback_issue};
+      return_valid <= {return_valid[0], gather_read || writeback_issue || stored_read};
     end
     return_slot <= {return_slot[0], issue_slot};
     return_writeback <= {return_writeback[0], writeback_active};
-    return_skip <= {return_skip[0], read_skip};
+    return_skip <= {return_skip[0], context_read_en};
+    return_stored <= {return_stored[0], stored_read};
+    return_bank <= issue_store_bank;
     return_step <= {return_step[0], writeback_step};
-    if (return_valid[0] && return_skip[0]) begin
+    if (return_valid[0] && return_stored[0]) begin
+      context_read <= above_rdata[return_bank];
+    end else if (return_valid[0] && return_skip[0]) begin
       context_read <= store_rdata[ctu_bank];
     end
   end
@@ -550,7 +577,7 @@ module mce_list
   always_comb begin
     if (return_writeback[1] && final_kept) begin
       return_word = best64;
-    end else if (return_skip[1]) begin
+    end else if (return_skip[1] || return_stored[1]) begin
       return_word = context_read;
     end else begin
       return_word = mot_rd_data;
@@ -647,10 +674,10 @@ module mce_list
         slot_resolved[n] <= 1'b0;
         if (!issue_available) begin
           slot_word[n] <= '0;
-        end else if (issue_above) begin
-          slot_word[n] <= above_word[above_index];
-        end else if (issue_left) begin
-          slot_word[n] <= left_word[left_index];
+        end else if (issue_corner) begin
+          slot_word[n] <= corner_word;
+        end else if (!issue_inside) begin
+          slot_word[n] <= '0;
         end else if (issue_kept) begin
           slot_word[n] <= best32;
           slot_resolved[n] <= 1'b1;
@@ -805,40 +832,6 @@ module mce_list
     end
   end
 
-  // Read-ahead of the next CTU's above words, after the last gather of the top CU row
-  logic       readahead_pending;
-  logic       readahead_active;
-  logic       readahead_done;
-  logic [1:0] readahead_step;
-  logic [1:0] readahead_capture;
-  logic       readahead_return;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || ctu_start) begin
-      readahead_pending <= 1'b1;
-      readahead_active <= 1'b0;
-      readahead_done <= 1'b0;
-      readahead_return <= 1'b0;
-    end else begin
-      readahead_return <= readahead_active;
-      readahead_capture <= readahead_step;
-      if (readahead_pending && !begin_ctu && small_target >= 5'd6 && large_target >= 3'd3) begin
-        readahead_pending <= 1'b0;
-        readahead_active <= 1'b1;
-        readahead_step <= '0;
-      end
-      if (readahead_active) begin
-        readahead_step <= readahead_step + 2'd1;
-        if (readahead_step == 2'd2) begin
-          readahead_active <= 1'b0;
-        end
-      end
-      if (readahead_return && readahead_capture == 2'd2) begin
-        readahead_done <= 1'b1;
-      end
-    end
-  end
-
   // Write-back of the final motion
   logic       writeback_pending;
 
@@ -854,14 +847,14 @@ module mce_list
         writeback_pending <= 1'b1;
         final_kept <= final64_kept;
       end
-      if (writeback_pending && readahead_done && !gather_active) begin
+      if (writeback_pending && !gather_active) begin
         writeback_pending <= 1'b0;
         writeback_active <= 1'b1;
         writeback_step <= '0;
       end
       if (writeback_active) begin
-        writeback_step <= writeback_step + 5'd1;
-        if (writeback_step == 5'd23) begin
+        writeback_step <= writeback_step + 4'd1;
+        if (writeback_step == 4'd15) begin
           writeback_active <= 1'b0;
           context_done <= 1'b1;
         end
@@ -869,68 +862,63 @@ module mce_list
     end
   end
 
-  // written word and its destinations
-  logic [4:0]  return_position;
-  logic [3:0]  return_x;
-  logic [9:0]  return_global;
-  logic [2:0]  return_left;
-  logic        return_to_left;
-  logic        return_to_above;
-
-  always_comb begin
-    return_position = return_step[1];
-    return_to_above = return_valid[1] && return_writeback[1] && (return_position < 5'd16);
-    return_x = return_position[3:0];
-    return_global = {ctu_x[5:0], 4'd0} + {6'd0, return_x};
-    return_to_left = return_valid[1] && return_writeback[1]
-      && ((return_position == 5'd15) || (return_position >= 5'd16));
-    case (return_position)
-      5'd16: return_left = 3'd0;
-      5'd17: return_left = 3'd1;
-      5'd18: return_left = 3'd2;
-      5'd19: return_left = 3'd3;
-      5'd20: return_left = 3'd4;
-      5'd21: return_left = 3'd5;
-      default: return_left = 3'd6;
-    endcase
-  end
-
   // Above-row store. Only 4x4 columns 0 and 3 mod 4 are kept, where the neighbors of
-  // 16-aligned CUs lie: bank {column[2], column[1:0] != 0}, address column / 8.
+  // 16-aligned CUs lie: macro {column[2], column[1:0] != 0}, address column / 8. Macro 0
+  // keeps the left column from address 128.
   logic [3:0]       above_ce;
   logic [3:0]       above_we;
   logic [3:0][7:0]  above_addr;
   logic [63:0]      above_wdata;
-  logic [3:0][63:0] above_rdata;
-  logic             return_kept_column;
-  logic [1:0]       return_bank;
-  logic [3:0][9:0]  readahead_column;
+  logic [3:0]       return_x;
+  logic [1:0]       return_above_bank;
+  logic             return_to_above;
+  logic             return_to_left;
+  logic [2:0]       return_left;
+  logic             corner_read;
+  logic             corner_return;
+
+  // the next CTU's B2 is this CTU's column 15 of the row above, read before it is written
+  assign corner_read = writeback_active && (writeback_step == 4'd0);
 
   always_comb begin
-    return_kept_column = (return_global[1:0] == 2'd0) || (return_global[1:0] == 2'd3);
-    return_bank = {return_global[2], return_global[1:0] != 2'd0};
-    // step 0: columns -1, 3, 4 and 8 of the next CTU; step 1: 7, 11, 12 and 16; step 2: 15
-    for (int b = 0; b < 4; b++) begin
-      readahead_column[b] = {next_origin4, 2'b00} + 10'(8 * readahead_step);
-    end
-    readahead_column[0] = readahead_column[0] + 10'd8;
-    readahead_column[1] = readahead_column[1] + 10'd3;
-    readahead_column[2] = readahead_column[2] + 10'd4;
-    readahead_column[3] = readahead_column[3] - 10'd1;
+    return_x = {return_step[1][2:1], return_step[1][0], return_step[1][0]};
+    return_above_bank = {return_x[2], return_x[0]};
+    return_to_above = return_valid[1] && return_writeback[1] && !return_step[1][3];
+    return_to_left = return_valid[1] && return_writeback[1] && (return_step[1][3] || return_step[1][2:0] == 3'd7);
+    return_left = return_step[1][3] ? return_step[1][2:0] : 3'd6;
+
     above_ce = '0;
     above_we = '0;
     above_addr = '0;
     above_wdata = return_word;
-    if (return_to_above && return_kept_column) begin
-      above_ce[return_bank] = 1'b1;
-      above_we[return_bank] = 1'b1;
-      above_addr[return_bank] = {1'b0, return_global[9:3]};
+    if (stored_read) begin
+      above_ce[issue_store_bank] = 1'b1;
+      above_addr[issue_store_bank] = issue_store_addr;
     end
-    if (readahead_active) begin
-      for (int b = 0; b < 4; b++) begin
-        above_ce[b] = (readahead_step != 2'd2) || (b == 3);
-        above_addr[b] = {1'b0, readahead_column[b][9:3]};
-      end
+    if (corner_read) begin
+      above_ce[3] = 1'b1;
+      above_addr[3] = {1'b0, ctu_x[5:0], 1'b1};
+    end
+    if (return_to_above) begin
+      above_ce[return_above_bank] = 1'b1;
+      above_we[return_above_bank] = 1'b1;
+      above_addr[return_above_bank] = {1'b0, ctu_x[5:0], return_x[3]};
+    end
+    if (return_to_left) begin
+      above_ce[0] = 1'b1;
+      above_we[0] = 1'b1;
+      above_addr[0] = {5'b10000, return_left};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_return <= 1'b0;
+    end else begin
+      corner_return <= corner_read;
+    end
+    if (corner_return) begin
+      corner_word <= above_rdata[3];
     end
   end
 
@@ -969,71 +957,6 @@ module mce_list
     .wdata (above_wdata),
     .rdata (above_rdata[3])
   );
-
-  // Left-column and above registers. Forwarding only happens for the last CTU of a row in a
-  // picture one or two CTUs wide, where the next CTU's above words come from this CTU.
-  logic [3:0] forward_index;
-  logic       forward_hit;
-  logic       forward_row;
-  logic       forward_first;
-  logic       forward_second;
-
-  always_ff @(posedge clk) begin
-    if (begin_ctu) begin
-      forward_row <= (origin_x4 + 12'd16) >= {1'b0, width4};
-      forward_first <= (ctu_x == 7'd0);
-      forward_second <= (ctu_x == 7'd1);
-    end
-  end
-
-  always_comb begin
-    forward_hit = 1'b0;
-    forward_index = '0;
-    if (return_to_above && forward_row && forward_second && return_x == 4'd0) begin
-      forward_hit = 1'b1;
-      forward_index = 4'd8;
-    end
-    if (return_to_above && forward_row && forward_first) begin
-      case (return_x)
-        4'd3: begin forward_hit = 1'b1; forward_index = 4'd1; end
-        4'd4: begin forward_hit = 1'b1; forward_index = 4'd2; end
-        4'd7: begin forward_hit = 1'b1; forward_index = 4'd3; end
-        4'd8: begin forward_hit = 1'b1; forward_index = 4'd4; end
-        4'd11: begin forward_hit = 1'b1; forward_index = 4'd5; end
-        4'd12: begin forward_hit = 1'b1; forward_index = 4'd6; end
-        4'd15: begin forward_hit = 1'b1; forward_index = 4'd7; end
-        default: forward_hit = 1'b0;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (readahead_return) begin
-      case (readahead_capture)
-        2'd0: begin
-          above_word[0] <= above_rdata[3];
-          above_word[1] <= above_rdata[1];
-          above_word[2] <= above_rdata[2];
-          above_word[4] <= above_rdata[0];
-        end
-        2'd1: begin
-          above_word[3] <= above_rdata[3];
-          above_word[5] <= above_rdata[1];
-          above_word[6] <= above_rdata[2];
-          above_word[8] <= above_rdata[0];
-        end
-        default: begin
-          above_word[7] <= above_rdata[3];
-        end
-      endcase
-    end
-    if (forward_hit) begin
-      above_word[forward_index] <= return_word;
-    end
-    if (return_to_left) begin
-      left_word[return_left] <= return_word;
-    end
-  end
 
   // List store, ping-pong by CTU
   logic [2:0][6:0] write_base;

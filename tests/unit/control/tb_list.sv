@@ -686,7 +686,7 @@ module tb_list;
 
     // three CTUs wide with a partial column and a partial row
     run_picture(176, 80, 1'b1);
-    // one and two CTUs wide, where the read-ahead takes forwarded words
+    // one and two CTUs wide, where a new row reads the row just written
     run_picture(64, 128, 1'b1);
     run_picture(128, 128, 1'b1);
     // a P slice with the other collocated list
