@@ -384,7 +384,9 @@ the lines of ``regs.hex`` in order (with CTRL bit 1 forced where a run sets
 ET_ENABLE), and waits 40 ``hclk`` cycles for the snapshot to arrive. It then
 starts both streams. The case passes when every record has matched and, 200
 cycles later, no further record has come and every motion and source word has
-been taken. A case fails on its watchdog after 40,000 cycles per CTU plus
+been taken. Where the bench plays a whole case, STATUS must then count every
+CTU finished since the core left reset, with BUSY 0. A case fails on its
+watchdog after 40,000 cycles per CTU plus
 20,000 (plus the pacing time of a paced stream), and a run fails after 4 ms
 of simulated time.
 
@@ -406,7 +408,8 @@ workload  ``workload``            ET_ENABLE 0, every input ready, the line
                                   CONFIG_PENDING before the first CTU, BUSY
                                   4,000 cycles into it, and at the end
                                   CTU_COUNT 4 with the three flags 0
-stalls    ``partition``           ET_ENABLE 0 then 1 at full rate, where ET on
+stalls    first two CTUs of       ET_ENABLE 0 then 1 at full rate, where ET on
+          ``partition``
                                   must take fewer cycles, then both again with
                                   back-pressure on all five streams from one
                                   seed, where only the records are checked

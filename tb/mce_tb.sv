@@ -80,6 +80,9 @@ module mce_tb;
   logic ahb_hresetn = 1'b0;
   logic core_release = 1'b0;
 
+  // CTUs finished since the core left reset, as STATUS counts them
+  int ctus_done = 0;
+
   // engine ports
   logic [39:0]  scan_out;
   logic         ref0_req_valid;
@@ -342,6 +345,7 @@ module mce_tb;
     real start;
     #(random_fraction() * core_period);
     core_rst_n = 1'b0;
+    ctus_done = 0;
     start = $realtime;
     forever begin
       @(posedge core_clk);
@@ -549,6 +553,7 @@ module mce_tb;
       bench_fail($sformatf("%s: all records sent with %0d of %0d motion and %0d of %0d source words taken", label,
                            u_mot.next, u_mot.count, u_src.next, u_src.count));
     stop_traffic();
+    ctus_done += case_ctus;
     case_cycles = u_sink.last_transfer - u_mot.first_transfer;
     $display("%s: %0d records match, %0d cycles from the first motion word to the last record, at most %0d and %0d requests outstanding",
              label, case_records, case_cycles, u_ref0.peak, u_ref1.peak);
@@ -562,6 +567,8 @@ module mce_tb;
     settle();
     start_traffic();
     finish_traffic(name);
+    settle();
+    expect_status(ctus_done, 32'h0001FFFF, {"after ", name});
   endtask
 
   task automatic expect_status(input logic [31:0] want, input logic [31:0] mask, input string when);
@@ -677,10 +684,12 @@ module mce_tb;
   // Cycles are compared at full rate. Under random back-pressure the two
   // passes differ by several hundred cycles either way from seed to seed,
   // more than early termination saves, so there only the records are checked.
+  // The first two CTUs of the case keep the four passes short.
   task automatic run_stalls();
     longint cycles [0:1];
     start_bench(1'b0);
     load_case("partition");
+    keep_ctus(2);
     for (int stalls = 0; stalls < 2; stalls++) begin
       set_stalls(stalls);
       for (int et = 0; et < 2; et++) begin
