@@ -496,23 +496,23 @@ list; its command line is in ``tools/README.rst``.
 Results
 -------
 
-Every run passed on the RTL of commit ``f49ff7d``, built as above and run
-with ``+verilator+seed+1 +period_ns=0.694``. The times are the simulator's CPU
-seconds on a loaded machine, 16.3 s for the nine runs.
+Every run passed on commit ``3e4756d``, built as above and run with
+``+verilator+seed+1 +period_ns=0.694``. The times are the simulator's CPU
+seconds on a loaded machine, 25.3 s for the nine runs.
 
 ========= ====== ======= ==================================================
 run       result seconds notes
 ========= ====== ======= ==================================================
-workload  pass   0.74    ``FIGURE cycles_per_ctu 8073`` (32,294 cycles)
-stalls    pass   2.30    partition 16,312 cycles with ET off, 15,094 with
-                         ET on; 41,952 and 39,162 under back-pressure
-edges     pass   0.40
-narrow    pass   1.08
-partition pass   0.36
-temporal  pass   1.61
-subpart   pass   0.96
-ahb       pass   7.30    23 CTUs played around the resets
-reset     pass   1.59
+workload  pass   1.12    ``FIGURE cycles_per_ctu 8065`` (32,262 cycles)
+stalls    pass   3.97    16,296 cycles with ET off, 15,129 with ET on;
+                         31,922 and 31,530 under back-pressure
+edges     pass   0.53
+narrow    pass   2.14
+partition pass   2.56    eight CTUs
+temporal  pass   2.96
+subpart   pass   1.40
+ahb       pass   8.80    23 CTUs played around the resets
+reset     pass   1.83
 ========= ====== ======= ==================================================
 
 The ahb and reset runs also passed from random flop values
