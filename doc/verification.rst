@@ -184,11 +184,12 @@ cost.
      - 25, 50 and 67 records, 3 B2 wins across CTUs, 5 records that depend
        on the equal-distance rule
    * - subpart
-     - 128x64, B
+     - 128x64, B, TMVP off
      - every other macroblock with 8x4, 4x8 and 4x4 sub-partitions and
        no-skip, the others painted with the left neighbor's bottom-right 8x8
-       motion (A1)
-     - 42 records, 11 CUs won by an 8x8 word that differs from the 4x4
+       motion (A1); the only case with TMVP_ENABLE 0, where no list holds a
+       temporal candidate
+     - 42 records, 13 CUs won by an 8x8 word that differs from the 4x4
        block's own motion
 
 The ``workload`` case cannot give five distinct fractional candidates to every

@@ -1163,7 +1163,8 @@ def narrow_case(name, width, height, seed, poc0=(1, 2)):
 
 def case_subpart():
     rng = random.Random(707)
-    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    # the only case with TMVP_ENABLE 0, so the collocated blocks are sent and never used
+    ctrl = CTRL_RUN | CTRL_SLICE_B
     regs = make_regs(128, 64, ctrl, lam=0x0040, skip_bias=0, num_ref=(2, 2),
                      poc0=[2, 4], poc1=[-2, -4])
     picture = Picture(regs, rng)
@@ -1233,6 +1234,8 @@ def case_subpart():
             wins += 1
             sharp += differs
     require(sharp >= 6, "too few CUs won by an 8x8 word that differs from its own 4x4 motion")
+    require(all(c.kind != "col" for _, cu in all_cus(engine) for c in cu["candidates"]),
+            "temporal candidate with TMVP_ENABLE 0")
     case.notes = "%d CUs won by the A1 8x8 word, %d where the 4x4's own motion differs" % (wins, sharp)
     return case
 
