@@ -140,8 +140,9 @@ cost.
        sum of its 16x16 CUs); CTU 1: no CU skip, all split; CTUs 2 to 7
        painted from the lists, with two quadrants balanced to a tie and two
        to one below it, one CTU balanced each way, and 18 16x16 residuals
-       one above the skip threshold or at it; CTU 6: every 64x64 cost from
-       131,072 up, the last candidate best
+       one above the skip threshold or at it; CTU 6: a 64x64 CU under
+       heavy noise, won by its last distinct candidate after a best cost with
+       bit 17 set
      - 168 records, 94 skip, 7 32x32 and 1 64x64 CU kept, ET would skip
        6,934 of 17,920 rows
    * - temporal
@@ -184,12 +185,13 @@ cost.
      - 25, 50 and 67 records, 3 B2 wins across CTUs, 5 records that depend
        on the equal-distance rule
    * - subpart
-     - 128x64, B, TMVP off
+     - 192x64, B, TMVP off
      - every other macroblock with 8x4, 4x8 and 4x4 sub-partitions and
        no-skip, the others painted with the left neighbor's bottom-right 8x8
        motion (A1); the only case with TMVP_ENABLE 0, where no list holds a
-       temporal candidate
-     - 42 records, 13 CUs won by an 8x8 word that differs from the 4x4
+       temporal candidate; CTU 2 as partition's CTU 6, for a run with
+       ET_ENABLE 1
+     - 63 records, 11 CUs won by an 8x8 word that differs from the 4x4
        block's own motion
 
 The ``workload`` case cannot give five distinct fractional candidates to every

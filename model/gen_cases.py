@@ -458,6 +458,31 @@ class ListPainter:
             return True
         return False
 
+    def noise_ctu(self, cx, cy):
+        """A CTU painted with its 64x64 CU's last distinct candidate under heavy noise, so that the
+        costs lie near bit 17 and that candidate is best: with early termination, a best cost
+        that lost bit 17 would stop it."""
+        whole = self.find(self.probe(cx, cy), cx * 64, cy * 64, 64)
+        last = whole["candidates"][self.last_distinct(whole)]
+        self.picture.paint(cx * 64, cy * 64, 64, last.motion, noise=80)
+        for index in range(16):
+            self.set_mb(cx * 64 + 16 * (index % 4), cy * 64 + 16 * (index // 4), False)
+
+    @staticmethod
+    def last_distinct(cu):
+        words = [c.word() if c.evaluable else None for c in cu["candidates"]]
+        return max(n for n, word in enumerate(words) if word is not None and word not in words[:n])
+
+    @staticmethod
+    def check_noise(engine, ctu_index):
+        late = find_cu(engine, ctu_index, 0, 0, 64)
+        best = late["best_index"]
+        running = min(cost for cost in late["costs"][:best] if cost is not None)
+        require(best == ListPainter.last_distinct(late) and running >> 17 & 1
+                and late["best_cost"] >= running - (1 << 17),
+                "noise CTU: 64x64 CU not won by its last candidate after a best cost with bit 17")
+        return [cost for cost in late["costs"] if cost is not None]
+
     def quadrant_cost(self, engine, qx, qy):
         small = [self.find(engine, qx + 16 * (s & 1), qy + 16 * (s >> 1), 16) for s in range(4)]
         small_cost = sum(cu["cost"] for cu in small if cu is not None)
@@ -763,13 +788,7 @@ def case_partition():
         for cx in (0, 1):
             plan = plans[(cx, cy)]
             if plan == "noise":
-                # every 64x64 cost at bit 17, the last candidate best: a best cost that lost bit 17
-                # would stop it early
-                whole = painter.find(painter.probe(cx, cy), cx * 64, cy * 64, 64)
-                last = [c for c in whole["candidates"] if c.evaluable][-1]
-                picture.paint(cx * 64, cy * 64, 64, last.motion, noise=80)
-                for index in range(16):
-                    painter.set_mb(cx * 64 + 16 * (index % 4), cy * 64 + 16 * (index // 4), False)
+                painter.noise_ctu(cx, cy)
             elif isinstance(plan, int):
                 painter.whole_ctu(cx, cy, plan)
             else:
@@ -812,11 +831,7 @@ def case_partition():
     require(all(cu["final"] == (cu["size"] == 16) for cu in second), "CTU 1 not fully split")
     require(len(set(best_word(cu) for cu in second if cu["best_index"] is not None)) > 8,
             "CTU 1 best vectors do not differ")
-    late = find_cu(engine, 6, 0, 0, 64)
-    late_costs = [cost for cost in late["costs"] if cost is not None]
-    require(late["best_index"] == max(n for n, c in enumerate(late["candidates"]) if c.evaluable)
-            and late_costs[0] >> 17 & 1 and late_costs[-1] >> 17 & 1,
-            "CTU 6 64x64 CU not won by its last candidate, or its first or best cost without bit 17")
+    late_costs = ListPainter.check_noise(engine, 6)
     ties32 = sum(t[4] == 32 and t[6] == 0 for t in painter.tuned)
     splits32 = sum(t[4] == 32 and t[6] < 0 for t in painter.tuned)
     tuned64 = sum(t[4] == 64 for t in painter.tuned)
@@ -1165,7 +1180,7 @@ def case_subpart():
     rng = random.Random(707)
     # the only case with TMVP_ENABLE 0, so the collocated blocks are sent and never used
     ctrl = CTRL_RUN | CTRL_SLICE_B
-    regs = make_regs(128, 64, ctrl, lam=0x0040, skip_bias=0, num_ref=(2, 2),
+    regs = make_regs(192, 64, ctrl, lam=0x0040, skip_bias=0, num_ref=(2, 2),
                      poc0=[2, 4], poc1=[-2, -4])
     picture = Picture(regs, rng)
     cfg = picture.cfg
@@ -1222,9 +1237,16 @@ def case_subpart():
             picture.paint(mbx * 16, mby * 16, 16, corner)
             targets.append((mbx // 4, (mbx % 4) * 16, mby * 16, model.pack_motion(corner), corner != own))
 
+    # CTU 2 under heavy noise, with early termination on in its run
+    painter = ListPainter(picture, rng)
+    painter.advance(0, 0)
+    painter.advance(1, 0)
+    painter.noise_ctu(2, 0)
+
     case = Case("subpart", regs)
     case.add(picture)
     engine = case.simulate()
+    noise_costs = ListPainter.check_noise(engine, 2)
     wins = 0
     sharp = 0
     for ctu_index, x, y, word, differs in targets:
@@ -1236,7 +1258,8 @@ def case_subpart():
     require(sharp >= 6, "too few CUs won by an 8x8 word that differs from its own 4x4 motion")
     require(all(c.kind != "col" for _, cu in all_cus(engine) for c in cu["candidates"]),
             "temporal candidate with TMVP_ENABLE 0")
-    case.notes = "%d CUs won by the A1 8x8 word, %d where the 4x4's own motion differs" % (wins, sharp)
+    case.notes = ("%d CUs won by the A1 8x8 word, %d where the 4x4's own motion differs; CTU 2 64x64 costs %s"
+                  % (wins, sharp, " ".join(map(str, noise_costs))))
     return case
 
 
