@@ -418,7 +418,8 @@ stalls    first two CTUs of       ET_ENABLE 0 then 1 at full rate, where ET on
                                   seed, where only the records are checked
 edges     ``edges``               ET_ENABLE 1, full rate
 narrow    ``narrow1`` to ``3``    ET_ENABLE 1, full rate, one after the other
-partition ``partition``           the case's registers (ET_ENABLE 0), full rate
+partition ``partition``           ET_ENABLE 1, full rate, so early termination
+                                  meets the 64x64 costs at bit 17
 temporal  ``temporal``,           motion paced at one word every 50 cycles for
           ``overflow``,           ``temporal`` with its own registers, then
           ``pictures2``           ET_ENABLE 1 at full rate for the others
@@ -519,12 +520,12 @@ reset     pass   1.83
 ========= ====== ======= ==================================================
 
 The ahb and reset runs also passed from random flop values
-(``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. In the
-four-state simulator the partition, reset and ahb runs print ``BENCH PASS``,
-but in the ahb run ten of the RTL's own assertions fail in the first 187 ns,
-seven of them in every cycle. That is the random start, where the engine runs
-on unknown state with neither reset asserted. They hold from the first reset
-on.
+(``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. On
+commit ``f49ff7d``, in the four-state simulator, the reset and ahb runs printed
+``BENCH PASS``, but in the ahb run ten of the RTL's own assertions failed in
+the first 187 ns, seven of them in every cycle. That is the random start,
+where the engine runs on unknown state with neither reset asserted. They held
+from the first reset on.
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,

@@ -1007,7 +1007,7 @@ module mce_tb;
       "stalls":    run_stalls();
       "edges":     run_cases('{"edges"}, 1, 1'b0);
       "narrow":    run_cases('{"narrow1", "narrow2", "narrow3"}, 1, 1'b0);
-      "partition": run_cases('{"partition"}, -1, 1'b0);
+      "partition": run_cases('{"partition"}, 1, 1'b0);
       "temporal":  run_temporal();
       "subpart":   run_cases('{"subpart"}, 1, 1'b1);
       "ahb":       run_ahb();
