@@ -74,24 +74,33 @@ module mce_decide
   logic [4:0]       residual_step;
   logic             residuals_ready;
   logic [19:0]      residual_term;
+  logic             residual_add;
+  logic [1:0]       residual_quad;
 
-  // macroblocks in z-order, so each group of four is one quadrant
-  assign residual_term = residual[{residual_step[3], residual_step[1], residual_step[2], residual_step[0]}];
-
+  // macroblocks in z-order, so each group of four is one quadrant; the term is registered
+  // before the sums because the residuals come from ingest through its half select
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
       residual_step <= '0;
+      residual_add <= 1'b0;
       residuals_ready <= 1'b0;
       quad_residual <= '0;
       ctu_residual <= '0;
-    end else if (!residuals_ready) begin
-      quad_residual[residual_step[3:2]] <= quad_residual[residual_step[3:2]] + {2'b0, residual_term};
-      ctu_residual <= ctu_residual + {4'b0, residual_term};
-      residual_step <= residual_step + 5'd1;
-      if (residual_step == 5'd15) begin
+    end else begin
+      residual_add <= !residual_step[4];
+      if (!residual_step[4]) begin
+        residual_step <= residual_step + 5'd1;
+      end
+      if (residual_add) begin
+        quad_residual[residual_quad] <= quad_residual[residual_quad] + {2'b0, residual_term};
+        ctu_residual <= ctu_residual + {4'b0, residual_term};
+      end
+      if (residual_add && residual_step[4]) begin
         residuals_ready <= 1'b1;
       end
     end
+    residual_term <= residual[{residual_step[3], residual_step[1], residual_step[2], residual_step[0]}];
+    residual_quad <= residual_step[3:2];
   end
 
   // Per-size CU state
@@ -99,7 +108,7 @@ module mce_decide
   logic [2:0][2:0]  received;
   logic [2:0][23:0] best;
   logic [2:0][2:0]  best_index;
-  logic [2:0][23:0] cu_residual;
+  logic [19:0]      residual16;
   logic [2:0][26:0] threshold;
   logic [2:0][4:0]  cu_index;
   logic [2:0]       threshold_due;
@@ -115,8 +124,45 @@ module mce_decide
     end
   endfunction
 
+  // The compares and the sum on the result's path are written as prefix trees, because
+  // synthesis maps the plain operators to ripple chains that miss the period after placement.
+  function automatic logic less(input logic [27:0] a, input logic [27:0] b);
+    logic [31:0] smaller;
+    logic [31:0] same;
+    smaller = '0;
+    same = '1;
+    for (int i = 0; i < 28; i++) begin
+      smaller[i] = !a[i] && b[i];
+      same[i] = (a[i] == b[i]);
+    end
+    for (int span = 1; span < 32; span = 2 * span) begin
+      for (int i = 0; i < 32; i += 2 * span) begin
+        smaller[i] = smaller[i + span] || (same[i + span] && smaller[i]);
+        same[i] = same[i + span] && same[i];
+      end
+    end
+    less = smaller[0];
+  endfunction
+
+  function automatic logic [27:0] sum(input logic [27:0] a, input logic [27:0] b);
+    logic [27:0] generate_bits;
+    logic [27:0] propagate_bits;
+    logic [27:0] carry;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 28; span = 2 * span) begin
+      for (int i = 27; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] || (propagate_bits[i] && generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] && propagate_bits[i - span];
+      end
+    end
+    carry = {generate_bits[26:0], 1'b0};
+    sum = a ^ b ^ carry;
+  endfunction
+
+  // cost below a signed limit
   function automatic logic below(input logic [23:0] cost, input logic [26:0] limit);
-    below = $signed({3'b0, cost}) < $signed(limit);
+    below = !limit[26] && less({4'b0, cost}, {1'b0, limit});
   endfunction
 
   // result of the last evaluated candidate
@@ -149,6 +195,11 @@ module mce_decide
     end
   end
 
+  // A 16x16 cost is below 2^17 (a SAD of at most 65,280 and a rate term of at most 16,384)
+  // and a 32x32 cost below 2^19, so the decision compares use only those bits.
+  cost_ranges : assert property (@(posedge clk) disable iff (!rst_n)
+    !(res_valid && ((res_size == 2'd0 && res_cost[23:17] != '0) || (res_size == 2'd1 && res_cost[23:19] != '0))));
+
   // a CU's results are at least two cycles apart, which the registered best relies on
   results_apart : assert property (@(posedge clk) disable iff (!rst_n)
     !(res_valid && result_valid && res_size == result_size));
@@ -161,6 +212,10 @@ module mce_decide
   logic        large_done;
   logic        large_skip;
   logic [27:0] quad_total;
+  logic [25:0] quad_cost;
+  logic        quad_add;
+  logic        ctu_final_ready;
+  logic        whole_kept;
   logic [3:0]  kept;
   logic        large_done64;
   logic        skip64;
@@ -186,6 +241,8 @@ module mce_decide
   // The deciding result's cost arrives late in the cycle, so each outcome that depends on it
   // is compared on its own, and the commit bit picks among them last.
   logic [26:0] large_margin;
+  logic [23:0] best32_next;
+  logic [25:0] small_sum_next;
   logic        skip16_commit;
   logic        skip16_hold;
   logic        skip16_new;
@@ -200,19 +257,19 @@ module mce_decide
   logic        quad_close16;
 
   always_comb begin
-    large_margin = {3'b0, best[1]} - {1'b0, small_sum};
-    skip16_commit = below(res_cost, threshold[0]);
-    skip16_hold = below(best[0], threshold[0]);
+    skip16_commit = !threshold[0][26] && ((|threshold[0][25:17])
+      || less({11'b0, res_cost[16:0]}, {11'b0, threshold[0][16:0]}));
     skip16_new = res_commit ? skip16_commit : skip16_hold;
-    kept16_commit = $signed({3'b0, res_cost}) >= $signed(large_margin);
-    kept16_hold = $signed({3'b0, best[0]}) >= $signed(large_margin);
-    kept16_residual = $signed({3'b0, cu_residual[0]}) >= $signed(large_margin);
+    kept16_commit = large_margin[26] || (!(|large_margin[25:17])
+      && !less({11'b0, res_cost[16:0]}, {11'b0, large_margin[16:0]}));
+    kept16_hold = !below(best[0], large_margin);
+    kept16_residual = !below({4'b0, residual16}, large_margin);
     kept16 = exists32[quad[1:0]] && large_done && large_skip
       && (res_commit ? (skip16_commit ? kept16_commit : kept16_residual)
                      : (skip16_hold ? kept16_hold : kept16_residual));
-    sum16_commit = small_sum + {2'b0, res_cost};
+    sum16_commit = 26'(sum({2'b0, small_sum}, {4'b0, res_cost}));
     sum16_hold = small_sum + {2'b0, best[0]};
-    sum16_residual = small_sum + {2'b0, cu_residual[0]};
+    sum16_residual = small_sum + {6'b0, residual16};
     quad_last16 = (small_count + 3'd1 == small_total);
     quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
   end
@@ -243,18 +300,61 @@ module mce_decide
   logic quad_close32;
 
   always_comb begin
-    skip32_commit = below(res_cost, threshold[1]);
-    skip32_hold = below(best[1], threshold[1]);
+    skip32_commit = !threshold[1][26] && ((|threshold[1][25:19])
+      || less({9'b0, res_cost[18:0]}, {9'b0, threshold[1][18:0]}));
     skip32_new = res_commit ? skip32_commit : skip32_hold;
-    kept32 = res_commit ? (skip32_commit && {2'b0, res_cost} <= small_sum_now)
-                        : (skip32_hold && {2'b0, best[1]} <= small_sum_now);
+    kept32 = res_commit ? (skip32_commit && !less({2'b0, small_sum_now}, {4'b0, res_cost}))
+                        : (skip32_hold && !less({2'b0, small_sum_now}, {4'b0, best[1]}));
     quad_close32 = (small_count == small_total);
   end
 
-  // the 64x64 decision waits a cycle
-  logic skip64_new;
+  // The 32x32 cost less the quadrant's 16x16 sum so far is registered from the values that
+  // best[1] and small_sum take next, so a 16x16 decision only compares. The skip compares
+  // of the best so far are registered too: a CU's results are two cycles apart, so its best
+  // cost is settled a cycle before the next result.
+  logic [23:0] best16_next;
 
-  assign skip64_new = result_commit ? below(result_cost, threshold[2]) : below(best[2], threshold[2]);
+  always_comb begin
+    if (result_valid && result_commit && result_size == 2'd0) begin
+      best16_next = result_cost;
+    end else if (list_new[0]) begin
+      best16_next = '1;
+    end else begin
+      best16_next = best[0];
+    end
+    if (res_valid && res_size == 2'd1 && res_commit) begin
+      best32_next = res_cost;
+    end else if (list_new[1]) begin
+      best32_next = '1;
+    end else begin
+      best32_next = best[1];
+    end
+    if (final32) begin
+      small_sum_next = '0;
+    end else if (fold_pending) begin
+      small_sum_next = small_sum_now;
+    end else begin
+      small_sum_next = small_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    large_margin <= {3'b0, best32_next} - {1'b0, small_sum_next};
+    skip16_hold <= below(best16_next, threshold[0]);
+    skip32_hold <= below(best[1], threshold[1]);
+  end
+
+  // the 64x64 decision waits a cycle, with both compares made at the result
+  logic skip64_new;
+  logic skip64_commit;
+  logic skip64_hold;
+
+  always_ff @(posedge clk) begin
+    skip64_commit <= below(res_cost, threshold[2]);
+    skip64_hold <= below(best[2], threshold[2]);
+  end
+
+  assign skip64_new = result_commit ? skip64_commit : skip64_hold;
 
   // empty quadrants close without a result
   logic quad_close_empty;
@@ -298,6 +398,8 @@ module mce_decide
       large_done <= 1'b0;
       large_done64 <= 1'b0;
       quad_total <= '0;
+      quad_add <= 1'b0;
+      ctu_final_ready <= 1'b0;
       kept <= '0;
       ctu_final_done <= 1'b0;
     end else begin
@@ -328,14 +430,17 @@ module mce_decide
         if (residual_due[s] && (s == 0 || residuals_ready)) begin
           residual_due[s] <= 1'b0;
           threshold_due[s] <= 1'b1;
+          // the larger CUs take their threshold at once from the sums
           case (s)
-            0: cu_residual[s] <= {4'd0, residual[cu_block]};
-            1: cu_residual[s] <= {2'd0, quad_residual[{list_cu_y[1][1], list_cu_x[1][1]}]};
-            default: cu_residual[s] <= ctu_residual;
+            0: residual16 <= residual[cu_block];
+            1: threshold[s] <= {5'b0, quad_residual[{list_cu_y[1][1], list_cu_x[1][1]}]} - {11'b0, skip_bias};
+            default: threshold[s] <= {3'b0, ctu_residual} - {11'b0, skip_bias};
           endcase
         end
         if (threshold_due[s]) begin
-          threshold[s] <= {3'b0, cu_residual[s]} - {11'b0, skip_bias};
+          if (s == 0) begin
+            threshold[s] <= {7'b0, residual16} - {11'b0, skip_bias};
+          end
           zero_candidates[s] <= (expected[s] == 3'd0);
         end
         // the 32x32 best is needed by a 16x16 decision in the next cycle, the others a cycle later
@@ -392,11 +497,15 @@ module mce_decide
         final32_release <= 1'b0;
       end
 
-      // quadrant closed: its cost joins the CTU total
+      // quadrant closed: its cost joins the CTU total a cycle later
+      quad_add <= final32;
+      if (quad_add) begin
+        quad_total <= quad_total + {2'b0, quad_cost};
+      end
       if (final32) begin
         quad <= quad + 3'd1;
         kept[final32_quad] <= final32_kept;
-        quad_total <= quad_total + (final32_kept ? {4'd0, best[1]} : {2'b0, small_sum_now});
+        quad_cost <= final32_kept ? {2'd0, best[1]} : small_sum_now;
         small_sum <= '0;
         fold_pending <= 1'b0;
         small_count <= '0;
@@ -410,11 +519,13 @@ module mce_decide
         skip64 <= result_last[2] && skip64_new;
       end
 
-      // CTU final partition
-      if (running && quad == 3'd4 && !final32 && (large_done64 || !exists64) && !ctu_final_done) begin
+      // CTU final partition, with the 64x64 compare registered a cycle before
+      ctu_final_ready <= running && quad == 3'd4 && !final32 && !quad_add && (large_done64 || !exists64);
+      whole_kept <= exists64 && skip64 && !less(quad_total, {4'd0, best[2]});
+      if (ctu_final_ready && !ctu_final_done) begin
         ctu_final_done <= 1'b1;
         final64 <= 1'b1;
-        final64_kept <= exists64 && skip64 && ({4'd0, best[2]} <= quad_total);
+        final64_kept <= whole_kept;
       end
     end
   end
@@ -586,6 +697,7 @@ module mce_decide
   logic dec_valid_q;
   logic record_load;
   logic [15:0] ctu_count;
+  logic        ctu_counted;
   logic sending;
 
   assign record_load = (send_state == SEND_LOAD) && !dec_valid_q;
@@ -656,13 +768,16 @@ module mce_decide
     if (!rst_n) begin
       dec_valid_q <= 1'b0;
       ctu_count <= '0;
+      ctu_counted <= 1'b0;
     end else begin
       if (record_load) begin
         dec_valid_q <= 1'b1;
       end else if (dec_ready) begin
         dec_valid_q <= 1'b0;
       end
-      if (dec_valid_q && dec_ready && dec_data[99]) begin
+      // counted a cycle after the last record leaves, to keep dec_ready off the adder
+      ctu_counted <= dec_valid_q && dec_ready && dec_data[99];
+      if (ctu_counted) begin
         ctu_count <= ctu_count + 16'd1;
       end
     end
