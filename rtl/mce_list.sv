@@ -236,15 +236,15 @@ module mce_list
     target_z[1] = {target_quad[1], 2'b00};
   end
 
-  // Neighbor context. Skip motion inside the CTU is read back from the list store by the
-  // chosen merge index, so only the indices are kept here.
-  motion_t         corner_word;
+  // Neighbor context. Skip motion inside the CTU is read back from the list store, so only
+  // the store address of each decided block and kept quadrant is held here.
+  logic [59:0]     corner_word;
   logic [15:0]     context_skip;
   logic [15:0]     context_decided;
   logic [3:0]      context_final;
-  logic [15:0][2:0] context_index;
+  logic [15:0][6:0] context_addr;
   logic [3:0]      quad_kept;
-  logic [3:0][2:0] quad_index;
+  logic [3:0][6:0] quad_addr;
   logic [2:0][2:0] best_index;
 
   motion_t         best16;
@@ -295,11 +295,12 @@ module mce_list
       context_final <= context_final_next;
       if (final32 && final32_kept) begin
         quad_kept[final32_quad] <= 1'b1;
-        quad_index[final32_quad] <= best_index[1];
+        quad_addr[final32_quad] <= 7'(25 * final32_quad + 20) + {4'd0, best_index[1]};
       end
     end
     if (decided16) begin
-      context_index[decided16_block] <= best_index[0];
+      context_addr[decided16_block] <= 7'(25 * {decided16_block[3], decided16_block[1]}
+        + 5 * {decided16_block[2], decided16_block[0]}) + {4'd0, best_index[0]};
     end
   end
 
@@ -314,6 +315,7 @@ module mce_list
   logic [1:0]         phase;
   logic               set_large;
   motion_t [4:0]      slot_word;
+  logic [4:0][59:0]   slot_body;
   logic [4:0]         slot_static;
   logic [4:0]         slot_inside;
   logic [4:0]         slot_needs_final;
@@ -528,12 +530,8 @@ module mce_list
     read_quad = {read_block[3], read_block[1]};
     read_skip = context_skip[read_block];
     context_read_en = (gather_read || writeback_issue) && read_skip;
-    if (quad_kept[read_quad]) begin
-      context_read_addr = 7'((5 * read_quad + 4) * 5) + {4'd0, quad_index[read_quad]};
-    end else begin
-      context_read_addr = 7'((5 * read_quad + 32'({read_block[2], read_block[0]})) * 5)
-        + {4'd0, context_index[read_block]};
-    end
+    // list store address of the chosen candidate, kept ready per block and quadrant
+    context_read_addr = quad_kept[read_quad] ? quad_addr[read_quad] : context_addr[read_block];
   end
 
   // returning reads, two cycles
@@ -544,7 +542,7 @@ module mce_list
   logic [1:0]       return_stored;
   logic [1:0]       return_bank;
   logic [1:0][3:0]  return_step;
-  motion_t          context_read;
+  logic [59:0]      context_read;
   logic [1:0][63:0] store_rdata;
   logic [3:0][63:0] above_rdata;
   logic             stored_read;
@@ -565,9 +563,9 @@ module mce_list
     return_bank <= issue_store_bank;
     return_step <= {return_step[0], writeback_step};
     if (return_valid[0] && return_stored[0]) begin
-      context_read <= above_rdata[return_bank];
+      context_read <= above_rdata[return_bank][59:0];
     end else if (return_valid[0] && return_skip[0]) begin
-      context_read <= store_rdata[ctu_bank];
+      context_read <= store_rdata[ctu_bank][59:0];
     end
   end
 
@@ -578,7 +576,7 @@ module mce_list
     if (return_writeback[1] && final_kept) begin
       return_word = best64;
     end else if (return_skip[1] || return_stored[1]) begin
-      return_word = context_read;
+      return_word = {4'd0, context_read};
     end else begin
       return_word = mot_rd_data;
     end
@@ -596,6 +594,12 @@ module mce_list
     end else if (gather_start) begin
       gather_active <= 1'b1;
       gather_step <= '0;
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      slot_word[n] = {4'd0, slot_body[n]};
     end
   end
 
@@ -673,26 +677,26 @@ module mce_list
         slot_settled[n] <= issue_settled;
         slot_resolved[n] <= 1'b0;
         if (!issue_available) begin
-          slot_word[n] <= '0;
+          slot_body[n] <= '0;
         end else if (issue_corner) begin
-          slot_word[n] <= corner_word;
+          slot_body[n] <= corner_word;
         end else if (!issue_inside) begin
-          slot_word[n] <= '0;
+          slot_body[n] <= '0;
         end else if (issue_kept) begin
-          slot_word[n] <= best32;
+          slot_body[n] <= best32[59:0];
           slot_resolved[n] <= 1'b1;
         end else if (issue_skip) begin
-          slot_word[n] <= best16;
+          slot_body[n] <= best16[59:0];
           slot_resolved[n] <= 1'b1;
         end
       end else begin
         slot_settled[n] <= settled[n];
         if (kept_match[n] || skip_match[n]) begin
-          slot_word[n] <= resolved_word[n];
+          slot_body[n] <= resolved_word[n][59:0];
           slot_resolved[n] <= 1'b1;
         end else if (return_valid[1] && !return_writeback[1] && return_slot[1] == 3'(n)
                      && !slot_resolved[n]) begin
-          slot_word[n] <= return_word;
+          slot_body[n] <= return_word[59:0];
         end
       end
     end
@@ -806,7 +810,16 @@ module mce_list
     end
   end
 
-  // List registers
+  // List registers, without the zero field
+  logic [2:0][4:0][59:0] list_body;
+
+  always_comb begin
+    for (int z = 0; z < 3; z++) begin
+      for (int i = 0; i < 5; i++) begin
+        list_motion[z][i] = {4'd0, list_body[z][i]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctu_start) begin
@@ -825,7 +838,9 @@ module mce_list
       end
     end
     if (build_valid) begin
-      list_motion[build_size] <= build_word;
+      for (int i = 0; i < 5; i++) begin
+        list_body[build_size][i] <= build_word[i][59:0];
+      end
       list_flagged[build_size] <= build_flagged;
       list_cu_x[build_size] <= target_x[build_large];
       list_cu_y[build_size] <= target_y[build_large];
@@ -918,7 +933,7 @@ module mce_list
       corner_return <= corner_read;
     end
     if (corner_return) begin
-      corner_word <= above_rdata[3];
+      corner_word <= above_rdata[3][59:0];
     end
   end
 

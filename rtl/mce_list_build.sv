@@ -35,7 +35,6 @@ module mce_list_build
   localparam int B0 = 2;
   localparam int A0 = 3;
   localparam int B2 = 4;
-  localparam logic [2:0] TEMPORAL = 3'd5;
 
   // combination order of the standard
   localparam logic [47:0] PAIR_L0 = {4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd3, 4'd2, 4'd1, 4'd2, 4'd0, 4'd1, 4'd0};
@@ -51,7 +50,8 @@ module mce_list_build
   logic       set2;
   logic [1:0] size2;
   logic [4:0] spatial2;
-  logic [5:0][5:0] pair2;
+  logic [5:0][5:0] pair_motion2;
+  logic [5:0][5:0] pair_poc2;
 
   logic       valid3;
   logic       set3;
@@ -135,24 +135,32 @@ module mce_list_build
 
   // every source pair as a combined candidate: list 0 half of one, list 1 half of the other.
   // A flagged half lies outside the word while the other half fits, so they never match.
+  // The motion and the reference halves of the test are registered apart and joined in
+  // stage 3. The temporal candidate always has reference index 0.
   logic [5:0][7:0] poc0;
   logic [5:0][7:0] poc1;
-  logic [5:0][5:0] pair;
+  logic [5:0][5:0] pair_motion;
+  logic [5:0][5:0] pair_poc;
 
   always_comb begin
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 5; n++) begin
       poc0[n] = cfg.poc_l0[8 * source_word1[n].ref_l0 +: 8];
       poc1[n] = cfg.poc_l1[8 * source_word1[n].ref_l1 +: 8];
     end
+    poc0[5] = cfg.poc_l0[7:0];
+    poc1[5] = cfg.poc_l1[7:0];
     for (int a = 0; a < 6; a++) begin
       for (int b = 0; b < 6; b++) begin
-        pair[a][b] = (a != b)
+        pair_motion[a][b] = (a != b)
           && source_word1[a].pred_l0
           && source_word1[b].pred_l1
           && (flag0_1[a] || flag1_1[b]
-            || (poc0[a] != poc1[b])
             || (source_word1[a].mvx_l0 != source_word1[b].mvx_l1)
             || (source_word1[a].mvy_l0 != source_word1[b].mvy_l1));
+        pair_poc[a][b] = (a != b)
+          && source_word1[a].pred_l0
+          && source_word1[b].pred_l1
+          && (poc0[a] != poc1[b]);
       end
     end
   end
@@ -166,7 +174,8 @@ module mce_list_build
     set2 <= set1;
     size2 <= size1;
     spatial2 <= spatial;
-    pair2 <= pair;
+    pair_motion2 <= pair_motion;
+    pair_poc2 <= pair_poc;
   end
 
   // stage 3: packing of spatial and temporal candidates, a table of the six flags
@@ -207,7 +216,7 @@ module mce_list_build
     size3 <= size2;
     source3 <= source;
     original3 <= count;
-    pair3 <= pair2;
+    pair3 <= pair_motion2 | pair_poc2;
   end
 
   // stage 4: the twelve combinations, within the original candidates

@@ -25,6 +25,8 @@ module mce_list_scale (
     ROUND,
     CLIP,
     MULTIPLY_MV,
+    ROUND_MV,
+    CLIP_MV,
     FINISH
   } state_t;
 
@@ -59,6 +61,7 @@ module mce_list_scale (
   // radix-4 steps, most significant digit first
   logic [22:0] product_tb;
   logic [16:0] step_tb;
+  logic [16:0] step_tb_q;
   logic [1:0]  digit_tb;
 
   assign digit_tb = tb_magnitude[7:6];
@@ -118,8 +121,8 @@ module mce_list_scale (
 
   assign negative_x = scale_negative ^ mvx_negative;
   assign negative_y = scale_negative ^ mvy_negative;
-  assign rounded_x = 19'((product_x + 27'd127) >> 8);
-  assign rounded_y = 19'((product_y + 27'd127) >> 8);
+  assign rounded_x = product_x[18:0];
+  assign rounded_y = product_y[18:0];
   assign magnitude_x = (rounded_x > 19'd32767) ? (negative_x ? 19'd32768 : 19'd32767) : rounded_x;
   assign magnitude_y = (rounded_y > 19'd32767) ? (negative_y ? 19'd32768 : 19'd32767) : rounded_y;
   assign range_x = negative_x ? (magnitude_x > 19'd8192) : (magnitude_x > 19'd8191);
@@ -167,12 +170,16 @@ module mce_list_scale (
           mvx_triple <= {2'b0, mvx_magnitude} + {1'b0, mvx_magnitude, 1'b0};
           mvy_triple <= {2'b0, mvy_magnitude} + {1'b0, mvy_magnitude, 1'b0};
           product_tb <= '0;
-          count <= 3'd3;
+          count <= 3'd4;
           state <= MULTIPLY_TB;
         end
 
+        // as for the vectors, a digit's multiple is registered a cycle before it is added
         MULTIPLY_TB: begin
-          product_tb <= {product_tb[20:0], 2'b00} + 23'(step_tb);
+          step_tb_q <= step_tb;
+          if (count != 3'd4) begin
+            product_tb <= {product_tb[20:0], 2'b00} + 23'(step_tb_q);
+          end
           tb_magnitude <= {tb_magnitude[5:0], 2'b00};
           count <= count - 3'd1;
           if (count == 3'd0) begin
@@ -212,15 +219,28 @@ module mce_list_scale (
           end
           count <= count - 3'd1;
           if (count == 3'd0) begin
-            state <= FINISH;
+            state <= ROUND_MV;
           end
+        end
+
+        // the products are rounded and then clipped in place, and signed in the last step
+        ROUND_MV: begin
+          product_x <= (product_x + 27'd127) >> 8;
+          product_y <= (product_y + 27'd127) >> 8;
+          state <= CLIP_MV;
+        end
+
+        CLIP_MV: begin
+          product_x <= {8'd0, magnitude_x};
+          product_y <= {8'd0, magnitude_y};
+          out_of_range <= range_x || range_y;
+          state <= FINISH;
         end
 
         FINISH: begin
           if (scaled) begin
-            out_mvx <= negative_x ? 14'(-magnitude_x) : magnitude_x[13:0];
-            out_mvy <= negative_y ? 12'(-magnitude_y) : magnitude_y[11:0];
-            out_of_range <= range_x || range_y;
+            out_mvx <= negative_x ? -product_x[13:0] : product_x[13:0];
+            out_mvy <= negative_y ? -product_y[11:0] : product_y[11:0];
           end
           done <= 1'b1;
           state <= IDLE;

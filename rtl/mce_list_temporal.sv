@@ -185,6 +185,22 @@ module mce_list_temporal
     .out_of_range (range_l1)
   );
 
+  // Result words, whose reference indices are always 0
+  logic [1:0]       result_pred_l0;
+  logic [1:0]       result_pred_l1;
+  logic [1:0][25:0] result_mv_l0;
+  logic [1:0][25:0] result_mv_l1;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      result_word[k] = '0;
+      result_word[k].pred_l0 = result_pred_l0[k];
+      result_word[k].pred_l1 = result_pred_l1[k];
+      {result_word[k].mvy_l0, result_word[k].mvx_l0} = result_mv_l0[k];
+      {result_word[k].mvy_l1, result_word[k].mvx_l1} = result_mv_l1[k];
+    end
+  end
+
   assign idle = (state == WAIT_REQUEST);
   assign col_rd_en = (state == READ_BOTTOM_RIGHT) || (state == READ_CENTER);
   assign lane_start = (state == START_SCALE) && chosen_inter;
@@ -216,7 +232,10 @@ module mce_list_temporal
               state <= READ_BOTTOM_RIGHT;
             end else begin
               result_available[request_set] <= 1'b0;
-              result_word[request_set] <= '0;
+              result_pred_l0[request_set] <= 1'b0;
+              result_pred_l1[request_set] <= 1'b0;
+              result_mv_l0[request_set] <= '0;
+              result_mv_l1[request_set] <= '0;
               result_flag0[request_set] <= 1'b0;
               result_flag1[request_set] <= 1'b0;
               result_ready[request_set] <= 1'b1;
@@ -268,17 +287,10 @@ module mce_list_temporal
 
         STORE: begin
           result_available[set] <= chosen_inter;
-          result_word[set] <= '0;
-          if (chosen_inter) begin
-            result_word[set].mvx_l0 <= scaled_mvx_l0;
-            result_word[set].mvy_l0 <= scaled_mvy_l0;
-            result_word[set].pred_l0 <= 1'b1;
-            if (cfg.slice_b) begin
-              result_word[set].mvx_l1 <= scaled_mvx_l1;
-              result_word[set].mvy_l1 <= scaled_mvy_l1;
-              result_word[set].pred_l1 <= 1'b1;
-            end
-          end
+          result_pred_l0[set] <= chosen_inter;
+          result_pred_l1[set] <= chosen_inter && cfg.slice_b;
+          result_mv_l0[set] <= chosen_inter ? {scaled_mvy_l0, scaled_mvx_l0} : 26'd0;
+          result_mv_l1[set] <= (chosen_inter && cfg.slice_b) ? {scaled_mvy_l1, scaled_mvx_l1} : 26'd0;
           result_flag0[set] <= chosen_inter && range_l0;
           result_flag1[set] <= chosen_inter && cfg.slice_b && range_l1;
           result_ready[set] <= 1'b1;
