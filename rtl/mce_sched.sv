@@ -210,7 +210,11 @@ module mce_sched
     end
   end
 
-  // Job register
+  // Job register; the zero field of the motion word needs no flops
+  logic [59:0] job_body;
+
+  assign job_motion = {4'd0, job_body};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
@@ -228,7 +232,7 @@ module mce_sched
       job_last_strip <= (strip[pick] == last_strip[pick]);
       job_first_candidate <= first[pick];
       job_merge_idx <= candidate[pick];
-      job_motion <= list_motion[pick][candidate[pick]];
+      job_body <= list_motion[pick][candidate[pick]][59:0];
       job_ctu_x <= ctu_x;
       job_ctu_y <= ctu_y;
     end
