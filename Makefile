@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 	WORK_HOME=$(ORFS_DIR) MCE_ROOT=$(ROOT) MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/fastroute.tcl \
 	flow/scan_common.tcl flow/scan_swap.tcl constraints/mce_func.sdc
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
@@ -49,7 +49,7 @@ CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
 CTS_HASH := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
 CTS_STAMP := $(BUILD)/cts/stamp.$(CTS_HASH)
 
-GRT_INPUTS := flow/congestion.tcl flow/overflow.py
+GRT_INPUTS := flow/congestion.tcl flow/overflow.py flow/grt_layers.tcl
 GRT_HASH := $(shell (echo $(CTS_HASH); cat $(GRT_INPUTS)) | sha256sum | cut -c1-16)
 GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
 

@@ -45,7 +45,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree: skew and pin slew bounded. The hooks hang the SRAMs on the register tree, read the SDC
 # again against the built tree and repair timing at both corners.
-export CTS_ARGS = -max_skew 30 -max_slew 45
+# The builder keeps about 50 ps of -max_skew back for legalizing and routing, so a limit of 30 ps left
+# the tree nothing and it ended 111 to 137 ps wide (runs p4 to p6); 60 gave 91 ps.
+export CTS_ARGS = -max_skew 60 -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MCE_ROOT)/flow/cts_post.tcl
@@ -57,3 +59,5 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/congestion.tcl
+export FASTROUTE_TCL = $(MCE_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/grt_layers.tcl

@@ -17,9 +17,11 @@ set band_left [$core xMin]
 set band_right [$core xMax]
 set band_bottom [$core yMin]
 
-# Length of a guide inside the band along its layer's direction, in um
-proc length_in_band {box horizontal} {
-  global band_left band_right band_bottom band_top dbu
+# Length of a guide inside the band along its layer's direction, in um. The flow sources this file
+# inside a procedure, so the band goes to the procedure as a list.
+set band [list $band_left $band_bottom $band_right $band_top $dbu]
+proc length_in_band {box horizontal band} {
+  lassign $band band_left band_bottom band_right band_top dbu
   set x1 [expr {max([$box xMin], $band_left)}]
   set x2 [expr {min([$box xMax], $band_right)}]
   set y1 [expr {max([$box yMin], $band_bottom)}]
@@ -30,34 +32,63 @@ proc length_in_band {box horizontal} {
   return [expr {double($horizontal ? $x2 - $x1 : $y2 - $y1) / $dbu}]
 }
 
-# Pass-through nets: from a stage-one flop to a stage-two flop
+# Pass-through nets: from a stage-one flop through buffers and inverters to a stage-two flop
+proc chain_to_stage_two {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match u_passthru.stage2_* [$inst getName]]} {
+        return $nets
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return {}
+    }
+    set net $next
+    lappend nets $net
+  }
+  return {}
+}
 set through {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match u_passthru.stage1_* [[$driver getInst] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match u_passthru.stage2_* [[$iterm getInst] getName]]} {
-      lappend through $net
-      break
+set chains 0
+foreach inst [$block getInsts] {
+  if {![string match u_passthru.stage1_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set nets [chain_to_stage_two [$iterm getNet]]
+    if {[llength $nets]} {
+      lappend through {*}$nets
+      incr chains
     }
   }
 }
-if {![llength $through]} {
-  error "congestion.tcl: no net from u_passthru.stage1_* to u_passthru.stage2_*"
+if {!$chains} {
+  error "congestion.tcl: no path from u_passthru.stage1_* to u_passthru.stage2_*"
 }
 
 # Guide length by layer: pass-through nets, and every net on M6 inside the band
 set by_layer [dict create]
 set m6_length 0.0
+set passing_nets [dict create]
+foreach net $through {
+  dict set passing_nets $net 1
+}
 foreach net [$block getNets] {
-  set passing [expr {$net in $through}]
+  set passing [dict exists $passing_nets $net]
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set length [length_in_band [$guide getBox] $horizontal]
+    set length [length_in_band [$guide getBox] $horizontal $band]
     if {$passing} {
-      dict incr by_layer [$layer getName] 0
-      dict set by_layer [$layer getName] [expr {[dict get $by_layer [$layer getName]] + $length}]
+      set name [$layer getName]
+      set before [expr {[dict exists $by_layer $name] ? [dict get $by_layer $name] : 0.0}]
+      dict set by_layer $name [expr {$before + $length}]
     }
     if {[$layer getName] eq "M6"} {
       set m6_length [expr {$m6_length + $length}]
@@ -80,7 +111,7 @@ set capacity [expr {$tracks * $band_width}]
 set report [open $::env(RESULTS_DIR)/congestion.txt w]
 puts $report [format "macro_band_um %.2f to %.2f high, %.2f wide" [expr {double($band_bottom) / $dbu}] \
   [expr {double($band_top) / $dbu}] $band_width]
-puts $report "passthrough_nets [llength $through]"
+puts $report "passthrough_paths $chains in [llength $through] nets"
 set total [tcl::mathop::+ 0.0 {*}[dict values $by_layer]]
 foreach layer [lsort [dict keys $by_layer]] {
   set length [dict get $by_layer $layer]
@@ -89,4 +120,4 @@ foreach layer [lsort [dict keys $by_layer]] {
 puts $report [format "m6_band_tracks %d" $tracks]
 puts $report [format "m6_band_use_pct %.1f" [expr {100.0 * $m6_length / $capacity}]]
 close $report
-puts "congestion.tcl: [llength $through] pass-through nets, M6 over the macro band [format %.1f [expr {100.0 * $m6_length / $capacity}]]% of $tracks tracks"
+puts "congestion.tcl: $chains pass-through paths, M6 over the macro band [format %.1f [expr {100.0 * $m6_length / $capacity}]]% of $tracks tracks"

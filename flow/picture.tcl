@@ -16,7 +16,7 @@ set options {}
 foreach control {Layers/* Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/* Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-foreach control {Instances/* Instances/StdCells/* Instances/Macros} {
+foreach control {Instances/*} {
   lappend options -display_option [list $control true]
 }
 save_image -width 1600 {*}$options $::env(PNG)

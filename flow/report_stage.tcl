@@ -85,6 +85,7 @@ if {[string match {[45]_*} $stage]} {
         [expr {$latency - $mean}] [get_property $pin slew_max]]
     }
   }
+
   report_clock_skew -setup -digits 1 > $out/clock_skew.txt
 }
 close $report
