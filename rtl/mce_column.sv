@@ -1,11 +1,12 @@
 // One pixel column of the interpolation strip.
 //
-// Each reference row goes through the horizontal 8-tap filter of its list and is shifted into one of
-// two banks of eight intermediate rows, the bank being chosen by strip parity, so the next strip's first
-// rows can be loaded while the current strip is still read. The vertical filter reads the eight rows of
-// one bank, list 0 on one step and list 1 on the next, and the last stage applies the default weighted
-// prediction of 8-bit luma. All commands arrive together with the data they act on, so the column needs
-// no state of its own beyond its pipeline.
+// Each reference row is first registered in the column, already mirrored for fraction 3, then goes
+// through the horizontal 8-tap filter of its list and is shifted into one of two banks of eight
+// intermediate rows, the bank being chosen by strip parity, so the next strip's first rows can be loaded
+// while the current strip is still read. The vertical filter reads the eight rows of one bank, list 0 on
+// one step and list 1 on the next, and the last stage applies the default weighted prediction of 8-bit
+// luma. All commands arrive together with the data they act on, so the column needs no state of its own
+// beyond its pipeline. A row given on h_* can be read by a step given two cycles later.
 module mce_column (
   input  logic         clk,
 
@@ -20,31 +21,33 @@ module mce_column (
   input  logic         v_bank,
   input  logic [1:0]   v_frac,
   input  logic [1:0]   v_pred,
+  input  logic         v_full_x,
 
   output logic [7:0]   pred
 );
 
   // A filter phase is decoded to four bits, from bit 0: full sample, quarter (fraction 1 or 3), half,
-  // mirrored (3). The horizontal phase arrives decoded from a register of each column, which keeps the
-  // decoder out of the first stage.
+  // mirrored (3).
   function automatic logic [3:0] decode_phase(input logic [1:0] frac);
     return {frac == 2'd3, frac == 2'd2, frac[0], frac == 2'd0};
   endfunction
 
-  // Arithmetic is modulo 2^23, which holds the vertical sum before its shift. The horizontal result
-  // fits 16 bits, so its filter keeps only the low 16 bits of the same terms.
+  // Arithmetic is modulo 2^23, which holds the vertical sum before its shift.
   localparam int WIDTH = 23;
-  localparam int H_WIDTH = 16;
+  localparam int H_WIDTH = 15;
 
   typedef logic [WIDTH-1:0] word_t;
 
-  // Tap ranges and constants: horizontal taps are samples (0 to 255), vertical taps are intermediate
-  // values offset by 2^15 (0 to 65535)
+  // The horizontal filter leaves out its constant, so a row holds the filtered value plus 24 * 255
+  // (0 to 28,560, in 15 bits), or the plain value after a full-sample phase. The vertical constant gives
+  // that offset back, 64 times over, together with its own.
   localparam word_t H_MASK = word_t'(255);
-  localparam word_t H_MIXED = word_t'(-24 * 255);
-  localparam word_t V_MASK = word_t'(65535);
-  localparam word_t V_MIXED = word_t'(-(88 * 32768 + 24 * 32767));
-  localparam word_t V_FULL = word_t'(-64 * 32768);
+  localparam word_t V_MASK = word_t'(32767);
+  localparam int    H_OFFSET = 24 * 255;
+  localparam word_t V_MIXED = word_t'(-24 * 32767);
+  localparam word_t V_MIXED_OFFSET = word_t'(-24 * 32767 - 64 * H_OFFSET);
+  localparam word_t V_FULL = word_t'(0);
+  localparam word_t V_FULL_OFFSET = word_t'(-64 * H_OFFSET);
 
   function automatic logic [1:0][WIDTH-1:0] add3(input word_t a, input word_t b, input word_t c);
     logic [1:0][WIDTH-1:0] result;
@@ -55,16 +58,13 @@ module mce_column (
 
   // Partial products of the luma filter as shifts of the taps. The taps come as unsigned numbers below
   // mask + 1, so every term is a positive number no wider than its tap and the carry-save tree stays
-  // narrow. A negative product -k*x is written as k*(mask - x), and what these and the offset of the
-  // vertical taps remove is given back by one constant for each set (mixed for the quarter and half
-  // sets, which both have coefficients of +88 and -24 in total, full for the full-sample set).
-  function automatic logic [15:0][WIDTH-1:0] filter_terms(input logic [3:0] phase,
-                                                           input logic [7:0][WIDTH-1:0] x,
-                                                           input word_t mask,
-                                                           input word_t mixed,
-                                                           input word_t full_sample);
-    logic [7:0][WIDTH-1:0] s;
-    logic [15:0][WIDTH-1:0] t;
+  // narrow. A negative product -k*x is written as k*(mask - x), which leaves 24 * mask too much for the
+  // quarter and half sets (both have coefficients of +88 and -24 in total, counting the quarter set's 58
+  // as 64 - 8 + 2).
+  function automatic logic [14:0][WIDTH-1:0] filter_terms(input logic [2:0] phase,
+                                                           input logic [7:0][WIDTH-1:0] s,
+                                                           input word_t mask);
+    logic [14:0][WIDTH-1:0] t;
     word_t n0;
     word_t n2;
     word_t n3;
@@ -73,9 +73,6 @@ module mce_column (
     logic full;
     logic quarter;
     logic half;
-
-    for (int i = 0; i < 8; i++)
-      s[i] = phase[3] ? x[7-i] : x[i];
 
     // taps with a negative coefficient
     n0 = s[0] ^ mask;
@@ -90,7 +87,7 @@ module mce_column (
 
     t[0] = full ? '0 : n0;
     t[1] = full ? '0 : s[1] << 2;
-    t[2] = half ? n7 : '0;
+    t[2] = half ? n7 : (quarter ? s[3] << 1 : '0);
     t[3] = half ? s[6] << 2 : (quarter ? s[6] : '0);
     t[4] = full ? '0 : n2 << 3;
     t[5] = full ? '0 : n2 << 1;
@@ -100,62 +97,104 @@ module mce_column (
     t[9] = full ? '0 : n5;
     t[10] = half ? s[3] << 5 : s[3] << 6;
     t[11] = half ? s[3] << 3 : (quarter ? n3 << 3 : '0);
-    t[12] = quarter ? s[3] << 1 : '0;
-    t[13] = half ? s[4] << 5 : (quarter ? s[4] << 4 : '0);
-    t[14] = half ? s[4] << 3 : (quarter ? s[4] : '0);
-    t[15] = full ? full_sample : mixed;
+    t[12] = half ? s[4] << 5 : (quarter ? s[4] << 4 : '0);
+    t[13] = half ? s[4] << 3 : (quarter ? s[4] : '0);
+    t[14] = '0;
     return t;
   endfunction
 
-  // 16 terms to 6 through carry-save levels of 11 and 8
-  function automatic logic [5:0][WIDTH-1:0] reduce_to_six(input logic [15:0][WIDTH-1:0] t);
-    logic [10:0][WIDTH-1:0] l1;
-    logic [7:0][WIDTH-1:0] l2;
-    logic [5:0][WIDTH-1:0] l3;
+  // Horizontal taps: 14 terms to 4 through carry-save levels of 10, 7 and 5
+  function automatic logic [3:0][WIDTH-1:0] reduce_to_four(input logic [14:0][WIDTH-1:0] t);
+    logic [9:0][WIDTH-1:0] l1;
+    logic [6:0][WIDTH-1:0] l2;
+    logic [4:0][WIDTH-1:0] l3;
+    logic [3:0][WIDTH-1:0] l4;
 
-    for (int g = 0; g < 5; g++)
+    for (int g = 0; g < 4; g++)
       {l1[2*g+1], l1[2*g]} = add3(t[3*g], t[3*g+1], t[3*g+2]);
-    l1[10] = t[15];
+    l1[8] = t[12];
+    l1[9] = t[13];
 
     for (int g = 0; g < 3; g++)
       {l2[2*g+1], l2[2*g]} = add3(l1[3*g], l1[3*g+1], l1[3*g+2]);
     l2[6] = l1[9];
-    l2[7] = l1[10];
 
     for (int g = 0; g < 2; g++)
       {l3[2*g+1], l3[2*g]} = add3(l2[3*g], l2[3*g+1], l2[3*g+2]);
     l3[4] = l2[6];
-    l3[5] = l2[7];
+
+    {l4[1], l4[0]} = add3(l3[0], l3[1], l3[2]);
+    l4[2] = l3[3];
+    l4[3] = l3[4];
+    return l4;
+  endfunction
+
+  // Vertical taps: 14 terms and the constant to 5 through carry-save levels of 10 and 7
+  function automatic logic [4:0][WIDTH-1:0] reduce_to_five(input logic [14:0][WIDTH-1:0] t,
+                                                           input word_t constant);
+    logic [9:0][WIDTH-1:0] l1;
+    logic [6:0][WIDTH-1:0] l2;
+    logic [4:0][WIDTH-1:0] l3;
+
+    for (int g = 0; g < 4; g++)
+      {l1[2*g+1], l1[2*g]} = add3(t[3*g], t[3*g+1], t[3*g+2]);
+    {l1[9], l1[8]} = add3(t[12], t[13], constant);
+
+    for (int g = 0; g < 3; g++)
+      {l2[2*g+1], l2[2*g]} = add3(l1[3*g], l1[3*g+1], l1[3*g+2]);
+    l2[6] = l1[9];
+
+    {l3[1], l3[0]} = add3(l2[0], l2[1], l2[2]);
+    {l3[3], l3[2]} = add3(l2[3], l2[4], l2[5]);
+    l3[4] = l2[6];
     return l3;
   endfunction
 
+  // Row registers, mirrored on the way in
+  logic [1:0]             w_valid;
+  logic [1:0]             w_bank;
+  logic [1:0][2:0]        w_phase;
+  logic [1:0][7:0][7:0]   w_taps;
+
+  always_ff @(posedge clk) begin
+    w_valid <= h_valid;
+    w_bank <= h_bank;
+    for (int l = 0; l < 2; l++) begin
+      w_phase[l] <= h_phase[4*l +: 3];
+      for (int i = 0; i < 8; i++)
+        w_taps[l][i] <= h_phase[4*l+3] ? h_pixels[64*l + 8*(7-i) +: 8] : h_pixels[64*l + 8*i +: 8];
+    end
+  end
+
   // Horizontal filters, stage 1: terms to four in carry-save form
-  logic [1:0]                 h1_valid;
-  logic [1:0]                 h1_bank;
+  logic [1:0]                   h1_valid;
+  logic [1:0]                   h1_bank;
   logic [1:0][3:0][H_WIDTH-1:0] h1_terms;
 
   for (genvar l = 0; l < 2; l++) begin : g_horizontal
     logic [7:0][WIDTH-1:0] taps;
-    logic [5:0][WIDTH-1:0] six;
     logic [3:0][WIDTH-1:0] four;
 
     always_comb begin
       for (int i = 0; i < 8; i++)
-        taps[i] = word_t'(h_pixels[64*l + 8*i +: 8]);
-      six = reduce_to_six(filter_terms(h_phase[4*l +: 4], taps, H_MASK, H_MIXED, '0));
-      {four[1], four[0]} = add3(six[0], six[1], six[2]);
-      {four[3], four[2]} = add3(six[3], six[4], six[5]);
+        taps[i] = word_t'(w_taps[l][i]);
+      four = reduce_to_four(filter_terms(w_phase[l], taps, H_MASK));
     end
 
     always_ff @(posedge clk) begin
-      h1_valid[l] <= h_valid[l];
-      h1_bank[l] <= h_bank[l];
+      h1_valid[l] <= w_valid[l];
+      h1_bank[l] <= w_bank[l];
       for (int i = 0; i < 4; i++)
         h1_terms[l][i] <= four[i][H_WIDTH-1:0];
     end
   end
 
-  // Intermediate row banks: [list][bank][row], row 0 oldest
+  // Intermediate row banks: [list][bank][row], row 0 oldest. Rows 1, 3, 4 and 6 are held inverted, so
+  // that the shift from one row to the next mostly needs no inverter with the kit's flop, which has only
+  // an inverted output. The pattern is the same read forwards and backwards, because the vertical filter
+  // mirrors its window.
+  localparam logic [7:0] FLIPPED = 8'b0101_1010;
+
   logic [H_WIDTH-1:0] rows [2][2][8];
 
   for (genvar l = 0; l < 2; l++) begin : g_banks
@@ -167,8 +206,8 @@ module mce_column (
       always_ff @(posedge clk) begin
         if (h1_valid[l] && h1_bank[l] == b) begin
           for (int i = 0; i < 7; i++)
-            rows[l][b][i] <= rows[l][b][i+1];
-          rows[l][b][7] <= intermediate;
+            rows[l][b][i] <= (FLIPPED[i] != FLIPPED[i+1]) ? ~rows[l][b][i+1] : rows[l][b][i+1];
+          rows[l][b][7] <= FLIPPED[7] ? ~intermediate : intermediate;
         end
       end
     end
@@ -179,17 +218,21 @@ module mce_column (
   logic [3:0]      step_phase;
   logic            step_list;
   logic [1:0]      step_pred;
+  logic            step_full_x;
 
   always_ff @(posedge clk) begin
     step_window <= 4'b0001 << {v_list, v_bank};
     step_phase <= decode_phase(v_frac);
     step_list <= v_list;
     step_pred <= v_pred;
+    step_full_x <= v_full_x;
   end
 
-  // Vertical filter, stage 1: window and terms to six
+  // Vertical filter, stage 1: window and terms to five
   logic [7:0][WIDTH-1:0]  window;
-  logic [5:0][WIDTH-1:0]  v1_terms;
+  logic [7:0][WIDTH-1:0]  mirrored;
+  word_t                  v_constant;
+  logic [4:0][WIDTH-1:0]  v1_terms;
   logic                   v1_list;
   logic [1:0]             v1_pred;
 
@@ -198,13 +241,21 @@ module mce_column (
       logic [H_WIDTH-1:0] row;
       row = '0;
       for (int w = 0; w < 4; w++)
-        row = row | (rows[w / 2][w % 2][i] & {H_WIDTH{step_window[w]}});
-      window[i] = word_t'({~row[H_WIDTH-1], row[H_WIDTH-2:0]});
+        row = row | ((FLIPPED[i] ? ~rows[w / 2][w % 2][i] : rows[w / 2][w % 2][i]) & {H_WIDTH{step_window[w]}});
+      window[i] = word_t'(row);
     end
+    for (int i = 0; i < 8; i++)
+      mirrored[i] = step_phase[3] ? window[7-i] : window[i];
+    case ({step_phase[0], step_full_x})
+      2'b00: v_constant = V_MIXED_OFFSET;
+      2'b01: v_constant = V_MIXED;
+      2'b10: v_constant = V_FULL_OFFSET;
+      default: v_constant = V_FULL;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    v1_terms <= reduce_to_six(filter_terms(step_phase, window, V_MASK, V_MIXED, V_FULL));
+    v1_terms <= reduce_to_five(filter_terms(step_phase[2:0], mirrored, V_MASK), v_constant);
     v1_list <= step_list;
     v1_pred <= step_pred;
   end
@@ -215,8 +266,7 @@ module mce_column (
   logic             v2_list;
   logic [1:0]       v2_pred;
 
-  assign v_value = 17'((v1_terms[0] + v1_terms[1] + v1_terms[2] + v1_terms[3] + v1_terms[4]
-                        + v1_terms[5]) >> 6);
+  assign v_value = 17'((v1_terms[0] + v1_terms[1] + v1_terms[2] + v1_terms[3] + v1_terms[4]) >> 6);
 
   always_ff @(posedge clk) begin
     v2_value <= v_value;

@@ -58,7 +58,7 @@ module mce_interp
   output logic                    ref1_rsp_ready,
   input  logic [255:0]            ref1_rsp_data,
 
-  // rows to the cost lanes; pred follows row_valid by three cycles
+  // rows to the cost lanes; pred follows row_valid by four cycles
   output logic                    row_valid,
   output logic [1:0]              row_size,
   output logic [2:0]              row_merge_idx,
@@ -73,6 +73,8 @@ module mce_interp
 
   localparam int DEPTH = 4;
   localparam int OUTSTANDING = 64;
+  localparam int PHASE_GROUP = 4;
+  localparam int PHASE_COPIES = (COLUMNS + PHASE_GROUP - 1) / PHASE_GROUP;
 
   typedef struct packed {
     logic [3:0]       candidate;
@@ -339,17 +341,35 @@ module mce_interp
 
   // A bank takes a row while the strip that owns it still needs rows and fewer than eight of its rows
   // wait for the vertical filter; a dropped strip takes its rows as they come. This is worked out a
-  // cycle ahead, so a row leaves the response register on a registered decision.
+  // cycle ahead, so a row leaves the response register on a registered decision. The case of a bank
+  // that changes owner and the vertical step are settled last, since they come late in the cycle.
+  function automatic logic [6:0] rows_needed(input strip_t entry, input logic passed_over, input int list);
+    return (entry.uses[list] && !passed_over) ? rows_of(entry.size) + 7'd7 : 7'd0;
+  endfunction
+
   always_comb begin
     for (int l = 0; l < 2; l++)
       for (int b = 0; b < 2; b++) begin
-        strip_t entry;
-        entry = strips[owner_next[l][b][1:0]];
-        bank_rows[l][b] = (entry.uses[l] && !passed[owner_next[l][b][1:0]][l]) ? rows_of(entry.size) + 7'd7
-                                                                                : 7'd0;
-        writable_next[l][b] = written_next[l][b] < bank_rows[l][b]
-                              && (slot_dropped[owner_next[l][b][1:0]]
-                                  || written_next[l][b] <= steps_read_next[l][b] + 7'd7);
+        logic [1:0] slot;
+        logic [1:0] next_slot;
+        logic [6:0] filled;
+        logic       below;
+        logic       room;
+        logic       room_after_step;
+        logic       stepped;
+
+        slot = owner[l][b][1:0];
+        next_slot = head[1:0] + 2'd2;
+        bank_rows[l][b] = rows_needed(strips[slot], passed[slot][l], l);
+        filled = written[l][b] + 7'(pop[l] && head_bank[l] == 1'(b));
+        below = filled < bank_rows[l][b];
+        room = below && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd7);
+        room_after_step = below && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd8);
+        stepped = step_take && step_list == 1'(l) && step_uses && head[0] == 1'(b);
+        if (release_strip && head[0] == 1'(b))
+          writable_next[l][b] = rows_needed(strips[next_slot], passed[next_slot][l], l) != 7'd0;
+        else
+          writable_next[l][b] = stepped ? room_after_step : room;
       end
   end
 
@@ -378,7 +398,7 @@ module mce_interp
   logic [1:0]         rsp_ready;
   logic [1:0][255:0]  rsp_data;
   logic [1:0][255:0]  head_data;
-  logic [3:0]         head_phase [2][COLUMNS];
+  logic [3:0]         head_phase [2][PHASE_COPIES];
   logic [1:0]         channel_busy;
 
   assign ref0_req_valid = req_valid[0];
@@ -583,13 +603,13 @@ module mce_interp
       if (pop[l] && spare_valid) begin
         head_data[l] <= spare_data;
         head_parity <= spare_parity;
-        for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= spare_phase;
+        for (int g = 0; g < PHASE_COPIES; g++)
+          head_phase[l][g] <= spare_phase;
       end else if (arrive && (pop[l] || !head_valid)) begin
         head_data[l] <= rsp_data[l];
         head_parity <= arriving_tag[2];
-        for (int c = 0; c < COLUMNS; c++)
-          head_phase[l][c] <= arriving_phase;
+        for (int g = 0; g < PHASE_COPIES; g++)
+          head_phase[l][g] <= arriving_phase;
       end
       if (arrive && (spare_valid || (head_valid && !pop[l]))) begin
         spare_data <= rsp_data[l];
@@ -684,18 +704,35 @@ module mce_interp
     .gated_clk   (column_clk)
   );
 
+  // Step command, registered once for every column. A row reaches its bank three cycles after it
+  // leaves the response register, so the step that waits for it can follow a cycle later.
+  logic       v_list;
+  logic       v_bank;
+  logic [1:0] v_frac;
+  logic [1:0] v_pred;
+  logic       v_full_x;
+
+  always_ff @(posedge clk) begin
+    v_list <= step_take ? step_list : 1'b1;
+    v_bank <= head[0];
+    v_frac <= current.frac_y[step_list];
+    v_pred <= current.uses;
+    v_full_x <= current.frac_x[step_list] == 2'd0;
+  end
+
   // Columns; column c takes response bytes c to c+7
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     mce_column u_column (
       .clk      (column_clk),
       .h_valid  (pop),
       .h_bank   (head_bank),
-      .h_phase  ({head_phase[1][c], head_phase[0][c]}),
+      .h_phase  ({head_phase[1][c / PHASE_GROUP], head_phase[0][c / PHASE_GROUP]}),
       .h_pixels ({head_data[1][8*c +: 64], head_data[0][8*c +: 64]}),
-      .v_list   (step_take ? step_list : 1'b1),
-      .v_bank   (head[0]),
-      .v_frac   (current.frac_y[step_list]),
-      .v_pred   (current.uses),
+      .v_list   (v_list),
+      .v_bank   (v_bank),
+      .v_frac   (v_frac),
+      .v_pred   (v_pred),
+      .v_full_x (v_full_x),
       .pred     (pred[8*c +: 8])
     );
   end

@@ -5,7 +5,7 @@ module tb_column;
 
   localparam int STRIPS = 600;
   localparam int MAX_ROWS = 23;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   logic         clk = 1'b0;
   logic [1:0]   h_valid;
@@ -16,7 +16,15 @@ module tb_column;
   logic         v_bank;
   logic [1:0]   v_frac;
   logic [1:0]   v_pred;
+  logic         v_full_x;
   logic [7:0]   pred;
+
+  // a step command reaches the column a cycle after it is decided, as the interpolation control sends it
+  logic         step_list;
+  logic         step_bank;
+  logic [1:0]   step_frac;
+  logic [1:0]   step_pred;
+  logic         step_full_x;
 
   mce_column dut (
     .clk      (clk),
@@ -28,6 +36,7 @@ module tb_column;
     .v_bank   (v_bank),
     .v_frac   (v_frac),
     .v_pred   (v_pred),
+    .v_full_x (v_full_x),
     .pred     (pred)
   );
 
@@ -144,6 +153,11 @@ module tb_column;
     end
     vertical_strip = 0;
     vertical_step = 0;
+    step_list = 1'b1;
+    step_bank = 1'b0;
+    step_frac = 2'd0;
+    step_pred = 2'd1;
+    step_full_x = 1'b0;
   end
 
   always @(negedge clk) begin
@@ -185,21 +199,28 @@ module tb_column;
     end
 
     // vertical step
+    v_list = step_list;
+    v_bank = step_bank;
+    v_frac = step_frac;
+    v_pred = step_pred;
+    v_full_x = step_full_x;
     step = 1'b0;
-    v_list = 1'b1;
-    v_bank = 1'($urandom);
-    v_frac = 2'($urandom);
-    v_pred = 2'($urandom_range(1, 3));
+    step_list = 1'b1;
+    step_bank = 1'($urandom);
+    step_frac = 2'($urandom);
+    step_pred = 2'($urandom_range(1, 3));
+    step_full_x = 1'($urandom);
     if (vertical_strip < STRIPS && $urandom_range(0, 4) != 0) begin
       list = vertical_step % 2;
       row = vertical_step / 2;
       bank = vertical_strip % 2;
       if (!flags[vertical_strip][list] || written[list][bank] == row + 8) begin
         step = 1'b1;
-        v_list = 1'(list);
-        v_bank = 1'(bank);
-        v_frac = frac_y[vertical_strip][list];
-        v_pred = flags[vertical_strip];
+        step_list = 1'(list);
+        step_bank = 1'(bank);
+        step_frac = frac_y[vertical_strip][list];
+        step_pred = flags[vertical_strip];
+        step_full_x = frac_x[vertical_strip][list] == 2'd0;
       end
     end
 
