@@ -500,23 +500,23 @@ list; its command line is in ``tools/README.rst``.
 Results
 -------
 
-Every run passed on commit ``3e4756d``, built as above and run with
+Every run passed on commit ``cb212a1``, built as above and run with
 ``+verilator+seed+1 +period_ns=0.694``. The times are the simulator's CPU
-seconds on a loaded machine, 25.3 s for the nine runs.
+seconds on a loaded machine, 25.6 s for the nine runs.
 
 ========= ====== ======= ==================================================
 run       result seconds notes
 ========= ====== ======= ==================================================
-workload  pass   1.12    ``FIGURE cycles_per_ctu 8065`` (32,262 cycles)
-stalls    pass   3.97    16,296 cycles with ET off, 15,129 with ET on;
-                         31,922 and 31,530 under back-pressure
-edges     pass   0.53
-narrow    pass   2.14
-partition pass   2.56    eight CTUs
-temporal  pass   2.96
-subpart   pass   1.40
-ahb       pass   8.80    23 CTUs played around the resets
-reset     pass   1.83
+workload  pass   1.54    ``FIGURE cycles_per_ctu 8078`` (32,314 cycles)
+stalls    pass   4.01    16,319 cycles with ET off, 15,228 with ET on;
+                         36,511 and 34,923 under back-pressure
+edges     pass   0.63
+narrow    pass   2.09
+partition pass   2.48    eight CTUs
+temporal  pass   2.94
+subpart   pass   1.94
+ahb       pass   8.46    23 CTUs played around the resets
+reset     pass   1.51
 ========= ====== ======= ==================================================
 
 The ahb and reset runs also passed from random flop values
@@ -526,6 +526,13 @@ commit ``f49ff7d``, in the four-state simulator, the reset and ahb runs printed
 the first 187 ns, seven of them in every cycle. That is the random start,
 where the engine runs on unknown state with neither reset asserted. They held
 from the first reset on.
+
+Against the RTL's mutants the runs caught 24 of 30 in the draw over all
+modules (85% is the bar) on commit ``4de2e9a``. One survivor moves only the
+cycle in which the core leaves reset, which the specification leaves open.
+Others sit in the list builder's issue and corner logic, in a range flag of
+the temporal candidate and in the cost lanes' early-termination bound, which
+no case drives to a record difference yet.
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,
