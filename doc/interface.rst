@@ -22,8 +22,14 @@ pins.
 While ``core_rst_n`` is low, and until the core logic has left reset, every
 ready and valid output on ``core_clk`` is low, except ``recon_out_valid`` (section
 Pass-through). Ready outputs go low as the
-reset is asserted, without waiting for a clock edge. A word is taken from the
-first edge after reset at which the unit behind the port can take it.
+reset is asserted, without waiting for a clock edge. The core leaves reset at the third rising
+edge of ``core_clk`` after ``core_rst_n`` rises, so every ready output stays low
+up to that edge and ``mot_ready`` and ``src_ready`` are high after it. The
+first word can then be taken at the fourth edge. This holds when
+``core_rst_n`` rises at least 50 ps after a rising edge and at least 50 ps
+before the next one. In test mode (``scan_mode`` 1) the reset synchronizers
+pass ``core_rst_n`` straight through, and the core leaves reset at the first
+edge.
 
 Ports
 =====

@@ -84,7 +84,8 @@ watchdog expires.
    * - reset
      - core reset alone at random cycles in mid-traffic, a transfer in the
        first cycle after release, pass-through beats through the reset; the
-       ``temporal`` case is replayed from its start after each reset
+       ``temporal`` case is replayed from its start after each reset; one
+       reset in test mode (``scan_mode`` 1)
      - L1, L2, L5, section Resets
      - records equal after each reset, every pass-through beat out exactly
        two cycles after it entered
@@ -468,6 +469,12 @@ Last, the run plays the first two CTUs of ``workload`` and resets the AHB side
 it started with, and the second must not start, since RUN now reads 0. After
 3,000 more cycles with 21 records and no more, the case's registers are
 written again and the second CTU must match as well.
+
+After every core reset, in every run, the bench checks the edge at which the
+core leaves reset (interface, section Stream conventions): every ready low up to
+the third edge after the release and ``mot_ready`` and ``src_ready`` high after
+it, or after the first edge in test mode. The reset run starts with one core
+reset in test mode and one in functional mode before any traffic.
 
 The reset run plays ``temporal`` and resets the core four times in
 mid-traffic: 300 to 3,000 cycles into the first CTU, up to 4,000 cycles after

@@ -79,6 +79,7 @@ module mce_tb;
   logic core_rst_n = 1'b0;
   logic ahb_hresetn = 1'b0;
   logic core_release = 1'b0;
+  logic scan_mode = 1'b0;
 
   // CTUs finished since the core left reset, as STATUS counts them
   int ctus_done = 0;
@@ -129,7 +130,7 @@ module mce_tb;
     .core_clk        (core_clk),
     .hclk            (hclk),
     .core_rst_n      (core_rst_n),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         (40'd0),
     .scan_out        (scan_out),
@@ -309,6 +310,28 @@ module mce_tb;
     if (reset_checks && (mot_ready || src_ready || ref0_rsp_ready || ref1_rsp_ready))
       bench_fail($sformatf("a ready output is high as the core reset is asserted (mot %b src %b rsp0 %b rsp1 %b)",
                            mot_ready, src_ready, ref0_rsp_ready, ref1_rsp_ready));
+  end
+
+  // Leaving core reset: every ready stays low up to the third edge after the
+  // release (the first in test mode), and mot_ready and src_ready are high
+  // after it, since the stores are empty.
+  always @(posedge core_rst_n) begin
+    int expected;
+    if (reset_checks) begin
+      expected = scan_mode ? 1 : 3;
+      for (int edge_count = 1; edge_count <= expected; edge_count++) begin
+        @(posedge core_clk);
+        #0.01;
+        if (!core_rst_n)
+          break;
+        if (edge_count < expected && (mot_ready || src_ready || ref0_rsp_ready || ref1_rsp_ready))
+          bench_fail($sformatf("a ready output is high %0d edges after the core reset ends (scan_mode %b)",
+                               edge_count, scan_mode));
+        if (edge_count == expected && !(mot_ready && src_ready))
+          bench_fail($sformatf("mot_ready %b src_ready %b %0d edges after the core reset ends (scan_mode %b)",
+                               mot_ready, src_ready, edge_count, scan_mode));
+      end
+    end
   end
 
   // Valid outputs are judged from the second edge in reset, when a reset flop has acted
@@ -943,6 +966,15 @@ module mce_tb;
   task automatic run_reset();
     int resets;
     start_bench(1'b0);
+
+    // In test mode the reset synchronizers pass core_rst_n straight through
+    scan_mode = 1'b1;
+    core_reset(0.0);
+    repeat (4) @(posedge core_clk);
+    scan_mode = 1'b0;
+    core_reset(0.0);
+    repeat (4) @(posedge core_clk);
+
     load_case("temporal");
     apply_case_registers(1);
     settle();
