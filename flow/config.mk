@@ -46,7 +46,8 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree: skew and pin slew bounded. The hooks hang the SRAMs on the register tree, read the SDC
 # again against the built tree and repair timing at both corners.
 # The builder keeps about 50 ps of -max_skew back for legalizing and routing, so a limit of 30 ps left
-# the tree nothing and it ended 111 to 137 ps wide (runs p4 to p6); 60 gave 91 ps.
+# the tree nothing (CTS-0911). Neither limit holds the skew: 111 to 137 ps with 30 (runs p4 to p6), 91
+# and 112 ps with 60 (run p7 and the one before it).
 export CTS_ARGS = -max_skew 60 -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl

@@ -44,7 +44,8 @@ The verdict line reads::
     their pins alone: 10
 
 It compared 1,623 points (744 outputs, 876 SRAM pins) with scan_en and scan_mode held at 0, on six
-threads.
+threads. The first CI run on a clean clone (run p6, commit 6ad3a72) proved its own placed netlist in
+60 s.
 
 A bad input
 -----------
