@@ -125,7 +125,7 @@ module tb_list;
   // Picture state of the direct computation
   int      width;
   int      height;
-  motion_t field [64][64];
+  motion_t field [1024][64];
   int      cur_x;
   int      cur_y;
   motion_t decided_word [16];
@@ -629,7 +629,7 @@ module tb_list;
     final64_kept = exists64 && whole_skip && (next_random() % 2 == 0);
     for (int y4 = 0; y4 < 16; y4++) begin
       for (int x4 = 0; x4 < 16; x4++) begin
-        if (x * 16 + x4 < 64 && y * 16 + y4 < 64)
+        if (x * 16 + x4 < 1024 && y * 16 + y4 < 64)
           field[x * 16 + x4][y * 16 + y4] = final64_kept ? whole_word : inside_word(x4, y4, -1, 1'b1);
       end
     end
@@ -689,6 +689,8 @@ module tb_list;
     // one and two CTUs wide, where a new row reads the row just written
     run_picture(64, 128, 1'b1);
     run_picture(128, 128, 1'b1);
+    // wide enough to use every address bit of the above-row macros
+    run_picture(4096, 128, 1'b1);
     // a P slice with the other collocated list
     cfg.col_from_l0 = 1'b1;
     run_picture(96, 64, 1'b0);
