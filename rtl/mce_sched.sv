@@ -215,6 +215,12 @@ module mce_sched
 
   assign job_motion = {4'd0, job_body};
 
+  // A job never waits across a CTU start, so it carries the CTU position as it stands.
+  assign job_ctu_x = ctu_x;
+  assign job_ctu_y = ctu_y;
+
+  job_within_ctu : assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && ctu_start));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
@@ -233,8 +239,6 @@ module mce_sched
       job_first_candidate <= first[pick];
       job_merge_idx <= candidate[pick];
       job_body <= list_motion[pick][candidate[pick]][59:0];
-      job_ctu_x <= ctu_x;
-      job_ctu_y <= ctu_y;
     end
   end
 
