@@ -130,11 +130,16 @@ module mce_list
   logic       has_above;
   logic [4:0] columns_in;
   logic [4:0] rows_in;
-  logic [6:0] ctus_right;
-  logic [6:0] ctus_below;
+  logic [2:0] blocks_right;
+  logic [2:0] blocks_below;
+  logic       last_column;
+  logic       next_last_column;
+  logic       last_row;
 
-  assign ctus_right = width4[10:4] - ctu_x;
-  assign ctus_below = height4[10:4] - ctu_y;
+  // the last CTU column or row is the one that holds the picture's partial 64 pixels
+  assign last_column = (width4[10:4] == ctu_x);
+  assign next_last_column = (width4[10:4] == ctu_x + 7'd1);
+  assign last_row = (height4[10:4] == ctu_y);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,14 +159,18 @@ module mce_list
     if (begin_ctu) begin
       has_left <= (ctu_x != 7'd0);
       has_above <= (ctu_y != 7'd0);
-      if (ctus_right == 7'd0) begin
+      if (last_column) begin
         columns_in <= {1'b0, width4[3:0]};
-      end else if (ctus_right == 7'd1 && width4[3:0] == 4'd0) begin
-        columns_in <= 5'd16;
+        blocks_right <= {1'b0, width4[3:2]};
+      end else if (next_last_column) begin
+        columns_in <= (width4[3:0] == 4'd0) ? 5'd16 : 5'd17;
+        blocks_right <= {1'b1, width4[3:2]};
       end else begin
         columns_in <= 5'd17;
+        blocks_right <= 3'd7;
       end
-      rows_in <= (ctus_below == 7'd0) ? {1'b0, height4[3:0]} : 5'd16;
+      rows_in <= last_row ? {1'b0, height4[3:0]} : 5'd16;
+      blocks_below <= last_row ? {1'b0, height4[3:2]} : 3'd7;
     end
   end
 
@@ -484,20 +493,46 @@ module mce_list
   end
 
   // Write-back position: the kept columns of the bottom row, then the left-column rows
-  always_comb begin
-    if (!writeback_step[3]) begin
-      writeback_x = {writeback_step[2:1], writeback_step[0], writeback_step[0]};
-      writeback_y = 4'd15;
+  function automatic logic [7:0] writeback_position(input logic [3:0] step);
+    logic [3:0] x;
+    logic [3:0] y;
+    if (!step[3]) begin
+      x = {step[2:1], step[0], step[0]};
+      y = 4'd15;
     end else begin
-      writeback_x = 4'd15;
-      case (writeback_step[2:0])
-        3'd0: writeback_y = 4'd3;
-        3'd1: writeback_y = 4'd4;
-        3'd2: writeback_y = 4'd7;
-        3'd3: writeback_y = 4'd8;
-        3'd4: writeback_y = 4'd11;
-        default: writeback_y = 4'd12;
+      x = 4'd15;
+      case (step[2:0])
+        3'd0: y = 4'd3;
+        3'd1: y = 4'd4;
+        3'd2: y = 4'd7;
+        3'd3: y = 4'd8;
+        3'd4: y = 4'd11;
+        default: y = 4'd12;
       endcase
+    end
+    writeback_position = {y, x};
+  endfunction
+
+  assign {writeback_y, writeback_x} = writeback_position(writeback_step);
+
+  // The write-back's list-store read is looked up a step ahead, since the context no
+  // longer changes once the CTU is final.
+  logic [3:0] writeback_next_block;
+  logic       writeback_skip;
+  logic [6:0] writeback_addr;
+
+  always_comb begin
+    logic [7:0] position;
+    position = writeback_position(writeback_active ? writeback_step + 4'd1 : 4'd0);
+    writeback_next_block = {position[7:6], position[3:2]};
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_skip <= context_skip[writeback_next_block];
+    if (quad_kept[{writeback_next_block[3], writeback_next_block[1]}]) begin
+      writeback_addr <= quad_addr[{writeback_next_block[3], writeback_next_block[1]}];
+    end else begin
+      writeback_addr <= context_addr[writeback_next_block];
     end
   end
 
@@ -526,12 +561,16 @@ module mce_list
   logic [6:0] context_read_addr;
 
   always_comb begin
-    read_block = writeback_active ? {writeback_y[3:2], writeback_x[3:2]} : issue_block;
+    read_block = issue_block;
     read_quad = {read_block[3], read_block[1]};
-    read_skip = context_skip[read_block];
+    read_skip = writeback_active ? writeback_skip : context_skip[read_block];
     context_read_en = (gather_read || writeback_issue) && read_skip;
     // list store address of the chosen candidate, kept ready per block and quadrant
-    context_read_addr = quad_kept[read_quad] ? quad_addr[read_quad] : context_addr[read_block];
+    if (writeback_active) begin
+      context_read_addr = writeback_addr;
+    end else begin
+      context_read_addr = quad_kept[read_quad] ? quad_addr[read_quad] : context_addr[read_block];
+    end
   end
 
   // returning reads, two cycles
@@ -710,8 +749,8 @@ module mce_list
     .clk                (clk),
     .rst_n              (rst_n),
     .cfg                (cfg),
-    .ctu_x              (ctu_x),
-    .ctu_y              (ctu_y),
+    .blocks_right       (blocks_right),
+    .blocks_below       (blocks_below),
     .request            (temporal_request),
     .request_set        (temporal_kind),
     .request_size       (target_size[temporal_kind]),

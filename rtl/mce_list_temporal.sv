@@ -5,8 +5,8 @@ module mce_list_temporal
   input  logic            clk,
   input  logic            rst_n,
   input  config_t         cfg,
-  input  logic [6:0]      ctu_x,
-  input  logic [6:0]      ctu_y,
+  input  logic [2:0]      blocks_right,
+  input  logic [2:0]      blocks_below,
 
   // request from one of the two gather sets
   input  logic            request,
@@ -59,8 +59,6 @@ module mce_list_temporal
   logic [2:0] bottom_y;
   logic [2:0] center_x;
   logic [2:0] center_y;
-  logic [9:0] right_global_x;
-  logic [9:0] bottom_global_y;
 
   logic [1:0] held_size;
   logic [1:0] held_cu_x;
@@ -72,14 +70,10 @@ module mce_list_temporal
   assign bottom_y = {1'b0, held_cu_y} + span;
   assign center_x = {1'b0, held_cu_x} + {1'b0, span[2:1]};
   assign center_y = {1'b0, held_cu_y} + {1'b0, span[2:1]};
-  assign right_global_x = {1'b0, ctu_x, 2'b00} + {7'd0, right_x};
-  assign bottom_global_y = {1'b0, ctu_y, 2'b00} + {7'd0, bottom_y};
-
-  // bottom right only in the same CTU row and inside the picture
+  // bottom right only in the same CTU row and inside the picture, whose 16x16 blocks right
+  // of and below the CTU origin are counted up to 7
   always_comb begin
-    bottom_right_usable = (bottom_y <= 3'd3)
-      && (right_global_x < {1'b0, cfg.pic_width[12:4]})
-      && (bottom_global_y < {1'b0, cfg.pic_height[12:4]});
+    bottom_right_usable = (bottom_y <= 3'd3) && (right_x < blocks_right) && (bottom_y < blocks_below);
     if (right_x[2]) begin
       bottom_right_addr = 5'd15 + {3'd0, bottom_y[1:0]};
     end else begin
