@@ -117,6 +117,19 @@ module mce_decide
 
   assign cu_block = {list_cu_y[0], list_cu_x[0]};
 
+  // positions of the new lists, registered here before they select a residual
+  logic [3:0] residual_block;
+  logic [1:0] residual_quadrant;
+
+  always_ff @(posedge clk) begin
+    if (list_new[0]) begin
+      residual_block <= cu_block;
+    end
+    if (list_new[1]) begin
+      residual_quadrant <= {list_cu_y[1][1], list_cu_x[1][1]};
+    end
+  end
+
   function automatic logic [2:0] count_open(input logic [4:0] flagged);
     count_open = '0;
     for (int i = 0; i < 5; i++) begin
@@ -124,8 +137,9 @@ module mce_decide
     end
   endfunction
 
-  // The compares and the sum on the result's path are written as prefix trees, because
-  // synthesis maps the plain operators to ripple chains that miss the period after placement.
+  // The compares on the result's path and the 16x16 sums are written as prefix trees,
+  // because synthesis maps the plain operators to ripple chains that miss the period
+  // after placement.
   function automatic logic less(input logic [27:0] a, input logic [27:0] b);
     logic [31:0] smaller;
     logic [31:0] same;
@@ -249,6 +263,7 @@ module mce_decide
   logic        kept16_commit;
   logic        kept16_hold;
   logic        kept16_residual;
+  logic        kept16_early;
   logic        kept16;
   logic [25:0] sum16_commit;
   logic [25:0] sum16_hold;
@@ -264,33 +279,32 @@ module mce_decide
       && !less({11'b0, res_cost[16:0]}, {11'b0, large_margin[16:0]}));
     kept16_hold = !below(best[0], large_margin);
     kept16_residual = !below({4'b0, residual16}, large_margin);
-    kept16 = exists32[quad[1:0]] && large_done && large_skip
-      && (res_commit ? (skip16_commit ? kept16_commit : kept16_residual)
-                     : (skip16_hold ? kept16_hold : kept16_residual));
-    sum16_commit = 26'(sum({2'b0, small_sum}, {4'b0, res_cost}));
+    // the two compares with the result's cost come last, everything else is ready before
+    kept16_early = exists32[quad[1:0]] && large_done && large_skip && last[0];
+    kept16 = (kept16_early && !res_commit && (skip16_hold ? kept16_hold : kept16_residual))
+      || (kept16_early && res_commit && skip16_commit && kept16_commit)
+      || (kept16_early && res_commit && kept16_residual && !skip16_commit);
+    sum16_commit = 26'(sum({2'b0, small_sum}, {11'b0, res_cost[16:0]}));
     sum16_hold = small_sum + {2'b0, best[0]};
-    sum16_residual = small_sum + {6'b0, residual16};
+    sum16_residual = 26'(sum({2'b0, small_sum}, {8'b0, residual16}));
     quad_last16 = (small_count + 3'd1 == small_total);
     quad_close16 = quad_last16 && (large_done || !exists32[quad[1:0]]);
   end
 
   // the quadrant sum after a 16x16 decision is one of three sums registered in that cycle
   logic        fold_pending;
-  logic [1:0]  fold_choice;
+  logic [2:0]  fold_select;
   logic [25:0] fold_commit;
   logic [25:0] fold_hold;
   logic [25:0] fold_residual;
   logic [25:0] small_sum_now;
 
+  // one-hot selects straight from flops, cleared with fold_pending
   always_comb begin
-    case (fold_choice)
-      2'd1: small_sum_now = fold_commit;
-      2'd2: small_sum_now = fold_hold;
-      default: small_sum_now = fold_residual;
-    endcase
-    if (!fold_pending) begin
-      small_sum_now = small_sum;
-    end
+    small_sum_now = ({26{fold_select[0]}} & fold_commit)
+      | ({26{fold_select[1]}} & fold_hold)
+      | ({26{fold_select[2]}} & fold_residual)
+      | ({26{!fold_pending}} & small_sum);
   end
 
   logic skip32_commit;
@@ -395,6 +409,7 @@ module mce_decide
       small_count <= '0;
       small_sum <= '0;
       fold_pending <= 1'b0;
+      fold_select <= '0;
       large_done <= 1'b0;
       large_done64 <= 1'b0;
       quad_total <= '0;
@@ -412,6 +427,7 @@ module mce_decide
       if (fold_pending) begin
         small_sum <= small_sum_now;
         fold_pending <= 1'b0;
+        fold_select <= '0;
       end
 
       for (int s = 0; s < 3; s++) begin
@@ -432,8 +448,8 @@ module mce_decide
           threshold_due[s] <= 1'b1;
           // the larger CUs take their threshold at once from the sums
           case (s)
-            0: residual16 <= residual[cu_block];
-            1: threshold[s] <= {5'b0, quad_residual[{list_cu_y[1][1], list_cu_x[1][1]}]} - {11'b0, skip_bias};
+            0: residual16 <= residual[residual_block];
+            1: threshold[s] <= {5'b0, quad_residual[residual_quadrant]} - {11'b0, skip_bias};
             default: threshold[s] <= {3'b0, ctu_residual} - {11'b0, skip_bias};
           endcase
         end
@@ -466,15 +482,16 @@ module mce_decide
         decided16_skip <= last[0] && skip16_new;
         decided16_release <= !quad_last16;
         fold_pending <= 1'b1;
-        fold_choice <= !last[0] ? 2'd0 : res_commit ? (skip16_commit ? 2'd1 : 2'd0)
-                                               : (skip16_hold ? 2'd2 : 2'd0);
+        fold_select[0] <= last[0] && res_commit && skip16_commit;
+        fold_select[1] <= last[0] && !res_commit && skip16_hold;
+        fold_select[2] <= !(last[0] && (res_commit ? skip16_commit : skip16_hold));
         fold_commit <= sum16_commit;
         fold_hold <= sum16_hold;
         fold_residual <= sum16_residual;
         small_count <= small_count + 3'd1;
         if (quad_close16) begin
           final32 <= 1'b1;
-          final32_kept <= last[0] && kept16;
+          final32_kept <= kept16;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
       end
@@ -508,6 +525,7 @@ module mce_decide
         quad_cost <= final32_kept ? {2'd0, best[1]} : small_sum_now;
         small_sum <= '0;
         fold_pending <= 1'b0;
+        fold_select <= '0;
         small_count <= '0;
         large_done <= 1'b0;
       end
