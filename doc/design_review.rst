@@ -104,8 +104,10 @@ entered in the run records as the runs are made.
      - In a picture two CTUs wide or less, the read-ahead for the next CTU row
        took above-row word 16 before it was written.
      - minor
-     - Write-back data is forwarded into the read-ahead registers on an
-       address match, since narrowed by R2-4.
+     - The CTU writes back only after its last neighbor read and the next
+       CTU starts only after the write-back, so a new row reads the words
+       just written. The design has no read-ahead registers and forwards
+       nothing.
      - narrow run (a 128-pixel-wide picture)
    * - B1
      - The twelve macros needed 251 to 335 um in one row against a 243 um
@@ -163,7 +165,10 @@ entered in the run records as the runs are made.
        over the next CTU's saved above-left word B2 when both are in one row
        (column 15 in a picture two CTUs wide).
      - serious
-     - Forward only when the current CTU is the last in its row.
+     - Nothing is forwarded. The write-back first reads the one word that
+       the next CTU in the same row still needs (column 15 of the row above,
+       its B2) into a corner register, which that CTU's neighbor reads take
+       in place of the macro.
      - narrow run (B2 at CTU corners with differing motion in pictures one,
        two and three CTUs wide)
    * - R2-5

@@ -216,8 +216,8 @@ the 19 collocated blocks into the collocated store. The source buffer takes the
 CTU's 256 source words into the free half of the source store. A third CTU
 waits with ready low.
 
-A CTU starts when both stores hold it completely and the previous CTU's right
-column is in the left-column registers. At that point the scheduler takes the
+A CTU starts when both stores hold it completely and the previous CTU's
+final motion has been written back to the above-row macros. At that point the scheduler takes the
 configuration snapshot that is waiting, if any, so the whole CTU runs with one
 configuration. The incoming-motion store keeps the H.264 reference indices, and
 ingest maps them and applies the P-slice rule as the words are read, with the
@@ -271,7 +271,8 @@ and macros by them. Planned cells are the plan's estimate before synthesis.
      - 3,500
    * - List builder
      - ``mce_list`` (``u_list``)
-     - left-column registers, above-row store and read-ahead, in-CTU context,
+     - above-row and left-column words in the above-row macros, the corner
+       register for B2, in-CTU context,
        availability, spatial, temporal, combined and zero candidates, pruning,
        scaling, range flags, list store
      - 8,000
@@ -528,9 +529,8 @@ their strips interleaved.
 A quadrant is final when its 16x16 CUs and its 32x32 CU, where they exist,
 are decided. Its final motion then enters the in-CTU context and the next
 quadrant's chain starts. After the fourth quadrant and the last 64x64 candidate, the 64x64 CU is
-compared with the four quadrant costs, the final right column goes to the
-left-column registers and the bottom row to the above-row store, and the
-records are sent.
+compared with the four quadrant costs, the final right column and bottom row
+are written back to the above-row macros, and the records are sent.
 
 Throughput
 ==========
