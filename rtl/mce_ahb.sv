@@ -3,8 +3,8 @@
 // A write, an AHB reset or a core reset marks the configuration, and the hclk side copies the
 // registers into a holding register when no transfer is in flight and toggles a request. The core
 // side loads the holding register into its pending register on the synchronized toggle, and the
-// scheduler makes it active at a CTU start. Status comes back in two buffers, which the core fills
-// in turn and STATUS reads behind a synchronized pointer.
+// scheduler makes it active at a CTU start. Status comes back in one core buffer behind a toggle,
+// and hclk copies it into its own register, so that STATUS reads come from hclk flops.
 module mce_ahb (
   // AHB-Lite slave
   input  logic                 hclk,
@@ -73,7 +73,7 @@ module mce_ahb (
   logic    pending_q;
   logic    status_request_q;
   snapshot_t config_hold_q;
-  status_t status_hold_q [2];
+  status_t status_hold_q;
 
   // ---------------------------------------------------------------------------------------------
   // hclk side
@@ -238,19 +238,20 @@ module mce_ahb (
 
   assign core_in_reset = ~core_reset_n_hclk;
 
-  // Status receiver. The core keeps two status buffers and points at the newer one; STATUS reads
-  // the buffer named by status_ack_q, which the core leaves alone until the acknowledge has moved
-  // away from it.
+  // Status receiver. The core writes its buffer and toggles the request, and leaves the buffer
+  // alone until the acknowledge has come back, so it is stable here while the toggle is new.
   logic    status_request_hclk;
   logic    status_ack_q;
-  logic    status_fresh_q;
-  status_t status_now;
+  logic    status_arrived;
+  status_t status_q;
 
   mce_sync u_status_request_to_hclk (
     .clk (hclk),
     .d   (status_request_q),
     .q   (status_request_hclk)
   );
+
+  assign status_arrived = status_request_hclk != status_ack_q;
 
   always_ff @(posedge hclk) begin
     status_ack_q <= status_request_hclk;
@@ -260,12 +261,10 @@ module mce_ahb (
   // reset cannot leave a stale count behind.
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn || core_in_reset)
-      status_fresh_q <= 1'b0;
-    else if (status_request_hclk != status_ack_q)
-      status_fresh_q <= 1'b1;
+      status_q <= '0;
+    else if (status_arrived)
+      status_q <= status_hold_q;
   end
-
-  assign status_now = status_fresh_q ? status_hold_q[status_ack_q] : '0;
 
   // configuration sender
   logic    ack_hclk;
@@ -348,8 +347,8 @@ module mce_ahb (
         REG_MAP_L1_LO: read_value       = map_unpack(map_q[2]);
         REG_MAP_L1_HI: read_value       = map_unpack(map_q[3]);
         REG_STATUS: begin
-          read_value[15:0] = status_now.ctu_count;
-          read_value[16]   = status_now.busy;
+          read_value[15:0] = status_q.ctu_count;
+          read_value[16]   = status_q.busy;
           read_value[17]   = ~core_in_reset & (marked_q | in_flight | core_pending_hclk);
           read_value[18]   = core_in_reset;
         end
@@ -451,9 +450,8 @@ module mce_ahb (
     .q   (status_ack_core)
   );
 
-  // Once hclk reads the buffer that status_request_q names, the other one is free, and the core
-  // writes it and points at it. The pointer clears while the AHB side is seen in reset, which gives
-  // it a known value from power-up on.
+  // The buffer is written once hclk has taken the previous one. The request clears while the AHB
+  // side is seen in reset, which gives it a known value from power-up on.
   logic status_send;
 
   assign status_send = core_reset_n & ~ahb_in_reset & (status_request_q == status_ack_core);
@@ -467,7 +465,7 @@ module mce_ahb (
 
   always_ff @(posedge core_clk) begin
     if (status_send)
-      status_hold_q[~status_request_q] <= status;
+      status_hold_q <= status;
   end
 
   // pending snapshot seen on hclk; it rises a cycle ahead of the acknowledge

@@ -72,4 +72,4 @@ reason = "request and acknowledge toggles, the pending flag and each side's rese
 [[crossing]]
 scheme = "qualified"
 from = ["*config_hold_q*", "*status_hold_q*"]
-reason = "holding registers are loaded only with no transfer in flight and read on the far side behind a synchronized toggle"
+reason = "holding registers are loaded only with no transfer in flight; the core loads the configuration and hclk copies the status into status_q on a synchronized toggle"
