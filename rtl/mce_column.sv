@@ -213,23 +213,23 @@ module mce_column (
     end
   end
 
-  // Vertical step command, with the window choice one-hot
-  logic [3:0]      step_window;
-  logic [3:0]      step_phase;
+  // Vertical step command, with the window choice one-hot: bank, then mirrored or not
+  logic [1:0][3:0] step_window;
+  logic [2:0]      step_phase;
   logic            step_list;
   logic [1:0]      step_pred;
   logic            step_full_x;
 
   always_ff @(posedge clk) begin
-    step_window <= 4'b0001 << {v_list, v_bank};
-    step_phase <= decode_phase(v_frac);
+    step_window[0] <= (v_frac == 2'd3) ? 4'b0000 : 4'b0001 << {v_list, v_bank};
+    step_window[1] <= (v_frac == 2'd3) ? 4'b0001 << {v_list, v_bank} : 4'b0000;
+    step_phase <= 3'(decode_phase(v_frac));
     step_list <= v_list;
     step_pred <= v_pred;
     step_full_x <= v_full_x;
   end
 
-  // Vertical filter, stage 1: window and terms to five
-  logic [7:0][WIDTH-1:0]  window;
+  // Vertical filter, stage 1: window, mirrored for fraction 3, and terms to five
   logic [7:0][WIDTH-1:0]  mirrored;
   word_t                  v_constant;
   logic [4:0][WIDTH-1:0]  v1_terms;
@@ -240,12 +240,13 @@ module mce_column (
     for (int i = 0; i < 8; i++) begin
       logic [H_WIDTH-1:0] row;
       row = '0;
-      for (int w = 0; w < 4; w++)
-        row = row | ((FLIPPED[i] ? ~rows[w / 2][w % 2][i] : rows[w / 2][w % 2][i]) & {H_WIDTH{step_window[w]}});
-      window[i] = word_t'(row);
+      for (int w = 0; w < 4; w++) begin
+        row = row | ((FLIPPED[i] ? ~rows[w / 2][w % 2][i] : rows[w / 2][w % 2][i]) & {H_WIDTH{step_window[0][w]}});
+        row = row | ((FLIPPED[7-i] ? ~rows[w / 2][w % 2][7-i] : rows[w / 2][w % 2][7-i])
+                     & {H_WIDTH{step_window[1][w]}});
+      end
+      mirrored[i] = word_t'(row);
     end
-    for (int i = 0; i < 8; i++)
-      mirrored[i] = step_phase[3] ? window[7-i] : window[i];
     case ({step_phase[0], step_full_x})
       2'b00: v_constant = V_MIXED_OFFSET;
       2'b01: v_constant = V_MIXED;
@@ -255,7 +256,7 @@ module mce_column (
   end
 
   always_ff @(posedge clk) begin
-    v1_terms <= reduce_to_five(filter_terms(step_phase[2:0], mirrored, V_MASK), v_constant);
+    v1_terms <= reduce_to_five(filter_terms(step_phase, mirrored, V_MASK), v_constant);
     v1_list <= step_list;
     v1_pred <= step_pred;
   end

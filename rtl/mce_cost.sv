@@ -1,10 +1,10 @@
 // Cost lanes: row SAD against the source, rate term, per-size accumulation and early termination.
 //
 // A row tag from the interpolation starts a source read; four cycles later the predicted row arrives
-// from the columns and meets the source row. The absolute differences are summed over three stages, and
-// the cost loop then adds the row to the candidate of its CU size, compares the sum with the best
-// complete cost of that CU, and either ends the candidate with a result or keeps accumulating, all in
-// one cycle, so the next row of any size can follow.
+// from the columns and meets the source row. The absolute differences are summed over four stages, and
+// the cost loop then adds the row (and the rate term on a first row) to the candidate of its CU size,
+// compares the sum with the best complete cost of that CU, and either ends the candidate with a result
+// or keeps accumulating, all in one cycle, so the next row of any size can follow.
 module mce_cost
   import mce_pkg::*;
 #(
@@ -41,7 +41,8 @@ module mce_cost
 );
 
   localparam int PAIRS = (COLUMNS + 1) / 2;
-  localparam int HALF_PAIRS = (PAIRS + 1) / 2;
+  localparam int QUADS = (PAIRS + 1) / 2;
+  localparam int LOOP = 10;
 
   // Row tags, one stage a cycle from the row tag to the cost loop. The source position is needed until
   // the source row is cut out, the width until the differences, the rest until the cost loop.
@@ -53,25 +54,25 @@ module mce_cost
     logic       first_candidate;
   } tag_t;
 
-  logic [7:1] valid;
-  tag_t       tag [7:1];
-  logic [3:0] offset [3:1];
-  logic [4:0] width [4:1];
-  logic [7:0] first_addr;
-  logic [7:0] second_addr;
-  logic       second_needed;
+  logic [LOOP:1] valid;
+  tag_t          tag [LOOP:1];
+  logic [3:0]    offset [3:1];
+  logic [4:0]    width [4:1];
+  logic [7:0]    first_addr;
+  logic [7:0]    second_addr;
+  logic          second_needed;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       valid <= '0;
     else
-      valid <= {valid[6:1], row_valid};
+      valid <= {valid[LOOP-1:1], row_valid};
   end
 
   always_ff @(posedge clk) begin
     tag[1] <= '{size: row_size, merge_idx: row_merge_idx, first: row_first, last: row_last,
                 first_candidate: row_first_candidate};
-    for (int s = 2; s <= 7; s++)
+    for (int s = 2; s <= LOOP; s++)
       tag[s] <= tag[s-1];
     offset[1] <= row_src_offset;
     for (int s = 2; s <= 3; s++)
@@ -122,51 +123,73 @@ module mce_cost
     source_row <= source_pair[8*COLUMNS-1:0];
   end
 
-  // Absolute differences in pairs, beyond the strip's width masked. A difference d is taken as d, or as
-  // ~d when negative, which is one short, and the missing ones are added later: the left one of a pair
-  // in the pair sum, the right one kept apart as a bit.
-  logic [8:0]       pair_sum [PAIRS];
-  logic [PAIRS-1:0] pair_borrow;
+  // Absolute differences, beyond the strip's width zero. A negative difference d is first kept as ~d,
+  // one short, with its sign, and made whole in the pair sums, so that the path from the columns holds
+  // a single carry chain.
+  logic [COLUMNS-1:0][7:0] folded;
+  logic [COLUMNS-1:0]      negative;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [8:0] forward;
+      forward = {1'b0, pred[8*c +: 8]} - {1'b0, source_row[8*c +: 8]};
+      if (5'(c) >= width[4]) begin
+        folded[c] <= '0;
+        negative[c] <= 1'b0;
+      end else begin
+        folded[c] <= forward[7:0] ^ {8{forward[8]}};
+        negative[c] <= forward[8];
+      end
+    end
+  end
+
+  // Row SAD as a tree of two-input sums, one level a cycle: pairs, quads, halves, then the row over
+  // two cycles, low six bits first
+  logic [PAIRS-1:0][8:0]  pair_sum;
+  logic [QUADS-1:0][9:0]  quad_sum;
+  logic [1:0][10:0]       half_sum;
+  logic [6:0]             row_low;
+  logic [5:0]             row_high;
+  logic [11:0]            row_cost;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      logic [1:0][7:0] folded;
-      logic [1:0]      negative;
-      folded = '0;
-      negative = '0;
-      for (int k = 0; k < 2; k++) begin
-        int c;
-        c = 2 * p + k;
-        if (c < COLUMNS && 5'(c) < width[4]) begin
-          logic [8:0] difference;
-          difference = {1'b0, pred[8*c +: 8]} - {1'b0, source_row[8*c +: 8]};
-          negative[k] = difference[8];
-          folded[k] = difference[7:0] ^ {8{difference[8]}};
-        end
-      end
-      pair_sum[p] <= 9'(folded[0]) + 9'(folded[1]) + 9'(negative[0]);
-      pair_borrow[p] <= negative[1];
+      logic [7:0] right;
+      right = (2*p+1 < COLUMNS) ? folded[2*p+1] + 8'(negative[2*p+1]) : 8'd0;
+      pair_sum[p] <= 9'(folded[2*p]) + 9'(right) + 9'(negative[2*p]);
     end
   end
-
-  // Row SAD in two halves, then whole with the rate term on the candidate's first row
-  logic [17:0]      rate_product;
-  logic [14:0]      rate;
-  logic [1:0][10:0] half_sum;
-  logic [14:0]      row_cost;
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      logic [10:0] sum;
-      sum = '0;
-      for (int p = h * HALF_PAIRS; p < (h + 1) * HALF_PAIRS && p < PAIRS; p++)
-        sum = sum + 11'(pair_sum[p]) + 11'(pair_borrow[p]);
-      half_sum[h] <= sum;
-    end
+    for (int q = 0; q < QUADS; q++)
+      quad_sum[q] <= 10'(pair_sum[2*q]) + ((2*q+1 < PAIRS) ? 10'(pair_sum[2*q+1]) : 10'd0);
   end
 
+  always_ff @(posedge clk) begin
+    logic [10:0] upper;
+    upper = '0;
+    for (int q = 2; q < QUADS; q++)
+      upper = upper + 11'(quad_sum[q]);
+    half_sum[0] <= 11'(quad_sum[0]) + ((QUADS > 1) ? 11'(quad_sum[1]) : 11'd0);
+    half_sum[1] <= upper;
+  end
+
+  always_ff @(posedge clk) begin
+    row_low <= 7'(half_sum[0][5:0]) + 7'(half_sum[1][5:0]);
+    row_high <= 6'(half_sum[0][10:6]) + 6'(half_sum[1][10:6]);
+  end
+
+  always_ff @(posedge clk) begin
+    row_cost <= {row_high + 6'(row_low[6]), row_low[5:0]};
+  end
+
+  // Rate term, which the cost loop takes in place of the partial cost on a candidate's first row. For
+  // LAMBDA 65,534 or 65,535 at merge index 3 or more it is 16,384, so it takes 15 bits.
+  logic [17:0] rate_product;
+  logic [14:0] rate;
+
   always_comb begin
-    case (tag[5].merge_idx)
+    case (tag[LOOP-2].merge_idx)
       3'd0: rate_product = 18'(cfg.lambda);
       3'd1: rate_product = {1'b0, cfg.lambda, 1'b0};
       3'd2: rate_product = 18'(cfg.lambda) + {1'b0, cfg.lambda, 1'b0};
@@ -178,44 +201,56 @@ module mce_cost
     rate <= 15'((rate_product + 18'd8) >> 4);
   end
 
-  always_ff @(posedge clk) begin
-    row_cost <= 15'(half_sum[0]) + 15'(half_sum[1]) + (tag[6].first ? 15'(rate) : 15'd0);
-  end
-
-  // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped
+  // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped.
+  // The lane of the next row is read a cycle ahead, with what the loop writes to that lane in the
+  // same cycle passed on, so the loop itself starts from registers and still takes a row every cycle.
   logic [2:0][COST_BITS-1:0] partial;
   logic [2:0][COST_BITS-1:0] best;
   logic [2:0]                stopped;
+  logic [1:0]                lane;
   logic [COST_BITS-1:0]      base;
   logic [COST_BITS-1:0]      bound;
+  logic                      lane_stopped;
   logic [COST_BITS-1:0]      total;
   logic [COST_BITS+1:0]      margin;
   logic                      reached;
   logic                      live;
-  logic [1:0]                lane;
-  logic [COST_BITS-1:0]      lane_partial;
-  logic [COST_BITS-1:0]      lane_best;
-  logic                      lane_stopped;
+  logic [COST_BITS-1:0]      new_best;
+  logic                      new_stopped;
   tag_t                      current;
+  tag_t                      coming;
+  logic [1:0]                coming_lane;
 
   // Size 3 does not occur and is given the lane of size 2, so no access passes the end of the state
-  assign current = tag[7];
-  assign lane = current.size[1] ? 2'd2 : {1'b0, current.size[0]};
+  function automatic logic [1:0] lane_of(input logic [1:0] size);
+    return size[1] ? 2'd2 : {1'b0, size[0]};
+  endfunction
 
-  always_comb begin
-    case (lane)
-      2'd0: {lane_partial, lane_best, lane_stopped} = {partial[0], best[0], stopped[0]};
-      2'd1: {lane_partial, lane_best, lane_stopped} = {partial[1], best[1], stopped[1]};
-      default: {lane_partial, lane_best, lane_stopped} = {partial[2], best[2], stopped[2]};
-    endcase
-  end
+  assign current = tag[LOOP];
+  assign coming = tag[LOOP-1];
+  assign coming_lane = lane_of(coming.size);
 
-  assign base = current.first ? '0 : lane_partial;
-  assign bound = (current.first && current.first_candidate) ? '1 : lane_best;
   assign total = base + COST_BITS'(row_cost);
   assign margin = (COST_BITS+2)'(base) + (COST_BITS+2)'(row_cost) - (COST_BITS+2)'(bound);
   assign reached = !margin[COST_BITS+1];
-  assign live = valid[7] && (current.first || !lane_stopped);
+  assign live = valid[LOOP] && (current.first || !lane_stopped);
+  assign new_best = (current.last && !reached) ? total : bound;
+  assign new_stopped = current.last || (cfg.et_enable && reached);
+
+  always_ff @(posedge clk) begin
+    logic                 same;
+    logic [COST_BITS-1:0] ahead_partial;
+    logic [COST_BITS-1:0] ahead_best;
+    logic                 ahead_stopped;
+    same = live && lane == coming_lane;
+    ahead_partial = same ? total : partial[coming_lane];
+    ahead_best = same ? new_best : best[coming_lane];
+    ahead_stopped = same ? new_stopped : stopped[coming_lane];
+    lane <= coming_lane;
+    base <= coming.first ? COST_BITS'(rate) : ahead_partial;
+    bound <= (coming.first && coming.first_candidate) ? '1 : ahead_best;
+    lane_stopped <= ahead_stopped;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -223,13 +258,8 @@ module mce_cost
       best <= '1;
     end else if (live) begin
       partial[lane] <= total;
-      if (current.last) begin
-        stopped[lane] <= 1'b1;
-        best[lane] <= reached ? bound : total;
-      end else begin
-        stopped[lane] <= cfg.et_enable && reached;
-        best[lane] <= bound;
-      end
+      stopped[lane] <= new_stopped;
+      best[lane] <= new_best;
     end
   end
 

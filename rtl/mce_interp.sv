@@ -98,6 +98,15 @@ module mce_interp
     return 7'd16 << size;
   endfunction
 
+  // The last of the H + 7 rows of a list, compared as constants to keep the adder out of the path
+  function automatic logic last_row(input logic [1:0] size, input logic [6:0] row);
+    case (size)
+      2'd0: return row == 7'd22;
+      2'd1: return row == 7'd38;
+      default: return row == 7'd70;
+    endcase
+  endfunction
+
   // Count of one size; size 3 does not occur and is counted with size 2
   function automatic logic [3:0] count_of(input logic [2:0][3:0] counts, input logic [1:0] size);
     case (size)
@@ -298,17 +307,18 @@ module mce_interp
   // A copy of the oldest entry, for the vertical stepper and the column commands
   strip_t current;
 
+  // Both candidates are picked before the release decision, which comes late.
   always_ff @(posedge clk) begin
-    if (staged && tail == head_next)
-      current <= incoming;
-    else
-      current <= strips[head_next[1:0]];
+    strip_t staying;
+    strip_t following;
+    staying = (staged && tail == head) ? incoming : strips[head[1:0]];
+    following = (staged && tail == head + 3'd1) ? incoming : strips[2'(head[1:0] + 2'd1)];
+    current <= release_strip ? following : staying;
   end
 
   // Bank counters, [list][bank]: rows written and vertical steps read for the strip that owns the bank
   logic [1:0][1:0][6:0] written;
   logic [1:0][1:0][6:0] steps_read;
-  logic [1:0][1:0][6:0] bank_rows;
   logic [1:0][1:0][2:0] owner;
   logic [1:0]           pop;
   logic [1:0]           head_bank;
@@ -343,8 +353,17 @@ module mce_interp
   // wait for the vertical filter; a dropped strip takes its rows as they come. This is worked out a
   // cycle ahead, so a row leaves the response register on a registered decision. The case of a bank
   // that changes owner and the vertical step are settled last, since they come late in the cycle.
-  function automatic logic [6:0] rows_needed(input strip_t entry, input logic passed_over, input int list);
-    return (entry.uses[list] && !passed_over) ? rows_of(entry.size) + 7'd7 : 7'd0;
+  function automatic logic needs_rows(input strip_t entry, input logic passed_over, input int list);
+    return entry.uses[list] && !passed_over;
+  endfunction
+
+  // filled below H + 7, against constants
+  function automatic logic below_rows(input logic [1:0] size, input logic [6:0] filled);
+    case (size)
+      2'd0: return filled < 7'd23;
+      2'd1: return filled < 7'd39;
+      default: return filled < 7'd71;
+    endcase
   endfunction
 
   always_comb begin
@@ -353,21 +372,31 @@ module mce_interp
         logic [1:0] slot;
         logic [1:0] next_slot;
         logic [6:0] filled;
-        logic       below;
+        logic [6:0] filled_more;
+        logic       taken;
+        logic       needed;
         logic       room;
         logic       room_after_step;
         logic       stepped;
 
         slot = owner[l][b][1:0];
         next_slot = head[1:0] + 2'd2;
-        bank_rows[l][b] = rows_needed(strips[slot], passed[slot][l], l);
-        filled = written[l][b] + 7'(pop[l] && head_bank[l] == 1'(b));
-        below = filled < bank_rows[l][b];
-        room = below && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd7);
-        room_after_step = below && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd8);
+        // worked out for a row written to the bank this cycle and for none, picked by the pop last
+        filled = written[l][b];
+        filled_more = written[l][b] + 7'd1;
+        taken = pop[l] && head_bank[l] == 1'(b);
+        needed = needs_rows(strips[slot], passed[slot][l], l);
+        room = needed && (taken ? below_rows(strips[slot].size, filled_more)
+                                  && (slot_dropped[slot] || filled_more <= steps_read[l][b] + 7'd7)
+                                : below_rows(strips[slot].size, filled)
+                                  && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd7));
+        room_after_step = needed && (taken ? below_rows(strips[slot].size, filled_more)
+                                             && (slot_dropped[slot] || filled_more <= steps_read[l][b] + 7'd8)
+                                           : below_rows(strips[slot].size, filled)
+                                             && (slot_dropped[slot] || filled <= steps_read[l][b] + 7'd8));
         stepped = step_take && step_list == 1'(l) && step_uses && head[0] == 1'(b);
         if (release_strip && head[0] == 1'(b))
-          writable_next[l][b] = rows_needed(strips[next_slot], passed[next_slot][l], l) != 7'd0;
+          writable_next[l][b] = needs_rows(strips[next_slot], passed[next_slot][l], l);
         else
           writable_next[l][b] = stepped ? room_after_step : room;
       end
@@ -398,7 +427,8 @@ module mce_interp
   logic [1:0]         rsp_ready;
   logic [1:0][255:0]  rsp_data;
   logic [1:0][255:0]  head_data;
-  logic [3:0]         head_phase [2][PHASE_COPIES];
+  logic [2:0]         head_phase [2][PHASE_COPIES];
+  logic               head_mirror [2][COLUMNS];
   logic [1:0]         channel_busy;
 
   assign ref0_req_valid = req_valid[0];
@@ -433,7 +463,6 @@ module mce_interp
     logic       b_can;
     logic       pick_b;
     logic       issue;
-    logic [6:0] a_rows;
     logic [6:0] outstanding;
 
     // Requests wait in two slots before the port register, which keeps the port's ready out of the
@@ -457,7 +486,6 @@ module mce_interp
     assign b_strip = strips[b_seq[1:0]];
     assign a_present = (tail - a_seq) != 3'd0;
     assign b_present = (tail - a_seq) > 3'd1;
-    assign a_rows = rows_of(a_strip.size) + 7'd7;
     assign a_skip = a_present && (!a_strip.uses[l] || (a_row == 7'd0 && slot_dropped[a_seq[1:0]]));
     assign a_can = a_present && !a_skip;
     assign b_can = a_can && b_present && b_strip.uses[l] && !slot_dropped[b_seq[1:0]] && a_row >= 7'd8
@@ -489,7 +517,7 @@ module mce_interp
         turn_b <= b_can && !turn_b;
         if (pick_b) begin
           b_row <= b_row + 4'd1;
-        end else if (a_row == a_rows - 7'd1) begin
+        end else if (last_row(a_strip.size, a_row)) begin
           a_seq <= a_seq + 3'd1;
           a_row <= 7'(b_row);
           b_row <= '0;
@@ -515,11 +543,18 @@ module mce_interp
                                parity: a_seq[0], frac: a_strip.frac_x[l]};
     assign send = queued != 2'd0 && (!req_valid[l] || req_ready[l]);
 
+    // Both outcomes are counted ahead of the port's ready, which only picks one.
+    logic [1:0] queued_kept;
+    logic [1:0] queued_sent;
+
+    assign queued_kept = queued + 2'(issue);
+    assign queued_sent = queued + 2'(issue) - 2'd1;
+
     always_ff @(posedge clk) begin
       if (!reset_n)
         queued <= '0;
       else
-        queued <= queued + 2'(issue) - 2'(send);
+        queued <= send ? queued_sent : queued_kept;
     end
 
     always_ff @(posedge clk) begin
@@ -550,6 +585,7 @@ module mce_interp
     logic [2:0] tags [OUTSTANDING];
     logic [5:0] tag_write;
     logic [5:0] tag_read;
+    logic [5:0] tag_read_next;
     logic [2:0] arriving_tag;
     logic [3:0] arriving_phase;
 
@@ -572,11 +608,26 @@ module mce_interp
     logic         ready_q;
 
     assign arrive = rsp_valid[l] && ready_q;
-    assign arriving_tag = tags[tag_read];
+
+    // The tags of the next two responses are read a cycle ahead, and a registered arrival picks
+    // one, which keeps the response valid input away from the tag store. A tag is written at least a
+    // cycle before its response can arrive, because the request leaves the port register a cycle after
+    // the write.
+    logic [2:0] tag_now;
+    logic [2:0] tag_after;
+    logic       arrived;
+
+    always_ff @(posedge clk) begin
+      tag_now <= tags[tag_read];
+      tag_after <= tags[tag_read_next];
+      arrived <= arrive;
+    end
+
+    assign arriving_tag = arrived ? tag_after : tag_now;
     assign arriving_phase = {arriving_tag[1:0] == 2'd3, arriving_tag[1:0] == 2'd2,
                              arriving_tag[0], arriving_tag[1:0] == 2'd0};
     assign held = 2'(head_valid) + 2'(spare_valid);
-    assign held_next = held + 2'(arrive) - 2'(pop[l]);
+    assign held_next = arrive ? held + 2'd1 - 2'(pop[l]) : held - 2'(pop[l]);
     assign rsp_ready[l] = ready_q && reset_n;
     assign head_bank[l] = head_parity;
     assign channel_busy[l] = head_valid;
@@ -585,14 +636,18 @@ module mce_interp
       if (!reset_n) begin
         tag_write <= '0;
         tag_read <= '0;
+        tag_read_next <= 6'd1;
         head_valid <= 1'b0;
         spare_valid <= 1'b0;
         ready_q <= 1'b0;
       end else begin
         if (send)
           tag_write <= tag_write + 6'd1;
-        if (arrive)
-          tag_read <= tag_read + 6'd1;
+        // the successor is kept in a register, so that the response valid input only picks it
+        if (arrive) begin
+          tag_read <= tag_read_next;
+          tag_read_next <= tag_read_next + 6'd1;
+        end
         head_valid <= held_next != 2'd0;
         spare_valid <= held_next == 2'd2;
         ready_q <= held_next != 2'd2;
@@ -604,12 +659,16 @@ module mce_interp
         head_data[l] <= spare_data;
         head_parity <= spare_parity;
         for (int g = 0; g < PHASE_COPIES; g++)
-          head_phase[l][g] <= spare_phase;
+          head_phase[l][g] <= spare_phase[2:0];
+        for (int c = 0; c < COLUMNS; c++)
+          head_mirror[l][c] <= spare_phase[3];
       end else if (arrive && (pop[l] || !head_valid)) begin
         head_data[l] <= rsp_data[l];
         head_parity <= arriving_tag[2];
         for (int g = 0; g < PHASE_COPIES; g++)
-          head_phase[l][g] <= arriving_phase;
+          head_phase[l][g] <= arriving_phase[2:0];
+        for (int c = 0; c < COLUMNS; c++)
+          head_mirror[l][c] <= arriving_phase[3];
       end
       if (arrive && (spare_valid || (head_valid && !pop[l]))) begin
         spare_data <= rsp_data[l];
@@ -726,7 +785,8 @@ module mce_interp
       .clk      (column_clk),
       .h_valid  (pop),
       .h_bank   (head_bank),
-      .h_phase  ({head_phase[1][c / PHASE_GROUP], head_phase[0][c / PHASE_GROUP]}),
+      .h_phase  ({head_mirror[1][c], head_phase[1][c / PHASE_GROUP], head_mirror[0][c],
+                  head_phase[0][c / PHASE_GROUP]}),
       .h_pixels ({head_data[1][8*c +: 64], head_data[0][8*c +: 64]}),
       .v_list   (v_list),
       .v_bank   (v_bank),

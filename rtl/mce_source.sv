@@ -28,21 +28,34 @@ module mce_source (
   logic [1:0]   claimed;
   logic [1:0]   complete;
   logic         last_word;
-  logic [1:0]   claimed_next;
-  logic         fill_half_next;
 
   assign accept = src_valid && ready_q;
   assign src_ready = ready_q && reset_n;
   assign src_ctu_valid = complete[oldest];
   assign last_word = accept && fill_count == 8'd255;
 
+  // the next count is formed ahead of the stream's valid input, which only picks it
+  logic [7:0] fill_next;
+
+  assign fill_next = fill_count + 8'd1;
+
+  // Claims after this cycle, worked out for a word taken and for none, so that the stream's valid
+  // input only picks one
+  logic [1:0] claimed_idle;
+  logic [1:0] claimed_last;
+  logic       ready_idle;
+  logic       ready_taken;
+
   always_comb begin
-    claimed_next = claimed;
-    if (last_word)
-      claimed_next[fill_half] = 1'b1;
+    claimed_idle = claimed;
     if (src_release)
-      claimed_next[oldest] = 1'b0;
-    fill_half_next = fill_half ^ last_word;
+      claimed_idle[oldest] = 1'b0;
+    claimed_last = claimed_idle;
+    claimed_last[fill_half] = 1'b1;
+    if (src_release && oldest == fill_half)
+      claimed_last[fill_half] = 1'b0;
+    ready_idle = !claimed_idle[fill_half];
+    ready_taken = (fill_count == 8'd255) ? !claimed_last[!fill_half] : ready_idle;
   end
 
   always_ff @(posedge clk) begin
@@ -53,11 +66,10 @@ module mce_source (
       oldest <= 1'b0;
       claimed <= '0;
     end else begin
-      ready_q <= !claimed_next[fill_half_next];
-      fill_half <= fill_half_next;
-      claimed <= claimed_next;
-      if (accept)
-        fill_count <= fill_count + 8'd1;
+      ready_q <= accept ? ready_taken : ready_idle;
+      fill_half <= fill_half ^ last_word;
+      claimed <= last_word ? claimed_last : claimed_idle;
+      fill_count <= accept ? fill_next : fill_count;
       if (src_release)
         oldest <= !oldest;
     end
