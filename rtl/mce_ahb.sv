@@ -1,10 +1,11 @@
 // AHB-Lite register slave with the configuration and status crossings
 //
-// A write, an AHB reset or a core reset marks the configuration, and the hclk side copies the
-// registers into a holding register when no transfer is in flight and toggles a request. The core
-// side loads the holding register into its pending register on the synchronized toggle, and the
-// scheduler makes it active at a CTU start. Status comes back in one core buffer behind a toggle,
-// and hclk copies it into its own register, so that STATUS reads come from hclk flops.
+// A write, an AHB reset or a core reset marks the configuration, and the hclk side sends a snapshot
+// in two transfers, each a copy into the holding register and a request toggle. The first carries
+// LAMBDA and SKIP_BIAS into a small core register, and the second the rest, which stays in the
+// holding register until the core makes it active at a CTU start or drops it for a newer one.
+// Status comes back in one core buffer behind a toggle, and hclk copies it into its own register,
+// so that STATUS reads come from hclk flops.
 module mce_ahb (
   // AHB-Lite slave
   input  logic                 hclk,
@@ -53,10 +54,9 @@ module mce_ahb (
   localparam logic [23:0] MAP_IDENTITY = 24'o76543210;
 
   // The snapshot carries the picture size in 16-pixel units, since pictures are multiples of 16.
+  // LAMBDA and SKIP_BIAS go ahead of it in the low bits of the holding register.
   typedef struct packed {
     logic [5:0]  ctrl;
-    logic [15:0] lambda;
-    logic [15:0] skip_bias;
     logic [8:0]  pic_width16;
     logic [8:0]  pic_height16;
     logic [2:0]  num_ref_l0_minus1;
@@ -67,13 +67,19 @@ module mce_ahb (
     logic [47:0] map_l1;
   } snapshot_t;
 
+  typedef struct packed {
+    logic [15:0] lambda;
+    logic [15:0] skip_bias;
+  } first_t;
+
   // flops that the other side reads
-  logic    request_q;
-  logic    ack_q;
-  logic    pending_q;
-  logic    status_request_q;
+  logic      request_q;
+  logic      second_q;
+  logic      withdraw_q;
+  logic      ack_q;
+  logic      status_request_q;
   snapshot_t config_hold_q;
-  status_t status_hold_q;
+  status_t   status_hold_q;
 
   // ---------------------------------------------------------------------------------------------
   // hclk side
@@ -228,7 +234,6 @@ module mce_ahb (
   // core state seen on hclk
   logic core_reset_n_hclk;
   logic core_in_reset;
-  logic core_pending_hclk;
 
   mce_sync u_core_reset_to_hclk (
     .clk (hclk),
@@ -267,11 +272,14 @@ module mce_ahb (
   end
 
   // configuration sender
-  logic    ack_hclk;
-  logic    marked_q;
-  logic    ahb_reset_n_q;
-  logic    in_flight;
-  logic    send;
+  logic      ack_hclk;
+  logic      marked_q;
+  logic      ahb_reset_n_q;
+  logic      in_flight;
+  logic      ready_to_send;
+  logic      send_first;
+  logic      send_second;
+  first_t    first_now;
   snapshot_t config_now;
 
   mce_sync u_ack_to_hclk (
@@ -280,9 +288,9 @@ module mce_ahb (
     .q   (ack_hclk)
   );
 
+  assign first_now.lambda             = lambda_q;
+  assign first_now.skip_bias          = skip_bias_q;
   assign config_now.ctrl              = ctrl_q;
-  assign config_now.lambda            = lambda_q;
-  assign config_now.skip_bias         = skip_bias_q;
   assign config_now.pic_width16       = pic_width_q[12:4];
   assign config_now.pic_height16      = pic_height_q[12:4];
   assign config_now.num_ref_l0_minus1 = num_ref_l0_q;
@@ -298,31 +306,46 @@ module mce_ahb (
     ahb_reset_n_q <= ahb_hresetn;
   end
 
-  // An AHB reset leaves the request toggle alone, so a transfer in flight completes with the
-  // unchanged holding register. The toggle clears while the core is in reset and only follows it,
-  // which gives it a known value from power-up on. After an AHB reset the first send waits until
-  // the reset has left ahb_reset_n_q, a cycle ahead of the request, so that the core sees the reset
-  // end first.
-  assign in_flight = request_q != ack_hclk;
-  assign send      = marked_q & ahb_reset_n_q & ~in_flight & ~core_in_reset;
+  // The first transfer clears the mark, and the second follows only if no register has changed
+  // since, so both halves come from the same register values. A write in between starts over.
+  // An AHB reset leaves the request toggle, second_q and the holding register alone, so a transfer
+  // in flight completes with them unchanged. The toggle clears while the core is in reset and only
+  // follows it, which gives it a known value from power-up on. After an AHB reset the first send
+  // waits until the reset has left ahb_reset_n_q, a cycle ahead of the request, so that the core
+  // sees the reset end first.
+  assign in_flight     = request_q != ack_hclk;
+  assign ready_to_send = ahb_reset_n_q & ~in_flight & ~core_in_reset;
+  assign send_first    = ready_to_send & marked_q;
+  assign send_second   = ready_to_send & ~marked_q & ~second_q;
 
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn)
       marked_q <= 1'b1;
     else
-      marked_q <= write_phase_q | core_in_reset | (marked_q & ~send);
+      marked_q <= write_phase_q | core_in_reset | (marked_q & ~send_first);
   end
 
   always_ff @(posedge hclk) begin
     if (core_in_reset)
       request_q <= 1'b0;
-    else if (send)
+    else if (send_first || send_second)
       request_q <= ~request_q;
   end
 
   always_ff @(posedge hclk) begin
-    if (send)
+    if (send_first) begin
+      second_q                          <= 1'b0;
+      config_hold_q[$bits(first_t)-1:0] <= first_now;
+    end
+    if (send_second) begin
+      second_q      <= 1'b1;
       config_hold_q <= config_now;
+    end
+  end
+
+  // A newer configuration asks the core to drop the snapshot that waits for a CTU start.
+  always_ff @(posedge hclk) begin
+    withdraw_q <= in_flight & second_q & marked_q;
   end
 
   // Read data comes from the registers in the data phase, so a write of the previous data phase is
@@ -349,7 +372,7 @@ module mce_ahb (
         REG_STATUS: begin
           read_value[15:0] = status_q.ctu_count;
           read_value[16]   = status_q.busy;
-          read_value[17]   = ~core_in_reset & (marked_q | in_flight | core_pending_hclk);
+          read_value[17]   = ~core_in_reset & (marked_q | in_flight | ~second_q);
           read_value[18]   = core_in_reset;
         end
         default: ;
@@ -377,12 +400,16 @@ module mce_ahb (
   assign ahb_in_reset = ~ahb_reset_n_core;
 
   // configuration receiver
-  logic    request_core;
-  logic    request_seen_q;
-  logic    capture;
-  logic    take;
-  logic    valid_q;
-  snapshot_t pending_config_q;
+  logic      request_core;
+  logic      withdraw_core;
+  logic      request_seen_q;
+  logic      arrived;
+  logic      take;
+  logic      drop;
+  logic      pending_q;
+  logic      valid_q;
+  first_t    first_q;
+  first_t    active_first_q;
   snapshot_t active_config_q;
 
   mce_sync u_request_to_core (
@@ -391,33 +418,44 @@ module mce_ahb (
     .q   (request_core)
   );
 
-  // The receiver follows the request in every state, which realigns the handshake during a core
-  // reset.
-  assign capture = (request_core != request_seen_q) & core_reset_n;
+  mce_sync u_withdraw_to_core (
+    .clk (core_clk),
+    .d   (withdraw_q),
+    .q   (withdraw_core)
+  );
 
-  assign take = cfg_take & pending_q;
+  // The receiver follows the request in every state, which realigns the handshake during a core
+  // reset. The first transfer is acknowledged at once, and the second once the snapshot is taken or
+  // dropped, so the holding register stays put while the core may read it.
+  assign arrived = request_core != request_seen_q;
+  assign take    = cfg_take & pending_q;
+  assign drop    = withdraw_core & pending_q & ~cfg_take;
 
   always_ff @(posedge core_clk) begin
     request_seen_q <= request_core;
-    ack_q          <= request_seen_q;
+    if (!pending_q)
+      ack_q <= request_seen_q;
   end
 
   always_ff @(posedge core_clk) begin
-    if (capture)
-      pending_config_q <= config_hold_q;
-    if (take)
-      active_config_q <= pending_config_q;
+    if (arrived && !second_q)
+      first_q <= config_hold_q[$bits(first_t)-1:0];
+    if (take) begin
+      active_first_q  <= first_q;
+      active_config_q <= config_hold_q;
+    end
   end
 
-  // An AHB reset drops the pending snapshot and cfg_valid, because the core must wait for the one
-  // that carries the reset values. cfg_valid says that a snapshot has arrived since either reset.
+  // A snapshot that arrives in either reset is dropped, because the core must wait for the one
+  // that follows the reset. A dropped snapshot also clears cfg_valid, so that the scheduler waits
+  // for the newer one.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || ahb_in_reset) begin
       pending_q <= 1'b0;
       valid_q   <= 1'b0;
     end else begin
-      pending_q <= capture | (pending_q & ~take);
-      valid_q   <= valid_q | capture;
+      pending_q <= (arrived & second_q) | (pending_q & ~take & ~drop);
+      valid_q   <= (arrived & second_q) | (valid_q & ~drop);
     end
   end
 
@@ -427,8 +465,8 @@ module mce_ahb (
   assign cfg.slice_b           = active_config_q.ctrl[3];
   assign cfg.col_from_l0       = active_config_q.ctrl[4];
   assign cfg.no_backward       = active_config_q.ctrl[5];
-  assign cfg.lambda            = active_config_q.lambda;
-  assign cfg.skip_bias         = active_config_q.skip_bias;
+  assign cfg.lambda            = active_first_q.lambda;
+  assign cfg.skip_bias         = active_first_q.skip_bias;
   assign cfg.pic_width         = {active_config_q.pic_width16, 4'h0};
   assign cfg.pic_height        = {active_config_q.pic_height16, 4'h0};
   assign cfg.num_ref_l0_minus1 = active_config_q.num_ref_l0_minus1;
@@ -467,12 +505,5 @@ module mce_ahb (
     if (status_send)
       status_hold_q <= status;
   end
-
-  // pending snapshot seen on hclk; it rises a cycle ahead of the acknowledge
-  mce_sync u_pending_to_hclk (
-    .clk (hclk),
-    .d   (pending_q),
-    .q   (core_pending_hclk)
-  );
 
 endmodule

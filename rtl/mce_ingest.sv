@@ -2,10 +2,13 @@
 //
 // Words pass through a two-entry queue so that mot_ready can come from a flop, and each store write
 // through one more register. Each 8x8 keeps only the H.264 word of its top-left 4x4 block, so the
-// motion store holds 64 raw words per CTU, and intra macroblocks store zero words. Collocated blocks go to u_col_l0 and u_col_l1 with the half in address
-// bit 7; a control read there takes the macro first and the queued write waits. Motion reads return
-// converted words two cycles after the request, using the reference map and slice type of the active
-// cfg. Collocated halves are returned as received, in P slices too.
+// motion macro of a half holds 64 raw words, intra macroblocks store zero words, and the 16
+// residual costs follow at addresses 64 to 79. When a half becomes the oldest complete one, its
+// residuals are read back into registers before ctu_valid rises. Collocated blocks go to u_col_l0
+// and u_col_l1 with the half in address bit 7; a control read there takes the macro first and the
+// queued write waits. Motion reads return converted words two cycles after the request, using the
+// reference map and slice type of the active cfg. Collocated halves are returned as received, in P
+// slices too.
 module mce_ingest (
   input  logic                      clk,
   input  logic                      reset_n,
@@ -19,6 +22,7 @@ module mce_ingest (
 
   // oldest complete CTU
   output logic                      ctu_valid,
+  output logic                      ctu_complete,
   output logic [6:0]                ctu_x,
   output logic [6:0]                ctu_y,
   output logic [15:0][19:0]         residual,
@@ -47,13 +51,13 @@ module mce_ingest (
   localparam logic [7:0] FIRST_COLOCATED = 8'd145;
 
   // Bits 69:0 carry every field that is used: the header, the macroblock header, the first block of
-  // a pair (the 8x8 top-left rule drops the second) and a collocated block.
+  // a pair (the 8x8 top-left rule drops the second) and a collocated block. The store address is
+  // worked out on the way in.
   typedef struct packed {
     logic [1:0]  kind;
     logic        half;
-    logic [3:0]  macroblock;
-    logic [2:0]  pair;
-    logic [4:0]  colocated;
+    logic        store;
+    logic [5:0]  address;
     logic [69:0] data;
   } entry_t;
 
@@ -71,29 +75,42 @@ module mce_ingest (
   logic [1:0] full_q;
   logic       oldest_q;
   logic       ctu_valid_q;
+  logic       ctu_complete_q;
   logic       release_now;
 
   assign accept      = mot_valid & ready_q;
   assign mot_ready   = ready_q & ready_reset_n;
   assign release_now = ctu_release & ctu_valid_q;
 
-  // position of the accepted word
-  entry_t incoming;
+  // Position of the accepted word. Pairs 0, 1, 4 and 5 start the four 8x8 blocks of a macroblock
+  // and are stored with the macroblock header and the collocated blocks.
+  entry_t     incoming;
+  logic [2:0] pair;
+  logic [4:0] colocated;
+
+  assign pair      = 3'(slot_q - 4'd1);
+  assign colocated = 5'(word_q - FIRST_COLOCATED);
 
   always_comb begin
-    incoming.half       = in_half_q;
-    incoming.macroblock = macroblock_q;
-    incoming.pair       = 3'(slot_q - 4'd1);
-    incoming.colocated  = 5'(word_q - FIRST_COLOCATED);
-    incoming.data       = mot_data[69:0];
-    if (word_q == 8'd0)
-      incoming.kind = KIND_HEADER;
-    else if (word_q >= FIRST_COLOCATED)
-      incoming.kind = KIND_COLOCATED;
-    else if (slot_q == 4'd0)
-      incoming.kind = KIND_MACRO;
-    else
-      incoming.kind = KIND_PAIR;
+    incoming.half = in_half_q;
+    incoming.data = mot_data[69:0];
+    if (word_q == 8'd0) begin
+      incoming.kind    = KIND_HEADER;
+      incoming.store   = 1'b0;
+      incoming.address = '0;
+    end else if (word_q >= FIRST_COLOCATED) begin
+      incoming.kind    = KIND_COLOCATED;
+      incoming.store   = 1'b1;
+      incoming.address = {1'b0, colocated};
+    end else if (slot_q == 4'd0) begin
+      incoming.kind    = KIND_MACRO;
+      incoming.store   = 1'b1;
+      incoming.address = {2'b00, macroblock_q};
+    end else begin
+      incoming.kind    = KIND_PAIR;
+      incoming.store   = ~pair[1];
+      incoming.address = {macroblock_q[3:2], pair[2], macroblock_q[1:0], pair[0]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -182,27 +199,24 @@ module mce_ingest (
   // processing side
   // ---------------------------------------------------------------------------------------------
 
-  logic              intra_q;
-  logic [6:0]        ctu_x_q [2];
-  logic [6:0]        ctu_y_q [2];
-  logic [15:0][19:0] residual_q [2];
+  logic       intra_q;
+  logic [6:0] ctu_x_q [2];
+  logic [6:0] ctu_y_q [2];
 
   always_ff @(posedge clk) begin
     if (pop && head.kind == KIND_HEADER) begin
       ctu_x_q[head.half] <= head.data[6:0];
       ctu_y_q[head.half] <= head.data[14:8];
     end
-    if (pop && head.kind == KIND_MACRO) begin
-      intra_q                                <= head.data[0];
-      residual_q[head.half][head.macroblock] <= head.data[20:1];
-    end
+    if (pop && head.kind == KIND_MACRO)
+      intra_q <= head.data[0];
   end
 
-  // Each store write waits in a register, so that the macro pins come from flops. Pairs 0, 1, 4
-  // and 5 start the four 8x8 writes of a macroblock, and a collocated write holds while the control
-  // reads that macro.
+  // Each store write waits in a register, so that the macro pins come from flops. A collocated
+  // write holds while the control reads that macro.
   logic        store_valid_q;
   logic        store_colocated_q;
+  logic        store_residual_q;
   logic        store_half_q;
   logic [5:0]  store_address_q;
   logic [69:0] store_data_q;
@@ -211,7 +225,7 @@ module mce_ingest (
 
   assign store_drain = store_valid_q & ~(store_colocated_q & col_rd_en);
   assign pop         = head_valid & (~store_valid_q | store_drain);
-  assign store_load  = pop & ((head.kind == KIND_COLOCATED) | ((head.kind == KIND_PAIR) & ~head.pair[1]));
+  assign store_load  = pop & head.store;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -223,14 +237,14 @@ module mce_ingest (
   always_ff @(posedge clk) begin
     if (store_load) begin
       store_colocated_q <= head.kind == KIND_COLOCATED;
+      store_residual_q  <= head.kind == KIND_MACRO;
       store_half_q      <= head.half;
-      if (head.kind == KIND_COLOCATED) begin
-        store_address_q <= {1'b0, head.colocated};
-        store_data_q    <= head.data;
-      end else begin
-        store_address_q <= {head.macroblock[3:2], head.pair[2], head.macroblock[1:0], head.pair[0]};
-        store_data_q    <= intra_q ? 70'h0 : {8'h00, head.data[61:0]};
-      end
+      store_address_q   <= head.address;
+      case (head.kind)
+        KIND_COLOCATED: store_data_q <= head.data;
+        KIND_MACRO:     store_data_q <= {50'h0, head.data[20:1]};
+        default:        store_data_q <= intra_q ? 70'h0 : {8'h00, head.data[61:0]};
+      endcase
     end
   end
 
@@ -244,15 +258,29 @@ module mce_ingest (
   assign motion_read_address = {mot_rd_addr[7:5], mot_rd_addr[3:1]};
 
   // A half is only read once it is complete and the oldest, and then ingest no longer writes it, so
-  // each macro's pins follow either the read port or the store register, on a select from flops.
-  logic [1:0] motion_read_side;
+  // each macro's pins follow either the read side or the store register, on a select from flops.
+  // The read side first loads the residuals and then serves the read port.
+  logic        motion_read_half_q;
+  logic [61:0] motion_raw_q;
+  logic        loading_q;
+  logic        loaded_q;
+  logic [4:0]  load_step_q;
+  logic        load_read;
+  logic [1:0]  motion_read_side;
+
+  assign load_read = loading_q & ~load_step_q[4];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      motion_read_side[h] = ctu_valid_q & (oldest_q == 1'(h));
+      motion_read_side[h] = (ctu_valid_q | loading_q) & (oldest_q == 1'(h));
       motion_we[h]        = store_valid_q & ~store_colocated_q & (store_half_q == 1'(h));
-      motion_ce[h]        = motion_we[h] | (mot_rd_en & motion_read_side[h]);
-      motion_address[h]   = {2'b00, motion_read_side[h] ? motion_read_address : store_address_q};
+      motion_ce[h]        = motion_we[h] | ((mot_rd_en | load_read) & motion_read_side[h]);
+      if (!motion_read_side[h])
+        motion_address[h] = {1'b0, store_residual_q, store_address_q};
+      else if (loading_q)
+        motion_address[h] = {4'b0100, load_step_q[3:0]};
+      else
+        motion_address[h] = {2'b00, motion_read_address};
     end
   end
 
@@ -303,36 +331,63 @@ module mce_ingest (
   );
 
   // A half is complete when its last collocated block is written, which is its last store write.
-  logic [1:0] full_d;
-  logic       oldest_d;
+  // The oldest complete half then reads its 16 residuals, one a cycle, and each reaches the
+  // registers two cycles later through motion_raw_q.
+  logic [1:0]        full_d;
+  logic              oldest_d;
+  logic              loading_d;
+  logic              loaded_d;
+  logic [15:0][19:0] residual_q;
 
   always_comb begin
-    full_d   = full_q;
-    oldest_d = oldest_q;
+    full_d    = full_q;
+    oldest_d  = oldest_q;
+    loading_d = loading_q;
+    loaded_d  = loaded_q;
     if (colocated_write && store_address_q[4:0] == 5'd18)
       full_d[store_half_q] = 1'b1;
     if (release_now) begin
       full_d[oldest_q] = 1'b0;
       oldest_d         = ~oldest_q;
+      loaded_d         = 1'b0;
+    end else if (loading_q && load_step_q == 5'd17) begin
+      loading_d = 1'b0;
+      loaded_d  = 1'b1;
+    end else if (full_q[oldest_q] && !loaded_q) begin
+      loading_d = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      full_q      <= '0;
-      oldest_q    <= 1'b0;
-      ctu_valid_q <= 1'b0;
+      full_q         <= '0;
+      oldest_q       <= 1'b0;
+      loading_q      <= 1'b0;
+      loaded_q       <= 1'b0;
+      load_step_q    <= '0;
+      ctu_valid_q    <= 1'b0;
+      ctu_complete_q <= 1'b0;
     end else begin
-      full_q      <= full_d;
-      oldest_q    <= oldest_d;
-      ctu_valid_q <= full_d[oldest_d];
+      full_q         <= full_d;
+      oldest_q       <= oldest_d;
+      loading_q      <= loading_d;
+      loaded_q       <= loaded_d;
+      load_step_q    <= loading_q ? load_step_q + 5'd1 : 5'd0;
+      ctu_valid_q    <= full_d[oldest_d] & loaded_d;
+      ctu_complete_q <= full_d[oldest_d];
     end
   end
 
-  assign ctu_valid = ctu_valid_q;
+  always_ff @(posedge clk) begin
+    if (loading_q && load_step_q >= 5'd2)
+      residual_q[4'(load_step_q - 5'd2)] <= motion_raw_q[19:0];
+  end
+
+  assign ctu_valid    = ctu_valid_q;
+  assign ctu_complete = ctu_complete_q;
   assign ctu_x     = ctu_x_q[oldest_q];
   assign ctu_y     = ctu_y_q[oldest_q];
-  assign residual  = residual_q[oldest_q];
+  assign residual  = residual_q;
 
   // ---------------------------------------------------------------------------------------------
   // read ports
@@ -356,9 +411,7 @@ module mce_ingest (
     return word;
   endfunction
 
-  logic             motion_read_half_q;
   logic             colocated_read_q;
-  logic [61:0]      motion_raw_q;
   colocated_half_t  col_rd_l0_q;
   colocated_half_t  col_rd_l1_q;
 

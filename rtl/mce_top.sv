@@ -98,9 +98,11 @@ module mce_top #(
   logic    cfg_pending;
   logic    cfg_take;
   status_t status;
+  status_t ahb_status;
 
   // ingest to the control
   logic              ctu_valid;
+  logic              ctu_complete;
   logic [6:0]        ingest_ctu_x;
   logic [6:0]        ingest_ctu_y;
   logic [15:0][19:0] residual;
@@ -207,6 +209,10 @@ module mce_top #(
     .out_data  (recon_out_data)
   );
 
+  // A complete CTU counts as busy while ingest still reads its residuals back.
+  assign ahb_status.ctu_count = status.ctu_count;
+  assign ahb_status.busy      = status.busy | ctu_complete;
+
   mce_ahb u_ahb (
     .hclk          (hclk),
     .ahb_hresetn   (ahb_hresetn),
@@ -226,7 +232,7 @@ module mce_top #(
     .cfg_valid     (cfg_valid),
     .cfg_pending   (cfg_pending),
     .cfg_take      (cfg_take),
-    .status        (status)
+    .status        (ahb_status)
   );
 
   mce_ingest u_ingest (
@@ -238,6 +244,7 @@ module mce_top #(
     .mot_ready     (mot_ready),
     .mot_data      (mot_data),
     .ctu_valid     (ctu_valid),
+    .ctu_complete  (ctu_complete),
     .ctu_x         (ingest_ctu_x),
     .ctu_y         (ingest_ctu_y),
     .residual      (residual),

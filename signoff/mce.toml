@@ -66,10 +66,10 @@ reason = "in shift scan_mode takes the reset synchronizers out of the path and t
 # Configuration and status handshake between hclk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["*ahb_reset_n_q", "*request_q", "*ack_q", "*pending_q", "*release_q*"]
-reason = "request and acknowledge toggles, the pending flag and each side's reset state cross through mce_sync"
+from = ["*ahb_reset_n_q", "*request_q", "*ack_q", "*withdraw_q", "*release_q*"]
+reason = "request and acknowledge toggles, the withdraw request and each side's reset state cross through mce_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*config_hold_q*", "*status_hold_q*"]
-reason = "holding registers are loaded only with no transfer in flight; the core loads the configuration and hclk copies the status into status_q on a synchronized toggle"
+from = ["*config_hold_q*", "*second_q", "*status_hold_q*"]
+reason = "the holding register and its transfer kind change only with no transfer in flight; the core reads them on a synchronized request toggle and at a take while the acknowledge is held, and hclk copies the status buffer into status_q on a synchronized toggle"

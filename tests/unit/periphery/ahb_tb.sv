@@ -349,6 +349,50 @@ module ahb_tb;
     write_register(1, 32'h00000222);
     take_and_check("two writes");
 
+    // a write while a snapshot waits for the take: the core drops it and takes the newer one
+    write_register(2, 32'h00000333);
+    repeat (30) @(posedge core_clk);
+    if (!cfg_pending || !cfg_valid)
+      fail("snapshot not waiting before the second write");
+    write_register(2, 32'h00000444);
+    repeat (30) @(posedge core_clk);
+    take_and_check("write over a waiting snapshot");
+
+    // writes to both halves of the snapshot, one hclk cycle apart
+    for (int gap = 0; gap < 8; gap++) begin
+      write_register(1, 32'h00000500 + gap);
+      repeat (gap) @(posedge hclk);
+      #0.1;
+      write_register(5, 32'h05050505 * (gap + 1));
+      take_and_check($sformatf("lambda and POC %0d cycles apart", gap));
+    end
+
+    // The core takes the first snapshot that arrives after LAMBDA and then POC change; one with the
+    // new POC and the old LAMBDA never existed in the registers.
+    for (int gap = 0; gap < 8; gap++) begin
+      write_register(0, 32'h00000000);
+      write_register(1, 32'h00000600 + gap);
+      repeat (gap) @(posedge hclk);
+      #0.1;
+      write_register(5, 32'h06060606 + gap);
+      while (!cfg_pending) begin
+        @(posedge core_clk);
+        #0.05;
+      end
+      cfg_take = 1'b1;
+      @(posedge core_clk);
+      #0.05;
+      cfg_take = 1'b0;
+      if (cfg.poc_l0[31:0] == 32'h06060606 + gap && cfg.lambda != 16'h0600 + gap)
+        fail($sformatf("snapshot with POC and LAMBDA from different writes, %0d cycles apart", gap));
+      repeat (60) @(posedge core_clk);
+      #0.05;
+      if (cfg_pending)
+        take_and_check($sformatf("LAMBDA then POC %0d cycles apart", gap));
+      else if (cfg !== expected_config())
+        fail($sformatf("LAMBDA then POC %0d cycles apart: newest snapshot not taken", gap));
+    end
+
     // status crossing and CONFIG_PENDING
     status.ctu_count = 16'hBEEF;
     status.busy      = 1'b1;

@@ -34,6 +34,7 @@ module ingest_tb;
     .mot_ready     (mot_ready),
     .mot_data      (mot_data),
     .ctu_valid     (ctu_valid),
+    .ctu_complete  (),
     .ctu_x         (ctu_x),
     .ctu_y         (ctu_y),
     .residual      (residual),
@@ -301,6 +302,7 @@ module ingest_tb;
         if (accepted != taken_before)
           fail($sformatf("%0d words of a third CTU taken with both halves full", accepted - taken_before));
         release_oldest();
+        wait_valid("CTU 1");
         check_oldest(1);
         read_all();
         // P slice: motion list 1 cleared on read, collocated list 1 kept
