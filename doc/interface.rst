@@ -368,6 +368,12 @@ AHB write while a snapshot is in flight        The register changes at once, the
                                                snapshot.
 Two writes before the core's next CTU          The core takes the newest values;
                                                the older ones are never used.
+Writes without a pause                         Each write starts the snapshot
+                                               transfer over, so the core takes
+                                               a configuration only after the
+                                               registers stay unchanged for one
+                                               whole transfer (about 20 hclk
+                                               cycles).
 AHB read of a register                         Returns the register, not the
                                                value that the core uses.
 STATUS read while the core changes it          Returns the value of either

@@ -593,9 +593,14 @@ hclk       ``hclk``     2 ns (500 MHz), asynchronous  10 ns   21 ps setup, 8 hol
 Two things cross between the clocks, each as a word held stable in a register
 while a request travels through an ``mce_sync``:
 
-* the configuration snapshot, from the hclk holding register into the core's
-  pending register, which ``cfg_take`` makes active at a CTU start;
-* the status, from the core back to hclk, where STATUS reads it.
+* the configuration snapshot, held in the hclk holding register until the core
+  takes it at a CTU start (``cfg_take``) straight into its active
+  configuration. LAMBDA and SKIP_BIAS go first into a 32-bit core register and
+  the rest follows, and a register write in between starts the transfer over,
+  so the core never takes a mix of two writes. A write made after a snapshot
+  has reached the core withdraws it, and the core waits for the newer one;
+* the status, from a core buffer into the hclk register ``status_q``, which
+  STATUS reads.
 
 Each side's reset state also reaches the other through an ``mce_sync``, so a
 side that leaves reset can realign its handshake before the next transfer, and
@@ -630,12 +635,12 @@ shift        1           1         both clocks at 100 MHz, every clock gate open
 ============ =========== ========= ============================================
 
 The flops are stitched after the first global placement into 40 chains of at
-most 600 flops, each on one clock: 39 on core_clk and 1 on hclk. The planned
-21,000 flops give about 540 per core_clk chain. The hclk side is tighter. Its
-registers (294 bits), the holding register of the same width, the AHB address
-phase, the read data and the synchronizers come to about 650 flops by our
-count, more than the 600 of one chain, so the first synthesis must settle the
-hclk chain count.
+most 600 flops, each on one clock: 39 on core_clk and 1 on hclk. The hclk side
+holds its registers (286 bits), the holding register (254 bits, since LAMBDA
+and SKIP_BIAS travel in the first transfer into a core register), the AHB
+phase, the status register and the synchronizers, 580 chain flops in the
+synthesis of ``mce_ahb`` alone. The core's flops set the core chain length,
+which the run records give.
 
 Timing budget
 =============
