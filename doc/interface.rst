@@ -372,8 +372,7 @@ Writes without a pause                         Each write starts the snapshot
                                                transfer over, so the core takes
                                                a configuration only after the
                                                registers stay unchanged for one
-                                               whole transfer (about 20 hclk
-                                               cycles).
+                                               whole two-part transfer.
 AHB read of a register                         Returns the register, not the
                                                value that the core uses.
 STATUS read while the core changes it          Returns the value of either
