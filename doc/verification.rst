@@ -171,10 +171,11 @@ cost.
        picture 1's CTU 1 kept as one 64x64 CU
      - 84 records, 10 temporal wins in picture 2
    * - edges
-     - 64x176, P, 3 refs, index map
+     - 64x176, P, 3 refs, index map, LAMBDA 0xFFFF
      - list 1 halves sent in every macroblock and ignored, collocated list 1
        used, zero candidates over references 0 to 2, vectors up to (-8190,
-       2047), CTU 1 kept as one 64x64 CU, 14 CUs in the bottom CTU
+       2047), CTU 1 kept as one 64x64 CU, 14 CUs in the bottom CTU, the
+       largest rate term (16,384 at merge index 3 and 4)
      - 56 records
    * - narrow1, narrow2, narrow3
      - 64x80, 128x80, 176x80, B

@@ -1049,7 +1049,7 @@ def case_edges():
     # a P slice infers collocated_from_l0_flag as 1, and software sets COL_FROM_L0 to match
     ctrl = CTRL_RUN | CTRL_TMVP | CTRL_COL_FROM_L0
     mapping = [2, 0, 1, 2, 1, 0, 2, 1, 0, 1, 2, 0, 1, 2, 0, 1]
-    regs = make_regs(64, 176, ctrl, lam=0x00A8, skip_bias=0x40, num_ref=(3, 1),
+    regs = make_regs(64, 176, ctrl, lam=0xFFFF, skip_bias=0x40, num_ref=(3, 1),
                      poc0=[1, 2, 4], poc1=[5], map0=mapping)
     picture = Picture(regs, rng)
     cfg = picture.cfg

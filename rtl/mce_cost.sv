@@ -197,22 +197,26 @@ module mce_cost
     endcase
   end
 
+  // the rounding sum of LAMBDA 65,535 at index 3 or more reaches 2^18, so it is one bit wider
   always_ff @(posedge clk) begin
-    rate <= 15'((rate_product + 18'd8) >> 4);
+    rate <= 15'(({1'b0, rate_product} + 19'd8) >> 4);
   end
 
   // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped.
-  // The lane of the next row is read a cycle ahead, with what the loop writes to that lane in the
-  // same cycle passed on, so the loop itself starts from registers and still takes a row every cycle.
+  // Rows reach the loop at least two cycles apart, so the lane of the next row is read from the state a
+  // cycle ahead, together with the room left below the best (best - partial - 1). In the loop the row
+  // cost is then compared with that room over the row cost's 12 bits only, beside the sum.
   logic [2:0][COST_BITS-1:0] partial;
   logic [2:0][COST_BITS-1:0] best;
   logic [2:0]                stopped;
   logic [1:0]                lane;
   logic [COST_BITS-1:0]      base;
   logic [COST_BITS-1:0]      bound;
+  logic                      room_negative;
+  logic                      room_small;
+  logic [11:0]               room_low;
   logic                      lane_stopped;
   logic [COST_BITS-1:0]      total;
-  logic [COST_BITS+1:0]      margin;
   logic                      reached;
   logic                      live;
   logic [COST_BITS-1:0]      new_best;
@@ -230,26 +234,29 @@ module mce_cost
   assign coming = tag[LOOP-1];
   assign coming_lane = lane_of(coming.size);
 
+  // the read ahead relies on no row in the loop in the cycle before
+  loop_apart : assert property (@(posedge clk) disable iff (!reset_n) !(valid[LOOP] && valid[LOOP-1]));
+
   assign total = base + COST_BITS'(row_cost);
-  assign margin = (COST_BITS+2)'(base) + (COST_BITS+2)'(row_cost) - (COST_BITS+2)'(bound);
-  assign reached = !margin[COST_BITS+1];
+  assign reached = room_negative || (room_small && row_cost > room_low);
   assign live = valid[LOOP] && (current.first || !lane_stopped);
   assign new_best = (current.last && !reached) ? total : bound;
   assign new_stopped = current.last || (cfg.et_enable && reached);
 
   always_ff @(posedge clk) begin
-    logic                 same;
-    logic [COST_BITS-1:0] ahead_partial;
-    logic [COST_BITS-1:0] ahead_best;
-    logic                 ahead_stopped;
-    same = live && lane == coming_lane;
-    ahead_partial = same ? total : partial[coming_lane];
-    ahead_best = same ? new_best : best[coming_lane];
-    ahead_stopped = same ? new_stopped : stopped[coming_lane];
+    logic [COST_BITS-1:0] next_base;
+    logic [COST_BITS-1:0] next_bound;
+    logic [COST_BITS+1:0] room;
+    next_base = coming.first ? COST_BITS'(rate) : partial[coming_lane];
+    next_bound = (coming.first && coming.first_candidate) ? '1 : best[coming_lane];
+    room = (COST_BITS+2)'(next_bound) + ~((COST_BITS+2)'(next_base));
     lane <= coming_lane;
-    base <= coming.first ? COST_BITS'(rate) : ahead_partial;
-    bound <= (coming.first && coming.first_candidate) ? '1 : ahead_best;
-    lane_stopped <= ahead_stopped;
+    base <= next_base;
+    bound <= next_bound;
+    room_negative <= room[COST_BITS+1];
+    room_small <= room[COST_BITS:12] == '0;
+    room_low <= room[11:0];
+    lane_stopped <= stopped[coming_lane];
   end
 
   always_ff @(posedge clk) begin
