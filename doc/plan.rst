@@ -336,12 +336,14 @@ LVT cells need at 694 ps, which the single-column synthesis sets.
      - responses in request order (32 cycles in the bench model)
    * - Response registers
      - interpolation
-     - the 256-bit response is registered at the north edge and each column
-       selects its eight samples
+     - the 256-bit response is registered at the north edge, and each column
+       registers its own eight-sample window, mirrored where the strip needs
+       it
    * - Horizontal filter
      - columns
-     - 8 taps per channel, one row a cycle, 16-bit results into one of the two
-       banks of eight rows
+     - 8 taps per channel, one row a cycle, results held as 15-bit offset
+       values (the sign offset is returned in the vertical filter) in one of
+       the two banks of eight rows
    * - Vertical filter
      - columns
      - 8 taps over the bank, list 0 in one cycle and list 1 in the next, 17-bit
@@ -351,7 +353,8 @@ LVT cells need at 694 ps, which the single-column synthesis sets.
      - bi-prediction average or uni-prediction rounding to 8 bits
    * - Differences
      - cost lanes
-     - absolute differences against the source row and their row sum
+     - absolute differences against the source row, and their row sum as a
+       tree of two-input sums over two stages
    * - Cost loop
      - cost lanes
      - one cycle, below
@@ -364,7 +367,10 @@ In one cycle the cost loop adds the row SAD to the candidate's partial cost
 of the CU, and then commits the candidate as the new best on its last row,
 abandons it (ET_ENABLE set and the sum equal to or above the best), or goes on.
 The next row, which can be the next candidate's first, is taken in the
-following cycle against the updated best cost. We keep this loop in one stage,
+following cycle against the updated best cost. Rows reach the loop at least two cycles
+apart, so the loop reads the lane of the next row a cycle ahead, together with
+the room left below the best cost, and in the loop compares the row SAD with
+that room (an RTL assertion holds the spacing). We keep this loop in one stage,
 so that every row is compared with the exact best cost and the control gets
 the results in candidate order without forwarding. The loop sets the clock. It
 is estimated at about 450 ps in LVT before synthesis, against the 530 ps left
