@@ -264,7 +264,6 @@ module mce_decide
   logic        kept16_hold;
   logic        kept16_residual;
   logic        kept16_early;
-  logic        kept16;
   logic [25:0] sum16_commit;
   logic [25:0] sum16_hold;
   logic [25:0] sum16_residual;
@@ -281,9 +280,6 @@ module mce_decide
     kept16_residual = !below({4'b0, residual16}, large_margin);
     // the two compares with the result's cost come last, everything else is ready before
     kept16_early = exists32[quad[1:0]] && large_done && large_skip && last[0];
-    kept16 = (kept16_early && !res_commit && (skip16_hold ? kept16_hold : kept16_residual))
-      || (kept16_early && res_commit && skip16_commit && kept16_commit)
-      || (kept16_early && res_commit && kept16_residual && !skip16_commit);
     sum16_commit = 26'(sum({2'b0, small_sum}, {11'b0, res_cost[16:0]}));
     sum16_hold = small_sum + {2'b0, best[0]};
     sum16_residual = 26'(sum({2'b0, small_sum}, {8'b0, residual16}));
@@ -309,16 +305,15 @@ module mce_decide
 
   logic skip32_commit;
   logic skip32_hold;
-  logic skip32_new;
-  logic kept32;
+  logic above_sum32;
+  logic kept32_hold;
   logic quad_close32;
 
   always_comb begin
     skip32_commit = !threshold[1][26] && ((|threshold[1][25:19])
       || less({9'b0, res_cost[18:0]}, {9'b0, threshold[1][18:0]}));
-    skip32_new = res_commit ? skip32_commit : skip32_hold;
-    kept32 = res_commit ? (skip32_commit && !less({2'b0, small_sum_now}, {4'b0, res_cost}))
-                        : (skip32_hold && !less({2'b0, small_sum_now}, {4'b0, best[1]}));
+    above_sum32 = !(|small_sum_now[25:19]) && less({9'b0, small_sum_now[18:0]}, {9'b0, res_cost[18:0]});
+    kept32_hold = skip32_hold && !less({2'b0, small_sum_now}, {4'b0, best[1]});
     quad_close32 = (small_count == small_total);
   end
 
@@ -364,9 +359,18 @@ module mce_decide
   logic skip64_hold;
 
   always_ff @(posedge clk) begin
-    skip64_commit <= below(res_cost, threshold[2]);
     skip64_hold <= below(best[2], threshold[2]);
   end
+
+  assign skip64_commit = below(result_cost, threshold[2]);
+
+  // The 32x32 skip flag is made from the registered result a cycle after the decision, because results
+  // are never in consecutive cycles, so no 16x16 result can read the flag in that cycle.
+  logic skip32_late;
+
+  assign skip32_late = result_last[1] && (result_commit ? below(result_cost, threshold[1]) : skip32_hold);
+
+  results_spaced : assert property (@(posedge clk) disable iff (!rst_n) !(res_valid && result_valid));
 
   assign skip64_new = result_commit ? skip64_commit : skip64_hold;
 
@@ -381,6 +385,35 @@ module mce_decide
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       decide_now[s] = last[s] || zero_candidates[s];
+    end
+  end
+
+  // Keep decision of a closing quadrant. The conditions on the result's size and count and the held
+  // values are ready early, so each compare with the result's cost enters only the last AND-OR.
+  logic close16;
+  logic close32;
+  logic take16;
+  logic take32;
+  logic final32_kept_next;
+  logic final32_kept_load;
+
+  always_comb begin
+    close16 = decide_now[0] && quad_close16;
+    close32 = decide_now[1] && quad_close32;
+    take32 = !quad_close_empty && close32 && last[1];
+    take16 = !quad_close_empty && !close32 && close16 && kept16_early;
+    final32_kept_next = (take16 && !res_commit && skip16_hold && kept16_hold)
+      || (take16 && !res_commit && !skip16_hold && kept16_residual)
+      || (take32 && !res_commit && kept32_hold)
+      || (take16 && res_commit && skip16_commit && kept16_commit)
+      || (take16 && res_commit && !skip16_commit && kept16_residual)
+      || (take32 && res_commit && skip32_commit && !above_sum32);
+    final32_kept_load = rst_n && !ctu_start && (quad_close_empty || close16 || close32);
+  end
+
+  always_ff @(posedge clk) begin
+    if (final32_kept_load) begin
+      final32_kept <= final32_kept_next;
     end
   end
 
@@ -491,7 +524,6 @@ module mce_decide
         small_count <= small_count + 3'd1;
         if (quad_close16) begin
           final32 <= 1'b1;
-          final32_kept <= kept16;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
       end
@@ -500,17 +532,15 @@ module mce_decide
       if (decide_now[1]) begin
         decided[1] <= 1'b1;
         large_done <= 1'b1;
-        large_skip <= last[1] && skip32_new;
+        large_skip <= 1'b0;
         if (quad_close32) begin
           final32 <= 1'b1;
-          final32_kept <= last[1] && kept32;
           final32_release <= later_small[{quad[1:0], 2'b11}];
         end
       end
 
       if (quad_close_empty) begin
         final32 <= 1'b1;
-        final32_kept <= 1'b0;
         final32_release <= 1'b0;
       end
 
@@ -528,6 +558,11 @@ module mce_decide
         fold_select <= '0;
         small_count <= '0;
         large_done <= 1'b0;
+      end
+
+      // the 32x32 skip flag follows a cycle after its decision
+      if (decided[1]) begin
+        large_skip <= skip32_late;
       end
 
       // 64x64 decided, a cycle after its result
@@ -561,7 +596,7 @@ module mce_decide
     info_due[1] = decided[1];
     info_due[2] = result_last[2] || zero_candidates[2];
     info_skip[0] = decided16_skip;
-    info_skip[1] = large_skip;
+    info_skip[1] = skip32_late;
     info_skip[2] = result_last[2] && skip64_new;
   end
 
@@ -795,8 +830,12 @@ module mce_decide
       end
       // counted a cycle after the last record leaves, to keep dec_ready off the adder
       ctu_counted <= dec_valid_q && dec_ready && dec_data[99];
+      // two byte counters, the upper one stepping when the lower one wraps
       if (ctu_counted) begin
-        ctu_count <= ctu_count + 16'd1;
+        ctu_count[7:0] <= ctu_count[7:0] + 8'd1;
+        if (&ctu_count[7:0]) begin
+          ctu_count[15:8] <= ctu_count[15:8] + 8'd1;
+        end
       end
     end
     if (record_load) begin
