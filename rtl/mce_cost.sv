@@ -4,7 +4,8 @@
 // from the columns and meets the source row. The absolute differences are summed over four stages, and
 // the cost loop then adds the row (and the rate term on a first row) to the candidate of its CU size,
 // compares the sum with the best complete cost of that CU, and either ends the candidate with a result
-// or keeps accumulating, all in one cycle, so the next row of any size can follow.
+// or keeps accumulating, all in one cycle. Rows come at least two cycles apart, and the loop reads its
+// state for the next row in the cycle between.
 module mce_cost
   import mce_pkg::*;
 #(
@@ -205,22 +206,23 @@ module mce_cost
   // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped.
   // Rows reach the loop at least two cycles apart, so the lane of the next row is read from the state a
   // cycle ahead, together with the room left below the best (best - partial - 1). In the loop the row
-  // cost is then compared with that room over the row cost's 12 bits only, beside the sum.
+  // cost is then compared with that room over the row cost's 12 bits only, beside the sum. A new best
+  // is the partial cost just written, so it is copied a cycle later, and a read ahead in that cycle
+  // takes it from the partial cost.
   logic [2:0][COST_BITS-1:0] partial;
   logic [2:0][COST_BITS-1:0] best;
   logic [2:0]                stopped;
   logic [1:0]                lane;
   logic [COST_BITS-1:0]      base;
-  logic [COST_BITS-1:0]      bound;
-  logic                      room_negative;
-  logic                      room_small;
-  logic [11:0]               room_low;
+  logic [COST_BITS+1:0]      room;
   logic                      lane_stopped;
   logic [COST_BITS-1:0]      total;
   logic                      reached;
   logic                      live;
-  logic [COST_BITS-1:0]      new_best;
   logic                      new_stopped;
+  logic                      commit;
+  logic                      copy_best;
+  logic [1:0]                copy_lane;
   tag_t                      current;
   tag_t                      coming;
   logic [1:0]                coming_lane;
@@ -238,24 +240,21 @@ module mce_cost
   loop_apart : assert property (@(posedge clk) disable iff (!reset_n) !(valid[LOOP] && valid[LOOP-1]));
 
   assign total = base + COST_BITS'(row_cost);
-  assign reached = room_negative || (room_small && row_cost > room_low);
+  assign reached = room[COST_BITS+1] || (room[COST_BITS:12] == '0 && row_cost > room[11:0]);
   assign live = valid[LOOP] && (current.first || !lane_stopped);
-  assign new_best = (current.last && !reached) ? total : bound;
+  assign commit = current.last && !reached;
   assign new_stopped = current.last || (cfg.et_enable && reached);
 
   always_ff @(posedge clk) begin
     logic [COST_BITS-1:0] next_base;
     logic [COST_BITS-1:0] next_bound;
-    logic [COST_BITS+1:0] room;
+    logic [COST_BITS-1:0] lane_best;
+    lane_best = (copy_best && copy_lane == coming_lane) ? partial[coming_lane] : best[coming_lane];
     next_base = coming.first ? COST_BITS'(rate) : partial[coming_lane];
-    next_bound = (coming.first && coming.first_candidate) ? '1 : best[coming_lane];
-    room = (COST_BITS+2)'(next_bound) + ~((COST_BITS+2)'(next_base));
+    next_bound = (coming.first && coming.first_candidate) ? '1 : lane_best;
     lane <= coming_lane;
     base <= next_base;
-    bound <= next_bound;
-    room_negative <= room[COST_BITS+1];
-    room_small <= room[COST_BITS:12] == '0;
-    room_low <= room[11:0];
+    room <= (COST_BITS+2)'(next_bound) + ~((COST_BITS+2)'(next_base));
     lane_stopped <= stopped[coming_lane];
   end
 
@@ -263,11 +262,25 @@ module mce_cost
     if (!reset_n) begin
       stopped <= '1;
       best <= '1;
-    end else if (live) begin
-      partial[lane] <= total;
-      stopped[lane] <= new_stopped;
-      best[lane] <= new_best;
+      copy_best <= 1'b0;
+    end else begin
+      copy_best <= live && commit;
+      if (live) begin
+        partial[lane] <= total;
+        stopped[lane] <= new_stopped;
+      end
+      // a CU's first candidate restarts its best
+      if (live && current.first && current.first_candidate) begin
+        best[lane] <= '1;
+      end
+      if (copy_best) begin
+        best[copy_lane] <= partial[copy_lane];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_lane <= lane;
   end
 
   always_ff @(posedge clk) begin
@@ -281,7 +294,7 @@ module mce_cost
     res_size <= current.size;
     res_merge_idx <= current.merge_idx;
     res_cost <= total;
-    res_commit <= current.last && !reached;
+    res_commit <= commit;
     res_abandoned <= !current.last;
   end
 
