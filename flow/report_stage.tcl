@@ -57,6 +57,7 @@ foreach scene {slow fast} {
 if {[string match {[45]_*} $stage]} {
   foreach clock {core_clk hclk} {
     set latencies {}
+    set latency_of [dict create]
     set worst_slew 0.0
     set worst_pin ""
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -68,6 +69,7 @@ if {[string match {[45]_*} $stage]} {
       }
       if {[string is double -strict $latency]} {
         lappend latencies $latency
+        dict set latency_of [get_full_name [get_cells -of_objects $pin]] $latency
       }
     }
     set count [llength $latencies]
@@ -84,6 +86,22 @@ if {[string match {[45]_*} $stage]} {
       puts $report [format "clock_%s_sram %s %.1f (mean %+.1f) slew %.1f" $clock [$inst getName] $latency \
         [expr {$latency - $mean}] [get_property $pin slew_max]]
     }
+
+    # Registers on port paths against the mean, as sign-off bounds them
+    set farthest 0.0
+    set farthest_register ""
+    set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    foreach cell $port_cells {
+      set name [get_full_name $cell]
+      if {![dict exists $latency_of $name]} continue
+      set latency [dict get $latency_of $name]
+      if {abs($latency - $mean) > abs($farthest)} {
+        set farthest [expr {$latency - $mean}]
+        set farthest_register $name
+      }
+    }
+    puts $report [format "clock_%s_port_registers_from_mean_ps %+.1f at %s" $clock $farthest $farthest_register]
   }
 
   report_clock_skew -setup -digits 1 > $out/clock_skew.txt
