@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 	WORK_HOME=$(ORFS_DIR) MCE_ROOT=$(ROOT) MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/fastroute.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/macro_columns.tcl flow/regions.tcl flow/pdn.tcl flow/fastroute.tcl \
 	flow/scan_common.tcl flow/scan_swap.tcl constraints/mce_func.sdc
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
@@ -45,21 +45,22 @@ PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum 
 PLACE_STAMP := $(BUILD)/place/stamp.$(PLACE_HASH)
 PLACED_DEF := $(BUILD)/place/mce_top.def
 
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
 CTS_HASH := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
 CTS_STAMP := $(BUILD)/cts/stamp.$(CTS_HASH)
 
-GRT_INPUTS := flow/congestion.tcl flow/overflow.py flow/grt_layers.tcl
+GRT_INPUTS := flow/congestion.tcl flow/overflow.py flow/grt_layers.tcl flow/passthru_nets.tcl
 GRT_HASH := $(shell (echo $(CTS_HASH); cat $(GRT_INPUTS)) | sha256sum | cut -c1-16)
 GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
 
 ROUTE_STAMP := $(BUILD)/route/stamp.$(GRT_HASH)
+FINAL_STAMP := $(BUILD)/final/stamp.$(GRT_HASH)
 
 # Figures, DEF and netlist of a stage: $(call report_stage,DATABASE,PARASITICS,FOLDER)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route early picture check-floorplan check-floorplan-bad equivalence lock ci clean
+.PHONY: synth floorplan place cts grt route final early picture picture-route check-floorplan check-floorplan-bad equivalence lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -67,6 +68,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -128,6 +130,20 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	cat $(BUILD)/route/drc.txt $(BUILD)/route/figures.txt
 	touch $@
 
+# Final database, DEF and netlist, and the GDS streamed from the DEF with the cells' layouts. The flow's
+# drop analysis is left out: it stops on M8 and M9, which the platform gives no resistance, and the grid
+# is judged by sign-off.
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final
+	$(ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+		> $(BUILD)/final/flow.log 2>&1 || { tail -30 $(BUILD)/final/flow.log; exit 1; }
+	cp $(RESULTS)/6_final.odb $(BUILD)/final/mce_top.odb
+	cp $(RESULTS)/6_final.def $(BUILD)/final/mce_top.def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/mce_top.v
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/mce_top.gds
+	ls -l $(BUILD)/final/mce_top.gds
+	touch $@
+
 # Early sign-off on the placed layout
 early: $(PLACE_STAMP)
 	signoff run signoff/mce.toml --early $(PLACED_DEF) --out build/signoff/early -j $(NUM_CORES)
@@ -136,6 +152,12 @@ early: $(PLACE_STAMP)
 picture: $(PLACE_STAMP)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=doc/images/mce_place.png $(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# Picture of the routed layout: cells, macros and the M6 wires that cross the macro band
+picture-route: $(FINAL_STAMP)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=doc/images/mce_route.png WIRES=M6 \
+		$(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_STAMP)

@@ -43,12 +43,13 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: skew and pin slew bounded. The hooks hang the SRAMs on the register tree, read the SDC
-# again against the built tree and repair timing at both corners.
-# The builder keeps about 50 ps of -max_skew back for legalizing and routing, so a limit of 30 ps left
-# the tree nothing (CTS-0911). Neither limit holds the skew: 111 to 137 ps with 30 (runs p4 to p6), 91
-# and 112 ps with 60 (run p7 and the one before it).
-export CTS_ARGS = -max_skew 60 -max_slew 45
+# Clock tree: skew and pin slew bounded at SS, for 60 ps of clock-pin slew at TT. The hooks drop the
+# placement regions and hang the SRAMs on the register tree, read the SDC again against the built
+# tree and repair timing at both corners.
+# The builder keeps about 47 ps of -max_skew back for legalizing and routing and bounds the rest,
+# which leaves no skew on purpose at 30 ps. The 91 to 137 ps of runs p4 to p8 lay behind the clock
+# gates, whose leaf buffers the placement regions had pushed out of the column band (cts_pre.tcl).
+export CTS_ARGS = -max_skew 30 -max_slew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MCE_ROOT)/flow/cts_post.tcl
@@ -56,9 +57,13 @@ export MCE_SDC = $(MCE_ROOT)/constraints/mce_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Global route: a route with overflow is kept and reported, and detailed routing waits for one without.
-# Repair after global routing is left out while setup misses by far, since it only costs time there.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired again on the global routes.
+# Nets are routed without weight by slack. With it, the nets of the paths that still miss by up to
+# 450 ps took the die's 2.16 um margin under the SRAMs as a lane across the macro band, and global
+# routing ended with 85 overflowing edges there; without it, 2 (run p10).
+export GLOBAL_ROUTE_ARGS = -critical_nets_percentage 0 -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+	-allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/congestion.tcl
 export FASTROUTE_TCL = $(MCE_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/grt_layers.tcl

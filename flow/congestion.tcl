@@ -32,42 +32,9 @@ proc length_in_band {box horizontal band} {
   return [expr {double($horizontal ? $x2 - $x1 : $y2 - $y1) / $dbu}]
 }
 
-# Pass-through nets: from a stage-one flop through buffers and inverters to a stage-two flop
-proc chain_to_stage_two {net} {
-  set nets [list $net]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match u_passthru.stage2_* [$inst getName]]} {
-        return $nets
-      }
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      return {}
-    }
-    set net $next
-    lappend nets $net
-  }
-  return {}
-}
-set through {}
-set chains 0
-foreach inst [$block getInsts] {
-  if {![string match u_passthru.stage1_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set nets [chain_to_stage_two [$iterm getNet]]
-    if {[llength $nets]} {
-      lappend through {*}$nets
-      incr chains
-    }
-  }
-}
+# Pass-through nets
+source $::env(MCE_ROOT)/flow/passthru_nets.tcl
+lassign [passthru_nets $block] chains through
 if {!$chains} {
   error "congestion.tcl: no path from u_passthru.stage1_* to u_passthru.stage2_*"
 }

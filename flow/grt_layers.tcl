@@ -1,7 +1,22 @@
-# Global routing capacity before the global route: 15% of each layer's tracks kept back, 10% on M6
+# Global routing capacity before the global route: 10% of each layer's tracks kept back, 5% on M2
 #
 # The platform's 25% stays for placement (fastroute.tcl), which spreads cells by it. For the route
-# itself it left 249 overflowing gcell edges that all had free tracks (run p7), mostly at the SRAM pin
-# walls and on M6 over the macro band; 15% left 9.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# itself it left 249 overflowing gcell edges that all had free tracks (run p7), 15% left 9. With the
+# pass-through held to M5-M7 and the south pins in the gaps, 15% left 13 edges after the repair, each
+# short by one track beside the top of the above-row store; 10% left one, on M2 in the die's margin
+# under the west source store, and 5% on M2 none (runs p13 to p15). The margin holds no cell pins, but
+# the router takes no adjustment for a region alone, so M2 keeps 5% everywhere.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M2 0.05
+
+# Pass-through on M5 to M7, so that it crosses the macro band on M6, the only horizontal layer there
+# above the SRAMs. Left free, 58% of its wire took M2 to M5 and M7 in the band and crowded the die's
+# margin under the SRAMs (run p8). The ends may leave the range to reach the flops' pins.
+source $::env(MCE_ROOT)/flow/passthru_nets.tcl
+lassign [passthru_nets [ord::get_db_block]] chains through
+if {!$chains} {
+  error "grt_layers.tcl: no path from u_passthru.stage1_* to u_passthru.stage2_*"
+}
+set_net_routing -layers M5-M7 [lmap net $through {get_nets [$net getName]}]
+puts "grt_layers.tcl: $chains pass-through paths in [llength $through] nets on M5 to M7"

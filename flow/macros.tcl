@@ -72,41 +72,38 @@ foreach inst $motion_macros {
 require $above 4 "above-row macros (named *above*)"
 require $others 4 "incoming and collocated macros"
 
+# Column places west to east, shared with the pin placement
+source $::env(MCE_ROOT)/flow/macro_columns.tcl
+set columns [macro_columns $core_left $core_right]
 set width 16.72
 set tall 42.0
 set tier [expr {ceil($tall / 2.16) * 2.16}]
 set list_tall 21.6
-set strip 12.0
-set channel 10.0
 
 # Source store at both ends, pins facing inwards
-set west_edge [expr {$core_left + $strip + 2.0}]
-set east_edge [expr {$core_right - $strip - 2.0 - $width}]
-put [lindex $sources 0] $west_edge $core_bottom MY
-put [lindex $sources 1] $east_edge $core_bottom R0
-
-# Five macro columns and two channels between the source macros, with equal gaps of logic
-set inner [expr {$east_edge - ($west_edge + $width)}]
-set gap [expr {($inner - 5.0 * $width - 2.0 * $channel) / 4.0}]
-set x [expr {$west_edge + $width + $gap}]
+put [lindex $sources 0] [lindex $columns 0 0] $core_bottom MY
+put [lindex $sources 1] [lindex $columns 6 0] $core_bottom R0
 
 # Above-row store: pins face the channel between its two columns
+set x [lindex $columns 1 0]
 put [lindex $above 0] $x $core_bottom MY
 put [lindex $above 1] $x [expr {$core_bottom + $tier}] MY
-set x [expr {$x + $width + $channel}]
+set x [lindex $columns 2 0]
 put [lindex $above 2] $x $core_bottom R0
 put [lindex $above 3] $x [expr {$core_bottom + $tier}] R0
-set x [expr {$x + $width + $gap}]
 
-# List store, stacked in the lower tier with its pins to the west
+# List store, stacked in the lower tier with its pins to the west. The upper one stands a step clear of
+# the lower: flush on it, its lowest pin had no access but past the lower one's edge, and the route kept
+# one spacing marker there (run p15).
+set x [lindex $columns 3 0]
 put [lindex $lists 0] $x $core_bottom R0
-put [lindex $lists 1] $x [expr {$core_bottom + ceil($list_tall / 2.16) * 2.16}] R0
-set x [expr {$x + $width + $gap}]
+put [lindex $lists 1] $x [expr {$core_bottom + ceil($list_tall / 2.16) * 2.16 + 2.16}] R0
 
 # Incoming and collocated motion: pins face the channel between the two columns
+set x [lindex $columns 4 0]
 put [lindex $others 0] $x $core_bottom MY
 put [lindex $others 1] $x [expr {$core_bottom + $tier}] MY
-set x [expr {$x + $width + $channel}]
+set x [lindex $columns 5 0]
 put [lindex $others 2] $x $core_bottom R0
 put [lindex $others 3] $x [expr {$core_bottom + $tier}] R0
 

@@ -24,4 +24,17 @@ for line in lines[starts[-1] + 1:]:
         print(f"layer {name} use {usage}% overflow {overflow}")
 if total is None:
     sys.exit(f"overflow.py: the congestion table in {sys.argv[1]} has no total")
+
+# Routes after the repair print only their overflow (GRT-9010), or that they stored no congestion
+# markers (GRT-1279) when they end clean. The last of these after the table counts.
+later = []
+for line in lines[starts[-1] + 1:]:
+    match = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+    if match:
+        later.append(int(match.group(1)))
+    elif "GRT-1279" in line and "stored no congestion markers" in line:
+        later.append(0)
+if later:
+    print(f"overflow_first_route {total}")
+    total = later[-1]
 print(f"overflow {total}")

@@ -19,4 +19,11 @@ foreach control {Layers/* Nets/Power Nets/Ground Nets/Signal Nets/Clock Tracks/*
 foreach control {Instances/*} {
   lappend options -display_option [list $control true]
 }
+
+# Wires of one layer, when WIRES names it
+if {[info exists ::env(WIRES)]} {
+  foreach control [list Nets/Signal Nets/Clock Layers/$::env(WIRES)] {
+    lappend options -display_option [list $control true]
+  }
+}
 save_image -width 1600 {*}$options $::env(PNG)

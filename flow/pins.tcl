@@ -76,14 +76,58 @@ spread north $west_bytes [expr {$core_left + 2.0}] [expr {$middle - $request_hal
 spread north $requests [expr {$middle - $request_half}] [expr {$middle + $request_half}]
 spread north $east_bytes [expr {$middle + $request_half + 1.0}] [expr {$core_right - 2.0}]
 
-# South: AHB-Lite, clocks, resets and test at the west, source luma in the middle, decoder motion at the east
+# South: AHB-Lite, clocks, resets and test at the west, source luma in the middle, decoder motion at the
+# east, in the gaps between the SRAM columns. The SRAMs stand on the core's bottom edge and block M1 to
+# M4, so the net of a pin under one ran along the die's 2.16 um margin to the next gap: with the pins
+# spread over the whole edge, global routing ended with 75 overflowing edges there, and with the pins in
+# the gaps 2, on the AHB nets of the pins left in the pass-through strip (runs p10 and p11).
+# The strips outside the two source columns hold the pass-through stages and get no south pins either.
+source $::env(MCE_ROOT)/flow/macro_columns.tcl
+set free {}
+set from ""
+foreach column [macro_columns $core_left $core_right] {
+  lassign $column left right
+  if {$from ne ""} {
+    lappend free [list $from [expr {$left - 1.0}]]
+  }
+  set from [expr {$right + 1.0}]
+}
+set free_length 0.0
+foreach span $free {
+  set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
+}
+
+# Position along the die's edge of a point a given length into the gaps
+proc free_position {free length} {
+  foreach span $free {
+    lassign $span left right
+    if {$length <= $right - $left} {
+      return [expr {$left + $length}]
+    }
+    set length [expr {$length - ($right - $left)}]
+  }
+  return [lindex $free end 1]
+}
+
+proc spread_south {names free first last} {
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]
+  set length $first
+  foreach name $names {
+    set x [expr {round([free_position $free $length] / 0.054) * 0.054}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    lappend ::placed $name
+    set length [expr {$length + $step}]
+  }
+}
+
 set test [concat [ports_matching {ahb_*}] {core_clk hclk core_rst_n scan_mode scan_en} [ports_matching {scan_in* scan_out*}]]
 set source [ports_matching {src_*}]
 set motion [ports_matching {mot_*}]
-set third [expr {($core_right - $core_left) / 3.0}]
-spread south $test [expr {$core_left + 2.0}] [expr {$core_left + $third - 2.0}]
-spread south $source [expr {$core_left + $third + 2.0}] [expr {$core_left + 2.0 * $third - 2.0}]
-spread south $motion [expr {$core_left + 2.0 * $third + 2.0}] [expr {$core_right - 2.0}]
+set third [expr {$free_length / 3.0}]
+spread_south $test $free 0.0 [expr {$third - 1.0}]
+spread_south $source $free [expr {$third + 1.0}] [expr {2.0 * $third - 1.0}]
+spread_south $motion $free [expr {2.0 * $third + 1.0}] $free_length
 
 # West and east: the pass-through at the height of the macro band, decision records above it on the east
 set band_top [expr {$core_bottom + 84.0}]
