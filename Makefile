@@ -53,8 +53,10 @@ GRT_INPUTS := flow/congestion.tcl flow/overflow.py flow/grt_layers.tcl flow/pass
 GRT_HASH := $(shell (echo $(CTS_HASH); cat $(GRT_INPUTS)) | sha256sum | cut -c1-16)
 GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
 
-ROUTE_STAMP := $(BUILD)/route/stamp.$(GRT_HASH)
-FINAL_STAMP := $(BUILD)/final/stamp.$(GRT_HASH)
+ROUTE_INPUTS := flow/route_post.tcl
+ROUTE_HASH := $(shell (echo $(GRT_HASH); cat $(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
+ROUTE_STAMP := $(BUILD)/route/stamp.$(ROUTE_HASH)
+FINAL_STAMP := $(BUILD)/final/stamp.$(ROUTE_HASH)
 
 # Figures, DEF and netlist of a stage: $(call report_stage,DATABASE,PARASITICS,FOLDER)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \

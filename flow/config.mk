@@ -67,3 +67,6 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/congestion.tcl
 export FASTROUTE_TCL = $(MCE_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/grt_layers.tcl
+
+# Detailed route, then timing repair on the extracted layout
+export POST_DETAIL_ROUTE_TCL = $(MCE_ROOT)/flow/route_post.tcl
