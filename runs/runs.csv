@@ -7,3 +7,10 @@ p5,2aa33a9+rtl-edits,cts,-469.7,-149341.2,0.6,global route stopped: no pin acces
 p6,6ad3a72,grt,-471.7,-158069.6,0.8,3423,not routed,19300.3
 p7,ab005f6+rtl-edits,grt,-468.3,-7619.6,9.9,9,not routed,18227.3
 p8,2c99962,grt,-524.3,-226490.9,-24.6,112,not routed,18627.4
+p9,1427447,grt,-507.2,-62675.5,-13.6,9,not routed,18227.3
+p10,1427447+flow-edits,grt,-473.1,-10616.4,6.9,85,not routed,18262.5
+p11,1427447+flow-edits,cts,-450.4,-7494.3,10.0,75 (router alone),not routed,17874.8
+p12,1427447+flow-edits,grt,-429.8,-23575.1,5.7,19,not routed,18488.4
+p13,1427447+flow-edits,grt,-429.1,-33376.6,6.6,13,not routed,18435.9
+p14,1427447+flow-edits,grt,-431.2,-36275.6,5.7,1,not routed,18458.7
+p15,1427447+flow-edits,route,-420.5,-9596.4,-38.1,0,1,18418.2

@@ -2,10 +2,10 @@
 include = "signoff/mce.limits.toml"
 design = "design.json"
 
-# Synthesized netlist and the latest layout of the flow. Routing and the GDS are not built yet.
+# Synthesized netlist and the routed layout of the flow, with the GDS streamed from it
 [files]
 synth = "build/flow/synth/mce_top.v"
-def = "build/flow/place/mce_top.def"
+def = "build/flow/final/mce_top.def"
 gds = "build/flow/final/mce_top.gds"
 
 [[mode]]
