@@ -366,11 +366,12 @@ In one cycle the cost loop adds the row SAD to the candidate's partial cost
 (the rate term on its first row), compares the sum with the best complete cost
 of the CU, and then commits the candidate as the new best on its last row,
 abandons it (ET_ENABLE set and the sum equal to or above the best), or goes on.
-The next row, which can be the next candidate's first, is taken in the
-following cycle against the updated best cost. Rows reach the loop at least two cycles
-apart, so the loop reads the lane of the next row a cycle ahead, together with
-the room left below the best cost, and in the loop compares the row SAD with
-that room (an RTL assertion holds the spacing). We keep this loop in one stage,
+The next row, which can be the next candidate's first, is compared with the
+updated best cost. Rows reach the loop at least two cycles apart, because the
+vertical filter takes two cycles a row, so the loop reads the lane of the next
+row in the cycle between, together with the room left below the best cost, and
+in its own cycle compares the row SAD with that room (the RTL assertion
+``loop_apart`` holds the spacing). We keep this loop in one stage,
 so that every row is compared with the exact best cost and the control gets
 the results in candidate order without forwarding. The loop sets the clock. It
 is estimated at about 450 ps in LVT before synthesis, against the 530 ps left
