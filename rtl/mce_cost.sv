@@ -186,21 +186,25 @@ module mce_cost
 
   // Rate term, which the cost loop takes in place of the partial cost on a candidate's first row. For
   // LAMBDA 65,534 or 65,535 at merge index 3 or more it is 16,384, so it takes 15 bits.
-  logic [17:0] rate_product;
-  logic [14:0] rate;
+  logic [3:0][14:0] rate_table;
+  logic [14:0]      rate;
 
-  always_comb begin
-    case (tag[LOOP-2].merge_idx)
-      3'd0: rate_product = 18'(cfg.lambda);
-      3'd1: rate_product = {1'b0, cfg.lambda, 1'b0};
-      3'd2: rate_product = 18'(cfg.lambda) + {1'b0, cfg.lambda, 1'b0};
-      default: rate_product = {cfg.lambda, 2'b0};
-    endcase
+  // The terms for 1 to 4 bins are worked out from the configuration ahead of use, since it changes only
+  // before a CTU starts. The rounding sum at 4 bins reaches 2^18, so the sums are 19 bits wide.
+  always_ff @(posedge clk) begin
+    rate_table[0] <= 15'(({3'b0, cfg.lambda} + 19'd8) >> 4);
+    rate_table[1] <= 15'(({2'b0, cfg.lambda, 1'b0} + 19'd8) >> 4);
+    rate_table[2] <= 15'(({3'b0, cfg.lambda} + {2'b0, cfg.lambda, 1'b0} + 19'd8) >> 4);
+    rate_table[3] <= 15'(({1'b0, cfg.lambda, 2'b0} + 19'd8) >> 4);
   end
 
-  // the rounding sum of LAMBDA 65,535 at index 3 or more reaches 2^18, so it is one bit wider
   always_ff @(posedge clk) begin
-    rate <= 15'(({1'b0, rate_product} + 19'd8) >> 4);
+    case (tag[LOOP-2].merge_idx)
+      3'd0: rate <= rate_table[0];
+      3'd1: rate <= rate_table[1];
+      3'd2: rate <= rate_table[2];
+      default: rate <= rate_table[3];
+    endcase
   end
 
   // Cost loop, per CU size: partial cost, best complete cost, and whether the candidate has stopped.
