@@ -694,8 +694,9 @@ SLVT stays under 32% of the cells.
 Cells, area and power
 =====================
 
-All figures here are planned. Measured ones are added from the synthesis and
-layout runs.
+The first table is the plan. The second gives the synthesis of the full
+design at 16 columns (commit db05226, slow corner, register polarity kept for
+the equivalence checks), which corrects the planned size.
 
 About 21,000 of the 78,000 planned cells are flops, which become scan flops
 after the floorplan.
@@ -711,6 +712,34 @@ total           78,000                                    about 13,000 um2
 This is before the clock tree and repair. Delay-oriented mapping at this
 period can add a quarter to a half to the arithmetic, which is why one column
 and the cost lanes are synthesized alone first.
+
+================================ =========== ===========
+unit                             planned     synthesized
+================================ =========== ===========
+interpolation columns (16)       53,000      53,376
+interpolation control            (in sched.) 7,955
+list builder                     8,000       16,381
+cost lanes and source buffer     4,500       3,350
+motion ingest                    3,000       1,921
+scheduler                        3,500       895
+decision writer                  2,500       5,586
+register slave and crossings     1,500       2,323
+pass-through, wrappers, top      2,000       2,115
+total                            78,000      93,902
+================================ =========== ===========
+
+The planned size is therefore about 94,000 cells, 20% over the first
+estimate, with COLUMNS at 16, the only count that meets 9,000 cycles. The
+columns came out at their budget once each column registered its own window
+and its rows in alternating polarity. The difference lies in the control. The
+list builder holds the current list of each size in registers, with its
+scaling lanes, pair checks and range flags, and the decision writer holds
+per-size best costs and the registered compares that keep the 7-cycle
+turnaround at 694 ps. The kit's flop has only an inverted output, and every
+register keeps its polarity for the register-by-register checks, so most
+registers also cost an inverter. No function was added or cut to reach a size.
+The placed design has 105,212 cells after buffering and repair, within the
+size that sign-off takes on the machine (about 110,000).
 
 ================= ===== ================ ===========
 macro             count size (um)        area (um2)
