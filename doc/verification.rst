@@ -535,17 +535,35 @@ the first 187 ns, seven of them in every cycle. That is the random start,
 where the engine runs on unknown state with neither reset asserted. They held
 from the first reset on.
 
-Against the RTL's mutants the runs caught 24 of 30 in the draw over all
-modules (85% is the bar) on commit ``4de2e9a``. One survivor moves only the
-cycle in which the core leaves reset, which the specification leaves open.
-Others sit in the list builder's issue and corner logic, in a range flag of
-the temporal candidate and in the cost lanes' early-termination bound, which
-no case drives to a record difference yet.
+Against the RTL's mutants, the sign-off command's mutant check on commit
+``7ff4279`` caught 26 of 30 in the draw over all modules (86.7%, bar 85%) and
+19 of 20 in control logic (bar 70%). The reset-release checks catch the two
+mutants of the reset synchronizer that survived before. The survivors:
+
+============================================ ===============================================
+mutant                                       status
+============================================ ===============================================
+``u_list.issue_settled``, one bit of the     no output can change, by reasoning: each 16x16
+decided block compare stuck at 1             list waits for its predecessors in the quadrant
+                                             and for every earlier quadrant, so no decision
+                                             meets an in-quadrant slot read (no proof)
+``u_list.list_valid`` condition inverted     no output can change, by the same reasoning
+                                             (no proof)
+``u_list.issue_corner`` inverted as the      a missing test: no case needs the next CTU's
+condition that takes the corner word         B2 (fewer than four of A1, B1, B0 and A0) while
+                                             the CTU before it wrote a different word over
+                                             column 15 of the row above
+``u_list.u_temporal.result_flag0`` bit 1     no output can change, by reasoning: it is the
+                                             flag clear of the TMVP-off branch, which also
+                                             clears the candidate (no proof)
+``u_decide.above_sum32``, bit 11 of the      a missing test: no case puts a 32x32 cost and
+result cost stuck at 0 (control draw)        its 16x16 sum on either side of a bit-11 step
+============================================ ===============================================
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,
 so the 64-request check has not been seen to fire on the engine (it has on a
 stand-in that ignores the limit). STATUS was read during traffic only for
-BUSY in the workload run and for CORE_RESET in the reset run. The bench never
-drives ``scan_mode`` or ``scan_en`` high, and it does not check how many
-cycles the engine takes to leave reset, which the specification leaves open.
+BUSY in the workload run and for CORE_RESET in the reset run. The bench drives
+``scan_mode`` high only for one core reset in the reset run and never drives
+``scan_en``.
