@@ -34,7 +34,7 @@ placement parasitics and ideal clocks; routed runs with extracted parasitics.
 | routing layers | signals M1 to M7, power M8 and M9 | global route with no overflow, 1 router marker | p15, 1427447 |
 | static IR drop | at most 2.5% per rail | not measured | |
 | scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 39 core_clk chains of up to 615 flops, hclk chain 581 | placement of db05226 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | MUTANT_TEXT | 7ff4279 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 9 of 9 runs pass; coverage passes; 26 of 30 mutants (86.7%) and 19 of 20 in control logic | 7ff4279 |
 | equivalence of the placed netlist with the RTL | proved | proved in 63 s | p3, dca1944, and every CI run |
 
 
@@ -61,7 +61,10 @@ Open, each with its figure in `signoff/pending`:
   placements of the same logic.
 - The core has about 23,900 scan flops, so its 39 chains hold up to 615
   flops against 600.
-- The mutant check (MUTANT_SHORT).
+- Two surviving mutants point at missing tests (the next CTU's B2 from the
+  corner register, and a bit-11 step in the 32x32 keep compare); three more
+  are unobservable by reasoning but not proved (section Results of the
+  verification document).
 - The routed layout has not been through `signoff`, so every layout, timing,
   power, drop, DRC and LVS check is still open, and the RTL is not frozen.
 - Synthesis gives 93,902 cells against the 78,000 planned; the specification
