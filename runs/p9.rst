@@ -99,6 +99,26 @@ of the upper one could be reached only past the lower one's edge (DRT-9934). The
 has no antenna rules in its LEF). The final stage streamed build/flow/final/mce_top.gds (178 MB)
 from the DEF with the cells' layouts, the SRAMs as empty cells.
 
+Repair on the routed layout
+---------------------------
+
+Routed and extracted, hold failed by 38.1 ps at SS and 29.3 ps at FF (TNS -4.8 ns at FF), on scan-in
+pins of flops and on SRAM write data. The last repair had run on the global-route estimates, which
+put core_clk at 350 to 445 ps where extraction gives 196 to 239 ps. ``repair_routed_timing`` on the
+routed database of p15 (three rounds, 5 ps of hold margin, 4 min 17 s on six threads) gave:
+
+=================================== ============= =============
+Routed and extracted, p15 database  before        after
+=================================== ============= =============
+Setup WNS at SS (ps)                -420.5        -428.7
+Setup TNS at SS (ns)                -9.6          -7.2
+Hold WNS at SS / FF (ps)            -38.1 / -29.3 17.3 / 5.4
+Router markers                      1             1
+=================================== ============= =============
+
+It also reported 151 pins at or over a slew or load limit. The flow now runs it after detailed
+routing (``route_post.tcl``); the CI run p16 did not reach it.
+
 Figures
 -------
 
@@ -136,7 +156,5 @@ of clock slew and up to 47.5 ps after the mean (p13 to p15), where the tree stag
 +16 ps. Routed and extracted, the port registers lie within -27.2 ps of the mean and the slew is
 31.4 ps, so the estimate is not acted upon, but sign-off has not judged it.
 
-Hold fails after detailed routing by 38.1 ps at SS and 29.3 ps at FF (TNS -4.8 ns at FF), on scan-in
-pins of flops and on SRAM write data, since the repair last ran on the global-route estimates. The
-flow has no repair on the routed layout yet. The clock-pin slew limit of 60 ps is at TT, which the
-flow does not time; it reads 31.4 ps at SS routed.
+The clock-pin slew limit of 60 ps is at TT, which the flow does not time; it reads 31.4 ps at SS
+routed. The spacing marker at the list store was not routed again in this series.

@@ -14,3 +14,4 @@ p12,1427447+flow-edits,grt,-429.8,-23575.1,5.7,19,not routed,18488.4
 p13,1427447+flow-edits,grt,-429.1,-33376.6,6.6,13,not routed,18435.9
 p14,1427447+flow-edits,grt,-431.2,-36275.6,5.7,1,not routed,18458.7
 p15,1427447+flow-edits,route,-420.5,-9596.4,-38.1,0,1,18418.2
+p16,f61dd64,grt,-131.9,-2357.4,-20.1,6,not routed,18682.3
