@@ -155,10 +155,10 @@ picture: $(PLACE_STAMP)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=doc/images/mce_place.png $(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# Picture of the routed layout: cells, macros and the M6 wires that cross the macro band
+# Picture of the routed layout: cells and macros
 picture-route: $(FINAL_STAMP)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=doc/images/mce_route.png WIRES=M6 \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=doc/images/mce_route.png \
 		$(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # Floorplan and scan targets on the placed layout

@@ -97,7 +97,8 @@ The two list-store SRAMs stood flush, one on the other, and the router had warne
 of the upper one could be reached only past the lower one's edge (DRT-9934). The upper one now stands
 2.16 um higher. That change has not been routed in this series. Antenna checks found nothing (ASAP7
 has no antenna rules in its LEF). The final stage streamed build/flow/final/mce_top.gds (178 MB)
-from the DEF with the cells' layouts, the SRAMs as empty cells.
+from the DEF with the cells' layouts, the SRAMs as empty cells. The picture of the routed layout
+(doc/images/mce_route.png, ``make picture-route``) is that of p15.
 
 Repair on the routed layout
 ---------------------------
