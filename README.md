@@ -8,7 +8,7 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Placement of mce_top](doc/images/mce_place.png)
+![Routed layout of mce_top, run p15](doc/images/mce_route.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are complete
 and agree on every directed case. The layout has been taken through placement
@@ -22,18 +22,19 @@ placement parasitics and ideal clocks; routed runs with extracted parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | -66.9 ps WNS, -5.69 ns TNS after placement | placement of db05226 |
+| core_clk setup at SS, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | -105.3 ps WNS, -9.47 ns TNS after placement (-66.9 ps, -5.69 ns at db05226, before the rate-term change) | p18, 7ff4279 |
+| same, after the clock tree and repair | slack at least 0 | -22.2 ps at SS, +103.4 ps at FF; -131.9 ps after global route | p16, f61dd64 |
 | same, routed and extracted | slack at least 0 | -420.5 ps WNS (an AHB read path since fixed in the RTL), -9.6 ns TNS | p15, 1427447 |
 | hold at SS and FF, 8 ps uncertainty | slack at least 0 | -38.1 / -29.3 ps routed, +17.3 / +5.4 ps after repair on the routed layout | p15, 1427447 |
-| hclk 500 MHz | slack at least 0 | +563 ps worst at placement | placement of db05226 |
+| hclk 500 MHz | slack at least 0 | +563 ps worst at placement | p17, db05226 |
 | throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | bench on 7ff4279 |
-| cells | about 78,000 planned | 93,902 after synthesis, 105,212 placed | placement of db05226 |
-| SLVT share | at most 32% of cells | 8.0% after placement | placement of db05226 |
-| outline | rectangle 1.6:1 | 264.384 x 165.240 um (1.600:1) | placement of db05226 |
-| starting utilization | 62% | 61.8% at floorplan, 63.7% placed | placement of db05226 |
+| cells | about 78,000 planned | 93,942 after synthesis, 105,486 placed | p18, 7ff4279 |
+| SLVT share | at most 32% of cells | 7.5% after placement | p18, 7ff4279 |
+| outline | rectangle 1.6:1 | 264.384 x 165.240 um (1.600:1) | p18, 7ff4279 |
+| starting utilization | 62% | 61.9% at floorplan, 63.8% placed | p18, 7ff4279 |
 | routing layers | signals M1 to M7, power M8 and M9 | global route with no overflow, 1 router marker | p15, 1427447 |
 | static IR drop | at most 2.5% per rail | not measured | |
-| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 39 core_clk chains of up to 615 flops, hclk chain 581 | placement of db05226 |
+| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 39 core_clk chains of up to 616 flops, hclk chain 581 | p18, 7ff4279 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 9 of 9 runs pass; coverage passes; 26 of 30 mutants (86.7%) and 19 of 20 in control logic | 7ff4279 |
 | equivalence of the placed netlist with the RTL | proved | proved in 63 s | p3, dca1944, and every CI run |
 
@@ -47,20 +48,22 @@ Closed:
   self-checking testbench. All nine bench runs pass, each record equal to the
   model's, and the sustained four-CTU workload measures 8,102 cycles per CTU.
 - Synthesis, floorplan, scan insertion and placement at full size on the
-  designed floorplan, with all twelve SRAMs upright; clock trees, global route
-  without overflow, detailed route and a GDS in the flow (run p15).
+  designed floorplan, with all twelve SRAMs upright; clock trees within 30 ps
+  of skew, global route without overflow, detailed route with one router
+  marker and a GDS in the flow (run p15, on older RTL). On the latest RTL the
+  global route ends with 6 overflowing edges (run p16).
 - Equivalence of the placed netlist with the RTL, in every CI run.
 - Early sign-off on the placed layout (constraints, exceptions, taps) in both
   modes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at SS misses by 67 ps after placement, against 35 ps aimed for at this
-  stage; the worst paths are in the cost lanes, the list builder's write data
-  and the decision writer, and the figure moves by about 60 ps between
-  placements of the same logic.
-- The core has about 23,900 scan flops, so its 39 chains hold up to 615
-  flops against 600.
+- Setup at SS misses by 67 to 105 ps after placement, against 35 ps aimed for
+  at this stage; the worst paths run from the columns into the cost lanes'
+  row sums, and through the list builder and the decision writer, and the
+  figure moves by about 40 to 60 ps between placements of the same logic.
+- The core has 23,995 scan flops, so its 39 chains hold up to 616 flops
+  against 600.
 - Two surviving mutants point at missing tests (the next CTU's B2 from the
   corner register, and a bit-11 step in the 32x32 keep compare); three more
   are unobservable by reasoning but not proved (section Results of the
