@@ -11,8 +11,9 @@ in each of its eight encoder cores.
 ![Routed layout of mce_top, run p15](doc/images/mce_route.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are complete
-and agree on every directed case. The layout has been taken through placement
-only, and placed timing misses the clock. The RTL is not frozen.
+and agree on every directed case. The layout was routed once, on older RTL
+(run p15); on the current RTL the flow reaches global route, timing misses the
+clock, and no layout has been through sign-off. The RTL is not frozen.
 
 ## Targets and measured results
 
@@ -70,13 +71,14 @@ Open, each with its figure in `signoff/pending`:
   verification document).
 - The routed layout has not been through `signoff`, so every layout, timing,
   power, drop, DRC and LVS check is still open, and the RTL is not frozen.
-- Synthesis gives 93,902 cells against the 78,000 planned; the specification
+- Synthesis gives 93,942 cells against the 78,000 planned; the specification
   (section Cells, area and power) gives the reason.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the sign-off command's lock, design
-and bench checks, synthesis, floorplan and placement at full size, early
+The test command is `bash .ci/run`. It runs the sign-off command's lock,
+design, bench and mutant checks, the flow at full size as far as it goes
+(synthesis, floorplan, placement, clock tree, global and detailed route), early
 sign-off on the placed layout, the floorplan and scan check, and equivalence of
 the placed netlist with the RTL. A failing item of the project's own checks
 passes only where `signoff/pending` lists it.
@@ -85,10 +87,11 @@ passes only where `signoff/pending` lists it.
 |---|---|
 | `make synth` | synthesis of `mce_top` at the slow corner, cells by unit |
 | `make floorplan`, `make place` | floorplan, power grid, scan insertion and placement |
+| `make cts`, `make grt`, `make route`, `make final` | clock trees, global route, detailed route, the final DEF and GDS |
 | `make early` | `signoff run --early` on the placed layout |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make equivalence` | the placed netlist against the RTL |
-| `make picture` | the layout picture above |
+| `make picture`, `make picture-route` | the placed and routed layout pictures |
 | `python3 model/gen_cases.py tests/cases` | regenerates the test cases from the reference model |
 
 Each stage keeps its database under `build/` and runs again only when the
@@ -112,7 +115,7 @@ Yosys and Python 3. Everything that is specific to one of those tools lives in
 | `tests/cases/` | generated test inputs and expected records |
 | `tests/unit/` | unit testbenches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan and placement scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
 | `scripts/` | the floorplan and scan check |
 | `runs/` | the table of layout runs and a record of each run that decided something |
