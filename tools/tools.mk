@@ -15,3 +15,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version
 
 # Equivalence of a netlist with the RTL that synthesis read: EQUIVALENCE NETLIST SYNTH_DIR OUT_DIR
 EQUIVALENCE = bash tools/equivalence.sh
+
+# Lines of the clock-tree log shown after the stage: the hooks' own lines and the builder's skew budget
+CTS_SUMMARY = ^cts_p\|CTS-0911
