@@ -49,11 +49,11 @@ CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
 CTS_HASH := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
 CTS_STAMP := $(BUILD)/cts/stamp.$(CTS_HASH)
 
-GRT_INPUTS := flow/congestion.tcl flow/overflow.py flow/grt_layers.tcl flow/passthru_nets.tcl
+GRT_INPUTS := flow/congestion.tcl tools/overflow.py flow/grt_layers.tcl tools/passthru_layers.tcl flow/passthru_nets.tcl
 GRT_HASH := $(shell (echo $(CTS_HASH); cat $(GRT_INPUTS)) | sha256sum | cut -c1-16)
 GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
 
-ROUTE_INPUTS := flow/route_post.tcl
+ROUTE_INPUTS := tools/route_post.tcl
 ROUTE_HASH := $(shell (echo $(GRT_HASH); cat $(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_STAMP := $(BUILD)/route/stamp.$(ROUTE_HASH)
 FINAL_STAMP := $(BUILD)/final/stamp.$(ROUTE_HASH)
@@ -105,7 +105,7 @@ $(CTS_STAMP): $(PLACE_STAMP)
 	$(ORFS) do-cts > $(BUILD)/cts/flow.log 2>&1 || { tail -30 $(BUILD)/cts/flow.log; exit 1; }
 	cp $(RESULTS)/4_cts.odb $(BUILD)/cts/
 	$(call report_stage,4_cts,placement,$(BUILD)/cts)
-	grep "^cts_p\|CTS-0911" $(BUILD)/cts/flow.log | grep -v "^cts_post.tcl: u_" || true
+	grep "$(CTS_SUMMARY)" $(BUILD)/cts/flow.log | grep -v "^cts_post.tcl: u_" || true
 	cat $(BUILD)/cts/figures.txt
 	touch $@
 
@@ -115,7 +115,7 @@ $(GRT_STAMP): $(CTS_STAMP)
 	$(ORFS) do-grt > $(BUILD)/grt/flow.log 2>&1 || { tail -30 $(BUILD)/grt/flow.log; exit 1; }
 	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/congestion.txt $(BUILD)/grt/
 	cp $(ORFS_DIR)/reports/asap7/mce/base/congestion.rpt $(BUILD)/grt/ 2>/dev/null || true
-	python3 flow/overflow.py $(BUILD)/grt/flow.log >> $(BUILD)/grt/congestion.txt
+	python3 tools/overflow.py $(BUILD)/grt/flow.log >> $(BUILD)/grt/congestion.txt
 	$(call report_stage,5_1_grt,global_routing,$(BUILD)/grt)
 	cat $(BUILD)/grt/congestion.txt $(BUILD)/grt/figures.txt
 	touch $@

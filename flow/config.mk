@@ -69,4 +69,4 @@ export FASTROUTE_TCL = $(MCE_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_ROOT)/flow/grt_layers.tcl
 
 # Detailed route, then timing repair on the extracted layout
-export POST_DETAIL_ROUTE_TCL = $(MCE_ROOT)/flow/route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(MCE_ROOT)/tools/route_post.tcl

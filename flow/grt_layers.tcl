@@ -12,11 +12,5 @@ set_global_routing_layer_adjustment M2 0.05
 
 # Pass-through on M5 to M7, so that it crosses the macro band on M6, the only horizontal layer there
 # above the SRAMs. Left free, 58% of its wire took M2 to M5 and M7 in the band and crowded the die's
-# margin under the SRAMs (run p8). The ends may leave the range to reach the flops' pins.
-source $::env(MCE_ROOT)/flow/passthru_nets.tcl
-lassign [passthru_nets [ord::get_db_block]] chains through
-if {!$chains} {
-  error "grt_layers.tcl: no path from u_passthru.stage1_* to u_passthru.stage2_*"
-}
-set_net_routing -layers M5-M7 [lmap net $through {get_nets [$net getName]}]
-puts "grt_layers.tcl: $chains pass-through paths in [llength $through] nets on M5 to M7"
+# margin under the SRAMs (run p8). The router's own setting for a net's layers is in tools/.
+source $::env(MCE_ROOT)/tools/passthru_layers.tcl

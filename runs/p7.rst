@@ -67,7 +67,7 @@ Layer                           M2         M4         M6         all
 10% kept, M6 5%: overflow       2          1          4          7
 =============================== ========== ========== ========== ==========
 
-In every case the router reported that all overflowing edges still had free tracks (GRT-9010). The
+In every case the router reported that all overflowing edges still had free tracks. The
 tightest gcells lie beside the SRAM pin walls.
 
 Pass-through over the macro band (p7, 15% kept):

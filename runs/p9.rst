@@ -11,7 +11,7 @@ Clock tree
 ----------
 
 In p9 the registers of core_clk spread over 99 ps at a limit of 30 ps, and the builder still called
-that a pass (CTS-0912). Split by where they hang, the 4,872 registers on free branches lay within
+that a pass. Split by where they hang, the 4,872 registers on free branches lay within
 29 ps (350.7 to 379.8 ps) at 40 ps of slew, so the limit held there. All of the spread was behind the
 clock gates: 19,304 registers from 323.9 to 422.8 ps with up to 93.8 ps of slew. The cause was a leaf
 buffer such as ``clkbuf_0_u_interp_g_column_15__u_column__0946_``, which stood at y = 104.0 um, on the
@@ -33,7 +33,7 @@ Tree wire (um)                      125,367          48,279
 =================================== ================ ================
 
 The limit is read in ps (``5%`` reads as 35 ps), so the earlier runs' limits were not misread.
-``repair_clock_tree`` undid its own round on core_clk and changed nothing (CTS-0905).
+A repair of the built tree undid its own round on core_clk and changed nothing.
 
 The SRAMs now hang on a BUFx12f of their own beside their clock pin (``sram_clocks.tcl``), fed from
 the net above the leaf of their nearest register. Before, the buffer stood beside that register and
@@ -55,7 +55,7 @@ Pass-through on M5 to M7, unweighted                            1         2
 Pass-through on M5 to M7, weighted by slack (flow default)      n/a       85
 =============================================================== ========= =========
 
-The pass-through (``set_net_routing -layers M5-M7`` on the 2,257 nets from stage 1 to stage 2) took
+The pass-through (held to M5 to M7 on the 2,257 nets from stage 1 to stage 2) took
 its share of M6 in the band from 41.1% to 50.4% of its length, M2 to M4 from 27.7% to 4.5%. Weighted by
 slack, the nets of the paths that still miss by up to 450 ps were sent through the margin under the
 SRAMs, 50 of 73 markers in p10 lying below y = 10 um, so global routing now runs unweighted
@@ -105,7 +105,7 @@ Repair on the routed layout
 
 Routed and extracted, hold failed by 38.1 ps at SS and 29.3 ps at FF (TNS -4.8 ns at FF), on scan-in
 pins of flops and on SRAM write data. The last repair had run on the global-route estimates, which
-put core_clk at 350 to 445 ps where extraction gives 196 to 239 ps. ``repair_routed_timing`` on the
+put core_clk at 350 to 445 ps where extraction gives 196 to 239 ps. A timing repair on the
 routed database of p15 (three rounds, 5 ps of hold margin, 4 min 17 s on six threads) gave:
 
 =================================== ============= =============
