@@ -103,12 +103,14 @@ module mce_column (
     return t;
   endfunction
 
-  // Horizontal taps: 14 terms to 4 through carry-save levels of 10, 7 and 5
-  function automatic logic [3:0][WIDTH-1:0] reduce_to_four(input logic [14:0][WIDTH-1:0] t);
+  // Horizontal taps: 14 terms to 2 through carry-save levels of 10, 7, 5, 4 and 3
+  function automatic logic [1:0][WIDTH-1:0] reduce_to_two(input logic [14:0][WIDTH-1:0] t);
     logic [9:0][WIDTH-1:0] l1;
     logic [6:0][WIDTH-1:0] l2;
     logic [4:0][WIDTH-1:0] l3;
     logic [3:0][WIDTH-1:0] l4;
+    logic [2:0][WIDTH-1:0] l5;
+    logic [1:0][WIDTH-1:0] l6;
 
     for (int g = 0; g < 4; g++)
       {l1[2*g+1], l1[2*g]} = add3(t[3*g], t[3*g+1], t[3*g+2]);
@@ -126,7 +128,12 @@ module mce_column (
     {l4[1], l4[0]} = add3(l3[0], l3[1], l3[2]);
     l4[2] = l3[3];
     l4[3] = l3[4];
-    return l4;
+
+    {l5[1], l5[0]} = add3(l4[0], l4[1], l4[2]);
+    l5[2] = l4[3];
+
+    {l6[1], l6[0]} = add3(l5[0], l5[1], l5[2]);
+    return l6;
   endfunction
 
   // Vertical taps: 14 terms and the constant to 5 through carry-save levels of 10 and 7
@@ -166,26 +173,26 @@ module mce_column (
     end
   end
 
-  // Horizontal filters, stage 1: terms to four in carry-save form
+  // Horizontal filters, stage 1: terms to two in carry-save form
   logic [1:0]                   h1_valid;
   logic [1:0]                   h1_bank;
-  logic [1:0][3:0][H_WIDTH-1:0] h1_terms;
+  logic [1:0][1:0][H_WIDTH-1:0] h1_terms;
 
   for (genvar l = 0; l < 2; l++) begin : g_horizontal
     logic [7:0][WIDTH-1:0] taps;
-    logic [3:0][WIDTH-1:0] four;
+    logic [1:0][WIDTH-1:0] two;
 
     always_comb begin
       for (int i = 0; i < 8; i++)
         taps[i] = word_t'(w_taps[l][i]);
-      four = reduce_to_four(filter_terms(w_phase[l], taps, H_MASK));
+      two = reduce_to_two(filter_terms(w_phase[l], taps, H_MASK));
     end
 
     always_ff @(posedge clk) begin
       h1_valid[l] <= w_valid[l];
       h1_bank[l] <= w_bank[l];
-      for (int i = 0; i < 4; i++)
-        h1_terms[l][i] <= four[i][H_WIDTH-1:0];
+      for (int i = 0; i < 2; i++)
+        h1_terms[l][i] <= two[i][H_WIDTH-1:0];
     end
   end
 
@@ -200,7 +207,7 @@ module mce_column (
   for (genvar l = 0; l < 2; l++) begin : g_banks
     logic [H_WIDTH-1:0] intermediate;
 
-    assign intermediate = h1_terms[l][0] + h1_terms[l][1] + h1_terms[l][2] + h1_terms[l][3];
+    assign intermediate = h1_terms[l][0] + h1_terms[l][1];
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       always_ff @(posedge clk) begin
