@@ -56,13 +56,17 @@ GRT_STAMP := $(BUILD)/grt/stamp.$(GRT_HASH)
 ROUTE_INPUTS := tools/route_post.tcl
 ROUTE_HASH := $(shell (echo $(GRT_HASH); cat $(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_STAMP := $(BUILD)/route/stamp.$(ROUTE_HASH)
-FINAL_STAMP := $(BUILD)/final/stamp.$(ROUTE_HASH)
+
+ECO_INPUTS := flow/eco.tcl
+ECO_HASH := $(shell (echo $(ROUTE_HASH); cat $(ECO_INPUTS)) | sha256sum | cut -c1-16)
+ECO_STAMP := $(BUILD)/eco/stamp.$(ECO_HASH)
+FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
 
 # Figures, DEF and netlist of a stage: $(call report_stage,DATABASE,PARASITICS,FOLDER)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route final early picture picture-route check-floorplan check-floorplan-bad equivalence lock ci clean
+.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad equivalence lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -70,6 +74,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 final: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -132,10 +137,22 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 	cat $(BUILD)/route/drc.txt $(BUILD)/route/figures.txt
 	touch $@
 
+# ECO on the routed database, always from the routed stage's own copy
+$(ECO_STAMP): $(ROUTE_STAMP)
+	rm -rf $(BUILD)/eco $(BUILD)/final && mkdir -p $(BUILD)/eco
+	cp $(BUILD)/route/5_route.odb $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl MCE_OUT=$(ROOT)/$(BUILD)/eco > $(BUILD)/eco/flow.log 2>&1 || { tail -30 $(BUILD)/eco/flow.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(BUILD)/eco/
+	cp $(ORFS_DIR)/reports/asap7/mce/base/5_route_drc.rpt $(BUILD)/eco/drc.rpt
+	echo "drc_markers $$(grep -c '^violation type' $(BUILD)/eco/drc.rpt || true)" > $(BUILD)/eco/drc.txt
+	$(call report_stage,5_route,extraction,$(BUILD)/eco)
+	cat $(BUILD)/eco/eco.txt $(BUILD)/eco/drc.txt $(BUILD)/eco/figures.txt
+	touch $@
+
 # Final database, DEF and netlist, and the GDS streamed from the DEF with the cells' layouts. The flow's
 # drop analysis is left out: it stops on M8 and M9, which the platform gives no resistance, and the grid
 # is judged by sign-off.
-$(FINAL_STAMP): $(ROUTE_STAMP)
+$(FINAL_STAMP): $(ECO_STAMP)
 	rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final
 	$(ORFS) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 		> $(BUILD)/final/flow.log 2>&1 || { tail -30 $(BUILD)/final/flow.log; exit 1; }

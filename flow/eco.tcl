@@ -1,0 +1,110 @@
+# ECO on the routed layout: setup, hold, slew and load misses left after the repair on the routed layout
+#
+# Run inside the flow's environment. The routed database stays as 5_route_pre_eco.odb, and the ECO's
+# result takes the name 5_route.odb, which the final stage reads. Only new, resized and moved cells
+# move, and only their nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set block [ord::get_db_block]
+set report [open $::env(MCE_OUT)/eco.txt w]
+
+proc misses {} {
+  set found {}
+  foreach scene {slow fast} {
+    lappend found [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
+  }
+  return $found
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set before [misses]
+set electrical_before [electrical_misses]
+puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
+  {*}[list [lindex $before 0] [lindex $before 1] [lindex $before 2] [lindex $before 3]] $electrical_before]
+
+set negative 0
+foreach slack $before {
+  if {$slack < 0} {
+    set negative 1
+  }
+}
+if {!$negative && $electrical_before == 0} {
+  puts $report "no miss, layout unchanged"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  return
+}
+
+# Cells as routed
+set masters [dict create]
+set origins [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set origins [$inst getName] [$inst getOrigin]
+}
+
+# Repair on the extracted layout
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 5 -repair_tns 100
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, resized or moved cell are taken up and routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $origins $name] eq [$inst getOrigin]} {
+    continue
+  }
+  if {[[$inst getMaster] isFiller]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "cells changed $changed, nets routed again [dict size $touched]"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set after [misses]
+puts $report [format "after setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
+  {*}[list [lindex $after 0] [lindex $after 1] [lindex $after 2] [lindex $after 3]] [electrical_misses]]
+close $report
+write_db $::env(RESULTS_DIR)/5_route.odb
