@@ -66,7 +66,7 @@ FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad equivalence lock ci clean
+.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad equivalence equivalence-final lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -195,6 +195,10 @@ check-floorplan-bad: $(PLACE_STAMP)
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_STAMP)
 	$(EQUIVALENCE) $(BUILD)/place/mce_top.v $(SYNTH_DIR) $(BUILD)/equivalence
+
+# Equivalence of the final netlist with the RTL
+equivalence-final: $(FINAL_STAMP)
+	$(EQUIVALENCE) $(BUILD)/final/mce_top.v $(SYNTH_DIR) $(BUILD)/equivalence_final
 
 lock:
 	signoff lock
