@@ -1,5 +1,4 @@
-# Global routing capacity before the global route: 10% of each layer's tracks kept back, 5% on M2, M4
-# and M6
+# Global routing capacity before the global route: 5% of each layer's tracks kept back
 #
 # The platform's 25% stays for placement (fastroute.tcl), which spreads cells by it. For the route
 # itself it left 249 overflowing gcell edges that all had free tracks (run p7), 15% left 9. With the
@@ -9,13 +8,10 @@
 # the router takes no adjustment for a region alone, so M2 keeps 5% everywhere.
 #
 # On the RTL of f61dd64 (run p16) 10% left 6 edges after the repair, four on M6 over the SRAMs and the
-# rest on M2 and M4 beside the SRAM pin walls, each one track over and all with free tracks. M4 and M6
-# now keep 5% too. Their wires there are long runs with few vias, which need less room in detailed
-# routing than the pin-dense rows.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
-set_global_routing_layer_adjustment M2 0.05
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M6 0.05
+# rest on M2 and M4 beside the SRAM pin walls, each one track over and all with free tracks. With 5% on
+# M4 and M6 as well, one vertical edge was left at the pin wall of the list store (run p19, first try),
+# again with free tracks, so every layer now keeps 5%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 
 # Pass-through on M5 to M7, so that it crosses the macro band on M6, the only horizontal layer there
 # above the SRAMs. Left free, 58% of its wire took M2 to M5 and M7 in the band and crowded the die's
