@@ -356,6 +356,7 @@ class ListPainter:
         self.final = {}
         self.tuned = []
         self.tight = 0
+        self.splits = []
 
     def probe(self, cx, cy):
         engine = model.Engine(self.cfg, early_termination=False)
@@ -457,6 +458,61 @@ class ListPainter:
             self.tuned.append((cx, cy, qx & 63, qy & 63, size, slot, margin))
             return True
         return False
+
+    def split_on_last(self, cx, cy, margin=-1):
+        """Quadrant 0, whose 32x32 list holds A1, B1, B0 and A0 and then the temporal candidate, which
+        every 16x16 CU of the quadrant shares through equal collocated blocks. The quadrant is painted
+        with that last candidate, so its result is the last of the CU and commits, and one no-skip
+        16x16 CU puts the 16x16 costs at the 32x32 cost plus the margin. The 32x32 cost must have bit
+        11 set, so a compare that lost that bit would keep the quadrant. The neighbors are set
+        beforehand (quadrant_neighbors)."""
+        picture = self.picture
+        cfg = self.cfg
+        qx = cx * 64
+        qy = cy * 64
+        blocks = [(cx * 4 + 1, cy * 4 + 1), (cx * 4 + 2, cy * 4 + 1), (cx * 4 + 1, cy * 4 + 2),
+                  (cx * 4 + 2, cy * 4 + 2)]
+        parts = [(qx + 16 * (s & 1), qy + 16 * (s >> 1)) for s in range(4)]
+        for _ in range(40):
+            col = random_col_block(self.rng, cfg, 40)
+            for bx, by in blocks:
+                picture.set_col(bx, by, *col)
+            temporal = picture.col_candidate(qx, qy, 32)
+            if temporal is None or not temporal.evaluable:
+                continue
+            # The first 16x16 CU finds it at once as A1, so the chain runs ahead of the 32x32 CU. That
+            # macroblock lies in the CTU to the left, so the context is made again.
+            picture.set_mb(cx * 4 - 1, cy * 4, temporal.motion, self.rng.randint(20, 60))
+            self.replay(cx, cy)
+            picture.paint(qx, qy, 32, temporal.motion, noise=4)
+            slot = self.rng.randrange(4)
+            for s, (x, y) in enumerate(parts):
+                self.set_mb(x, y, s != slot)
+            large = self.find(self.probe(cx, cy), qx, qy, 32)
+            kinds = [c.kind for c in large["candidates"]]
+            if kinds != ["A1", "B1", "B0", "A0", "col"] or large["best_index"] != 4:
+                continue
+            if not self.balance(cx, cy, qx, qy, 32, parts, slot, margin):
+                continue
+            large = self.find(self.probe(cx, cy), qx, qy, 32)
+            if large["cost"] >> 11 & 1 and not large["final"] and large["best_index"] == 4:
+                self.splits.append((cx, cy, large["cost"]))
+                return True
+        return False
+
+    def replay(self, cx, cy):
+        """The context of CTU (cx, cy), made again from the start of the picture."""
+        self.final = {}
+        for y in range(cy + 1):
+            for x in range(self.picture.ctus_x if y < cy else cx):
+                self.advance(x, y)
+
+    def quadrant_neighbors(self, cx, cy):
+        """A1, A0, B1 and B0 of quadrant 0 of CTU (cx, cy): distinct no-skip macroblocks in the CTUs to
+        the left and above, set before either is painted."""
+        for mbx, mby in ((cx * 4 - 1, cy * 4 + 1), (cx * 4 - 1, cy * 4 + 2), (cx * 4 + 1, cy * 4 - 1),
+                         (cx * 4 + 2, cy * 4 - 1)):
+            self.picture.set_mb(mbx, mby, random_motion(self.rng, self.cfg, 40, bi=True), self.rng.randint(20, 60))
 
     def noise_ctu(self, cx, cy):
         """A CTU painted with its 64x64 CU's last distinct candidate under heavy noise, so that the
@@ -1263,6 +1319,94 @@ def case_subpart():
     return case
 
 
+def case_corner():
+    rng = random.Random(909)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(192, 128, ctrl, lam=0x0100, skip_bias=0x10, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-1, -2])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    Scene(picture, rng, noskip_rate=0.25).build()
+
+    # bottom-right 8x8 of CTUs (0, 0), (1, 0) and (0, 1) with a motion of its own, no-skip
+    corners = {}
+    for cx, cy in ((0, 0), (1, 0), (0, 1)):
+        corner = random_motion(rng, cfg, 40, bi=True, fraction=True)
+        region = random_motion(rng, cfg, 40)
+        for mbx, mby in ((2, 2), (3, 2), (2, 3), (3, 3)):
+            picture.set_mb(cx * 4 + mbx, cy * 4 + mby, region, rng.randint(20, 60))
+        picture.set_mb_blocks(cx * 4 + 3, cy * 4 + 3,
+                              [corner if b in (10, 11, 14, 15) else region for b in range(16)],
+                              rng.randint(20, 60))
+        corners[(cx, cy)] = corner
+
+    # CTUs (1, 1) and (2, 1) are painted whole with the corner motion of the CTU above and to the
+    # left. Only their 64x64 CU has it, as B2 from the corner register, since the CTU before them
+    # in the row has written its own bottom-right word over that column of the above row.
+    for cx in (1, 2):
+        for mb in range(16):
+            picture.set_mb(cx * 4 + mb % 4, 4 + mb // 4, random_motion(rng, cfg, 40), rng.randint(3000, 4000))
+        picture.paint(cx * 64, 64, 64, corners[(cx - 1, 0)])
+
+    case = Case("corner", regs)
+    case.add(picture)
+    engine = case.simulate()
+    for (cx, cy), corner in corners.items():
+        require(engine.final[(cx * 16 + 15, cy * 16 + 15)] == model.pack_motion(corner), "CTU corner motion lost")
+    wins = []
+    for cx in (1, 2):
+        word = model.pack_motion(corners[(cx - 1, 0)])
+        whole = find_cu(engine, 3 + cx, 0, 0, 64)
+        best = whole["candidates"][whole["best_index"]]
+        require(best.kind == "B2" and best.word() == word and whole["skip"] and whole["final"],
+                "64x64 CU of CTU (%d, 1) not kept on B2 from the corner register" % cx)
+        require(engine.final[(cx * 16 - 1, 31)] != word, "above-row word equal to the corner word")
+        # the corner motion enters the CTU as B2, whichever CU meets it first
+        holders = [cu for cu in engine.trace[3 + cx]["cus"] if word in (c.word() for c in cu["candidates"])]
+        first = [c.kind for c in holders[0]["candidates"] if c.word() == word]
+        require(first == ["B2"], "the corner motion enters CTU (%d, 1) other than as B2" % cx)
+        b2_lists = sum(any(c.kind == "B2" and c.word() == word for c in cu["candidates"]) for cu in holders)
+        wins.append("%d (%d lists with it as B2)" % (whole["best_index"], b2_lists))
+    case.notes = ("64x64 CUs of CTUs (1, 1) and (2, 1) kept on B2 at merge index %s, each over an above-row "
+                  "word that differs" % " and ".join(wins))
+    return case
+
+
+def case_split32():
+    rng = random.Random(1012)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(256, 128, ctrl, lam=0x0200, skip_bias=0x20, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-1, -2])
+    picture = Picture(regs, rng)
+    Scene(picture, rng, noskip_rate=0.25).build()
+    # the 32x32 CU of quadrant 0 is decided after its 16x16 CUs, where the scheduler leaves it last
+    painter = ListPainter(picture, rng)
+    for cx in (1, 2, 3):
+        painter.quadrant_neighbors(cx, 1)
+    for cx in range(4):
+        painter.advance(cx, 0)
+    for cx in range(4):
+        if cx > 0:
+            painter.split_on_last(cx, 1)
+        painter.advance(cx, 1)
+
+    case = Case("split32", regs)
+    case.add(picture)
+    engine = case.simulate()
+    costs = []
+    for cx, cy, _ in painter.splits:
+        ctu_index = cy * 4 + cx
+        large = find_cu(engine, ctu_index, 0, 0, 32)
+        small = [find_cu(engine, ctu_index, 16 * (s & 1), 16 * (s >> 1), 16) for s in range(4)]
+        require(large["skip"] and not large["final"] and large["best_index"] == 4
+                and large["cost"] >> 11 & 1 and sum(cu["cost"] for cu in small) == large["cost"] - 1,
+                "quadrant 0 of CTU (%d, %d) not split by one below a cost with bit 11" % (cx, cy))
+        costs.append(large["cost"])
+    require(len(costs) == 3, "a quadrant could not be split by one on its last candidate")
+    case.notes = "%d quadrants split by one below 32x32 costs %s, each won by its last candidate" % (
+        len(costs), " ".join(map(str, costs)))
+    return case
+
 CASES = {
     "workload": case_workload,
     "partition": case_partition,
@@ -1275,6 +1419,8 @@ CASES = {
     # td equal to tb at -76 must skip the scaling, which would give 255/256 of the vector
     "narrow3": lambda: narrow_case("narrow3", 176, 80, 803, poc0=(-76, 2)),
     "subpart": case_subpart,
+    "corner": case_corner,
+    "split32": case_split32,
 }
 
 
