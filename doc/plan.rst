@@ -646,8 +646,9 @@ most 600 flops, each on one clock: 39 on core_clk and 1 on hclk. The hclk side
 holds its registers (286 bits), the holding register (254 bits, since LAMBDA
 and SKIP_BIAS travel in the first transfer into a core register), the AHB
 phase, the status register and the synchronizers, 580 chain flops in the
-synthesis of ``mce_ahb`` alone. The core's flops set the core chain length,
-which the run records give.
+synthesis of ``mce_ahb`` alone. The core's flops set the core chain length.
+In run p19 (commit 8e171a2) the 23,051 core_clk chain flops make 38 chains of 592
+and one of 555, and the hclk chain holds 581.
 
 Timing budget
 =============
@@ -695,8 +696,8 @@ Cells, area and power
 =====================
 
 The first table is the plan. The second gives the synthesis of the full
-design at 16 columns (commit db05226, slow corner, register polarity kept for
-the equivalence checks), which corrects the planned size.
+design at 16 columns (commit 8e171a2, run p19, slow corner, register polarity
+kept for the equivalence checks), which corrects the planned size.
 
 About 21,000 of the 78,000 planned cells are flops, which become scan flops
 after the floorplan.
@@ -716,16 +717,16 @@ and the cost lanes are synthesized alone first.
 ================================ =========== ===========
 unit                             planned     synthesized
 ================================ =========== ===========
-interpolation columns (16)       53,000      53,376
-interpolation control            (in sched.) 7,955
-list builder                     8,000       16,381
-cost lanes and source buffer     4,500       3,350
-motion ingest                    3,000       1,921
-scheduler                        3,500       895
-decision writer                  2,500       5,586
-register slave and crossings     1,500       2,323
+interpolation columns (16)       53,000      52,944
+interpolation control            (in sched.) 7,897
+list builder                     8,000       16,370
+cost lanes and source buffer     4,500       3,511
+motion ingest                    3,000       1,915
+scheduler                        3,500       881
+decision writer                  2,500       5,641
+register slave and crossings     1,500       2,320
 pass-through, wrappers, top      2,000       2,115
-total                            78,000      93,902
+total                            78,000      93,594
 ================================ =========== ===========
 
 The planned size is therefore about 94,000 cells, 20% over the first
@@ -738,8 +739,12 @@ per-size best costs and the registered compares that keep the 7-cycle
 turnaround at 694 ps. The kit's flop has only an inverted output, and every
 register keeps its polarity for the register-by-register checks, so most
 registers also cost an inverter. No function was added or cut to reach a size.
-The placed design has 105,212 cells after buffering and repair, within the
-size that sign-off takes on the machine (about 110,000).
+The placed design has 105,073 cells after buffering and repair (run p19),
+within the size that sign-off takes on the machine (about 110,000).
+
+The columns hold 13,712 of the 23,646 flops. Each horizontal filter registers
+its sum as two carry-save terms, not four, which keeps the core_clk flops
+within the 39 scan chains of at most 600 (see Clocks and resets).
 
 ================= ===== ================ ===========
 macro             count size (um)        area (um2)
