@@ -567,3 +567,154 @@ stand-in that ignores the limit). STATUS was read during traffic only for
 BUSY in the workload run and for CORE_RESET in the reset run. The bench drives
 ``scan_mode`` high only for one core reset in the reset run and never drives
 ``scan_en``.
+
+Layout checks
+=============
+
+Two checks judge a layout from its DEF, its netlist and the scan chain list
+of the placement stage. ``scripts/layout/run_layout_checks.sh DEF NETLIST
+SCAN_CHAINS OUT_DIR [SPEF_DIR]`` runs them side by side on four threads in
+about two minutes and prints one PASS or FAIL line for each. It exits with 1
+when either fails or cannot run. With ``--bad`` it runs each check on its bad
+input instead, and exits with 0 only when both reach their verdict and fail.
+
+Scan shift
+----------
+
+``scripts/scan/scan_shift.py`` traces every chain in the netlist from
+``scan_out`` back through the SI pins to ``scan_in``, and writes a harness
+that instantiates the netlist with the kit's cell models and our SRAM models
+(``tb/macros``). The cell models are copied at run time without their timing
+blocks, and their flops get 100 ps from clock to output. The clock tree has no
+delay in this simulation, so without it a flop at the end of a deeper branch
+would take its neighbor's new value in the same time step.
+``tools/scanshift.sh`` compiles and runs the harness from X and hands the log
+back to the script for the verdict.
+
+The harness holds ``scan_mode`` and ``scan_en`` at 1 and both resets high,
+ties every other input to 0, and runs ``core_clk`` and ``hclk`` at 100 MHz,
+``hclk`` a quarter period later. Each ``scan_in`` gets a 32-bit 0-1
+alternation followed by a 64-bit random word of its own. Each ``scan_out``
+must show those 96 bits exactly the chain's listed length later, with the
+polarity of the trace. Every scan flop inverts, because the kit's scan flop
+has only QN, and so does every inverter on the way. A chain of 609 flops with
+only buffers between them therefore comes back inverted. The alternation alone
+cannot tell a chain one flop short from an inverted one, which is why the
+random word follows it.
+
+A chain fails when
+
+* any of its 96 bits is wrong or unknown at the listed length,
+* it holds more than 600 flops,
+* the trace differs from the list in length, meets a cell other than a
+  buffer, an inverter or a scan flop, or ends on another port,
+* one of its flops is clocked from another port than the chain's clock.
+
+The run fails on any failing chain, on a list other than 39 chains on
+``core_clk`` and one on ``hclk``, on a missing file, on a compile error and on
+a simulation that stops before its last line. For each chain it prints the
+listed and traced length, the clock, the polarity, the number of flops behind
+a clock gate whose test enable is not ``scan_mode`` (column ``gated``) and the
+result. Where the pattern is wrong, it names the delay at which the pattern or
+its complement shows on the output, if it shows at all.
+
+The bad input is a copy of the netlist, made by ``--bad``, in which the flop
+in the middle of chain 7 is skipped: the next flop's SI is wired to the one
+before it. ``--open-gates`` is a diagnostic. It moves every clock gate's test
+enable to ``scan_mode`` in a copy of the netlist, prints the same table and
+ends without a verdict (exit code 2).
+
+Layout figures
+--------------
+
+``scripts/layout/figures.tcl`` runs in OpenROAD on the DEF. One session counts
+the cells and their area. Three more, one for each corner (SS, TT and FF),
+read that corner's Liberty for all three flavors with the SRAM views that the
+flow settings name, the SPEF from SPEF_DIR (``mce_top_<corner>.spef``, else
+``mce_top.spef``) or else the placement estimate with clock wires on M5 as in
+the flow, and ``constraints/mce_func.sdc`` with propagated clocks. Port delays
+stay on the ideal clock edge, since no figure here depends on them. The script
+writes one figures file. It exits with 1 when the SLVT share is above 32%
+(specification, section Timing budget), when an input is missing, and when a
+corner session leaves no figures for both clocks.
+
+===================== ======================================================
+line                  contents
+===================== ======================================================
+cells                 standard cells, with tap, fill and decap cells left out
+slvt_cells            SLVT cells among them and their share
+cell_area_um2         area of the standard cells and the tap cells
+utilization_free_pct  that area over the core less the SRAMs
+utilization_core_pct  that area over the whole core
+registers             insertion delay at the flops' clock pins by clock and
+                      corner: count, minimum, mean, maximum and spread
+srams, sram           the SRAM clock pins, together and one by one, against
+                      the flops' mean
+port_registers        flops on port paths, and the one farthest from the mean
+===================== ======================================================
+
+The insertion delay at a pin is the midpoint of its early and late rising
+arrival, which carry the derates of the SDC. Clock gates are not counted as
+registers. The bad input is a copy of the DEF, made by
+``scripts/layout/slvt_swap.py``, with every second RVT or LVT cell on its
+SLVT twin.
+
+Results
+-------
+
+So far the checks have run only on the layout after the clock tree of the
+build with stage stamp e6a8b384, whose chains hold 620 flops, and not on a
+final layout. These are the runs of ``run_layout_checks.sh`` and
+``tools/scanshift.sh --open-gates`` at commit b56df34, with parasitics from
+the placement estimate.
+
+======================== ==================== ===============================
+run                      input                result
+======================== ==================== ===============================
+scan shift               clock-tree layout    FAIL, every chain: all 96 bits
+                                              unknown, 39 chains over 600
+scan shift, bad          chain 7 rewired      FAIL as wanted, traced 619
+                                              flops against 620 listed
+scan shift, gates open   diagnostic copies    the 39 core chains fail only on
+                                              their length, the hclk chain
+                                              passes, and rewired chain 7
+                                              shows its pattern 619 cycles
+                                              later
+figures                  clock-tree layout    PASS, 14,428 of 114,311 cells
+                                              SLVT (12.6%)
+figures, bad             SLVT swap            FAIL as wanted, 64,369 SLVT
+                                              (56.3%)
+======================== ==================== ===============================
+
+Every chain comes back unknown because of the clock gates. Of the 1,695 gates
+in the netlist, the 1,694 that synthesis inferred have their test enable tied
+low, where the specification wants every gate open through its test enable in
+shift mode (section Clocks and resets). 13,152 of the 24,765 chain flops sit
+behind them. Their enables come from register state, which is unknown while
+the chains shift, so these flops never see a known clock edge. With the test
+enables moved to ``scan_mode`` in the diagnostic copy, every chain returns its
+pattern at its listed length with the polarity of the trace, so the stitching
+holds and the length is the only other fault.
+
+======================================== ================= ================= =================
+figure                                   SS                TT                FF
+======================================== ================= ================= =================
+core_clk flops, insertion min/mean/max   289.9/337.9/422.0 222.5/259.2/316.2 185.8/216.5/258.3
+core_clk flops, spread                   132.1             93.6              72.5
+SRAMs against the flops' mean            +1.7 to +47.3     +3.2 to +46.6     +1.3 to +46.0
+core_clk port flop farthest from mean    -38.7             -29.7             -25.3
+hclk flops, insertion min/mean/max       156.2/157.7/161.7 111.0/113.1/117.3 86.3/88.9/93.4
+hclk flops, spread                       5.5               6.3               7.1
+hclk port flop farthest from mean        +4.0              +4.2              +4.5
+======================================== ================= ================= =================
+
+All figures are in ps. The farthest core_clk port flop is
+``u_list.final_kept`` at every corner, and the latest SRAM is
+``u_source.u_luma1``. The cells take 18,428.4 um2 with the tap cells and the
+SRAMs 9,149.2 um2 of a core of 41,709.9 um2, a utilization of 56.6% of the
+core less the SRAMs and 44.2% of the whole core.
+
+The scan simulation has no delays, so hold on the shift paths at 100 MHz is
+left to timing analysis, and no capture cycle is simulated. The SPEF input
+has run only with a SPEF that the same placement estimate wrote, which gave
+the same figures.
