@@ -56,16 +56,18 @@ watchdog expires.
      - records equal
    * - narrow
      - ``narrow1``, ``narrow2`` and ``narrow3``: pictures one, two and three
-       CTUs wide, B2 at CTU corners with differing motion
+       CTUs wide, B2 at CTU corners with differing motion, then ``corner``:
+       B2 from the corner register for the next CTU in the row
      - L6, R2-4, section Neighbor motion
-     - records equal in all three
+     - records equal in all four
    * - partition
      - ``partition`` case: quadrant 0 split with quadrant 1 kept, a 32x32 CU
        kept on an exact cost tie, a CTU with no skip CU and differing vectors,
        quadrants and 64x64 CUs set to a tie or one below it by the residual of
-       a no-skip 16x16 CU
+       a no-skip 16x16 CU, then ``split32``: quadrants split by one below a
+       32x32 cost with bit 11 set
      - O1, R2-2, section Final partition
-     - records equal
+     - records equal in both
    * - temporal
      - ``temporal`` case with the motion stream paced at one word every 50
        cycles, then ``overflow`` and ``pictures2``
@@ -195,12 +197,48 @@ cost.
        ET_ENABLE 1
      - 63 records, 11 CUs won by an 8x8 word that differs from the 4x4
        block's own motion
+   * - corner
+     - 192x128, B
+     - CTUs (1, 1) and (2, 1) painted whole with the bottom-right motion of
+       the CTU above and to the left, which enters each CTU first as B2 from
+       the corner register; the CTU before each in the row has written its
+       own, different bottom-right word over that column of the above row
+     - 126 records, both 64x64 CUs kept on B2 (merge index 3 and 2), 4 lists
+       with the corner motion as B2
+   * - split32
+     - 256x128, B, LAMBDA 0x200
+     - quadrant 0 of CTUs (1, 1), (2, 1) and (3, 1): a 32x32 list of A1, B1,
+       B0, A0 and the temporal candidate, which all four 16x16 CUs share
+       through equal collocated blocks and which wins as the last candidate;
+       one no-skip 16x16 residual puts the 16x16 costs one below the 32x32
+       cost, which has bit 11 set
+     - 168 records, 32x32 costs 2,392, 2,392 and 2,451, each quadrant split
 
 The ``workload`` case cannot give five distinct fractional candidates to every
 CU. A single CTU row has no neighbors above, so a CU on the top edge has at
 most A1, A0 and the temporal candidate, and the standard fills the rest of its
 list with zero candidates. In a B slice these are still bi-predicted, but they
 have integer vectors and repeat after the second one.
+
+``corner`` makes the corner register decide a record in the case it exists
+for. The 64x64 CU of CTU (1, 1) has no A0, so its list holds B2, the word at
+column 15 of the row above, which CTU (0, 1) overwrote with its own
+bottom-right word before CTU (1, 1) started. Read from the macro instead of
+the register, B2 would equal A1 and be pruned. CTU (2, 1) repeats this one CTU
+further on, where the word written over is the skip motion of a kept 64x64 CU.
+The ``narrow`` cases meet the corner register only below a partial CTU row.
+
+``split32`` is written for the compare of a quadrant's 16x16 costs with the
+32x32 cost when the 32x32 result comes last and is the new best. The quadrant
+is then kept or split in the cycle of that result, with the result's cost
+compared directly. Whether the 32x32 CU is decided after its 16x16 CUs is up to
+the scheduler, which the model does not know. The first 16x16 CU of each
+quadrant finds the painted motion as its A1, so the chain runs ahead of the
+32x32 CU, and in quadrant 0 the 32x32 CU is then decided last. The generator's
+seed (1012) was the one of four tried (1010 to 1013) in which all three
+quadrants closed on the 32x32 result in the RTL. The others gave two each. A
+change in the scheduler can move this, and the mutant result in section
+Results is the check that it still holds.
 
 Case files
 ==========
@@ -419,9 +457,10 @@ stalls    first two CTUs of       ET_ENABLE 0 then 1 at full rate, where ET on
                                   back-pressure on all five streams from one
                                   seed, where only the records are checked
 edges     ``edges``               ET_ENABLE 1, full rate
-narrow    ``narrow1`` to ``3``    ET_ENABLE 1, full rate, one after the other
-partition ``partition``           ET_ENABLE 1, full rate, so early termination
-                                  meets the 64x64 costs at bit 17
+narrow    ``narrow1`` to ``3``,   ET_ENABLE 1, full rate, one after the other
+          ``corner``
+partition ``partition``,          ET_ENABLE 1, full rate, so early termination
+          ``split32``             meets the 64x64 costs at bit 17
 temporal  ``temporal``,           motion paced at one word every 50 cycles for
           ``overflow``,           ``temporal`` with its own registers, then
           ``pictures2``           ET_ENABLE 1 at full rate for the others
@@ -536,8 +575,13 @@ where the engine runs on unknown state with neither reset asserted. They held
 from the first reset on.
 
 Against the RTL's mutants, the sign-off command's mutant check on commit
-``7ff4279`` caught 26 of 30 in the draw over all modules (86.7%, bar 85%) and
-19 of 20 in control logic (bar 70%). The reset-release checks catch the two
+``8166c44``, which added the ``corner`` and ``split32`` cases, caught 26 of 30
+in the draw over all modules (86.7%, bar 85%) and 20 of 20 in control logic
+(bar 70%). On ``7ff4279`` it had caught 19 of 20 in control logic. The mutant
+that survived there, bit 11 of the result cost stuck at 0 in
+``u_decide.above_sum32``, is caught by the partition run, since ``split32``
+closes three quadrants on a committing 32x32 result with the 16x16 costs one
+below a cost that has bit 11 set. The reset-release checks catch the two
 mutants of the reset synchronizer that survived before. The survivors:
 
 ============================================ ===============================================
@@ -549,16 +593,38 @@ decided block compare stuck at 1             list waits for its predecessors in 
                                              meets an in-quadrant slot read (no proof)
 ``u_list.list_valid`` condition inverted     no output can change, by the same reasoning
                                              (no proof)
-``u_list.issue_corner`` inverted as the      a missing test: no case needs the next CTU's
-condition that takes the corner word         B2 (fewer than four of A1, B1, B0 and A0) while
-                                             the CTU before it wrote a different word over
-                                             column 15 of the row above
+``u_list.issue_corner`` inverted as the      no output can change, by reasoning (no proof).
+condition that takes the corner word, in     The mutant leaves a slot unresolved only where
+the logic of ``slot_resolved``               a decision about the block arrives in the very
+                                             cycle in which its read is issued
+                                             (``issue_kept``, ``issue_skip``), see below
 ``u_list.u_temporal.result_flag0`` bit 1     no output can change, by reasoning: it is the
                                              flag clear of the TMVP-off branch, which also
                                              clears the candidate (no proof)
-``u_decide.above_sum32``, bit 11 of the      a missing test: no case puts a 32x32 cost and
-result cost stuck at 0 (control draw)        its 16x16 sum on either side of a bit-11 step
 ============================================ ===============================================
+
+The ``issue_corner`` mutant was first taken for a missing test of the corner
+word, and ``corner`` was written for that. The mutant, however, changes only the
+logic of ``slot_resolved``, and there the inverted condition can never let a
+slot be resolved at its issue, since the corner neighbor is never inside the
+CTU. The slot word still gets the corner word. A list's gather starts only once
+the list before it is built, and issues all its reads within seven cycles. The
+only decisions still open at that point concern the CU of that previous list,
+or the quadrant that its decision closes, and either needs at least one full
+candidate evaluation of that CU (reference latency and 16 rows) first. Every
+list holds an evaluated candidate, because zero candidates are never flagged.
+The runs agree: the ``issue_kept`` and ``issue_skip`` arms (``mce_list.sv``
+lines 724 and 727) are the two branches of ``mce_list`` that coverage lists as
+never taken, and a probe bound into ``mce_list`` in a scratch build counted no
+read issued in the cycle of a decision about its block, in any of the nine
+runs.
+
+We also ran hand-made copies of the RTL in that scratch build, on commit
+``8166c44``. With ``slot_resolved`` never set at issue, all nine runs passed.
+With the corner condition inverted in the slot word instead, the narrow run
+failed, at record 46 of ``narrow2``, and ``corner`` alone failed at record 84.
+With bit 11 of the result cost cleared in ``above_sum32``, the partition run
+failed at record 105 of ``split32``, and every other run passed.
 
 Several checks never came close to their limit. The engine kept at most 40
 requests outstanding on a channel, even with responses held for 200 cycles,
@@ -567,6 +633,143 @@ stand-in that ignores the limit). STATUS was read during traffic only for
 BUSY in the workload run and for CORE_RESET in the reset run. The bench drives
 ``scan_mode`` high only for one core reset in the reset run and never drives
 ``scan_en``.
+
+RTL checks
+==========
+
+Three properties of the RTL are checked outside sign-off's bench, because they
+need either four-state simulation or a look inside the engine: that every
+control output is known after reset, the throughput figure against its target,
+and the list turnaround against its bound. ``scripts/checks/run_rtl_checks.sh
+BUILD_DIR`` runs all three and prints one ``PASS`` or ``FAIL`` line for each.
+It exits 1 when any of them fails.
+
+Four-state reset
+----------------
+
+``tb/mce_fourstate_tb.sv`` runs the RTL in four states from its natural start,
+with every flop and memory word X and no random initialization. Both resets are
+low from time 0 and are released at their minimum lengths from the
+specification (section Resets), 50 ps after the first edge of their own clock
+that ends the minimum. That is ``ahb_hresetn`` after 3 ``hclk`` periods and
+``core_rst_n`` after 16 ``core_clk`` periods and 5 ``hclk`` periods, with the
+neighbor models told one edge ahead, as in the main bench. ``recon_in_valid``
+is low in reset and for the first two cycles after release (design review,
+finding L1), and then carries a random beat in about half of the cycles.
+
+The traffic after release is light but legal. The registers of the
+``workload`` case are written with CTRL last, the motion and source words of
+its first CTU come at full rate, both reference caches answer, and STATUS and
+LAMBDA are read every 20 ``hclk`` cycles. The stream, cache and AHB models are
+those of the main bench. Each output is sampled at the falling edge of its own
+clock:
+
+======================================================= ==========================
+outputs                                                 checked from
+======================================================= ==========================
+``mot_ready``, ``src_ready``, ``ref0_rsp_ready``,       time 0, since they fall
+``ref1_rsp_ready``                                      with the reset pin
+``ref0_req_valid``, ``ref1_req_valid``, ``dec_valid``,  the second ``core_clk``
+``recon_out_valid``, ``scan_out``                       edge
+request fields, ``dec_data`` and ``recon_out_data``     the second ``core_clk``
+while their valid is 1                                  edge
+``ahb_hreadyout``, ``ahb_hresp``                        the second ``hclk`` edge
+``ahb_hrdata``                                          the end of each read
+======================================================= ==========================
+
+Any X or Z fails the run, and so does a run in which no motion or source word
+and no reference request was taken, or in which a neighbor model failed.
+``tools/fourstate.sh BUILD_DIR`` runs it for 1,500 ``core_clk`` cycles after
+release and exits 0 on ``FOURSTATE PASS``, 1 on ``FOURSTATE FAIL`` and 2 when
+it could not run (a missing file, a compile error, no verdict).
+
+With ``--bad`` the script runs the same bench on a copy of
+``rtl/mce_ingest.sv``, made in the build folder, in which the store-half flags
+``used_q`` lose their reset. ``mot_ready`` then stays X after release, so the
+check must fail. The copy must differ from the source in exactly that line,
+or the script stops with exit 2.
+
+The bench is not part of sign-off's bench and is not run there.
+
+Cycles per CTU and list turnaround
+----------------------------------
+
+``scripts/checks/cycles_per_ctu.py LOG`` reads ``FIGURE cycles_per_ctu N``
+from the workload run and fails when N is above 9,000 (specification, section
+Throughput). It also fails when the line is missing, unparsable or printed
+more than once, and when the log has no ``BENCH PASS`` or has ``BENCH FAIL``.
+
+Sign-off's bench may not look inside the engine, so the turnaround is measured
+by a probe, ``tb/mce_turnaround_probe.sv``, which a ``bind`` statement places
+into ``mce_decide``. It is built only into the bench of these checks and never
+into the one that sign-off builds from ``design.json``. The probe counts the
+cycles from the result that decides a CU (``decide_now``) to the cycle in which
+the released 16x16 list is in registers (``list_new[0]``), for every decision
+that releases one: a 16x16 decision with a later 16x16 CU in its quadrant, and
+a quadrant close with a 16x16 CU after it. This is the turnaround of the
+specification (section Turnaround), which the RTL assertion
+``turnaround_within_7`` bounds at 7. At the end of a run the probe prints the
+count and a histogram, and ``FIGURE list_turnaround_max N`` once at least one
+turnaround was measured. ``scripts/checks/turnaround.py LOG...`` fails when the
+largest figure over the logs is above 7, or when a log lacks the figure, under
+the same rules as above.
+
+``run_rtl_checks.sh`` builds the bench of ``design.json`` with the probe and a
+model of the clock-gate cell, runs each of its plusargs entries at the first
+clock's period (four at a time, ``RTL_CHECK_THREADS``), and then judges
+``cycles_per_ctu`` from the workload run and the turnaround over all runs.
+
+Bad inputs
+----------
+
+``run_rtl_checks.sh --bad BUILD_DIR`` runs each check on its bad inputs and
+exits 0 only when every one of them failed. A bad input counts as caught only
+when its check exits 1 and prints the expected reason, so a crash or a missing
+tool is never taken for a catch.
+
+===================== ===================================== ===================================
+check                 bad input                             expected reason
+===================== ===================================== ===================================
+four-state reset      copy of ingest without the reset      ``FOURSTATE FAIL``
+                      of ``used_q``
+cycles_per_ctu        ``tests/cases/bad_cycles_9001.log``   above 9000
+cycles_per_ctu        ``bad_no_figure.log``                 no ``FIGURE cycles_per_ctu`` line
+cycles_per_ctu        ``bad_figure_unparsable.log``         unparsable figure line
+list_turnaround_max   ``bad_turnaround_8.log``              above 7
+list_turnaround_max   ``bad_no_figure.log``                 no ``FIGURE list_turnaround_max``
+                                                            line
+list_turnaround_max   ``bad_figure_unparsable.log``         unparsable figure line
+===================== ===================================== ===================================
+
+Results of the RTL checks
+-------------------------
+
+``run_rtl_checks.sh`` and its ``--bad`` form were run on commit ``bef1f32``
+with four threads. The plain form took 90 s, 80 s of it for the build.
+
+=================== ====== ==========================================================
+check               result figures
+=================== ====== ==========================================================
+four-state reset    pass   1,581 samples of the ``core_clk`` outputs, 44 AHB reads,
+                           164 motion and 256 source words taken, 805 and 804
+                           requests; the same with ``+seed=2`` to ``4`` (other
+                           ``hclk`` phases), run by hand
+cycles_per_ctu      pass   ``FIGURE cycles_per_ctu 8102`` (32,410 cycles for the four
+                           CTUs)
+list_turnaround_max pass   7 in all 1,291 turnarounds of the nine runs, so the bound
+                           is met with no cycle to spare
+=================== ====== ==========================================================
+
+All seven bad inputs failed for their own reason. The ingest copy without the
+reset of ``used_q`` gave 1,562 unknown samples, the first of them
+``mot_ready`` at 13.880 ns, 2.4 ns after ``core_rst_n`` rose.
+
+The turnaround being exactly 7 everywhere means that the list builder's path
+from a decision to the next list is of fixed length, and that a single extra
+register stage on it would fail both this check and the RTL assertion. The
+four-state check covers one reset from time 0, with the traffic of one CTU. A
+core reset in mid-traffic, test mode, and the AHB reset alone are not run in
+four states by it.
 
 Layout checks
 =============
