@@ -566,6 +566,11 @@ ahb       pass   8.46    23 CTUs played around the resets
 reset     pass   1.51
 ========= ====== ======= ==================================================
 
+With ``corner`` and ``split32`` added, every run passed again in the
+sign-off command's bench check on commit ``8166c44``, in 20.6 s for the nine
+runs (narrow 2.1 s, partition 3.3 s), with ``cycles_per_ctu`` 8,102. Coverage
+over the runs was 99.35% of the lines and 98.87% of the branches.
+
 The ahb and reset runs also passed from random flop values
 (``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. On
 commit ``f49ff7d``, in the four-state simulator, the reset and ahb runs printed
