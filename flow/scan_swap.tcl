@@ -70,3 +70,39 @@ foreach inst $flops {
   incr swapped
 }
 puts "scan_swap.tcl: $swapped scan flops, [dict size $excluded] synchronizer stages and $plain other registers left plain"
+
+# Clock gates from synthesis come with their test enable tied low. scan_en opens them during shift, as it
+# does the flops' scan inputs, and capture keeps them working.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "scan_swap.tcl: [$inst getName] has no net on its test enable"
+  }
+  set tied 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  $pin disconnect
+  $pin connect $scan_enable
+  incr opened
+}
+
+# Tie cells left without a load
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  incr ties
+}
+puts "scan_swap.tcl: $opened clock gates opened by scan_en in shift, $ties tie cells left without a load removed"
