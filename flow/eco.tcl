@@ -6,7 +6,14 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The timer takes extracted wires only from a SPEF
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(MCE_OUT)/$name.spef
+  read_spef $::env(MCE_OUT)/$name.spef
+}
+extract before
 
 set block [ord::get_db_block]
 set report [open $::env(MCE_OUT)/eco.txt w]
@@ -102,7 +109,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract after
 set after [misses]
 puts $report [format "after setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
   {*}[list [lindex $after 0] [lindex $after 1] [lindex $after 2] [lindex $after 3]] [electrical_misses]]

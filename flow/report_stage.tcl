@@ -7,7 +7,11 @@ load_design $stage.odb $stage.sdc
 switch $::env(MCE_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  extraction { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  extraction {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(MCE_OUT)/mce_top.spef
+    read_spef $::env(MCE_OUT)/mce_top.spef
+  }
 }
 
 set out $::env(MCE_OUT)
