@@ -17,3 +17,4 @@ p15,1427447+flow-edits,route,-420.5,-9596.4,-38.1,0,1,18418.2
 p16,f61dd64,grt,-131.9,-2357.4,-20.1,6,not routed,18682.3
 p17,db05226,place,-66.9,-5693.1,-7.5,not routed,not routed,17527.9
 p18,7ff4279,place,-105.3,-9467.2,-6.5,not routed,not routed,17561.3
+p19,8e171a2,route,+14.0,0.0,+7.3,0,0,18252.9
