@@ -103,7 +103,8 @@ from the DEF with the cells' layouts, the SRAMs as empty cells. The picture of t
 Repair on the routed layout
 ---------------------------
 
-Routed and extracted, hold failed by 38.1 ps at SS and 29.3 ps at FF (TNS -4.8 ns at FF), on scan-in
+The routed figures of this record were timed without the extracted wires, which reach the timer only
+through a SPEF (see run p19), so they are not extraction results. Routed, hold failed by 38.1 ps at SS and 29.3 ps at FF (TNS -4.8 ns at FF), on scan-in
 pins of flops and on SRAM write data. The last repair had run on the global-route estimates, which
 put core_clk at 350 to 445 ps where extraction gives 196 to 239 ps. A timing repair on the
 routed database of p15 (three rounds, 5 ps of hold margin, 4 min 17 s on six threads) gave:
