@@ -35,16 +35,11 @@ set electrical_before [electrical_misses]
 puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
   {*}[list [lindex $before 0] [lindex $before 1] [lindex $before 2] [lindex $before 3]] $electrical_before]
 
-set negative 0
-foreach slack $before {
-  if {$slack < 0} {
-    set negative 1
-  }
-}
-if {!$negative && $electrical_before == 0} {
+set setup_miss [expr {min([lindex $before 0], [lindex $before 2]) < 0}]
+set hold_miss [expr {min([lindex $before 1], [lindex $before 3]) < 0}]
+if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
   puts $report "no miss, layout unchanged"
   close $report
-  write_db $::env(RESULTS_DIR)/5_route.odb
   return
 }
 
@@ -56,11 +51,23 @@ foreach inst [$block getInsts] {
   dict set origins [$inst getName] [$inst getOrigin]
 }
 
-# Repair on the extracted layout
+# Repair on the extracted layout, only of what misses, with the global route's layer settings
+#
+# Buffers that the repair adds have no extracted wires yet and are sized on estimates, which put the
+# long pass-through nets too light: in run p19 a BUFx2 went in front of 54 fF, the pass-through missed
+# setup by 74 ps, and the ECO lost 88 ps. The slew and load limits therefore keep a fifth in hand.
+source $::env(MCE_ROOT)/flow/grt_layers.tcl
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin 5 -repair_tns 100
+if {$electrical_before > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+if {$setup_miss} {
+  repair_timing -setup -repair_tns 100
+}
+if {$hold_miss} {
+  repair_timing -hold -hold_margin 0
+}
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -111,7 +118,22 @@ global_connect
 
 extract after
 set after [misses]
+set electrical_after [electrical_misses]
 puts $report [format "after setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
-  {*}[list [lindex $after 0] [lindex $after 1] [lindex $after 2] [lindex $after 3]] [electrical_misses]]
+  {*}[list [lindex $after 0] [lindex $after 1] [lindex $after 2] [lindex $after 3]] $electrical_after]
+
+# An ECO that leaves a slack below zero and below the routed one, or more slew and load misses, is
+# dropped, and the routed database, which the flow put in place before this stage, stands.
+set worse [expr {$electrical_after > $electrical_before}]
+foreach old $before new $after {
+  if {$new < 0 && $new < $old} {
+    set worse 1
+  }
+}
+if {$worse} {
+  puts $report "dropped: a slack fell below zero, the routed layout stands"
+  close $report
+  return
+}
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb
