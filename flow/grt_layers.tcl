@@ -1,4 +1,4 @@
-# Global routing capacity before the global route: 5% of each layer's tracks kept back
+# Global routing capacity before the global route: 5% of each layer's tracks kept back, none on M6
 #
 # The platform's 25% stays for placement (fastroute.tcl), which spreads cells by it. For the route
 # itself it left 249 overflowing gcell edges that all had free tracks (run p7), 15% left 9. With the
@@ -11,7 +11,13 @@
 # rest on M2 and M4 beside the SRAM pin walls, each one track over and all with free tracks. With 5% on
 # M4 and M6 as well, one vertical edge was left at the pin wall of the list store (run p19, first try),
 # again with free tracks, so every layer now keeps 5%.
+#
+# Over the SRAMs M6 is the only horizontal layer, with 9 tracks to a gcell, and the 5% took one of them:
+# the CI run of commit 08d185f left one edge there at 9 on a capacity of 8 (x = 160.7 um, the west edge
+# of the collocated store). M6 holds no cell pins, only long runs and the vias of M5 and M7, so it keeps
+# nothing back.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment M6 0
 
 # Pass-through on M5 to M7, so that it crosses the macro band on M6, the only horizontal layer there
 # above the SRAMs. Left free, 58% of its wire took M2 to M5 and M7 in the band and crowded the die's
