@@ -40,6 +40,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.68
+
+# Slew and load repairs keep a fifth of each limit in hand. The repairs before detailed routing size
+# buffers on estimates, and in run p19 28 pins on the pass-through's long nets came out up to 37% over
+# the slew limit once routed and extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
