@@ -6,4 +6,4 @@
 # rounds for limits come on top, and the pass-through keeps its layer range for the nets it reroutes.
 source $::env(MCE_ROOT)/tools/passthru_layers.tcl
 repair_routed_timing -rounds 3 -more_rounds -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+  -design_args [list -slew_margin 20 -cap_margin 20] -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
