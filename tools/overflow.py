@@ -26,15 +26,19 @@ if total is None:
     sys.exit(f"overflow.py: the congestion table in {sys.argv[1]} has no total")
 
 # Routes after the repair print only their overflow (GRT-9010), or that they stored no congestion
-# markers (GRT-1279) when they end clean. The last of these after the table counts.
+# markers (GRT-1279) when they end clean. The last of these after the table counts. An edge over the
+# adjusted capacity may still have free tracks; unless the message says that all of them do, every
+# edge counts as one without.
 later = []
 for line in lines[starts[-1] + 1:]:
-    match = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks", line)
+    match = re.search(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks(.*)", line)
     if match:
-        later.append(int(match.group(1)))
+        edges, tracks, rest = int(match.group(1)), int(match.group(2)), match.group(3)
+        later.append((tracks, 0 if "all have free tracks" in rest else edges))
     elif "GRT-1279" in line and "stored no congestion markers" in line:
-        later.append(0)
-if later:
-    print(f"overflow_first_route {total}")
-    total = later[-1]
-print(f"overflow {total}")
+        later.append((0, 0))
+if not later:
+    sys.exit(f"overflow.py: no overflow line after the congestion table in {sys.argv[1]}")
+print(f"overflow_first_route {total}")
+print(f"overflow {later[-1][0]}")
+print(f"edges_without_free_tracks {later[-1][1]}")
