@@ -66,7 +66,7 @@ FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad equivalence equivalence-final lock ci clean
+.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad check-route-gate-bad equivalence equivalence-final lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -125,9 +125,12 @@ $(GRT_STAMP): $(CTS_STAMP)
 	cat $(BUILD)/grt/congestion.txt $(BUILD)/grt/figures.txt
 	touch $@
 
-# Detailed route, only after a global route without overflow
+# Detailed route, only after a global route in which every gcell edge fits its tracks. An edge over the
+# adjusted capacity, the 5% of tracks kept back, passes where it still has free tracks: in run p19 such a
+# route ended with 0 router violations, while the same design with no tracks kept back on M6 left 4,278
+# violations over the SRAMs (CI run of 6dc69d7).
 $(ROUTE_STAMP): $(GRT_STAMP)
-	grep -q "^overflow 0$$" $(BUILD)/grt/congestion.txt || { echo "route: global routing overflows ($(BUILD)/grt/congestion.txt)"; exit 1; }
+	grep -q "^edges_without_free_tracks 0$$" $(BUILD)/grt/congestion.txt || { echo "route: global routing overflows ($(BUILD)/grt/congestion.txt)"; exit 1; }
 	rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route/flow.log 2>&1 || { tail -30 $(BUILD)/route/flow.log; exit 1; }
 	cp $(RESULTS)/5_route.odb $(BUILD)/route/
@@ -195,6 +198,12 @@ check-floorplan-bad: $(PLACE_STAMP)
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_STAMP)
 	$(EQUIVALENCE) $(BUILD)/place/mce_top.v $(SYNTH_DIR) $(BUILD)/equivalence
+
+# The route gate on a global-route log with edges that have no free track: it must refuse
+check-route-gate-bad:
+	python3 tools/overflow.py tests/cases/bad_grt_overflow.log > $(BUILD)/bad_grt_overflow.txt
+	! grep -q "^edges_without_free_tracks 0$$" $(BUILD)/bad_grt_overflow.txt
+	grep "^edges_without_free_tracks" $(BUILD)/bad_grt_overflow.txt
 
 # Equivalence of the final netlist with the RTL
 equivalence-final: $(FINAL_STAMP)
