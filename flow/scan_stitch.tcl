@@ -98,6 +98,12 @@ proc port_net {name} {
 proc drive_port {name source_net} {
   set block [ord::get_db_block]
   set net [port_net $name]
+
+  # The last of the tied outputs keeps the shared net, named after the first one (scan_out[0]), which a
+  # reader of the DEF takes for that port: sign-off saw two drivers on scan_out[0].
+  if {[$net getName] ne $name && [$block findNet "${name}_net"] eq "NULL"} {
+    $net rename "${name}_net"
+  }
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
