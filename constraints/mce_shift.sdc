@@ -23,6 +23,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds core_rst_n high while it shifts. Timed as a core_clk input instead, it reached the
+# hclk side's reset synchronizer under the crossing bound of one core period behind a 3 ns input delay.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -39,14 +43,14 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# Every other port on core_clk, core_rst_n included: the tester holds it steady while it shifts.
+# Every other port on core_clk
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [concat {core_rst_n ref0_req_ready ref0_rsp_valid ref0_rsp_data[*] ref1_req_ready ref1_rsp_valid ref1_rsp_data[*] src_valid src_data[*] mot_valid mot_data[*] dec_ready recon_in_valid recon_in_data[*]} $core_scan_in]]
+set core_inputs [get_ports [concat {ref0_req_ready ref0_rsp_valid ref0_rsp_data[*] ref1_req_ready ref1_rsp_valid ref1_rsp_data[*] src_valid src_data[*] mot_valid mot_data[*] dec_ready recon_in_valid recon_in_data[*]} $core_scan_in]]
 set core_outputs [get_ports [concat {ref0_req_valid ref0_req_x[*] ref0_req_y[*] ref0_req_ref[*] ref0_rsp_ready ref1_req_valid ref1_req_x[*] ref1_req_y[*] ref1_req_ref[*] ref1_rsp_ready src_ready mot_ready dec_valid dec_data[*] recon_out_valid recon_out_data[*]} $core_scan_out]]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

@@ -870,9 +870,18 @@ SLVT twin.
 Results
 -------
 
-So far the checks have run only on the layout after the clock tree of the
-build with stage stamp e6a8b384, whose chains hold 620 flops, and not on a
-final layout. These are the runs of ``run_layout_checks.sh`` and
+On the final layout of CI run p20 (commit 939a5aa), with the clock gates'
+test enables on scan_en and chains of at most 592 flops, both checks passed:
+every one of the 40 chains returned its patterns at its listed length (38 of
+592, one of 555, the hclk chain 581), and 17,067 of 111,537 cells were SLVT
+(15.3%). The clock figures of that run came from the placement estimate
+(no SPEF was given): core_clk flops at 298.8 to 336.6 ps at SS (a spread of
+37.8 ps), the SRAMs -21.9 to -2.9 ps from the flops' mean, and the farthest
+port flop +22.0 ps from it; hclk flops within 7.7 ps. Both bad inputs failed
+as wanted in the same run.
+
+The first runs, described below, were on the layout after the clock tree of
+the build with stage stamp e6a8b384, whose chains held 620 flops. These are the runs of ``run_layout_checks.sh`` and
 ``tools/scanshift.sh --open-gates`` at commit b56df34, with parasitics from
 the placement estimate.
 

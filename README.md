@@ -8,94 +8,116 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Routed layout of mce_top, run p15](doc/images/mce_route.png)
+![Routed layout of mce_top, run p20](doc/images/mce_route.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are complete
-and agree on every directed case. The layout was routed once, on older RTL
-(run p15); on the current RTL the flow reaches global route, timing misses the
-clock, and no layout has been through sign-off. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at commit `8e171a2`. The layout
+routes with no router violation and meets setup and hold in functional mode at
+SS, TT and FF in sign-off's own timing (run p20). The whole sign-off run of
+that layout leaves open items, each in `signoff/pending` with its figure: the
+core reset's asynchronous assertion into synchronous logic (crossings), shift
+mode's reset timing, the scan outputs' parasitics, and a net name of the scan
+stitching that has been fixed since.
 
 ## Targets and measured results
 
-Figures from runs that used the named commit. Placement runs time setup with
-placement parasitics and ideal clocks; routed runs with extracted parasitics.
-`signoff` has not yet judged a layout, so no figure below is signed off.
+Run p20 is the CI run of commit `939a5aa` on a clean clone, six threads, and
+its whole `signoff run`. The flow is deterministic: the same commit on four
+threads gave the same layout, stage for stage. Placement figures use ideal
+clocks and estimated wires; routed figures use the extracted layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | -105.3 ps WNS, -9.47 ns TNS after placement (-66.9 ps, -5.69 ns at db05226, before the rate-term change) | p18, 7ff4279 |
-| same, after the clock tree and repair | slack at least 0 | -22.2 ps at SS, +103.4 ps at FF; -131.9 ps after global route | p16, f61dd64 |
-| same, routed and extracted | slack at least 0 | -420.5 ps WNS (an AHB read path since fixed in the RTL), -9.6 ns TNS | p15, 1427447 |
-| hold at SS and FF, 8 ps uncertainty | slack at least 0 | -38.1 / -29.3 ps routed, +17.3 / +5.4 ps after repair on the routed layout | p15, 1427447 |
-| hclk 500 MHz | slack at least 0 | +563 ps worst at placement | p17, db05226 |
-| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | bench on 7ff4279 |
-| cells | about 78,000 planned | 93,942 after synthesis, 105,486 placed | p18, 7ff4279 |
-| SLVT share | at most 32% of cells | 7.5% after placement | p18, 7ff4279 |
-| outline | rectangle 1.6:1 | 264.384 x 165.240 um (1.600:1) | p18, 7ff4279 |
-| starting utilization | 62% | 61.9% at floorplan, 63.8% placed | p18, 7ff4279 |
-| routing layers | signals M1 to M7, power M8 and M9 | global route with no overflow, 1 router marker | p15, 1427447 |
-| static IR drop | at most 2.5% per rail | not measured | |
-| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 39 core_clk chains of up to 616 flops, hclk chain 581 | p18, 7ff4279 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% of mutants | 9 of 9 runs pass; coverage passes; 26 of 30 mutants (86.7%) and 19 of 20 in control logic | 7ff4279 |
-| equivalence of the placed netlist with the RTL | proved | proved in 63 s | p3, dca1944, and every CI run |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | placed -59.8 ps (ideal clocks); after the tree +11.0 ps SS; routed +6.1 ps SS, +84.0 ps FF (flow); sign-off func mode passes at SS, TT and FF | p20, 939a5aa |
+| hold, 8 ps uncertainty | slack at least 0 | routed +20.6 ps SS, +7.8 ps FF (flow); sign-off func mode passes at every corner | p20, 939a5aa |
+| shift mode, 10 ns | slack at least 0 | sign-off: setup -2.92 ns and removal -14.7 ps at SS, all on core_rst_n; the shift constraints now hold it high (see Open) | p20, 939a5aa |
+| hclk 500 MHz | slack at least 0 | met in sign-off func mode | p20, 939a5aa |
+| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | CI p20, 939a5aa |
+| cells | about 78,000 planned | 93,594 after synthesis, 103,513 placed, 111,537 routed | p20, 939a5aa |
+| SLVT share | at most 32% of cells | 15.3% routed (12.4% placed) | p20, 939a5aa |
+| die outline | rectangle 1.6:1 at 62% | 262.656 x 164.160 um (1.600:1), 43,117.6 um2 | p20, 939a5aa |
+| utilization | 62% at floorplan | 62.0% at floorplan, 65.9% routed | p20, 939a5aa |
+| routing | signals M1 to M7, power M8 and M9 | global route 5 edges over the 5% reserve, none without a free track; 0 router violations; LVS and antenna pass in sign-off | p20, 939a5aa |
+| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk 283.7 to 336.1 ps at SS, SRAMs -21.3 to +8.9 ps from the register mean, pin slew 60.6 ps at SS | p20, 939a5aa |
+| static IR drop | at most 2.5% per rail | see the sign-off excerpt in run record p20 | p20, 939a5aa |
+| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 555, hclk 581; every chain shifts its pattern on the final netlist | p20, 939a5aa |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p20, 939a5aa |
+| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | CI p20, 939a5aa |
+| equivalence with the RTL | proved | placed and final netlists proved in about a minute each; sign-off's equivalence passes | p20, 939a5aa |
 
+The issue-2 target for the trial placement, no worse than -35 ps at SS with
+ideal clocks, was not met: placement reads -59.8 ps (-74.7 ps in run p19),
+on the cost lanes' fold and the columns' vertical sums. The clock tree and its
+repair close it, and the routed layout meets setup.
+
+## RTL freeze and die outline
+
+RTL freeze is declared at commit `8e171a2`. From there on an RTL change needs
+a reason from a report, a review or a failing test. At the 62% starting
+utilization the synthesized netlist of the freeze gives a die of
+262.656 x 164.160 um (43,117.6 um2), a core of 258.336 x 159.840 um
+(41,292.4 um2), and 62.0% utilization at floorplan. That outline is proposed as
+the goal on die_area_um2.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface, integration notes and design review (`doc/`),
-  the reference model with its directed cases, the RTL of every unit, and the
-  self-checking testbench. All nine bench runs pass, each record equal to the
-  model's, and the sustained four-CTU workload measures 8,102 cycles per CTU.
-- Synthesis, floorplan, scan insertion and placement at full size on the
-  designed floorplan, with all twelve SRAMs upright; clock trees within 30 ps
-  of skew, global route without overflow, detailed route with one router
-  marker and a GDS in the flow (run p15, on older RTL). On the latest RTL the
-  global route ends with 6 overflowing edges (run p16).
-- Equivalence of the placed netlist with the RTL, in every CI run.
-- Early sign-off on the placed layout (constraints, exceptions, taps) in both
-  modes.
+- Specification, interface, integration notes and design review (`doc/`), the
+  reference model, the RTL of every unit, and the self-checking testbench, all
+  nine runs passing with coverage and mutant scores above their bars.
+- Scan: 40 chains of at most 592 flops, stitched by location, each on one
+  clock, with every clock gate opened by scan_en in shift; a shift through
+  every chain of the final netlist returns its pattern.
+- Clock trees, global route without a short edge, detailed route without a
+  router violation, the ECO stage (it finds nothing to repair on this layout),
+  fill and the GDS; setup and hold met at every corner in functional mode.
+- Equivalence of the placed and the final netlist with the RTL in every CI run.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at SS misses by 67 to 105 ps after placement, against 35 ps aimed for
-  at this stage; the worst paths run from the columns into the cost lanes'
-  row sums, and through the list builder and the decision writer, and the
-  figure moves by about 40 to 60 ps between placements of the same logic.
-- The core has 23,995 scan flops, so its 39 chains hold up to 616 flops
-  against 600.
-- Two surviving mutants point at missing tests (the next CTU's B2 from the
-  corner register, and a bit-11 step in the 32x32 keep compare); three more
-  are unobservable by reasoning but not proved (section Results of the
-  verification document).
-- The routed layout has not been through `signoff`, so every layout, timing,
-  power, drop, DRC and LVS check is still open, and the RTL is not frozen.
-- Synthesis gives 93,942 cells against the 78,000 planned; the specification
-  (section Cells, area and power) gives the reason.
+- Crossings: the core reset asserts at once, and the synchronized reset feeds
+  the synchronous resets and the ready gating of the core's registers, so
+  sign-off sees core_rst_n reach 2,101 core_clk registers and the column clock
+  gate's enable. The fix (an internal reset that asserts on the clock, with the
+  asynchronous drop kept only at the ready ports) is an RTL change after the
+  freeze and has not been made.
+- Shift mode timed core_rst_n as a data input; the shift constraints now hold
+  it high, which a sign-off run of the timing checks on the p20 layout tests.
+- Parasitics: sign-off finds 76 nets without full parasitics, starting with
+  the scan output nets at the south edge.
+- Structure and crossings on the scan outputs: the last tied output kept a net
+  named scan_out[0]; the flow renames it since, and that layout is not yet
+  through sign-off.
 
 ## Building and testing
 
 The test command is `bash .ci/run`. It runs the sign-off command's lock,
-design, bench and mutant checks, the flow at full size as far as it goes
-(synthesis, floorplan, placement, clock tree, global and detailed route), early
-sign-off on the placed layout, the floorplan and scan check, and equivalence of
-the placed netlist with the RTL. A failing item of the project's own checks
-passes only where `signoff/pending` lists it.
+design, bench, coverage and mutant checks, the own RTL checks, the flow at
+full size through detailed routing, the ECO and the GDS, early sign-off on the
+placed layout, the floorplan and scan check, the router's markers and slack,
+equivalence of the placed and final netlists with the RTL, and the layout
+checks (scan shift through every chain, SLVT share, utilization, clock
+figures). Every own check is also run on a bad input that it must reject. A
+failing item of the project's own checks passes only where `signoff/pending`
+lists it.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis of `mce_top` at the slow corner, cells by unit |
 | `make floorplan`, `make place` | floorplan, power grid, scan insertion and placement |
-| `make cts`, `make grt`, `make route`, `make final` | clock trees, global route, detailed route, the final DEF and GDS |
+| `make cts`, `make grt`, `make route` | clock trees, global route, detailed route with the repair on the routed layout |
+| `make eco`, `make final` | the ECO on the routed database, then fill, the final DEF and the GDS |
 | `make early` | `signoff run --early` on the placed layout |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
-| `make equivalence` | the placed netlist against the RTL |
+| `make equivalence`, `make equivalence-final` | the placed and the final netlist against the RTL |
 | `make picture`, `make picture-route` | the placed and routed layout pictures |
+| `scripts/checks/run_rtl_checks.sh DIR` | four-state reset, cycles per CTU and turnaround |
+| `scripts/layout/run_layout_checks.sh DEF NETLIST CHAINS DIR` | scan shift, SLVT share, utilization and clock figures |
 | `python3 model/gen_cases.py tests/cases` | regenerates the test cases from the reference model |
 
 Each stage keeps its database under `build/` and runs again only when the
-content of its inputs changes.
+content of its inputs changes. The whole sign-off is `signoff run
+signoff/mce.toml` after `make final`.
 
 The project needs these tools on the machine: `signoff` (the sign-off
 command, which judges the design and is configured in `signoff/`), the
@@ -110,14 +132,14 @@ Yosys and Python 3. Everything that is specific to one of those tools lives in
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench and the SRAM behavioural models |
+| `tb/` | self-checking testbench, the four-state reset bench and the SRAM behavioural models |
 | `model/` | reference model and case generator |
-| `tests/cases/` | generated test inputs and expected records |
+| `tests/cases/` | generated test inputs and expected records, and the checks' bad inputs |
 | `tests/unit/` | unit testbenches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
 | `signoff/` | sign-off configuration, locked limits and the open items |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan and scan check, the RTL checks and the layout checks |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `tools/` | tool-specific scripts and notes |
