@@ -80,6 +80,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [snake $fabric_flops]
 
+# Names of new nets and buffers carry no brackets (scan_out_4_net): the power analysis of sign-off read
+# scan_out[4]_scan_buffer back from the parasitics as a bus bit and stopped (run p20).
+proc plain_name {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 # A port's net, on its own: a port that shares a net with others, as the tied-off scan outputs may, gets
 # a net of its own first.
 proc port_net {name} {
@@ -88,7 +94,7 @@ proc port_net {name} {
   set net [$bterm getNet]
   if {[llength [$net getBTerms]] > 1} {
     $bterm disconnect
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "[plain_name $name]_net"]
     $bterm connect $net
   }
   return $net
@@ -101,8 +107,8 @@ proc drive_port {name source_net} {
 
   # The last of the tied outputs keeps the shared net, named after the first one (scan_out[0]), which a
   # reader of the DEF takes for that port: sign-off saw two drivers on scan_out[0].
-  if {[$net getName] ne $name && [$block findNet "${name}_net"] eq "NULL"} {
-    $net rename "${name}_net"
+  if {[$net getName] ne $name && [$block findNet "[plain_name $name]_net"] eq "NULL"} {
+    $net rename "[plain_name $name]_net"
   }
   set driver [$net getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -123,7 +129,7 @@ proc drive_port {name source_net} {
       odb::dbInst_destroy $tie
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_scan_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[plain_name $name]_buffer"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   set last [[$source_net getFirstOutput] getInst]

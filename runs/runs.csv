@@ -18,3 +18,4 @@ p16,f61dd64,grt,-131.9,-2357.4,-20.1,6,not routed,18682.3
 p17,db05226,place,-66.9,-5693.1,-7.5,not routed,not routed,17527.9
 p18,7ff4279,place,-105.3,-9467.2,-6.5,not routed,not routed,17561.3
 p19,8e171a2,route,+14.0,0.0,+7.3,0,0,18252.9
+p20,939a5aa,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
