@@ -14,9 +14,12 @@ in each of its eight encoder cores.
 routes with no router violation and meets setup and hold in functional mode at
 SS, TT and FF in sign-off's own timing (run p20). The whole sign-off run of
 that layout leaves open items, each in `signoff/pending` with its figure: the
-core reset's asynchronous assertion into synchronous logic (crossings), shift
-mode's reset timing, the scan outputs' parasitics, and a net name of the scan
-stitching that has been fixed since.
+DRC deck's via enclosure and spacing items, the core reset's asynchronous
+assertion into synchronous logic (crossings), 76 nets with a floating
+pin-access node in extraction, and power and drop, which stopped on names that
+the flow has changed since. Shift-mode timing and the scan-output net name
+were fixed after that run, and sign-off passed them on the layouts that
+followed.
 
 ## Targets and measured results
 
@@ -29,16 +32,16 @@ clocks and estimated wires; routed figures use the extracted layout.
 |---|---|---|---|
 | core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | placed -59.8 ps (ideal clocks); after the tree +11.0 ps SS; routed +6.1 ps SS, +84.0 ps FF (flow); sign-off func mode passes at SS, TT and FF | p20, 939a5aa |
 | hold, 8 ps uncertainty | slack at least 0 | routed +20.6 ps SS, +7.8 ps FF (flow); sign-off func mode passes at every corner | p20, 939a5aa |
-| shift mode, 10 ns | slack at least 0 | sign-off: setup -2.92 ns and removal -14.7 ps at SS, all on core_rst_n; the shift constraints now hold it high (see Open) | p20, 939a5aa |
+| shift mode, 10 ns | slack at least 0 | sign-off: setup -2.92 ns and removal -14.7 ps at SS, all on core_rst_n; with core_rst_n held high by the shift constraints, slack passes in both modes at every corner | p20, 939a5aa; constraints of 1cf27cb |
 | hclk 500 MHz | slack at least 0 | met in sign-off func mode | p20, 939a5aa |
 | throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | CI p20, 939a5aa |
 | cells | about 78,000 planned | 93,594 after synthesis, 103,513 placed, 111,537 routed | p20, 939a5aa |
 | SLVT share | at most 32% of cells | 15.3% routed (12.4% placed) | p20, 939a5aa |
 | die outline | rectangle 1.6:1 at 62% | 262.656 x 164.160 um (1.600:1), 43,117.6 um2 | p20, 939a5aa |
 | utilization | 62% at floorplan | 62.0% at floorplan, 65.9% routed | p20, 939a5aa |
-| routing | signals M1 to M7, power M8 and M9 | global route 5 edges over the 5% reserve, none without a free track; 0 router violations; LVS and antenna pass in sign-off | p20, 939a5aa |
+| routing | signals M1 to M7, power M8 and M9 | global route 5 edges over the 5% reserve, none without a free track; 0 router violations; LVS and antenna pass in sign-off; the DRC deck finds via enclosure and spacing items (see Open) | p20, 939a5aa |
 | clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk 283.7 to 336.1 ps at SS, SRAMs -21.3 to +8.9 ps from the register mean, pin slew 60.6 ps at SS | p20, 939a5aa |
-| static IR drop | at most 2.5% per rail | see the sign-off excerpt in run record p20 | p20, 939a5aa |
+| static IR drop | at most 2.5% per rail | not measured: sign-off's run stopped on the scan buffers' names (see Open) | p20, 939a5aa |
 | scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 555, hclk 581; every chain shifts its pattern on the final netlist | p20, 939a5aa |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p20, 939a5aa |
 | four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | CI p20, 939a5aa |
@@ -75,19 +78,34 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
+- DRC: the kit's deck found 25,930 items in the first 31 of 92 windows of the
+  p20 GDS, mostly via enclosure on M4 to M8 (V5.M6.AUX.2 alone 9,514) and
+  spacing on M4 and M5, and also rules inside the standard cells. Nothing has
+  been changed for them yet.
 - Crossings: the core reset asserts at once, and the synchronized reset feeds
   the synchronous resets and the ready gating of the core's registers, so
   sign-off sees core_rst_n reach 2,101 core_clk registers and the column clock
   gate's enable. The fix (an internal reset that asserts on the clock, with the
   asynchronous drop kept only at the ready ports) is an RTL change after the
   freeze and has not been made.
-- Shift mode timed core_rst_n as a data input; the shift constraints now hold
-  it high, which a sign-off run of the timing checks on the p20 layout tests.
-- Parasitics: sign-off finds 76 nets without full parasitics, starting with
-  the scan output nets at the south edge.
-- Structure and crossings on the scan outputs: the last tied output kept a net
-  named scan_out[0]; the flow renames it since, and that layout is not yet
-  through sign-off.
+- Parasitics: 76 nets, the 40 scan output nets among them, keep a node on their
+  pin-access stub at the die edge that the extraction leaves without a
+  resistor.
+- Power and IR drop stopped on the scan output buffers' bracketed names in run
+  p20; the flow names them without brackets since (commit 1ac259c), and that
+  layout is not yet judged. The routing, gate-level simulation, rtl and clocks
+  checks had not finished when this was written.
+- Placement timing of the trial (issue target -35 ps with ideal clocks) is
+  missed, as above.
+
+Closed after run p20, by sign-off runs of single checks:
+
+- Shift mode: with core_rst_n held high by the shift constraints, the slack
+  check passes in both modes at every corner on the p20 layout.
+- Structure: with the unread inputs listed (the interface never uses them) and
+  the scan output net renamed, the structure check passes on the layout of
+  commit 0d49189 (CI run p21), and the crossings check fails there only on the
+  core reset.
 
 ## Building and testing
 
