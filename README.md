@@ -93,8 +93,15 @@ Open, each with its figure in `signoff/pending`:
   resistor.
 - Power and IR drop stopped on the scan output buffers' bracketed names in run
   p20; the flow names them without brackets since (commit 1ac259c), and that
-  layout is not yet judged. The routing, gate-level simulation, rtl and clocks
-  checks had not finished when this was written.
+  layout is not yet judged.
+- The timing audit behind the sdc, constrained, exceptions and clocks checks
+  ran over its 60-minute limit on the routed layout; every tool now gets three
+  times its limit (`patience = 3`), not yet tried. The early run of those
+  checks on the placed layout passes in every CI run.
+- rtl: the columns' tap windows (2,048 registers) have next states other than
+  the RTL's register by register, while the final netlist is proved equal to
+  the RTL at its outputs; they are listed as retimed since, not yet judged.
+  Gate-level simulation and routing pass.
 - Placement timing of the trial (issue target -35 ps with ideal clocks) is
   missed, as above.
 
