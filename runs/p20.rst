@@ -85,6 +85,32 @@ follows:
   leaves without a resistor, on the M5 pin-access stub at the die edge (for scan_out[10]_net, node
   ``*2004:19`` of 2.2 aF in the SS SPEF). The port itself is on the resistor network. Not changed.
 
-Not judged in this record: the checks that were still running (DRC, IR drop, power, gate-level
-simulation, rtl, routing, mutants, clocks, constraints) are given in the README and the pending list
-as they finished.
+Later in the same run:
+
+.. code-block:: text
+
+   OPEN  power / ir   error run: the parasitics do not fit the layout (net scan_out\[4\]_scan_buffer not found)
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 2048 of 23660 registers' next states differ from the RTL:
+                u_interp.g_column[0].u_column.w_taps[0], ...
+   PASS  routing      (the row in pending was left over)
+   ERROR sdc, exceptions, constrained, clocks
+           error run: openroad had not finished after 60 minutes
+   PASS  gatesim      (the row in pending was left over)
+
+- The bracketed names of the scan output buffers stopped the power and drop analysis. The stitching now
+  names new nets and buffers without brackets (commit 1ac259c), which left the layout unchanged in CI.
+- The rtl check pairs registers by name and found the columns' tap windows (16 x 128 bits) with other
+  next states, while eqcheck proves the final netlist equal to the RTL at its outputs in every CI run.
+  They are listed as retimed, with that reason.
+- The timing audit behind four checks ran over its time-out at this size; the configuration now gives
+  every tool three times as long.
+- The DRC deck was still running at 31 of 92 windows when the project's files were last updated, with
+  25,930 items so far, most of them via enclosure rules (V5.M6.AUX.2 9,514, V4.M5.AUX.2 2,466,
+  V7.M8.AUX.2 1,783) and spacing on M4 and M5, and some inside the standard cells (LIG.S.4-5,
+  GATE.S.1). None of them was looked at in the layout yet.
+
+After the run, a run of the sdc, constrained, exceptions and slack checks on the same layout with the
+new shift constraints passed slack in both modes at every corner, and a run of structure and crossings
+on the layout of commit 0d49189 (CI run p21) passed structure and failed crossings only on the core
+reset.
