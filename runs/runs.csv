@@ -19,3 +19,5 @@ p17,db05226,place,-66.9,-5693.1,-7.5,not routed,not routed,17527.9
 p18,7ff4279,place,-105.3,-9467.2,-6.5,not routed,not routed,17561.3
 p19,8e171a2,route,+14.0,0.0,+7.3,0,0,18252.9
 p20,939a5aa,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
+p21,0d49189,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
+p22,1ac259c,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
