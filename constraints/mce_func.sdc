@@ -101,8 +101,8 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[39]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
 
-# core_rst_n is asserted asynchronously and released through mce_reset_sync. Its paths get a bound of one
-# core period in place of an edge, and no hold check.
+# core_rst_n is asynchronous: it enters the core through a two-flop synchronizer and clears the stream
+# handshake gate at once. Its paths get a bound of one core period in place of an edge, and no hold check.
 set_max_delay 694 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

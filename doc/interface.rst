@@ -15,14 +15,16 @@ Stream conventions
 A word moves on a rising edge of ``core_clk`` at which both valid and ready are
 high. A sender holds valid and the word until the transfer, and ready may
 change at any time. The engine's own valid outputs follow the same rule. Apart from
-the fall of the ready outputs in reset, no engine output depends
+the fall of the ready and valid outputs in reset, no engine output depends
 combinationally on an input, so each port is one flop and a wire away from the
 pins.
 
 While ``core_rst_n`` is low, and until the core logic has left reset, every
 ready and valid output on ``core_clk`` is low, except ``recon_out_valid`` (section
-Pass-through). Ready outputs go low as the
-reset is asserted, without waiting for a clock edge. The core leaves reset at the third rising
+Pass-through). Ready and valid outputs go low as the
+reset is asserted, without waiting for a clock edge. The core logic takes the reset at the second or
+third rising edge of ``core_clk`` after ``core_rst_n`` falls, through a two-flop synchronizer. No
+word moves on a stream in the cycles between, since ready and valid are already low. The core leaves reset at the third rising
 edge of ``core_clk`` after ``core_rst_n`` rises, so every ready output stays low
 up to that edge and ``mot_ready`` and ``src_ready`` are high after it. The
 first word can then be taken at the fourth edge. This holds when

@@ -105,7 +105,7 @@ module mce_cost
   assign src_rd_addr = valid[1] ? first_addr : second_addr;
 
   // rows come at least two cycles apart, so the second read of a row never meets the next row's first
-  reads_apart : assert property (@(posedge clk) disable iff (!reset_n) !(row_valid && valid[1]));
+  reads_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(row_valid && valid[1]));
 
   if (CROSSING) begin : g_crossing
     logic [127:0] first_word;
@@ -241,7 +241,7 @@ module mce_cost
   assign coming_lane = lane_of(coming.size);
 
   // the read ahead relies on no row in the loop in the cycle before
-  loop_apart : assert property (@(posedge clk) disable iff (!reset_n) !(valid[LOOP] && valid[LOOP-1]));
+  loop_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(valid[LOOP] && valid[LOOP-1]));
 
   assign total = base + COST_BITS'(row_cost);
   assign reached = room[COST_BITS+1] || (room[COST_BITS:12] == '0 && row_cost > room[11:0]);

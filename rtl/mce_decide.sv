@@ -8,6 +8,7 @@ module mce_decide
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_reset_n,  // falls with the core reset pin: dec_valid drops at once
   input  config_t             cfg,
   input  logic                ctu_start,
   input  logic [6:0]          ctu_x,
@@ -211,11 +212,11 @@ module mce_decide
 
   // A 16x16 cost is below 2^17 (a SAD of at most 65,280 and a rate term of at most 16,384)
   // and a 32x32 cost below 2^19, so the decision compares use only those bits.
-  cost_ranges : assert property (@(posedge clk) disable iff (!rst_n)
+  cost_ranges : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(res_valid && ((res_size == 2'd0 && res_cost[23:17] != '0) || (res_size == 2'd1 && res_cost[23:19] != '0))));
 
   // a CU's results are at least two cycles apart, which the registered best relies on
-  results_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  results_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(res_valid && result_valid && res_size == result_size));
 
   // Quadrant state
@@ -370,7 +371,7 @@ module mce_decide
 
   assign skip32_late = result_last[1] && (result_commit ? below(result_cost, threshold[1]) : skip32_hold);
 
-  results_spaced : assert property (@(posedge clk) disable iff (!rst_n) !(res_valid && result_valid));
+  results_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(res_valid && result_valid));
 
   assign skip64_new = result_commit ? skip64_commit : skip64_hold;
 
@@ -843,7 +844,7 @@ module mce_decide
     end
   end
 
-  assign dec_valid = dec_valid_q;
+  assign dec_valid = dec_valid_q && port_reset_n;
 
   // CTU end: write-back, records taken, release of both stream halves
   always_ff @(posedge clk) begin

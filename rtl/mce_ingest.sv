@@ -12,7 +12,7 @@
 module mce_ingest (
   input  logic                      clk,
   input  logic                      reset_n,
-  input  logic                      ready_reset_n,
+  input  logic                      port_reset_n,
   input  mce_pkg::config_t          cfg,
 
   // decoder motion
@@ -79,7 +79,7 @@ module mce_ingest (
   logic       release_now;
 
   assign accept      = mot_valid & ready_q;
-  assign mot_ready   = ready_q & ready_reset_n;
+  assign mot_ready   = ready_q & port_reset_n;
   assign release_now = ctu_release & ctu_valid_q;
 
   // Position of the accepted word. Pairs 0, 1, 4 and 5 start the four 8x8 blocks of a macroblock
@@ -438,9 +438,12 @@ module mce_ingest (
   assign col_rd_l1   = col_rd_l1_q;
 
   // Words are taken on ready_q alone, so the port's own reset must have left by the time it rises.
-  assert property (@(posedge clk) disable iff (!reset_n) ready_q |-> ready_reset_n);
+  // The port's reset falls with the pin and the core's up to three edges later, so the gate may shut on
+  // a raised ready_q only in those cycles; a word taken then is dropped by the core reset.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    ready_q && !port_reset_n |-> $past(port_reset_n, 1) || $past(port_reset_n, 2) || $past(port_reset_n, 3));
 
   // a motion read of a half that ingest still writes would collide on the macro
-  assert property (@(posedge clk) disable iff (!reset_n) mot_rd_en |-> ctu_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) mot_rd_en |-> ctu_valid);
 
 endmodule

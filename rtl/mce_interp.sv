@@ -16,6 +16,7 @@ module mce_interp
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    port_reset_n,  // falls with the core reset pin: request valids and response readies drop at once
   input  logic                    scan_mode,
 
   // strip jobs
@@ -431,12 +432,12 @@ module mce_interp
   logic               head_mirror [2][COLUMNS];
   logic [1:0]         channel_busy;
 
-  assign ref0_req_valid = req_valid[0];
+  assign ref0_req_valid = req_valid[0] && port_reset_n;
   assign ref0_req_x = req_x[0];
   assign ref0_req_y = req_y[0];
   assign ref0_req_ref = req_ref[0];
   assign ref0_rsp_ready = rsp_ready[0];
-  assign ref1_req_valid = req_valid[1];
+  assign ref1_req_valid = req_valid[1] && port_reset_n;
   assign ref1_req_x = req_x[1];
   assign ref1_req_y = req_y[1];
   assign ref1_req_ref = req_ref[1];
@@ -534,7 +535,7 @@ module mce_interp
         outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
     end
 
-    within_run_ahead : assert property (@(posedge clk) disable iff (!reset_n) outstanding <= 7'(RUN_AHEAD));
+    within_run_ahead : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outstanding <= 7'(RUN_AHEAD));
 
     // Request slots and port register
     assign issued = pick_b ? '{x: b_strip.x[l], y: b_strip.y[l], row: 7'(b_row), ref_idx: b_strip.ref_idx[l],
@@ -628,7 +629,7 @@ module mce_interp
                              arriving_tag[0], arriving_tag[1:0] == 2'd0};
     assign held = 2'(head_valid) + 2'(spare_valid);
     assign held_next = arrive ? held + 2'd1 - 2'(pop[l]) : held - 2'(pop[l]);
-    assign rsp_ready[l] = ready_q && reset_n;
+    assign rsp_ready[l] = ready_q && port_reset_n;
     assign head_bank[l] = head_parity;
     assign channel_busy[l] = head_valid;
 
@@ -736,7 +737,7 @@ module mce_interp
 
   // a bank is released only once all its rows have been written
   for (genvar l = 0; l < 2; l++) begin : g_checks
-    released_when_written : assert property (@(posedge clk) disable iff (!reset_n)
+    released_when_written : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       !(release_strip && !current_written[l]));
   end
 

@@ -668,7 +668,7 @@ module mce_list
     end
   end
 
-  decision_of_current_cu : assert property (@(posedge clk) disable iff (!rst_n)
+  decision_of_current_cu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(decided16 && decided16_block != {list_cu_y[0], list_cu_x[0]}));
 
   always_comb begin
@@ -1073,7 +1073,7 @@ module mce_list
   assign writer_granted = writer_valid && store_we[writer_bank] && !(info_valid && info_bank == writer_bank);
 
   // a context read never meets a record read on one bank: records start after the write-back
-  context_read_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  context_read_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(context_read_en && record_rd_en && record_rd_bank == ctu_bank));
 
   always_ff @(posedge clk) begin
@@ -1133,7 +1133,7 @@ module mce_list
     end
   end
 
-  turnaround_within_7 : assert property (@(posedge clk) disable iff (!rst_n)
+  turnaround_within_7 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(turnaround_open && turnaround_age == 3'd5 && !list_new[0]));
 
 endmodule

@@ -143,7 +143,7 @@ module mce_list_temporal
     end
   end
 
-  lookups_apart : assert property (@(posedge clk) disable iff (!rst_n) !(lookup_l0 && lookup_l1));
+  lookups_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_l0 && lookup_l1));
 
   mce_list_scale u_scale_l0 (
     .clk          (clk),

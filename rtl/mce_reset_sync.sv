@@ -1,19 +1,30 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
-module mce_reset_sync (
+// Reset synchronizer: releases on the second clock edge.
+// ASYNC_ASSERT = 1: asserts at once, for a reset that reaches only ports and asynchronous clears.
+// ASYNC_ASSERT = 0: asserts on the second clock edge too, for a reset that flops take synchronously,
+// so that no flop sees the pin's edge on its data input.
+module mce_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
   output logic reset_n_out
 );
 
-  // These two flops clear asynchronously, so they stay plain flops outside the scan chains.
   logic [1:0] release_q;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in)
-      release_q <= 2'b00;
-    else
-      release_q <= {release_q[0], 1'b1};
+  if (ASYNC_ASSERT) begin : g_async
+    // These two flops clear asynchronously, so they stay plain flops outside the scan chains.
+    always_ff @(posedge clk or negedge reset_n_in) begin
+      if (!reset_n_in)
+        release_q <= 2'b00;
+      else
+        release_q <= {release_q[0], 1'b1};
+    end
+  end else begin : g_sync
+    // A two-flop synchronizer of the pin. Its first stage stays a plain flop outside the scan chains.
+    always_ff @(posedge clk)
+      release_q <= {release_q[0], reset_n_in};
   end
 
   // test mode takes the pin

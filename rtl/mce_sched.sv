@@ -219,7 +219,7 @@ module mce_sched
   assign job_ctu_x = ctu_x;
   assign job_ctu_y = ctu_y;
 
-  job_within_ctu : assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && ctu_start));
+  job_within_ctu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(job_valid && ctu_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

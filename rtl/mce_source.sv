@@ -6,6 +6,7 @@
 module mce_source (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,  // falls with the core reset pin: the port's ready drops at once
 
   input  logic         src_valid,
   output logic         src_ready,
@@ -30,7 +31,7 @@ module mce_source (
   logic         last_word;
 
   assign accept = src_valid && ready_q;
-  assign src_ready = ready_q && reset_n;
+  assign src_ready = ready_q && port_reset_n;
   assign src_ctu_valid = complete[oldest];
   assign last_word = accept && fill_count == 8'd255;
 

@@ -68,25 +68,29 @@ module mce_top #(
 
   import mce_pkg::*;
 
-  // core reset
+  // core reset: the core's flops reset synchronously (the kit's scan flop has no reset pin), so the
+  // reset asserts through the synchronizer as well as releasing through it.
   logic core_reset_n;
 
-  mce_reset_sync u_core_reset (
+  mce_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .scan_mode   (scan_mode),
     .reset_n_out (core_reset_n)
   );
 
-  // The ready gate of the motion port has its own synchronizer, to be placed beside the mot_ pins,
-  // so that the asynchronous drop of ready does not go through the core reset tree.
-  logic ready_reset_n;
+  // The stream handshake outputs on core_clk (the readies of mot_, src_ and the responses, the valids of
+  // the requests and dec_) are gated by a synchronizer of their own, which asserts with the pin, so
+  // that they drop as it falls; the core's flops take the core reset up to three edges later. The
+  // gate opens at most one edge after the core leaves reset, and no ready or valid register rises
+  // sooner than one edge after that, so the gate is open by then.
+  logic port_reset_n;
 
-  mce_reset_sync u_ready_reset (
+  mce_reset_sync u_port_reset (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .scan_mode   (scan_mode),
-    .reset_n_out (ready_reset_n)
+    .reset_n_out (port_reset_n)
   );
 
   // Chains are stitched in the layout.
@@ -238,7 +242,7 @@ module mce_top #(
   mce_ingest u_ingest (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
-    .ready_reset_n (ready_reset_n),
+    .port_reset_n  (port_reset_n),
     .cfg           (cfg),
     .mot_valid     (mot_valid),
     .mot_ready     (mot_ready),
@@ -261,6 +265,7 @@ module mce_top #(
   mce_source u_source (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
+    .port_reset_n  (port_reset_n),
     .src_valid     (src_valid),
     .src_ready     (src_ready),
     .src_data      (src_data),
@@ -366,6 +371,7 @@ module mce_top #(
   mce_decide u_decide (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_reset_n      (port_reset_n),
     .cfg               (cfg),
     .ctu_start         (ctu_start),
     .ctu_x             (ctu_x),
@@ -420,6 +426,7 @@ module mce_top #(
   ) u_interp (
     .clk                 (core_clk),
     .reset_n             (core_reset_n),
+    .port_reset_n        (port_reset_n),
     .scan_mode           (scan_mode),
     .job_valid           (job_valid),
     .job_ready           (job_ready),

@@ -118,13 +118,7 @@ reason = "the 16 columns and their 8-tap filters take 23 of the 32 samples of a 
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through mce_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift scan_mode takes the reset synchronizers out of the path and the tester holds core_rst_n steady"
+reason = "core_rst_n enters the core through a two-flop synchronizer (u_core_reset) that asserts and releases on core_clk, and the stream handshake gate through one that clears at once and releases through two flops (u_port_reset)"
 
 # Configuration and status handshake between hclk and core_clk
 [[crossing]]

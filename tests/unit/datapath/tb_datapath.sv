@@ -77,7 +77,7 @@ module tb_datapath #(
   logic                    res_abandoned;
 
   mce_interp #(.COLUMNS(COLUMNS)) u_interp (
-    .clk (clk), .reset_n (reset_n), .scan_mode (1'b0),
+    .clk (clk), .reset_n (reset_n), .port_reset_n (reset_n), .scan_mode (1'b0),
     .job_valid (job_valid), .job_ready (job_ready), .job_size (job_size), .job_cu_x (job_cu_x),
     .job_cu_y (job_cu_y), .job_strip (job_strip), .job_first_strip (job_first_strip),
     .job_last_strip (job_last_strip), .job_first_candidate (job_first_candidate),
@@ -108,7 +108,7 @@ module tb_datapath #(
   );
 
   mce_source u_source (
-    .clk (clk), .reset_n (reset_n),
+    .clk (clk), .reset_n (reset_n), .port_reset_n (reset_n),
     .src_valid (src_valid), .src_ready (src_ready), .src_data (src_data),
     .src_ctu_valid (src_ctu_valid), .src_release (1'b0),
     .rd_en (src_rd_en), .rd_addr (src_rd_addr), .rd_data (src_rd_data)

@@ -35,7 +35,7 @@ module ahb_tb;
 
   assign hready = hreadyout & ~other_slave_waits;
 
-  mce_reset_sync u_core_reset (
+  mce_reset_sync #(.ASYNC_ASSERT(1'b0)) u_core_reset (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .scan_mode   (1'b0),

@@ -28,7 +28,7 @@ module ingest_tb;
   mce_ingest dut (
     .clk           (clk),
     .reset_n       (reset_n),
-    .ready_reset_n (reset_n),
+    .port_reset_n  (reset_n),
     .cfg           (cfg),
     .mot_valid     (mot_valid),
     .mot_ready     (mot_ready),
