@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl fl
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
 
-PLACE_INPUTS := flow/scan_stitch.tcl flow/report_stage.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/place_post.tcl flow/report_stage.tcl
 PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_STAMP := $(BUILD)/place/stamp.$(PLACE_HASH)
 PLACED_DEF := $(BUILD)/place/mce_top.def

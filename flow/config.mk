@@ -47,6 +47,7 @@ export PLACE_DENSITY = 0.68
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MCE_ROOT)/flow/place_post.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree: skew and pin slew bounded at SS, for 60 ps of clock-pin slew at TT. The hooks drop the
