@@ -67,8 +67,10 @@ entered in the run records as the runs are made.
        synchronously reset ready let one word through after assertion.
      - serious
      - ``core_rst_n`` is the encoder core's reset, shared by every core_clk
-       neighbor, so all traffic restarts at a picture start. Ready outputs drop
-       from the asynchronous assertion on.
+       neighbor, so all traffic restarts at a picture start. Ready outputs, and
+       the request and ``dec_`` valids, drop from the asynchronous assertion
+       on through their own gate; the core logic takes the reset through a
+       two-flop synchronizer.
      - reset run
    * - L3
      - The slave held ``ahb_hreadyout`` low in reset and synchronized the

@@ -26,7 +26,9 @@ signal          what the SoC provides
 ``scan_en``
 =============== =============================================================
 
-The block synchronizes the release of ``core_rst_n`` itself. It does not
+The block synchronizes ``core_rst_n`` itself: its stream handshake outputs
+drop as the pin falls, and its core logic takes the reset two or three
+``core_clk`` edges later and leaves it at the third edge after the pin rises. It does not
 synchronize ``ahb_hresetn``, which it uses as it arrives.
 
 Both clocks must run while either reset is low. The minimum lengths are those

@@ -579,6 +579,13 @@ the first 187 ns, seven of them in every cycle. That is the random start,
 where the engine runs on unknown state with neither reset asserted. They held
 from the first reset on.
 
+From commit ``5a6126e`` on, the core reset asserts through a two-flop
+synchronizer, so in four states it is unknown for the first two ``core_clk``
+edges after time 0. The RTL's assertions are off while their reset is low or
+unknown (``disable iff (reset_n !== 1'b1)``); with ``disable iff (!reset_n)``
+the four-state check of that commit ended on ten assertion failures at the
+first edge, and passed once they were written so.
+
 Against the RTL's mutants, the sign-off command's mutant check on commit
 ``8166c44``, which added the ``corner`` and ``split32`` cases, caught 26 of 30
 in the draw over all modules (86.7%, bar 85%) and 20 of 20 in control logic
