@@ -582,9 +582,10 @@ from the first reset on.
 From commit ``5a6126e`` on, the core reset asserts through a two-flop
 synchronizer, so in four states it is unknown for the first two ``core_clk``
 edges after time 0. The RTL's assertions are off while their reset is low or
-unknown (``disable iff (reset_n !== 1'b1)``); with ``disable iff (!reset_n)``
-the four-state check of that commit ended on ten assertion failures at the
-first edge, and passed once they were written so.
+unknown (``disable iff (reset_n !== 1'b1)``). Written as ``disable iff
+(!reset_n)``, they failed at the first edge in the four-state check of the
+changed RTL (in the decision, interpolation and cost units among others), and
+the check passed once they were written so.
 
 Against the RTL's mutants, the sign-off command's mutant check on commit
 ``8166c44``, which added the ``corner`` and ``split32`` cases, caught 26 of 30
