@@ -178,15 +178,19 @@ module mce_column (
   logic [1:0]                   h1_bank;
   logic [1:0][1:0][H_WIDTH-1:0] h1_terms;
 
+  // The tap window widened to the filter's word. It has no wire of its own, so that the window's flops
+  // keep the name w_taps in every reading of the RTL (as a wire, a reading of the flattened RTL named
+  // them after it).
+  function automatic logic [7:0][WIDTH-1:0] widen(input logic [7:0][7:0] pixels);
+    for (int i = 0; i < 8; i++)
+      widen[i] = word_t'(pixels[i]);
+  endfunction
+
   for (genvar l = 0; l < 2; l++) begin : g_horizontal
-    logic [7:0][WIDTH-1:0] taps;
     logic [1:0][WIDTH-1:0] two;
 
-    always_comb begin
-      for (int i = 0; i < 8; i++)
-        taps[i] = word_t'(w_taps[l][i]);
-      two = reduce_to_two(filter_terms(w_phase[l], taps, H_MASK));
-    end
+    always_comb
+      two = reduce_to_two(filter_terms(w_phase[l], widen(w_taps[l]), H_MASK));
 
     always_ff @(posedge clk) begin
       h1_valid[l] <= w_valid[l];

@@ -54,13 +54,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and the chains are stitched by location after global placement"
 
-# The columns' tap windows, whose next states the register-by-register comparison found different from
-# the RTL's in run p20 (2,048 bits); the final netlist is proved equal to the RTL at every output in
-# every CI run
-[[retimed]]
-registers = ["u_interp.g_column*.u_column.w_taps*"]
-reason = "synthesis stores the tap window of each column in another form than the RTL's registers; the netlist is proved equal to the RTL at its outputs with registers free"
-
 # Inputs that the engine never reads, by the interface
 [[allow]]
 what = "unread_input"
