@@ -296,7 +296,7 @@ and macros by them. Planned cells are the plan's estimate before synthesis.
      - 1,500
    * - Pass-through and wrappers
      - ``mce_passthru`` (``u_passthru``), ``mce_sram_*``, ``mce_clock_gate``,
-       ``mce_sync``, ``mce_reset_sync`` (``u_core_reset``, ``u_port_reset``)
+       ``mce_sync``, ``mce_reset_sync`` (``u_core_reset`` and five port gates)
      - two 513-bit flop stages, macros, clock gates, synchronizers
      - 2,000
    * - Total
@@ -618,11 +618,14 @@ crossing path is bounded to one core period (694 ps) in the constraints.
 both asserts and releases on ``core_clk``. Core flops reset synchronously on
 its output, because the kit's scan flop has no reset pin, and a reset that
 asserted at once would reach their data inputs at any point of the cycle. A
-second synchronizer, ``u_port_reset``, asserts at once and releases after two
-flops; the ready outputs and the request and ``dec_`` valid outputs are their
-register ANDed with it, so they drop as the pin falls. It opens at most one
-edge after the core leaves reset, and no ready or valid register rises sooner
-than one edge after that.
+synchronizer for each stream interface (``u_mot_reset``, ``u_src_reset``,
+``u_ref0_reset``, ``u_ref1_reset``, ``u_dec_reset``) asserts at once and
+releases after two flops; the ready outputs and the request and ``dec_`` valid
+outputs are their register ANDed with it, so they drop as the pin falls. Each
+opens at most one edge after the core leaves reset, and no ready or valid
+register rises sooner than one edge after that. One such gate per interface
+sits beside its own pins; a single gate for all five drove pins on three edges
+of the die and missed its output budget in a trial layout.
 ``ahb_hresetn`` is used as it arrives, since the fabric already releases it on
 hclk. What each reset does alone is given in the Function section (section
 Resets). Its minimum lengths work out as follows at the nominal clocks:

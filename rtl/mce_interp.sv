@@ -16,7 +16,7 @@ module mce_interp
 ) (
   input  logic                    clk,
   input  logic                    reset_n,
-  input  logic                    port_reset_n,  // falls with the core reset pin: request valids and response readies drop at once
+  input  logic [1:0]              port_reset_n,  // per reference port, falls with the core reset pin: its request valid and response ready drop at once
   input  logic                    scan_mode,
 
   // strip jobs
@@ -432,12 +432,12 @@ module mce_interp
   logic               head_mirror [2][COLUMNS];
   logic [1:0]         channel_busy;
 
-  assign ref0_req_valid = req_valid[0] && port_reset_n;
+  assign ref0_req_valid = req_valid[0] && port_reset_n[0];
   assign ref0_req_x = req_x[0];
   assign ref0_req_y = req_y[0];
   assign ref0_req_ref = req_ref[0];
   assign ref0_rsp_ready = rsp_ready[0];
-  assign ref1_req_valid = req_valid[1] && port_reset_n;
+  assign ref1_req_valid = req_valid[1] && port_reset_n[1];
   assign ref1_req_x = req_x[1];
   assign ref1_req_y = req_y[1];
   assign ref1_req_ref = req_ref[1];
@@ -629,7 +629,7 @@ module mce_interp
                              arriving_tag[0], arriving_tag[1:0] == 2'd0};
     assign held = 2'(head_valid) + 2'(spare_valid);
     assign held_next = arrive ? held + 2'd1 - 2'(pop[l]) : held - 2'(pop[l]);
-    assign rsp_ready[l] = ready_q && port_reset_n;
+    assign rsp_ready[l] = ready_q && port_reset_n[l];
     assign head_bank[l] = head_parity;
     assign channel_busy[l] = head_valid;
 

@@ -80,17 +80,50 @@ module mce_top #(
   );
 
   // The stream handshake outputs on core_clk (the readies of mot_, src_ and the responses, the valids of
-  // the requests and dec_) are gated by a synchronizer of their own, which asserts with the pin, so
-  // that they drop as it falls; the core's flops take the core reset up to three edges later. The
-  // gate opens at most one edge after the core leaves reset, and no ready or valid register rises
-  // sooner than one edge after that, so the gate is open by then.
-  logic port_reset_n;
+  // the requests and dec_) are gated by synchronizers of their own, which assert with the pin, so that
+  // they drop as it falls; the core's flops take the core reset up to three edges later. Each gate
+  // opens at most one edge after the core leaves reset, and no ready or valid register rises sooner
+  // than one edge after that, so the gate is open by then. There is one gate for each interface, so
+  // that each sits beside its own pins (one gate for all five, in a trial layout, drove pins on three
+  // edges of the die and missed its output budget).
+  logic       mot_reset_n;
+  logic       src_reset_n;
+  logic [1:0] ref_reset_n;
+  logic       dec_reset_n;
 
-  mce_reset_sync u_port_reset (
+  mce_reset_sync u_mot_reset (
     .clk         (core_clk),
     .reset_n_in  (core_rst_n),
     .scan_mode   (scan_mode),
-    .reset_n_out (port_reset_n)
+    .reset_n_out (mot_reset_n)
+  );
+
+  mce_reset_sync u_src_reset (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (src_reset_n)
+  );
+
+  mce_reset_sync u_ref0_reset (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (ref_reset_n[0])
+  );
+
+  mce_reset_sync u_ref1_reset (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (ref_reset_n[1])
+  );
+
+  mce_reset_sync u_dec_reset (
+    .clk         (core_clk),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (dec_reset_n)
   );
 
   // Chains are stitched in the layout.
@@ -242,7 +275,7 @@ module mce_top #(
   mce_ingest u_ingest (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
-    .port_reset_n  (port_reset_n),
+    .port_reset_n  (mot_reset_n),
     .cfg           (cfg),
     .mot_valid     (mot_valid),
     .mot_ready     (mot_ready),
@@ -265,7 +298,7 @@ module mce_top #(
   mce_source u_source (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
-    .port_reset_n  (port_reset_n),
+    .port_reset_n  (src_reset_n),
     .src_valid     (src_valid),
     .src_ready     (src_ready),
     .src_data      (src_data),
@@ -371,7 +404,7 @@ module mce_top #(
   mce_decide u_decide (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
-    .port_reset_n      (port_reset_n),
+    .port_reset_n      (dec_reset_n),
     .cfg               (cfg),
     .ctu_start         (ctu_start),
     .ctu_x             (ctu_x),
@@ -426,7 +459,7 @@ module mce_top #(
   ) u_interp (
     .clk                 (core_clk),
     .reset_n             (core_reset_n),
-    .port_reset_n        (port_reset_n),
+    .port_reset_n        (ref_reset_n),
     .scan_mode           (scan_mode),
     .job_valid           (job_valid),
     .job_ready           (job_ready),

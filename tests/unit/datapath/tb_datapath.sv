@@ -77,7 +77,7 @@ module tb_datapath #(
   logic                    res_abandoned;
 
   mce_interp #(.COLUMNS(COLUMNS)) u_interp (
-    .clk (clk), .reset_n (reset_n), .port_reset_n (reset_n), .scan_mode (1'b0),
+    .clk (clk), .reset_n (reset_n), .port_reset_n ({2{reset_n}}), .scan_mode (1'b0),
     .job_valid (job_valid), .job_ready (job_ready), .job_size (job_size), .job_cu_x (job_cu_x),
     .job_cu_y (job_cu_y), .job_strip (job_strip), .job_first_strip (job_first_strip),
     .job_last_strip (job_last_strip), .job_first_candidate (job_first_candidate),
