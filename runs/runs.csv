@@ -21,3 +21,5 @@ p19,8e171a2,route,+14.0,0.0,+7.3,0,0,18252.9
 p20,939a5aa,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
 p21,0d49189,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
 p22,1ac259c,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
+p23,dcdd6bf,route,-25.1,-1266.5,+6.1,not kept,0,18283.6
+p24,ab41384,route,-21.1,-1014.4,+5.6,0 (5 over the reserve with free tracks),0,18367.7
