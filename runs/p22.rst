@@ -5,8 +5,8 @@ The layout is the CI run p22 of commit 1ac259c on a clean clone (the layout of r
 output buffers named without brackets). ``signoff run signoff/mce.toml --out build/signoff/full -j 8``
 ran on it with the sign-off settings of commit 6f551a3. It was stopped after 85 minutes, once every
 check but sdc, constrained, exceptions and clocks had reported, since the RTL and the power grid had
-changed by then (see below). At that point the timing audit of the routed layout had worked through
-the port budgets of 549 of 1,962 ports in about 30 minutes.
+changed by then (see below). Fifty-seven minutes after it started, the timing audit of the routed layout had
+written its second pass over the ports for 549 of the 1,962 ports.
 
 Lines from the report, trimmed:
 
