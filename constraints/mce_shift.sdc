@@ -18,8 +18,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram_256x128}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram_256x128}]
 
-# Shift: every flop loads its scan input, every clock gate is held open and the reset synchronizers
-# pass core_rst_n straight through.
+# Shift: every flop loads its scan input, every clock gate is held open and the port reset gates pass
+# core_rst_n straight through.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

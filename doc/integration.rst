@@ -167,7 +167,8 @@ There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``: 39 on
 stitched by location in the layout, so ``scan_out`` is tied to 0 in the RTL
 and driven only in the netlist. Shift runs at 100 MHz on both clocks with
 ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds every clock gate open
-and passes ``core_rst_n`` straight through the reset synchronizer.
+and passes ``core_rst_n`` straight through the port gates; the core reset is
+the second flop of its synchronizer, which is in a scan chain.
 
 Deliverables
 ============

@@ -29,9 +29,10 @@ edge of ``core_clk`` after ``core_rst_n`` rises, so every ready output stays low
 up to that edge and ``mot_ready`` and ``src_ready`` are high after it. The
 first word can then be taken at the fourth edge. This holds when
 ``core_rst_n`` rises at least 50 ps after a rising edge and at least 50 ps
-before the next one. In test mode (``scan_mode`` 1) the reset synchronizers
-pass ``core_rst_n`` straight through, and the core leaves reset at the first
-edge.
+before the next one. In test mode (``scan_mode`` 1) the port gates pass
+``core_rst_n`` straight through; the core reset is the second flop of its
+synchronizer, which is in a scan chain, and it leaves reset at the third edge as
+in functional operation.
 
 Ports
 =====

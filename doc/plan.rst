@@ -644,8 +644,9 @@ mode         scan_mode   scan_en   effect
 ============ =========== ========= ============================================
 func         0           0         normal operation
 shift        1           1         both clocks at 100 MHz, every clock gate open
-                                   through its test enable, the reset
-                                   synchronizer passes the pin straight through,
+                                   through its test enable, the port gates
+                                   pass the pin straight through, the core
+                                   reset is a scan flop,
                                    every port budget 3 ns
 ============ =========== ========= ============================================
 

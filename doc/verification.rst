@@ -513,8 +513,9 @@ written again and the second CTU must match as well.
 After every core reset, in every run, the bench checks the edge at which the
 core leaves reset (interface, section Stream conventions): every ready low up to
 the third edge after the release and ``mot_ready`` and ``src_ready`` high after
-it, or after the first edge in test mode. The reset run starts with one core
-reset in test mode and one in functional mode before any traffic.
+it, in test mode too (since the core synchronizer has no test-mode bypass;
+before, the core left reset at the first edge in test mode). The reset run starts with one core reset in
+test mode and one in functional mode before any traffic.
 
 The reset run plays ``temporal`` and resets the core four times in
 mid-traffic: 300 to 3,000 cycles into the first CTU, up to 4,000 cycles after

@@ -1,7 +1,10 @@
 // Reset synchronizer: releases on the second clock edge.
-// ASYNC_ASSERT = 1: asserts at once, for a reset that reaches only ports and asynchronous clears.
+// ASYNC_ASSERT = 1: asserts at once, for a reset that reaches only ports; in test mode the pin passes
+// straight through.
 // ASYNC_ASSERT = 0: asserts on the second clock edge too, for a reset that flops take synchronously,
-// so that no flop sees the pin's edge on its data input.
+// so that no flop sees the pin's edge on its data input. Its output is always the second flop, which
+// the scan chains load in test mode: a bypass mux, as synthesis maps it, kept a path from the pin to
+// the flops' data inputs with scan_mode at 0 (sign-off crossings, layout of commit ab41384).
 module mce_reset_sync #(
   parameter bit ASYNC_ASSERT = 1'b1
 ) (
@@ -27,7 +30,11 @@ module mce_reset_sync #(
       release_q <= {release_q[0], reset_n_in};
   end
 
-  // test mode takes the pin
-  assign reset_n_out = scan_mode ? reset_n_in : release_q[1];
+  if (ASYNC_ASSERT) begin : g_bypass
+    // test mode takes the pin
+    assign reset_n_out = scan_mode ? reset_n_in : release_q[1];
+  end else begin : g_no_bypass
+    assign reset_n_out = release_q[1];
+  end
 
 endmodule

@@ -313,12 +313,12 @@ module mce_tb;
   end
 
   // Leaving core reset: every ready stays low up to the third edge after the
-  // release (the first in test mode), and mot_ready and src_ready are high
-  // after it, since the stores are empty.
+  // release, in test mode too, and mot_ready and src_ready are high after it,
+  // since the stores are empty.
   always @(posedge core_rst_n) begin
     int expected;
     if (reset_checks) begin
-      expected = scan_mode ? 1 : 3;
+      expected = 3;
       for (int edge_count = 1; edge_count <= expected; edge_count++) begin
         @(posedge core_clk);
         #0.01;
@@ -967,7 +967,7 @@ module mce_tb;
     int resets;
     start_bench(1'b0);
 
-    // In test mode the reset synchronizers pass core_rst_n straight through
+    // Test mode: the port gates pass core_rst_n straight through, and the core reset still takes three edges
     scan_mode = 1'b1;
     core_reset(0.0);
     repeat (4) @(posedge core_clk);
