@@ -59,11 +59,13 @@ What follows from them:
   through a two-flop synchronizer that asserts on the clock, and gives the stream handshake outputs
   their own gate that drops with the pin (one per interface since commit c835f11). The shift-mode
   entry for core_rst_n matched nothing, since the shift constraints hold the pin high, and was removed.
-- rtl: the checker's reading of the RTL named the columns' tap-window flops after the wire that
-  widened them (``g_horizontal[l].taps``), so neither those 2,048 flops nor the 928 carry-save flops
-  that they feed could be matched, and the random runs saw the carry-save flops differ in the first
-  cycle. Commit ab41384 widens the window in a function, so the flops keep the name ``w_taps``, and
-  drops the [[retimed]] entry.
+- rtl: with the tap windows listed under [[retimed]], the random runs saw the 928 carry-save flops
+  that they feed differ from the RTL in the first cycle. Commit ab41384 widens the window in a
+  function rather than through a wire, which the checker had named the window's flops after, and
+  drops the [[retimed]] entry. On the layout of that commit (run p24) the check matches the 2,048
+  flops by name and still finds their next states different, although in the synthesized netlist
+  each depends on the same three registers as in the RTL: the two ``head_data`` bits between which
+  the mirror selects and ``head_mirror`` (traced for bits 0, 1 and 8 of column 0). The cause is not found; the item stays open.
 - ir: the drop is spread over the whole die (10 to 20 mV at most places, 30 to 42 mV along the
   south edge and between the SRAMs) at 132 mW of instance power. Commit 339e5aa makes the grid denser
   (M5 straps 0.216 um every 5.4 um, M7 to M9 every 10.8 um). Our own estimate on this layout, with the
