@@ -657,7 +657,8 @@ and SKIP_BIAS travel in the first transfer into a core register), the AHB
 phase, the status register and the synchronizers, 580 chain flops in the
 synthesis of ``mce_ahb`` alone. The core's flops set the core chain length.
 In run p19 (commit 8e171a2) the 23,051 core_clk chain flops make 38 chains of 592
-and one of 555, and the hclk chain holds 581.
+and one of 555, and the hclk chain holds 581; in run p25 (commit f9e3fd2) 38
+of 592, one of 556 and the hclk chain 580.
 
 Timing budget
 =============
@@ -748,6 +749,15 @@ per-size best costs and the registered compares that keep the 7-cycle
 turnaround at 694 ps. The kit's flop has only an inverted output, and every
 register keeps its polarity for the register-by-register checks, so most
 registers also cost an inverter. No function was added or cut to reach a size.
+
+At the RTL of the freeze, commit ``f9e3fd2`` (run p25), the same synthesis
+gives 91,928 cells: columns 52,944, interpolation control 7,973, list builder
+15,444, cost lanes and source buffer 3,298, motion ingest 1,915, scheduler 893,
+decision writer 5,030, register slave 2,293, and pass-through, top and the six
+reset synchronizers 2,138. Since ``8e171a2`` only the core reset, the port
+gates and the tap window's widening changed; synthesis moved the list builder
+by 926 cells, the decision writer by 611 and the cost lanes by 213.
+
 The placed design has 105,073 cells after buffering and repair (run p19),
 within the size that sign-off takes on the machine (about 110,000).
 
