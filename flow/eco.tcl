@@ -97,49 +97,6 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
   source $::env(MCE_ROOT)/flow/grt_layers.tcl
   remove_fillers
   global_route -start_incremental
-
-  # Clock-gate enables. The timing repair leaves clock-gating checks alone: in run p25 one enable
-  # (mot_valid through an AND2x6 with ten loads) still missed by 4.7 ps at SS after it. A gate whose
-  # enable misses setup gets a copy of the enable's combinational driver of its own, beside the gate,
-  # so that the enable no longer waits on the driver's other loads. The old net is routed again too.
-  # The copies go in ahead of the timing repair, which then mends the paths that they slow.
-  set extra_nets {}
-  set copies 0
-  if {$setup_miss} {
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
-      set pin [get_property $path endpoint]
-      if {![string match */ENA [get_full_name $pin]]} continue
-      set gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
-      set enable [$gate findITerm ENA]
-      set net [$enable getNet]
-      set output ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set output $iterm
-        }
-      }
-      if {$output eq ""} continue
-      set driver [$output getInst]
-      if {[[$driver getMaster] isSequential]} continue
-      set copy [odb::dbInst_create $block [$driver getMaster] "eco_enable_driver_$copies"]
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      set copy_net [odb::dbNet_create $block "eco_enable_net_$copies"]
-      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-      $enable disconnect
-      $enable connect $copy_net
-      $copy setLocation {*}[$gate getLocation]
-      $copy setPlacementStatus PLACED
-      lappend extra_nets $net
-      incr copies
-    }
-  }
-  puts $report "clock-gate enables given a driver of their own $copies"
-
   if {$setup_miss} {
     repair_timing -setup -repair_tns 100
   }
@@ -179,9 +136,6 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
         dict set touched [$net getName] $net
       }
     }
-  }
-  foreach net $extra_nets {
-    dict set touched [$net getName] $net
   }
   foreach net [dict values $touched] {
     set wire [$net getWire]
