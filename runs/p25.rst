@@ -1,0 +1,58 @@
+Run p25: the layout of the RTL freeze (commit f9e3fd2) and its whole sign-off
+=============================================================================
+
+The layout is the CI run of commit f9e3fd2 on a clean clone with an empty home folder, on six threads:
+20 steps passed and one failed (the routed slack, below) in 48 minutes. Against run p22 it has the
+RTL of the freeze (core reset through a synchronizer that asserts on the clock, one port gate per
+stream interface, the tap window widened in a function), the setup repair after placement, and the
+denser power grid. ``signoff run signoff/mce.toml --out build/signoff/full -j 8`` then ran on it with
+the sign-off settings of commit 2e1dd4b (one pending row, rtl).
+
+Layout
+------
+
+============================== ================== ================== ==================
+Figure                         placed             after the tree     routed, extracted
+============================== ================== ================== ==================
+Cells                          102,633            109,159            119,311
+SLVT share                     11.4%              7.6%               8.9%
+Utilization                    63.7%              65.7%              67.7%
+Setup WNS at SS / FF (ps)      -50.3 / +85.6      +1.3 / +112.0      -4.7 / +121.8
+Setup TNS at SS (ps)           -251.7             0                  -4.7
+Hold WNS at SS / FF (ps)       -8.1 / -10.0       +13.8 / +10.0      +11.4 / +5.2
+============================== ================== ================== ==================
+
+Synthesis gives 91,928 cells. The die is 262.224 x 163.890 um (42,975.9 um2), the core 257.904 x
+159.570 um (41,154.7 um2), 61.9% utilized at the floorplan. The placed miss is one path, core_rst_n
+through the mot_ port gate's test bypass to mot_ready (-50.3 ps against its bound of one core
+period); the worst register path is -15.9 ps (a column's step window). The repair after the tree
+closes both.
+
+Global routing ended with 13 edges over the 5% reserve, all with free tracks (38 at the first
+route); M5 and M7, which carry the denser straps, are 26.2% and 25.5% used, M6 43.4%. The router
+left 0 violations. The flow's extracted timing misses setup at one endpoint at SS, by 4.7 ps: the
+clock-gating check of ``u_ingest.clockgate$_58/ENA``, fed by ``mot_valid`` through an AND2x6 with ten
+loads. The ECO stage's repair changes nothing there, since it leaves clock-gating checks alone.
+
+The clock tree is deeper than in run p22: core_clk reaches its registers at 448 to 531 ps at SS
+(placement estimate on the final layout), against 284 to 336 ps, with 3,440 tree buffers and paths
+of 10 to 11 levels against 2,443 and 8 to 9; hclk at 328 to 340 ps, against about 150. The same
+happened in the layouts of commits dcdd6bf (with and without the setup repair after placement) and
+ab41384, which all carry the new reset logic; its cause was not found. The SRAMs sit -6.6 to +42.6 ps
+from the registers' mean at SS.
+
+Own checks of the CI run: every one of the 40 chains (38 of 592 flops, one of 556, hclk 580) shifts
+its patterns back on the final netlist; SLVT 8.9% of 119,311 cells; the placed and final netlists are
+proved equal to the RTL; the four-state reset bench passes (1,581 samples); 8,102 cycles per CTU;
+worst list turnaround 7 cycles in 1,291. Sign-off's bench, coverage (99.35% of lines, 98.87% of
+branches) and mutant checks (26 of 30, 20 of 20 in control logic) pass.
+
+Trials on this database, not kept
+---------------------------------
+
+- ECO: a copy of the enable's driver beside the clock gate, placed ahead of the ECO's repair, took
+  the flow's miss from -4.7 to -1.2 ps (other ingest paths on ``mot_valid``).
+- The repair on the routed layout aiming at 10 ps of setup slack, with that ECO: routed -6.5 ps, and
+  the ECO's result (-10.8 ps) was dropped by its own guard.
+
+Both were taken back, so that the flow reproduces the layout that sign-off judged.
