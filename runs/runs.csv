@@ -23,3 +23,4 @@ p21,0d49189,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.
 p22,1ac259c,route,+6.1,0.0,+7.8,0 (5 over the reserve with free tracks),0,18052.8
 p23,dcdd6bf,route,-25.1,-1266.5,+6.1,not kept,0,18283.6
 p24,ab41384,route,-21.1,-1014.4,+5.6,0 (5 over the reserve with free tracks),0,18367.7
+p25,f9e3fd2,route,-4.7,-4.7,+5.2,0 (13 over the reserve with free tracks),0,18705.3
