@@ -889,6 +889,14 @@ every one of the 40 chains returned its patterns at its listed length (38 of
 port flop +22.0 ps from it; hclk flops within 7.7 ps. Both bad inputs failed
 as wanted in the same run.
 
+On the final layout of CI run p25 (commit f9e3fd2, the RTL of the freeze)
+both checks passed again: the 40 chains returned their patterns (38 of 592, one
+of 556, the hclk chain 580), and 10,634 of 119,311 cells were SLVT (8.9%). From
+the placement estimate, core_clk flops sit at 448.4 to 531.1 ps at SS (a spread
+of 82.6 ps), the SRAMs -6.6 to +42.6 ps from the flops' mean, and the farthest
+port flop +68.9 ps from it; hclk flops within 11.6 ps. Both bad inputs failed as
+wanted in that run.
+
 The first runs, described below, were on the layout after the clock tree of
 the build with stage stamp e6a8b384, whose chains held 620 flops. These are the runs of ``run_layout_checks.sh`` and
 ``tools/scanshift.sh --open-gates`` at commit b56df34, with parasitics from
