@@ -8,58 +8,63 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Routed layout of mce_top, run p20](doc/images/mce_route.png)
+![Routed layout of mce_top, run p25](doc/images/mce_route.png)
 
-**Status: not signed off.** The RTL is frozen at commit `8e171a2`. The layout
-routes with no router violation and meets setup and hold in functional mode at
-SS, TT and FF in sign-off's own timing (run p20). The whole sign-off run of
-that layout leaves open items, each in `signoff/pending` with its figure: the
-DRC deck's via enclosure and spacing items, the core reset's asynchronous
-assertion into synchronous logic (crossings), 76 nets with a floating
-pin-access node in extraction, and power and drop, which stopped on names that
-the flow has changed since. Shift-mode timing and the scan-output net name
-were fixed after that run, and sign-off passed them on the layouts that
-followed.
+**Status: not signed off.** The RTL is frozen at commit `f9e3fd2`. Its layout
+(run p25) routes with no router violation, and its whole `signoff run` passes
+crossings, structure, equivalence, gate-level simulation, LVS, DRC, grid,
+parasitics, power and IR drop, among others. It fails setup at SS in functional
+mode by 9.1 ps (179 input-port and clock-gate endpoints), the port-buffer item
+of the electrical check (`src_valid`), and the register-by-register RTL
+comparison of the columns' tap windows; the timing audit behind sdc,
+constrained, exceptions and clocks is SEE_AUDIT. Each open item stands in
+`signoff/pending` or below with its figure.
 
 ## Targets and measured results
 
-Run p20 is the CI run of commit `939a5aa` on a clean clone, six threads, and
-its whole `signoff run`. The flow is deterministic: the same commit on four
-threads gave the same layout, stage for stage. Placement figures use ideal
-clocks and estimated wires; routed figures use the extracted layout.
+Run p25 is the CI run of commit `f9e3fd2` on a clean clone, six threads, and
+its whole `signoff run` (see [runs/p25.rst](runs/p25.rst)). Placement figures
+use ideal clocks and estimated wires; routed figures use the extracted layout.
+"Flow" marks the flow's own timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | placed -59.8 ps (ideal clocks); after the tree +11.0 ps SS; routed +6.1 ps SS, +84.0 ps FF (flow); sign-off func mode passes at SS, TT and FF | p20, 939a5aa |
-| hold, 8 ps uncertainty | slack at least 0 | routed +20.6 ps SS, +7.8 ps FF (flow); sign-off func mode passes at every corner | p20, 939a5aa |
-| shift mode, 10 ns | slack at least 0 | sign-off: setup -2.92 ns and removal -14.7 ps at SS, all on core_rst_n; with core_rst_n held high by the shift constraints, slack passes in both modes at every corner | p20, 939a5aa; constraints of 1cf27cb |
-| hclk 500 MHz | slack at least 0 | met in sign-off func mode | p20, 939a5aa |
-| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | CI p20, 939a5aa |
-| cells | about 78,000 planned | 93,594 after synthesis, 103,513 placed, 111,537 routed | p20, 939a5aa |
-| SLVT share | at most 32% of cells | 15.3% routed (12.4% placed) | p20, 939a5aa |
-| die outline | rectangle 1.6:1 at 62% | 262.656 x 164.160 um (1.600:1), 43,117.6 um2 | p20, 939a5aa |
-| utilization | 62% at floorplan | 62.0% at floorplan, 65.9% routed | p20, 939a5aa |
-| routing | signals M1 to M7, power M8 and M9 | global route 5 edges over the 5% reserve, none without a free track; 0 router violations; LVS and antenna pass in sign-off; the DRC deck finds via enclosure and spacing items (see Open) | p20, 939a5aa |
-| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk 283.7 to 336.1 ps at SS, SRAMs -21.3 to +8.9 ps from the register mean, pin slew 60.6 ps at SS | p20, 939a5aa |
-| static IR drop | at most 2.5% per rail | not measured: sign-off's run stopped on the scan buffers' names (see Open) | p20, 939a5aa |
-| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 555, hclk 581; every chain shifts its pattern on the final netlist | p20, 939a5aa |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p20, 939a5aa |
-| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | CI p20, 939a5aa |
-| equivalence with the RTL | proved | placed and final netlists proved in about a minute each; sign-off's equivalence passes | p20, 939a5aa |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | placed -50.3 ps (one port-to-port path; registers -15.9 ps); after the tree +1.3 ps SS; routed -4.7 ps SS, +121.8 ps FF (flow); sign-off: -9.1 ps at SS in func mode, 179 of 49,665 endpoints, TNS -0.52 ns; TT and FF pass | p25, f9e3fd2 |
+| hold, 8 ps uncertainty | slack at least 0 | routed +11.4 ps SS, +5.2 ps FF (flow); sign-off passes at every corner in both modes | p25, f9e3fd2 |
+| shift mode, 10 ns | slack at least 0 | sign-off passes at SS, TT and FF | p25, f9e3fd2 |
+| hclk 500 MHz | slack at least 0 | sign-off passes | p25, f9e3fd2 |
+| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p25, f9e3fd2 |
+| cells | about 78,000 planned | 91,928 after synthesis, 102,633 placed, 119,311 routed | p25, f9e3fd2 |
+| SLVT share | at most 32% of cells | 8.9% routed (11.4% placed) | p25, f9e3fd2 |
+| die outline | rectangle 1.6:1 at 62% | 262.224 x 163.890 um (1.600:1), 42,975.9 um2 | p25, f9e3fd2 |
+| utilization | 62% at floorplan | 61.9% at floorplan, 67.7% routed | p25, f9e3fd2 |
+| routing | signals M1 to M7, power M8 and M9 | global route 13 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass (the DRC markers all lie in rules that stock blocks break) | p25, f9e3fd2 |
+| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk flops 448 to 531 ps at SS, SRAMs -6.6 to +42.6 ps from their mean (placement estimate on the final layout); sign-off clocks: SEE_CLOCKS | p25, f9e3fd2 |
+| static IR drop | at most 2.5% per rail | SEE_IR | p25, f9e3fd2 |
+| scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p25, f9e3fd2 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p25, f9e3fd2 |
+| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | p25, f9e3fd2 |
+| equivalence with the RTL | proved | placed and final netlists proved in every CI run; sign-off's equiv passes; its rtl check fails on the tap windows (see Open) | p25, f9e3fd2 |
 
-The issue-2 target for the trial placement, no worse than -35 ps at SS with
-ideal clocks, was not met: placement reads -59.8 ps (-74.7 ps in run p19),
-on the cost lanes' fold and the columns' vertical sums. The clock tree and its
-repair close it, and the routed layout meets setup.
+The target of the trial placement, no worse than -35 ps at SS with ideal
+clocks, is met by the registers (-15.9 ps, after the setup repair that
+placement now ends with) but not by the design as a whole: the path from
+core_rst_n through the mot_ port gate's test bypass to mot_ready reads -50.3 ps
+against its bound of one core period. The tree's repair closes both.
 
 ## RTL freeze and die outline
 
-RTL freeze is declared at commit `8e171a2`. From there on an RTL change needs
-a reason from a report, a review or a failing test. At the 62% starting
-utilization the synthesized netlist of the freeze gives a die of
-262.656 x 164.160 um (43,117.6 um2), a core of 258.336 x 159.840 um
-(41,292.4 um2), and 62.0% utilization at floorplan. That outline is proposed as
-the goal on die_area_um2.
+RTL freeze is declared at commit `f9e3fd2`. The freeze first declared at
+`8e171a2` was reopened for changes that sign-off reports called for: the core
+reset now asserts through its synchronizer, with no test-mode bypass (the
+crossings check found the pin reaching 2,101 flops' data inputs), the stream
+handshake outputs drop with the pin through one gate per interface, the tap
+window is widened in a function, and assertions are off while their reset is
+unknown. From here on an RTL change needs a reason from a report, a review or a
+failing test. At the 62% starting utilization the synthesized netlist of the
+freeze gives a die of 262.224 x 163.890 um (42,975.9 um2), a core of
+257.904 x 159.570 um (41,154.7 um2), and 61.9% utilization at floorplan. That
+outline is proposed as the goal on die_area_um2.
 
 ## What is closed and what is open
 
@@ -68,51 +73,38 @@ Closed:
 - Specification, interface, integration notes and design review (`doc/`), the
   reference model, the RTL of every unit, and the self-checking testbench, all
   nine runs passing with coverage and mutant scores above their bars.
+- Clock-domain crossings: sign-off passes every entry, the core reset included.
 - Scan: 40 chains of at most 592 flops, stitched by location, each on one
   clock, with every clock gate opened by scan_en in shift; a shift through
   every chain of the final netlist returns its pattern.
-- Clock trees, global route without a short edge, detailed route without a
-  router violation, the ECO stage (it finds nothing to repair on this layout),
-  fill and the GDS; setup and hold met at every corner in functional mode.
+- Power grid: M5 straps every 5.4 um and M7 to M9 every 10.8 um since the drop
+  of 6.04% on the p22 layout; SEE_IR_CLOSED.
+- Clock trees, global route with a free track on every edge, detailed route
+  without a router violation, fill and the GDS; DRC, LVS, routing,
+  parasitics and grid pass in sign-off.
 - Equivalence of the placed and the final netlist with the RTL in every CI run.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- DRC: the kit's deck found 25,930 items in the first 31 of 92 windows of the
-  p20 GDS, mostly via enclosure on M4 to M8 (V5.M6.AUX.2 alone 9,514) and
-  spacing on M4 and M5, and also rules inside the standard cells. Nothing has
-  been changed for them yet.
-- Crossings: the core reset asserts at once, and the synchronized reset feeds
-  the synchronous resets and the ready gating of the core's registers, so
-  sign-off sees core_rst_n reach 2,101 core_clk registers and the column clock
-  gate's enable. The fix (an internal reset that asserts on the clock, with the
-  asynchronous drop kept only at the ready ports) is an RTL change after the
-  freeze and has not been made.
-- Parasitics: 76 nets, the 40 scan output nets among them, keep a node on their
-  pin-access stub at the die edge that the extraction leaves without a
-  resistor.
-- Power and IR drop stopped on the scan output buffers' bracketed names in run
-  p20; the flow names them without brackets since (commit 1ac259c), and that
-  layout is not yet judged.
-- The timing audit behind the sdc, constrained, exceptions and clocks checks
-  ran over its 60-minute limit on the routed layout; every tool now gets three
-  times its limit (`patience = 3`), not yet tried. The early run of those
-  checks on the placed layout passes in every CI run.
-- rtl: the columns' tap windows (2,048 registers) have next states other than
-  the RTL's register by register, while the final netlist is proved equal to
-  the RTL at its outputs; they are listed as retimed since, not yet judged.
-  Gate-level simulation and routing pass.
-- Placement timing of the trial (issue target -35 ps with ideal clocks) is
-  missed, as above.
-
-Closed after run p20, by sign-off runs of single checks:
-
-- Shift mode: with core_rst_n held high by the shift constraints, the slack
-  check passes in both modes at every corner on the p20 layout.
-- Structure: with the unread inputs listed (the interface never uses them) and
-  the scan output net renamed, the structure check passes on the layout of
-  commit 0d49189 (CI run p21), and the crossings check fails there only on the
-  core reset.
+- Setup at SS, functional mode: sign-off reads -9.1 ps at
+  `u_ingest.clockgate$_58/ENA` (from `mot_valid`) and 178 more endpoints, most
+  of them input-port registers (`ref0_`/`ref1_` response data, `src_data`,
+  `recon_in_data`, `scan_in`), each a few ps short. The flow sees one miss of
+  4.7 ps, the clock gate, which the ECO's timing repair does not touch; it is
+  listed as `flow.setup` in `signoff/pending`. Since the RTL changes of this
+  freeze the clock tree is about 160 ps deeper (core_clk flops at 448 to
+  531 ps against 284 to 336 ps in run p22), for a reason not yet found; the
+  port budgets count from the tree's mean, so the wider spread costs the port
+  registers.
+- electrical, port buffers: `src_valid` reaches an AND gate with no buffer
+  between. The setup repair after placement removed that input buffer (it is
+  present after synthesis, gone in the placed netlist); the repair needs
+  `-skip_buffer_removal` or the port buffered again afterwards.
+- rtl: the 2,048 tap-window flops of the 16 columns have next states other
+  than the RTL's in sign-off's register-by-register comparison, though each
+  depends on the same registers as in the RTL, and the final netlist is proved
+  equal to the RTL at its outputs in every CI run. The cause is not found.
+- SEE_REST
 
 ## Building and testing
 
