@@ -56,3 +56,58 @@ Trials on this database, not kept
   the ECO's result (-10.8 ps) was dropped by its own guard.
 
 Both were taken back, so that the flow reproduces the layout that sign-off judged.
+
+Sign-off
+--------
+
+Lines from the report (``build/signoff/full``), trimmed; the timing audit had not ended when this
+record was written (85 minutes in: its first pass over the 1,962 ports and 515 of the second).
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: src_valid
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/SS: -0.009116 ns (at least 0), mot_valid to u_ingest.clockgate$_58/ENA;
+                179 of 49665 endpoints miss, by 0.5195 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      18 of 18 items passed
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 2048 of 23668 registers' next states differ from the RTL:
+                u_interp.g_column[0].u_column.w_taps[0], ...
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 24 pin shapes on M9; VSS over its 24 pin shapes on M9
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 92 of the die's 459 windows; --seed draws others
+           note: 82931 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed
+
+What follows from them:
+
+- The crossings fault of runs p20 and p22 is closed, and so is the drop: 1.94% on VDD (13.6 mV) and
+  1.70% on VSS at 172 mW.
+- The setup misses at SS are mostly input-port registers (``ref0_``/``ref1_`` response data into
+  ``u_interp.head_data``, ``src_data`` into ``u_source.write_data``, ``recon_in_data``, ``scan_in``),
+  each a few ps short, and the ingest's clock gates on ``mot_valid``. The flow's extraction sees one
+  of them. The port budgets count from the tree's mean arrival, and the tree is deeper and wider
+  than in run p22.
+- ``src_valid`` lost its input buffer in the setup repair after placement: the placed netlist
+  already has the port on an AND gate.
+- The rtl item is the same as on the layout of ab41384 (run p24).
+
+The CI run of commit f58e7c2, whose flow files equal those of f9e3fd2, passed all 21 steps in 49
+minutes with ``flow.setup`` listed, and gave the same final netlist (same checksum).

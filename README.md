@@ -17,7 +17,8 @@ parasitics, power and IR drop, among others. It fails setup at SS in functional
 mode by 9.1 ps (179 input-port and clock-gate endpoints), the port-buffer item
 of the electrical check (`src_valid`), and the register-by-register RTL
 comparison of the columns' tap windows; the timing audit behind sdc,
-constrained, exceptions and clocks is SEE_AUDIT. Each open item stands in
+constrained, exceptions and clocks had not ended when this was written (about
+85 minutes in, a quarter of its second pass over the ports). Each open item stands in
 `signoff/pending` or below with its figure.
 
 ## Targets and measured results
@@ -39,8 +40,8 @@ use ideal clocks and estimated wires; routed figures use the extracted layout.
 | die outline | rectangle 1.6:1 at 62% | 262.224 x 163.890 um (1.600:1), 42,975.9 um2 | p25, f9e3fd2 |
 | utilization | 62% at floorplan | 61.9% at floorplan, 67.7% routed | p25, f9e3fd2 |
 | routing | signals M1 to M7, power M8 and M9 | global route 13 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass (the DRC markers all lie in rules that stock blocks break) | p25, f9e3fd2 |
-| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk flops 448 to 531 ps at SS, SRAMs -6.6 to +42.6 ps from their mean (placement estimate on the final layout); sign-off clocks: SEE_CLOCKS | p25, f9e3fd2 |
-| static IR drop | at most 2.5% per rail | SEE_IR | p25, f9e3fd2 |
+| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk flops 448 to 531 ps at SS, SRAMs -6.6 to +42.6 ps from their mean (placement estimate on the final layout); sign-off clocks: not judged, the timing audit had not ended | p25, f9e3fd2 |
+| static IR drop | at most 2.5% per rail | sign-off 1.94% on VDD (13.6 mV), 1.70% on VSS, at 172 mW, fed over the 24 M9 pins of each rail | p25, f9e3fd2 |
 | scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p25, f9e3fd2 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p25, f9e3fd2 |
 | four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | p25, f9e3fd2 |
@@ -78,7 +79,7 @@ Closed:
   clock, with every clock gate opened by scan_en in shift; a shift through
   every chain of the final netlist returns its pattern.
 - Power grid: M5 straps every 5.4 um and M7 to M9 every 10.8 um since the drop
-  of 6.04% on the p22 layout; SEE_IR_CLOSED.
+  of 6.04% on the p22 layout; sign-off reads 1.94% on VDD and 1.70% on VSS.
 - Clock trees, global route with a free track on every edge, detailed route
   without a router violation, fill and the GDS; DRC, LVS, routing,
   parasitics and grid pass in sign-off.
@@ -104,7 +105,17 @@ Open:
   than the RTL's in sign-off's register-by-register comparison, though each
   depends on the same registers as in the RTL, and the final netlist is proved
   equal to the RTL at its outputs in every CI run. The cause is not found.
-- SEE_REST
+- sdc, constrained, exceptions, clocks: the timing audit of the routed layout
+  takes hours on this design. In run p25 it had written its first pass over
+  the 1,962 ports and 515 of its second after 85 minutes; in run p22 it was
+  stopped unfinished too. The early run of sdc, constrained and exceptions on
+  the placed layout passes in every CI run.
+- The placement target of the trial, as above.
+
+The CI run of commit `f58e7c2` (flow identical to `f9e3fd2`) on a clean clone
+with an empty home folder passed all 21 steps in 49 minutes and gave the same
+final netlist as run p25; the one setup miss that the flow sees stands in
+`signoff/pending` as `flow.setup`.
 
 ## Building and testing
 
