@@ -38,7 +38,11 @@ The clock tree is deeper than in run p22: core_clk reaches its registers at 448 
 (placement estimate on the final layout), against 284 to 336 ps, with 3,440 tree buffers and paths
 of 10 to 11 levels against 2,443 and 8 to 9; hclk at 328 to 340 ps, against about 150. The same
 happened in the layouts of commits dcdd6bf (with and without the setup repair after placement) and
-ab41384, which all carry the new reset logic; its cause was not found. The SRAMs sit -6.6 to +42.6 ps
+ab41384, which all carry the new reset logic; its cause was not found. One difference that was seen:
+synthesis now makes 1,859 clock gates against 1,647 in run p22 (the list builder 112 more, the
+decision writer 71, the cost lanes 18), gating registers whose enables it had built from logic
+before, which is also where the list builder and the decision writer lost 926 and 611 cells. The
+hclk tree deepened too, with 111 gates against 108. The SRAMs sit -6.6 to +42.6 ps
 from the registers' mean at SS.
 
 Own checks of the CI run: every one of the 40 chains (38 of 592 flops, one of 556, hclk 580) shifts
