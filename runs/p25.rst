@@ -64,8 +64,8 @@ Both were taken back, so that the flow reproduces the layout that sign-off judge
 Sign-off
 --------
 
-Lines from the report (``build/signoff/full``), trimmed; the timing audit had not ended when this
-record was written (85 minutes in: its first pass over the 1,962 ports and 515 of the second).
+Lines from the report (``build/signoff/full``), trimmed. The run took 2 hours 18 minutes on eight
+threads, most of it the timing audit behind sdc, constrained, exceptions and clocks.
 
 .. code-block:: text
 
@@ -99,6 +99,18 @@ record was written (85 minutes in: its first pass over the 1,962 ports and 515 o
            note: the deck ran on 92 of the die's 459 windows; --seed draws others
            note: 82931 markers lie in 15 rules that stock blocks break too, and are not judged
    PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.13514 ns (at most 0.0347), u_cost.half_sum[1]$_DFF_P_/CLK
+                at 0.5603, mean 0.4252; 63 of 2787 port registers over
+           fail port_skew/func/TT/core_clk: 0.096356 ns (at most 0.0347) ...; 9 of 2787 port registers over
+           fail port_skew/func/FF/core_clk: 0.073216 ns (at most 0.0347) ...; 9 of 2787 port registers over
+   PASS  sdc          23 of 23 items passed
+   PASS  goals        1 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for mce: run once with --record, and commit it
+   SIGNOFF FAIL mce (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: rtl
 
 What follows from them:
 
@@ -112,6 +124,10 @@ What follows from them:
 - ``src_valid`` lost its input buffer in the setup repair after placement: the placed netlist
   already has the port on an AND gate.
 - The rtl item is the same as on the layout of ab41384 (run p24).
+- clocks: ``u_cost.half_sum[1]`` is clocked 135 ps after the core_clk mean at SS; the flow's own
+  figure after routing put it at +143.7 ps. That branch of the tree is late, and with the port
+  budgets counted from the mean it also costs setup at the input ports.
+- record: no row in ``runs/signoff.csv``; the whole run was not made with ``--record``.
 
 The CI run of commit f58e7c2, whose flow files equal those of f9e3fd2, passed all 21 steps in 49
 minutes with ``flow.setup`` listed, and gave the same final netlist (same checksum).

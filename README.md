@@ -12,14 +12,14 @@ in each of its eight encoder cores.
 
 **Status: not signed off.** The RTL is frozen at commit `f9e3fd2`. Its layout
 (run p25) routes with no router violation, and its whole `signoff run` passes
-crossings, structure, equivalence, gate-level simulation, LVS, DRC, grid,
-parasitics, power and IR drop, among others. It fails setup at SS in functional
-mode by 9.1 ps (179 input-port and clock-gate endpoints), the port-buffer item
-of the electrical check (`src_valid`), and the register-by-register RTL
-comparison of the columns' tap windows; the timing audit behind sdc,
-constrained, exceptions and clocks had not ended when this was written (about
-85 minutes in, a quarter of its second pass over the ports). Each open item stands in
-`signoff/pending` or below with its figure.
+24 checks, among them crossings, structure, equivalence, gate-level simulation,
+LVS, DRC, grid, parasitics, power, IR drop, sdc, constrained and exceptions. It
+fails setup at SS in functional mode by 9.1 ps (179 input-port and clock-gate
+endpoints), the port-register skew of the clocks check (one register 135 ps
+after the core_clk mean at SS, 34.7 ps allowed), the port-buffer item of the
+electrical check (`src_valid`), and the register-by-register RTL comparison of
+the columns' tap windows; the record check has no row yet. Each open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -40,7 +40,7 @@ use ideal clocks and estimated wires; routed figures use the extracted layout.
 | die outline | rectangle 1.6:1 at 62% | 262.224 x 163.890 um (1.600:1), 42,975.9 um2 | p25, f9e3fd2 |
 | utilization | 62% at floorplan | 61.9% at floorplan, 67.7% routed | p25, f9e3fd2 |
 | routing | signals M1 to M7, power M8 and M9 | global route 13 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass (the DRC markers all lie in rules that stock blocks break) | p25, f9e3fd2 |
-| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk flops 448 to 531 ps at SS, SRAMs -6.6 to +42.6 ps from their mean (placement estimate on the final layout); sign-off clocks: not judged, the timing audit had not ended | p25, f9e3fd2 |
+| clock tree | skew bounded, SRAMs on the register tree, pin slew 60 ps at TT | core_clk flops 448 to 531 ps at SS, SRAMs -6.6 to +42.6 ps from their mean (placement estimate on the final layout); sign-off clocks: pin slew and tree pass; port registers fail, u_cost.half_sum[1] 135.1 ps after the mean at SS (34.7 ps allowed), 63 of 2,787 over at SS, 9 at TT and FF | p25, f9e3fd2 |
 | static IR drop | at most 2.5% per rail | sign-off 1.94% on VDD (13.6 mV), 1.70% on VSS, at 172 mW, fed over the 24 M9 pins of each rail | p25, f9e3fd2 |
 | scan | 40 chains (39 core_clk, 1 hclk), at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p25, f9e3fd2 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.87%; 26 of 30 (86.7%), 20 of 20 in control logic | p25, f9e3fd2 |
@@ -105,11 +105,12 @@ Open:
   than the RTL's in sign-off's register-by-register comparison, though each
   depends on the same registers as in the RTL, and the final netlist is proved
   equal to the RTL at its outputs in every CI run. The cause is not found.
-- sdc, constrained, exceptions, clocks: the timing audit of the routed layout
-  takes hours on this design. In run p25 it had written its first pass over
-  the 1,962 ports and 515 of its second after 85 minutes; in run p22 it was
-  stopped unfinished too. The early run of sdc, constrained and exceptions on
-  the placed layout passes in every CI run.
+- clocks, port registers: `u_cost.half_sum[1]` is clocked 135.1 ps after the
+  core_clk mean at SS (bound 34.7 ps), and 62 more port registers are over at
+  SS (9 at TT and FF). sdc, constrained and exceptions pass; the timing audit
+  behind them ended 2 hours 18 minutes into the run.
+- record: `runs/signoff.csv` has no row, since the whole run was not made with
+  `--record`.
 - The placement target of the trial, as above.
 
 The CI run of commit `f58e7c2` (flow identical to `f9e3fd2`) on a clean clone
