@@ -625,7 +625,14 @@ outputs are their register ANDed with it, so they drop as the pin falls. Each
 opens at most one edge after the core leaves reset, and no ready or valid
 register rises sooner than one edge after that. One such gate per interface
 sits beside its own pins; a single gate for all five drove pins on three edges
-of the die and missed its output budget in a trial layout.
+of the die and missed its output budget in a trial layout. In test mode the
+gate's register is ORed with the pin (the pin's own value there, since the
+register clears while the pin is low), a form that synthesis maps to one
+gate; written as a select it came out with a redundant term that left a
+path from the pin to the outputs with ``scan_mode`` at 0 (run p25).
+``core_rst_n`` leads the ``mot_`` pins at the west end of the east third of
+the south edge, between the ``src_`` and ``mot_`` pins: from there no gated
+pin is farther than about 230 um.
 ``ahb_hresetn`` is used as it arrives, since the fabric already releases it on
 hclk. What each reset does alone is given in the Function section (section
 Resets). Its minimum lengths work out as follows at the nominal clocks:
@@ -824,7 +831,7 @@ beside the logic that uses them.
               |   |     |    | abv |  | abv |    | lst |    | mot |  | mot |    |     |   |
               |   |     |    |     |  |     |    | lst |    |     |  |     |    |     |   |
               +---------------------------------------------------------------------------+
-                   south: ahb_, clocks, resets, scan     src_              mot_
+                   south: ahb_, clocks, scan             src_        core_rst_n, mot_
 
 In the sketch, abv is the above-row store, mot the incoming and collocated
 motion stores, lst the list store, src the source store, ch a pin channel, and
@@ -881,9 +888,9 @@ edge         ports, west to east or south to north            pins
 north        response bytes 0 to 15 of both channels side by  582
              side, requests and handshakes at the center,
              bytes 16 to 31
-south        ``ahb_``, clocks, resets and scan in the west    432
-             third, ``src_`` in the middle third, ``mot_``
-             in the east third
+south        ``ahb_``, clocks and scan in the west third,     432
+             ``src_`` in the middle third, ``core_rst_n``
+             and ``mot_`` in the east third
 west         ``recon_in_`` at the height of the macro band    513
 east         ``recon_out_`` at the height of the macro band,  643
              ``dec_`` above it beside the decision writer

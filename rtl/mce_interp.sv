@@ -429,7 +429,11 @@ module mce_interp
   logic [1:0][255:0]  rsp_data;
   logic [1:0][255:0]  head_data;
   logic [2:0]         head_phase [2][PHASE_COPIES];
-  logic               head_mirror [2][COLUMNS];
+  // The mirror flag's copies, one per column, in a packed array. As an unpacked array of single bits,
+  // one reading of the RTL stored them as a word with column 0's copy at the top bit, the opposite of
+  // synthesis's numbering, and sign-off's register-by-register comparison found all 2,048 tap-window
+  // flops (which read these copies) to differ from the RTL (run p25).
+  logic [1:0][COLUMNS-1:0] head_mirror;
   logic [1:0]         channel_busy;
 
   assign ref0_req_valid = req_valid[0] && port_reset_n[0];

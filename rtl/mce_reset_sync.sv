@@ -31,8 +31,11 @@ module mce_reset_sync #(
   end
 
   if (ASYNC_ASSERT) begin : g_bypass
-    // test mode takes the pin
-    assign reset_n_out = scan_mode ? reset_n_in : release_q[1];
+    // Test mode takes the pin. The flops clear while the pin is low, so the OR gives the pin in test mode
+    // and the second flop alone in functional mode. Written as a select, it was mapped with a redundant
+    // term that kept a path from the pin to the output with scan_mode at 0, and the five gates shared
+    // that term's inverter, which held them together at the middle of the die (placement of run p25).
+    assign reset_n_out = release_q[1] | (scan_mode & reset_n_in);
   end else begin : g_no_bypass
     assign reset_n_out = release_q[1];
   end
