@@ -50,13 +50,16 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(MCE_ROOT)/flow/place_post.tcl
 export SKIP_REPORT_METRICS = 1
 
-# Clock tree: skew and pin slew bounded at SS, for 60 ps of clock-pin slew at TT. The hooks drop the
-# placement regions and hang the SRAMs on the register tree, read the SDC again against the built
+# Clock tree: balanced, with pin slew bounded at SS, for 60 ps of clock-pin slew at TT. The hooks drop
+# the placement regions and hang the SRAMs on the register tree, read the SDC again against the built
 # tree and repair timing at both corners.
-# The builder keeps about 47 ps of -max_skew back for legalizing and routing and bounds the rest,
-# which leaves no skew on purpose at 30 ps. The 91 to 137 ps of runs p4 to p8 lay behind the clock
-# gates, whose leaf buffers the placement regions had pushed out of the column band (cts_pre.tcl).
-export CTS_ARGS = -max_skew 30 -max_slew 40
+# A skew limit of 0 asks for no skew on purpose, and the timing repairs then leave the tree as built.
+# With a limit of 30 ps the repairs after the tree delayed port registers' clocks for their input
+# paths: sign-off read u_cost.half_sum[1] 135 ps after the mean, where 34.7 ps is allowed (run p25).
+# The tree is built of BUFx12f in SLVT alone. Chosen by the builder, cells of the main flavour gave
+# 10 to 11 levels and 437 to 459 ps of insertion (run p25), and the 5% derates on that insertion cost
+# each port path about 22 ps.
+export CTS_ARGS = -max_skew 0 -max_slew 40 -buf_list BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MCE_ROOT)/flow/cts_post.tcl

@@ -76,11 +76,12 @@ spread north $west_bytes [expr {$core_left + 2.0}] [expr {$middle - $request_hal
 spread north $requests [expr {$middle - $request_half}] [expr {$middle + $request_half}]
 spread north $east_bytes [expr {$middle + $request_half + 1.0}] [expr {$core_right - 2.0}]
 
-# South: AHB-Lite, clocks, resets and test at the west, source luma in the middle, decoder motion at the
-# east, in the gaps between the SRAM columns. The SRAMs stand on the core's bottom edge and block M1 to
-# M4, so the net of a pin under one ran along the die's 2.16 um margin to the next gap: with the pins
-# spread over the whole edge, global routing ended with 75 overflowing edges there, and with the pins in
-# the gaps 2, on the AHB nets of the pins left in the pass-through strip (runs p10 and p11).
+# South: AHB-Lite, clocks and test at the west, source luma in the middle, the core reset and decoder
+# motion at the east, in the gaps between the SRAM columns. The SRAMs stand on the core's bottom edge
+# and block M1 to M4, so the net of a pin under one ran along the die's 2.16 um margin to the next gap:
+# with the pins spread over the whole edge, global routing ended with 75 overflowing edges there, and
+# with the pins in the gaps 2, on the AHB nets of the pins left in the pass-through strip (runs p10 and
+# p11).
 # The strips outside the two source columns hold the pass-through stages and get no south pins either.
 source $::env(MCE_ROOT)/flow/macro_columns.tcl
 set free {}
@@ -121,9 +122,13 @@ proc spread_south {names free first last} {
   }
 }
 
-set test [concat [ports_matching {ahb_*}] {core_clk hclk core_rst_n scan_mode scan_en} [ports_matching {scan_in* scan_out*}]]
+# core_rst_n leads the motion group, between the source and motion pins: its port gates drop
+# mot_ready, src_ready, both reference channels' request valid and response ready and dec_valid, on
+# three edges. From the west end of the edge, the way to mot_ready crossed the die and took 364 ps of
+# the 314 ps that its output budget leaves in the period (placement of run p25).
+set test [concat [ports_matching {ahb_*}] {core_clk hclk scan_mode scan_en} [ports_matching {scan_in* scan_out*}]]
 set source [ports_matching {src_*}]
-set motion [ports_matching {mot_*}]
+set motion [concat {core_rst_n} [ports_matching {mot_*}]]
 set third [expr {$free_length / 3.0}]
 spread_south $test $free 0.0 [expr {$third - 1.0}]
 spread_south $source $free [expr {$third + 1.0}] [expr {2.0 * $third - 1.0}]
