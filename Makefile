@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/macro_columns.tcl flow/regions.tcl flow/pdn.tcl flow/fastroute.tcl \
-	flow/scan_common.tcl flow/scan_swap.tcl constraints/mce_func.sdc
+	flow/scan_common.tcl flow/scan_swap.tcl tools/port_buffers.tcl constraints/mce_func.sdc
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
 

@@ -2,6 +2,10 @@
 # stitched after global placement.
 
 source $::env(MCE_ROOT)/flow/scan_common.tcl
+
+# From here on the repairs keep a buffer at every port.
+source $::env(MCE_ROOT)/tools/port_buffers.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
