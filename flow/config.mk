@@ -58,13 +58,18 @@ export SKIP_REPORT_METRICS = 1
 # paths: sign-off read u_cost.half_sum[1] 135 ps after the mean, where 34.7 ps is allowed (run p25).
 # The tree is built of BUFx12f in SLVT alone. Chosen by the builder, cells of the main flavour gave
 # 10 to 11 levels and 437 to 459 ps of insertion (run p25), and the 5% derates on that insertion cost
-# each port path about 22 ps.
+# each port path about 22 ps. With BUFx16f and BUFx24 in the list as well, the routed layout had 59
+# pins at or over the slew and load limits (kept in hand by a fifth) where BUFx12f alone had none, and
+# the routed repair's rounds left the route with shorts (run p28, whose routed repair also aimed at
+# 10 ps of hold; which of the two changes caused it was not separated).
 export CTS_ARGS = -max_skew 0 -max_slew 40 -buf_list BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MCE_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(MCE_ROOT)/flow/cts_post.tcl
 export MCE_SDC = $(MCE_ROOT)/constraints/mce_func.sdc
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps before routing: with 10 ps, sign-off read +0.59 ps at FF (scan_in[16]
+# into u_source.write_data[31]) where the flow read +5.9 ps after routing (run p26).
+export HOLD_SLACK_MARGIN = 15
 
 # Global route: a route with overflow is kept and reported, and detailed routing waits for one without.
 # Setup and hold are repaired again on the global routes.
