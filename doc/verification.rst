@@ -377,6 +377,15 @@ While ``core_rst_n`` is low, the bench checks that every ready output is low
 synchronous reset has acted. While ``ahb_hresetn`` is low, ``ahb_hreadyout``
 must be high and ``ahb_hresp`` low from the second ``hclk`` edge on.
 
+The bench sees the drop of the ready and valid outputs without delays. In the
+layout that drop runs from ``core_rst_n`` through the clear pin of each port
+gate's second flop to its output, an arc that the timer does not propagate
+(its preset and clear arcs are off), so neither the flow nor sign-off times
+how soon the outputs fall. Until run p25 a redundant term of the gate's
+mapping stood in for that arc and was timed; since commit bcba0ef it is gone.
+The gates sit beside their pins, and the pin leads the ``mot_`` pins. This is
+a known gap, not a passed check.
+
 Neighbor models
 ---------------
 
