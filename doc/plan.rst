@@ -664,8 +664,8 @@ and SKIP_BIAS travel in the first transfer into a core register), the AHB
 phase, the status register and the synchronizers, 580 chain flops in the
 synthesis of ``mce_ahb`` alone. The core's flops set the core chain length.
 In run p19 (commit 8e171a2) the 23,051 core_clk chain flops make 38 chains of 592
-and one of 555, and the hclk chain holds 581; in run p25 (commit f9e3fd2) 38
-of 592, one of 556 and the hclk chain 580.
+and one of 555, and the hclk chain holds 581; in runs p25 (commit f9e3fd2) and
+p29 (commit 8451168) 38 of 592, one of 556 and the hclk chain 580.
 
 Timing budget
 =============
@@ -764,6 +764,13 @@ decision writer 5,030, register slave 2,293, and pass-through, top and the six
 reset synchronizers 2,138. Since ``8e171a2`` only the core reset, the port
 gates and the tap window's widening changed; synthesis moved the list builder
 by 926 cells, the decision writer by 611 and the cost lanes by 213.
+
+At the RTL of commit ``bcba0ef`` (run p29), where the port gates take the OR
+form and the mirror-flag copies are packed, synthesis gives 92,109 cells:
+columns 52,944, interpolation control 8,006, list builder 15,540, decision
+writer 5,043, cost lanes 2,819, source buffer 530, motion ingest 1,913,
+scheduler 888, register slave 2,290, pass-through 2,052, and top and the six
+reset synchronizers 84.
 
 The placed design has 105,073 cells after buffering and repair (run p19),
 within the size that sign-off takes on the machine (about 110,000).
