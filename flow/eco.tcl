@@ -1,4 +1,5 @@
-# ECO on the routed layout: setup, hold, slew and load misses left after the repair on the routed layout
+# ECO on the routed layout: setup, hold, slew and load misses left after the repair on the routed layout,
+# and hold padding beyond need on paths short of setup margin
 #
 # Run inside the flow's environment, on the routed database that the flow puts in place as 5_route.odb.
 # The ECO's result takes that name, which the final stage reads. Only new, resized and moved cells move,
@@ -50,7 +51,80 @@ puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold
 set setup_miss [expr {min([lindex $before 0], [lindex $before 2]) < 0}]
 set hold_miss [expr {min([lindex $before 1], [lindex $before 3]) < 0}]
 
-if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
+# Hold padding beyond what hold needs, on paths short of setup margin. The hold repair before routing
+# times the tree on global-route estimates, which put the pass-through's first stage up to 60 ps late
+# (run p29); its inputs got chains of up to eight hold buffers, and once routed and extracted they held
+# 45.7 ps of hold at FF while sign-off read setup 2.6 ps short at SS. Such a path gives up the hold
+# buffers in the row of buffers right before its endpoint, each driving only the next, nearest the
+# endpoint first, while setup at SS stays under the margin and hold keeps hold_keep at each corner, by
+# the buffers' own delays on the routed layout. All choices are made before any buffer goes.
+set setup_margin 10.0
+set hold_keep 15.0
+set trim_cells {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack] {
+  set end_pin [get_property $end endpoint]
+  set setup [get_property $end slack]
+  # The hold buffers in the row of buffers before the endpoint, nearest first; the port's own buffer
+  # may stand between them and the endpoint, and stays
+  set tail {}
+  set passed {}
+  foreach point [lrange [lreverse [get_property $end points]] 1 end] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of_objects $pin]
+    set name [get_name $cell]
+    if {$name in $tail || $name in $passed} continue
+    if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} break
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+    if {[llength $loads] != 1} break
+    if {[string match hold* $name]} {
+      lappend tail $name
+    } else {
+      lappend passed $name
+    }
+  }
+  if {![llength $tail]} continue
+  # Each scene's hold room at the endpoint, and each buffer's delay on that scene's hold path
+  set room [dict create]
+  set delay [dict create]
+  foreach scene {slow fast} {
+    set hold_path [lindex [find_timing_paths -path_delay min -scenes $scene -to $end_pin] 0]
+    if {$hold_path eq ""} continue
+    dict set room $scene [expr {[get_property $hold_path slack] - $hold_keep}]
+    set last ""
+    foreach point [get_property $hold_path points] {
+      set pin [get_property $point pin]
+      set name [get_name [get_cells -of_objects $pin]]
+      if {$name ni $tail} continue
+      if {[get_property $pin direction] eq "input"} {
+        set last [get_property $point arrival]
+      } elseif {$last ne ""} {
+        dict set delay $scene,$name [expr {[get_property $point arrival] - $last}]
+      }
+    }
+  }
+  if {[dict size $room] != 2} continue
+  foreach name $tail {
+    if {$setup >= $setup_margin} break
+    set fits 1
+    foreach scene {slow fast} {
+      if {![dict exists $delay $scene,$name] || [dict get $delay $scene,$name] > [dict get $room $scene]} {
+        set fits 0
+      }
+    }
+    if {!$fits} break
+    foreach scene {slow fast} {
+      dict set room $scene [expr {[dict get $room $scene] - [dict get $delay $scene,$name]}]
+    }
+    set setup [expr {$setup + [dict get $delay slow,$name]}]
+    lappend trim_cells $name
+  }
+}
+
+set trimmed [llength $trim_cells]
+puts $report "hold buffers taken out $trimmed"
+
+if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
   puts $report "no miss, layout unchanged"
 } else {
   # Cells as routed
@@ -97,6 +171,21 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
   source $::env(MCE_ROOT)/flow/grt_layers.tcl
   remove_fillers
   global_route -start_incremental
+
+  # The hold buffers chosen above go; the nets they stood on are routed again as far as they remain
+  set trim_nets [dict create]
+  foreach name $trim_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set trim_nets [$net getName] 1
+      }
+    }
+  }
+  if {$trimmed > 0} {
+    remove_buffers {*}$trim_cells
+  }
+
   if {$setup_miss} {
     repair_timing -setup -repair_tns 100
   }
@@ -135,6 +224,13 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  # Nets that a removed hold buffer stood on, as far as they remain
+  foreach name [dict keys $trim_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   foreach net [dict values $touched] {
