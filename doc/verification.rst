@@ -906,6 +906,14 @@ of 82.6 ps), the SRAMs -6.6 to +42.6 ps from the flops' mean, and the farthest
 port flop +68.9 ps from it; hclk flops within 11.6 ps. Both bad inputs failed as
 wanted in that run.
 
+On the final layout of CI run p30 (commit daf993e) both checks passed: the 40
+chains returned their patterns (38 of 592, one of 556, the hclk chain 580), and
+18,288 of 114,574 cells were SLVT (16.0%). From the placement estimate,
+core_clk flops sit at 307.9 to 340.2 ps at SS (a spread of 32.3 ps), the SRAMs
+-5.2 to +12.6 ps from the flops' mean, and the farthest port flop +12.9 ps from
+it at SS, +15.5 ps at TT and +19.2 ps at FF; hclk port flops within 5.3 ps.
+Both bad inputs failed as wanted in that run.
+
 The first runs, described below, were on the layout after the clock tree of
 the build with stage stamp e6a8b384, whose chains held 620 flops. These are the runs of ``run_layout_checks.sh`` and
 ``tools/scanshift.sh --open-gates`` at commit b56df34, with parasitics from

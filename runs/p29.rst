@@ -42,3 +42,64 @@ Own checks of the CI run: every chain (38 of 592 flops, one of 556, hclk 580) sh
 back on the final netlist; SLVT 15.9% of 114,777 cells; the placed and final netlists are proved equal
 to the RTL; the four-state reset bench passes (1,581 samples); 8,102 cycles per CTU; worst list
 turnaround 7 cycles in 1,291; bench, coverage and mutants pass in sign-off.
+
+Sign-off
+--------
+
+Lines from the report (``build/signoff/full``), trimmed. The run took 2 hours on eight threads, most
+of it the timing audit behind exceptions, constrained, clocks and sdc.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/SS: -0.002577 ns (at least 0), recon_in_data[258] to
+                u_passthru.stage1_data[258]$_DFF_P_/D; 14 of 49665 endpoints miss, by 0.01413 ns in all
+   PASS  corners      11 of 11 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 243 of 72774 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  goals        1 of 1 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_ctu=8102 synth_cells=92097 die_area_um2=42976 core_area_um2=41154
+            cell_area_um2=18537 wire_length_um=1.0351e+06 power_mw=173.34 period_ns=0.694
+            setup_slack_ns=-0.002577 hold_slack_ns=0.001728
+   SIGNOFF FAIL mce (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna,
+            rebuilt, levels, faults, record
+
+What follows from them:
+
+- Electrical passes: every port keeps its buffer. rtl passes: with the mirror-flag copies packed,
+  every register has the RTL's next state.
+- Clocks passes at every corner in both modes. The port registers lie within 19.0 ps of the core_clk
+  mean at SS, 22.7 at TT and 25.6 at FF (34.7 ps allowed), ``u_passthru.stage1_data[409]`` the
+  farthest. In run p25 ``u_cost.half_sum[1]`` was 135.1 ps after it. Clock-pin slew is 38.6 ps at TT.
+- IR drop 1.94% on VDD (13.6 mV) and 1.76% on VSS at 173.3 mW. Coverage 99.35% of lines and 98.87% of
+  branches. Mutants: 26 of 30 (86.7%), 20 of 20 in control logic.
+- Slack fails on 14 pass-through inputs at SS by up to 2.6 ps. Each carries a row of up to eight
+  hold buffers that the repair after global routing put in, while the global-route estimate put the
+  first stage's clock up to 60 ps late. Sign-off's own timing of that path shows 45.8 ps of hold at
+  FF and 146.7 ps at SS. Hold passes everywhere, +1.7 ps at FF (``scan_in[27]`` into its chain's
+  first flop). Run p30 takes the surplus out.

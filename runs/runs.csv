@@ -27,3 +27,4 @@ p25,f9e3fd2,route,-4.7,-4.7,+5.2,0 (13 over the reserve with free tracks),0,1870
 p26,9a62649+bcba0ef(gate only)+45b1d82,route,+3.3,0.0,+5.9,0 (2 over the reserve with free tracks),0,18117.4
 p27,45b1d82,route,+0.8,0.0,+6.5,0 (4 over the reserve with free tracks),0,18457.4
 p28,45b1d82+tree sizes+hold 10,route,-57.8 (first routed round),-246.7,+7.7,not kept,57 shorts,not kept
+p30,daf993e,route,+10.0,0.0,+6.4,0 (5 over the reserve with free tracks),0,18519.5
