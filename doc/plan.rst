@@ -630,9 +630,10 @@ gate's register is ORed with the pin (the pin's own value there, since the
 register clears while the pin is low), a form that synthesis maps to one
 gate; written as a select it came out with a redundant term that left a
 path from the pin to the outputs with ``scan_mode`` at 0 (run p25).
-``core_rst_n`` leads the ``mot_`` pins at the west end of the east third of
-the south edge, between the ``src_`` and ``mot_`` pins: from there no gated
-pin is farther than about 230 um.
+``core_rst_n`` leads the ``mot_`` pins on the south edge, which puts it at
+x = 158 um beside the ``src_`` pins (run p30): the gated pins lie 2 to 262 um
+from it along the axes, against 105 to 369 um from its old place at the
+west end of the edge.
 ``ahb_hresetn`` is used as it arrives, since the fabric already releases it on
 hclk. What each reset does alone is given in the Function section (section
 Resets). Its minimum lengths work out as follows at the nominal clocks:
