@@ -105,3 +105,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_ctu"    # FIGURE cycles_per_ctu of the sustained 4-CTU workload
 max = 9000
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 262.224 x 163.890 um, 1.6:1 at 62% utilization
+max = 42976
