@@ -30,13 +30,12 @@ NETLIST := $(ROOT)/$(SYNTH_DIR)/mce_top.v
 # Layout
 ORFS_DIR := $(ROOT)/$(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/mce/base
-DIE_MK := $(ROOT)/$(BUILD)/die.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-	WORK_HOME=$(ORFS_DIR) MCE_ROOT=$(ROOT) MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) \
+	WORK_HOME=$(ORFS_DIR) MCE_ROOT=$(ROOT) MCE_NETLIST=$(NETLIST) \
 	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 
 FLOORPLAN_INPUTS := flow/config.mk flow/die.tcl flow/pins.tcl flow/macros.tcl flow/macro_columns.tcl flow/regions.tcl flow/pdn.tcl flow/fastroute.tcl \
-	flow/scan_common.tcl flow/scan_swap.tcl tools/port_buffers.tcl constraints/mce_func.sdc
+	flow/scan_common.tcl flow/scan_swap.tcl tools/port_buffers.tcl tools/parasitics.tcl constraints/mce_func.sdc
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/stamp.$(FLOORPLAN_HASH)
 
@@ -90,8 +89,9 @@ $(SYNTH_STAMP):
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 	rm -rf $(BUILD)/floorplan $(ORFS_DIR) && mkdir -p $(BUILD)/floorplan
-	MCE_NETLIST=$(NETLIST) MCE_DIE=$(DIE_MK) $(OPENROAD_EXE) -exit flow/die.tcl > $(BUILD)/floorplan/die.log 2>&1
-	tail -2 $(BUILD)/floorplan/die.log
+	@# The outline is fixed in flow/config.mk; die.tcl reports what this netlist's area would give.
+	MCE_NETLIST=$(NETLIST) MCE_DIE=$(BUILD)/floorplan/die.txt $(OPENROAD_EXE) -exit flow/die.tcl > $(BUILD)/floorplan/die.log 2>&1
+	tail -3 $(BUILD)/floorplan/die.log
 	$(ORFS) do-yosys do-1_synth do-floorplan > $(BUILD)/floorplan/flow.log 2>&1 || { tail -30 $(BUILD)/floorplan/flow.log; exit 1; }
 	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan/mce_top.odb
 	touch $@

@@ -1,5 +1,5 @@
 # mce_top on ASAP7, read by the flow's Makefile as DESIGN_CONFIG.
-# MCE_ROOT, MCE_NETLIST and MCE_DIE come from the top-level Makefile.
+# MCE_ROOT and MCE_NETLIST come from the top-level Makefile.
 
 export DESIGN_NAME = mce_top
 export DESIGN_NICKNAME = mce
@@ -18,13 +18,21 @@ MCE_MACROS = fakeram_256x64 fakeram7_128x64 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach macro,$(MCE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MCE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# Wire parasitics: the platform's layer values, then the extraction rules, so that estimates on global
+# routes foretell extraction (flow/parasitics.tcl)
+export LAYER_PARASITICS_FILE = $(MCE_ROOT)/tools/parasitics.tcl
+
 # Corners: setup at SS, hold at FF
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: outline from the synthesized area
-include $(MCE_DIE)
+# Floorplan: the outline frozen with the RTL at commit bcba0ef. It was derived from that netlist's cell
+# area (16,335.3 um2 with every flop counted as its scan twin) and the SRAMs' (9,149.2 um2) at 62%
+# utilization, 1.6 wide to 1 high, with a margin of 2.16 um all round, snapped to rows and sites
+# (flow/die.tcl, which the floorplan stage still runs and reports against this outline).
+export DIE_AREA = 0 0 262.224 163.890
+export CORE_AREA = 2.16 2.16 260.064 161.730
 export FOOTPRINT_TCL = $(MCE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(MCE_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MCE_ROOT)/flow/macros.tcl
@@ -35,7 +43,11 @@ export PDN_TCL = $(MCE_ROOT)/flow/pdn.tcl
 
 # Routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock trunk nets (those that reach no register or SRAM clock pin) on M6 and M7. The detailed router
+# put 99% of their wire there in run p28 (clknet_1_0__f_core_clk: 108.9 of 109.3 um), while global
+# routing, free to use M4 to M7, put 60% on M4 and M5, and the delays estimated on those routes made the
+# clock late by up to 40 ps against extraction.
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement

@@ -1,4 +1,6 @@
-# Die and core outline from the synthesized netlist, written as a make include
+# Die and core outline that the synthesized netlist's area gives at 62% utilization. This is a report: the
+# floorplan uses the outline frozen in flow/config.mk, which this derivation gave for the netlist of
+# commit bcba0ef (262.224 x 163.890 um). Where synthesis changes, the two can part, and this says by how much.
 # Environment: MCE_NETLIST (netlist), MCE_DIE (output), FLOW_HOME
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -57,10 +59,12 @@ set core_width [expr {$die_width - 2.0 * $margin}]
 
 set out [open $::env(MCE_DIE) w]
 puts $out "# From [file tail $::env(MCE_NETLIST)]: cells [format %.1f $cell_area] um2 with $flops scan flops, macros [format %.1f $macro_area] um2"
-puts $out "export DIE_AREA = 0 0 [format %.3f $die_width] [format %.3f $die_height]"
-puts $out "export CORE_AREA = $margin $margin [format %.3f [expr {$die_width - $margin}]] [format %.3f [expr {$die_height - $margin}]]"
-puts $out "export MCE_CELL_AREA = [format %.1f $cell_area]"
-puts $out "export MCE_MACRO_AREA = [format %.1f $macro_area]"
+puts $out "derived_die_area 0 0 [format %.3f $die_width] [format %.3f $die_height]"
+puts $out "derived_core_area $margin $margin [format %.3f [expr {$die_width - $margin}]] [format %.3f [expr {$die_height - $margin}]]"
+puts $out "cell_area_um2 [format %.1f $cell_area]"
+puts $out "macro_area_um2 [format %.1f $macro_area]"
+puts $out "utilization_at_frozen_core_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / (257.904 * 159.570)}]]"
 close $out
-puts "die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts "utilization at the frozen core of 257.904 x 159.570 um: [format %.1f [expr {100.0 * ($cell_area + $macro_area) / (257.904 * 159.570)}]]%"
+puts "derived die [format %.3f $die_width] x [format %.3f $die_height] um, core [format %.3f $core_width] x [format %.3f $core_height] um"
 puts "utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
