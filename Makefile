@@ -65,7 +65,7 @@ FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad check-route-gate-bad equivalence equivalence-final lock ci clean
+.PHONY: signoff check-signoff-bad synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad check-route-gate-bad equivalence equivalence-final lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -208,6 +208,18 @@ check-route-gate-bad:
 # Equivalence of the final netlist with the RTL
 equivalence-final: $(FINAL_STAMP)
 	$(EQUIVALENCE) $(BUILD)/final/mce_top.v $(SYNTH_DIR) $(BUILD)/equivalence_final
+
+# Sign-off from a clean checkout: every stage to the final layout, the sign-off command's whole run with
+# its record, and the own checks on the RTL and the final layout (build/signoff/summary.txt)
+signoff: $(FINAL_STAMP)
+	scripts/signoff/run.sh
+
+# The layout figures' judge and the summary of make signoff on bad inputs: each must fail
+check-signoff-bad:
+	! python3 scripts/layout/judge_figures.py tests/cases/bad_figures.txt tests/cases/bad_die.txt
+	! scripts/signoff/run.sh --logs tests/cases/bad_signoff > $(BUILD)/bad_signoff.txt
+	grep -q "^make signoff: FAIL$$" $(BUILD)/bad_signoff.txt
+	grep -c "^FAIL" $(BUILD)/bad_signoff.txt
 
 lock:
 	signoff lock
