@@ -813,9 +813,26 @@ Outline
 
 At 62% starting utilization the core needs (13,000 + 9,149) / 0.62, about
 35,700 um2, which at 1.6:1 is about 240 by 149 um. With the core margin the die
-is about 245 by 153 um. These are planned figures, and the exact outline
-follows the first synthesis, from the synthesized cell area with flops counted
-as scan flops.
+is about 245 by 153 um. These were the planned figures.
+
+The outline was fixed at RTL freeze (commit ``bcba0ef``) from that netlist.
+Its cells take 16,335.3 um2 with every flop counted as its scan flop, and the
+twelve SRAMs 9,149.2 um2. At 62% the core needs 41,104 um2. A core h high and
+1.6 h wide less the 2.16 um margin on each side gives h = 159.57 um after
+snapping to the 0.27 um rows, and the width snaps to the 0.054 um sites.
+
+=============== ==================== ==========
+outline         size (um)            area (um2)
+=============== ==================== ==========
+die             262.224 x 163.890    42,975.9
+core            257.904 x 159.570    41,153.7
+=============== ==================== ==========
+
+The utilization at floorplan is 61.9%. The figures are fixed in the flow
+settings, so a later change of synthesis cannot move the outline. The
+floorplan stage still works the derivation out on the current netlist and
+reports the utilization it gives at the fixed core, and ``make signoff``
+fails where that leaves 62% by more than one point.
 
 Bands
 -----

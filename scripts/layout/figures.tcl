@@ -172,6 +172,27 @@ proc corner_figures {corner tag out} {
     puts $report [format "port_registers %s %s count %d farthest_from_mean %+.1f at %s" \
       $clock $corner $count $farthest $farthest_name]
   }
+
+  # Drop of the stream handshake outputs as core_rst_n falls. It runs through the reset arc of each port
+  # gate's flop, which the timer leaves out unless told; the SDC bounds it by one period less the
+  # output's budget.
+  set ::sta_preset_clear_arcs_enabled 1
+  set worst_slack ""
+  foreach port {ref0_req_valid ref0_rsp_ready ref1_req_valid ref1_rsp_ready src_ready mot_ready dec_valid} {
+    set paths [find_timing_paths -from [get_ports core_rst_n] -fall_to [get_ports $port] -path_delay max]
+    if {[llength $paths] != 1} {
+      stop "no timed path from core_rst_n to $port ($corner)"
+    }
+    set path [lindex $paths 0]
+    set slack [expr {[get_property $path slack]}]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_port $port
+      set worst_arrival $arrival
+    }
+  }
+  puts $report [format "reset_drop %s worst_slack %.1f arrival %.1f at %s" $corner $worst_slack $worst_arrival $worst_port]
   close $report
 }
 

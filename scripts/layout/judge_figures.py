@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judges the layout figures: utilization at floorplan and the port registers' clock spread at each corner.
+"""Judges the layout figures: utilization at floorplan, the port registers' clock spread and the drop of the
+handshake outputs after core_rst_n at each corner.
 
 judge_figures.py FIGURES DIE  (figures.txt of figures.tcl, die.txt of flow/die.tcl)
 """
@@ -69,6 +70,17 @@ def judge(figures_path, die_path):
             results.append((abs(farthest) <= limit, "clock_%s_%s" % (clock, corner),
                             "insertion %.1f to %.1f ps (mean %.1f, spread %.1f); port registers %+.1f ps from the mean "
                             "at %s (at most %.1f)" % (low, high, mean, spread, farthest, ports[0].group(5), limit)))
+
+    # drop of the handshake outputs after core_rst_n falls, against the SDC's bound less each output's budget
+    drop_line = re.compile(r"^reset_drop (\S+) worst_slack (-?[\d.]+) arrival (-?[\d.]+) at (\S+)$")
+    for corner in CORNERS:
+        drops = [drop_line.match(line) for line in lines if line.startswith("reset_drop %s " % corner)]
+        if len(drops) != 1 or not drops[0]:
+            problems.append("%s: no single readable reset_drop line at %s" % (figures_path, corner))
+            continue
+        slack, arrival = float(drops[0].group(2)), float(drops[0].group(3))
+        results.append((slack >= 0.0, "reset_drop_%s" % corner, "%s falls %.1f ps after core_rst_n, slack %+.1f ps" %
+                        (drops[0].group(4), arrival, slack)))
     return results, problems
 
 

@@ -35,7 +35,8 @@ verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$sign_log" | tail -
 
 # Summary: every own check must have reported, and a failure passes only where the pending list has it
 expected="fourstate cycles_per_ctu list_turnaround_max scan_shift figures utilization
-  clock_core_clk_ss clock_core_clk_tt clock_core_clk_ff clock_hclk_ss clock_hclk_tt clock_hclk_ff"
+  clock_core_clk_ss clock_core_clk_tt clock_core_clk_ff clock_hclk_ss clock_hclk_tt clock_hclk_ff
+  reset_drop_ss reset_drop_tt reset_drop_ff"
 open=0
 {
   echo "sign-off command: ${verdict:-no verdict (see $sign_log)}"
