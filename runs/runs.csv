@@ -27,4 +27,5 @@ p25,f9e3fd2,route,-4.7,-4.7,+5.2,0 (13 over the reserve with free tracks),0,1870
 p26,9a62649+bcba0ef(gate only)+45b1d82,route,+3.3,0.0,+5.9,0 (2 over the reserve with free tracks),0,18117.4
 p27,45b1d82,route,+0.8,0.0,+6.5,0 (4 over the reserve with free tracks),0,18457.4
 p28,45b1d82+tree sizes+hold 10,route,-57.8 (first routed round),-246.7,+7.7,not kept,57 shorts,not kept
+p29,8451168,route,-0.0 (placed +19.5 and sign-off -2.6),-0.0 (sign-off -14.1),+6.4 (sign-off +1.7),0 (5 over the reserve with free tracks),0,18537.2 (sign-off)
 p30,daf993e,route,+10.0,0.0,+6.4,0 (5 over the reserve with free tracks),0,18519.5
