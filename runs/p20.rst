@@ -101,8 +101,8 @@ Later in the same run:
 - The bracketed names of the scan output buffers stopped the power and drop analysis. The stitching now
   names new nets and buffers without brackets (commit 1ac259c), which left the layout unchanged in CI.
 - The rtl check pairs registers by name and found the columns' tap windows (16 x 128 bits) with other
-  next states, while eqcheck proves the final netlist equal to the RTL at its outputs in every CI run.
-  They are listed as retimed, with that reason.
+  next states, while the equivalence checker proves the final netlist equal to the RTL at its outputs
+  in every CI run. They are listed as retimed, with that reason.
 - The timing audit behind four checks ran over its time-out at this size; the configuration now gives
   every tool three times as long.
 - The DRC deck was still running at 31 of 92 windows when the project's files were last updated, with
