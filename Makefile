@@ -170,16 +170,19 @@ $(FINAL_STAMP): $(ECO_STAMP)
 early: $(PLACE_STAMP)
 	signoff run signoff/mce.toml --early $(PLACED_DEF) --out build/signoff/early -j $(NUM_CORES)
 
-# Layout picture for the documents
+# Layout pictures for the documents. OpenROAD leaves out cells smaller than a pixel, so the layout is
+# drawn 1600 pixels wide and then halved.
 picture: $(PLACE_STAMP)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=doc/images/mce_place.png $(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=$(BUILD)/place/picture.png $(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	python3 flow/picture_scale.py $(BUILD)/place/picture.png doc/images/mce_place.png
 
 # Picture of the routed layout: cells and macros
 picture-route: $(FINAL_STAMP)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=doc/images/mce_route.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=$(BUILD)/final/picture.png \
 		$(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	python3 flow/picture_scale.py $(BUILD)/final/picture.png doc/images/mce_route.png
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_STAMP)
