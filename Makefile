@@ -65,7 +65,7 @@ FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
 report_stage = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl MCE_STAGE=$(1) MCE_PARASITICS=$(2) \
 	MCE_OUT=$(ROOT)/$(3) > $(3)/report.log 2>&1 || { tail -20 $(3)/report.log; exit 1; }
 
-.PHONY: synth floorplan place cts grt route eco final early picture picture-route check-floorplan check-floorplan-bad check-route-gate-bad equivalence equivalence-final lock ci clean
+.PHONY: synth floorplan place cts grt route eco final early picture picture-route picture-units check-floorplan check-floorplan-bad check-route-gate-bad equivalence equivalence-final lock ci clean
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -183,6 +183,12 @@ picture-route: $(FINAL_STAMP)
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/final/mce_top.def PNG=$(BUILD)/final/picture.png \
 		$(OPENROAD_VIEWER) -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	python3 flow/picture_scale.py $(BUILD)/final/picture.png doc/images/mce_route.png
+
+# Placed cells coloured by unit
+picture-units: $(PLACE_STAMP)
+	mkdir -p doc/images
+	python3 flow/picture_units.py $(PLACED_DEF) doc/images/mce_units.png > $(BUILD)/place/picture_units.log 2>&1 \
+		|| { tail -3 $(BUILD)/place/picture_units.log; exit 1; }
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_STAMP)

@@ -130,6 +130,7 @@ lists it.
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make equivalence`, `make equivalence-final` | the placed and the final netlist against the RTL |
 | `make picture`, `make picture-route` | the placed and routed layout pictures |
+| `make picture-units` | the placed cells coloured by unit |
 | `scripts/checks/run_rtl_checks.sh DIR` | four-state reset, cycles per CTU and turnaround |
 | `scripts/layout/run_layout_checks.sh DEF NETLIST CHAINS DIR` | scan shift, SLVT share, utilization and clock figures |
 | `python3 model/gen_cases.py tests/cases` | regenerates the test cases from the reference model |
