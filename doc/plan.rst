@@ -875,6 +875,16 @@ lanes need a taller middle band. The source macros at the two ends put up to
 about half the die width between a source read and the cost lanes, which the
 361 ps after an SRAM read must cover.
 
+The picture below colours every placed cell by its unit, so that the bands can
+be read against the data flow. Cells whose names carry no unit are grey: the
+top level's own cells, the reset synchronizers, the port buffers and the
+buffers that the repairs added.
+
+.. figure:: images/mce_units.png
+   :alt: Placed cells of mce_top coloured by unit
+
+   Placed cells by unit (``make picture-units``)
+
 Pass-through
 ------------
 

@@ -144,8 +144,8 @@ command, which judges the design and is configured in `signoff/`), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions and the step each one
 runs, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
-Yosys and Python 3. Everything that is specific to one of those tools lives in
-`tools/`.
+Yosys, and Python 3 with NumPy and KLayout's Python module. Everything that is
+specific to one of those tools lives in `tools/`.
 
 ## Layout of the repository
 
