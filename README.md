@@ -130,6 +130,7 @@ lists it.
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
 | `make equivalence`, `make equivalence-final` | the placed and the final netlist against the RTL |
 | `make picture`, `make picture-route` | the placed and routed layout pictures |
+| `make picture-units` | the placed cells coloured by unit |
 | `scripts/checks/run_rtl_checks.sh DIR` | four-state reset, cycles per CTU and turnaround |
 | `scripts/layout/run_layout_checks.sh DEF NETLIST CHAINS DIR` | scan shift, SLVT share, utilization and clock figures |
 | `python3 model/gen_cases.py tests/cases` | regenerates the test cases from the reference model |
@@ -143,8 +144,8 @@ command, which judges the design and is configured in `signoff/`), the
 synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst) with their versions and the step each one
 runs, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
-Yosys and Python 3. Everything that is specific to one of those tools lives in
-`tools/`.
+Yosys, and Python 3 with NumPy and KLayout's Python module. Everything that is
+specific to one of those tools lives in `tools/`.
 
 ## Layout of the repository
 
