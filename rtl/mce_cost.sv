@@ -41,6 +41,18 @@ module mce_cost
   output logic                    res_abandoned
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || reset_n !== 1'b1);
+`endif
+
   localparam int PAIRS = (COLUMNS + 1) / 2;
   localparam int QUADS = (PAIRS + 1) / 2;
   localparam int LOOP = 10;
@@ -105,7 +117,7 @@ module mce_cost
   assign src_rd_addr = valid[1] ? first_addr : second_addr;
 
   // rows come at least two cycles apart, so the second read of a row never meets the next row's first
-  reads_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(row_valid && valid[1]));
+  reads_apart : assert property (@(posedge clk) !(row_valid && valid[1]));
 
   if (CROSSING) begin : g_crossing
     logic [127:0] first_word;
@@ -241,7 +253,7 @@ module mce_cost
   assign coming_lane = lane_of(coming.size);
 
   // the read ahead relies on no row in the loop in the cycle before
-  loop_apart : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(valid[LOOP] && valid[LOOP-1]));
+  loop_apart : assert property (@(posedge clk) !(valid[LOOP] && valid[LOOP-1]));
 
   assign total = base + COST_BITS'(row_cost);
   assign reached = room[COST_BITS+1] || (room[COST_BITS:12] == '0 && row_cost > room[11:0]);

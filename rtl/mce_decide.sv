@@ -69,6 +69,18 @@ module mce_decide
   output logic                ctu_done
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   // Residual sums of the quadrants and the CTU, accumulated after the CTU start
   logic [3:0][21:0] quad_residual;
   logic [23:0]      ctu_residual;
@@ -212,12 +224,11 @@ module mce_decide
 
   // A 16x16 cost is below 2^17 (a SAD of at most 65,280 and a rate term of at most 16,384)
   // and a 32x32 cost below 2^19, so the decision compares use only those bits.
-  cost_ranges : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  cost_ranges : assert property (@(posedge clk)
     !(res_valid && ((res_size == 2'd0 && res_cost[23:17] != '0) || (res_size == 2'd1 && res_cost[23:19] != '0))));
 
   // a CU's results are at least two cycles apart, which the registered best relies on
-  results_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(res_valid && result_valid && res_size == result_size));
+  results_apart : assert property (@(posedge clk) !(res_valid && result_valid && res_size == result_size));
 
   // Quadrant state
   logic [2:0]  quad;
@@ -371,7 +382,7 @@ module mce_decide
 
   assign skip32_late = result_last[1] && (result_commit ? below(result_cost, threshold[1]) : skip32_hold);
 
-  results_spaced : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(res_valid && result_valid));
+  results_spaced : assert property (@(posedge clk) !(res_valid && result_valid));
 
   assign skip64_new = result_commit ? skip64_commit : skip64_hold;
 

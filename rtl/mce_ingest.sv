@@ -40,6 +40,18 @@ module mce_ingest (
   output mce_pkg::colocated_half_t  col_rd_l1
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || reset_n !== 1'b1);
+`endif
+
   import mce_pkg::*;
 
   localparam logic [1:0] KIND_HEADER    = 2'd0;
@@ -440,10 +452,10 @@ module mce_ingest (
   // Words are taken on ready_q alone, so the port's own reset must have left by the time it rises.
   // The port's reset falls with the pin and the core's up to three edges later, so the gate may shut on
   // a raised ready_q only in those cycles; a word taken then is dropped by the core reset.
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk)
     ready_q && !port_reset_n |-> $past(port_reset_n, 1) || $past(port_reset_n, 2) || $past(port_reset_n, 3));
 
   // a motion read of a half that ingest still writes would collide on the macro
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) mot_rd_en |-> ctu_valid);
+  assert property (@(posedge clk) mot_rd_en |-> ctu_valid);
 
 endmodule

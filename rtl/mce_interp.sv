@@ -72,6 +72,18 @@ module mce_interp
   output logic [8*COLUMNS-1:0]    pred
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (reset_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || reset_n !== 1'b1);
+`endif
+
   localparam int DEPTH = 4;
   localparam int OUTSTANDING = 64;
   localparam int PHASE_GROUP = 4;
@@ -539,7 +551,7 @@ module mce_interp
         outstanding <= outstanding + 7'(issue) - 7'(pop[l]);
     end
 
-    within_run_ahead : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outstanding <= 7'(RUN_AHEAD));
+    within_run_ahead : assert property (@(posedge clk) outstanding <= 7'(RUN_AHEAD));
 
     // Request slots and port register
     assign issued = pick_b ? '{x: b_strip.x[l], y: b_strip.y[l], row: 7'(b_row), ref_idx: b_strip.ref_idx[l],
@@ -741,8 +753,7 @@ module mce_interp
 
   // a bank is released only once all its rows have been written
   for (genvar l = 0; l < 2; l++) begin : g_checks
-    released_when_written : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
-      !(release_strip && !current_written[l]));
+    released_when_written : assert property (@(posedge clk) !(release_strip && !current_written[l]));
   end
 
   // Column clock, on while strips are queued or rows are in the columns

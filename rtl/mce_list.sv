@@ -72,6 +72,18 @@ module mce_list
   output logic [63:0]         record_rd_data
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] GATHER = 2'd1;
   localparam logic [1:0] HOLD = 2'd2;
@@ -668,7 +680,7 @@ module mce_list
     end
   end
 
-  decision_of_current_cu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  decision_of_current_cu : assert property (@(posedge clk)
     !(decided16 && decided16_block != {list_cu_y[0], list_cu_x[0]}));
 
   always_comb begin
@@ -1073,7 +1085,7 @@ module mce_list
   assign writer_granted = writer_valid && store_we[writer_bank] && !(info_valid && info_bank == writer_bank);
 
   // a context read never meets a record read on one bank: records start after the write-back
-  context_read_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  context_read_alone : assert property (@(posedge clk)
     !(context_read_en && record_rd_en && record_rd_bank == ctu_bank));
 
   always_ff @(posedge clk) begin
@@ -1133,7 +1145,7 @@ module mce_list
     end
   end
 
-  turnaround_within_7 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  turnaround_within_7 : assert property (@(posedge clk)
     !(turnaround_open && turnaround_age == 3'd5 && !list_new[0]));
 
 endmodule

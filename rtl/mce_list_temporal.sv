@@ -30,6 +30,18 @@ module mce_list_temporal
   output logic [1:0]      result_ready
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   typedef enum logic [3:0] {
     WAIT_REQUEST,
     READ_BOTTOM_RIGHT,
@@ -143,7 +155,7 @@ module mce_list_temporal
     end
   end
 
-  lookups_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_l0 && lookup_l1));
+  lookups_apart : assert property (@(posedge clk) !(lookup_l0 && lookup_l1));
 
   mce_list_scale u_scale_l0 (
     .clk          (clk),

@@ -57,6 +57,18 @@ module mce_sched
   input  logic                   res_abandoned
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   typedef enum logic [1:0] {
     IDLE,
     TAKE,
@@ -219,7 +231,7 @@ module mce_sched
   assign job_ctu_x = ctu_x;
   assign job_ctu_y = ctu_y;
 
-  job_within_ctu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(job_valid && ctu_start));
+  job_within_ctu : assert property (@(posedge clk) !(job_valid && ctu_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
