@@ -299,6 +299,9 @@ module mce_cost
     copy_lane <= lane;
   end
 
+  // lane loads lane_of (0 to 2) and copy_lane loads lane every cycle, so both are in range after two edges
+  copy_lane_in_range : assert property (@(posedge clk) copy_best |-> copy_lane <= 2'd2);
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       res_valid <= 1'b0;

@@ -30,6 +30,18 @@ module mce_list_build
   output logic [4:0]          out_flagged
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n === 1'b0)
+      reset_seen <= 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   localparam int A1 = 0;
   localparam int B1 = 1;
   localparam int B0 = 2;
@@ -235,6 +247,10 @@ module mce_list_build
         && pair3[source3[PAIR_L0[4 * k +: 2]]][source3[PAIR_L1[4 * k +: 2]]];
     end
   end
+
+  // packed_sources gives only 0 to 5 and source3 loads source every cycle, so it is in range after one edge
+  pair_sources_in_range : assert property (@(posedge clk)
+    valid3 |-> source3[0] <= 3'd5 && source3[1] <= 3'd5 && source3[2] <= 3'd5 && source3[3] <= 3'd5);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -222,6 +222,9 @@ module mce_sched
     end
   end
 
+  // abandon_index is a result's merge index, which comes from a job and so from candidate (0 to 4)
+  abandon_index_in_range : assert property (@(posedge clk) abandon |-> abandon_index <= 3'd4);
+
   // Job register; the zero field of the motion word needs no flops
   logic [59:0] job_body;
 
@@ -253,5 +256,8 @@ module mce_sched
       job_body <= list_motion[pick][candidate[pick]][59:0];
     end
   end
+
+  // pick and candidate take only the constants of their loops, 0 to 2 and 0 to 4
+  job_motion_in_range : assert property (@(posedge clk) load |-> pick <= 2'd2 && candidate[pick] <= 3'd4);
 
 endmodule
