@@ -378,13 +378,22 @@ synchronous reset has acted. While ``ahb_hresetn`` is low, ``ahb_hreadyout``
 must be high and ``ahb_hresp`` low from the second ``hclk`` edge on.
 
 The bench sees the drop of the ready and valid outputs without delays. In the
-layout that drop runs from ``core_rst_n`` through the clear pin of each port
-gate's second flop to its output, an arc that the timer does not propagate
-(its preset and clear arcs are off), so neither the flow nor sign-off times
-how soon the outputs fall. Until run p25 a redundant term of the gate's
-mapping stood in for that arc and was timed; since commit bcba0ef it is gone.
-The gates sit beside their pins, and the pin leads the ``mot_`` pins. This is
-a known gap, not a passed check.
+layout that drop runs from ``core_rst_n`` through the reset pin of each port
+gate's second flop to its output. That flop is DFFASRHQNx1, and the kit's SS
+Liberty gives it an arc from RESETN to QN in each flavour. The arc is typed
+``preset``, because the cell stores the inverted state. The timer leaves preset
+and clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and the
+flow does not set it, so neither the flow nor sign-off times how soon the
+outputs fall. With the variable set, the synthesized netlist of commit
+``d142339`` timed at SS without wires has ``mot_ready`` fall 158.8 ps after
+``core_rst_n`` (83.3 ps of it in the flop), 155.2 ps inside its bound of one
+period less the output budget, and the other six outputs within 176.4 ps.
+Sign-off's gate-level simulation runs the bench on the netlists with cells of
+no delay, so it checks that the readies are low 1 ps after the pin falls, but
+not how soon they fall in the layout. Until run p25 a redundant term of the
+gate's mapping stood in for that arc and was timed; since commit bcba0ef it is
+gone. The gates sit beside their pins, and the pin leads the ``mot_`` pins.
+This is a known gap, not a passed check.
 
 Neighbor models
 ---------------
@@ -592,10 +601,45 @@ from the first reset on.
 From commit ``5a6126e`` on, the core reset asserts through a two-flop
 synchronizer, so in four states it is unknown for the first two ``core_clk``
 edges after time 0. The RTL's assertions are off while their reset is low or
-unknown (``disable iff (reset_n !== 1'b1)``). Written as ``disable iff
-(!reset_n)``, they failed at the first edge in the four-state check of the
+unknown (``reset_n !== 1'b1`` in the disable condition). Written as ``disable
+iff (!reset_n)``, they failed at the first edge in the four-state check of the
 changed RTL (in the decision, interpolation and cost units among others), and
 the check passed once they were written so.
+
+Since commit ``5186933`` each unit's assertions start only once its reset has
+been seen low. A flag kept out of synthesis is set while the reset is low, and
+a ``default disable iff`` in the unit keeps the assertions off until then. On
+commit ``d142339`` the four-state simulator ran all nine runs without an
+assertion failure. The ahb run had 2,710 failures before, ten assertions in
+each of 271 cycles up to 188.4 ns, and exited 1 although it printed ``BENCH
+PASS``. In a copy with an assertion that never holds added to each of the eight
+units, all eight failed from 200.9 ns on, the first edge after the run's first
+core reset.
+
+Synthesis warns of eleven reads in the RTL that may pass the end of an array,
+where simulation gives X and the netlist any value. Four of them have an
+assertion beside the read, which checks the index wherever the read is used:
+
+========================== =================== ====== ========================== ============================
+read                       index               range  assertion                  values in the nine runs
+========================== =================== ====== ========================== ============================
+``partial``, cost loop     ``copy_lane``       0 to 2 ``copy_lane_in_range``     0 to 2, in 3,560 copies of a
+                                                                                 new best
+``pending``, scheduler     ``abandon_index``   0 to 4 ``abandon_index_in_range`` 1 to 4, in 3,098 abandoned
+                                                                                 candidates
+``list_motion``, scheduler ``candidate[pick]`` 0 to 4 ``job_motion_in_range``    0 to 4 at each of the three
+                                                                                 sizes, in 11,838 jobs
+``pair3``, list assembly   ``source3[0]`` to   0 to 5 ``pair_sources_in_range``  0 to 5 in each, in 1,808
+                           ``source3[3]``                                        lists
+========================== =================== ====== ========================== ============================
+
+The figures come from a probe bound into the units in a scratch build of the
+bench with the sign-off command's Verilator options, on commit ``d142339``.
+With each bound cut by one in a copy of the RTL, the workload and partition
+runs failed on the assertion, in Verilator and in the four-state simulator (the
+workload run has no abandoned candidate). The other seven reads, in the last
+stage of list assembly and in the list unit's best candidates and build start,
+have no assertion.
 
 Against the RTL's mutants, the sign-off command's mutant check on commit
 ``8166c44``, which added the ``corner`` and ``split32`` cases, caught 26 of 30
