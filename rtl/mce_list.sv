@@ -799,6 +799,9 @@ module mce_list
     end
   end
 
+  // target_size is 0 for the small target and 1 or 2 for the large, and set_large is loaded at the gather start
+  build_target_in_range : assert property (@(posedge clk) phase == HOLD |-> build_target_size <= 2'd2);
+
   logic          build_valid;
   logic          build_large;
   logic [1:0]    build_size;

@@ -379,6 +379,11 @@ module mce_list_build
     end
   end
 
+  // source5 holds packed_sources values (0 to 5), and first5 and second5 take a single entry of source4
+  word_sources_in_range : assert property (@(posedge clk) valid5 |->
+    source5[0] <= 3'd5 && source5[1] <= 3'd5 && source5[2] <= 3'd5 && source5[3] <= 3'd5 && source5[4] <= 3'd5
+    && first5[0] <= 3'd5 && first5[1] <= 3'd5 && second5[0] <= 3'd5 && second5[1] <= 3'd5);
+
   assign out_valid = valid5;
   assign out_kind = set5;
   assign out_size = size5;
