@@ -31,13 +31,13 @@ module mce_list_build
 );
 
   // Assertions hold from the first reset on. From a random start the reset can rise without having
-  // been low, over state that is still unknown.
+  // been low, over state that is still unknown. The flag is set in the pass action of an assertion that
+  // always holds, so that synthesis leaves out nothing but assertions.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk)
-    if (rst_n === 1'b0)
-      reset_seen <= 1'b1;
+  first_reset : assert property (@(posedge clk) disable iff (1'b0) 1'b1)
+    if (rst_n === 1'b0) reset_seen = 1'b1;
 
   default disable iff (!reset_seen || rst_n !== 1'b1);
 `endif
