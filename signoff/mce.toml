@@ -111,7 +111,7 @@ reason = "the 16 columns and their 8-tap filters take 23 of the 32 samples of a 
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core_rst_n enters the core through a two-flop synchronizer (u_core_reset) that asserts and releases on core_clk, and the stream handshake gate through one that clears at once and releases through two flops (u_port_reset)"
+reason = "core_rst_n enters the core through a two-flop synchronizer (u_core_reset) that asserts and releases on core_clk, and the stream handshake gates through one synchronizer for each interface (u_mot_reset, u_src_reset, u_ref0_reset, u_ref1_reset, u_dec_reset) that clears at once and releases through two flops"
 
 # Configuration and status handshake between hclk and core_clk
 [[crossing]]
