@@ -616,30 +616,75 @@ PASS``. In a copy with an assertion that never holds added to each of the eight
 units, all eight failed from 200.9 ns on, the first edge after the run's first
 core reset.
 
+The sign-off command's design check allows code that synthesis does not read
+only where it is an assertion. Set by a process of its own, the flag failed
+that check in all eight units, so since commit ``ec1e8af`` it is set in the
+pass action of an assertion that always holds (``first_reset``). On that
+commit the design check passes, the nine four-state runs have no assertion
+failure, and the copy with an assertion that never holds fails in all eight
+units from 200.9 ns on, as before. Verilator starts the reset synchronizer at
+0, so there the flag is set at the first edge.
+
 Synthesis warns of eleven reads in the RTL that may pass the end of an array,
-where simulation gives X and the netlist any value. Four of them have an
+where simulation gives X and the netlist any value. Ten of them have an
 assertion beside the read, which checks the index wherever the read is used:
 
-========================== =================== ====== ========================== ============================
-read                       index               range  assertion                  values in the nine runs
-========================== =================== ====== ========================== ============================
-``partial``, cost loop     ``copy_lane``       0 to 2 ``copy_lane_in_range``     0 to 2, in 3,560 copies of a
-                                                                                 new best
-``pending``, scheduler     ``abandon_index``   0 to 4 ``abandon_index_in_range`` 1 to 4, in 3,098 abandoned
-                                                                                 candidates
-``list_motion``, scheduler ``candidate[pick]`` 0 to 4 ``job_motion_in_range``    0 to 4 at each of the three
-                                                                                 sizes, in 11,838 jobs
-``pair3``, list assembly   ``source3[0]`` to   0 to 5 ``pair_sources_in_range``  0 to 5 in each, in 1,808
-                           ``source3[3]``                                        lists
-========================== =================== ====== ========================== ============================
+============= ======================== ======================= ====== ========================== ===========================
+unit          read                     index                   range  assertion                  values in the nine runs
+============= ======================== ======================= ====== ========================== ===========================
+cost loop     ``partial``              ``copy_lane``           0 to 2 ``copy_lane_in_range``     0 to 2, in 3,560 copies of
+                                                                                                 a new best
+scheduler     ``pending``              ``abandon_index``       0 to 4 ``abandon_index_in_range`` 1 to 4, in 3,098 abandoned
+                                                                                                 candidates
+scheduler     ``list_motion``          ``candidate[pick]``     0 to 4 ``job_motion_in_range``    0 to 4 at each of the three
+                                                                                                 sizes, in 11,838 jobs
+list assembly ``pair3``                ``source3[0]`` to       0 to 5 ``pair_sources_in_range``  0 to 5 in each, in 1,808
+                                       ``source3[3]``                                            lists
+list assembly ``source_word6``,        ``source5``, ``first5`` 0 to 5 ``word_sources_in_range``  0 to 5, in 1,808 lists
+              ``flag0_6``, ``flag1_6`` and ``second5``
+list unit     ``list_valid``,          ``build_target_size``   0 to 2 ``build_target_in_range``  0 to 2 (624,083, 339 and
+              ``decided``,                                                                       85 cycles), in 624,507
+              ``write_pending``                                                                  cycles in HOLD
+============= ======================== ======================= ====== ========================== ===========================
+
+In the last stage of list assembly each slot takes its words through
+``source5``, or through ``first5`` and ``second5`` for a combined candidate.
+``source5`` holds values of ``packed_sources``, and each of the others takes a
+single entry of ``source4``, so the assertion checks all nine whenever a list
+leaves. The build start reads ``build_target_size`` only in HOLD, which the set
+reaches after ``set_large`` is loaded at the gather start, and ``target_size``
+is 0 for the 16x16 target and 1 or 2 for the larger one.
 
 The figures come from a probe bound into the units in a scratch build of the
-bench with the sign-off command's Verilator options, on commit ``d142339``.
-With each bound cut by one in a copy of the RTL, the workload and partition
-runs failed on the assertion, in Verilator and in the four-state simulator (the
-workload run has no abandoned candidate). The other seven reads, in the last
-stage of list assembly and in the list unit's best candidates and build start,
-have no assertion.
+bench with the sign-off command's Verilator options, on commits ``d142339``
+(the first four) and ``ec1e8af`` (the last two). Each assertion was seen to
+fail in a copy of the RTL with its bound cut by one, in Verilator and in the
+four-state simulator. For the first four the workload and partition runs failed
+on the assertion (the workload run has no abandoned candidate).
+``word_sources_in_range`` failed in eight of the nine runs, 1,675 times in the
+four-state simulator, and not in the subpart run, whose lists have no temporal
+candidate, the only source numbered 5. ``build_target_in_range`` failed in all
+nine, 85 times in the four-state simulator, once in each cycle that a 64x64
+target waited in HOLD.
+
+The eleventh read, ``best16`` in the list unit (``list_motion[0]`` at
+``best_index[0]``), and its twins ``best32`` and ``best64`` can pass the end.
+``best_index`` has no reset and is written only by a committed result of its
+size, so from power-up until the first such result its entry is X in simulation
+and any value from 0 to 7 in the netlist. A core reset does not clear it. In
+the four-state runs the entries stayed unknown for 729 to 10,479 cycles after
+the first reset. The value read then reaches no output and no register whose
+value is used. The best words are taken only on a 16x16 skip, a kept quadrant and the
+write-back of a kept CTU, and the decision unit grants each of them only after
+a committed result of that CU, since its best cost is all ones until then and
+never below a threshold. Every 16x16 decision also writes ``best_index[0]``
+into ``context_addr``, but an entry is read only for a block marked as skipped
+in a quadrant that is not kept, and for such a block the mark and a new address
+are written together. In the four-state runs the index was known and within 0
+to 4 at all 459 skips, 46 kept quadrants, 84 write-back returns of a kept CTU
+and 1,387 16x16 decisions. In Verilator started from random values
+(``+verilator+rand+reset+2``), where ``best_index[0]`` and ``best_index[1]``
+began above 4, all nine runs passed. No assertion checks this read.
 
 Against the RTL's mutants, the sign-off command's mutant check on commit
 ``8166c44``, which added the ``corner`` and ``split32`` cases, caught 26 of 30
