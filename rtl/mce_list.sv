@@ -72,6 +72,18 @@ module mce_list
   output logic [63:0]         record_rd_data
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown. The flag is set in the pass action of an assertion that
+  // always holds, so that synthesis leaves out nothing but assertions.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) disable iff (1'b0) 1'b1)
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] GATHER = 2'd1;
   localparam logic [1:0] HOLD = 2'd2;
@@ -668,7 +680,7 @@ module mce_list
     end
   end
 
-  decision_of_current_cu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  decision_of_current_cu : assert property (@(posedge clk)
     !(decided16 && decided16_block != {list_cu_y[0], list_cu_x[0]}));
 
   always_comb begin
@@ -786,6 +798,9 @@ module mce_list
       build_available[n] = slot_static[n] && (resolved_word[n].pred_l0 || resolved_word[n].pred_l1);
     end
   end
+
+  // target_size is 0 for the small target and 1 or 2 for the large, and set_large is loaded at the gather start
+  build_target_in_range : assert property (@(posedge clk) phase == HOLD |-> build_target_size <= 2'd2);
 
   logic          build_valid;
   logic          build_large;
@@ -1073,7 +1088,7 @@ module mce_list
   assign writer_granted = writer_valid && store_we[writer_bank] && !(info_valid && info_bank == writer_bank);
 
   // a context read never meets a record read on one bank: records start after the write-back
-  context_read_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  context_read_alone : assert property (@(posedge clk)
     !(context_read_en && record_rd_en && record_rd_bank == ctu_bank));
 
   always_ff @(posedge clk) begin
@@ -1133,7 +1148,7 @@ module mce_list
     end
   end
 
-  turnaround_within_7 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  turnaround_within_7 : assert property (@(posedge clk)
     !(turnaround_open && turnaround_age == 3'd5 && !list_new[0]));
 
 endmodule

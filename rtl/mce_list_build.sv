@@ -30,6 +30,18 @@ module mce_list_build
   output logic [4:0]          out_flagged
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown. The flag is set in the pass action of an assertion that
+  // always holds, so that synthesis leaves out nothing but assertions.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) disable iff (1'b0) 1'b1)
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   localparam int A1 = 0;
   localparam int B1 = 1;
   localparam int B0 = 2;
@@ -236,6 +248,10 @@ module mce_list_build
     end
   end
 
+  // packed_sources gives only 0 to 5 and source3 loads source every cycle, so it is in range after one edge
+  pair_sources_in_range : assert property (@(posedge clk)
+    valid3 |-> source3[0] <= 3'd5 && source3[1] <= 3'd5 && source3[2] <= 3'd5 && source3[3] <= 3'd5);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid4 <= 1'b0;
@@ -362,6 +378,11 @@ module mce_list_build
       end
     end
   end
+
+  // source5 holds packed_sources values (0 to 5), and first5 and second5 take a single entry of source4
+  word_sources_in_range : assert property (@(posedge clk) valid5 |->
+    source5[0] <= 3'd5 && source5[1] <= 3'd5 && source5[2] <= 3'd5 && source5[3] <= 3'd5 && source5[4] <= 3'd5
+    && first5[0] <= 3'd5 && first5[1] <= 3'd5 && second5[0] <= 3'd5 && second5[1] <= 3'd5);
 
   assign out_valid = valid5;
   assign out_kind = set5;

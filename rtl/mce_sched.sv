@@ -57,6 +57,18 @@ module mce_sched
   input  logic                   res_abandoned
 );
 
+  // Assertions hold from the first reset on. From a random start the reset can rise without having
+  // been low, over state that is still unknown. The flag is set in the pass action of an assertion that
+  // always holds, so that synthesis leaves out nothing but assertions.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  first_reset : assert property (@(posedge clk) disable iff (1'b0) 1'b1)
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+
+  default disable iff (!reset_seen || rst_n !== 1'b1);
+`endif
+
   typedef enum logic [1:0] {
     IDLE,
     TAKE,
@@ -210,6 +222,9 @@ module mce_sched
     end
   end
 
+  // abandon_index is a result's merge index, which comes from a job and so from candidate (0 to 4)
+  abandon_index_in_range : assert property (@(posedge clk) abandon |-> abandon_index <= 3'd4);
+
   // Job register; the zero field of the motion word needs no flops
   logic [59:0] job_body;
 
@@ -219,7 +234,7 @@ module mce_sched
   assign job_ctu_x = ctu_x;
   assign job_ctu_y = ctu_y;
 
-  job_within_ctu : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(job_valid && ctu_start));
+  job_within_ctu : assert property (@(posedge clk) !(job_valid && ctu_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,5 +256,8 @@ module mce_sched
       job_body <= list_motion[pick][candidate[pick]][59:0];
     end
   end
+
+  // pick and candidate take only the constants of their loops, 0 to 2 and 0 to 4
+  job_motion_in_range : assert property (@(posedge clk) load |-> pick <= 2'd2 && candidate[pick] <= 3'd4);
 
 endmodule
