@@ -106,6 +106,12 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
 set_max_delay 694 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
+# The gate drops the handshake outputs through the reset arc of its flops (RESETN to QN, a preset arc in
+# the library, since the flop holds its state inverted). The timer leaves preset and clear arcs out
+# unless told, and without them the drop was not timed: with them, dec_valid fell 482 ps after the pin,
+# 68 ps past the bound above less its output budget, in a layout timed without them.
+set sta_preset_clear_arcs_enabled 1
+
 # hclk and core_clk are asynchronous. Every crossing ends on an mce_sync first stage, or on data held
 # stable behind the handshake that such a synchronizer qualifies, so each gets a bound of one core period
 # and no hold check.
