@@ -14,7 +14,9 @@ case "${1:-all}" in
       $root/rtl/mce_list_scale.sv $root/rtl/mce_sram_256x64.sv $root/rtl/mce_sram_128x64.sv \
       $root/tb/macros/fakeram_256x64.v $root/tb/macros/fakeram7_128x64.v \
       $root/tests/unit/control/tb_list.sv > $out/list.build.log 2>&1 || { tail -30 $out/list.build.log; exit 1; }
-    $out/list/sim "$2" | tee $out/list.log
-    tail -1 $out/list.log | grep -q "^PASS"
+    $out/list/sim "$2" > $out/list.log 2>&1 || { tail -20 $out/list.log; exit 1; }
+    grep -v "^- " $out/list.log
+    # the simulator prints its own report after the verdict
+    grep -v "^- " $out/list.log | tail -1 | grep -q "^PASS"
     ;;
 esac

@@ -487,6 +487,50 @@ module tb_list;
     return 0;
   endfunction
 
+  // A candidate whose word differs from every incoming word of the CU, where the list has one,
+  // so that a slot that took the incoming word instead of the decided one shows in the list
+  function automatic int distinct_index(int size);
+    int x0;
+    int y0;
+    int span;
+    x0 = int'(list_cu_x[size]) * 4;
+    y0 = int'(list_cu_y[size]) * 4;
+    span = 4 << size;
+    for (int i = 0; i < 5; i++) begin
+      logic clash;
+      clash = list_flagged[size][i];
+      for (int y4 = y0; y4 < y0 + span && y4 < 16; y4++)
+        for (int x4 = x0; x4 < x0 + span && x4 < 16; x4++)
+          if (list_motion[size][i] == incoming[y4 * 16 + x4])
+            clash = 1'b1;
+      if (!clash)
+        return i;
+    end
+    return chosen_index(size);
+  endfunction
+
+  // Timed decisions. In a timed picture every CU is decided at once, and a 16x16 CU's decision
+  // waits for the cycle in which the next gather issues a read of its block, so that the decision
+  // and the read meet. A 16x16 CU at the end of a quadrant closes the quadrant in that cycle.
+  bit timed = 1'b0;
+  int timed_same = 0;
+  int timed_same_sharp = 0;
+  int timed_close = 0;
+  int timed_close_sharp = 0;
+
+  task automatic wait_for_read(int cx, int cy, output logic seen, output int address);
+    seen = 1'b0;
+    address = 0;
+    for (int n = 0; n < 64; n++) begin
+      if (mot_rd_en && int'(mot_rd_addr[7:6]) == cy && int'(mot_rd_addr[3:2]) == cx) begin
+        seen = 1'b1;
+        address = int'(mot_rd_addr);
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
   // one CTU: lists checked as they appear, each CU decided some cycles later
   int  pending_size [$];
   int  small_left [4];
@@ -513,6 +557,35 @@ module tb_list;
         pending_size.push_back(size);
       end
     end
+  end
+
+  // list_valid is high from a list's build to its decision
+  logic [2:0] valid_model = '0;
+  int valid_cycles = 0;
+  int valid_errors = 0;
+
+  always @(posedge clk) begin
+    logic [2:0] decided_now;
+    logic       clear_now;
+    decided_now = decided;
+    clear_now = !rst_n || ctu_start;
+    #0.1;
+    for (int size = 0; size < 3; size++) begin
+      if (clear_now) begin
+        valid_model[size] = 1'b0;
+      end else begin
+        if (decided_now[size])
+          valid_model[size] = 1'b0;
+        if (list_new[size])
+          valid_model[size] = 1'b1;
+      end
+      if (list_valid[size] !== valid_model[size]) begin
+        if (valid_errors < 10)
+          $display("MISMATCH list_valid[%0d] %b, expected %b at %0t", size, list_valid[size], valid_model[size], $time);
+        valid_errors++;
+      end
+    end
+    valid_cycles++;
   end
 
   task automatic result(int size, int index);
@@ -563,13 +636,19 @@ module tb_list;
         int cx;
         int cy;
         logic skip;
+        logic read_seen;
+        int read_address;
         size = pending_size.pop_front();
-        repeat (50 + int'(next_random() % 40)) @(negedge clk);
-        index = chosen_index(size);
-        skip = (next_random() % 3) != 0;
+        if (!timed)
+          repeat (50 + int'(next_random() % 40)) @(negedge clk);
+        index = timed ? distinct_index(size) : chosen_index(size);
+        skip = timed || (next_random() % 3) != 0;
         cx = int'(list_cu_x[size]);
         cy = int'(list_cu_y[size]);
         result(size, index);
+        read_seen = 1'b0;
+        if (timed && size == 0)
+          wait_for_read(cx, cy, read_seen, read_address);
         decided = '0;
         decided[size] = 1'b1;
         if (size == 0) begin
@@ -584,6 +663,12 @@ module tb_list;
           decided_word[block] = list_motion[0][index];
           small_left[q]--;
           decided16_release = small_left[q] > 0;
+          // a read by the next CU of the quadrant
+          if (read_seen && small_left[q] > 0) begin
+            timed_same++;
+            if (decided_word[block] != incoming[read_address])
+              timed_same_sharp++;
+          end
         end else if (size == 1) begin
           int q;
           q = 2 * (cy >> 1) + (cx >> 1);
@@ -599,7 +684,7 @@ module tb_list;
         while (quad < 4 && small_left[quad] == 0 && (large_decided[quad] || !exists32[quad])) begin
           logic kept;
           logic later;
-          kept = exists32[quad] && large_skip[quad] && (next_random() % 2 == 0);
+          kept = exists32[quad] && large_skip[quad] && (timed || next_random() % 2 == 0);
           later = 1'b0;
           for (int z = 4 * quad + 4; z < 16; z++)
             later |= exists16[z];
@@ -609,6 +694,13 @@ module tb_list;
           final32_quad = 2'(quad);
           final32_kept = kept;
           final32_release = later && (small_left[quad] == 0) && (exists16[4 * quad +: 4] != 0);
+          // a read by the first CU of a later quadrant, which waits for this close
+          if (read_seen && kept) begin
+            timed_close++;
+            if (quad_word[quad] != incoming[read_address])
+              timed_close_sharp++;
+          end
+          read_seen = 1'b0;
           @(negedge clk);
           final32 = 1'b0;
           decided = '0;
@@ -694,10 +786,21 @@ module tb_list;
     // a P slice with the other collocated list
     cfg.col_from_l0 = 1'b1;
     run_picture(96, 64, 1'b0);
+    // Decisions that meet the reads of their blocks. The next list then comes later than the
+    // turnaround bound allows, which the engine never does, so that assertion is off here.
+    cfg.col_from_l0 = 1'b0;
+    timed = 1'b1;
+    $assertoff(0, dut.turnaround_within_7);
+    run_picture(128, 128, 1'b1);
+    $asserton(0, dut.turnaround_within_7);
 
     $display("lists %0d, spatial %0d, temporal %0d, combined %0d, flagged %0d, errors %0d",
              lists_checked, spatial_seen, temporal_seen, combined_seen, flagged_seen, errors);
-    if (errors == 0 && lists_checked > 0 && flagged_seen > 0 && combined_seen > 0)
+    $display("list_valid checked in %0d cycles, %0d wrong", valid_cycles, valid_errors);
+    $display("decisions in the cycle of a read of their block: %0d in the quadrant (%0d with a word unlike the incoming one), %0d kept quadrant closes (%0d)",
+             timed_same, timed_same_sharp, timed_close, timed_close_sharp);
+    if (errors == 0 && valid_errors == 0 && lists_checked > 0 && flagged_seen > 0 && combined_seen > 0
+        && timed_same_sharp > 0 && timed_close_sharp > 0)
       $display("PASS");
     else
       $display("FAIL");
