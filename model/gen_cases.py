@@ -1372,6 +1372,106 @@ def case_corner():
     return case
 
 
+def corner_rows_case(name, width, seed):
+    """Two CTU rows and a row of 16 pixels, one, two or three CTUs wide, every full CTU with a
+    bottom-right 8x8 of its own motion. The first CU of each CTU with a CTU above and to the left
+    wins on that motion as B2, which only the corner register still holds. At the left edge of
+    the third row the first CU is painted with the word that the corner register holds there,
+    which must not enter its list, and the last CTU of each row below the first wins on the
+    corner motion above it as B1, just written to column 15."""
+    rng = random.Random(seed)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    regs = make_regs(width, 144, ctrl, lam=0x0100, skip_bias=0x04, num_ref=(2, 2),
+                     poc0=[1, 2], poc1=[-1, 3], map1=[1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0])
+    picture = Picture(regs, rng)
+    cfg = picture.cfg
+    Scene(picture, rng, noskip_rate=0.25).build()
+    columns = picture.ctus_x
+
+    # each full CTU's bottom-right 8x8 carries a motion of its own, no-skip
+    corners = {}
+    for cy in range(2):
+        for cx in range(columns):
+            corner = random_motion(rng, cfg, 40, bi=True, fraction=True)
+            region = random_motion(rng, cfg, 40)
+            for mbx, mby in ((2, 2), (3, 2), (2, 3), (3, 3)):
+                picture.set_mb(cx * 4 + mbx, cy * 4 + mby, region, rng.randint(20, 60))
+            picture.set_mb_blocks(cx * 4 + 3, cy * 4 + 3,
+                                  [corner if b in (10, 11, 14, 15) else region for b in range(16)],
+                                  rng.randint(20, 60))
+            corners[(cx, cy)] = corner
+    require(len(set(map(model.pack_motion, corners.values()))) == len(corners), "two CTU corners share a motion")
+
+    # B2: the first CU painted with the corner motion of the CTU above and to the left, its A1 and
+    # A0 sharing one motion so that B2 enters the list
+    b2_targets = []
+    for cy in range(1, 3):
+        for cx in range(1, columns):
+            left = random_motion(rng, cfg, 40)
+            picture.set_mb(cx * 4 - 1, cy * 4, left, rng.randint(20, 60))
+            picture.set_mb(cx * 4 - 1, cy * 4 + 1, left, rng.randint(20, 60))
+            picture.set_mb(cx * 4, cy * 4, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
+            picture.paint(cx * 64, cy * 64, 16, corners[(cx - 1, cy - 1)])
+            b2_targets.append((cx, cy))
+
+    # the left edge: the corner register still holds the bottom-right motion of the last CTU two
+    # rows up, and the first CU is painted with it
+    stale_targets = []
+    for cy in range(2, 3):
+        picture.set_mb(0, cy * 4, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
+        picture.paint(0, cy * 64, 16, corners[(columns - 1, cy - 2)])
+        stale_targets.append((0, cy))
+
+    # B1 at column 15: the top-right CU of the last CTU in each row below the first
+    b1_targets = []
+    for cy in range(1, 3):
+        cx = columns - 1
+        picture.set_mb(cx * 4 + 3, cy * 4, random_motion(rng, cfg, 40), rng.randint(6000, 9000))
+        picture.paint(cx * 64 + 48, cy * 64, 16, corners[(cx, cy - 1)])
+        b1_targets.append((cx, cy))
+
+    case = Case(name, regs)
+    case.add(picture)
+    engine = case.simulate()
+    for (cx, cy), corner in corners.items():
+        require(engine.final[(cx * 16 + 15, cy * 16 + 15)] == model.pack_motion(corner), "CTU corner motion lost")
+    for cx, cy in b2_targets:
+        word = model.pack_motion(corners[(cx - 1, cy - 1)])
+        cu = find_cu(engine, cy * columns + cx, 0, 0, 16)
+        best = cu["candidates"][cu["best_index"]]
+        require(best.kind == "B2" and best.word() == word and cu["skip"],
+                "first CU of CTU (%d, %d) not won by B2 from the corner register" % (cx, cy))
+        require(sum(c.word() == word for c in cu["candidates"]) == 1,
+                "the corner motion of CTU (%d, %d) enters its list twice" % (cx - 1, cy - 1))
+        # the word written over that column of the above row differs, where the row is full
+        if cy == 1:
+            require(engine.final[(cx * 16 - 1, cy * 16 + 15)] != word, "above-row word equal to the corner word")
+    for cx, cy in stale_targets:
+        word = model.pack_motion(corners[(columns - 1, cy - 2)])
+        cu = find_cu(engine, cy * columns + cx, 0, 0, 16)
+        require(all(c.word() != word for c in cu["candidates"]),
+                "the corner register's word is in the list of the first CU of CTU (0, %d)" % cy)
+        # as B2 it would win, even at the highest rate
+        prediction = picture.refs.predict(corners[(columns - 1, cy - 2)], 0, cy * 64, 16)
+        sad = sum(abs(p - q) for k in range(16) for p, q in zip(prediction[k], picture.source[cy * 64 + k][:16]))
+        require(sad + ((cfg.lam * 4 + 8) >> 4) < cu["best_cost"],
+                "the corner register's word would not win at the left edge of CTU row %d" % cy)
+    for cx, cy in b1_targets:
+        word = model.pack_motion(corners[(cx, cy - 1)])
+        cu = find_cu(engine, cy * columns + cx, 48, 0, 16)
+        best = cu["candidates"][cu["best_index"]]
+        require(best.kind == "B1" and best.word() == word and cu["skip"],
+                "top-right CU of CTU (%d, %d) not won by B1 from column 15" % (cx, cy))
+        require(sum(c.word() == word for c in cu["candidates"]) == 1,
+                "the corner motion of CTU (%d, %d) enters its list twice" % (cx, cy - 1))
+    b2 = sum(any(c.kind == "B2" and c.word() in map(model.pack_motion, corners.values()) for c in cu["candidates"])
+             for _, cu in all_cus(engine))
+    case.notes = ("%d first CUs won by B2 from the corner register, %d left-edge CUs without the word it holds, "
+                  "%d CUs won by B1 at column 15, %d lists with a CTU corner motion as B2"
+                  % (len(b2_targets), len(stale_targets), len(b1_targets), b2))
+    return case
+
+
 def case_split32():
     rng = random.Random(1012)
     ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
@@ -1420,6 +1520,9 @@ CASES = {
     "narrow3": lambda: narrow_case("narrow3", 176, 80, 803, poc0=(-76, 2)),
     "subpart": case_subpart,
     "corner": case_corner,
+    "corner1": lambda: corner_rows_case("corner1", 64, 1101),
+    "corner2": lambda: corner_rows_case("corner2", 128, 1102),
+    "corner3": lambda: corner_rows_case("corner3", 192, 1103),
     "split32": case_split32,
 }
 

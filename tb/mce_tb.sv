@@ -1038,7 +1038,7 @@ module mce_tb;
       "workload":  run_workload();
       "stalls":    run_stalls();
       "edges":     run_cases('{"edges"}, 1, 1'b0);
-      "narrow":    run_cases('{"narrow1", "narrow2", "narrow3", "corner"}, 1, 1'b0);
+      "narrow":    run_cases('{"narrow1", "narrow2", "narrow3", "corner", "corner1", "corner2", "corner3"}, 1, 1'b0);
       "partition": run_cases('{"partition", "split32"}, 1, 1'b0);
       "temporal":  run_temporal();
       "subpart":   run_cases('{"subpart"}, 1, 1'b1);
