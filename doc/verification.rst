@@ -57,9 +57,11 @@ watchdog expires.
    * - narrow
      - ``narrow1``, ``narrow2`` and ``narrow3``: pictures one, two and three
        CTUs wide, B2 at CTU corners with differing motion, then ``corner``:
-       B2 from the corner register for the next CTU in the row
+       B2 from the corner register for the next CTU in the row, then
+       ``corner1`` to ``corner3``: the corner register at every CTU of
+       pictures one, two and three CTUs wide
      - L6, R2-4, section Neighbor motion
-     - records equal in all four
+     - records equal in all seven
    * - partition
      - ``partition`` case: quadrant 0 split with quadrant 1 kept, a 32x32 CU
        kept on an exact cost tie, a CTU with no skip CU and differing vectors,
@@ -205,6 +207,18 @@ cost.
        own, different bottom-right word over that column of the above row
      - 126 records, both 64x64 CUs kept on B2 (merge index 3 and 2), 4 lists
        with the corner motion as B2
+   * - corner1, corner2, corner3
+     - 64x144, 128x144, 192x144, B
+     - each full CTU's bottom-right 8x8 has a motion of its own; the first
+       CU of every CTU with a CTU above and to the left wins on that motion
+       as B2 from the corner register, and in the second row the CTU before
+       it has written a different word over that column; the first CU at
+       the left edge of the third row is painted with the word that the
+       register still holds there, which its list must not take; the
+       top-right CU of the last CTU in the second and third rows wins as B1
+       on the corner motion just written above it
+     - 46, 92 and 138 records, 6 CUs won by B2 from the corner register, 12
+       lists with a CTU corner motion as B2, 6 CUs won by B1 at column 15
    * - split32
      - 256x128, B, LAMBDA 0x200
      - quadrant 0 of CTUs (1, 1), (2, 1) and (3, 1): a 32x32 list of A1, B1,
@@ -227,6 +241,22 @@ bottom-right word before CTU (1, 1) started. Read from the macro instead of
 the register, B2 would equal A1 and be pruned. CTU (2, 1) repeats this one CTU
 further on, where the word written over is the skip motion of a kept 64x64 CU.
 The ``narrow`` cases meet the corner register only below a partial CTU row.
+
+``corner1`` to ``corner3`` put the corner register to work at every CTU of
+pictures one, two and three CTUs wide. The first 16x16 CU of each CTU that has
+one above and to the left wins as B2 on the bottom-right motion of that CTU.
+In the second row the CTU before it has written its own bottom-right word over
+that column, which a B2 read from the macro would return. At the left edge the
+register still holds the bottom-right word of the last CTU two rows up, so the
+first CU of the third row is painted with that word, which would win if the
+register were taken there. The top-right CU of the last CTU in each lower row
+wins as B1 on the bottom-right word of the CTU above, just written to the
+macro. In a picture one CTU wide the register holds the word that this one
+replaced. The third row is 16 pixels high, which keeps the cases short. In a
+scratch build, a copy of ``mce_list`` that reads B2 from the macro failed at
+record 63 of ``corner2`` (``narrow2`` and ``corner`` also catch it), and a
+copy that takes the register at the left edge failed at record 42 of
+``corner1``, a fault that every earlier case passes.
 
 ``split32`` is written for the compare of a quadrant's 16x16 costs with the
 32x32 cost when the 32x32 result comes last and is the new best. The quadrant
@@ -467,7 +497,8 @@ stalls    first two CTUs of       ET_ENABLE 0 then 1 at full rate, where ET on
                                   seed, where only the records are checked
 edges     ``edges``               ET_ENABLE 1, full rate
 narrow    ``narrow1`` to ``3``,   ET_ENABLE 1, full rate, one after the other
-          ``corner``
+          ``corner``,
+          ``corner1`` to ``3``
 partition ``partition``,          ET_ENABLE 1, full rate, so early termination
           ``split32``             meets the 64x64 costs at bit 17
 temporal  ``temporal``,           motion paced at one word every 50 cycles for
@@ -581,6 +612,15 @@ sign-off command's bench check on commit ``8166c44``, in 20.6 s for the nine
 runs (narrow 2.1 s, partition 3.3 s), with ``cycles_per_ctu`` 8,102. Coverage
 over the runs was 99.35% of the lines and 98.87% of the branches.
 
+With ``corner1`` to ``corner3`` added, every run passed in the sign-off
+command's bench check on commit ``cc92581``. The narrow run now plays 184,832
+cycles of cases, 94,339 of them in the new ones. On the shared machine the
+nine runs took 26.8 s, against 25.2 s for the same check on the commit before,
+and the narrow run 6.2 s against 3.5 s. Run alone, three times each, the narrow
+run took 4.0 to 4.6 s against 2.5 to 2.8 s. In the run of the bench, coverage
+and mutant checks together the nine runs took 23.1 s, and coverage stayed at
+99.35% of the lines and 98.87% of the branches.
+
 The ahb and reset runs also passed from random flop values
 (``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. On
 commit ``f49ff7d``, in the four-state simulator, the reset and ahb runs printed
@@ -605,45 +645,73 @@ that survived there, bit 11 of the result cost stuck at 0 in
 ``u_decide.above_sum32``, is caught by the partition run, since ``split32``
 closes three quadrants on a committing 32x32 result with the 16x16 costs one
 below a cost that has bit 11 set. The reset-release checks catch the two
-mutants of the reset synchronizer that survived before. The survivors:
+mutants of the reset synchronizer that survived before. On commit
+``cc92581``, with ``corner1`` to ``corner3``, the check again caught 26 of 30
+(86.7%) and 20 of 20 in control logic, and the same four survived:
 
 ============================================ ===============================================
 mutant                                       status
 ============================================ ===============================================
-``u_list.issue_settled``, one bit of the     no output can change, by reasoning: each 16x16
-decided block compare stuck at 1             list waits for its predecessors in the quadrant
-                                             and for every earlier quadrant, so no decision
-                                             meets an in-quadrant slot read (no proof)
-``u_list.list_valid`` condition inverted     no output can change, by the same reasoning
-                                             (no proof)
-``u_list.issue_corner`` inverted as the      no output can change, by reasoning (no proof).
-condition that takes the corner word, in     The mutant leaves a slot unresolved only where
-the logic of ``slot_resolved``               a decision about the block arrives in the very
-                                             cycle in which its read is issued
-                                             (``issue_kept``, ``issue_skip``), see below
-``u_list.u_temporal.result_flag0`` bit 1     no output can change, by reasoning: it is the
-                                             flag clear of the TMVP-off branch, which also
-                                             clears the candidate (no proof)
+``u_list.issue_settled``, bit 0 of the       changes a list only where a 16x16 decision meets
+decided block stuck at 1 in its compare      the read of that CU's block by the next gather, in
+(``mce_list.sv`` line 705)                   the cycle of its issue; the slot then never
+                                             settles and the CTU hangs. Caught by the list
+                                             builder's unit bench
+``u_list.list_valid``, bit 2 of the next     ``list_valid[2]`` toggles in every cycle without
+value inverted (line 873)                    a 64x64 build or decision, which can hold the
+                                             64x64 build back by one cycle; ``list_valid`` is
+                                             not connected in ``mce_top``. Caught by the unit
+                                             bench
+``u_list.issue_corner`` inverted as the      slot 2 (B0) is never resolved at its issue, so
+condition that takes the corner word, in     where a decision about its block arrives in that
+the logic of ``slot_resolved`` (line 721)    cycle (``issue_kept``, ``issue_skip``) the
+                                             returning read puts the incoming word over the
+                                             decided one. Caught by the unit bench
+``u_list.u_temporal.result_flag0`` bit 1     no output can change, by reasoning (no proof),
+                                             see below
 ============================================ ===============================================
 
-The ``issue_corner`` mutant was first taken for a missing test of the corner
-word, and ``corner`` was written for that. The mutant, however, changes only the
-logic of ``slot_resolved``, and there the inverted condition can never let a
-slot be resolved at its issue, since the corner neighbor is never inside the
-CTU. The slot word still gets the corner word. A list's gather starts only once
-the list before it is built, and issues all its reads within seven cycles. The
-only decisions still open at that point concern the CU of that previous list,
-or the quadrant that its decision closes, and either needs at least one full
-candidate evaluation of that CU (reference latency and 16 rows) first. Every
-list holds an evaluated candidate, because zero candidates are never flagged.
-The runs agree: the ``issue_kept`` and ``issue_skip`` arms (``mce_list.sv``
-lines 724 and 727) are the two branches of ``mce_list`` that coverage lists as
-never taken, and a probe bound into ``mce_list`` in a scratch build counted no
-read issued in the cycle of a decision about its block, in any of the nine
-runs.
+The list builder's unit bench (``tests/unit/control/run.sh``, commit
+``2df2623``) reaches the first three. It checks ``list_valid`` in every cycle
+against the life of each list, from its build to its decision. Its last
+picture decides every 16x16 CU in the cycle in which the next gather issues a
+read of that CU's block, 48 times inside a quadrant and 8 times at a kept
+quadrant close, each time with a decided word unlike the incoming word that the
+read returns. Copies of ``mce_list`` with each of the three mutants, made by
+hand after sign-off's mutated netlist, failed it: the first ran into the
+bench's time limit, the second gave 115,512 wrong ``list_valid`` cycles and
+the third 46 wrong candidates. Sign-off counts only the benches of
+``mce_top``, so its score does not change.
 
-We also ran hand-made copies of the RTL in that scratch build, on commit
-``8166c44``. With ``slot_resolved`` never set at issue, all nine runs passed.
+The bench of ``mce_top`` does not reach the first and the third mutant. Both
+act only where a decision that releases the next 16x16 list meets a read of
+that list's gather in the cycle of its issue. The gather starts once the list
+before it is built, after the gathers of any larger CUs that are ready, and a
+decision about the previous CU needs a full evaluation first. In a scratch
+build with a probe bound into ``mce_list``, over the nine runs, no decision or
+quadrant close came nearer to a read of its block than 8 cycles before it or
+74 cycles after it. With a reference cache that answers in one cycle, the
+nearest after was 43 cycles, over seven of the runs. A decision in the very
+cycle of such a read would bring the next list more than 7 cycles later, which the RTL
+assertion ``turnaround_within_7`` forbids, so the unit bench turns that
+assertion off for its last picture. The ``issue_kept`` and ``issue_skip`` arms
+(``mce_list.sv`` lines 724 and 727) remain the two branches of ``mce_list``
+that coverage lists as never taken. The ``list_valid`` mutant, copied into a
+scratch build of the bench, left every run passing with the same cycle count
+for every case.
+
+The fourth mutant keeps bit 1 of ``result_flag0`` where the temporal unit
+answers a request of the larger CU's set with TMVP_ENABLE 0. That branch also
+clears the result's availability and both prediction flags. The list build
+reads the flag only together with the result: index 5 enters a list only when
+the result is available, and a combined pair tests the flag only when the
+result's list 0 half is predicted. A request with TMVP_ENABLE 1 ends in the
+state that writes the flag again before the result is marked ready, and no
+build uses a result before its request is ready. A kept flag therefore never
+reaches a list.
+
+On commit ``8166c44`` we also ran hand-made copies of the RTL in a scratch
+build. With ``slot_resolved`` never set at issue, all nine runs passed.
 With the corner condition inverted in the slot word instead, the narrow run
 failed, at record 46 of ``narrow2``, and ``corner`` alone failed at record 84.
 With bit 11 of the result cost cleared in ``above_sum32``, the partition run
