@@ -710,6 +710,150 @@ flop to SRAM input      694 - 71 - 55 - 21 - 35                512 ps
 530 ps is some 15 LVT gates. The filters are pipelined until LVT meets it, and
 SLVT stays under 32% of the cells.
 
+Timing closure
+==============
+
+The flow's timer and sign-off's read the same routed layout differently, so
+the flow's repairs aim above zero. We compared the two on the layout of run
+p26, where sign-off's slack check reads setup +11.06 ps at SS and hold
++0.59 ps at FF, and the flow's routed report +3.3 ps and +5.9 ps. The worst
+hold path of both is ``scan_in[16]`` into ``u_source.write_data[31]`` (SI) at
+FF. Sign-off's worst setup path is ``recon_in_data[168]`` into
+``u_passthru.stage1_data[168]`` at SS, and the flow's is the pass-through hop
+into ``u_passthru.stage2_data[367]``. Both timers printed these paths in full,
+and each difference was taken out alone by swapping one input between the
+sessions: the parasitics, the reference pin of the port budgets (through a
+written SDC), the timer, and one corner against two. The figures are the
+flow's slack less sign-off's, so a positive figure is slack that only the flow
+sees.
+
+================= =========== ============ ===================================
+difference        hold at FF  setup at SS  cause
+================= =========== ============ ===================================
+extraction        +3.2        -2.0 (port   The router extracts in its own way
+                              path), -17.9 from the same rules file. It finds
+                              (hop)        8.4% more wire capacitance in all
+                                           (median +16% a net, +9% on clock
+                                           nets) and 1.7% less resistance than
+                                           sign-off's extraction of the DEF,
+                                           and the same from the DEF as from
+                                           its own database.
+reference pin,    +1.3        +2.1         The flow sources the SDC in one
+two corners                                session of both corners, so one
+                                           register is the reference pin at SS
+                                           and FF. Sign-off takes the register
+                                           nearest each corner's own mean.
+                                           Both sit at the mean, but a pin's
+                                           early and late arrivals lie apart
+                                           by its own derated spread. Hold
+                                           counts from the early one, setup
+                                           from the late.
+reference pin,    +1.0        not measured The routed stages read the SDC
+tree stage                                 written after the tree, whose pin
+                                           was chosen on placement estimates.
+                                           The five input ends of the flow's
+                                           report read 1.00 ps more than with
+                                           the SDC sourced again on the routed
+                                           layout, and its register end the
+                                           same.
+gate inputs on    0 here,     within 0.2   The router times inputs of a gate
+one net           -8.0 at 59               that share a net as switching
+                  other ends               together, as at the AO32 gates of
+                                           ``u_interp.head_data`` (A2 and A3).
+XOR and XNOR      0 here,     none seen    In a session of both corners the
+views at FF       +1.3 at one              router passes by an arc that five
+                  other end                RVT XOR and XNOR cells have at FF
+                                           and not at SS
+                                           (``u_cost.rate_table[24]``).
+delay calculation -0.1        +0.1         With the inputs above equal, every
+                                           end within 20 ps of sign-off's
+                                           slack reads -0.22 to +0.13 ps at FF
+                                           and -0.24 to +0.15 ps at SS.
+derates           0           0            5% early and late on cells and
+                                           nets, 10% on the SRAMs, in both.
+reconvergence     0           0            Neither credits the tree that a
+                                           reference pin shares with the
+                                           capturing register (7.7 ps at FF on
+                                           the hold path). Register paths get
+                                           the same credit in both (17.6 and
+                                           17.5 ps on the hop).
+input driver,     0           0            BUFx2_ASAP7_75t_R, 5 fF, and 8 ps
+load,                                      hold and 21 ps setup uncertainty in
+uncertainty                                both. The flow's written SDC names
+                                           the SS library for the driver, but
+                                           the FF view drives at FF (input
+                                           slew 18.16 against 18.14 ps).
+scan enable,      0           0            The flow leaves ``scan_en`` free
+clock gate views                           and sign-off drops the clock gates'
+                                           ``when`` conditions. Neither
+                                           touches these paths.
+================= =========== ============ ===================================
+
+On the hold path the flow's +5.9 ps comes down to sign-off's +0.59 ps as 1.0
+(tree-stage pin) + 1.3 (two-corner pin) + 3.2 (extraction) - 0.1 (timer). On
+sign-off's setup path the two-corner pin and the extraction almost cancel
+(+11.16 against +11.06 ps). On the hop the whole 17.9 ps is extraction, so the
+flow repairs setup there that sign-off does not need.
+
+Over all ends within 20 ps of sign-off's slack, 6,833 at FF (837 of them
+reached from inputs) and 17 at SS (14 from inputs), the same comparison with
+the flow's SDC sourced again on the routed layout gives these figures.
+
+======================= ========================== ==========================
+flow less sign-off (ps) hold at FF, from inputs    hold at FF, other ends
+======================= ========================== ==========================
+all differences         median +2.1, at most +7.9  median +0.5, at most +4.4
+extraction alone        median +1.0, at most +6.7  median +0.5, at most +4.4
+reference pin alone     median +1.1, at most +1.2  none
+======================= ========================== ==========================
+
+At SS the ends from inputs read +2.4 to +2.8 ps from the reference pin alone,
+-12.3 to +0.4 ps from extraction alone, and -10.3 to +2.6 ps in all. The other
+three read 1.8 to 10.5 ps worse in the flow.
+
+The reference pin's share is bounded by the registers at the mean. On
+sign-off's parasitics at FF, 293 registers lie within 0.1 ps of the mean, with
+early arrivals from 169.41 to 172.47 ps. The flow's pin arrives at 171.06 ps,
+1.7 ps after the earliest. At SS, 250 registers lie within 0.1 ps of the mean,
+with late arrivals from 312.67 to 318.27 ps, and the flow's pin arrives at
+315.31 ps, 3.0 ps before the latest. Sign-off may take any of them, so these
+two distances are the pin's margins. The flow can work them out from its own
+arrivals each time it sources the SDC.
+
+These shares give the margins for the repairs on the routed layout.
+
+======================== ========================== ==========================
+repair                   as the flow stands         with the removals below
+======================== ========================== ==========================
+hold at FF, from inputs  9.5 ps (6.7 + 1.7 + 1.0)   2 ps (1.7 for the pin)
+hold at FF, other ends   6 ps (4.4 + 1.3)           1.3 ps (XOR and XNOR), or
+                                                    none with FF timed alone
+setup at SS, from inputs 3 ps (the pin)             3 ps (the pin)
+setup at SS, other ends  none (extraction reads     none
+                         worse)
+======================== ========================== ==========================
+
+Three of the differences can be removed in the flow. The ECO and the routed
+reports can read the parasitics that OpenROAD's ``extract_parasitics`` writes
+from the routed DEF with the same rules file and the platform's via
+resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on
+V8 and V9), which is how sign-off extracts. The repair inside the routed stage
+extracts for itself and keeps the router's reading. The SDC can be sourced
+again on the extracted layout before the routed repair, which takes out the
+tree-stage pin. Gate inputs on one net can be timed one by one, which takes
+out pessimism only. The two-corner pin stays, since one SDC holds one pin for
+both corners.
+
+We could not separate what in the router's extraction gives the extra
+capacitance, nor how much of the extraction share comes from the 1.7% of
+resistance. The tree-stage pin is inferred from the flow's own report, whose
+SDC was not kept, and its share of setup is not known. Shift mode, hclk's ends
+and the layout of run p30 were not compared. The comparison is scripted in
+``scripts/timing/compare.sh``, which times a layout with OpenROAD or with the
+router's executable (``OPENROAD_EXE`` of the tools makefile), and
+``scripts/timing/compare_ends.py``, which sets two timers' end reports side by
+side.
+
 Cells, area and power
 =====================
 
