@@ -26,6 +26,22 @@ signal          what the SoC provides
 ``scan_en``
 =============== =============================================================
 
+The top must balance its clocks to the insertion delay of the block's trees,
+measured from the clock pin to the registers' clock pins on the extracted
+layout of run p32 (the mean of early and late arrival). The port registers sit
+within the spread given, so port budgets count from the mean.
+
+=========== ======= =================== ========== =========================
+clock       corner  insertion (ps)      mean (ps)  farthest port register
+=========== ======= =================== ========== =========================
+core_clk    SS      279.8 to 330.8      294.3      +22.4 ps from the mean
+core_clk    TT      209.1 to 256.7      226.0      +22.6 ps
+core_clk    FF      171.3 to 217.7      190.1      +25.1 ps
+hclk        SS      145.2 to 158.5      150.2      -5.0 ps
+hclk        TT      106.4 to 119.0      108.7      +3.5 ps
+hclk        FF      83.9 to 98.8        86.5       +4.0 ps
+=========== ======= =================== ========== =========================
+
 The block synchronizes ``core_rst_n`` itself: its stream handshake outputs
 drop as the pin falls, and its core logic takes the reset two or three
 ``core_clk`` edges later and leaves it at the third edge after the pin rises. It does not
@@ -42,7 +58,27 @@ reset           minimum                                      at nominal clocks
 ``ahb_hresetn`` 3 ``hclk`` cycles                            6 ns
 =============== ============================================ =================
 
-The two resets may come in any order and overlap in any way. After a core
+The two resets may come in any order and overlap in any way. At the ports a
+reset of one domain alone does this:
+
+=================== =========================================================
+reset               ports
+=================== =========================================================
+``core_rst_n``      ``mot_ready``, ``src_ready``, ``ref0_rsp_ready``,
+alone               ``ref1_rsp_ready``, ``ref0_req_valid``, ``ref1_req_valid``
+                    and ``dec_valid`` fall as the pin falls, each within one
+                    ``core_clk`` period less its output budget (closest at SS
+                    in run p32: ``mot_ready``, 295 ps against 314 ps), and
+                    stay low until the core has left reset and its registers
+                    raise them. The AHB side keeps
+                    answering, with CORE_RESET set in STATUS. The
+                    pass-through keeps moving beats.
+``ahb_hresetn``     ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the
+alone               second ``hclk`` edge. The streams keep flowing, and the
+                    core finishes its CTU with the old configuration.
+=================== =========================================================
+
+ After a core
 reset every ``core_clk`` stream restarts at a picture start, and the block
 waits for the configuration that the hclk side sends by itself, so software
 does not need to write the registers again. After an AHB reset the registers
@@ -162,13 +198,34 @@ exact position of every pin.
 Scan
 ====
 
-There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``: 39 on
-``core_clk`` and 1 on ``hclk``, each of at most 600 flops. The chains are
-stitched by location in the layout, so ``scan_out`` is tied to 0 in the RTL
-and driven only in the netlist. Shift runs at 100 MHz on both clocks with
-``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` holds every clock gate open
-and passes ``core_rst_n`` straight through the port gates; the core reset is
-the second flop of its synchronizer, which is in a scan chain.
+There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of at most
+600 flops. The chains are stitched by location in the layout, so ``scan_out``
+is tied to 0 in the RTL and driven only in the netlist. Their clocks and
+lengths in run p32:
+
+============ ========== ============
+chains       clock      flops each
+============ ========== ============
+0 to 37      core_clk   592
+38           core_clk   556
+39           hclk       580
+============ ========== ============
+
+Shift runs at 100 MHz on both clocks.
+
+============= ========== ========== ==========================================
+mode          scan_mode  scan_en    effect
+============= ========== ========== ==========================================
+functional    0          0          normal operation
+shift         1          1          chains shift on both clocks; clock gates
+                                    open, ``core_rst_n`` passes straight
+                                    through the port gates
+capture       1          0          one functional edge with the gates open
+============= ========== ========== ==========================================
+
+The core reset is the second flop of its synchronizer, which is in a scan
+chain. The chain file written by the flow (``scan_chains.txt``) lists every
+chain's first and last flop.
 
 Deliverables
 ============

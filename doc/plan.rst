@@ -1044,7 +1044,14 @@ buffers that the repairs added.
 .. figure:: images/mce_units.png
    :alt: Placed cells of mce_top coloured by unit
 
-   Placed cells by unit (``make picture-units``)
+   Placed cells by unit, run p32 (``make picture-units``)
+
+In run p32 the columns fill the north band as planned, and the interpolation
+control sits in a thin strip under them. The list builder spreads through the
+gaps of the macro band from the second to the fifth macro column, since its
+four above-row macros stand in two columns apart. Its paths to those macros
+are the longest in the core, and they set the worst setup ends after global
+routing (``u_list.context_read`` into the above-row macros' write data).
 
 Pass-through
 ------------
