@@ -84,8 +84,9 @@ def convert(lines, arrivals, mode, corner, source):
             continue
         bound = PORT_BOUND.match(text)
         if bound:
-            out.append(f"# The model's checks on {bound.group(2)} count from the clock at the registers, where this bound")
-            out.append("# ignores clock latency, so around the model the bound reads optimistic by that latency.")
+            out.append(f"# Around the model this bound reads optimistic. The model's checks on {bound.group(2)} count from")
+            out.append("# the clock at the registers, and it has no path to the port gates, where the block's worst")
+            out.append("# path under the bound ends.")
             out.append(text)
             continue
         if re.search(r"at_mean_arrival|mean_clock_arrival|\$::env|clock_tree_built", text):
