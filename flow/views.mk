@@ -17,7 +17,8 @@ FINAL := $(BUILD)/final
 each_corner = pids=""; for corner in $(VIEWS_CORNERS); do ( $(1) ) & pids="$$pids $$!"; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 
-.PHONY: views
+.PHONY: views check-views check-pin-order check-pin-order-bad check-views-pins check-views-pins-bad \
+	check-views-gds check-views-gds-bad check-views-timing check-views-timing-bad pin-order
 
 views: $(VIEWS_STAMP)
 
@@ -65,3 +66,90 @@ $(VIEWS_STAMP): $(FINAL_STAMP)
 	ls -l $(VIEWS)
 	touch $@
 
+# Checks of the views, each with a bad input of its own that it must reject
+VIEWS_CHECK := build/views_check
+TIMING_CHECK := $(VIEWS_CHECK)/timing
+TIMING_TOLERANCES := scripts/views/timing_tolerances.txt
+
+# Slack through every port in sign-off's timer, of the flat block or, given a model, of the model in a top
+# of its own: $(call port_slacks,CORNER,SDC,NETLIST,OUT_TSV[,MODEL])
+port_slacks = VIEWS_PLATFORM=$(VIEWS_WORK)/platform.tcl VIEWS_CORNER=$(1) VIEWS_SDC=$(2) VIEWS_NETLIST=$(3) \
+	VIEWS_SLACKS=$(4) VIEWS_DB=$(VIEWS_WORK)/mce_top.odb VIEWS_SPEF=$(VIEWS)/mce_top.spef $(if $(5),VIEWS_MODEL=$(5) VIEWS_ABSTRACT=$(VIEWS)/mce_top.lef) \
+	VIEWS_REPORT="core_rst_n recon_in_data[0] recon_out_data[0]" \
+	$(OPENROAD_VIEWER) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views/timing_ports.tcl \
+	> $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
+
+# The pin order file against the final layout's pins, and its generator
+check-pin-order: $(FINAL_STAMP)
+	python3 scripts/views/pin_order.py --check $(FINAL)/mce_top.def doc/pin_order.csv
+
+check-pin-order-bad: $(FINAL_STAMP)
+	mkdir -p $(VIEWS_CHECK)/bad
+	sed -f tests/cases/bad_pin_order.sed doc/pin_order.csv > $(VIEWS_CHECK)/bad/pin_order.csv
+	! python3 scripts/views/pin_order.py --check $(FINAL)/mce_top.def $(VIEWS_CHECK)/bad/pin_order.csv > $(VIEWS_CHECK)/bad/pin_order.log
+	cat $(VIEWS_CHECK)/bad/pin_order.log
+	test "$$(grep -c '^FAIL \(ref0_rsp_data\[0\]\|scan_in\[3\]\|hclk\):' $(VIEWS_CHECK)/bad/pin_order.log)" = 3
+	test "$$(grep -c '^FAIL ' $(VIEWS_CHECK)/bad/pin_order.log)" = 3
+
+pin-order: $(FINAL_STAMP)
+	python3 scripts/views/pin_order.py $(FINAL)/mce_top.def doc/pin_order.csv
+
+# Pins of the abstract, the netlists, the RTL and the pin order file, and the abstract's size
+VIEWS_PINS = python3 scripts/views/check_pins.py --netlist $(VIEWS)/mce_top.v --power-netlist $(VIEWS)/mce_top.pg.v \
+	--rtl rtl/mce_top.sv --pin-order doc/pin_order.csv --def $(FINAL)/mce_top.def --config flow/config.mk
+
+check-views-pins: $(VIEWS_STAMP)
+	$(VIEWS_PINS) --lef $(VIEWS)/mce_top.lef
+
+check-views-pins-bad: $(VIEWS_STAMP)
+	mkdir -p $(VIEWS_CHECK)/bad
+	sed -f tests/cases/bad_abstract.sed $(VIEWS)/mce_top.lef > $(VIEWS_CHECK)/bad/mce_top.lef
+	test "$$(diff $(VIEWS)/mce_top.lef $(VIEWS_CHECK)/bad/mce_top.lef | grep -c '^>')" = 6
+	! $(VIEWS_PINS) --lef $(VIEWS_CHECK)/bad/mce_top.lef > $(VIEWS_CHECK)/bad/pins.log
+	grep "^FAIL\|^PASS\|^check_pins" $(VIEWS_CHECK)/bad/pins.log
+	test "$$(grep -c '^FAIL \(lef_size\|pins_netlist\|pins_rtl\|pins_power_netlist\|pins_pin_order\|pin_edges\):' $(VIEWS_CHECK)/bad/pins.log)" = 6
+	grep -q "^  dec_valid is input in the LEF, output in the RTL" $(VIEWS_CHECK)/bad/pins.log
+	grep -q "^  src_ready_n is missing from the RTL" $(VIEWS_CHECK)/bad/pins.log
+	grep -q "^  mot_valid belongs on M5 at the south edge" $(VIEWS_CHECK)/bad/pins.log
+
+# The GDS holds the routed top and a layout for every placed cell and macro
+check-views-gds: $(VIEWS_STAMP)
+	python3 scripts/views/check_gds.py $(VIEWS)/mce_top.gds $(FINAL)/mce_top.def
+
+check-views-gds-bad: $(VIEWS_STAMP)
+	mkdir -p $(VIEWS_CHECK)/bad
+	python3 tests/cases/bad_gds.py $(VIEWS)/mce_top.gds $(VIEWS_CHECK)/bad/mce_top.gds
+	! python3 scripts/views/check_gds.py $(VIEWS_CHECK)/bad/mce_top.gds $(FINAL)/mce_top.def > $(VIEWS_CHECK)/bad/gds.log
+	cat $(VIEWS_CHECK)/bad/gds.log
+	grep -q "^FAIL top_cell" $(VIEWS_CHECK)/bad/gds.log
+	grep -q "^  TAPCELL_ASAP7_75t_R (.*) is an empty cell" $(VIEWS_CHECK)/bad/gds.log
+	rm $(VIEWS_CHECK)/bad/mce_top.gds
+
+# Timing models against the flat block: port slack of the block with its own SDC, and of the model in a
+# top of its own with the views' SDC, in one timer, a session for each corner
+$(TIMING_CHECK)/block.done: $(VIEWS_STAMP) scripts/views/timing_ports.tcl
+	rm -rf $(TIMING_CHECK) && mkdir -p $(TIMING_CHECK)
+	$(call each_corner,$(call port_slacks,$$corner,constraints/mce_func.sdc,$(VIEWS)/mce_top.v,$(TIMING_CHECK)/block_$$corner.tsv))
+	touch $@
+
+check-views-timing: $(TIMING_CHECK)/block.done
+	python3 scripts/views/model_shell.py $(VIEWS)/mce_top.v $(TIMING_CHECK)/mce_shell.v
+	$(call each_corner,$(call port_slacks,$$corner,$(VIEWS)/mce_top_func_$$corner.sdc,$(TIMING_CHECK)/mce_shell.v,$(TIMING_CHECK)/model_$$corner.tsv,$(VIEWS)/mce_top_$$corner.lib))
+	failed=0; for corner in $(VIEWS_CORNERS); do \
+		python3 scripts/views/compare_timing.py $(TIMING_CHECK)/block_$$corner.tsv $(TIMING_CHECK)/model_$$corner.tsv \
+			$(VIEWS)/mce_top_$$corner.lib $${corner^^} $(TIMING_TOLERANCES) | tee $(TIMING_CHECK)/compare_$$corner.txt || failed=1; \
+	done; test $$failed = 0
+
+check-views-timing-bad: $(TIMING_CHECK)/block.done
+	mkdir -p $(VIEWS_CHECK)/bad
+	python3 tests/cases/bad_timing_model.py $(VIEWS)/mce_top_ff.lib $(VIEWS_CHECK)/bad/mce_top_ff.lib
+	python3 scripts/views/model_shell.py $(VIEWS)/mce_top.v $(VIEWS_CHECK)/bad/mce_shell.v
+	$(call port_slacks,ff,$(VIEWS)/mce_top_func_ff.sdc,$(VIEWS_CHECK)/bad/mce_shell.v,$(VIEWS_CHECK)/bad/model_ff.tsv,$(VIEWS_CHECK)/bad/mce_top_ff.lib)
+	! python3 scripts/views/compare_timing.py $(TIMING_CHECK)/block_ff.tsv $(VIEWS_CHECK)/bad/model_ff.tsv \
+		$(VIEWS_CHECK)/bad/mce_top_ff.lib FF $(TIMING_TOLERANCES) > $(VIEWS_CHECK)/bad/timing.log
+	cat $(VIEWS_CHECK)/bad/timing.log
+	grep -q "^FAIL setup/FF/pass_through .*recon_out_valid" $(VIEWS_CHECK)/bad/timing.log
+	grep -q "^FAIL hold/FF/source_luma .*src_valid" $(VIEWS_CHECK)/bad/timing.log
+
+check-views: check-pin-order check-pin-order-bad check-views-pins check-views-pins-bad check-views-gds check-views-gds-bad \
+	check-views-timing check-views-timing-bad
