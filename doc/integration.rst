@@ -173,18 +173,128 @@ the second flop of its synchronizer, which is in a scan chain.
 Deliverables
 ============
 
-The block is handed over as these views. All are planned, none is built yet,
-and the top-level Makefile builds them from a clean checkout and the installed
-tools.
+The block is handed over as the views below. ``make views`` builds them from
+the final layout into ``build/views``, and the pin order file is kept in the
+repository as ``doc/pin_order.csv``. The die is 262.224 x 163.890 um.
 
-============== ================================================================
-view           contents
-============== ================================================================
-GDS            the routed layout, merged with the cells and macros
-LEF            abstract with pins, obstructions and power pins on M9
-Liberty        timing models at the SS and FF corners
-netlist        routed Verilog netlist with the scan chains
-SPEF           extracted parasitics of the routed layout
-SDC            constraints of the func and shift modes
-pin order      every pin with its edge, layer and position
-============== ================================================================
+============== ============================= ==================================
+view           files                         contents
+============== ============================= ==================================
+GDS            ``mce_top.gds``               the routed layout merged with the
+                                             cells' layouts
+LEF            ``mce_top.lef``               abstract at die size, with the
+                                             signal pins on their edges (M5 on
+                                             the north and south edges, M4 on
+                                             the east and west edges), every
+                                             layer obstructed over the whole
+                                             die apart from the pins, and
+                                             ``VDD`` and ``VSS`` as 24 straps
+                                             each on M9
+Liberty        ``mce_top_ss.lib``,           timing models at the SS and FF
+               ``mce_top_ff.lib``            corners
+netlist        ``mce_top.v``,                the routed netlist with the scan
+               ``mce_top.pg.v``,             chains, the same netlist with
+               ``mce_top_scan_chains.txt``   supply connections and physical
+                                             cells, and each chain's clock,
+                                             length, first and last flop
+SPEF           ``mce_top.spef``              extracted parasitics of the routed
+                                             layout
+SDC            ``mce_top_MODE_CORNER.sdc``   constraints around the timing
+                                             model, for the ``func`` and
+                                             ``shift`` modes at SS and FF
+pin order      ``doc/pin_order.csv``         every pin with its interface,
+                                             edge, layer, position and order
+============== ============================= ==================================
+
+The kit ships no layout for its SRAMs (``fakeram_256x64``,
+``fakeram7_128x64``, ``fakeram_256x128``), so their cells in the GDS are
+empty and must be replaced with the memories' own layouts. Sign-off extracts
+the SS, TT and FF corners with the kit's one set of ASAP7 rules, so one
+extraction serves all three, and ``mce_top_ss.spef``, ``mce_top_tt.spef`` and
+``mce_top_ff.spef`` name the same file.
+
+Timing models
+-------------
+
+Each model is one Liberty cell, ``mce_top``, written at one corner in a session
+of its own from the routed netlist and the extracted parasitics. It holds no
+arc from an input to an output, since every port is registered.
+
+=================================== ===========================================
+arc                                 paths it stands for
+=================================== ===========================================
+setup and hold of an input against  the paths from the pin through its port
+``core_clk`` or ``hclk``            buffer to every register that it reaches,
+                                    with the clock tree to those registers, as
+                                    tables over the clock's and the input's
+                                    transition
+clock to output                     the clock tree, the launching register and
+                                    the output buffer; the late times stand in
+                                    the groups without ``sdf_cond``, the early
+                                    times in those with it
+clock tree path of ``core_clk`` and the shortest and longest insertion delay to
+``hclk``                            the registers
+minimum period and pulse width      the register-to-register paths and the
+                                    clock pins inside the block
+=================================== ===========================================
+
+The pass-through's first stage is the setup and hold of ``recon_in_valid`` and
+``recon_in_data``: from the pin through the port buffer and any hold buffers
+to the first-stage flop. Its second stage is the clock-to-output arc of
+``recon_out_valid`` and ``recon_out_data``: from the clock pin through the tree
+to the second-stage flop and on through the output buffer. The transfer from
+the first stage to the second lies inside the block, so no arc stands for it,
+and only the model's minimum period covers it. The block bounds ``core_rst_n`` to one core period without clock latency,
+and its worst path under that bound ends at a port gate (``u_dec_reset``),
+where the timer stops at the gate's untimed clear. The model has no arc for
+that path, and its checks on ``core_rst_n`` count from the clock at the
+registers, so the model does not carry the bound (section Checks of the
+views). The drop of the handshake outputs as ``core_rst_n`` falls is untimed,
+as in the block.
+
+The setup and hold checks hold the block's derates, 5% and 10% on the SRAMs.
+The delay arcs carry none, so the cell takes the derates of the cells around
+it. The SRAMs have typical views only, and each model's header says that every
+arc through them is an estimate. The clocks must be propagated: with an ideal
+clock, OpenSTA takes the model's clock tree delay off the clock edge.
+
+Constraints around the block
+----------------------------
+
+The SDC files repeat the block's own constraints for each mode and corner, with
+two changes. The port budgets count from the clock arrival at a register near
+the mean of the block's registers, which around the model has no pin, so each
+input and output delay carries that register's arrival after the clock pin:
+the late arrival for ``-max``, the early one for ``-min``, as the timer reads a
+reference pin. The derates of the SRAMs are dropped, since they are inside the
+model. A BUFx2 driver and a 5 fF load stay, as the budgets assume them.
+
+Checks of the views
+-------------------
+
+=============================== ===============================================
+target                          what it checks
+=============================== ===============================================
+``make check-pin-order``        ``doc/pin_order.csv`` against the final DEF's
+                                pins; ``make pin-order`` writes the file anew
+``make check-views-pins``       the LEF's pins, the netlists' ports, the RTL's
+                                ports and the pin order file name the same pins
+                                with the same directions, every signal pin lies
+                                on its edge and layer, the supply pins on M9,
+                                and the LEF's size is the die's
+``make check-views-gds``        the GDS has one top cell with the routing, and a
+                                cell with a layout for every placed master
+``make check-views-timing``     setup and hold slack through every port, of the
+                                model in a top of its own with the views' SDC,
+                                against the flat routed block with its own SDC,
+                                in sign-off's timer at SS and FF
+=============================== ===============================================
+
+Each target has a ``-bad`` twin that runs the check on a bad input from
+``tests/cases`` and passes only where the check names the faults in it.
+``make check-views`` runs all eight. The model lumps the wire from a pin to
+the block's first cell into the pin's capacitance, which the driver outside
+then sees whole, so the timing check allows 2 ps for ports with up to 4 fF on
+the pin and 8 ps for the others (``scripts/views/timing_tolerances.txt``). The
+timing check fails on ``core_rst_n`` and the GDS check on the SRAMs' empty
+cells.
