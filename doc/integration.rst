@@ -267,7 +267,10 @@ the mean of the block's registers, which around the model has no pin, so each
 input and output delay carries that register's arrival after the clock pin:
 the late arrival for ``-max``, the early one for ``-min``, as the timer reads a
 reference pin. The derates of the SRAMs are dropped, since they are inside the
-model. A BUFx2 driver and a 5 fF load stay, as the budgets assume them.
+model. A BUFx2 driver and a 5 fF load stay, as the budgets assume them. The models
+are written in functional mode, so around them the shift constraints also time
+the functional paths, and the arrivals are the functional mode's, on the same
+clock tree.
 
 Checks of the views
 -------------------
@@ -287,7 +290,8 @@ target                          what it checks
 ``make check-views-timing``     setup and hold slack through every port, of the
                                 model in a top of its own with the views' SDC,
                                 against the flat routed block with its own SDC,
-                                in sign-off's timer at SS and FF
+                                in sign-off's timer at SS and FF, in
+                                functional mode
 =============================== ===============================================
 
 Each target has a ``-bad`` twin that runs the check on a bad input from
