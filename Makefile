@@ -228,6 +228,8 @@ check-signoff-bad:
 	! python3 scripts/layout/judge_figures.py tests/cases/bad_figures.txt tests/cases/bad_die.txt
 	! scripts/signoff/run.sh --logs tests/cases/bad_signoff > $(BUILD)/bad_signoff.txt
 	grep -q "^make signoff: FAIL$$" $(BUILD)/bad_signoff.txt
+	grep -q "views_timing.hold/FF/pass_through: an unexpected failure" $(BUILD)/bad_signoff.txt
+	grep -q "^OPEN  views_timing.setup/SS/core_reset" $(BUILD)/bad_signoff.txt
 	grep -c "^FAIL" $(BUILD)/bad_signoff.txt
 
 lock:
@@ -237,3 +239,5 @@ ci: lock place early check-floorplan check-floorplan-bad equivalence
 
 clean:
 	rm -rf $(BUILD)
+# Views for chip integration and their checks
+include flow/views.mk

@@ -25,6 +25,25 @@ else
 
   # The whole sign-off run, which writes its record into runs/signoff.csv
   signoff run signoff/mce.toml --record -j "$threads" > "$sign_log" 2>&1
+
+  # Views and their checks, each check also on its bad input
+  {
+    make views > "$checks/views_build.log" 2>&1 && echo "PASS views" || echo "FAIL views (see $checks/views_build.log)"
+    for check in pin_order views_pins views_gds pin_order_bad views_pins_bad views_gds_bad views_timing_bad; do
+      target=check-$(echo $check | tr _ -)
+      make "$target" > "$checks/$check.log" 2>&1 && echo "PASS $check" || echo "FAIL $check (see $checks/$check.log)"
+    done
+    make check-views-timing > "$checks/views_timing.log" 2>&1
+    status=$?
+    items=$(grep -h "^FAIL [a-z]*/[A-Z]*/" build/views_check/timing/compare_*.txt 2>/dev/null | awk '{print $2}')
+    if [ $status = 0 ]; then
+      echo "PASS views_timing"
+    elif [ -z "$items" ]; then
+      echo "FAIL views_timing: no verdict (see $checks/views_timing.log)"
+    else
+      for item in $items; do echo "FAIL views_timing.$item"; done
+    fi
+  } > "$checks/views.log"
 fi
 
 listed() {
@@ -36,7 +55,8 @@ verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$sign_log" | tail -
 # Summary: every own check must have reported, and a failure passes only where the pending list has it
 expected="fourstate cycles_per_ctu list_turnaround_max scan_shift figures utilization
   clock_core_clk_ss clock_core_clk_tt clock_core_clk_ff clock_hclk_ss clock_hclk_tt clock_hclk_ff
-  reset_drop_ss reset_drop_tt reset_drop_ff"
+  reset_drop_ss reset_drop_tt reset_drop_ff views pin_order views_pins views_gds pin_order_bad views_pins_bad
+  views_gds_bad views_timing_bad views_timing"
 open=0
 {
   echo "sign-off command: ${verdict:-no verdict (see $sign_log)}"
@@ -45,10 +65,12 @@ open=0
     "SIGNOFF OPEN"*) echo "  every failed check is on the pending list" ;;
     *) open=1 ;;
   esac
-  lines=$(cat "$checks/rtl.log" "$checks/layout.log" "$checks/judge.log" | grep -E "^(PASS|FAIL)[ :]")
+  lines=$(cat "$checks/rtl.log" "$checks/layout.log" "$checks/judge.log" "$checks/views.log" | grep -E "^(PASS|FAIL)[ :]")
   for name in $expected; do
-    line=$(echo "$lines" | grep -E "^(PASS|FAIL) +$name[: ]" | head -1)
-    if [ -z "$line" ]; then
+    line=$(echo "$lines" | grep -E "^(PASS|FAIL) +$name([: ]|$)" | head -1)
+    if [ -z "$line" ] && echo "$lines" | grep -q "^FAIL $name\."; then
+      continue
+    elif [ -z "$line" ]; then
       echo "FAIL  $name: no verdict (see $checks)"
       listed "own.$name" || open=1
     elif [[ $line == FAIL* ]]; then
@@ -62,8 +84,14 @@ open=0
       echo "$line"
     fi
   done
-  for line in $(echo "$lines" | grep "^FAIL" | awk '{sub(":", "", $2); print $2}'); do
-    echo " $(echo $expected) " | grep -q " $line " || { echo "FAIL  $line: an unexpected failure (see $checks)"; open=1; }
+  for name in $(echo "$lines" | grep "^FAIL" | awk '{sub(":", "", $2); print $2}'); do
+    echo " $(echo $expected) " | grep -q " $name " && continue
+    if listed "own.$name"; then
+      echo "OPEN  $name  (listed in signoff/pending)"
+    else
+      echo "FAIL  $name: an unexpected failure (see $checks)"
+      open=1
+    fi
   done
   if [ $open = 0 ]; then
     echo "make signoff: PASS"
