@@ -949,6 +949,51 @@ That is about 143 mA and about 2.7 W/mm2 over the outline below. The power
 grid must keep the static drop within 2.5% of 0.7 V, which is 17.5 mV on each
 rail.
 
+Power of the layout
+-------------------
+
+Sign-off's power check of run p32 reads POWER_TOTAL mW at TT for the bench's
+workload at 1.44 GHz, on the routed layout with its extracted parasitics. Its
+table of every instance's power, summed by ``scripts/power/breakdown.py``,
+gives the parts below. The SRAMs' figures come from their typical-only
+views, as everywhere in the analysis.
+
+============================= ========= ========== ========= ======== =======
+part                          internal  switching  leakage   total    share
+============================= ========= ========== ========= ======== =======
+SRAMs (12)                    46.5      0.3        1.55      48.4     36%
+combinational cells, buffers  11.0      20.9       0.09      32.0     24%
+registers (23,650)            27.1      4.1        0.03      31.2     23%
+clock tree and clock gates    10.8      11.4       0.15      22.4     17%
+all                           95.4      36.6       1.82      133.9
+============================= ========= ========== ========= ======== =======
+
+Leakage is small at TT: 1.55 mW in the SRAMs, 0.24 mW in the SLVT cells (10.8%
+of the cells), 0.02 mW in LVT and 0.01 mW in RVT. By unit, the columns take
+34.4 mW of logic, the list builder's six macros 24.0 mW, the ingest's four
+16.0 mW and the source buffer's two 8.3 mW. The pass-through takes 5.2 mW, the
+interpolation control 3.5 mW and the cost lanes 2.2 mW, and every other unit
+less than 1.2 mW. The port buffers, reset synchronizers and repair buffers
+outside the units take 15.7 mW.
+
+The plan's 100 mW held the SRAMs at the given 38 mW, and they come out at
+48 mW. The standard cells and the clock come to 85.5 mW against about 62. The
+largest parts and what would recover them:
+
+* The SRAMs, 48.4 mW, nearly all internal power, which their views charge per
+  access. Fewer accesses would save in proportion, for example by keeping an
+  above-row word in a register for the candidates of one CU that read it.
+* The registers, 31.2 mW, of which 27.1 mW is internal, mostly at the clock
+  pin. 13,760 of them are in the columns, behind one shared clock gate.
+  Gating smaller groups on their own enables would stop the clock where a
+  register holds its value.
+* The clock tree, 22.4 mW. It is built of BUFx12f in SLVT to keep the
+  insertion delay short. Smaller buffers at the leaves, where the slew allows,
+  would cut its switching power.
+
+Run p29's whole sign-off read 173.3 mW. Its per-instance table was not kept,
+so the difference from run p32 is not assigned to parts.
+
 Floorplan
 =========
 
