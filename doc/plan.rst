@@ -952,16 +952,20 @@ rail.
 Power of the layout
 -------------------
 
-Sign-off's power check of run p32 reads POWER_TOTAL mW at TT for the bench's
-workload at 1.44 GHz, on the routed layout with its extracted parasitics. Its
-table of every instance's power, summed by ``scripts/power/breakdown.py``,
-gives the parts below. The SRAMs' figures come from their typical-only
-views, as everywhere in the analysis.
+Sign-off's power check of run p32 reads 171.9 mW at TT for the bench's
+workload at 1.44 GHz, on the routed layout with its extracted parasitics. Of
+that, 86.4 mW is the SRAMs: 48.4 mW from their typical-only views at the
+workload's activity, and the 38.0 mW of the per-macro estimates in the limits,
+which sign-off adds to each instance (8 x 3 + 2 x 2 + 2 x 5 mW). The plan took
+those 38 mW as the whole of the SRAMs' power, so the figure counts the SRAMs
+twice if the estimates are meant that way. Sign-off's table of every
+instance's power, summed by ``scripts/power/breakdown.py``, gives the parts
+below, without the added estimates.
 
 ============================= ========= ========== ========= ======== =======
-part                          internal  switching  leakage   total    share
+part (mW)                     internal  switching  leakage   total    share
 ============================= ========= ========== ========= ======== =======
-SRAMs (12)                    46.5      0.3        1.55      48.4     36%
+SRAMs (12), from their views  46.5      0.3        1.55      48.4     36%
 combinational cells, buffers  11.0      20.9       0.09      32.0     24%
 registers (23,650)            27.1      4.1        0.03      31.2     23%
 clock tree and clock gates    10.8      11.4       0.15      22.4     17%
@@ -976,9 +980,9 @@ interpolation control 3.5 mW and the cost lanes 2.2 mW, and every other unit
 less than 1.2 mW. The port buffers, reset synchronizers and repair buffers
 outside the units take 15.7 mW.
 
-The plan's 100 mW held the SRAMs at the given 38 mW, and they come out at
-48 mW. The standard cells and the clock come to 85.5 mW against about 62. The
-largest parts and what would recover them:
+The plan's 100 mW held the SRAMs at 38 mW and the standard cells and clock at
+about 62 mW. The SRAMs' views give 48.4 mW, and the cells and clock come to
+85.5 mW. The largest parts, and what would recover them:
 
 * The SRAMs, 48.4 mW, nearly all internal power, which their views charge per
   access. Fewer accesses would save in proportion, for example by keeping an
@@ -991,8 +995,7 @@ largest parts and what would recover them:
   insertion delay short. Smaller buffers at the leaves, where the slew allows,
   would cut its switching power.
 
-Run p29's whole sign-off read 173.3 mW. Its per-instance table was not kept,
-so the difference from run p32 is not assigned to parts.
+Run p29's whole sign-off read 173.3 mW, close to run p32's 171.9 mW.
 
 Floorplan
 =========

@@ -409,21 +409,24 @@ must be high and ``ahb_hresp`` low from the second ``hclk`` edge on.
 
 The bench sees the drop of the ready and valid outputs without delays. In the
 layout that drop runs from ``core_rst_n`` through the reset pin of each port
-gate's second flop to its output. That flop is DFFASRHQNx1, and the kit's SS
+gate's second flop to its output. That flop is DFFASRHQNx1, and the kit's
 Liberty gives it an arc from RESETN to QN in each flavour. The arc is typed
 ``preset``, because the cell stores the inverted state. The timer leaves preset
-and clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set, and the
-flow does not set it, so neither the flow nor sign-off times how soon the
-outputs fall. With the variable set, the synthesized netlist of commit
-``d142339`` timed at SS without wires has ``mot_ready`` fall 158.8 ps after
-``core_rst_n`` (83.3 ps of it in the flop), 155.2 ps inside its bound of one
-period less the output budget, and the other six outputs within 176.4 ps.
+and clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set. Until
+commit db9922d nothing set it, so neither the flow nor sign-off timed how soon
+the outputs fall, and in run p31 ``dec_valid`` fell 482 ps after the pin at
+SS, where one period less its output budget allows 414 ps.
+
+Since commit db9922d the func SDC sets the variable, so synthesis, every stage
+of the flow and sign-off's timer all time the drop against the bound on
+``core_rst_n`` (``set_max_delay 694 -ignore_clock_latency``) less each
+output's budget. The layout figures also time it at SS, TT and FF on the
+extracted layout, and ``make signoff`` fails a negative slack. In run p32 the
+closest output is ``mot_ready``, which falls 295.3 ps after the pin at SS
+against 314 ps allowed (+18.7 ps), and +100.9 ps at TT and +148.8 ps at FF.
 Sign-off's gate-level simulation runs the bench on the netlists with cells of
-no delay, so it checks that the readies are low 1 ps after the pin falls, but
-not how soon they fall in the layout. Until run p25 a redundant term of the
-gate's mapping stood in for that arc and was timed; since commit bcba0ef it is
-gone. The gates sit beside their pins, and the pin leads the ``mot_`` pins.
-This is a known gap, not a passed check.
+no delay, so it checks that the readies are low 1 ps after the pin falls,
+which complements the timing.
 
 Neighbor models
 ---------------
