@@ -108,6 +108,8 @@ proc corner_figures {corner tag out} {
     set registers {}
     set insertion_of [dict create]
     set srams {}
+    set worst_slew 0.0
+    set slew_pin ""
     foreach pin [all_registers -clock $clock -clock_pins] {
       set name [get_full_name $pin]
       set inst [string range $name 0 [expr {[string last / $name] - 1}]]
@@ -120,6 +122,11 @@ proc corner_figures {corner tag out} {
         stop "no clock arrival at $name ($corner)"
       }
       set insertion [expr {($early + $late) / 2.0}]
+      set slew [get_property $pin slew_max]
+      if {$slew_pin eq "" || $slew > $worst_slew} {
+        set worst_slew $slew
+        set slew_pin $name
+      }
       switch [dict get $kind_of $inst] {
         register {
           lappend registers $insertion
@@ -138,6 +145,7 @@ proc corner_figures {corner tag out} {
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     puts $report [format "registers %s %s count %d min %.1f mean %.1f max %.1f spread %.1f" \
       $clock $corner [llength $registers] $low $mean $high [expr {$high - $low}]]
+    puts $report [format "clock_pin_slew %s %s max %.1f at %s" $clock $corner $worst_slew $slew_pin]
 
     # SRAM clock pins against the registers' mean
     if {[llength $srams]} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Judges the layout figures: utilization at floorplan, the port registers' clock spread and the drop of the
-handshake outputs after core_rst_n at each corner.
+"""Judges the layout figures: utilization at floorplan, the port registers' clock spread, the clock-pin slew
+at TT and the drop of the handshake outputs after core_rst_n at each corner.
 
 judge_figures.py FIGURES DIE  (figures.txt of figures.tcl, die.txt of flow/die.tcl)
 """
@@ -17,6 +17,9 @@ UTILIZATION_TOLERANCE = 1.0
 # Port registers may sit at most 5% of their clock's period from the mean of the clock's registers,
 # the bound that sign-off's clock check applies to the same figure.
 SPREAD_SHARE = 0.05
+
+# Clock-pin slew of every register and SRAM at the typical corner
+SLEW_LIMIT_TT = 60.0
 
 
 def periods():
@@ -70,6 +73,17 @@ def judge(figures_path, die_path):
             results.append((abs(farthest) <= limit, "clock_%s_%s" % (clock, corner),
                             "insertion %.1f to %.1f ps (mean %.1f, spread %.1f); port registers %+.1f ps from the mean "
                             "at %s (at most %.1f)" % (low, high, mean, spread, farthest, ports[0].group(5), limit)))
+
+    # clock-pin slew, held to its limit at TT
+    slew_line = re.compile(r"^clock_pin_slew (\S+) (\S+) max ([\d.]+) at (\S+)$")
+    for clock in periods():
+        slews = [slew_line.match(line) for line in lines if line.startswith("clock_pin_slew %s tt " % clock)]
+        if len(slews) != 1 or not slews[0]:
+            problems.append("%s: no single readable clock_pin_slew line for %s at tt" % (figures_path, clock))
+            continue
+        slew = float(slews[0].group(3))
+        results.append((slew <= SLEW_LIMIT_TT, "clock_slew_%s_tt" % clock, "%.1f ps at %s (at most %.0f)" %
+                        (slew, slews[0].group(4), SLEW_LIMIT_TT)))
 
     # drop of the handshake outputs after core_rst_n falls, against the SDC's bound less each output's budget
     drop_line = re.compile(r"^reset_drop (\S+) worst_slack (-?[\d.]+) arrival (-?[\d.]+) at (\S+)$")

@@ -55,6 +55,7 @@ verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$sign_log" | tail -
 # Summary: every own check must have reported, and a failure passes only where the pending list has it
 expected="fourstate cycles_per_ctu list_turnaround_max scan_shift figures utilization
   clock_core_clk_ss clock_core_clk_tt clock_core_clk_ff clock_hclk_ss clock_hclk_tt clock_hclk_ff
+  clock_slew_core_clk_tt clock_slew_hclk_tt
   reset_drop_ss reset_drop_tt reset_drop_ff views pin_order views_pins views_gds pin_order_bad views_pins_bad
   views_gds_bad views_timing_bad views_timing"
 open=0
