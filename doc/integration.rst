@@ -227,6 +227,29 @@ The core reset is the second flop of its synchronizer, which is in a scan
 chain. The chain file written by the flow (``scan_chains.txt``) lists every
 chain's first and last flop.
 
+Power
+=====
+
+The block has one supply, ``VDD`` at 0.7 V, and its return ``VSS``, each fed
+over 24 straps on M9. Sign-off's power check of run p32 reads 171.9 mW at TT
+for the bench's workload at 1.44 GHz, about 246 mA on each rail:
+
+======================================== =========
+part                                     mW
+======================================== =========
+standard cells, clock tree included      85.5
+SRAMs, from their typical-only views     48.4
+SRAMs, estimates added for IR analysis   38.0
+total                                    171.9
+======================================== =========
+
+The SRAM estimates that the IR analysis adds are 3 mW for each
+``fakeram_256x64``, 2 mW for each ``fakeram7_128x64`` and 5 mW for each
+``fakeram_256x128``. With them the static drop is 13.6 mV on ``VDD`` (1.95%)
+and 11.9 mV on ``VSS`` (1.70%), both at the list store ``u_list.u_lists0``,
+against 2.5% allowed. The breakdown by kind of cell and by unit is in the
+physical plan (section Power of the layout).
+
 Deliverables
 ============
 
@@ -301,13 +324,14 @@ to the first-stage flop. Its second stage is the clock-to-output arc of
 ``recon_out_valid`` and ``recon_out_data``: from the clock pin through the tree
 to the second-stage flop and on through the output buffer. The transfer from
 the first stage to the second lies inside the block, so no arc stands for it,
-and only the model's minimum period covers it. The block bounds ``core_rst_n`` to one core period without clock latency,
-and its worst path under that bound ends at a port gate (``u_dec_reset``),
-where the timer stops at the gate's untimed clear. The model has no arc for
-that path, and its checks on ``core_rst_n`` count from the clock at the
-registers, so the model does not carry the bound (section Checks of the
-views). The drop of the handshake outputs as ``core_rst_n`` falls is untimed,
-as in the block.
+and only the model's minimum period covers it. The block bounds ``core_rst_n`` to one core period without clock latency, and
+since commit db9922d the timer keeps the port gates' reset arcs, so the worst
+paths under that bound run through a gate's reset arc to the handshake
+outputs. The model has no arc for the drop, and its checks on ``core_rst_n``
+count from the clock at the registers, so the model carries neither the bound
+nor the drop (section Checks of the views). The drop is timed on the block:
+in run p32 the closest output is ``mot_ready``, which falls 295 ps after the
+pin at SS, 19 ps inside its bound.
 
 The setup and hold checks hold the block's derates, 5% and 10% on the SRAMs.
 The delay arcs carry none, so the cell takes the derates of the cells around
@@ -356,6 +380,23 @@ Each target has a ``-bad`` twin that runs the check on a bad input from
 ``make check-views`` runs all eight. The model lumps the wire from a pin to
 the block's first cell into the pin's capacitance, which the driver outside
 then sees whole, so the timing check allows 2 ps for ports with up to 4 fF on
-the pin and 8 ps for the others (``scripts/views/timing_tolerances.txt``). The
-timing check fails on ``core_rst_n`` and the GDS check on the SRAMs' empty
-cells.
+the pin and 8 ps for the others (``scripts/views/timing_tolerances.txt``). On the
+layout of run p32 the timing check agrees on every port that a clock launches
+or captures. It fails on ``core_rst_n`` (326 ps at SS) and on the seven
+handshake outputs, whose worst path in the block is the reset drop (up to
+54 ps at SS on ``ref1_req_valid``), and the GDS check fails on the SRAMs'
+empty cells. Each of these stands in the pending list.
+
+Open items
+==========
+
+These items are open in this hand-off:
+
+* Five clock pins of the list builder have 64.6 ps of slew at TT, where 60 ps
+  is allowed. The block is not signed off until that is repaired.
+* The GDS holds the SRAMs as empty cells.
+* The timing models carry neither the bound on ``core_rst_n`` nor the drop of
+  the handshake outputs through the port gates, so around the model those
+  ports read optimistic. The block itself meets both.
+* The Liberty models are estimates wherever a path passes an SRAM, whose
+  views are typical only.

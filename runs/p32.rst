@@ -32,3 +32,75 @@ The clock estimate after global routing agreed with extraction: core_clk 306.7 t
 
 The flow took 39 minutes in a worktree of the same inputs and gave the same global route and netlist,
 byte for byte, as the clean clone.
+
+Sign-off
+--------
+
+``make signoff`` took 183 minutes: the flow, the own checks (three minutes) and the whole sign-off run
+with ``--record``, six tools at a time (140 minutes). Its verdict:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 8380 s
+           fail slew/func/TT: 64.578 ps (at most 60), u_list.slot_body[92]$_DFFE_PP_/CLK; 5 of 23650 pins over
+           fail slew/shift/TT: 64.578 ps (at most 60), u_list.slot_body[92]$_DFFE_PP_/CLK; 5 of 23650 pins over
+   figures: ... power_mw=171.87 period_ns=0.694 setup_slack_ns=0.007866 hold_slack_ns=0.006443 ...
+   SIGNOFF FAIL mce (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==================== ===================================================================================
+check                result
+==================== ===================================================================================
+slack                pass: setup +7.9 ps (func, SS), hold +6.4 ps (func, FF), 39 of 39 items
+clocks               fail: clock-pin slew 64.6 ps at TT on 5 of 23,650 pins (at most 60); port
+                     registers within 21.3 ps of the mean at SS (34.7 allowed)
+electrical, sdc,     pass
+constrained,
+exceptions, corners,
+parasitics
+power, ir            pass: 171.9 mW, drop 1.95% (13.6 mV)
+lvs, drc, routing    pass
+equiv, rtl, gatesim  pass
+bench, coverage,     pass: 9 runs, lines 99.35%, branches 98.89%, mutants 26 of 30 (20 of 20 in control)
+mutants
+lock, design, size,  pass
+placement, grid,
+structure,
+crossings, macros,
+goals
+==================== ===================================================================================
+
+The five pins are flops of the list builder behind two inferred clock gates. Three slot_body flops stand
+across an SRAM column from their gated leaf buffer, whose net has 115 um of wire for sinks 25 um apart,
+and read 70.0 ps at SS in the flow. The clock tree was built for 40 ps and read 41.5 ps at most on
+placement estimates. On the global routes the list builder's pins read 77.5 ps, so the long branch came
+with the route around the SRAM, and no step after the tree repairs clock-pin slew. We tried an ECO that gives such pins a leaf buffer of their own beside them
+(one for 3 pins and one for 4, 55 ps at SS as the bound). It cut the slew, but the new stage made the
+clock of ``u_list.list_body[156]`` late enough for setup to read -4.8 ps at SS, so the ECO stage
+dropped its result and was taken back. The miss stands in the pending list.
+
+Every own check passed on the layout. The layout figures were later run again with the clock-pin slew
+added (64.4 ps at TT, against sign-off's 64.6 ps), and the summary of ``make signoff`` was made again
+from this run's logs with the commit's pending list (``scripts/signoff/run.sh --logs``):
+
+.. code-block:: text
+
+   OPEN   clock_slew_core_clk_tt 64.4 ps at u_list.slot_body[92]$_DFFE_PP_/CLK (at most 60)  (listed in signoff/pending)
+   PASS  reset_drop_ss          mot_ready falls 295.3 ps after core_rst_n, slack +18.7 ps
+   OPEN  views_gds (see build/checks/signoff/views_gds.log)  (listed in signoff/pending)
+   OPEN  views_timing.setup/SS/reference_cache  (listed in signoff/pending)
+   make signoff: FAIL
+
+It still fails, since the sign-off command's verdict was FAIL: the pending list did not hold the slew
+miss when that run started. With the row in place, the same run would end in SIGNOFF OPEN.
+
+Views
+-----
+
+``make views`` and the checks of the views ran on the same layout in a clone of commit dc2c371 with the
+flow's stages taken over from this run (the stage inputs are unchanged since db9922d). The views built
+in 9 minutes, and the pin order file written from the layout equals the committed one. The pins check
+and every bad input passed. The GDS check fails on the 12 SRAMs, which are empty cells because the kit
+has no layout for them. The timing models agree with the flat block within the tolerances on every
+port that a clock launches or captures, and differ on ``core_rst_n`` and the seven handshake outputs,
+whose worst path in the block is the reset drop that the model has no arc for (up to 54.0 ps at SS on
+``ref1_req_valid``). Both stand in the pending list.

@@ -29,3 +29,5 @@ p27,45b1d82,route,+0.8,0.0,+6.5,0 (4 over the reserve with free tracks),0,18457.
 p28,45b1d82+tree sizes+hold 10,route,-57.8 (first routed round),-246.7,+7.7,not kept,57 shorts,not kept
 p29,8451168,route,-0.0 (placed +19.5 and sign-off -2.6),-0.0 (sign-off -14.1),+6.4 (sign-off +1.7),0 (5 over the reserve with free tracks),0,18537.2 (sign-off)
 p30,daf993e,route,+10.0,0.0,+6.4,0 (5 over the reserve with free tracks),0,18519.5
+p31,09f44f7,route,+1.3 (placed -147.0; sign-off +8.5),0.0,+11.1 (sign-off +3.5),0 (6 over the reserve with free tracks),0,18451.0
+p32,db9922d,route,+2.3 (placed -36.2; sign-off +7.9),0.0,+11.6 (sign-off +6.4),0 (9 over the reserve with free tracks),0,18341.8
