@@ -91,7 +91,7 @@ from this run's logs with the commit's pending list (``scripts/signoff/run.sh --
    make signoff: FAIL
 
 It still fails, since the sign-off command's verdict was FAIL: the pending list did not hold the slew
-miss when that run started. With the row in place, the same run would end in SIGNOFF OPEN.
+miss when that run started. By sign-off's rules, a failure that the pending list holds gives SIGNOFF OPEN.
 
 Views
 -----
