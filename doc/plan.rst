@@ -854,6 +854,13 @@ router's executable (``OPENROAD_EXE`` of the tools makefile), and
 ``scripts/timing/compare_ends.py``, which sets two timers' end reports side by
 side.
 
+The margins are not yet set in the flow: the routed repair still aims at 5 ps
+of hold, and the repair before routing at 15 ps. Run p32 fits the comparison.
+Its flow read hold at FF +11.6 ps where sign-off read +6.4 ps, 5.2 ps apart,
+inside the spread above. Its flow read setup at SS +2.3 ps where sign-off
+read +7.9 ps, and on register paths the comparison found the router's
+extraction reading up to 17.9 ps worse.
+
 Cells, area and power
 =====================
 
