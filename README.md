@@ -24,8 +24,8 @@ written by that run.
 ## Targets and measured results
 
 Run p32 is `make signoff` on a clean clone of commit `db9922d`, six threads
-for the flow ([runs/p32.rst](runs/p32.rst)). The CI runs of commits `3ddd9e3`
-and `4566820` gave the same layout, byte for byte. "Flow" marks the flow's own
+for the flow ([runs/p32.rst](runs/p32.rst)). The CI runs of commits `3ddd9e3`,
+`4566820` and `084eb23` gave the same layout, byte for byte. "Flow" marks the flow's own
 timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
@@ -107,8 +107,8 @@ the placed and final netlists with the RTL, and the layout checks (scan shift
 through every chain, SLVT share, utilization, clock figures, reset drop).
 Every own check is also run on a bad input that it must reject. A failing
 item of the project's own checks passes only where `signoff/pending` lists it.
-The CI run of commit `4566820` on a clean clone with an empty home folder
-passed all 24 steps in 40 minutes.
+The CI run of commit `084eb23` on a clean clone with an empty home folder
+passed all 24 steps in 41 minutes, with the layout of run p32 byte for byte.
 
 | target | what it does |
 |---|---|
