@@ -44,7 +44,7 @@ PLACE_HASH := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum 
 PLACE_STAMP := $(BUILD)/place/stamp.$(PLACE_HASH)
 PLACED_DEF := $(BUILD)/place/mce_top.def
 
-CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl
+CTS_INPUTS := flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/clock_split.tcl
 CTS_HASH := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
 CTS_STAMP := $(BUILD)/cts/stamp.$(CTS_HASH)
 

@@ -1,7 +1,8 @@
-# After the clock tree: SRAMs on the register tree, the SDC again against the built tree, and timing
-# repair at both corners
+# After the clock tree: SRAMs on the register tree, leaf nets kept off the SRAMs, the SDC again
+# against the built tree, and timing repair at both corners
 
 source $::env(MCE_ROOT)/flow/sram_clocks.tcl
+source $::env(MCE_ROOT)/flow/clock_split.tcl
 
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
