@@ -56,7 +56,7 @@ ROUTE_INPUTS := tools/route_post.tcl
 ROUTE_HASH := $(shell (echo $(GRT_HASH); cat $(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_STAMP := $(BUILD)/route/stamp.$(ROUTE_HASH)
 
-ECO_INPUTS := flow/eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl constraints/mce_func.sdc
 ECO_HASH := $(shell (echo $(ROUTE_HASH); cat $(ECO_INPUTS)) | sha256sum | cut -c1-16)
 ECO_STAMP := $(BUILD)/eco/stamp.$(ECO_HASH)
 FINAL_STAMP := $(BUILD)/final/stamp.$(ECO_HASH)
@@ -144,7 +144,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -rf $(BUILD)/eco $(BUILD)/final && mkdir -p $(BUILD)/eco
 	cp $(BUILD)/route/5_route.odb $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl MCE_OUT=$(ROOT)/$(BUILD)/eco > $(BUILD)/eco/flow.log 2>&1 || { tail -30 $(BUILD)/eco/flow.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl MCE_OUT=$(ROOT)/$(BUILD)/eco MCE_EXTRACTOR=$(OPENROAD_VIEWER) > $(BUILD)/eco/flow.log 2>&1 || { tail -30 $(BUILD)/eco/flow.log; exit 1; }
 	cp $(RESULTS)/5_route.odb $(BUILD)/eco/
 	cp $(ORFS_DIR)/reports/asap7/mce/base/5_route_drc.rpt $(BUILD)/eco/drc.rpt
 	echo "drc_markers $$(grep -c '^violation type' $(BUILD)/eco/drc.rpt || true)" > $(BUILD)/eco/drc.txt

@@ -8,13 +8,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
-# The timer takes extracted wires only from a SPEF
+# Parasitics from OpenROAD's extraction of the layout as it stands (extract.tcl)
 proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(MCE_OUT)/$name.spef
-  read_spef $::env(MCE_OUT)/$name.spef
+  set ::env(MCE_DEF) $::env(MCE_OUT)/$name.def
+  set ::env(MCE_SPEF) $::env(MCE_OUT)/$name.spef
+  write_def $::env(MCE_DEF)
+  exec $::env(MCE_EXTRACTOR) -no_init -no_splash -exit $::env(MCE_ROOT)/flow/extract.tcl >& $::env(MCE_OUT)/$name.extract.log
+  read_spef $::env(MCE_SPEF)
 }
 extract before
+
+# Port budgets from the registers' mean arrival on the extracted layout. The routed stages read the SDC
+# written after the tree, whose reference register was chosen on placement estimates: in run p33 it
+# stood 4.8 ps later at FF than the one nearest the routed mean, and the ECO read hold that much better
+# on every path from an input.
+set ::clock_tree_built 1
+source $::env(MCE_SDC)
 
 set block [ord::get_db_block]
 set report [open $::env(MCE_OUT)/eco.txt w]
@@ -48,8 +57,12 @@ set electrical_before [electrical_misses]
 puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
   {*}[list [lindex $before 0] [lindex $before 1] [lindex $before 2] [lindex $before 3]] $electrical_before]
 
+# What remains between this timer and sign-off's is the reference register that one SDC holds for
+# both corners and the timing of gate inputs that share a net, up to 1.7 and 1.3 ps at FF (Physical
+# plan, Timing closure), so hold is repaired to 3 ps.
+set hold_margin 3.0
 set setup_miss [expr {min([lindex $before 0], [lindex $before 2]) < 0}]
-set hold_miss [expr {min([lindex $before 1], [lindex $before 3]) < 0}]
+set hold_miss [expr {min([lindex $before 1], [lindex $before 3]) < $hold_margin}]
 
 # Hold padding beyond what hold needs, on paths short of setup margin. The hold repair before routing
 # times the tree on global-route estimates, which put the pass-through's first stage up to 60 ps late
@@ -190,7 +203,7 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
     repair_timing -setup -repair_tns 100
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
   }
 
   # Only new and resized cells move in legalization
