@@ -854,12 +854,22 @@ router's executable (``OPENROAD_EXE`` of the tools makefile), and
 ``scripts/timing/compare_ends.py``, which sets two timers' end reports side by
 side.
 
-The margins are not yet set in the flow: the routed repair still aims at 5 ps
-of hold, and the repair before routing at 15 ps. Run p32 fits the comparison.
-Its flow read hold at FF +11.6 ps where sign-off read +6.4 ps, 5.2 ps apart,
-inside the spread above. Its flow read setup at SS +2.3 ps where sign-off
-read +7.9 ps, and on register paths the comparison found the router's
-extraction reading up to 17.9 ps worse.
+Two of the removals are made in the ECO on the routed layout. It times the
+layout on OpenROAD's extraction of the routed DEF with the rules file and the
+platform's via resistances, and sources the SDC again on those parasitics, so
+that the reference register is the one nearest the routed mean. It then repairs
+hold to 3 ps, the two-corner pin and the gate inputs. The repair inside the
+routed stage still reads the router's extraction and aims at 5 ps of hold, and
+the repair before routing at 15 ps.
+
+In run p33 the change was needed. Its first layout, with the ECO still on the
+router's extraction, read hold at FF +10.3 ps on ``scan_in[32]`` into
+``u_cost.quad_sum[31]`` (SI), where sign-off read -3.85 ps. The register
+that the SDC of the tree stage took as reference stood 4.8 ps later than the
+one nearest the routed mean, the router's extraction put the input buffer's
+load 4 fF higher (6.2 ps on the data path), and it had the capturing clock
+3 ps earlier. On OpenROAD's extraction and the SDC sourced again, the ECO read
+-3.6 ps on that path, and after its repair +4.5 ps.
 
 Cells, area and power
 =====================
@@ -1107,6 +1117,20 @@ gaps of the macro band from the second to the fifth macro column, since its
 four above-row macros stand in two columns apart. Its paths to those macros
 are the longest in the core, and they set the worst setup ends after global
 routing (``u_list.context_read`` into the above-row macros' write data).
+
+The list builder's clock gates serve seven to nine registers each, and many
+such groups stand on both sides of a macro column. Their leaf nets then cross
+the macro band on M6, the only horizontal layer over the SRAMs, which the
+pass-through fills. In run p32 the router took one of them 115 um round the
+crowd for registers 27 um apart, and five registers read 64.6 ps of clock-pin
+slew at TT, where 60 ps is allowed. Once the tree is built, each group of
+registers that can be reached from its leaf buffer only across an SRAM gets a
+buffer of its own beside it, fed from the leaf buffer's input, so that the
+crossing is made ahead of a buffer. A clock gate that then drives across a
+macro is taken from one to four times strength, since with the weak gate the
+far registers came up to 95 ps after the mean. In run p33 this gave 74 buffers
+for 208 registers, and the worst clock-pin slew at SS fell from 70.0 to
+41.2 ps on the routed layout.
 
 Pass-through
 ------------
