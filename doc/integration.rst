@@ -28,18 +28,18 @@ signal          what the SoC provides
 
 The top must balance its clocks to the insertion delay of the block's trees,
 measured from the clock pin to the registers' clock pins on the extracted
-layout of run p32 (the mean of early and late arrival). The port registers sit
+layout of run p33 (the mean of early and late arrival). The port registers sit
 within the spread given, so port budgets count from the mean.
 
 =========== ======= =================== ========== =========================
 clock       corner  insertion (ps)      mean (ps)  farthest port register
 =========== ======= =================== ========== =========================
-core_clk    SS      279.8 to 330.8      294.3      +22.4 ps from the mean
-core_clk    TT      209.1 to 256.7      226.0      +22.6 ps
-core_clk    FF      171.3 to 217.7      190.1      +25.1 ps
-hclk        SS      145.2 to 158.5      150.2      -5.0 ps
-hclk        TT      106.4 to 119.0      108.7      +3.5 ps
-hclk        FF      83.9 to 98.8        86.5       +4.0 ps
+core_clk    SS      283.8 to 332.6      298.8      +23.2 ps from the mean
+core_clk    TT      212.8 to 262.8      230.2      +24.9 ps
+core_clk    FF      174.9 to 226.7      194.1      +26.5 ps
+hclk        SS      146.2 to 165.7      151.3      +14.5 ps
+hclk        TT      106.8 to 120.3      109.5      +10.9 ps
+hclk        FF      84.1 to 99.9        87.0       +9.0 ps
 =========== ======= =================== ========== =========================
 
 The block synchronizes ``core_rst_n`` itself: its stream handshake outputs
@@ -68,7 +68,7 @@ reset               ports
 alone               ``ref1_rsp_ready``, ``ref0_req_valid``, ``ref1_req_valid``
                     and ``dec_valid`` fall as the pin falls, each within one
                     ``core_clk`` period less its output budget (closest at SS
-                    in run p32: ``mot_ready``, 295 ps against 314 ps), and
+                    in run p33: ``mot_ready``, 285 ps against 314 ps), and
                     stay low until the core has left reset and its registers
                     raise them. The AHB side keeps
                     answering, with CORE_RESET set in STATUS. The
@@ -201,7 +201,7 @@ Scan
 There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of at most
 600 flops. The chains are stitched by location in the layout, so ``scan_out``
 is tied to 0 in the RTL and driven only in the netlist. Their clocks and
-lengths in run p32:
+lengths in run p33:
 
 ============ ========== ============
 chains       clock      flops each
@@ -231,22 +231,22 @@ Power
 =====
 
 The block has one supply, ``VDD`` at 0.7 V, and its return ``VSS``, each fed
-over 24 straps on M9. Sign-off's power check of run p32 reads 171.9 mW at TT
-for the bench's workload at 1.44 GHz, about 246 mA on each rail:
+over 24 straps on M9. Sign-off's power check of run p33 reads 172.8 mW at TT
+for the bench's workload at 1.44 GHz, about 247 mA on each rail:
 
 ======================================== =========
 part                                     mW
 ======================================== =========
-standard cells, clock tree included      85.5
+standard cells, clock tree included      86.4
 SRAMs, from their typical-only views     48.4
 SRAMs, estimates added for IR analysis   38.0
-total                                    171.9
+total                                    172.8
 ======================================== =========
 
 The SRAM estimates that the IR analysis adds are 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeram7_128x64`` and 5 mW for each
-``fakeram_256x128``. With them the static drop is 13.6 mV on ``VDD`` (1.95%)
-and 11.9 mV on ``VSS`` (1.70%), both at the list store ``u_list.u_lists0``,
+``fakeram_256x128``. With them the static drop is 14.0 mV on ``VDD`` (2.00%)
+and 13.3 mV on ``VSS`` (1.90%), both at an output buffer by the east edge,
 against 2.5% allowed. The breakdown by kind of cell and by unit is in the
 physical plan (section Power of the layout).
 
@@ -330,8 +330,8 @@ paths under that bound run through a gate's reset arc to the handshake
 outputs. The model has no arc for the drop, and its checks on ``core_rst_n``
 count from the clock at the registers, so the model carries neither the bound
 nor the drop (section Checks of the views). The drop is timed on the block:
-in run p32 the closest output is ``mot_ready``, which falls 295 ps after the
-pin at SS, 19 ps inside its bound.
+in run p33 the closest output is ``mot_ready``, which falls 285 ps after the
+pin at SS, 29 ps inside its bound.
 
 The setup and hold checks hold the block's derates, 5% and 10% on the SRAMs.
 The delay arcs carry none, so the cell takes the derates of the cells around
@@ -381,19 +381,19 @@ Each target has a ``-bad`` twin that runs the check on a bad input from
 the block's first cell into the pin's capacitance, which the driver outside
 then sees whole, so the timing check allows 2 ps for ports with up to 4 fF on
 the pin and 8 ps for the others (``scripts/views/timing_tolerances.txt``). On the
-layout of run p32 the timing check agrees on every port that a clock launches
-or captures. It fails on ``core_rst_n`` (326 ps at SS) and on the seven
+layout of run p33 the timing check agrees on every port that a clock launches
+or captures. It fails on ``core_rst_n`` (333 ps at SS) and on the seven
 handshake outputs, whose worst path in the block is the reset drop (up to
-54 ps at SS on ``ref1_req_valid``), and the GDS check fails on the SRAMs'
-empty cells. Each of these stands in the pending list.
+99 ps at SS on ``ref0_req_valid``), and on the hold of ``mot_ready`` at SS
+(2.3 ps, where the path that sets the block's figure was not traced). The GDS
+check fails on the SRAMs' empty cells. Each of these stands in the pending
+list.
 
 Open items
 ==========
 
 These items are open in this hand-off:
 
-* Five clock pins of the list builder have 64.6 ps of slew at TT, where 60 ps
-  is allowed. The block is not signed off until that is repaired.
 * The GDS holds the SRAMs as empty cells.
 * The timing models carry neither the bound on ``core_rst_n`` nor the drop of
   the handshake outputs through the port gates, so around the model those

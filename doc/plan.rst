@@ -1012,7 +1012,8 @@ about 62 mW. The SRAMs' views give 48.4 mW, and the cells and clock come to
   insertion delay short. Smaller buffers at the leaves, where the slew allows,
   would cut its switching power.
 
-Run p29's whole sign-off read 173.3 mW, close to run p32's 171.9 mW.
+Run p29's whole sign-off read 173.3 mW, and run p33's 172.8 mW, with the
+standard cells at 86.4 mW.
 
 Floorplan
 =========

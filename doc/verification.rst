@@ -421,9 +421,9 @@ Since commit db9922d the func SDC sets the variable, so synthesis, every stage
 of the flow and sign-off's timer all time the drop against the bound on
 ``core_rst_n`` (``set_max_delay 694 -ignore_clock_latency``) less each
 output's budget. The layout figures also time it at SS, TT and FF on the
-extracted layout, and ``make signoff`` fails a negative slack. In run p32 the
-closest output is ``mot_ready``, which falls 295.3 ps after the pin at SS
-against 314 ps allowed (+18.7 ps), and +100.9 ps at TT and +148.8 ps at FF.
+extracted layout, and ``make signoff`` fails a negative slack. In run p33 the
+closest output is ``mot_ready``, which falls 285.4 ps after the pin at SS
+against 314 ps allowed (+28.6 ps), and +107.2 ps at TT and +152.0 ps at FF.
 Sign-off's gate-level simulation runs the bench on the netlists with cells of
 no delay, so it checks that the readies are low 1 ps after the pin falls,
 which complements the timing.

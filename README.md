@@ -8,44 +8,46 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Routed layout of mce_top, run p32](doc/images/mce_route.png)
+![Routed layout of mce_top, run p33](doc/images/mce_route.png)
 
-**Status: not signed off.** `make signoff` on a clean clone of commit
-`db9922d` (run p32) ran the flow, the own checks and the whole `signoff run`.
-Sign-off passed 27 checks and failed one: `clocks`, on the clock-pin slew of
-five list-builder flops at TT (64.6 ps, at most 60). Setup (+7.9 ps), hold
-(+6.4 ps), electrical, power, IR drop, LVS, DRC, routing, equivalence, gate
-simulation and the bench all pass. The own checks pass on that layout except
-the same slew, and the views build. `signoff/pending` lists the slew miss, the
-GDS's empty SRAM cells and the timing model's ports that the reset drop
-decides, each with its figure and cause. The record is `runs/signoff.csv`,
-written by that run.
+**Status: signed off at level `mce`.** `make signoff` (run p33) ran the
+flow, the own checks and the whole `signoff run`, which gave SIGNOFF PASS with
+28 checks passed and none open: setup +2.8 ps, hold +5.6 ps, every clock pin
+within 32.5 ps of slew at TT, power 172.8 mW and IR drop 2.00%. Every own
+check of the layout and the RTL passes, and `make signoff` passes. The views
+build, and two of their checks stay listed in `signoff/pending`: the GDS
+check on the empty SRAM cells, and the timing-model check on the ports that
+the reset drop decides. The sign-off record is
+`runs/signoff.csv`, written by that run. Release 1.0 is not yet made.
 
 ## Targets and measured results
 
-Run p32 is `make signoff` on a clean clone of commit `db9922d`, six threads
-for the flow ([runs/p32.rst](runs/p32.rst)). The CI runs of commits `3ddd9e3`,
-`4566820` and `084eb23` gave the same layout, byte for byte. "Flow" marks the flow's own
+Run p33 is `make signoff` at commit `77d7c4d`, six threads for the flow and
+six for sign-off ([runs/p33.rst](runs/p33.rst)). Its flow ran in a clone made
+at `4b38d0a`, and `make signoff` after the pull redid the ECO and the final
+stage, keeping the earlier stages by their content stamps. The main working
+copy and the CI run of commit `69dbf57`, on a clean clone with an empty home
+folder, gave the same final layout byte for byte. "Flow" marks the flow's own
 timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +7.9 ps over all modes and corners; flow routed +2.3 ps SS, +66.9 ps FF | p32, db9922d |
-| hold, 8 ps uncertainty | slack at least 0 | sign-off +6.4 ps (FF); flow +23.8 ps SS, +11.6 ps FF | p32, db9922d |
-| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF (shift setup +102.9 ps at SS) | p32, db9922d |
-| reset drop of the handshake outputs | within one period less the output budget | +18.7 ps at SS (`mot_ready`, 295 ps after `core_rst_n`), timed by sign-off and the flow | p32, db9922d |
-| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 21.3 ps (SS); **slew 64.6 ps at TT on 5 pins: fails** | p32, db9922d |
-| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p32, db9922d |
-| cells | about 78,000 planned | 92,325 after synthesis, 103,720 placed, 112,915 routed | p32, db9922d |
-| SLVT share | at most 32% of cells | 10.8% routed | p32, db9922d |
-| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p32, db9922d |
-| utilization | 62% at floorplan | 62.0% at floorplan, 66.8% routed | p32, db9922d |
-| routing | signals M1 to M7, power M8 and M9 | global route 9 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass | p32, db9922d |
-| power, static IR drop | at most 2.5% per rail | 171.9 mW at TT (sign-off); drop 1.95% (13.6 mV) | p32, db9922d |
-| scan | 40 chains, at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p32, db9922d |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 9 of 9 runs; lines 99.35%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p32, db9922d |
-| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles in 1,291 | p32, db9922d |
-| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p32, db9922d |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +2.8 ps over all modes and corners (func, SS, `recon_in_data[4]` into the pass-through); flow ECO +7.0 ps SS, +52.8 ps FF on OpenROAD's extraction | p33, 77d7c4d |
+| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.6 ps (FF, `scan_in[29]` into a scan input); flow ECO +19.1 ps SS, +4.5 ps FF | p33, 77d7c4d |
+| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF | p33, 77d7c4d |
+| reset drop of the handshake outputs | within one period less the output budget | +28.6 ps at SS (`mot_ready`, 285 ps after `core_rst_n`), timed by sign-off and the flow | p33, 77d7c4d |
+| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 23.2 ps (SS), 25.3 ps (TT), 27.0 ps (FF) of the mean; pin slew 32.5 ps at TT on 23,650 pins | p33, 77d7c4d |
+| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p33, 77d7c4d |
+| cells | about 78,000 planned | 92,325 after synthesis, 103,720 placed, 113,417 routed | p33, 77d7c4d |
+| SLVT share | at most 32% of cells | 11.2% routed | p33, 77d7c4d |
+| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p33, 77d7c4d |
+| utilization | 62% at floorplan | 62.0% at floorplan, 66.9% routed | p33, 77d7c4d |
+| routing | signals M1 to M7, power M8 and M9 | global route 11 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass | p33, 77d7c4d |
+| power, static IR drop | at most 2.5% per rail | 172.8 mW at TT (sign-off); drop 2.00% on VDD (14 mV), 1.90% on VSS | p33, 77d7c4d |
+| scan | 40 chains, at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p33, 77d7c4d |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p33, 77d7c4d |
+| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles | p33, 77d7c4d |
+| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p33, 77d7c4d |
 
 ## RTL freeze and die outline
 
@@ -62,19 +64,18 @@ Floorplan), and the locked limits hold it as the goal on die_area_um2.
 
 Closed:
 
-- Every sign-off check but `clocks` on the layout of run p32, in one whole
-  run from a clean clone: slack, electrical, sdc, constrained, exceptions,
-  corners, parasitics, power, IR drop, LVS, DRC, routing, equivalence, the
-  register-by-register RTL comparison, gate-level simulation, bench, coverage
-  and mutants.
+- Every sign-off check on the layout of run p33, in one whole run: slack,
+  clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
+  power, IR drop, LVS, DRC, routing, equivalence, the register-by-register RTL
+  comparison, gate-level simulation, bench, coverage and mutants.
+- Clock-pin slew: registers that their leaf buffer can reach only across an
+  SRAM get a buffer of their own after the tree (Physical plan, Bands), and
+  the worst pin reads 32.5 ps at TT where run p32 read 64.6 ps.
+- The ECO times the routed layout on OpenROAD's extraction with the SDC
+  sourced again, as sign-off does, and reads hold within 0.3 ps of sign-off on
+  the worst path (Physical plan, Timing closure).
 - The drop of the handshake outputs when `core_rst_n` falls is timed, by
   sign-off and in every stage of the flow, and judged at SS, TT and FF.
-- The global-route estimates foretell extraction: core_clk's mean latency
-  after global routing is 322.0 ps against 320.1 ps extracted, where it read
-  40 ps late before, so the hold padding that the ECO had to take out is gone
-  (10 buffers against 203).
-- The two timers are compared difference by difference, with the margins that
-  follow (Physical plan, Timing closure).
 - Views for integration (`make views`): GDS, LEF abstract, Liberty at SS and
   FF, netlists, SPEF and SDC, with their checks and the pin order file
   ([doc/pin_order.csv](doc/pin_order.csv)); integration notes in
@@ -82,19 +83,18 @@ Closed:
 
 Open:
 
-- Clock-pin slew of 64.6 ps at TT on five list-builder flops, where 60 ps is
-  allowed. They stand across an SRAM column from their gated leaf buffer. An
-  ECO that gave them a buffer of their own cut the slew but cost setup
-  (-4.8 ps) and was dropped.
+- Release 1.0: `signoff run --release` on the release commit and the release
+  notes are not yet made.
 - The GDS view holds the SRAMs as empty cells, since the kit has no layout for
   them.
 - The timing models have no arc for the reset drop, so around the model the
   bound on `core_rst_n` and the handshake outputs' slack read optimistic.
-- The flow's routed hold margin is not yet set from the timer comparison
-  (9.5 ps on input ends, 6 ps elsewhere); the layout of run p32 meets sign-off
-  with +6.4 ps at FF.
-- CI takes about 40 minutes against an aim of 30. The flow alone takes 33 to
-  39 minutes at six threads.
+- The repairs inside the routed stage still read the router's extraction,
+  which puts setup at SS 8.4 ps worse than the ECO's reading on the final
+  layout, and took 18 rounds in run p33.
+- CI took 63 minutes for commit `69dbf57` while the whole sign-off ran beside
+  it, against an aim of 30. The flow alone takes 33 to 54 minutes at six
+  threads.
 
 ## Building and testing
 
@@ -102,13 +102,14 @@ The test command is `bash .ci/run`. Beside the flow it runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the own RTL checks
 and the unit testbenches. In line it runs the flow at full size through
 detailed routing, the ECO and the GDS, early sign-off on the placed layout,
-the floorplan and scan check, the router's markers and slack, equivalence of
+the floorplan and scan check, the router's markers and the ECO's slack, equivalence of
 the placed and final netlists with the RTL, and the layout checks (scan shift
 through every chain, SLVT share, utilization, clock figures, reset drop).
 Every own check is also run on a bad input that it must reject. A failing
 item of the project's own checks passes only where `signoff/pending` lists it.
-The CI run of commit `084eb23` on a clean clone with an empty home folder
-passed all 24 steps in 41 minutes, with the layout of run p32 byte for byte.
+The CI run of commit `69dbf57` on a clean clone with an empty home folder
+passed all 24 steps in 63 minutes, beside a whole sign-off run, with the
+layout of run p33 byte for byte.
 
 | target | what it does |
 |---|---|
