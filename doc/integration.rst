@@ -78,8 +78,7 @@ alone               second ``hclk`` edge. The streams keep flowing, and the
                     core finishes its CTU with the old configuration.
 =================== =========================================================
 
- After a core
-reset every ``core_clk`` stream restarts at a picture start, and the block
+After a core reset every ``core_clk`` stream restarts at a picture start, and the block
 waits for the configuration that the hclk side sends by itself, so software
 does not need to write the registers again. After an AHB reset the registers
 hold their reset values, which the core takes before its next CTU, so software

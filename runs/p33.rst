@@ -1,5 +1,5 @@
 Run p33: leaf clock nets kept off the SRAMs, and the ECO timed as sign-off extracts
-==================================================================================
+===================================================================================
 
 Run p33 is ``make signoff`` at commit 77d7c4d, six threads for the flow and six for sign-off, in a clone
 made at commit 4b38d0a and brought to 77d7c4d with ``git pull`` after its flow had run to the final
