@@ -32,4 +32,5 @@ p30,daf993e,route,+10.0,0.0,+6.4,0 (5 over the reserve with free tracks),0,18519
 p31,09f44f7,route,+1.3 (placed -147.0; sign-off +8.5),0.0,+11.1 (sign-off +3.5),0 (6 over the reserve with free tracks),0,18451.0
 p32,db9922d,route,+2.3 (placed -36.2; sign-off +7.9),0.0,+11.6 (sign-off +6.4),0 (9 over the reserve with free tracks),0,18341.8
 p33,77d7c4d,route,"+7.0 ECO on OpenROAD's extraction (router +0.7 before the ECO, -8.4 after; sign-off +2.8)",0.0,"+4.5 (sign-off +5.6)",0 (11 over the reserve with free tracks),0,18390.0
+p34,b750e33,route,"+7.0 ECO on OpenROAD's extraction (router +0.7 before the ECO, -8.4 after; sign-off +2.8); clean clone, same layout as p33",0.0,"+4.5 (sign-off +5.6)",0 (11 over the reserve with free tracks),0,18390.0
 p35,b750e33,route,"+2.8 sign-off under the release bars, same layout as p34 and p33",0.0,"+5.6 (sign-off)",0 (11 over the reserve with free tracks),0,18390.0
