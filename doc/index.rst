@@ -9,3 +9,5 @@ Merge-candidate engine
    interface
    integration
    design_review
+   verification
+   release-1.0
