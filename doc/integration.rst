@@ -384,18 +384,27 @@ layout of run p33 the timing check agrees on every port that a clock launches
 or captures. It fails on ``core_rst_n`` (333 ps at SS) and on the seven
 handshake outputs, whose worst path in the block is the reset drop (up to
 99 ps at SS on ``ref0_req_valid``), and on the hold of ``mot_ready`` at SS
-(2.3 ps, where the path that sets the block's figure was not traced). The GDS
+by 2.3 ps. The block's hold figure there is set by a register path, from
+``u_mot_reset.release_q[1]`` through the port gate to the output buffer, which
+the model's clock-to-output arc stands for: the arc gives 429.6 ps at the clock
+slew of the top around the model, where the path through the block takes
+427.2 ps. Why the written arc is longer was not traced. The GDS
 check fails on the SRAMs' empty cells. Each of these stands in the pending
 list.
 
 Open items
 ==========
 
-These items are open in this hand-off:
+These items are open in this hand-off, release 1.0 (commit ``b750e33``),
+whose layout is run p33's byte for byte. The release notes of 1.0 (section
+Open items and listed misses) list them with the bench's listed misses and the
+known weaknesses of the layout.
 
 * The GDS holds the SRAMs as empty cells.
 * The timing models carry neither the bound on ``core_rst_n`` nor the drop of
   the handshake outputs through the port gates, so around the model those
   ports read optimistic. The block itself meets both.
+* The SS model reads 2.3 ps more hold slack on ``mot_ready`` than the block,
+  where 2 ps is allowed (section Checks of the views).
 * The Liberty models are estimates wherever a path passes an SRAM, whose
   views are typical only.
