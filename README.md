@@ -8,46 +8,50 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Routed layout of mce_top, run p33](doc/images/mce_route.png)
+![Routed layout of mce_top, release 1.0 (runs p33 and p34, the same layout)](doc/images/mce_route.png)
 
-**Status: signed off at level `mce`.** `make signoff` (run p33) ran the
-flow, the own checks and the whole `signoff run`, which gave SIGNOFF PASS with
-28 checks passed and none open: setup +2.8 ps, hold +5.6 ps, every clock pin
-within 32.5 ps of slew at TT, power 172.8 mW and IR drop 2.00%. Every own
-check of the layout and the RTL passes, and `make signoff` passes. The views
-build, and two of their checks stay listed in `signoff/pending`: the GDS
-check on the empty SRAM cells, and the timing-model check on the ports that
-the reset drop decides. The sign-off record is
-`runs/signoff.csv`, written by that run. Release 1.0 is not yet made.
+**Release 1.0 is commit `b750e33`, signed off at level `mce`.**
+On that commit `make signoff` ran from a clean clone (run p34): the flow from
+the RTL to the final layout, the own checks, the whole `signoff run` with
+SIGNOFF PASS, and the views with their checks, and it printed
+`make signoff: PASS`. `signoff run signoff/mce.toml --release` on the same
+layout (run p35) gave SIGNOFF PASS with 29 checks passed, the figures of the
+sign-off record among them. Setup +2.8 ps, hold +5.6 ps, every clock pin
+within 32.5 ps of slew at TT, power 172.8 mW and IR drop 2.00%. The views
+build with `make views` (integration notes,
+[doc/integration.rst](doc/integration.rst)), and two of their checks stay
+listed in `signoff/pending`: the GDS check on the empty SRAM cells, and the
+timing-model check on the ports that the reset drop decides. The release
+notes, [doc/release-1.0.rst](doc/release-1.0.rst), give the contents, the
+release runs' figures and every open item. The sign-off record is
+`runs/signoff.csv`.
 
 ## Targets and measured results
 
-Run p33 is `make signoff` at commit `77d7c4d`, six threads for the flow and
-six for sign-off ([runs/p33.rst](runs/p33.rst)). Its flow ran in a clone made
-at `4b38d0a`, and `make signoff` after the pull redid the ECO and the final
-stage, keeping the earlier stages by their content stamps. The main working
-copy and the CI run of commit `69dbf57`, on a clean clone with an empty home
-folder, gave the same final layout byte for byte. "Flow" marks the flow's own
-timing, "sign-off" the sign-off command's.
+Runs p34 and p35 are the release runs at commit `b750e33`
+([runs/p34.rst](runs/p34.rst), [runs/p35.rst](runs/p35.rst)): p34 is
+`make signoff` from a clean clone, six threads for the flow and eight for
+sign-off, and p35 is `signoff run --release` on the same layout, byte for
+byte. "Flow" marks the flow's own timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +2.8 ps over all modes and corners (func, SS, `recon_in_data[4]` into the pass-through); flow ECO +7.0 ps SS, +52.8 ps FF on OpenROAD's extraction | p33, 77d7c4d |
-| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.6 ps (FF, `scan_in[29]` into a scan input); flow ECO +19.1 ps SS, +4.5 ps FF | p33, 77d7c4d |
-| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF | p33, 77d7c4d |
-| reset drop of the handshake outputs | within one period less the output budget | +28.6 ps at SS (`mot_ready`, 285 ps after `core_rst_n`), timed by sign-off and the flow | p33, 77d7c4d |
-| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 23.2 ps (SS), 25.3 ps (TT), 27.0 ps (FF) of the mean; pin slew 32.5 ps at TT on 23,650 pins | p33, 77d7c4d |
-| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p33, 77d7c4d |
-| cells | about 78,000 planned | 92,325 after synthesis, 103,720 placed, 113,417 routed | p33, 77d7c4d |
-| SLVT share | at most 32% of cells | 11.2% routed | p33, 77d7c4d |
-| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p33, 77d7c4d |
-| utilization | 62% at floorplan | 62.0% at floorplan, 66.9% routed | p33, 77d7c4d |
-| routing | signals M1 to M7, power M8 and M9 | global route 11 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass | p33, 77d7c4d |
-| power, static IR drop | at most 2.5% per rail | 172.8 mW at TT (sign-off); drop 2.00% on VDD (14 mV), 1.90% on VSS | p33, 77d7c4d |
-| scan | 40 chains, at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p33, 77d7c4d |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p33, 77d7c4d |
-| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles | p33, 77d7c4d |
-| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p33, 77d7c4d |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +2.8 ps over all modes and corners (func, SS, `recon_in_data[4]` into the pass-through); flow ECO +7.0 ps SS, +52.8 ps FF on OpenROAD's extraction | p34 and p35, b750e33 |
+| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.6 ps (FF, `scan_in[29]` into a scan input); flow ECO +19.1 ps SS, +4.5 ps FF | p34 and p35, b750e33 |
+| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF | p34 and p35, b750e33 |
+| reset drop of the handshake outputs | within one period less the output budget | +28.6 ps at SS (`mot_ready`, 285 ps after `core_rst_n`) in the own figures, +32.2 ps in sign-off's | p34 and p35, b750e33 |
+| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 23.2 ps (SS), 25.3 ps (TT), 27.0 ps (FF) of the mean; pin slew 32.5 ps at TT on 23,650 pins | p34 and p35, b750e33 |
+| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p34 and p35, b750e33 |
+| cells | about 78,000 planned | 92,313 after synthesis, 113,417 routed | p34 and p35, b750e33 |
+| SLVT share | at most 32% of cells | 11.2% routed | p34, b750e33 |
+| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p34 and p35, b750e33 |
+| utilization | 62% at floorplan | 62.0% at floorplan, 66.9% routed | p34, b750e33 |
+| routing | signals M1 to M7, power M8 and M9 | global route 11 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass | p34 and p35, b750e33 |
+| power, static IR drop | at most 2.5% per rail | 172.8 mW at TT (sign-off); drop 2.00% on VDD (14 mV), 1.90% on VSS | p34 and p35, b750e33 |
+| scan | 40 chains, at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p34, b750e33 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p34 and p35, b750e33 |
+| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles | p34, b750e33 |
+| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p34 and p35, b750e33 |
 
 ## RTL freeze and die outline
 
@@ -64,10 +68,13 @@ Floorplan), and the locked limits hold it as the goal on die_area_um2.
 
 Closed:
 
-- Every sign-off check on the layout of run p33, in one whole run: slack,
+- Release 1.0: every sign-off check on the release layout, in the whole run
+  of `make signoff` from a clean clone (run p34) and under the release bars
+  (run p35): slack,
   clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
   power, IR drop, LVS, DRC, routing, equivalence, the register-by-register RTL
-  comparison, gate-level simulation, bench, coverage and mutants.
+  comparison, gate-level simulation, bench, coverage and mutants, and under
+  the release bars the comparison with the sign-off record.
 - Clock-pin slew: registers that their leaf buffer can reach only across an
   SRAM get a buffer of their own after the tree (Physical plan, Bands), and
   the worst pin reads 32.5 ps at TT where run p32 read 64.6 ps.
@@ -83,18 +90,20 @@ Closed:
 
 Open:
 
-- Release 1.0: `signoff run --release` on the release commit and the release
-  notes are not yet made.
 - The GDS view holds the SRAMs as empty cells, since the kit has no layout for
   them.
 - The timing models have no arc for the reset drop, so around the model the
   bound on `core_rst_n` and the handshake outputs' slack read optimistic.
 - The repairs inside the routed stage still read the router's extraction,
   which puts setup at SS 8.4 ps worse than the ECO's reading on the final
-  layout, and took 18 rounds in run p33.
+  layout, and took 18 rounds in runs p33 and p34.
+- Setup at +2.8 ps is thin, and 2.1 ps of the 4.2 ps between the ECO's
+  reading and sign-off's is explained; the rest was not traced.
 - CI took 63 minutes for commit `69dbf57` while the whole sign-off ran beside
   it, against an aim of 30. The flow alone takes 33 to 54 minutes at six
-  threads.
+  threads (52 minutes in run p34).
+
+The release notes list every open item and listed miss with its reason.
 
 ## Building and testing
 
