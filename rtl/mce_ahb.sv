@@ -262,10 +262,10 @@ module mce_ahb (
     status_ack_q <= status_request_hclk;
   end
 
-  // STATUS reads 0 until a buffer arrives after either reset, so that a buffer sent before a core
-  // reset cannot leave a stale count behind.
+  // STATUS reads 0 until a buffer arrives after a core reset, so that a buffer sent before it
+  // cannot leave a stale count behind. An AHB reset alone keeps the core's last state.
   always_ff @(posedge hclk) begin
-    if (!ahb_hresetn || core_in_reset)
+    if (core_in_reset)
       status_q <= '0;
     else if (status_arrived)
       status_q <= status_hold_q;

@@ -400,6 +400,11 @@ module mce_decide
     end
   end
 
+  // The quadrant counts take every 16x16 decision into the quadrant in progress, which holds
+  // because the list unit builds a 16x16 list only when the quadrants before it are final.
+  small_in_quadrant : assert property (@(posedge clk)
+    !(decide_now[0] && {cu_block[3], cu_block[1]} != quad[1:0]));
+
   // Keep decision of a closing quadrant. The conditions on the result's size and count and the held
   // values are ready early, so each compare with the result's cost enters only the last AND-OR.
   logic close16;

@@ -22,7 +22,7 @@ module mce_ingest (
 
   // oldest complete CTU
   output logic                      ctu_valid,
-  output logic                      ctu_complete,
+  output logic                      ctu_held,      // a CTU header is taken and its half not yet released
   output logic [6:0]                ctu_x,
   output logic [6:0]                ctu_y,
   output logic [15:0][19:0]         residual,
@@ -87,7 +87,6 @@ module mce_ingest (
   logic [1:0] full_q;
   logic       oldest_q;
   logic       ctu_valid_q;
-  logic       ctu_complete_q;
   logic       release_now;
 
   assign accept      = mot_valid & ready_q;
@@ -378,7 +377,6 @@ module mce_ingest (
       loaded_q       <= 1'b0;
       load_step_q    <= '0;
       ctu_valid_q    <= 1'b0;
-      ctu_complete_q <= 1'b0;
     end else begin
       full_q         <= full_d;
       oldest_q       <= oldest_d;
@@ -386,7 +384,6 @@ module mce_ingest (
       loaded_q       <= loaded_d;
       load_step_q    <= loading_q ? load_step_q + 5'd1 : 5'd0;
       ctu_valid_q    <= full_d[oldest_d] & loaded_d;
-      ctu_complete_q <= full_d[oldest_d];
     end
   end
 
@@ -396,7 +393,7 @@ module mce_ingest (
   end
 
   assign ctu_valid    = ctu_valid_q;
-  assign ctu_complete = ctu_complete_q;
+  assign ctu_held     = |used_q;
   assign ctu_x     = ctu_x_q[oldest_q];
   assign ctu_y     = ctu_y_q[oldest_q];
   assign residual  = residual_q;

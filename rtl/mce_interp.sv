@@ -10,7 +10,7 @@ module mce_interp
   import mce_pkg::*;
 #(
   parameter int COLUMNS = 16,
-  parameter int RUN_AHEAD = 40,
+  parameter int RUN_AHEAD = 64,
   parameter int LEAD = 2,
   localparam int STRIP_BITS = ((64 + COLUMNS - 1) / COLUMNS > 4) ? 3 : 2
 ) (

@@ -356,10 +356,15 @@ module mce_list
   logic [1:0]    temporal_ready;
 
   // dependencies of the targets: a 16x16 CU waits for its predecessors in the quadrant and
-  // for the quadrants before it, a 32x32 CU for the quadrants before it
+  // for the quadrants before it, a 32x32 CU for the quadrants before it. A 16x16 CU may be
+  // gathered before the quadrants ahead of it are final, but only once their 32x32 CUs have been
+  // built, and its list is built only when they are final, so that 16x16 decisions come in
+  // quadrant order.
   logic small_free;
   logic large_free;
   logic small_first_pick;
+  logic small_pick_ok;
+  logic small_quads_final;
 
   always_comb begin
     small_free = 1'b1;
@@ -384,7 +389,15 @@ module mce_list
         large_free = 1'b0;
       end
     end
-    small_first_pick = target_valid[0] && (small_free || !(target_valid[1] && large_free));
+    small_pick_ok = target_valid[0]
+      && !(target_valid[1] && target_size[1] == 2'd1 && target_quad[1] < target_quad[0]);
+    small_first_pick = small_pick_ok && (small_free || !(target_valid[1] && large_free));
+    small_quads_final = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      if (2'(q) < target_quad[0] && !context_final_next[q]) begin
+        small_quads_final = 1'b0;
+      end
+    end
   end
 
   // Gather sequencer, one neighbor per cycle
@@ -393,7 +406,7 @@ module mce_list
   logic       gather_start;
 
   assign gather_start = (phase == EMPTY) && !gather_active && !writeback_active && !begin_ctu
-    && (target_valid[0] || (target_valid[1] && large_free));
+    && (small_pick_ok || (target_valid[1] && large_free));
 
   // neighbor position of the step, relative to the CTU in 4x4 units, registered before the reads
   logic [1:0]       issue_size;
@@ -792,6 +805,7 @@ module mce_list
     build_start = (phase == HOLD)
       && temporal_asked[set_large] && temporal_ready[set_large]
       && (&settled)
+      && (set_large || small_quads_final)
       && (!list_valid[build_target_size] || decided[build_target_size])
       && (write_pending[build_target_size] == '0);
     for (int n = 0; n < 5; n++) begin

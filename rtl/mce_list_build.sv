@@ -48,9 +48,9 @@ module mce_list_build
   localparam int A0 = 3;
   localparam int B2 = 4;
 
-  // combination order of the standard
-  localparam logic [47:0] PAIR_L0 = {4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd3, 4'd2, 4'd1, 4'd2, 4'd0, 4'd1, 4'd0};
-  localparam logic [47:0] PAIR_L1 = {4'd3, 4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd1, 4'd2, 4'd0, 4'd2, 4'd0, 4'd1};
+  // l0CandIdx and l1CandIdx of ITU-T H.265 Table 8-19, combIdx 0 in the lowest nibble
+  localparam logic [47:0] PAIR_L0 = {4'd3, 4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd2, 4'd1, 4'd2, 4'd0, 4'd1, 4'd0};
+  localparam logic [47:0] PAIR_L1 = {4'd2, 4'd3, 4'd1, 4'd3, 4'd0, 4'd3, 4'd1, 4'd2, 4'd0, 4'd2, 4'd0, 4'd1};
 
   // stage registers
   logic       valid1;

@@ -139,7 +139,7 @@ module mce_top #(
 
   // ingest to the control
   logic              ctu_valid;
-  logic              ctu_complete;
+  logic              ctu_held;
   logic [6:0]        ingest_ctu_x;
   logic [6:0]        ingest_ctu_y;
   logic [15:0][19:0] residual;
@@ -246,9 +246,9 @@ module mce_top #(
     .out_data  (recon_out_data)
   );
 
-  // A complete CTU counts as busy while ingest still reads its residuals back.
+  // A CTU is busy from its header on: in ingest until its records begin, then in the decision unit.
   assign ahb_status.ctu_count = status.ctu_count;
-  assign ahb_status.busy      = status.busy | ctu_complete;
+  assign ahb_status.busy      = status.busy | ctu_held;
 
   mce_ahb u_ahb (
     .hclk          (hclk),
@@ -281,7 +281,7 @@ module mce_top #(
     .mot_ready     (mot_ready),
     .mot_data      (mot_data),
     .ctu_valid     (ctu_valid),
-    .ctu_complete  (ctu_complete),
+    .ctu_held      (ctu_held),
     .ctu_x         (ingest_ctu_x),
     .ctu_y         (ingest_ctu_y),
     .residual      (residual),

@@ -34,7 +34,7 @@ module ingest_tb;
     .mot_ready     (mot_ready),
     .mot_data      (mot_data),
     .ctu_valid     (ctu_valid),
-    .ctu_complete  (),
+    .ctu_held      (),
     .ctu_x         (ctu_x),
     .ctu_y         (ctu_y),
     .residual      (residual),
