@@ -15,8 +15,8 @@ Clocks and resets
 signal          what the SoC provides
 =============== =============================================================
 ``core_clk``    1.44 GHz, the encoder core's clock
-``hclk``        500 MHz, the AHB-Lite fabric's clock, with no phase relation
-                to ``core_clk``
+``hclk``        the AHB-Lite fabric's clock, at most 500 MHz, asynchronous to
+                ``core_clk``
 ``core_rst_n``  the encoder core's reset, shared with the decoder, the
                 reference cache, the source path, reconstruction and mode
                 decision, asserted asynchronously
@@ -92,8 +92,9 @@ partition (records with ``final`` set) like this:
 
 * a skip CU as skip, with the record's merge index;
 * every other CU with its incoming motion after the 8x8 rule of the
-  specification (section Motion conversion), with an intra macroblock coded
-  intra.
+  specification (section Motion conversion), with every block whose converted
+  word is zero (an intra macroblock, or in a P slice a block that predicts from
+  list 1 alone) coded intra.
 
 No-skip CUs are 16x16 only, because a CU larger than 16x16 joins the final
 partition only when it is skip. A no-skip 16x16 CU can hold up to four
@@ -153,7 +154,12 @@ Reference cache
 The reference cache answers each request with 32 luma samples of one row. It
 clamps coordinates outside the picture into it, which gives the standard's
 padded reference, and it must clamp to the same picture size that PIC_SIZE
-holds. Responses come back in request order, one for each request, and the
+holds. At a change of picture size or references, the new picture's motion and
+source words wait until the previous picture's last record has been sent.
+Software writes the new registers then, and the cache changes pictures at the
+same point. Rows of the previous picture that are requested after that record
+belong to stopped candidates, and their data is not used.
+Responses come back in request order, one for each request, and the
 engine keeps at most 64 requests outstanding on each channel. At full rate the
 engine asks for 23 rows in 32 cycles on each channel, so the 64 outstanding
 requests cover a latency of up to about 89 cycles before the throughput

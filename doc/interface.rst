@@ -44,7 +44,8 @@ Clocks, resets and test
 port           dir   width function
 ============== ===== ===== =====================================================
 core_clk       in    1     core clock, 1.44 GHz
-hclk           in    1     AHB-Lite clock, 500 MHz, asynchronous to core_clk
+hclk           in    1     AHB-Lite clock, at most 500 MHz, asynchronous to
+                           core_clk
 core_rst_n     in    1     core reset, asserted low asynchronously
 scan_mode      in    1     test mode: 0 in functional operation
 scan_en        in    1     scan shift enable: 0 in functional operation
@@ -78,6 +79,9 @@ sample at column ``req_x + i``. Coordinates outside the picture are clamped
 into it by the cache, which gives the padded reference of the HEVC standard
 (clause 8.5.3.3.3.1). Responses return in request order, one for each
 request. The engine keeps at most 64 requests outstanding on each channel.
+With ET_ENABLE set, which rows are requested for a candidate that early
+termination stops, and how often, is free. Such rows can come after the CTU's
+last record, and their data is not used.
 
 Source luma
 -----------
@@ -109,16 +113,16 @@ mot_data     in    128   motion word
 
 Each CTU takes exactly 164 motion words in this order:
 
-========= ===== =====================================================
-words     count contents
-========= ===== =====================================================
-0         1     CTU header
-1 to 144  144   16 macroblocks in raster order, each a header and 8
-                block pairs
-145 to 160 16   collocated blocks 0 to 15 of the CTU, raster order
-161 to 163 3    collocated blocks of the next CTU at CTU offsets
-                (64, 16), (64, 32) and (64, 48)
-========= ===== =====================================================
+========== ===== =====================================================
+words      count contents
+========== ===== =====================================================
+0          1     CTU header
+1 to 144   144   16 macroblocks in raster order, each a header and 8
+                 block pairs
+145 to 160 16    collocated blocks 0 to 15 of the CTU, raster order
+161 to 163 3     collocated blocks of the next CTU at CTU offsets
+                 (64, 16), (64, 32) and (64, 48)
+========== ===== =====================================================
 
 Bits 127 and 126 of each word give its kind (0 CTU header, 1 macroblock
 header, 2 block pair, 3 collocated block). The engine counts words and does
@@ -166,12 +170,12 @@ bits     field of one half
 30       prediction flag
 ======== =====================================================
 
-Pairs of an intra macroblock are sent and ignored.
+Bits 125:124 are ignored. Pairs of an intra macroblock are sent and ignored.
 
 Collocated block: the motion of one 16x16 block of the collocated picture as
 that picture was finally coded in HEVC, at the block's top-left 4x4 (the
 standard's compressed motion). List 0's half is in bits 34:0 and list 1's in
-bits 69:35:
+bits 69:35, and bits 125:70 are ignored:
 
 ======== =====================================================
 bits     field of one half
@@ -343,7 +347,7 @@ registers into a holding register when a copy is marked and no transfer is in
 flight, and sends it to the core. The core takes a snapshot only before it
 starts a CTU, so every CTU runs with one configuration, which is the one from
 the newest snapshot that had arrived when it started. STATUS comes back the
-same way, so it can lag the core by a few cycles.
+same way, so it lags the core by at most six hclk and four core_clk cycles.
 
 STATUS fields:
 
@@ -387,7 +391,12 @@ collocated macro in one cycle                  waits a cycle. The two touch
                                                depend on the order.
 Motion or source words for the next CTU        Taken into the other half of the
 while a CTU is worked                          store. A third CTU waits with
-                                               ready low.
+                                               ready low. A CTU's halves are
+                                               freed when its records begin,
+                                               after its final motion is
+                                               written back and the previous
+                                               CTU's last record has reached
+                                               dec_data.
 core reset alone                               Core logic and STATUS restart.
                                                Registers keep their values, and
                                                the hclk side sends a full
@@ -396,10 +405,16 @@ core reset alone                               Core logic and STATUS restart.
                                                Traffic restarts at a picture
                                                start.
 AHB reset alone                                Registers take their reset values
-                                               and a full snapshot is sent. The
-                                               core finishes its CTU with the
-                                               old configuration and takes the
-                                               snapshot before the next one.
+                                               and a full snapshot is sent.
+                                               STATUS keeps showing the core's
+                                               state. The core finishes its CTU
+                                               with the old configuration and
+                                               takes the snapshot before the
+                                               next one. A CTU that starts
+                                               within one hclk and four
+                                               core_clk cycles of ahb_hresetn
+                                               falling may still run with the
+                                               old configuration.
 Both resets together                           As each alone; the core starts
                                                with reset values.
 ============================================== =================================
