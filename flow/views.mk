@@ -151,5 +151,18 @@ check-views-timing-bad: $(TIMING_CHECK)/block.done
 	grep -q "^FAIL setup/FF/pass_through .*recon_out_valid" $(VIEWS_CHECK)/bad/timing.log
 	grep -q "^FAIL hold/FF/source_luma .*src_valid" $(VIEWS_CHECK)/bad/timing.log
 
+	@# A data port's fault beside a handshake output with a listed item of its own: the interface's item
+	@# must fail on the data port alone, and only the handshake output's item may stand in the pending list.
+	python3 tests/cases/bad_timing_data_port.py $(VIEWS)/mce_top_ss.lib $(VIEWS_CHECK)/bad/mce_top_ss.lib
+	$(call port_slacks,ss,$(VIEWS)/mce_top_func_ss.sdc,$(VIEWS_CHECK)/bad/mce_shell.v,$(VIEWS_CHECK)/bad/model_ss.tsv,$(VIEWS_CHECK)/bad/mce_top_ss.lib)
+	! python3 scripts/views/compare_timing.py $(TIMING_CHECK)/block_ss.tsv $(VIEWS_CHECK)/bad/model_ss.tsv \
+		$(VIEWS_CHECK)/bad/mce_top_ss.lib SS $(TIMING_TOLERANCES) > $(VIEWS_CHECK)/bad/timing_data_port.log
+	cat $(VIEWS_CHECK)/bad/timing_data_port.log
+	grep -q "^FAIL setup/SS/dec_valid " $(VIEWS_CHECK)/bad/timing_data_port.log
+	grep -A1 "^FAIL setup/SS/decision_records " $(VIEWS_CHECK)/bad/timing_data_port.log | grep -q "ports over: .*dec_data\[40\] [-+]"
+	! grep -A1 "^FAIL setup/SS/decision_records " $(VIEWS_CHECK)/bad/timing_data_port.log | grep -q "dec_valid"
+	grep -q "^own\.views_timing\.setup/SS/dec_valid[[:space:]]" signoff/pending
+	! grep -q "^own\.views_timing\.setup/SS/decision_records[[:space:]]" signoff/pending
+
 check-views: check-pin-order check-pin-order-bad check-views-pins check-views-pins-bad check-views-gds check-views-gds-bad \
 	check-views-timing check-views-timing-bad

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Port slack of the timing model in a top of its own against the flat routed block, by interface
+# Port slack of the timing model in a top of its own against the flat routed block, by interface and for
+# the ports that have items of their own
 
 import argparse
 import math
@@ -8,8 +9,13 @@ import sys
 
 import pin_order
 
-# The asynchronous reset has an exception of its own, and a row of its own.
-OWN_ROWS = {"core_rst_n": "core_reset"}
+# The asynchronous reset has an exception of its own. The handshake outputs fall with it through their
+# port gates' reset arcs, a path that the model has no arc for. Each of these ports is an item of its own,
+# so that the item of its interface still judges every data port. A port that cannot be compared at all
+# counts against its interface's item, never against its own.
+HANDSHAKE_OUTPUTS = ("dec_valid", "mot_ready", "ref0_req_valid", "ref1_req_valid", "ref0_rsp_ready", "ref1_rsp_ready",
+                     "src_ready")
+OWN_ROWS = {"core_rst_n": "core_reset", **{name: name for name in HANDSHAKE_OUTPUTS}}
 
 
 def read_slacks(path):
@@ -77,32 +83,42 @@ def main():
         return 1
 
     clocks = set(args.clocks.split())
-    faults = []
     rows = {}
-    for name in sorted(set(block) | set(model)):
+
+    def row_of(item, check):
+        return rows.setdefault((item, check), {
+            "short": 0, "long": 0, "untimed": 0, "block": math.inf, "model": math.inf,
+            "largest": {False: (0.0, ""), True: (0.0, "")}, "over": [], "unmatched": []})
+
+    for name in sorted(set(block) | set(model) | set(OWN_ROWS)):
         if name in clocks:
             continue
+        try:
+            interface = pin_order.interface_of(name, "SIGNAL")
+        except pin_order.PinError as error:
+            print(f"compare_timing: FAIL {error}")
+            return 1
+        item = OWN_ROWS.get(name, interface)
         if name not in block or name not in model or name not in capacitance:
-            faults.append(f"{name} is not a port of the block, the top and the model alike")
+            for check in ("setup", "hold"):
+                row_of(interface, check)["unmatched"].append(f"{name} is not a port of the block, the top and the model alike")
             continue
         if block[name][0] != model[name][0]:
-            faults.append(f"{name} is {block[name][0]} in the block, {model[name][0]} around the model")
+            for check in ("setup", "hold"):
+                row_of(interface, check)["unmatched"].append(f"{name} is {block[name][0]} in the block, {model[name][0]} around the model")
             continue
-        interface = OWN_ROWS.get(name) or pin_order.interface_of(name, "SIGNAL")
         long_wire = capacitance[name] > settings["boundary_ff"]
         allowed = settings["long_ps" if long_wire else "short_ps"]
         for index, check in ((1, "setup"), (2, "hold")):
             block_slack, model_slack = block[name][index], model[name][index]
-            row = rows.setdefault((interface, check), {
-                "short": 0, "long": 0, "untimed": 0, "block": math.inf, "model": math.inf,
-                "largest": {False: (0.0, ""), True: (0.0, "")}, "over": []})
+            row = row_of(item, check)
             # A port held by case analysis reads exactly zero for setup and hold, in both.
             held = block[name][1:] == (0.0, 0.0) and model[name][1:] == (0.0, 0.0)
             if held or (math.isinf(block_slack) and math.isinf(model_slack)):
                 row["untimed"] += 1
                 continue
             if math.isinf(block_slack) or math.isinf(model_slack):
-                faults.append(f"{name} {check}: {block_slack} in the block, {model_slack} around the model")
+                row_of(interface, check)["unmatched"].append(f"{name} {block_slack} in the block, {model_slack} around the model")
                 continue
             row["long" if long_wire else "short"] += 1
             row["block"] = min(row["block"], block_slack)
@@ -118,23 +134,26 @@ def main():
           f"the others by {settings['short_ps']:g} ps.")
     print(f"     {'item':32} {'short':>5} {'long':>4} {'untimed':>7} {'block':>8} {'model':>8} "
           f"{'short':>7} {'long':>7}  largest at")
-    failed = 0
-    for (interface, check), row in sorted(rows.items(), key=lambda item: (item[0][1], item[0][0])):
-        verdict = "FAIL" if row["over"] else "PASS"
-        failed += bool(row["over"])
+    failed = over = unmatched = 0
+    for (item, check), row in sorted(rows.items(), key=lambda entry: (entry[0][1], entry[0][0])):
+        verdict = "FAIL" if row["over"] or row["unmatched"] else "PASS"
+        failed += verdict == "FAIL"
+        over += len(row["over"])
+        unmatched += len(row["unmatched"])
         timed = row["short"] + row["long"]
         worst_block = f"{row['block']:.2f}" if timed else "-"
         worst_model = f"{row['model']:.2f}" if timed else "-"
         short, long_ = row["largest"][False], row["largest"][True]
         where = " ".join(name for _, name in (short, long_) if name)
-        print(f"{verdict} {check + '/' + args.corner + '/' + interface:32} {row['short']:5} {row['long']:4} {row['untimed']:7} "
+        print(f"{verdict} {check + '/' + args.corner + '/' + item:32} {row['short']:5} {row['long']:4} {row['untimed']:7} "
               f"{worst_block:>8} {worst_model:>8} {short[0]:+7.2f} {long_[0]:+7.2f}  {where}")
         if row["over"]:
             print(f"       {len(row['over'])} ports over: {', '.join(row['over'][:6])}" + (" ..." if len(row["over"]) > 6 else ""))
-    for fault in faults:
-        print(f"FAIL {fault}")
-    if failed or faults:
-        print(f"compare_timing: FAIL {failed} items out of tolerance, {len(faults)} ports unmatched at {args.corner}")
+        for fault in row["unmatched"]:
+            print(f"       unmatched: {fault}")
+    if failed:
+        print(f"compare_timing: FAIL {failed} items, {over} port checks out of tolerance and {unmatched} unmatched "
+              f"at {args.corner}")
         return 1
     print(f"compare_timing: PASS {len(rows)} items within tolerance at {args.corner}")
     return 0

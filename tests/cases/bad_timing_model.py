@@ -5,11 +5,6 @@
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: bad_timing_model.py LIBERTY_IN LIBERTY_OUT")
-with open(sys.argv[1]) as handle:
-    text = handle.read()
-
 
 def shifted(block, delta):
     def number(match):
@@ -36,7 +31,16 @@ def edit_pin(text, pin, group_test, delta):
 
 
 # The late groups of a clock-to-output arc are those without an sdf_cond.
-text = edit_pin(text, "recon_out_valid", lambda group: "rising_edge" in group and "sdf_cond" not in group, 3.0)
-text = edit_pin(text, "src_valid", lambda group: "hold_rising" in group, -3.0)
-with open(sys.argv[2], "w") as handle:
-    handle.write(text)
+def late_output(group):
+    return "rising_edge" in group and "sdf_cond" not in group
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit("usage: bad_timing_model.py LIBERTY_IN LIBERTY_OUT")
+    with open(sys.argv[1]) as handle:
+        text = handle.read()
+    text = edit_pin(text, "recon_out_valid", late_output, 3.0)
+    text = edit_pin(text, "src_valid", lambda group: "hold_rising" in group, -3.0)
+    with open(sys.argv[2], "w") as handle:
+        handle.write(text)
