@@ -359,7 +359,8 @@ module mce_list
   // for the quadrants before it, a 32x32 CU for the quadrants before it. A 16x16 CU may be
   // gathered before the quadrants ahead of it are final, but only once their 32x32 CUs have been
   // built, and its list is built only when they are final, so that 16x16 decisions come in
-  // quadrant order.
+  // quadrant order. A quadrant outside the picture is taken as final at once: it closes a cycle
+  // after the one before it, which would cost the turnaround a cycle, and no decision comes from it.
   logic small_free;
   logic large_free;
   logic small_first_pick;
@@ -394,7 +395,7 @@ module mce_list
     small_first_pick = small_pick_ok && (small_free || !(target_valid[1] && large_free));
     small_quads_final = 1'b1;
     for (int q = 0; q < 4; q++) begin
-      if (2'(q) < target_quad[0] && !context_final_next[q]) begin
+      if (2'(q) < target_quad[0] && !context_final_next[q] && (exists32[q] || (|exists16[4 * q +: 4]))) begin
         small_quads_final = 1'b0;
       end
     end
