@@ -72,7 +72,10 @@
       "+test=temporal",
       "+test=subpart",
       "+test=ahb",
-      "+test=reset"
+      "+test=reset",
+      "+test=combined",
+      "+test=latency",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1507,6 +1507,141 @@ def case_split32():
         len(costs), " ".join(map(str, costs)))
     return case
 
+
+# The order of combIdx 6 to 11 with l0CandIdx and l1CandIdx exchanged, as a faulty engine would
+# take them. Only a couple whose two combinations are both kept tells the orders apart.
+EXCHANGED_ORDER = model.COMBINED_ORDER[:6] + tuple((j, i) for i, j in model.COMBINED_ORDER[6:])
+
+
+def combined_index(cand):
+    return model.COMBINED_ORDER.index((int(cand.kind[4]), int(cand.kind[5])))
+
+
+def run_exchanged(regs, motion, source):
+    standard = model.COMBINED_ORDER
+    model.COMBINED_ORDER = EXCHANGED_ORDER
+    try:
+        return model.run(dict(regs), motion, source)
+    finally:
+        model.COMBINED_ORDER = standard
+
+
+def case_combined():
+    """Lists that reach combIdx 6, 8 and 10 with the other combination of the couple also kept.
+    Every reference is one picture behind, so a combination is skipped where its two vectors are
+    equal or a half is missing. Picture 1 has the same integer vector V in both lists of every
+    macroblock and W in list 1 of every collocated block, so combinations 0 to 5 of three spatial
+    candidates are skipped and combIdx 6 pairs V with W. In picture 2 two 16x16 CUs of each CTU
+    have four spatial candidates and no temporal one, set so that combinations 0 to 7 or 0 to 9
+    are skipped. Every residual is 0, so no CU is skip and the lists do not depend on the source."""
+    rng = random.Random(1301)
+    ctrl = CTRL_RUN | CTRL_TMVP | CTRL_SLICE_B
+    modulo = [i % 8 for i in range(16)]
+    regs = make_regs(128, 64, ctrl, lam=11, skip_bias=0, num_ref=(8, 8), poc0=[1] * 8, poc1=[1] * 8,
+                     map0=modulo, map1=modulo)
+    vectors = []
+    while len(vectors) < 5:
+        vector = (4 * rng.randint(-8, 8), 4 * rng.randint(-8, 8))
+        if vector not in vectors:
+            vectors.append(vector)
+    v, w, p, q, r = vectors
+
+    def set_motion(picture, mbx, mby, half0, half1):
+        # H.264 reference indices at random over all 16
+        block = tuple((1, h[0], h[1], rng.randrange(16)) if h else (0, 0, 0, 0) for h in (half0, half1))
+        picture.intra[mby][mbx] = 0
+        picture.cost[mby][mbx] = 0
+        picture.blocks[mby][mbx] = [block] * 16
+
+    def plain_picture():
+        picture = Picture(regs, rng)
+        for mby in range(4):
+            for mbx in range(8):
+                set_motion(picture, mbx, mby, v, v)
+        for by in range(4):
+            for bx in range(9):
+                picture.set_col(bx, by, (0, 0, 0, 0), (1, w[0], w[1], 1))
+        return picture
+
+    # picture 2: A1, B1, B0 and B2 of the 16x16 CUs at (32, 16) and (32, 48), and the collocated
+    # blocks that would give them a temporal candidate left empty
+    patterns = {8: ((None, p), (p, q), (None, p), (p, r)), 10: ((None, p), (None, p), (p, q), (p, r))}
+    places = {16: (((1, 1), (2, 0), (3, 0), (1, 0)), ((3, 2), (2, 1))),
+              48: (((1, 3), (2, 2), (3, 2), (1, 2)), ((2, 3),))}
+    plan = {(0, 16): 8, (0, 48): 10, (1, 16): 10, (1, 48): 8}
+
+    def list_kinds(engine, ctu_index, x, y):
+        cu = find_cu(engine, ctu_index, x, y, 16)
+        return [c.kind for c in cu["candidates"]], cu
+
+    # reference indices are drawn again until no two spatial candidates of a target are equal
+    for _ in range(50):
+        first = plain_picture()
+        second = plain_picture()
+        for (cx, y), target in plan.items():
+            neighbors, empty = places[y]
+            for (mbx, mby), halves in zip(neighbors, patterns[target]):
+                set_motion(second, cx * 4 + mbx, mby, *halves)
+            for bx, by in empty:
+                second.set_col(cx * 4 + bx, by, (0, 0, 0, 0), (0, 0, 0, 0))
+        probe = Case("combined", regs)
+        probe.add(first)
+        probe.add(second)
+        _, engine = model.run(dict(regs), probe.motion, probe.source)
+        kinds, _ = list_kinds(engine, 0, 16, 16)
+        ready = kinds[3] == "col" and kinds[4].startswith("comb") and combined_index(
+            find_cu(engine, 0, 16, 16, 16)["candidates"][4]) == 6
+        for (cx, y), target in plan.items():
+            kinds, cu = list_kinds(engine, 2 + cx, 32, y)
+            ready = ready and kinds[:4] == ["A1", "B1", "B0", "B2"] and kinds[4].startswith("comb") \
+                and combined_index(cu["candidates"][4]) == target
+        if ready:
+            break
+    require(ready, "no reference indices give the planned lists")
+
+    # A 16x16 CU whose list changes under the exchanged order is painted with its combined
+    # candidate, any other with one of its candidates
+    _, exchanged = run_exchanged(regs, probe.motion, probe.source)
+    pictures = (first, first, second, second)
+    targets = []
+    for ctu_index, ctu_trace in enumerate(engine.trace):
+        for number, cu in enumerate(ctu_trace["cus"]):
+            if cu["size"] != 16:
+                continue
+            other = exchanged.trace[ctu_index]["cus"][number]
+            words = [c.word() for c in cu["candidates"]]
+            if words != [c.word() for c in other["candidates"]]:
+                chosen = cu["candidates"][4]
+                targets.append((ctu_index, cu["x"] & 63, cu["y"] & 63, combined_index(chosen)))
+            else:
+                options = [c for c in cu["candidates"] if c.evaluable]
+                chosen = rng.choices(options, [combined_weight(cu, c) for c in options])[0]
+            pictures[ctu_index].paint(cu["x"], cu["y"], 16, chosen.motion)
+
+    case = Case("combined", regs)
+    case.add(first)
+    case.add(second)
+    engine = case.simulate()
+    records, _ = run_exchanged(regs, case.motion, case.source)
+    first_record = [sum(len(t["cus"]) for t in engine.trace[:n]) for n in range(len(engine.trace))]
+    reached = {}
+    for ctu_index, x, y, index in targets:
+        cu = find_cu(engine, ctu_index, x, y, 16)
+        number = first_record[ctu_index] + engine.trace[ctu_index]["cus"].index(cu)
+        require(case.records[number] == cu["record"], "record order")
+        require(cu["best_index"] == 4 and not cu["skip"], "CU painted with its combined candidate not won by it")
+        require(records[number] != cu["record"],
+                "record of a CU with combIdx %d unchanged under the exchanged order" % index)
+        reached[index] = reached.get(index, 0) + 1
+    require(all(not cu["skip"] for _, cu in all_cus(engine)), "skip CU")
+    require(any(t[:3] == (0, 16, 16) and t[3] == 6 for t in targets), "CU (16, 16) of CTU (0, 0) not on combIdx 6")
+    require(reached.get(8, 0) >= 2 and reached.get(10, 0) >= 2, "too few lists on combIdx 8 or 10")
+    changed = sum(a != b for a, b in zip(records, case.records))
+    case.notes = ("16x16 CUs won at merge index 4 by combIdx %s, %d records change under the exchanged order"
+                  % (", ".join("%d in %d" % item for item in sorted(reached.items())), changed))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "partition": case_partition,
@@ -1524,6 +1659,7 @@ CASES = {
     "corner2": lambda: corner_rows_case("corner2", 128, 1102),
     "corner3": lambda: corner_rows_case("corner3", 192, 1103),
     "split32": case_split32,
+    "combined": case_combined,
 }
 
 

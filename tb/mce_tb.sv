@@ -533,6 +533,7 @@ module mce_tb;
 
   // traffic
   longint case_cycles = 0;
+  int case_peak [0:1] = '{0, 0};
 
   task automatic set_stalls(input bit on);
     u_mot.mode = on ? RANDOM_GAPS : FULL_RATE;
@@ -580,6 +581,8 @@ module mce_tb;
     case_cycles = u_sink.last_transfer - u_mot.first_transfer;
     $display("%s: %0d records match, %0d cycles from the first motion word to the last record, at most %0d and %0d requests outstanding",
              label, case_records, case_cycles, u_ref0.peak, u_ref1.peak);
+    case_peak[0] = u_ref0.peak;
+    case_peak[1] = u_ref1.peak;
     u_ref0.peak = 0;
     u_ref1.peak = 0;
   endtask
@@ -702,6 +705,36 @@ module mce_tb;
     // CTU count since reset, idle, nothing pending, out of reset
     settle();
     expect_status(case_ctus, 32'h0007FFFF, "after the workload");
+  endtask
+
+  // The interface allows 64 requests outstanding per channel, and at a
+  // latency of 85 cycles the engine needs all of them to keep within 9,000
+  // cycles per CTU. The cache model fails any request beyond the 64th. No
+  // FIGURE line is printed, so the bench's cycle figures stay the workload's.
+  localparam int SLOW_CACHE_LATENCY = 85;
+  localparam int SLOW_CACHE_CYCLES_PER_CTU = 9000;
+  localparam int OUTSTANDING_LIMIT = 64;
+
+  task automatic run_latency();
+    real per_ctu;
+    start_bench(1'b0);
+    u_ref0.latency = SLOW_CACHE_LATENCY;
+    u_ref1.latency = SLOW_CACHE_LATENCY;
+    load_case("workload");
+    apply_case_registers(0);
+    settle();
+    start_traffic();
+    finish_traffic($sformatf("workload at a cache latency of %0d cycles", SLOW_CACHE_LATENCY));
+    per_ctu = real'(case_cycles) / case_ctus;
+    $display("latency %0d: %0.1f cycles per CTU, at most %0d and %0d requests outstanding", SLOW_CACHE_LATENCY,
+             per_ctu, case_peak[0], case_peak[1]);
+    for (int channel = 0; channel < 2; channel++)
+      if (case_peak[channel] != OUTSTANDING_LIMIT)
+        bench_fail($sformatf("ref%0d: at most %0d requests outstanding at a latency of %0d cycles, expected %0d",
+                             channel, case_peak[channel], SLOW_CACHE_LATENCY, OUTSTANDING_LIMIT));
+    if (per_ctu > SLOW_CACHE_CYCLES_PER_CTU)
+      bench_fail($sformatf("%0.1f cycles per CTU at a cache latency of %0d cycles, above %0d", per_ctu,
+                           SLOW_CACHE_LATENCY, SLOW_CACHE_CYCLES_PER_CTU));
   endtask
 
   // Cycles are compared at full rate. Under random back-pressure the two
@@ -963,6 +996,119 @@ module mce_tb;
     finish_traffic("two CTUs with an AHB reset in the first");
   endtask
 
+  // STATUS lags the core by up to six hclk and four core_clk cycles. One
+  // more of each covers the read's own data phase and the header's edge.
+  function automatic real status_lag();
+    return 7.0 * HCLK_PERIOD + 5.0 * core_period;
+  endfunction
+
+  localparam int STATUS_PACE = 30;
+  localparam int STATUS_RESETS = 8;
+  localparam int STATUS_READS = 4;
+
+  // BUSY in every STATUS read from the CTU header to the last record, with
+  // the motion words paced and the source words held back until the motion
+  // words are all in
+  task automatic status_over_ctu();
+    logic [31:0] value;
+    logic [63:0] start;
+    bit over;
+    int reads;
+    int early_reads;
+
+    load_case("workload");
+    keep_ctus(1);
+    apply_case_registers(-1);
+    settle();
+    expect_status(STATUS_CONFIG_PENDING, STATUS_CONFIG_PENDING | STATUS_BUSY, "before the CTU header");
+
+    u_mot.mode = PACED;
+    u_mot.interval = STATUS_PACE;
+    u_sink.restart();
+    u_mot.restart();
+    u_src.restart();
+    u_mot.enabled = 1'b1;
+    start = core_cycle;
+    while (u_mot.transfers == 0 && core_cycle - start < 1000)
+      @(posedge core_clk);
+    if (u_mot.transfers == 0)
+      bench_fail("CTU header not taken within 1000 cycles");
+
+    over = 1'b0;
+    reads = 0;
+    early_reads = 0;
+    fork
+      begin
+        while (u_mot.next < u_mot.count && core_cycle - start < 2 * STATUS_PACE * MOTION_WORDS_PER_CTU)
+          @(posedge core_clk);
+        repeat (100) @(posedge core_clk);
+        u_src.enabled = 1'b1;
+        while (u_sink.received < case_records && core_cycle - start < 2 * STATUS_PACE * MOTION_WORDS_PER_CTU + 40000)
+          @(posedge core_clk);
+        over = 1'b1;
+      end
+      begin
+        #(status_lag());
+        while (!over) begin
+          ahb_read(STATUS, value);
+          if (over)
+            break;
+          if (!(value & STATUS_BUSY))
+            bench_fail($sformatf("STATUS reads 0x%08h, BUSY 0, with %0d of %0d motion words, %0d of %0d source words and %0d of %0d records through",
+                                 value, u_mot.next, u_mot.count, u_src.next, u_src.count, u_sink.received, case_records));
+          reads++;
+          if (u_mot.next >= 20 && u_mot.next < u_mot.count)
+            early_reads++;
+        end
+      end
+    join
+    if (early_reads == 0)
+      bench_fail("no STATUS read between the 20th and the last motion word");
+    finish_traffic($sformatf("one CTU, motion words every %0d cycles, source words after them", STATUS_PACE));
+    u_mot.mode = FULL_RATE;
+    $display("status: BUSY in %0d reads from the header to the last record, %0d of them while motion words arrive",
+             reads, early_reads);
+    settle();
+    expect_status(ctus_done, 32'h0007FFFF, "after the CTU");
+  endtask
+
+  // AHB resets alone with the core idle, at varied phases against the core's
+  // status transfers, each followed by STATUS reads from the first address
+  // phase on
+  task automatic status_over_ahb_resets();
+    logic [31:0] want;
+    want = ctus_done;
+    for (int round = 0; round < STATUS_RESETS; round++) begin
+      repeat ($urandom_range(17, 0)) @(posedge core_clk);
+      ahb_reset(0.0);
+      u_ahb.clear();
+      for (int i = 0; i < STATUS_READS; i++)
+        u_ahb.add(1'b1, 2'd2, 1'b0, STATUS, 3'd2, '0, 0);
+      u_ahb.run(1'b1);
+      for (int i = 0; i < STATUS_READS; i++)
+        if (u_ahb.op_error[i] || (u_ahb.op_rdata[i] & 32'h0005FFFF) !== want)
+          bench_fail($sformatf("STATUS read %0d after AHB reset %0d reads 0x%08h (%0s), expected CTU_COUNT %0d, BUSY 0 and CORE_RESET 0",
+                               i, round, u_ahb.op_rdata[i], u_ahb.op_error[i] ? "ERROR" : "OKAY", want));
+    end
+    $display("status: CTU_COUNT %0d kept over %0d AHB resets, %0d reads each from the first address phase", want,
+             STATUS_RESETS, STATUS_READS);
+  endtask
+
+  task automatic run_status();
+    start_bench(1'b0);
+    status_over_ctu();
+    status_over_ahb_resets();
+
+    // a second CTU after the resets, with the configuration written again
+    apply_case_registers(-1);
+    settle();
+    start_traffic();
+    finish_traffic("a second CTU after AHB resets");
+    settle();
+    expect_status(ctus_done, 32'h0007FFFF, "after the second CTU");
+    status_over_ahb_resets();
+  endtask
+
   task automatic run_reset();
     int resets;
     start_bench(1'b0);
@@ -1042,8 +1188,11 @@ module mce_tb;
       "partition": run_cases('{"partition", "split32"}, 1, 1'b0);
       "temporal":  run_temporal();
       "subpart":   run_cases('{"subpart"}, 1, 1'b1);
+      "combined":  run_cases('{"combined"}, 1, 1'b0);
       "ahb":       run_ahb();
       "reset":     run_reset();
+      "latency":   run_latency();
+      "status":    run_status();
       default:     bench_fail({"unknown test ", test_name});
     endcase
     bench_pass();

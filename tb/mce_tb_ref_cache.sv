@@ -23,6 +23,7 @@ module mce_tb_ref_cache (
 
   int width = 64;
   int height = 64;
+  int latency = LATENCY;
   bit stalls = 1'b0;
   bit armed = 1'b0;
   bit failed = 1'b0;
@@ -90,6 +91,14 @@ module mce_tb_ref_cache (
     rsp_data = '0;
   end
 
+  // Without stalls, each response is offered this many cycles after its
+  // request was taken, and later only behind one that rsp_ready holds back
+  initial begin
+    void'($value$plusargs("ref_latency=%d", latency));
+    if (latency < 1)
+      fail($sformatf("response latency of %0d cycles, below 1", latency));
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n && !release_next) begin
       req_ready <= 1'b0;
@@ -120,7 +129,7 @@ module mce_tb_ref_cache (
       // request transfer
       if (req_valid && req_ready) begin
         longint due;
-        due = longint'(cycle) + LATENCY;
+        due = longint'(cycle) + latency;
         // Now and then a response is held long, so the engine runs into its
         // limit of outstanding requests
         if (stalls && random32() % 4 == 0)
