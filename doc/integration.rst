@@ -160,10 +160,9 @@ Software writes the new registers then, and the cache changes pictures at the
 same point. Rows of the previous picture that are requested after that record
 belong to stopped candidates, and their data is not used.
 Responses come back in request order, one for each request, and the
-engine keeps at most 64 requests outstanding on each channel. At full rate the
-engine asks for 23 rows in 32 cycles on each channel, so the 64 outstanding
-requests cover a latency of up to about 89 cycles before the throughput
-drops.
+engine keeps at most 64 requests outstanding on each channel. With these, the
+bench workload stays within 9,000 cycles per CTU up to a latency of 87 cycles
+from request to response (run p36).
 
 Pass-through
 ============

@@ -564,9 +564,8 @@ total                                                   7,680
 
 The target of 9,000 cycles per CTU leaves 1,320 cycles for CTU boundaries,
 list building that is not hidden, and the reference latency at the start of a
-CTU. At the 16x16 rate a channel needs 23 rows in 32 cycles, so 64 outstanding
-requests cover a reference latency up to 64 x 32 / 23, about 89 cycles, before
-the columns wait.
+CTU. With 64 requests outstanding on each channel, the workload stays within
+that target up to a reference latency of 87 cycles (run p36).
 
 A narrow last strip takes the full 2H cycles, so fewer columns cost more than
 in proportion:
