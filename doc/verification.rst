@@ -93,6 +93,23 @@ watchdog expires.
      - L1, L2, L5, section Resets
      - records equal after each reset, every pass-through beat out exactly
        two cycles after it entered
+   * - combined
+     - ``combined`` case: lists whose combined candidate is combIdx 6, 8 or
+       10 with the other combination of its couple also kept
+     - section Merge list
+     - records equal
+   * - latency
+     - ``workload`` case with both reference channels answering 85 cycles
+       after the request
+     - section Throughput, interface section Reference cache, lists 0 and 1
+     - records equal, a peak of exactly 64 requests outstanding on each
+       channel, at most 9,000 cycles per CTU
+   * - status
+     - STATUS read back to back through a CTU whose words arrive slowly, and
+       after AHB resets alone with the core idle
+     - interface sections Register map, Where requests meet
+     - BUSY in every read from the CTU header to the last record, the CTU
+       count with BUSY 0 and CORE_RESET 0 in every read after an AHB reset
 
 Cases
 =====
@@ -227,6 +244,20 @@ cost.
        one no-skip 16x16 residual puts the 16x16 costs one below the 32x32
        cost, which has bit 11 set
      - 168 records, 32x32 costs 2,392, 2,392 and 2,451, each quadrant split
+   * - combined
+     - 2 x 128x64, B
+     - every reference one picture back, so a combination is skipped where
+       its halves name one picture with one vector or a half is missing;
+       picture 1 with one integer vector in both lists of every macroblock
+       and another in list 1 of every collocated block, so combinations 0
+       to 5 are skipped; picture 2 with two 16x16 CUs in each CTU whose
+       A1, B1, B0 and B2 skip combinations 0 to 7 or 0 to 9, and no
+       temporal candidate; every 16x16 CU whose list changes with
+       l0CandIdx and l1CandIdx exchanged for combIdx 6 to 11 painted with
+       its combined candidate; every residual 0, so no CU is skip
+     - 84 records, 11 CUs won at combIdx 6, 2 at 8 and 2 at 10, 15 records
+       that change under the exchanged order, ET would skip 7,035 of 8,960
+       rows
 
 The ``workload`` case cannot give five distinct fractional candidates to every
 CU. A single CTU row has no neighbors above, so a CU on the top edge has at
@@ -270,6 +301,16 @@ quadrants closed on the 32x32 result in the RTL. The others gave two each. A
 change in the scheduler can move this, and the mutant result in section
 Results is the check that it still holds.
 
+``combined`` is written for the order of combIdx 6 to 11 (H.265 Table 8-19).
+A list reaches combIdx 6 only with four original candidates, which leave one
+slot for a combined candidate, so the list takes its first kept combination.
+Exchanging l0CandIdx and l1CandIdx within a couple (6 and 7, 8 and 9, 10 and
+11) changes that candidate only when both combinations of the couple are
+kept. The standard then takes combIdx 6, 8 or 10, which is why the case has
+no CU on 7, 9 or 11. No test can tell those three apart from their partners,
+since a list whose first kept combination is 7, 9 or 11 gives the same
+candidate in both orders.
+
 Case files
 ==========
 
@@ -311,9 +352,10 @@ from PIC_SIZE:
 For example, list 1, reference 1, (3, 2) gives t = 185 and sample 188. The
 clamp is the padding of the standard, so the cache model answers any
 coordinate. It takes requests at full rate, with ``req_ready`` high unless a
-run applies back-pressure, and returns each response exactly 32 ``core_clk``
-cycles after its request was taken, in request order, holding responses while
-``rsp_ready`` is low.
+run applies back-pressure, and offers each response a fixed latency after its
+request was taken, in request order, holding responses while ``rsp_ready`` is
+low. The latency is 32 ``core_clk`` cycles unless ``+ref_latency=N`` sets
+another, and the latency run sets 85 itself.
 
 Model
 =====
@@ -438,14 +480,14 @@ times the interval after the start). A word once offered stays until it is
 taken.
 
 The reference cache answers with the formula of section Reference pictures.
-Without back-pressure a request taken at edge ``n`` is answered at edge
-``n + 32`` if ``rsp_ready`` is high then. With back-pressure, ``req_ready`` is
-low in a third of the cycles, a quarter of the responses come up to 23 cycles
-late, and one in 128 is held 100 to 199 cycles, so the engine runs into its
-limit of outstanding requests. Responses always keep request order. The cache
-fails the run when a request changes or is withdrawn before it is taken, when
-a response is taken with no request outstanding, and when more than 64
-requests are outstanding.
+Without back-pressure a request taken at edge ``n`` is answered at edge ``n``
+plus the latency if ``rsp_ready`` is high then. With back-pressure,
+``req_ready`` is low in a third of the cycles, a quarter of the responses come
+up to 23 cycles late, and one in 128 is held 100 to 199 cycles, so the engine
+runs into its limit of outstanding requests. Responses always keep request
+order. The cache fails the run when a request changes or is withdrawn before it
+is taken, when a response is taken with no request outstanding, and when more
+than 64 requests are outstanding.
 
 The record sink compares every record with ``dec.hex`` in order. At the first
 difference it prints the record's number, the fields that differ, and both
@@ -520,6 +562,14 @@ subpart   ``subpart``             ET_ENABLE 1, back-pressure on all streams
 ahb       first CTU of            see below
           ``workload``
 reset     ``temporal``            see below
+combined  ``combined``            ET_ENABLE 1, full rate
+latency   ``workload``            ET_ENABLE 0, both reference channels at a
+                                  latency of 85 cycles, no FIGURE line; each
+                                  channel must reach exactly 64 requests
+                                  outstanding, and the four CTUs must take at
+                                  most 9,000 cycles per CTU
+status    first CTU of            see below
+          ``workload``, twice
 ========= ======================= ==============================================
 
 The ahb run starts from a random state. With neither reset asserted it sends
@@ -579,6 +629,18 @@ it. After the fourth reset the case must play to its end with every record
 equal, and STATUS must count its three CTUs. The registers are written only
 once, before the first reset.
 
+The status run plays the first CTU of ``workload`` with the motion words paced
+at one every 30 cycles and the source words held back until 100 cycles after
+the last motion word. It reads STATUS back to back from seven ``hclk`` and
+five ``core_clk`` periods after the CTU header is taken (the bound on STATUS
+lag plus one cycle of each) until the last record, and every read must show
+BUSY. At least one read must fall between the 20th and the last motion word.
+With the core idle, it then resets the AHB side alone eight times at random
+phases against the core's STATUS transfers, and after each release reads
+STATUS four times back to back from the first address phase. Every read must show the CTU count,
+BUSY 0 and CORE_RESET 0. The case's registers are then written again, the CTU
+is played once more at full rate, and eight more AHB resets follow.
+
 Running a test
 --------------
 
@@ -632,6 +694,18 @@ and the narrow run 6.2 s against 3.5 s. Run alone, three times each, the narrow
 run took 4.0 to 4.6 s against 2.5 to 2.8 s. In the run of the bench, coverage
 and mutant checks together the nine runs took 23.1 s, and coverage stayed at
 99.35% of the lines and 98.87% of the branches.
+
+With the combined, latency and status runs added, all twelve runs passed in
+the sign-off command's design and bench checks on commit ``eb88254``, 13.6 s
+together, with ``cycles_per_ctu`` 8,102. The latency run took 8,924.5 cycles
+per CTU with a peak of 64 requests outstanding on each channel, and the status
+run made 1,541 STATUS reads with BUSY, 500 of them while motion words arrived.
+On the RTL of release 1.0 (commit ``b750e33``) the combined run fails at record
+3, the latency run reaches only 40 requests outstanding and 11,340.5 cycles per
+CTU, and the status run fails its BUSY check with 2 of 164 motion words in.
+The twelve runs have not been through the coverage and mutant checks. The
+coverage and mutant figures in this section are those of the nine runs on the
+commits named.
 
 The ahb and reset runs also passed from random flop values
 (``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. On
@@ -739,7 +813,8 @@ closes three quadrants on a committing 32x32 result with the 16x16 costs one
 below a cost that has bit 11 set. The reset-release checks catch the two
 mutants of the reset synchronizer that survived before. On commit
 ``cc92581``, with ``corner1`` to ``corner3``, the check again caught 26 of 30
-(86.7%) and 20 of 20 in control logic, and the same four survived:
+(86.7%) and 20 of 20 in control logic, and the same four survived (lines of
+``mce_list.sv`` at that commit):
 
 ============================================ ===============================================
 mutant                                       status
@@ -775,22 +850,23 @@ bench's time limit, the second gave 115,512 wrong ``list_valid`` cycles and
 the third 46 wrong candidates. Sign-off counts only the benches of
 ``mce_top``, so its score does not change.
 
-The bench of ``mce_top`` does not reach the first and the third mutant. Both
-act only where a decision that releases the next 16x16 list meets a read of
-that list's gather in the cycle of its issue. The gather starts once the list
-before it is built, after the gathers of any larger CUs that are ready, and a
-decision about the previous CU needs a full evaluation first. In a scratch
-build with a probe bound into ``mce_list``, over the nine runs, no decision or
-quadrant close came nearer to a read of its block than 8 cycles before it or
-74 cycles after it. With a reference cache that answers in one cycle, the
-nearest after was 43 cycles, over seven of the runs. A decision in the very
-cycle of such a read would bring the next list more than 7 cycles later, which the RTL
-assertion ``turnaround_within_7`` forbids, so the unit bench turns that
-assertion off for its last picture. The ``issue_kept`` and ``issue_skip`` arms
-(``mce_list.sv`` lines 724 and 727) remain the two branches of ``mce_list``
-that coverage lists as never taken. The ``list_valid`` mutant, copied into a
-scratch build of the bench, left every run passing with the same cycle count
-for every case.
+On commit ``cc92581`` the nine runs did not reach the first and the third
+mutant. Both act only where a decision that releases the next 16x16 list meets
+a read of that list's gather in the cycle of its issue. In the RTL of that
+commit the gather started once the list before it was built, after the gathers
+of any larger CUs that were ready, and a decision about the previous CU needs a
+full evaluation first. In a scratch build with a probe bound into
+``mce_list``, over the nine runs, no decision or quadrant close came nearer to
+a read of its block than 8 cycles before it or 74 cycles after it. With a
+reference cache that answers in one cycle, the nearest after was 43 cycles,
+over seven of the runs. A decision in the very cycle of such a read would bring
+the next list more than 7 cycles later, which the RTL assertion
+``turnaround_within_7`` forbids, so the unit bench turns that assertion off for
+its last picture. In the coverage of that commit the ``issue_kept`` and
+``issue_skip`` arms (lines 724 and 727 there) were the two branches of
+``mce_list`` never taken. The ``list_valid`` mutant, copied into a scratch
+build of the bench, left every run passing with the same cycle count for every
+case.
 
 The fourth mutant keeps bit 1 of ``result_flag0`` where the temporal unit
 answers a request of the larger CU's set with TMVP_ENABLE 0. That branch also
@@ -809,11 +885,15 @@ failed, at record 46 of ``narrow2``, and ``corner`` alone failed at record 84.
 With bit 11 of the result cost cleared in ``above_sum32``, the partition run
 failed at record 105 of ``split32``, and every other run passed.
 
-Several checks never came close to their limit. The engine kept at most 40
-requests outstanding on a channel, even with responses held for 200 cycles,
-so the 64-request check has not been seen to fire on the engine (it has on a
-stand-in that ignores the limit). STATUS was read during traffic only for
-BUSY in the workload run and for CORE_RESET in the reset run. The bench drives
+The cache model's check on more than 64 requests outstanding has not been
+seen to fire on the engine (it has on a stand-in that ignores the limit). In a
+build as in section Running a test on commit ``fc7c899``, the engine reached 64
+on both channels in the latency run, in the stalls run under back-pressure and
+in the subpart run, and at most 62 in the other runs. STATUS is read during
+traffic in the workload run (BUSY once), the status run (BUSY throughout a CTU)
+and the reset run (CORE_RESET). It is never read across an AHB reset while a
+CTU is worked, since the status run resets the AHB side with the core idle and
+the ahb run reads no STATUS around its reset in mid-CTU. The bench drives
 ``scan_mode`` high only for one core reset in the reset run and never drives
 ``scan_en``.
 
@@ -897,6 +977,11 @@ turnaround was measured. ``scripts/checks/turnaround.py LOG...`` fails when the
 largest figure over the logs is above 7, or when a log lacks the figure, under
 the same rules as above.
 
+A turnaround that never completes is not counted, so on a run that hangs the
+figure reads the largest of the turnarounds before the hang (7 on this RTL).
+The hang is caught by the bench's watchdog, whose ``BENCH FAIL`` fails the log,
+and in a build with assertions on (``--assert``) by ``turnaround_within_7``.
+
 ``run_rtl_checks.sh`` builds the bench of ``design.json`` with the probe and a
 model of the clock-gate cell, runs each of its plusargs entries at the first
 clock's period (four at a time, ``RTL_CHECK_THREADS``), and then judges
@@ -953,6 +1038,33 @@ register stage on it would fail both this check and the RTL assertion. The
 four-state check covers one reset from time 0, with the traffic of one CTU. A
 core reset in mid-traffic, test mode, and the AHB reset alone are not run in
 four states by it.
+
+Control unit bench
+==================
+
+``sh tests/unit/control/run.sh`` runs the list builder's unit bench
+(``list``) and then the top bench at 8 columns (``columns8``), and each can be
+run alone by naming it (``run.sh columns8``). ``columns12`` runs only on
+request. ``CONTROL_RTL`` and ``CONTROL_BUILD`` choose the RTL and
+build folders.
+
+The top bench cannot set a parameter of ``mce_top``, so ``columns8`` builds
+it against a copy of ``mce_top`` whose COLUMNS default is 8, with assertions on
+and the turnaround probe bound in, and plays the nine runs from workload to
+reset. The combined, latency and status runs are not played. A run passes only
+with ``BENCH PASS`` and no ``BENCH FAIL``, simulator error or failed assertion,
+and the largest ``FIGURE list_turnaround_max`` over the nine logs is judged
+against 7 as in section Cycles per CTU and list turnaround. Cycles per CTU are
+not judged, since only 16 columns meet 9,000.
+
+On commit ``fc7c899`` the nine runs passed at 8 and at 12 columns, with all
+1,487 turnarounds at 8 columns at 7 cycles. The workload took 15,651 cycles per
+CTU at 8 columns and 13,091 at 12.
+
+No case of the top bench has a partial CTU 16 or 32 pixels wide (picture
+widths 80, 96, 144, 160 and so on), in which quadrant 1 lies outside the
+picture and quadrant 2 inside it. Only the list unit bench's 96x64 picture has
+one, 32 wide, and no bench has one 16 wide.
 
 Layout checks
 =============
