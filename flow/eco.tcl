@@ -61,7 +61,11 @@ puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold
 # both corners and the timing of gate inputs that share a net, up to 1.7 and 1.3 ps at FF (Physical
 # plan, Timing closure), so hold is repaired to 3 ps.
 set hold_margin 3.0
-set setup_miss [expr {min([lindex $before 0], [lindex $before 2]) < 0}]
+
+# Setup is repaired where this timer reads under 5 ps. On the port paths it read setup up to 4.2 ps
+# better than sign-off (runs p33 to p35), and the repair keeps the clock tree and the cells' places.
+set setup_aim 5.0
+set setup_miss [expr {min([lindex $before 0], [lindex $before 2]) < $setup_aim}]
 set hold_miss [expr {min([lindex $before 1], [lindex $before 3]) < $hold_margin}]
 
 # Hold padding beyond what hold needs, on paths short of setup margin. The hold repair before routing
@@ -200,7 +204,7 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
   }
 
   if {$setup_miss} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -skip_cell_moves
   }
   if {$hold_miss} {
     repair_timing -hold -hold_margin $hold_margin
