@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# A timing model of mce_top with two faults of 3 ps that the timing check must name: the late
-# clock-to-output of recon_out_valid 3 ps longer, and the hold checks of src_valid 3 ps shorter.
+# A timing model of mce_top with two faults that the timing check must name: the late clock-to-output
+# of recon_out_valid 10 ps longer, over the tolerance of a long pin as well as a short one, and the hold
+# checks of src_valid 3 ps shorter.
 
 import re
 import sys
@@ -40,7 +41,7 @@ if __name__ == "__main__":
         sys.exit("usage: bad_timing_model.py LIBERTY_IN LIBERTY_OUT")
     with open(sys.argv[1]) as handle:
         text = handle.read()
-    text = edit_pin(text, "recon_out_valid", late_output, 3.0)
+    text = edit_pin(text, "recon_out_valid", late_output, 10.0)
     text = edit_pin(text, "src_valid", lambda group: "hold_rising" in group, -3.0)
     with open(sys.argv[2], "w") as handle:
         handle.write(text)
