@@ -857,7 +857,9 @@ Two of the removals are made in the ECO on the routed layout. It times the
 layout on OpenROAD's extraction of the routed DEF with the rules file and the
 platform's via resistances, and sources the SDC again on those parasitics, so
 that the reference register is the one nearest the routed mean. It then repairs
-hold to 3 ps, the two-corner pin and the gate inputs. The repair inside the
+setup where it reads under 5 ps, with the clock tree and the cells' places kept,
+since on the port paths it has read setup up to 4.2 ps better than sign-off
+(runs p33 to p35), and hold to 3 ps, the two-corner pin and the gate inputs. The repair inside the
 routed stage still reads the router's extraction and aims at 5 ps of hold, and
 the repair before routing at 15 ps.
 
