@@ -11,3 +11,4 @@ Merge-candidate engine
    design_review
    verification
    release-1.0
+   release-1.1
