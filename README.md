@@ -8,100 +8,90 @@ whether a merge candidate is good enough to code it as skip. It is one flat
 block on ASAP7 at 1.44 GHz with twelve SRAM macros, and the transcoder has one
 in each of its eight encoder cores.
 
-![Routed layout of mce_top, release 1.0 (runs p33 and p34, the same layout)](doc/images/mce_route.png)
+![Routed layout of mce_top, release 1.1 (runs p37 and p39, the same layout)](doc/images/mce_route.png)
 
-**Release 1.0 is commit `b750e33`, signed off at level `mce`.**
-On that commit `make signoff` ran from a clean clone (run p34): the flow from
+**Release 1.1 is commit `dfaf1de`, signed off at level `mce`.**
+On that commit `make signoff` ran from a clean clone (run p39): the flow from
 the RTL to the final layout, the own checks, the whole `signoff run` with
-SIGNOFF PASS, and the views with their checks, and it printed
-`make signoff: PASS`. `signoff run signoff/mce.toml --release` on the same
-layout (run p35) gave SIGNOFF PASS with 29 checks passed, the figures of the
-sign-off record among them. Setup +2.8 ps, hold +5.6 ps, every clock pin
-within 32.5 ps of slew at TT, power 172.8 mW and IR drop 2.00%. The views
-build with `make views` (integration notes,
-[doc/integration.rst](doc/integration.rst)), and two of their checks stay
-listed in `signoff/pending`: the GDS check on the empty SRAM cells, and the
-timing-model check on the ports that the reset drop decides. The release
-notes, [doc/release-1.0.rst](doc/release-1.0.rst), give the contents, the
-release runs' figures and every open item. The sign-off record is
-`runs/signoff.csv`.
+SIGNOFF PASS (28 checks passed), and the views with their checks, and it
+printed `make signoff: PASS`. Setup +9.1 ps, hold +5.1 ps, every clock pin
+within 30.6 ps of slew at TT, power 173.3 mW and IR drop 1.96%. Release 1.1
+repairs five faults that release 1.0 (commit `b750e33`) shows at its ports,
+and 1.0 still has them: combined candidates 6 to 11 out of the standard's
+order, a hang with 8 interpolation columns, 40 instead of 64 requests
+outstanding, STATUS.BUSY low while a CTU's words arrive, and a CTU count of 0
+in STATUS after an AHB reset alone. The release notes,
+[doc/release-1.1.rst](doc/release-1.1.rst), give the changes, the release
+run's figures and every open item. The views build with `make views`
+(integration notes, [doc/integration.rst](doc/integration.rst)); two of their
+checks stay listed in `signoff/pending`, the GDS check on the empty SRAM cells
+and the timing-model check on the ports that the reset drop decides. The
+sign-off record is `runs/signoff.csv`.
 
 ## Targets and measured results
 
-Runs p34 and p35 are the release runs at commit `b750e33`
-([runs/p34.rst](runs/p34.rst), [runs/p35.rst](runs/p35.rst)): p34 is
-`make signoff` from a clean clone, six threads for the flow and eight for
-sign-off, and p35 is `signoff run --release` on the same layout, byte for
-byte. "Flow" marks the flow's own timing, "sign-off" the sign-off command's.
+Run p39 is `make signoff` from a clean clone of commit `dfaf1de`
+([runs/p39.rst](runs/p39.rst)), six threads for the flow and eight for
+sign-off. Its layout is byte for byte that of run p37, the layout run in the
+main working copy ([runs/p37.rst](runs/p37.rst)). "Flow" marks the flow's own
+timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +2.8 ps over all modes and corners (func, SS, `recon_in_data[4]` into the pass-through); flow ECO +7.0 ps SS, +52.8 ps FF on OpenROAD's extraction | p34 and p35, b750e33 |
-| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.6 ps (FF, `scan_in[29]` into a scan input); flow ECO +19.1 ps SS, +4.5 ps FF | p34 and p35, b750e33 |
-| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF | p34 and p35, b750e33 |
-| reset drop of the handshake outputs | within one period less the output budget | +28.6 ps at SS (`mot_ready`, 285 ps after `core_rst_n`) in the own figures, +32.2 ps in sign-off's | p34 and p35, b750e33 |
-| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 23.2 ps (SS), 25.3 ps (TT), 27.0 ps (FF) of the mean; pin slew 32.5 ps at TT on 23,650 pins | p34 and p35, b750e33 |
-| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload) | p34 and p35, b750e33 |
-| cells | about 78,000 planned | 92,313 after synthesis, 113,417 routed | p34 and p35, b750e33 |
-| SLVT share | at most 32% of cells | 11.2% routed | p34, b750e33 |
-| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p34 and p35, b750e33 |
-| utilization | 62% at floorplan | 62.0% at floorplan, 66.9% routed | p34, b750e33 |
-| routing | signals M1 to M7, power M8 and M9 | global route 11 edges over the 5% reserve, none without a free track; 0 router violations; sign-off routing, LVS and DRC pass | p34 and p35, b750e33 |
-| power, static IR drop | at most 2.5% per rail | 172.8 mW at TT (sign-off); drop 2.00% on VDD (14 mV), 1.90% on VSS | p34 and p35, b750e33 |
-| scan | 40 chains, at most 600 flops | 38 of 592, one of 556, hclk 580; every chain shifts its pattern on the final netlist | p34, b750e33 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p34 and p35, b750e33 |
-| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles | p34, b750e33 |
-| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p34 and p35, b750e33 |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +9.1 ps over all modes and corners (func, SS, `mot_valid` into the ingest); flow ECO +9.5 ps SS, +85.6 ps FF on OpenROAD's extraction | p39, dfaf1de |
+| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.1 ps (FF, `mot_valid` into the ingest); flow ECO +24.1 ps SS, +5.2 ps FF | p39, dfaf1de |
+| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF (shift setup +281.6 ps at SS) | p39, dfaf1de |
+| reset drop of the handshake outputs | within one period less the output budget | +37.4 ps at SS (`mot_ready`, 276.6 ps after `core_rst_n`) in the own figures, +40.7 ps in sign-off's | p39, dfaf1de |
+| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 24.9 ps (SS), 22.4 ps (TT), 25.0 ps (FF) of the mean; pin slew 30.6 ps at TT on 23,649 pins | p39, dfaf1de |
+| throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload); 8,924 with an 85-cycle reference cache | p39 and p36, dfaf1de and eb88254 |
+| cells | about 78,000 planned | 92,055 after synthesis, 111,522 routed | p39, dfaf1de |
+| SLVT share | at most 32% of cells | 10.9% routed | p39, dfaf1de |
+| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p39, dfaf1de |
+| utilization | 62% at floorplan | 61.9% at floorplan, 67.0% routed | p39, dfaf1de |
+| routing | signals M1 to M7, power M8 and M9 | global route with no edge over the 5% reserve; 0 router violations; sign-off routing, LVS and DRC pass | p39, dfaf1de |
+| power, static IR drop | at most 2.5% per rail | 173.3 mW at TT (sign-off); drop 1.96% on VDD (13.7 mV), 1.71% on VSS | p39, dfaf1de |
+| scan | 40 chains, at most 600 flops | 38 of 592, one of 555, hclk 580; every chain shifts its pattern on the final netlist | p39, dfaf1de |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p39, dfaf1de |
+| four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles, also at 8 columns in the control unit bench | p39, dfaf1de |
+| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p39, dfaf1de |
 
 ## RTL freeze and die outline
 
-The RTL is frozen at commit `bcba0ef`. Since then the RTL has changed only by
-assertions, which synthesis does not read: range assertions on the array reads
-that synthesis warns of, and assertions held off until their unit's first
-reset. The netlist changed once more, when the constraints made the timer keep
-preset and clear arcs (commit `db9922d`), and sign-off proves it equal to the
-RTL. The outline is fixed in the flow settings at 262.224 x 163.890 um, the
-figures derived at freeze from that netlist at 62% utilization (Physical plan,
-Floorplan), and the locked limits hold it as the goal on die_area_um2.
+The RTL is frozen at commit `9d05fdb`, the repair of release 1.0's five faults
+at its ports, and the layout was run again from that RTL. The outline stays as
+it was fixed in the flow settings at the freeze of release 1.0, 262.224 x
+163.890 um, the figures derived from that netlist at 62% utilization (Physical
+plan, Floorplan); the netlist of this freeze fills 61.9% of the same core, and
+the locked limits hold the outline as the goal on die_area_um2.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.0: every sign-off check on the release layout, in the whole run
-  of `make signoff` from a clean clone (run p34) and under the release bars
-  (run p35): slack,
-  clocks, electrical, sdc, constrained, exceptions, corners, parasitics,
-  power, IR drop, LVS, DRC, routing, equivalence, the register-by-register RTL
-  comparison, gate-level simulation, bench, coverage and mutants, and under
-  the release bars the comparison with the sign-off record.
-- Clock-pin slew: registers that their leaf buffer can reach only across an
-  SRAM get a buffer of their own after the tree (Physical plan, Bands), and
-  the worst pin reads 32.5 ps at TT where run p32 read 64.6 ps.
-- The ECO times the routed layout on OpenROAD's extraction with the SDC
-  sourced again, as sign-off does, and reads hold within 0.3 ps of sign-off on
-  the worst path (Physical plan, Timing closure).
+- Release 1.1: every sign-off check on the release layout, in the whole run of
+  `make signoff` from a clean clone (run p39): slack, clocks, electrical, sdc,
+  constrained, exceptions, corners, parasitics, power, IR drop, LVS, DRC,
+  routing, equivalence, the register-by-register RTL comparison, gate-level
+  simulation, bench, coverage and mutants.
+- The five faults of release 1.0 at its ports, each with a bench run or unit
+  bench that fails on 1.0's RTL and passes on 1.1's.
+- The timing-model check judges every data port: each handshake output that
+  the reset drop decides has an item of its own, and only those items are
+  listed.
+- Setup +9.1 ps at sign-off, where 1.0 read +2.8 ps: the ECO repairs setup
+  where its timer reads under 5 ps.
 - The drop of the handshake outputs when `core_rst_n` falls is timed, by
   sign-off and in every stage of the flow, and judged at SS, TT and FF.
-- Views for integration (`make views`): GDS, LEF abstract, Liberty at SS and
-  FF, netlists, SPEF and SDC, with their checks and the pin order file
-  ([doc/pin_order.csv](doc/pin_order.csv)); integration notes in
-  [doc/integration.rst](doc/integration.rst).
 
 Open:
 
 - The GDS view holds the SRAMs as empty cells, since the kit has no layout for
   them.
 - The timing models have no arc for the reset drop, so around the model the
-  bound on `core_rst_n` and the handshake outputs' slack read optimistic.
+  bound on `core_rst_n` and the handshake outputs' setup read optimistic.
 - The repairs inside the routed stage still read the router's extraction,
-  which puts setup at SS 8.4 ps worse than the ECO's reading on the final
-  layout, and took 18 rounds in runs p33 and p34.
-- Setup at +2.8 ps is thin, and 2.1 ps of the 4.2 ps between the ECO's
-  reading and sign-off's is explained; the rest was not traced.
-- CI took 63 minutes for commit `69dbf57` while the whole sign-off ran beside
-  it, against an aim of 30. The flow alone takes 33 to 54 minutes at six
-  threads (52 minutes in run p34).
+  which puts setup at SS about 10 ps worse than the ECO's reading on the final
+  layout.
 
 The release notes list every open item and listed miss with its reason.
 
@@ -116,9 +106,9 @@ the placed and final netlists with the RTL, and the layout checks (scan shift
 through every chain, SLVT share, utilization, clock figures, reset drop).
 Every own check is also run on a bad input that it must reject. A failing
 item of the project's own checks passes only where `signoff/pending` lists it.
-The CI run of commit `69dbf57` on a clean clone with an empty home folder
-passed all 24 steps in 63 minutes, beside a whole sign-off run, with the
-layout of run p33 byte for byte.
+The CI run of commit `9de52bc` on a clean clone with an empty home folder
+passed all 24 steps in 19 minutes, beside the sign-off part of run p39, with
+the layout of run p37 byte for byte.
 
 | target | what it does |
 |---|---|
