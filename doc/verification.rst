@@ -703,9 +703,12 @@ run made 1,541 STATUS reads with BUSY, 500 of them while motion words arrived.
 On the RTL of release 1.0 (commit ``b750e33``) the combined run fails at record
 3, the latency run reaches only 40 requests outstanding and 11,340.5 cycles per
 CTU, and the status run fails its BUSY check with 2 of 164 motion words in.
-The twelve runs have not been through the coverage and mutant checks. The
-coverage and mutant figures in this section are those of the nine runs on the
-commits named.
+In the whole sign-off of run p39 (commit ``dfaf1de``) the twelve runs reach
+99.356% of the lines (2,313 of 2,328) and 98.889% of the branches (890 of 900),
+and catch 26 of 30 mutants and 20 of 20 in control logic. The four survivors
+are those of the nine runs, at lines 731, 903 and 747 of ``mce_list.sv`` and in
+``u_list.u_temporal.result_flag0``. The other coverage and mutant figures in
+this section are those of the nine runs on the commits named.
 
 The ahb and reset runs also passed from random flop values
 (``+verilator+rand+reset+2``), and partition with a 1 ns ``core_clk``. On
