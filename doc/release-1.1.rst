@@ -61,11 +61,16 @@ p39       ``make signoff`` from a clean clone of ``dfaf1de``: the flow from the 
           eight tools at a time and the views, 80 minutes in all. SIGNOFF PASS with 28 checks
           passed, every own check passed, and the summary ended ``make signoff: PASS`` with the
           16 listed items below as its only ``OPEN`` lines
+p40       ``signoff run signoff/mce.toml --release`` on the same layout, eight tools at a time, in
+          46 minutes: SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and
+          faults not applicable). The release bars add the comparison with the sign-off record,
+          whose 16 figures all agree
 ========= ========================================================================================
 
-The record is ``runs/p39.rst``. Its final DEF and netlist are byte for byte
-those of run p37, the layout run in the main working copy, and it wrote the
-sign-off record ``runs/signoff.csv``.
+The records are ``runs/p39.rst`` and ``runs/p40.rst``. The clean clone's final
+DEF and netlist are byte for byte those of run p37, the layout run in the main
+working copy; run p39 wrote the sign-off record ``runs/signoff.csv``, and the
+release run compared its figures with that record.
 
 Figures
 =======

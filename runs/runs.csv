@@ -36,3 +36,4 @@ p34,b750e33,route,"+7.0 ECO on OpenROAD's extraction (router +0.7 before the ECO
 p35,b750e33,route,"+2.8 sign-off under the release bars, same layout as p34 and p33",0.0,"+5.6 (sign-off)",0 (11 over the reserve with free tracks),0,18390.0
 p37,8aad9b7,route,"+9.5 ECO on OpenROAD's extraction (router +0.9 before the ECO; sign-off +9.1)",0.0,"+5.2 (sign-off +5.1)",0 (none over the reserve),0,18242.6
 p39,dfaf1de,route,"+9.1 sign-off; clean clone, same layout as p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6
+p40,360a789,route,"+9.1 sign-off under the release bars, same layout as p39 and p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6

@@ -14,7 +14,9 @@ in each of its eight encoder cores.
 On that commit `make signoff` ran from a clean clone (run p39): the flow from
 the RTL to the final layout, the own checks, the whole `signoff run` with
 SIGNOFF PASS (28 checks passed), and the views with their checks, and it
-printed `make signoff: PASS`. Setup +9.1 ps, hold +5.1 ps, every clock pin
+printed `make signoff: PASS`. `signoff run signoff/mce.toml --release` on the
+same layout (run p40) gave SIGNOFF PASS with 29 checks passed, the figures of
+the sign-off record among them. Setup +9.1 ps, hold +5.1 ps, every clock pin
 within 30.6 ps of slew at TT, power 173.3 mW and IR drop 1.96%. Release 1.1
 repairs five faults that release 1.0 (commit `b750e33`) shows at its ports,
 and 1.0 still has them: combined candidates 6 to 11 out of the standard's
@@ -32,28 +34,29 @@ sign-off record is `runs/signoff.csv`.
 
 Run p39 is `make signoff` from a clean clone of commit `dfaf1de`
 ([runs/p39.rst](runs/p39.rst)), six threads for the flow and eight for
-sign-off. Its layout is byte for byte that of run p37, the layout run in the
+sign-off, and run p40 ([runs/p40.rst](runs/p40.rst)) is `signoff run
+--release` on the same layout. Its layout is byte for byte that of run p37, the layout run in the
 main working copy ([runs/p37.rst](runs/p37.rst)). "Flow" marks the flow's own
 timing, "sign-off" the sign-off command's.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +9.1 ps over all modes and corners (func, SS, `mot_valid` into the ingest); flow ECO +9.5 ps SS, +85.6 ps FF on OpenROAD's extraction | p39, dfaf1de |
-| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.1 ps (FF, `mot_valid` into the ingest); flow ECO +24.1 ps SS, +5.2 ps FF | p39, dfaf1de |
-| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF (shift setup +281.6 ps at SS) | p39, dfaf1de |
-| reset drop of the handshake outputs | within one period less the output budget | +37.4 ps at SS (`mot_ready`, 276.6 ps after `core_rst_n`) in the own figures, +40.7 ps in sign-off's | p39, dfaf1de |
-| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 24.9 ps (SS), 22.4 ps (TT), 25.0 ps (FF) of the mean; pin slew 30.6 ps at TT on 23,649 pins | p39, dfaf1de |
+| core_clk setup, 694 ps, 5% OCV, 21 ps uncertainty | slack at least 0 | sign-off +9.1 ps over all modes and corners (func, SS, `mot_valid` into the ingest); flow ECO +9.5 ps SS, +85.6 ps FF on OpenROAD's extraction | p39, dfaf1de; p40, 360a789 |
+| hold, 8 ps uncertainty | slack at least 0 | sign-off +5.1 ps (FF, `mot_valid` into the ingest); flow ECO +24.1 ps SS, +5.2 ps FF | p39, dfaf1de; p40, 360a789 |
+| shift mode, 10 ns; hclk 500 MHz | slack at least 0 | sign-off passes at SS, TT and FF (shift setup +281.6 ps at SS) | p39, dfaf1de; p40, 360a789 |
+| reset drop of the handshake outputs | within one period less the output budget | +37.4 ps at SS (`mot_ready`, 276.6 ps after `core_rst_n`) in the own figures, +40.7 ps in sign-off's | p39, dfaf1de; p40, 360a789 |
+| clock tree | port registers within 5% of the period of the mean; pin slew 60 ps at TT | port registers within 24.9 ps (SS), 22.4 ps (TT), 25.0 ps (FF) of the mean; pin slew 30.6 ps at TT on 23,649 pins | p39, dfaf1de; p40, 360a789 |
 | throughput | at most 9,000 cycles per CTU | 8,102 cycles per CTU (bench workload); 8,924 with an 85-cycle reference cache | p39 and p36, dfaf1de and eb88254 |
-| cells | about 78,000 planned | 92,055 after synthesis, 111,522 routed | p39, dfaf1de |
+| cells | about 78,000 planned | 92,055 after synthesis, 111,522 routed | p39, dfaf1de; p40, 360a789 |
 | SLVT share | at most 32% of cells | 10.9% routed | p39, dfaf1de |
-| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p39, dfaf1de |
+| die outline | goal at most 42,976 um2 | 262.224 x 163.890 um, 42,975.9 um2, fixed in the flow settings | p39, dfaf1de; p40, 360a789 |
 | utilization | 62% at floorplan | 61.9% at floorplan, 67.0% routed | p39, dfaf1de |
-| routing | signals M1 to M7, power M8 and M9 | global route with no edge over the 5% reserve; 0 router violations; sign-off routing, LVS and DRC pass | p39, dfaf1de |
-| power, static IR drop | at most 2.5% per rail | 173.3 mW at TT (sign-off); drop 1.96% on VDD (13.7 mV), 1.71% on VSS | p39, dfaf1de |
+| routing | signals M1 to M7, power M8 and M9 | global route with no edge over the 5% reserve; 0 router violations; sign-off routing, LVS and DRC pass | p39, dfaf1de; p40, 360a789 |
+| power, static IR drop | at most 2.5% per rail | 173.3 mW at TT (sign-off); drop 1.96% on VDD (13.7 mV), 1.71% on VSS | p39, dfaf1de; p40, 360a789 |
 | scan | 40 chains, at most 600 flops | 38 of 592, one of 555, hclk 580; every chain shifts its pattern on the final netlist | p39, dfaf1de |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p39, dfaf1de |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p39, dfaf1de; p40, 360a789 |
 | four-state reset, turnaround | no unknown control output after reset; 7 cycles | passes (1,581 samples); worst turnaround 7 cycles, also at 8 columns in the control unit bench | p39, dfaf1de |
-| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p39, dfaf1de |
+| equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p39, dfaf1de; p40, 360a789 |
 
 ## RTL freeze and die outline
 
@@ -69,10 +72,12 @@ the locked limits hold the outline as the goal on die_area_um2.
 Closed:
 
 - Release 1.1: every sign-off check on the release layout, in the whole run of
-  `make signoff` from a clean clone (run p39): slack, clocks, electrical, sdc,
+  `make signoff` from a clean clone (run p39) and under the release bars (run
+  p40): slack, clocks, electrical, sdc,
   constrained, exceptions, corners, parasitics, power, IR drop, LVS, DRC,
   routing, equivalence, the register-by-register RTL comparison, gate-level
-  simulation, bench, coverage and mutants.
+  simulation, bench, coverage and mutants, and under the release bars the
+  comparison with the sign-off record.
 - The five faults of release 1.0 at its ports, each with a bench run or unit
   bench that fails on 1.0's RTL and passes on 1.1's.
 - The timing-model check judges every data port: each handshake output that
@@ -106,9 +111,9 @@ the placed and final netlists with the RTL, and the layout checks (scan shift
 through every chain, SLVT share, utilization, clock figures, reset drop).
 Every own check is also run on a bad input that it must reject. A failing
 item of the project's own checks passes only where `signoff/pending` lists it.
-The CI run of commit `9de52bc` on a clean clone with an empty home folder
-passed all 24 steps in 19 minutes, beside the sign-off part of run p39, with
-the layout of run p37 byte for byte.
+The CI run of commit `67f7433` on a clean clone with an empty home folder
+passed all 24 steps in 18 minutes, beside run p40, with the layout of run p37
+byte for byte.
 
 | target | what it does |
 |---|---|
