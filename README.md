@@ -24,7 +24,7 @@ order, a hang with 8 interpolation columns, 40 instead of 64 requests
 outstanding, STATUS.BUSY low while a CTU's words arrive, and a CTU count of 0
 in STATUS after an AHB reset alone. The release notes,
 [doc/release-1.1.rst](doc/release-1.1.rst), give the changes, the release
-run's figures and every open item. The views build with `make views`
+runs' figures and every open item. The views build with `make views`
 (integration notes, [doc/integration.rst](doc/integration.rst)); two of their
 checks stay listed in `signoff/pending`, the GDS check on the empty SRAM cells
 and the timing-model check on the ports that the reset drop decides. The
