@@ -347,7 +347,8 @@ registers into a holding register when a copy is marked and no transfer is in
 flight, and sends it to the core. The core takes a snapshot only before it
 starts a CTU, so every CTU runs with one configuration, which is the one from
 the newest snapshot that had arrived when it started. STATUS comes back the
-same way, so it lags the core by at most six hclk and four core_clk cycles.
+same way, so it lags the core by at most six hclk and four core_clk cycles,
+except across an AHB reset alone (section Where requests meet).
 
 STATUS fields:
 
@@ -406,8 +407,12 @@ core reset alone                               Core logic and STATUS restart.
                                                start.
 AHB reset alone                                Registers take their reset values
                                                and a full snapshot is sent.
-                                               STATUS keeps showing the core's
-                                               state. The core finishes its CTU
+                                               STATUS keeps the core's state as
+                                               last sent before the reset until
+                                               at most five hclk and three
+                                               core_clk cycles after ahb_hresetn
+                                               rises, and then lags as at other
+                                               times. The core finishes its CTU
                                                with the old configuration and
                                                takes the snapshot before the
                                                next one. A CTU that starts
