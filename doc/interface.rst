@@ -407,19 +407,19 @@ core reset alone                               Core logic and STATUS restart.
                                                start.
 AHB reset alone                                Registers take their reset values
                                                and a full snapshot is sent.
-                                               STATUS keeps the core's state as
-                                               last sent before the reset until
-                                               at most five hclk and three
-                                               core_clk cycles after ahb_hresetn
-                                               rises, and then lags as at other
-                                               times. The core finishes its CTU
-                                               with the old configuration and
-                                               takes the snapshot before the
-                                               next one. A CTU that starts
-                                               within one hclk and four
-                                               core_clk cycles of ahb_hresetn
-                                               falling may still run with the
-                                               old configuration.
+                                               STATUS keeps the value that it
+                                               has at the reset's first hclk
+                                               edge until at most four hclk and
+                                               three core_clk cycles after
+                                               ahb_hresetn rises, and then lags
+                                               as at other times. The core
+                                               finishes its CTU with the old
+                                               configuration and takes the
+                                               snapshot before the next one. A
+                                               CTU that starts within one hclk
+                                               and four core_clk cycles of
+                                               ahb_hresetn falling may still run
+                                               with the old configuration.
 Both resets together                           As each alone; the core starts
                                                with reset values.
 ============================================== =================================

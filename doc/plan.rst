@@ -193,15 +193,24 @@ every stream restarts at a picture start. The pass-through keeps passing
 beats. The AHB registers keep their values, and the hclk side sends a full
 snapshot after the core leaves reset, which the core waits for before its
 first CTU. ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles
-and at least 5 ``hclk`` cycles, whichever is longer (three periods of the other
-clock plus the two-stage synchronizer, and enough core cycles for the reset
-synchronizer and the request and response counters).
+and at least 5 ``hclk`` cycles, whichever is longer. In a core reset the core
+clears its acknowledge of the configuration handshake and the hclk side its
+request, within three ``hclk`` periods of the core entering reset;
+the two ``hclk`` periods left, more than three ``core_clk`` periods at any
+``hclk`` up to 500 MHz, let the cleared request pass the core's synchronizer
+before the core leaves reset, so no toggle from before the reset arrives
+after it. The 16 cycles are enough core cycles for the reset synchronizer and
+the request and response counters.
 
 An AHB reset (``ahb_hresetn``) resets the registers and the hclk side of the
-handshake. The core finishes its CTU and takes the reset values, which a full
+status handshake. The core finishes its CTU and takes the reset values, which a full
 snapshot brings, before the next one. ``ahb_hresetn`` must stay low for at
-least 3 ``hclk`` cycles, which covers three ``core_clk`` periods plus the
-synchronizer.
+least 3 ``hclk`` cycles. While it is low the status acknowledge clears and
+``status_q`` takes no buffer, and the core clears its status request within
+three ``core_clk`` periods of the reset's first ``hclk`` edge, less than the
+two ``hclk`` periods from that edge to the reset's last one at any ``hclk``
+up to 500 MHz. Both ends of the status handshake therefore stand at 0 when
+the reset ends, and no toggle from before the reset is on its way.
 
 Both resets may come in any order and overlap in any way.
 

@@ -231,9 +231,10 @@ module mce_ahb (
     end
   end
 
-  // core state seen on hclk
+  // core state seen on hclk, and the AHB reset a cycle late, which the core synchronizes
   logic core_reset_n_hclk;
   logic core_in_reset;
+  logic ahb_reset_n_q;
 
   mce_sync u_core_reset_to_hclk (
     .clk (hclk),
@@ -245,6 +246,11 @@ module mce_ahb (
 
   // Status receiver. The core writes its buffer and toggles the request, and leaves the buffer
   // alone until the acknowledge has come back, so it is stable here while the toggle is new.
+  // While ahb_reset_n_q is low the acknowledge clears and no buffer is taken. The core clears its
+  // request within three core_clk periods of ahb_reset_n_q falling, and the first sample that the
+  // acknowledge takes after the reset comes at least two hclk periods after that fall, which is
+  // longer at any hclk up to 500 MHz. Once ahb_reset_n_q rises, both ends of the handshake stand at
+  // 0 and no toggle from before the reset is on its way.
   logic    status_request_hclk;
   logic    status_ack_q;
   logic    status_arrived;
@@ -256,14 +262,17 @@ module mce_ahb (
     .q   (status_request_hclk)
   );
 
-  assign status_arrived = status_request_hclk != status_ack_q;
+  assign status_arrived = ahb_reset_n_q & (status_request_hclk != status_ack_q);
 
   always_ff @(posedge hclk) begin
-    status_ack_q <= status_request_hclk;
+    if (!ahb_reset_n_q)
+      status_ack_q <= 1'b0;
+    else
+      status_ack_q <= status_request_hclk;
   end
 
   // STATUS reads 0 until a buffer arrives after a core reset, so that a buffer sent before it
-  // cannot leave a stale count behind. An AHB reset alone keeps the core's last state.
+  // cannot leave a stale count behind. An AHB reset alone keeps the last buffer taken before it.
   always_ff @(posedge hclk) begin
     if (core_in_reset)
       status_q <= '0;
@@ -274,7 +283,6 @@ module mce_ahb (
   // configuration sender
   logic      ack_hclk;
   logic      marked_q;
-  logic      ahb_reset_n_q;
   logic      in_flight;
   logic      ready_to_send;
   logic      send_first;
@@ -424,16 +432,21 @@ module mce_ahb (
     .q   (withdraw_core)
   );
 
-  // The receiver follows the request in every state, which realigns the handshake during a core
-  // reset. The first transfer is acknowledged at once, and the second once the snapshot is taken or
-  // dropped, so the holding register stays put while the core may read it.
+  // The receiver follows the request in every state. The first transfer is acknowledged at once,
+  // and the second once the snapshot is taken or dropped, so the holding register stays put while
+  // the core may read it. In a core reset the acknowledge clears, and the hclk side clears its
+  // request within three hclk periods of the reset's start; a core reset lasts at least five hclk
+  // periods, so the request has stood at 0 for two core_clk periods before the reset ends, and no
+  // toggle from before the reset arrives or is acknowledged after it.
   assign arrived = request_core != request_seen_q;
   assign take    = cfg_take & pending_q;
   assign drop    = withdraw_core & pending_q & ~cfg_take;
 
   always_ff @(posedge core_clk) begin
     request_seen_q <= request_core;
-    if (!pending_q)
+    if (!core_reset_n)
+      ack_q <= 1'b0;
+    else if (!pending_q)
       ack_q <= request_seen_q;
   end
 
@@ -489,7 +502,8 @@ module mce_ahb (
   );
 
   // The buffer is written once hclk has taken the previous one. The request clears while the AHB
-  // side is seen in reset, which gives it a known value from power-up on.
+  // side is seen in reset, as the acknowledge does on hclk, which gives both a known value from
+  // power-up on. The first buffer after an AHB reset goes once the core sees the reset end.
   logic status_send;
 
   assign status_send = core_reset_n & ~ahb_in_reset & (status_request_q == status_ack_core);

@@ -1,7 +1,9 @@
 #!/bin/sh
 # Builds and runs the periphery unit tests with Verilator from the repository root:
-# run.sh [ahb|crossing|ingest]. The crossing test runs in picoseconds on the synchronizer model
-# (sync_model.sv) in place of rtl/mce_sync.sv; CROSSING_ARGS passes it plusargs.
+# run.sh [ahb|crossing|crossing-bad|ingest]. The crossing test runs in picoseconds on the
+# synchronizer model (sync_model.sv) in place of rtl/mce_sync.sv; CROSSING_ARGS passes it plusargs.
+# crossing-bad runs it on each bad copy of the AHB unit (tests/cases/bad_crossing_*.sed) and passes
+# only when each run fails on the check that its file names.
 set -e
 cd "$(dirname "$0")/../../.."
 out=${PERIPHERY_BUILD:-build/periphery}
@@ -35,6 +37,34 @@ esac
 case "${1:-all}" in
   crossing|all) run crossing 1ps/1ps "${CROSSING_ARGS:-}" tests/unit/periphery/sync_model.sv \
     rtl/mce_reset_sync.sv rtl/mce_ahb.sv ;;
+esac
+# crossing_bad KIND: the crossing test on rtl/mce_ahb.sv edited by tests/cases/bad_crossing_KIND.sed
+crossing_bad() {
+  kind=$1
+  dir=$out/bad_$kind
+  mkdir -p $dir
+  sed -f tests/cases/bad_crossing_$kind.sed rtl/mce_ahb.sv > $dir/mce_ahb.sv
+  if cmp -s rtl/mce_ahb.sv $dir/mce_ahb.sv; then
+    echo "FAIL crossing-bad $kind: the bad input changed nothing"
+    return 1
+  fi
+  verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module crossing_tb \
+    --Mdir $dir/obj -o sim rtl/mce_pkg.sv tests/unit/periphery/sync_model.sv rtl/mce_reset_sync.sv $dir/mce_ahb.sv \
+    tests/unit/periphery/crossing_tb.sv > $dir/build.log 2>&1 || { echo "FAIL crossing-bad $kind: no build"; return 1; }
+  $dir/obj/sim > $dir/sim.log
+  name=$kind
+  [ $kind = config ] && name=configuration
+  if grep -q "^PASS crossing_tb" $dir/sim.log || ! grep -q "^FAIL $name:" $dir/sim.log; then
+    echo "FAIL crossing-bad $kind: the test did not fail on its $name check"
+    return 1
+  fi
+  echo "PASS crossing-bad $kind, since the test failed: $(grep "^FAIL $name:" $dir/sim.log | head -1)"
+}
+
+case "${1:-all}" in
+  crossing-bad|all)
+    crossing_bad status
+    crossing_bad config ;;
 esac
 case "${1:-all}" in
   ingest|all) run ingest 1ns/1ps "" tb/macros/fakeram_256x64.v rtl/mce_sram_256x64.sv rtl/mce_ingest.sv ;;
