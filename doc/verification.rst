@@ -1069,6 +1069,74 @@ widths 80, 96, 144, 160 and so on), in which quadrant 1 lies outside the
 picture and quadrant 2 inside it. Only the list unit bench's 96x64 picture has
 one, 32 wide, and no bench has one 16 wide.
 
+Crossing test
+=============
+
+``sh tests/unit/periphery/run.sh crossing`` runs the crossing test of the AHB
+unit (``tests/unit/periphery/crossing_tb.sv``) in Verilator, in picoseconds,
+with ``tests/unit/periphery/sync_model.sv`` in place of ``mce_sync``. The
+model's first flop takes a bit that changed less than 30 ps before the clock
+edge as its old or its new value at random, as a real synchronizer may
+resolve it, and counts those samples. A simulation in which every
+synchronizer takes each change at once cannot show a handshake that loses its
+phase after a reset, which is why the test exists beside the ahb run.
+
+``core_clk`` runs at 694 ps (half periods within 3 ps), and ``hclk`` in 40
+segments, each at a period drawn from 2,040 to 2,120 ps, about a third of
+``core_clk``, with up to 10 ps of variation from cycle to cycle. The core's
+STATUS input changes every cycle. Each segment has 1,000 events at random
+points: an AHB reset of exactly three ``hclk`` cycles, released after an
+``hclk`` edge; a core reset at ``core_rst_n`` of 16 ``core_clk`` or 5 ``hclk``
+periods, whichever is longer, through the block's reset synchronizer; or
+register writes that put snapshots in flight. A pending snapshot is taken 0
+to 30 cycles after it arrives. Plusargs (``CROSSING_ARGS``) set the seed, the
+number of segments and events, the window and the range of ``hclk``.
+
+A run fails when
+
+* ``status_hold_q`` changes within one ``core_clk`` period before an ``hclk``
+  edge that copies it into ``status_q``;
+* the holding register or ``second_q`` changes within one ``core_clk`` period
+  before a ``core_clk`` edge at which the core takes a transfer or a snapshot;
+* a buffer written after an AHB reset's release does not reach ``status_q``
+  within four ``hclk`` and three ``core_clk`` periods of ``ahb_hresetn``
+  rising (at the segment's longest periods, plus the window twice), or none
+  comes within 30 ``hclk`` cycles;
+* no snapshot arrives within 400 ``hclk`` cycles of a core reset;
+* a synchronizer resolved no sample at random, or a crossing or a reset was
+  never exercised.
+
+The checks are on timing, not on values: in a simulation without delays a copy
+taken next to a write cannot come out torn, so the test fails on the write's
+time instead. The model does not let a flop's output stay unresolved into the
+next stage, and the test does not cover test mode or both resets together.
+
+``run.sh crossing-bad`` runs the test on two bad copies of ``mce_ahb.sv``,
+made by the sed scripts ``tests/cases/bad_crossing_status.sed`` (the status
+acknowledge without its AHB reset, and status copies during the reset) and
+``tests/cases/bad_crossing_config.sed`` (a configuration transfer sent without
+waiting for the last one's acknowledge). It passes only when each run fails on
+the check that its file names, and both do. ``run.sh`` with no argument runs
+ahb, crossing, crossing-bad and ingest, as CI does.
+
+============ =========================================================================
+RTL          default run (seed 1)
+============ =========================================================================
+``92143c9``  fails, 150 errors: in 22,101 AHB resets and 9,820 core resets,
+             ``status_hold_q`` changed within one ``core_clk`` period before 95
+             copies, 2 ps before one of them; the first buffer after a reset
+             reached ``status_q`` up to 12,488 ps after the release
+``6fec6be``  passes: 21,997 AHB resets, 9,941 core resets, 544,946 copies and
+             135,293 takes, none within one ``core_clk`` period of a change; the
+             first buffer after a reset at most 10,560 ps after the release
+============ =========================================================================
+
+On ``6fec6be`` the test also passed with windows of 80 and 150 ps, and with
+``hclk`` at 2,000 ps, from 2,000 to 3,000 ps, from 2,075 to 2,090 ps, and from
+1,380 to 1,400 ps (above the interface's 500 MHz). With ``hclk`` from 3 to
+10 ns and 10 segments, the design checks passed but the run failed on its own
+rule, since the core reset's synchronizer met no change within its window.
+
 Layout checks
 =============
 
