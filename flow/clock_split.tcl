@@ -59,6 +59,16 @@ foreach net $leaf_nets {
   set feed [[$leaf_buffer findITerm A] getNet]
   lassign [pin_centre $driver] dx dy
 
+  # Where the buffer's input is a clock port's own net, a split buffer fed from it would hang a branch
+  # across the die on the port. In run p41 clock gate u_ahb.clockgate$_65 on the root net of hclk was
+  # split so: the port net took 17.8 fF, the root buffer's input 144 ps of slew at SS, the whole hclk
+  # tree about 50 ps more insertion, and the timing model read the AHB ports up to 6 ps apart from the
+  # block. Such a split buffer is fed from the net itself, one buffer later.
+  set source $feed
+  if {[llength [$feed getBTerms]]} {
+    set source $net
+  }
+
   set groups [dict create]
   set sink_count [expr {[llength [$net getITerms]] - 1}]
   foreach iterm [$net getITerms] {
@@ -89,7 +99,7 @@ foreach net $leaf_nets {
     set buffer [odb::dbInst_create $block $master "clkbuf_split_$index"]
     set split_net [odb::dbNet_create $block "clknet_split_$index"]
     $split_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $split_net
 
     set xs {}
