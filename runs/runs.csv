@@ -37,3 +37,4 @@ p35,b750e33,route,"+2.8 sign-off under the release bars, same layout as p34 and 
 p37,8aad9b7,route,"+9.5 ECO on OpenROAD's extraction (router +0.9 before the ECO; sign-off +9.1)",0.0,"+5.2 (sign-off +5.1)",0 (none over the reserve),0,18242.6
 p39,dfaf1de,route,"+9.1 sign-off; clean clone, same layout as p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6
 p40,360a789,route,"+9.1 sign-off under the release bars, same layout as p39 and p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6
+p41,6fec6be,route,"+3.1 sign-off; ECO +4.1 on OpenROAD's extraction (router +3.3 before the ECO); views' timing check off on the AHB ports, hclk port net split",0.0,"+8.3 (sign-off; ECO +7.0)",0 (1 over the reserve with free tracks),0,18291.1
