@@ -206,8 +206,31 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -skip_cell_moves
   }
+  # Port buffers drive the wires from the pins, and they and the port nets stay as routed in the hold
+  # repair, which adds its buffers after them. In the first ECO on run p42's routed layout the hold
+  # repair made input1179, the BUFx3 on ref0_rsp_data[125]'s 11.6 fF wire, an HB1xp67 delay cell:
+  # 269 ps of slew, and setup at SS through that port fell from over +12.9 to -8.0 ps, so the ECO was
+  # dropped and hold at FF stayed at -0.8 ps.
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    lappend kept $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend kept $inst
+      }
+    }
+  }
   if {$hold_miss} {
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
     repair_timing -hold -hold_margin $hold_margin
+    foreach object $kept {
+      $object setDoNotTouch 0
+    }
   }
 
   # Only new and resized cells move in legalization
