@@ -868,7 +868,10 @@ platform's via resistances, and sources the SDC again on those parasitics, so
 that the reference register is the one nearest the routed mean. It then repairs
 setup where it reads under 5 ps, with the clock tree and the cells' places kept,
 since on the port paths it has read setup up to 4.2 ps better than sign-off
-(runs p33 to p35), and hold to 3 ps, the two-corner pin and the gate inputs. The repair inside the
+(runs p33 to p35), and hold to 3 ps, the two-corner pin and the gate inputs. The hold repair
+leaves the port nets and the buffers on them as routed: on run p42's first
+ECO it made a port's input buffer, which drives the wire from the pin, a
+delay cell, and setup at SS through that port fell to -8.0 ps. The repair inside the
 routed stage still reads the router's extraction and aims at 5 ps of hold, and
 the repair before routing at 15 ps.
 
@@ -1141,7 +1144,11 @@ crossing is made ahead of a buffer. A clock gate that then drives across a
 macro is taken from one to four times strength, since with the weak gate the
 far registers came up to 95 ps after the mean. In run p33 this gave 74 buffers
 for 208 registers, and the worst clock-pin slew at SS fell from 70.0 to
-41.2 ps on the routed layout.
+41.2 ps on the routed layout. Where the leaf buffer is the root buffer, fed
+from a clock port, the new buffer is fed from the leaf net instead, one buffer
+later: in run p41 a clock gate on hclk's root net was split from the port
+net, which then crossed 60 um of the die, and hclk's insertion at SS grew from
+151 to 205 ps.
 
 Pass-through
 ------------
