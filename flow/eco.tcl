@@ -52,8 +52,19 @@ proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Slew and load are read, and slew repaired, with scan_mode free, as sign-off reads them: held at 0, its
+# nets get no slew in this timer. On run p42's routed layout the router took the net of scan_mode's inverter to the five
+# port gates round a long detour, and sign-off read 396 ps at the gates' inputs at SS, where 320 ps
+# is allowed, while this timer read no miss.
+proc with_scan_mode_free {script} {
+  unset_case_analysis [get_ports scan_mode]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $result
+}
+
 set before [misses]
-set electrical_before [electrical_misses]
+set electrical_before [with_scan_mode_free {electrical_misses}]
 puts $report [format "before setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
   {*}[list [lindex $before 0] [lindex $before 1] [lindex $before 2] [lindex $before 3]] $electrical_before]
 
@@ -161,6 +172,7 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
     INV {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
   }
   set resized 0
+  unset_case_analysis [get_ports scan_mode]
   set failures [slew_failures $::env(MCE_OUT)/slew_before.txt]
   dict for {pin limit} $failures {
     set net [get_nets -of_objects [get_pins $pin]]
@@ -182,6 +194,7 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
     }
     incr resized
   }
+  set_case_analysis 0 [get_ports scan_mode]
   puts $report "drivers sized up $resized"
 
   # Setup and hold repair only where they miss
@@ -289,7 +302,7 @@ if {!$setup_miss && !$hold_miss && $electrical_before == 0 && $trimmed == 0} {
 
   extract after
   set after [misses]
-  set electrical_after [electrical_misses]
+  set electrical_after [with_scan_mode_free {electrical_misses}]
   puts $report [format "after setup_slow %.1f hold_slow %.1f setup_fast %.1f hold_fast %.1f electrical %d" \
     {*}[list [lindex $after 0] [lindex $after 1] [lindex $after 2] [lindex $after 3]] $electrical_after]
 
