@@ -38,3 +38,4 @@ p37,8aad9b7,route,"+9.5 ECO on OpenROAD's extraction (router +0.9 before the ECO
 p39,dfaf1de,route,"+9.1 sign-off; clean clone, same layout as p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6
 p40,360a789,route,"+9.1 sign-off under the release bars, same layout as p39 and p37",0.0,"+5.1 (sign-off)",0 (none over the reserve),0,18242.6
 p41,6fec6be,route,"+3.1 sign-off; ECO +4.1 on OpenROAD's extraction (router +3.3 before the ECO); views' timing check off on the AHB ports, hclk port net split",0.0,"+8.3 (sign-off; ECO +7.0)",0 (1 over the reserve with free tracks),0,18291.1
+p42,fa7ab15,route,"+8.2 sign-off; ECO +6.3 on OpenROAD's extraction (router +4.2 before the ECO); clean-clone CI layout byte for byte the same",0.0,"+10.1 (sign-off; ECO +11.0)",0 (8 over the reserve with free tracks),0,18310.2
