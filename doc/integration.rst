@@ -28,18 +28,18 @@ signal          what the SoC provides
 
 The top must balance its clocks to the insertion delay of the block's trees,
 measured from the clock pin to the registers' clock pins on the extracted
-layout of run p39 (the mean of early and late arrival). The port registers sit
+layout of run p42 (the mean of early and late arrival). The port registers sit
 within the spread given, so port budgets count from the mean.
 
 =========== ======= =================== ========== =========================
 clock       corner  insertion (ps)      mean (ps)  farthest port register
 =========== ======= =================== ========== =========================
-core_clk    SS      275.5 to 319.7      287.6      +25.8 ps from the mean
-core_clk    TT      206.6 to 248.4      221.9      +22.4 ps
-core_clk    FF      169.4 to 212.1      187.1      +24.9 ps
-hclk        SS      127.3 to 148.7      137.1      -8.4 ps
-hclk        TT      90.8 to 109.1       99.4       +8.7 ps
-hclk        FF      71.6 to 90.4        79.5       +10.9 ps
+core_clk    SS      280.2 to 333.2      292.9      +29.6 ps from the mean
+core_clk    TT      208.0 to 251.6      224.5      +24.6 ps
+core_clk    FF      169.6 to 214.4      188.6      +25.8 ps
+hclk        SS      126.9 to 158.8      136.2      +12.1 ps
+hclk        TT      91.5 to 119.9       100.2      +9.6 ps
+hclk        FF      73.0 to 99.7        81.5       +9.5 ps
 =========== ======= =================== ========== =========================
 
 The block synchronizes ``core_rst_n`` itself: its stream handshake outputs
@@ -68,7 +68,7 @@ reset               ports
 alone               ``ref1_rsp_ready``, ``ref0_req_valid``, ``ref1_req_valid``
                     and ``dec_valid`` fall as the pin falls, each within one
                     ``core_clk`` period less its output budget (closest at SS
-                    in run p39: ``mot_ready``, 277 ps against 314 ps), and
+                    in run p42: ``mot_ready``, 267 ps against 314 ps), and
                     stay low until the core has left reset and its registers
                     raise them. The AHB side keeps
                     answering, with CORE_RESET set in STATUS. The
@@ -205,14 +205,14 @@ Scan
 There are 40 chains, from ``scan_in[i]`` to ``scan_out[i]``, each of at most
 600 flops. The chains are stitched by location in the layout, so ``scan_out``
 is tied to 0 in the RTL and driven only in the netlist. Their clocks and
-lengths in run p39:
+lengths in run p42:
 
 ============ ========== ============
 chains       clock      flops each
 ============ ========== ============
 0 to 37      core_clk   592
 38           core_clk   555
-39           hclk       580
+39           hclk       581
 ============ ========== ============
 
 Shift runs at 100 MHz on both clocks.
@@ -235,7 +235,7 @@ Power
 =====
 
 The block has one supply, ``VDD`` at 0.7 V, and its return ``VSS``, each fed
-over 24 straps on M9. Sign-off's power check of run p39 reads 173.3 mW at TT
+over 24 straps on M9. Sign-off's power check of run p42 reads 173.3 mW at TT
 for the bench's workload at 1.44 GHz, about 248 mA on each rail:
 
 ======================================== =========
@@ -249,7 +249,7 @@ total                                    173.3
 
 The SRAM estimates that the IR analysis adds are 3 mW for each
 ``fakeram_256x64``, 2 mW for each ``fakeram7_128x64`` and 5 mW for each
-``fakeram_256x128``. With them the static drop is 13.7 mV on ``VDD`` (1.96%)
+``fakeram_256x128``. With them the static drop is 13.7 mV on ``VDD`` (1.95%)
 and 12.0 mV on ``VSS`` (1.71%), both at ``u_list.u_lists0.u_ram``, against
 2.5% allowed. The breakdown by kind of cell and by unit is in the
 physical plan (section Power of the layout).
@@ -334,8 +334,8 @@ paths under that bound run through a gate's reset arc to the handshake
 outputs. The model has no arc for the drop, and its checks on ``core_rst_n``
 count from the clock at the registers, so the model carries neither the bound
 nor the drop (section Checks of the views). The drop is timed on the block:
-in run p39 the closest output is ``mot_ready``, which falls 277 ps after the
-pin at SS, 37 ps inside its bound.
+in run p42 the closest output is ``mot_ready``, which falls 267 ps after the
+pin at SS, 47 ps inside its bound.
 
 The setup and hold checks hold the block's derates, 5% and 10% on the SRAMs.
 The delay arcs carry none, so the cell takes the derates of the cells around
@@ -394,18 +394,21 @@ must fail the decision records' item while only ``dec_valid``'s is listed.
 The model lumps the wire from a pin to the block's first cell into the pin's
 capacitance, which the driver outside then sees whole, so the timing check
 allows 2 ps for ports with up to 4 fF on the pin and 8 ps for the others
-(``scripts/views/timing_tolerances.txt``). On the layout of run p39 the timing
-check agrees on every port that a clock launches or captures. It fails on
-``core_rst_n`` (317.5 ps at SS) and on the setup of the handshake outputs,
-whose worst path in the block is the reset drop (up to 76.5 ps at SS on
-``ref1_req_valid``), except ``src_ready`` at FF. The GDS check fails on the
-SRAMs' empty cells. Each of these stands in the pending list.
+(``scripts/views/timing_tolerances.txt``). On the layout of run p42 the timing
+check agrees on every port that a clock launches or captures but one: the
+model reads the hold of ``mot_ready`` at SS 2.68 ps better than the block,
+whose worst hold path to it runs from ``u_mot_reset.release_q[1]`` through the
+port gate; the cause was not traced. It fails on ``core_rst_n`` (319.0 ps at
+SS) and on the setup of the handshake outputs, whose worst path in the block
+is the reset drop (up to 97.9 ps at SS on ``ref1_req_valid``), except
+``src_ready``. The GDS check fails on the SRAMs' empty cells. Each of these
+stands in the pending list.
 
 Open items
 ==========
 
-These items are open in this hand-off, release 1.1 (commit ``dfaf1de``),
-whose layout is run p39's. The release notes of 1.1 (section Open items and
+These items are open in this hand-off, release 1.2 (commit ``28ed23e``),
+whose layout is run p42's. The release notes of 1.2 (section Open items and
 listed misses) list them with the bench's listed misses and the known
 weaknesses of the layout.
 
@@ -413,5 +416,7 @@ weaknesses of the layout.
 * The timing models carry neither the bound on ``core_rst_n`` nor the drop of
   the handshake outputs through the port gates, so around the model those
   ports read optimistic. The block itself meets both.
+* The timing model reads the hold of ``mot_ready`` at SS 2.68 ps better than
+  the block, over the check's 2 ps for a short port.
 * The Liberty models are estimates wherever a path passes an SRAM, whose
   views are typical only.
