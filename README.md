@@ -16,10 +16,11 @@ reset of 3 `hclk` cycles with `hclk` near a third of `core_clk` could leave the
 core rewriting its status buffer while hclk copied it, so that release 1.1
 (commit `dfaf1de`) could return a STATUS that mixed two states. Release 1.1
 still has that fault. The block was laid out again from the mended RTL (run
-p42), with two flow changes that its first layout (run p41) called for: the
-clock split no longer hangs a buffer on a clock port's net, and the ECO's hold
-repair leaves the port buffers as routed; a third, the ECO reading slew with
-`scan_mode` free as sign-off does, came from run p42's own first sign-off.
+p42) with three flow changes: the clock split no longer hangs a buffer on a
+clock port's net, which the first layout of the mend (run p41) called for; the
+ECO's hold repair leaves the port buffers as routed; and the ECO reads and
+repairs slew with `scan_mode` free, as sign-off does. The last two came from
+run p42's first ECO and first sign-off.
 On commit `fa7ab15` `make signoff` gave SIGNOFF PASS (28 checks passed) with
 setup +8.2 ps, hold +10.1 ps, every clock pin within 30.6 ps of slew at TT,
 power 173.3 mW and IR drop 1.95%; every own check passed, and the views'
