@@ -1,19 +1,19 @@
 #!/bin/bash
-# Four-state reset check of the RTL in poppy: tools/fourstate.sh [--bad] [BUILD_DIR]
-# Exit 0 pass, 1 an unknown control output, 2 the check could not run.
+# Four-state reset check of the RTL in poppy: tools/fourstate.sh [--bad|--bad-record NAME] [BUILD_DIR]
+# --bad-record NAME runs it on rtl/mce_decide.sv edited by tests/cases/bad_fourstate_NAME.sed.
+# Exit 0 pass, 1 an unknown control output or a wrong record, 2 the check could not run.
 set -u
 cd "$(dirname "$0")/.."
 
 bad=0
-if [ "${1:-}" = "--bad" ]; then
-  bad=1
-  shift
-fi
+label=fourstate
+case "${1:-}" in
+  --bad) bad=1; label="fourstate --bad"; shift ;;
+  --bad-record) bad=2; name=${2:-}; label="fourstate --bad-record $name"; shift 2 || shift ;;
+esac
 out=${1:-build/fourstate}
 threads=${FOURSTATE_THREADS:-4}
 cycles=${FOURSTATE_CYCLES:-1500}
-label=fourstate
-[ $bad = 1 ] && label="fourstate --bad"
 
 cannot() {
   echo "$label: could not run: $*"
@@ -62,12 +62,27 @@ if [ $bad = 1 ]; then
   log=$out/bad.log
 fi
 
+# The bad records: the decision unit's record is edited by a file of tests/cases, which must change
+# exactly one line of it
+if [ $bad = 2 ]; then
+  edit=tests/cases/bad_fourstate_$name.sed
+  [ -n "$name" ] && [ -f "$edit" ] || cannot "no bad input $edit"
+  mkdir -p "$out/bad_$name"
+  sed -f "$edit" rtl/mce_decide.sv > "$out/bad_$name/mce_decide.sv"
+  changed=$(diff rtl/mce_decide.sv "$out/bad_$name/mce_decide.sv" | grep -c '^<')
+  [ "$changed" = 1 ] || cannot "$edit changes $changed lines of rtl/mce_decide.sv, not one"
+  sed "s#^rtl/mce_decide.sv\$#$out/bad_$name/mce_decide.sv#" "$out/files.f" > "$out/bad_$name.f"
+  grep -q "^$out/bad_$name/mce_decide.sv\$" "$out/bad_$name.f" || cannot "rtl/mce_decide.sv is not in design.json"
+  list=$out/bad_$name.f
+  log=$out/bad_$name.log
+fi
+
 poppy sim -f "$list" --top mce_fourstate_tb --threads "$threads" --build-threads "$threads" \
   +cycles=$cycles > "$log" 2>&1
 status=$?
 
 if grep -q '^FOURSTATE FAIL' "$log"; then
-  { grep -m 3 '^UNKNOWN' "$log"; grep '^FOURSTATE' "$log"; } | sed "s/^/$label: /"
+  { grep -m 3 '^UNKNOWN' "$log"; grep -m 3 '^RESERVED' "$log"; grep '^FOURSTATE' "$log"; } | sed "s/^/$label: /"
   echo "$label: FAIL (log $log)"
   exit 1
 fi
