@@ -34,6 +34,10 @@ expect_failure() {
 
 if [ $bad = 1 ]; then
   expect_failure fourstate "FOURSTATE FAIL" tools/fourstate.sh --bad "$out/fourstate"
+  expect_failure fourstate_record "UNKNOWN dec_data" tools/fourstate.sh --bad-record record "$out/fourstate"
+  expect_failure fourstate_reserved "records with reserved bits not 0" \
+    tools/fourstate.sh --bad-record reserved "$out/fourstate"
+  expect_failure fourstate_last "last record did not leave" tools/fourstate.sh --bad-record last "$out/fourstate"
   expect_failure cycles_9001 "above 9000" python3 scripts/checks/cycles_per_ctu.py tests/cases/bad_cycles_9001.log
   expect_failure cycles_missing "no FIGURE cycles_per_ctu" \
     python3 scripts/checks/cycles_per_ctu.py tests/cases/bad_no_figure.log
