@@ -905,8 +905,8 @@ RTL checks
 
 Three properties of the RTL are checked outside sign-off's bench, because they
 need either four-state simulation or a look inside the engine: that every
-control output is known after reset, the throughput figure against its target,
-and the list turnaround against its bound. ``scripts/checks/run_rtl_checks.sh
+control output and every record is known after reset, the throughput figure
+against its target, and the list turnaround against its bound. ``scripts/checks/run_rtl_checks.sh
 BUILD_DIR`` runs all three and prints one ``PASS`` or ``FAIL`` line for each.
 It exits 1 when any of them fails.
 
@@ -943,17 +943,34 @@ while their valid is 1                                  edge
 ``ahb_hrdata``                                          the end of each read
 ======================================================= ==========================
 
-Any X or Z fails the run, and so does a run in which no motion or source word
-and no reference request was taken, or in which a neighbor model failed.
-``tools/fourstate.sh BUILD_DIR`` runs it for 1,500 ``core_clk`` cycles after
-release and exits 0 on ``FOURSTATE PASS``, 1 on ``FOURSTATE FAIL`` and 2 when
-it could not run (a missing file, a compile error, no verdict).
+``dec_ready`` is held high, so each ``core_clk`` cycle with ``dec_valid`` at 1
+is one record. Besides being known in all 128 bits, each record must have its
+reserved bits 127:114 at 0 (interface document, section Decision records). A
+field that the RTL leaves unassigned is X there in four states, but 0 in the
+two-state bench, whose simulator starts every variable at 0; only this check
+sees it.
+
+Any X or Z fails the run, and so does a record whose reserved bits are not 0,
+a run in which no motion or source word and no reference request was taken,
+or in which a neighbor model failed. The run lasts at least 1,500 ``core_clk``
+cycles after release (``+cycles=N``) and goes on until the record with the
+last flag (bit 99) of the first CTU has left; a run in which that record has
+not left within 20,000 cycles fails. ``tools/fourstate.sh BUILD_DIR`` runs it
+and exits 0 on ``FOURSTATE PASS``, 1 on ``FOURSTATE FAIL`` and 2 when it could
+not run (a missing file, a compile error, no verdict).
 
 With ``--bad`` the script runs the same bench on a copy of
 ``rtl/mce_ingest.sv``, made in the build folder, in which the store-half flags
 ``used_q`` lose their reset. ``mot_ready`` then stays X after release, so the
 check must fail. The copy must differ from the source in exactly that line,
 or the script stops with exit 2.
+
+With ``--bad-record NAME`` it runs the bench on a copy of
+``rtl/mce_decide.sv`` edited by ``tests/cases/bad_fourstate_NAME.sed``, which
+must change exactly one line (else exit 2). ``record`` drops the line that
+sets the record to 0 before its fields are written, so bits 127:114 are never
+assigned; ``reserved`` sets them to 1 instead; ``last`` writes 0 in place of
+the last flag.
 
 The bench is not part of sign-off's bench and is not run there.
 
@@ -1003,6 +1020,9 @@ check                 bad input                             expected reason
 ===================== ===================================== ===================================
 four-state reset      copy of ingest without the reset      ``FOURSTATE FAIL``
                       of ``used_q``
+four-state reset      ``bad_fourstate_record.sed``          ``UNKNOWN dec_data``
+four-state reset      ``bad_fourstate_reserved.sed``        records with reserved bits not 0
+four-state reset      ``bad_fourstate_last.sed``            last record did not leave
 cycles_per_ctu        ``tests/cases/bad_cycles_9001.log``   above 9000
 cycles_per_ctu        ``bad_no_figure.log``                 no ``FIGURE cycles_per_ctu`` line
 cycles_per_ctu        ``bad_figure_unparsable.log``         unparsable figure line
@@ -1015,25 +1035,31 @@ list_turnaround_max   ``bad_figure_unparsable.log``         unparsable figure li
 Results of the RTL checks
 -------------------------
 
-``run_rtl_checks.sh`` and its ``--bad`` form were run on commit ``bef1f32``
-with four threads. The plain form took 90 s, 80 s of it for the build.
+``run_rtl_checks.sh`` and its ``--bad`` form were run on commit ``b2562ec``
+with four threads. The plain form took about two minutes, most of it for the
+build.
 
 =================== ====== ==========================================================
 check               result figures
 =================== ====== ==========================================================
-four-state reset    pass   1,581 samples of the ``core_clk`` outputs, 44 AHB reads,
-                           164 motion and 256 source words taken, 805 and 804
-                           requests; the same with ``+seed=2`` to ``4`` (other
-                           ``hclk`` phases), run by hand
+four-state reset    pass   8,428 samples of the ``core_clk`` outputs, 242 AHB reads,
+                           164 motion and 256 source words taken, 4,820 and 4,820
+                           requests, the first CTU's 21 records known with reserved
+                           bits 0; the same with ``+seed=2`` to ``4`` (other ``hclk``
+                           phases), run by hand
 cycles_per_ctu      pass   ``FIGURE cycles_per_ctu 8102`` (32,410 cycles for the four
                            CTUs)
-list_turnaround_max pass   7 in all 1,291 turnarounds of the nine runs, so the bound
-                           is met with no cycle to spare
+list_turnaround_max pass   7 in all 1,639 turnarounds of the twelve runs, so the
+                           bound is met with no cycle to spare
 =================== ====== ==========================================================
 
-All seven bad inputs failed for their own reason. The ingest copy without the
-reset of ``used_q`` gave 1,562 unknown samples, the first of them
-``mot_ready`` at 13.880 ns, 2.4 ns after ``core_rst_n`` rose.
+All ten bad inputs failed for their own reason. The ingest copy without the
+reset of ``used_q`` gave 20,318 unknown samples, the first of them
+``mot_ready`` at 13.880 ns, 2.4 ns after ``core_rst_n`` rose; with no record
+leaving, that run lasts the full 20,000 cycles. Without the record's default,
+all 21 records were unknown in bits 127:114, the first at 5,747.708 ns; with a
+default of all ones, all 21 had those bits at 1; with the last flag at 0, all
+21 records left and the run ended at the 20,000-cycle limit.
 
 The turnaround being exactly 7 everywhere means that the list builder's path
 from a decision to the next list is of fixed length, and that a single extra
