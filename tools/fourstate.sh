@@ -1,7 +1,9 @@
 #!/bin/bash
 # Four-state reset check of the RTL in poppy: tools/fourstate.sh [--bad|--bad-record NAME] [BUILD_DIR]
-# --bad-record NAME runs it on rtl/mce_decide.sv edited by tests/cases/bad_fourstate_NAME.sed.
-# Exit 0 pass, 1 an unknown control output or a wrong record, 2 the check could not run.
+# The record monitor (tb/mce_record_monitor.sv) is bound into the bench, and the run lasts until the
+# first CTU's records have left. --bad-record NAME runs it on rtl/mce_decide.sv edited by
+# tests/cases/bad_fourstate_NAME.sed.
+# Exit 0 pass, 1 an unknown control output or a wrong or missing record, 2 the check could not run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -13,7 +15,8 @@ case "${1:-}" in
 esac
 out=${1:-build/fourstate}
 threads=${FOURSTATE_THREADS:-4}
-cycles=${FOURSTATE_CYCLES:-1500}
+# the first CTU's last record leaves about 8,400 cycles after release
+cycles=${FOURSTATE_CYCLES:-12000}
 
 cannot() {
   echo "$label: could not run: $*"
@@ -40,7 +43,8 @@ import json, os, sys
 design = json.load(open("design.json"))
 files = [sys.argv[2]] + design["files"] + sorted(
     os.path.join("tb/macros", name) for name in os.listdir("tb/macros") if name.endswith(".v"))
-files += ["tb/mce_tb_source.sv", "tb/mce_tb_ref_cache.sv", "tb/mce_tb_ahb.sv", "tb/mce_fourstate_tb.sv"]
+files += ["tb/mce_tb_source.sv", "tb/mce_tb_ref_cache.sv", "tb/mce_tb_ahb.sv", "tb/mce_fourstate_tb.sv",
+          "tb/mce_record_monitor.sv"]
 files += ["tests/cases/workload/%s.hex" % name for name in ("regs", "mot", "src")]
 missing = [name for name in files if not os.path.isfile(name)]
 if missing:
@@ -81,13 +85,14 @@ poppy sim -f "$list" --top mce_fourstate_tb --threads "$threads" --build-threads
   +cycles=$cycles > "$log" 2>&1
 status=$?
 
-if grep -q '^FOURSTATE FAIL' "$log"; then
-  { grep -m 3 '^UNKNOWN' "$log"; grep -m 3 '^RESERVED' "$log"; grep '^FOURSTATE' "$log"; } | sed "s/^/$label: /"
+if grep -q '^\(FOURSTATE\|RECORDS\) FAIL' "$log"; then
+  { grep -m 3 '^UNKNOWN' "$log"; grep -m 3 '^RECORD ' "$log"; grep -E '^(FOURSTATE|records:|RECORDS)' "$log"; } \
+    | sed "s/^/$label: /"
   echo "$label: FAIL (log $log)"
   exit 1
 fi
-if [ $status = 0 ] && [ "$(grep -c '^FOURSTATE PASS' "$log")" = 1 ]; then
-  grep -E '^(core_rst_n|four-state:)' "$log" | sed "s/^/$label: /"
+if [ $status = 0 ] && [ "$(grep -c '^FOURSTATE PASS' "$log")" = 1 ] && [ "$(grep -c '^RECORDS PASS' "$log")" = 1 ]; then
+  grep -E '^(core_rst_n|four-state:|records:)' "$log" | sed "s/^/$label: /"
   echo "$label: PASS (log $log)"
   exit 0
 fi
