@@ -34,7 +34,7 @@ expect_failure() {
 
 if [ $bad = 1 ]; then
   expect_failure fourstate "FOURSTATE FAIL" tools/fourstate.sh --bad "$out/fourstate"
-  expect_failure fourstate_record "UNKNOWN dec_data" tools/fourstate.sh --bad-record record "$out/fourstate"
+  expect_failure fourstate_record "unknown records" tools/fourstate.sh --bad-record record "$out/fourstate"
   expect_failure fourstate_reserved "records with reserved bits not 0" \
     tools/fourstate.sh --bad-record reserved "$out/fourstate"
   expect_failure fourstate_last "last record did not leave" tools/fourstate.sh --bad-record last "$out/fourstate"
