@@ -58,7 +58,8 @@ fi
 
 # 1. four-state reset
 if tools/fourstate.sh "$out/fourstate" > "$out/fourstate.txt" 2>&1; then
-  echo "PASS fourstate ($(grep -m 1 'four-state:' "$out/fourstate.txt" | sed 's/.*four-state: //'))"
+  echo "PASS fourstate ($(grep -m 1 'four-state:' "$out/fourstate.txt" | sed 's/.*four-state: //');\
+ $(grep -m 1 'records:' "$out/fourstate.txt" | sed 's/.*records: /records: /'))"
 else
   echo "FAIL fourstate: $(tail -1 "$out/fourstate.txt")"
   failed=$((failed + 1))
