@@ -943,21 +943,30 @@ while their valid is 1                                  edge
 ``ahb_hrdata``                                          the end of each read
 ======================================================= ==========================
 
-``dec_ready`` is held high, so each ``core_clk`` cycle with ``dec_valid`` at 1
-is one record. Besides being known in all 128 bits, each record must have its
-reserved bits 127:114 at 0 (interface document, section Decision records). A
-field that the RTL leaves unassigned is X there in four states, but 0 in the
-two-state bench, whose simulator starts every variable at 0; only this check
-sees it.
+Any X or Z fails the run, and so does a run in which no motion or source word
+and no reference request was taken, or in which a neighbor model failed. The
+bench runs ``+cycles=N`` ``core_clk`` cycles after release (1,500 when none is
+given) and ends with ``FOURSTATE PASS`` or ``FOURSTATE FAIL``.
 
-Any X or Z fails the run, and so does a record whose reserved bits are not 0,
-a run in which no motion or source word and no reference request was taken,
-or in which a neighbor model failed. The run lasts at least 1,500 ``core_clk``
-cycles after release (``+cycles=N``) and goes on until the record with the
-last flag (bit 99) of the first CTU has left; a run in which that record has
-not left within 20,000 cycles fails. ``tools/fourstate.sh BUILD_DIR`` runs it
-and exits 0 on ``FOURSTATE PASS``, 1 on ``FOURSTATE FAIL`` and 2 when it could
-not run (a missing file, a compile error, no verdict).
+A record monitor, ``tb/mce_record_monitor.sv``, is bound into the bench; the
+bench, like the record checker, the SRAM models and the case folders, is a
+locked copy that sign-off's lock check compares, so it is not edited. The
+bench holds ``dec_ready`` high, so each ``core_clk`` cycle with ``dec_valid``
+at 1 is one record; the monitor samples them at the falling edge. Each record
+must be known in all 128 bits and have its reserved bits 127:114 at 0
+(interface document, section Decision records), and the record of the first
+CTU with the last flag (bit 99) must leave before the run ends. At the end of
+the run it prints ``RECORDS PASS`` or ``RECORDS FAIL`` with the reason (no
+record, unknown records, reserved bits not 0, or no last record). A field that
+the RTL leaves unassigned is X there in four states but 0 in the two-state
+bench, whose simulator starts every variable at 0, so only this check sees it.
+At the bench's default of 1,500 cycles no record has left; the first CTU's
+last record leaves about 8,400 cycles after release.
+
+``tools/fourstate.sh BUILD_DIR`` runs the bench with the monitor for 12,000
+cycles (``FOURSTATE_CYCLES``) and exits 0 only on ``FOURSTATE PASS`` together
+with ``RECORDS PASS``, 1 on either ``FAIL``, and 2 when it could not run (a
+missing file, a compile error, no verdict).
 
 With ``--bad`` the script runs the same bench on a copy of
 ``rtl/mce_ingest.sv``, made in the build folder, in which the store-half flags
@@ -972,7 +981,8 @@ sets the record to 0 before its fields are written, so bits 127:114 are never
 assigned; ``reserved`` sets them to 1 instead; ``last`` writes 0 in place of
 the last flag.
 
-The bench is not part of sign-off's bench and is not run there.
+Neither the bench nor the monitor is part of sign-off's bench, and neither is
+run there.
 
 Cycles per CTU and list turnaround
 ----------------------------------
@@ -1020,7 +1030,7 @@ check                 bad input                             expected reason
 ===================== ===================================== ===================================
 four-state reset      copy of ingest without the reset      ``FOURSTATE FAIL``
                       of ``used_q``
-four-state reset      ``bad_fourstate_record.sed``          ``UNKNOWN dec_data``
+four-state reset      ``bad_fourstate_record.sed``          unknown records
 four-state reset      ``bad_fourstate_reserved.sed``        records with reserved bits not 0
 four-state reset      ``bad_fourstate_last.sed``            last record did not leave
 cycles_per_ctu        ``tests/cases/bad_cycles_9001.log``   above 9000
@@ -1035,18 +1045,18 @@ list_turnaround_max   ``bad_figure_unparsable.log``         unparsable figure li
 Results of the RTL checks
 -------------------------
 
-``run_rtl_checks.sh`` and its ``--bad`` form were run on commit ``b2562ec``
-with four threads. The plain form took about two minutes, most of it for the
+``run_rtl_checks.sh`` and its ``--bad`` form were run on commit ``ee492d2``
+with four threads. The plain form took about 1.5 minutes, most of it for the
 build.
 
 =================== ====== ==========================================================
 check               result figures
 =================== ====== ==========================================================
-four-state reset    pass   8,428 samples of the ``core_clk`` outputs, 242 AHB reads,
+four-state reset    pass   12,025 samples of the ``core_clk`` outputs, 346 AHB reads,
                            164 motion and 256 source words taken, 4,820 and 4,820
-                           requests, the first CTU's 21 records known with reserved
-                           bits 0; the same with ``+seed=2`` to ``4`` (other ``hclk``
-                           phases), run by hand
+                           requests; the first CTU's 21 records known with reserved
+                           bits 0, the last at 5,817.108 ns; the same with
+                           ``+seed=2`` to ``4`` (other ``hclk`` phases), run by hand
 cycles_per_ctu      pass   ``FIGURE cycles_per_ctu 8102`` (32,410 cycles for the four
                            CTUs)
 list_turnaround_max pass   7 in all 1,639 turnarounds of the twelve runs, so the
@@ -1054,12 +1064,11 @@ list_turnaround_max pass   7 in all 1,639 turnarounds of the twelve runs, so the
 =================== ====== ==========================================================
 
 All ten bad inputs failed for their own reason. The ingest copy without the
-reset of ``used_q`` gave 20,318 unknown samples, the first of them
-``mot_ready`` at 13.880 ns, 2.4 ns after ``core_rst_n`` rose; with no record
-leaving, that run lasts the full 20,000 cycles. Without the record's default,
-all 21 records were unknown in bits 127:114, the first at 5,747.708 ns; with a
-default of all ones, all 21 had those bits at 1; with the last flag at 0, all
-21 records left and the run ended at the 20,000-cycle limit.
+reset of ``used_q`` gave 12,179 unknown samples, the first of them
+``mot_ready`` at 13.880 ns, 2.4 ns after ``core_rst_n`` rose, and no record.
+Without the record's default all 21 records were unknown in bits 127:114, the
+first at 5,747.708 ns; with a default of all ones all 21 had those bits at 1;
+with the last flag at 0 all 21 records left, none marked last.
 
 The turnaround being exactly 7 everywhere means that the list builder's path
 from a decision to the next list is of fixed length, and that a single extra

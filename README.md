@@ -60,7 +60,7 @@ the sign-off command's.
 | scan | 40 chains, at most 600 flops | 38 of 592, one of 555, hclk 581; every chain shifts its pattern on the final netlist | p42, fa7ab15 |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | all 12 runs pass; lines 99.36%, branches 98.89%; 26 of 30 (86.7%), 20 of 20 in control | p42, fa7ab15 |
 | crossing test of the AHB unit | every copy of the status buffer and every take of a transfer at least one core_clk period after a change, after resets of the minimum length | passes (21,997 AHB resets, 9,941 core resets); fails on release 1.1's RTL (95 copies within a period of a change) | unit bench, 6fec6be and 92143c9 |
-| four-state reset, turnaround | no unknown control output or record after reset, reserved record bits 0; 7 cycles | passes (8,428 samples, the first CTU's 21 records); worst turnaround 7 cycles | RTL checks, b2562ec (RTL of fa7ab15) |
+| four-state reset, turnaround | no unknown control output or record after reset, reserved record bits 0; 7 cycles | passes (12,025 samples, the first CTU's 21 records); worst turnaround 7 cycles | RTL checks, ee492d2 (RTL of fa7ab15) |
 | equivalence with the RTL | proved | sign-off's equiv and rtl pass; placed and final netlists proved in CI | p42, fa7ab15; CI of fa7ab15 |
 
 ## RTL and die outline
@@ -91,10 +91,11 @@ Closed:
   with a bench run or unit bench that fails on 1.0's RTL.
 - The drop of the handshake outputs when `core_rst_n` falls is timed, by
   sign-off and in every stage of the flow, and judged at SS, TT and FF.
-- The four-state check runs until the first CTU's last record has left and
-  fails on a record that is not known or whose reserved bits are not 0, so a
-  record field that the RTL leaves unassigned (0 in the two-state bench) fails
-  it; CI runs it on three bad copies of the decision unit that it must reject.
+- The four-state check runs until the first CTU's last record has left, and
+  its record monitor fails a record that is not known or whose reserved bits
+  are not 0, so a record field that the RTL leaves unassigned (0 in the
+  two-state bench) fails it; CI runs it on three bad copies of the decision
+  unit that it must reject.
 
 Open:
 
@@ -162,7 +163,7 @@ specific to one of those tools lives in `tools/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, the four-state reset bench and the SRAM behavioural models |
+| `tb/` | self-checking testbench, the four-state reset bench with its record monitor, and the SRAM behavioural models |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated test inputs and expected records, and the checks' bad inputs |
 | `tests/unit/` | unit testbenches |
