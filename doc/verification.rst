@@ -949,9 +949,8 @@ bench runs ``+cycles=N`` ``core_clk`` cycles after release (1,500 when none is
 given) and ends with ``FOURSTATE PASS`` or ``FOURSTATE FAIL``.
 
 A record monitor, ``tb/mce_record_monitor.sv``, is bound into the bench; the
-bench, like the record checker, the SRAM models and the case folders, is a
-locked copy that sign-off's lock check compares, so it is not edited. The
-bench holds ``dec_ready`` high, so each ``core_clk`` cycle with ``dec_valid``
+bench is one of the locked files of ``tb/`` that sign-off's lock check
+compares with their copies, so it is not edited. The bench holds ``dec_ready`` high, so each ``core_clk`` cycle with ``dec_valid``
 at 1 is one record; the monitor samples them at the falling edge. Each record
 must be known in all 128 bits and have its reserved bits 127:114 at 0
 (interface document, section Decision records), and the record of the first
