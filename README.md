@@ -127,7 +127,9 @@ Every own check is also run on a bad input that it must reject. A failing
 item of the project's own checks passes only where `signoff/pending` lists it.
 The CI run of commit `fa7ab15` on a clean clone with an empty home folder
 passed all 24 steps in 32 minutes, beside run p42's sign-off, with the layout
-of run p42.
+of run p42. The CI run of commit `6ed60aa` (the record monitor; RTL of
+`fa7ab15`) on a clean clone with an empty home folder passed all 24 steps in
+20 minutes.
 
 | target | what it does |
 |---|---|
