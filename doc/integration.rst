@@ -407,7 +407,7 @@ stands in the pending list.
 Open items
 ==========
 
-These items are open in this hand-off, release 1.2 (commit ``28ed23e``),
+These items are open in this hand-off, release 1.2 (commit ``fa7ab15``),
 whose layout is run p42's. The release notes of 1.2 (section Open items and
 listed misses) list them with the bench's listed misses and the known
 weaknesses of the layout.

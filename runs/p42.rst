@@ -1,7 +1,7 @@
 Run p42: make signoff on release 1.2's layout
 =============================================
 
-Run p42 is the layout and sign-off of commit 28ed23e, six threads for the flow and eight for
+Run p42 is the layout and sign-off of commit fa7ab15, six threads for the flow and eight for
 sign-off. It ran in a clone made at commit 8246afb (the clock split's root-net rule) and brought
 forward with ``git pull`` to 28ed23e (the ECO's port rule) and then to fa7ab15 (the ECO's slew reading
 with ``scan_mode`` free). Each ``make`` ran every stage whose inputs had changed and kept the others,
